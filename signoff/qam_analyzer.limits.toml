@@ -1,0 +1,74 @@
+kind = "block"
+kit = "ihp-sg13g2"
+
+# twice the 33,000-cell estimate
+cells = 66000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# functional clocks, setup uncertainty 3% of each period
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 8.51
+uncertainty_ns = [0.05, 0.256]
+
+[[timing.clock]]
+name = "clk_axi"
+modes = ["func"]
+period_ns = 17.02
+uncertainty_ns = [0.05, 0.511]
+
+[[timing.clock]]
+name = "clk_sample"
+modes = ["func"]
+period_ns = 16.27
+uncertainty_ns = [0.05, 0.489]
+
+# scan shift at 25 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# sample input, west edge
+[[timing.port]]
+name = "smp_*"
+modes = ["func"]
+input_ns = [0.0, 7.3]
+
+# symbol stream, east edge
+[[timing.port]]
+name = "sym_*"
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+# axi4-lite and interrupt, south edge
+[[timing.port]]
+name = "s_axil_*"
+modes = ["func"]
+input_ns = [0.0, 7.6]
+output_ns = [0.0, 7.6]
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 7.6]
+
+# every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# four passes over a 512-symbol record
+[[goal]]
+figure = "bench_pass_cycles"
+max = 16500
