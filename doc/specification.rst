@@ -1,0 +1,305 @@
+Specification of the QAM/PSK modulation analyzer
+================================================
+
+The modulation analyzer, ``qam_analyzer``, is the block of the vector signal
+analyzer's baseband ASIC that measures the quality of a captured QAM or PSK
+signal. It is one flat block on IHP SG13G2, closed at a 117.5 MHz core clock
+at the slow corner (1.08 V, 125 C), with about 33,000 standard cells and nine
+SRAM macros. A capture port writes a record of 4,096 complex samples into the
+capture buffer on the sample clock. The analyzer then works through the record
+four times at one symbol per eight core cycles and reports the error vector
+magnitude (EVM), the I/Q offset, the gain imbalance and the quadrature error
+over AXI4-Lite. The equalized symbols also leave on a 32-bit valid/ready
+stream.
+
+This document is the specification from which the RTL, the reference model
+and the testbench are written. The ports and registers are specified in
+:doc:`interface`. The arithmetic of the units is specified in
+:doc:`spec_front`, :doc:`spec_back` and :doc:`spec_fitter`, and the reference
+model in :doc:`spec_model`.
+
+Clocks and modes
+----------------
+
+.. table:: Clocks
+
+   ============  ==========================  =========  ======================================================
+   Clock         Source                      Period     Domain
+   ============  ==========================  =========  ======================================================
+   ``clk_core``  port at the south-west      8.51 ns    processing, capture read ports, symbol buffer, stream
+   ``clk_axi``   port beside ``clk_core``    17.02 ns   AXI4-Lite slave, registers and ``irq``
+   ``clk_sample`` port at the south-west     16.27 ns   capture write ports and the trigger
+   ============  ==========================  =========  ======================================================
+
+``clk_axi`` is ``clk_core`` divided by two in the chip's clock generator. Its
+rising edges fall on every other rising edge of ``clk_core``, and it reaches
+the block's port between 0.19 ns and 0.40 ns after ``clk_core`` because the
+divider's flop lies in its path. The constraints model that window as source
+latency, so that hold between the two clocks is checked across it. Paths
+between ``clk_core`` and ``clk_axi`` are ordinary synchronous paths of one core
+period. ``clk_sample`` is asynchronous to both.
+
+The block has two modes. In ``func`` the inputs ``scan_mode`` and ``scan_en``
+are held at 0. In ``shift`` both are held at 1 and every clock runs at 40 ns
+(25 MHz).
+
+Measurement
+-----------
+
+A measurement starts with a capture. Software writes the trigger settings and
+arms the capture. The sample domain waits for the first valid sample whose tag
+matches the trigger, and writes it and the next 4,095 valid samples at sample
+indices 0 to 4,095. At eight samples per symbol the record holds 512 symbol
+intervals.
+
+Software then starts the measurement. The pass sequencer reads the record four
+times, once per pass, at one sample per core cycle:
+
+.. table:: Passes
+
+   ======  ===========================================================================
+   Pass    Work
+   ======  ===========================================================================
+   1       timing recovery adapts; the carrier loop and the equalizer hold
+   2       the carrier loop acquires and then tracks with full decisions
+   3       the equalizer adapts; the carrier loop tracks when ``CARRIER_TRACK`` is set
+   4       the equalizer holds; whole-window symbols are stored in the symbol buffer
+   ======  ===========================================================================
+
+The least-squares fitter then reads the stored symbols back, rebuilds the
+ideal reference by slicing them, and solves for the results. The stream sends
+the stored symbols in order after pass 4, at lower priority than the fitter.
+
+Each pass restarts the record at sample 0 while the previous pass drains, so
+the four passes read 4 x 4,096 = 16,384 samples without a gap. At each seam
+the timing and carrier NCO phases are rewound by the pass's count times the
+frequency word, so that the next pass starts at the phase that the loop's final
+frequency implies for sample 0. Without the rewind, a carrier offset of 1e-4
+cycles per symbol leaves the next pass 0.051 cycles (18 degrees) off, while a
+256-QAM corner point lies 2 degrees from its decision boundary. Loop updates
+are gated off after each seam until the interpolator, the filter and the
+equalizer's delay line hold samples of the new pass only.
+
+The processing time from the accepted start to the last pass-4 symbol written
+to the symbol buffer is at most 16,500 core cycles on a record at exactly one
+eighth of the sample rate. The four passes need 16,384 read cycles, which
+leaves 116 cycles for the read latency, the pipeline fill and the drain of the
+last stored symbol through the equalizer. The PASS_CYCLES register reports the
+figure for every measurement.
+
+Units and pipeline
+------------------
+
+The record is read at one sample per core cycle. The interpolator turns it
+into two samples per symbol, on-time and mid-symbol, three to five input
+samples apart as the timing loop moves the strobe. A four-entry queue after
+the interpolator releases them to the matched filter in symbol pairs, in fixed
+eight-cycle slots. Reads stall only when the queue is full, which happens only
+while the record's symbol rate is above one eighth of the sample rate. When the
+queue holds no complete pair at the start of a slot, the whole slot is skipped
+and no delay line, NCO or loop downstream advances, so each symbol keeps its
+own on-time and mid-symbol pair. From the matched filter on, every unit works
+in fixed eight-cycle slots and shares its multipliers over them.
+
+The datapath's results depend only on the record and the configuration, never
+on stall timing or stream back-pressure. Loop corrections that travel upstream
+(the timing error to the interpolator's NCO) are applied at a fixed symbol
+count. This is what makes the reference model exact at the level of symbol
+sequences.
+
+.. table:: Units, work per symbol and cell budget
+
+   =======================  ===============================================================  ===========  ===========
+   Unit                     Work per symbol                                                  Multipliers  Cell budget
+   =======================  ===============================================================  ===========  ===========
+   ``capture_write``        arm, trigger on ``smp_tag``, bank write, Gray write pointer       0            600
+   ``capture_read``         read address, eight banks, bank registers, read gather           0            1,500
+   ``farrow_interpolator``  cubic Farrow, two outputs, timing NCO, output queue               2            2,500
+   ``matched_filter``       ``TAPS``-tap symmetric RRC on I and Q, two outputs               5            5,500
+   ``timing_recovery``      Gardner detector and loop filter, steps the NCO                  1            1,500
+   ``carrier_loop``         rotator, slicer, phase detector, loop filter, NCO, table         6            5,000
+   ``lms_equalizer``        8-tap complex FIR and tap update                                 16           11,000
+   ``symbol_slicer``        QPSK, 16-, 64- and 256-QAM decisions (three instances)           0            900
+   ``symbol_store``         pass-4 writes, fitter read-back, stream read-back                0            500
+   ``lsq_fitter``           sums during read-back, then a sequential solve                   2            3,000
+   ``pass_sequencer``       passes 1 to 4, read-back, done                                   0            500
+   ``axil_registers``       AXI4-Lite slave, control, coefficients, results, interrupt      0            2,000
+   =======================  ===============================================================  ===========  ===========
+
+The budgets add up to 34,500 cells, 32 multipliers among them. The kit has no
+full-adder cell, so a 16 x 16 multiplier costs about 600 cells, and the
+multipliers take about 19,000 cells. ``TAPS`` is the matched filter's length,
+odd, from 13 to 25. The symmetric filter folds its taps to (TAPS + 1) / 2
+products per output and rail, so it needs ceil((TAPS + 1) / 4) multipliers to
+keep one symbol per eight cycles: 4 at 13 taps, 5 at 17 and 7 at 25. Each
+multiplier step adds or removes about 600 cells. The measured counts per unit
+are in the first synthesis record under ``runs/``.
+
+A third slicer instance sits in the fitter, which rebuilds the reference from
+the stored symbol alone. This keeps the stored word to the equalized symbol
+and lets the stream send the same word.
+
+Only symbols whose whole window (interpolator, filter and equalizer) lies
+inside the record are stored and measured. At 17 taps the windows take 3
+samples, 64 samples and 56 samples, so about 497 of the 512 symbol intervals
+are stored. SYMBOL_COUNT reports the number.
+
+The two loops
+-------------
+
+The carrier loop closes in exactly eight cycles: rotator products, rotator
+sums, slicer, phase-detector products, error and loop filter, NCO, table, and
+the register at the rotator input. The next symbol's rotation uses the phase
+that the previous symbol produced. An assertion in ``carrier_loop`` checks the
+latency.
+
+The equalizer's loop also closes in eight cycles. Two complex multipliers
+compute the FIR over four cycles, the sum takes one, and the slicer and the
+error share one. Two more complex multipliers update the taps one pair a cycle,
+in the order in which the next symbol's FIR reads them, with the products and
+the add into the tap in two stages, so each tap is written one cycle before it
+is read. A product and an add in one stage would take about 9.8 ns at the slow
+corner against the 8.51 ns period. An assertion in ``lms_equalizer`` checks the
+order.
+
+Memories
+--------
+
+.. table:: Memories
+
+   ===============  ======================================  =====  ====================================================
+   Use              Macro (wrapper)                         Count  Ports
+   ===============  ======================================  =====  ====================================================
+   capture banks    ``RM_IHPSG13_2P_512x32_c2_bm_bist``     8      A writes on ``clk_sample``, B reads on ``clk_core``
+                    (``sram_2p_512x32``)
+   symbol buffer    ``RM_IHPSG13_1P_512x32_c2_bm_bist``     1      ``clk_core``
+                    (``sram_1p_512x32``)
+   ===============  ======================================  =====  ====================================================
+
+The wrappers tie the BIST inputs off, the bit masks high and ``A_DLY`` and
+``B_DLY`` to 1. The capture buffer holds 8 x 512 = 4,096 words, one record.
+The banks are interleaved by the low address bits: sample index n lives in bank
+n mod 8 at word n / 8, so writes and reads visit the banks in turn. The word is
+``{tag[7:0], q[11:0], i[11:0]}``. The technology set-up is built by script from
+the installed kit and leaves out the withdrawn 1024 x 32 two-port macro, and
+synthesis stops if any source names it.
+
+The read latency from the address register to the sample at the interpolator
+input is four cycles. The address register launches at edge 0 and the banks
+sample it at edge 1. At edge 2 the data is captured in a 32-bit bank register
+beside each macro's data pins. At edge 3 a gather register for each pin
+channel selects among that channel's banks, and at edge 4 the selection
+between the two channels lands in the interpolator's input register. The bank
+select travels with the data. An assertion in ``capture_read`` checks the
+latency.
+
+The slow-corner read access of the two-port macro is 6.56 to 6.72 ns. With
+the 5% derate (0.34 ns), 0.256 ns of setup uncertainty and a flop's setup
+time, about 1.1 ns of the 8.51 ns period remains for the wire from the data
+pin to the bank register and for clock skew against it. Each bank register
+must therefore sit within a few tens of micrometres of its macro's pins.
+
+Crossings
+---------
+
+Samples cross from ``clk_sample`` to ``clk_core`` through the capture banks.
+Arm and completion cross as a level handshake: the arm level goes to
+``clk_sample`` through a two-flop synchronizer and the done level comes back
+the same way. The trigger settings are copied into ``clk_core`` holding
+registers when the arm command is accepted, and the sample domain copies them
+again when the synchronized arm rises, so they cross as qualified data that
+neither AXI writes nor ``rst_axi_n`` can change during a capture. The sample
+index that addresses the banks is cleared at every capture start. A separate
+Gray-coded write pointer runs modulo 8,192, is never cleared at a re-arm, and
+crosses into ``clk_core`` only to report the fill level. Every crossing path is
+bounded by ``set_max_delay -ignore_clock_latency`` of 8.51 ns with
+``set_false_path -hold``.
+
+Between ``clk_core`` and ``clk_axi`` events travel as toggles that the other
+side acknowledges, never as one-cycle pulses, because the core cannot tell
+which of its edges carry ``clk_axi``. Every flop of one of the two domains
+that the other domain reads is cleared synchronously, from a reset that is
+synchronized in both assertion and release, so its change at a reset falls on
+a clock edge and is covered by ordinary setup and hold checks.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-flop reset synchronizer of its domain. In ``scan_mode`` the
+synchronizers are bypassed by the reset ports.
+
+.. table:: Reset lengths
+
+   ================  =============================  ===========================================================
+   Reset             Minimum length                 Reason
+   ================  =============================  ===========================================================
+   ``rst_core_n``    8 ``clk_core`` cycles          both synchronizers (release and synchronous clear) and the
+                                                    toggle handshakes with ``clk_axi``
+   ``rst_axi_n``     4 ``clk_axi`` cycles           both synchronizers of the AXI domain
+   ``rst_sample_n``  4 ``clk_sample`` cycles        the reset synchronizer of the sample domain
+   ================  =============================  ===========================================================
+
+What a reset of one domain alone does is specified in :doc:`interface`.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop, stitched into eight chains after placement: six on
+``clk_core``, one on ``clk_axi`` and one on ``clk_sample``, so no chain changes
+clock. No chain ends on a synchronizer's first stage. Clock gates are inferred
+in synthesis onto the ``clock_gate`` wrapper, whose cell is ``sg13g2_slgcp_1``,
+and their test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The macros cover 8 x 685.49 x 219.77 + 416.64 x 191.34 = 1,284,921 um2. The
+outline is fixed from the synthesized standard-cell area at a starting
+utilization of 52%, counted as standard cells plus macros over the core area,
+with an aspect ratio of 1.5:1 and the long side east-west. With the planned
+0.6 mm2 of standard cells the core is about 3.6 mm2, roughly 2,330 x 1,555 um.
+
+The capture banks fill the northern half in three columns. Banks 0 to 2 (R0)
+and banks 3 to 5 (MX) face one shared pin channel, which holds their bank
+registers and the first gather stage. Banks 6 and 7 and the symbol buffer face
+south onto the logic band. The logic band runs west to east along the data
+flow, from the sample write logic near the west pins to the fitter and the
+stream near the east pins. Every macro has a 20 um halo and lies on the
+manufacturing grid, and the channels between macro columns are at least 60 um
+wide.
+
+.. table:: Pins
+
+   ===================  =========================  ===================
+   Interface            Ports                      Edge
+   ===================  =========================  ===================
+   clocks and resets    ``clk_*``, ``rst_*``       south, at the west end
+   scan                 ``scan_*``                 south, at the west end
+   sample input         ``smp_*``                  west, lower half
+   symbol stream        ``sym_*``                  east, lower half
+   AXI4-Lite            ``s_axil_*``, ``irq``      south
+   ===================  =========================  ===================
+
+Clock tree
+----------
+
+The clock roots are at the south-west corner and the farthest sinks lie 3.1 to
+3.5 mm away. ``clk_core`` and ``clk_sample`` therefore get a designed trunk on
+Metal4 and Metal5 at double width and spacing, with sized buffers from the root
+to the centroid of their registers, and the tree builder works only below the
+trunk's taps. ``clk_axi`` is built to the same insertion delay as ``clk_core``.
+The core clock's insertion delay is at most 2.7 ns and the skew within each
+domain at most 0.6 ns, over every register and macro clock pin at every
+corner.
+
+Power grid
+----------
+
+Standard-cell rails are on Metal1. Straps run on Metal5 (horizontal) over the
+whole core and across the macros' Metal4 supply pins, and on TopMetal1
+(vertical) over the Metal5 straps. The block's supply pins are the TopMetal1
+straps, which the chip joins from TopMetal2. TopMetal2 carries nothing of the
+block, and signals route on Metal1 to Metal5. The static IR drop is at most 3%
+per rail, with the sources where the chip's TopMetal2 straps cross the block's
+TopMetal1 straps.
