@@ -1,0 +1,211 @@
+Testbench
+=========
+
+The top-level testbench ``qam_analyzer_tb`` (``tb/qam_analyzer_tb.sv``) checks
+``qam_analyzer`` through its ports against the specification in
+:doc:`interface` and against the cases that the reference model writes into
+``tests/cases``. It instantiates the design as ``dut`` with its default
+parameters and never reaches inside it. It is written for Verilator 5 with
+``--binary --timing`` and runs from the repository root. Each run executes one
+test, chosen by ``+test=NAME``, and its last line is ``BENCH PASS`` only if
+every check of the run has passed. Otherwise it is ``BENCH FAIL``.
+
+.. table:: Plusargs
+
+   ===============  =========  ==================================================================
+   Plusarg          Default    Use
+   ===============  =========  ==================================================================
+   ``+test=NAME``   workload   the run, from the table of runs below
+   ``+period_ns=``  8.51       ``clk_core`` period in ns; ``clk_axi`` follows it
+   ``+seed=``       1          seed of the bench's own random choices
+   ===============  =========  ==================================================================
+
+Clocks and drive
+----------------
+
+.. table:: Clocks
+
+   ==============  ===========================  ==================================================
+   Clock           Period                       Phase
+   ==============  ===========================  ==================================================
+   ``clk_core``    ``+period_ns``               first rising edge at half a period
+   ``clk_axi``     twice ``clk_core``           rises 0.19 ns after every other ``clk_core`` rise
+   ``clk_sample``  16.27 ns                     starts 3.1415926 ns late, asynchronous to both
+   ==============  ===========================  ==================================================
+
+The 0.19 ns lag of ``clk_axi`` lies inside the arrival window that the
+specification gives for the divided clock. The two periods of 8.51 ns and
+16.27 ns share no short common multiple, so the phase between the sample clock
+and the core drifts through every value during a capture.
+
+Every input is driven 1 ns after the rising edge of its clock, and every
+output is sampled on the falling edge, where it holds the value that the next
+rising edge sees. Two agents run the AXI4-Lite write and read channels. They
+drive at 1.5 ns and take requests that the test queues at the falling edge,
+so a write and a read queued together start on the same edge. The
+``scan_mode``, ``scan_en`` and ``scan_in`` ports are held at 0.
+
+Every run starts with all three resets low for 10 ``clk_axi`` cycles and
+judges no output before the release.
+
+Case files
+----------
+
+A case is a folder ``tests/cases/NAME`` with four files that
+``model/make_cases.py`` writes. The formats are in :doc:`spec_model`.
+
+.. table:: Case files
+
+   ===============  ============================================================================
+   File             Use in the bench
+   ===============  ============================================================================
+   ``regs.hex``     register writes before ARM, in order; the bench then sets STREAM_ENABLE
+                    as the run needs and writes IRQ_ENABLE to 0xF
+   ``stream.hex``   sample words ``{tag, q, i}`` driven on ``smp_*``; the first word whose tag
+                    matches the TRIGGER setting of ``regs.hex`` starts the 4,096-word record
+   ``symbols.hex``  the expected ``sym_tdata`` words in order
+   ``results.hex``  the expected result registers, each compared exactly
+   ===============  ============================================================================
+
+A missing file, a record shorter than 4,096 words after its trigger, or a
+symbol count that differs from SYMBOL_COUNT in ``results.hex`` fails the run.
+
+Normal measurement
+------------------
+
+Most runs measure a case in the order of the specification. The bench writes
+the configuration, writes ARM, waits 8 ``clk_sample`` cycles and drives the
+sample stream. It waits for ``irq`` and expects exactly CAPTURED in IRQ_STATUS,
+then RECORD set, ARMED and BUSY clear and FILL at 4,096. CAPTURED must not
+arrive before the last record sample has been driven. The bench then writes
+START, waits for ``irq`` and expects exactly DONE, with DONE set and BUSY
+clear in STATUS. It compares every result register with ``results.hex``,
+compares SYMBOL_COUNT words of the stream with ``symbols.hex`` in order, and
+expects ``sym_tlast`` on the last word only. PASS_CYCLES must not exceed the
+count of ``clk_core`` cycles from the START write response to the rise of
+``irq``.
+
+Monitors
+--------
+
+The following checks run in every cycle of every run.
+
+.. table:: Monitors
+
+   ===================================  ==========================================================================
+   Monitor                              Rule
+   ===================================  ==========================================================================
+   stream hold                          while ``sym_tvalid`` is high and ``sym_tready`` low, ``sym_tdata`` and
+                                        ``sym_tlast`` hold until the transfer
+   AXI handshake timing                 ready rises on the first edge that sees the request, the response one edge
+                                        after the handshake, and a one-hot command one edge later again
+   AXI responses                        ``s_axil_bvalid`` and ``s_axil_rvalid`` only while a transfer is open
+   AXI reset                            while ``rst_axi_n`` is low and on the first three edges after it rises,
+                                        every ready and valid output and ``irq`` are low
+   core reset                           while ``rst_core_n`` is low and on the first two edges after it,
+                                        ``sym_tvalid`` is low
+   ===================================  ==========================================================================
+
+The timing monitor leaves out transfers that overlap an AXI reset and the
+back-to-back sequences of the ``axi`` run. Its count of transfers off is a
+check at the end of every run.
+
+Runs
+----
+
+.. table:: Runs
+
+   ================  ============================================================================================
+   Run               What it does and checks
+   ================  ============================================================================================
+   ``workload``      Captures the ``workload`` case once and measures it three times back to back, each START
+                     written as soon as the previous interrupt is handled. Every measurement must match the
+                     model. The run prints ``FIGURE pass_cycles N`` with the largest PASS_CYCLES and fails if N
+                     is over 16,500. It is the run whose activity gives power.
+   ``modulation``    Measures ``qpsk``, ``qam16``, ``qam64`` and ``qam256`` in turn.
+   ``offsets``       Measures ``qam256_offsets``, with the carrier and symbol-rate offsets of the seam rewind.
+   ``channel``       Measures ``impairments`` with a random ``sym_tready``, then ``multipath``.
+   ``slow_rate``     Measures ``slow_rate`` with invalid samples between a fifth of the valid ones. The invalid
+                     samples carry a matching tag and random data, so a capture that took them would fail.
+   ``phase_start``   Measures ``phase_start`` with a random ``sym_tready``.
+   ``backpressure``  Holds ``sym_tready`` low through a measurement and expects its DONE and results. A new
+                     capture is armed and completed while STREAMING. The next measurement must wait in front of
+                     pass 4 until the stream is released and must count the wait in PASS_CYCLES. After
+                     STREAM_ENABLE is cleared, pass 4 still waits for the previous stream, and a measurement with
+                     the stream disabled sends nothing and does not wait.
+   ``phases``        Lets pass 4 wait for a stream released one ``clk_core`` cycle later in each of four
+                     measurements, releases ``rst_core_n`` on each phase of ``clk_axi`` before a measurement, and
+                     measures records of other lengths. Each measurement must give exactly one interrupt and one
+                     start, with no REFUSED event.
+   ``resets``        Asserts each reset alone in mid-traffic: ``rst_core_n`` during a measurement (ABORTED,
+                     CORE_IN_RESET, results cleared, configuration kept, ARM and START refused), ``rst_axi_n``
+                     during a read whose data waits and during a measurement (registers reset, measurement
+                     aborted, record kept), and ``rst_sample_n`` during a capture (the capture starts again from
+                     sample 0 on a new trigger). Each is followed by an access in the first cycle after the
+                     release and by a full measurement.
+   ``reset_sweep``   Applies each reset alone at its minimum length at a random point of a capture or a
+                     measurement, then all three together, and sweeps ``rst_core_n`` and ``rst_axi_n`` over 16
+                     successive ``clk_core`` cycles of an ARM command's crossing. After every step STATUS and the
+                     next commands must agree, and the run ends with a full measurement.
+   ``capture``       Covers the capture handshake: ``rst_sample_n`` in mid-capture and over ten cycles of a re-arm
+                     (no record from a partial capture, START refused until RECORD), ``rst_axi_n`` while armed (no
+                     false trigger), ``rst_core_n`` during a capture followed by a new one that must be stored from
+                     sample 0, TRIGGER written at once after ARM, ``rst_axi_n`` at once after ARM, a trigger on the
+                     fourth sample after ARM with FILL read during the capture, DISARM swept over the end of a
+                     capture, and DISARM of an armed capture.
+   ``axi``           Covers the register interface: ID, unmapped and unaligned addresses, partial strobes,
+                     read-only registers, field widths, coefficient slots beyond the filter, a write and a read
+                     of one register on one edge, address and data three cycles apart, back-to-back writes, reads
+                     and commands, interrupt masking and clearing, and every command refusal, among them
+                     configuration writes, ARM and START while BUSY. The refused writes must leave the
+                     measurement's results unchanged.
+   ================  ============================================================================================
+
+A reset during a capture is checked by a junk sample with a matching tag,
+driven while the reset is low and on the first two edges after it. A sample
+domain that took it would store a wrong record, and the measurement after it
+would not match the model.
+
+The tests sweep reset points and command timings in steps of one cycle, and
+they draw random points from the seed. The verdict must not depend on the seed.
+
+Limits
+------
+
+DONE is raised a fixed number of 8-cycle symbol slots after START is accepted,
+and START is always accepted on the same phase of ``clk_axi``. The end of a
+measurement therefore keeps one phase relative to ``clk_axi`` whatever the
+stream or the reset does, and the ``phases`` run reaches only that phase for
+DONE. CAPTURED comes from the asynchronous sample domain and reaches the core
+on either phase.
+
+The bench cannot see which ``clk_core`` edge raised an event. It checks each
+event by its count and by the state that follows it. PASS_CYCLES stopping at
+0xFFFFFF, and an event meeting a write that clears it in the same cycle, are
+not tested.
+
+Run times
+---------
+
+.. table:: Wall time of each run on RTL, Verilator 5.046, one thread
+
+   ================  =============  ==============
+   Run               Simulated      Wall time
+   ================  =============  ==============
+   ``workload``      0.69 ms        0.7 s
+   ``modulation``    1.1 ms         0.9 s
+   ``offsets``       0.28 ms        0.2 s
+   ``channel``       0.56 ms        0.7 s
+   ``slow_rate``     0.29 ms        0.4 s
+   ``phase_start``   0.28 ms        0.4 s
+   ``backpressure``  1.0 ms         1.0 s
+   ``phases``        2.0 ms         1.8 s
+   ``resets``        1.0 ms         0.9 s
+   ``reset_sweep``   1.0 ms         0.8 s
+   ``capture``       3.0 ms         4.1 s
+   ``axi``           0.29 ms        0.3 s
+   ================  =============  ==============
+
+The twelve runs take about 12 s together. Each run has a watchdog of about
+twice its simulated time, and every wait for a response, an interrupt or a
+stream has its own time-out, so a hang ends the run with ``BENCH FAIL``.

@@ -1,0 +1,279 @@
+# Bit-exact sequence-level model of carrier_loop, lms_equalizer and symbol_slicer.
+#
+# Back(mode, slicer_scale, carrier_freq, carrier_gain, eq_step) takes the five register words
+# and holds the state of one measurement from the clear.
+#   step(symbol_i, symbol_q, first, last, whole, pass_number) takes one symbol of the symbol_* bus
+#     and returns the equalized_* word that leaves for it: (equalized_i, equalized_q, store, last, pass).
+#   run(symbols) does the same for a list of tuples and returns the list of outputs.
+#   carrier_frequency_estimate is the CARRIER_FREQ_EST register (read it after pass 4).
+# slice(order, scale, i, q) is the slicer: (decision_i, decision_q, level_i, level_q) for the
+# ORDER field and the SLICER_SCALE register. It accepts integers or numpy integer arrays.
+
+import math
+
+import numpy as np
+
+MASK32 = (1 << 32) - 1
+
+TABLE_BITS = 10
+TABLE_FRACTION = 12
+TABLE_AMPLITUDE = (1 << TABLE_FRACTION) - 1
+ACQUISITION_SYMBOLS = 256
+PHASE_ONLY_SYMBOLS = 128
+# acquisition threshold on max + min / 2 of the magnitudes, in quarters of the level spacing unit
+ACQUISITION_THRESHOLD = (0, 14, 34, 82)
+DETECTOR_SHIFT = 4
+COMBINED = 0
+COUNT_BITS = 11
+
+TAPS = 8
+CENTRE_TAP = 3
+TAP_BITS = 22
+TAP_FRACTION = 20
+FIR_TAP_BITS = 13
+FIR_SHIFT = TAP_BITS - FIR_TAP_BITS
+FIR_FRACTION = TAP_FRACTION - FIR_SHIFT
+UPDATE_BITS = 10
+UPDATE_INPUT_SHIFT = 6
+UPDATE_SHIFT = 6
+
+
+def wrap(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return max(low, min(high, value))
+
+
+def order_of(mode):
+    return mode & 3
+
+
+def levels_of(order):
+    return 2 << order
+
+
+def scale_of(slicer_scale):
+    return slicer_scale & 0xF
+
+
+def slice_rail(order, scale, value):
+    bits = order + 1
+    last_level = levels_of(order) - 1
+    boundary = bits + scale
+    value = np.asarray(value, dtype=np.int64)
+    level = ((value >> (scale + 1)) << 1) + 1
+    level = np.where(value >= (1 << boundary), last_level, level)
+    level = np.where(value < -(1 << boundary), -last_level, level)
+    return level << scale, level
+
+
+def slice(order, scale, i, q):
+    decision_i, level_i = slice_rail(order, scale_of(scale), i)
+    decision_q, level_q = slice_rail(order, scale_of(scale), q)
+    if np.ndim(i) == 0 and np.ndim(q) == 0:
+        return int(decision_i), int(decision_q), int(level_i), int(level_q)
+    return decision_i, decision_q, level_i, level_q
+
+
+def table():
+    # first octant at the centres of the phase steps, so that the mirrored index is the complement
+    size = 1 << (TABLE_BITS - 3)
+    cosine = []
+    sine = []
+    for index in range(size):
+        angle = (index + 0.5) * 2 * math.pi / (1 << TABLE_BITS)
+        cosine.append(int(math.floor(TABLE_AMPLITUDE * math.cos(angle) + 0.5)))
+        sine.append(int(math.floor(TABLE_AMPLITUDE * math.sin(angle) + 0.5)))
+    return cosine, sine
+
+
+COSINE, SINE = table()
+
+
+def cosine_sine(phase):
+    octant = (phase >> 29) & 7
+    index = (phase >> (32 - TABLE_BITS)) & ((1 << (TABLE_BITS - 3)) - 1)
+    if octant & 1:
+        index = ~index & ((1 << (TABLE_BITS - 3)) - 1)
+    cosine = COSINE[index]
+    sine = SINE[index]
+    if (octant ^ (octant >> 1)) & 1:
+        cosine, sine = sine, cosine
+    if ((octant >> 2) ^ (octant >> 1)) & 1:
+        cosine = -cosine
+    if octant >> 2:
+        sine = -sine
+    return cosine, sine
+
+
+def acquisition_threshold(order, scale):
+    return (ACQUISITION_THRESHOLD[order] << scale) >> 2
+
+
+def magnitude(value):
+    # ones' complement magnitude, as the hardware forms it
+    return ~value if value < 0 else value
+
+
+class Back:
+    def __init__(self, mode, slicer_scale, carrier_freq, carrier_gain, eq_step):
+        self.order = order_of(mode)
+        self.track = (mode >> 5) & 1
+        self.scale = scale_of(slicer_scale)
+        self.start_frequency = carrier_freq & MASK32
+        self.proportional_shift = carrier_gain & 0xF
+        self.integral_shift = (carrier_gain >> 8) & 0xF
+        self.acquisition_proportional_shift = (carrier_gain >> 16) & 0xF
+        self.acquisition_integral_shift = (carrier_gain >> 24) & 0xF
+        self.step_shift = eq_step & 7
+        self.clear()
+
+    def clear(self):
+        self.phase = 0
+        self.frequency = self.start_frequency
+        self.count = 0
+        self.carrier_whole = [0] * TAPS
+        self.line = [(0, 0)] * TAPS
+        self.line_whole = [0] * TAPS
+        self.taps = [(0, 0)] * TAPS
+        self.taps[CENTRE_TAP] = (1 << TAP_FRACTION, 0)
+        self.equalized_error = 0
+
+    @property
+    def carrier_frequency_estimate(self):
+        return self.frequency
+
+    def carrier(self, symbol_i, symbol_q, first, last, whole, pass_number):
+        # rotator
+        cosine, sine = cosine_sine(self.phase)
+        rounding = 1 << (TABLE_FRACTION - 1)
+        rotated_i = saturate((symbol_i * cosine + symbol_q * sine + rounding) >> TABLE_FRACTION, 16)
+        rotated_q = saturate((symbol_q * cosine - symbol_i * sine + rounding) >> TABLE_FRACTION, 16)
+
+        # seam count and whole window
+        self.count = 1 if first else min(self.count + 1, (1 << COUNT_BITS) - 1)
+        history = [0] * (TAPS - 1) if first else self.carrier_whole[:-1]
+        self.carrier_whole = [whole] + history
+
+        # decisions; ring symbols add the corner of their quadrant
+        _, _, level_i, level_q = slice(self.order, self.scale, rotated_i, rotated_q)
+        acquiring = pass_number == 1 and self.count <= ACQUISITION_SYMBOLS
+        magnitude_i = magnitude(rotated_i)
+        magnitude_q = magnitude(rotated_q)
+        norm = max(magnitude_i, magnitude_q) + (min(magnitude_i, magnitude_q) >> 1)
+        ring = norm >= acquisition_threshold(self.order, self.scale)
+        corner = levels_of(self.order) - 1 if ring else 0
+        corner_i = -corner if rotated_i < 0 else corner
+        corner_q = -corner if rotated_q < 0 else corner
+        if acquiring and (not COMBINED or self.count <= PHASE_ONLY_SYMBOLS):
+            level_i = corner_i
+            level_q = corner_q
+        elif acquiring:
+            level_i += corner_i
+            level_q += corner_q
+        update = pass_number == 1 and all(self.carrier_whole)
+
+        # phase detector, Im(y conj d); passes 3 and 4 track on the previous equalized symbol
+        error = 0
+        if update:
+            error = (rotated_q >> DETECTOR_SHIFT) * level_i - (rotated_i >> DETECTOR_SHIFT) * level_q
+        if pass_number >= 2 and self.track:
+            error = self.equalized_error
+
+        # loop filter and oscillator; the last symbol rewinds the phase by the pass's advance
+        increment = self.frequency
+        if last:
+            increment -= self.count * self.frequency
+        proportional_shift = self.proportional_shift
+        integral_shift = self.integral_shift
+        if acquiring:
+            proportional_shift = self.acquisition_proportional_shift
+            integral_shift = self.acquisition_integral_shift
+        # the integrator waits for the phase, to avoid a frequency excursion on a large start error
+        frequency_step = error << integral_shift
+        if acquiring and self.count <= PHASE_ONLY_SYMBOLS:
+            frequency_step = 0
+        increment += error << proportional_shift
+        self.frequency = (self.frequency + frequency_step) & MASK32
+        self.phase = (self.phase + increment) & MASK32
+        return rotated_i, rotated_q
+
+    def equalizer(self, value_i, value_q, first, last, whole, pass_number):
+        self.line = [(value_i, value_q)] + self.line[:-1]
+        history = [0] * (TAPS - 1) if first else self.line_whole[:-1]
+        self.line_whole = [whole] + history
+        window_whole = all(self.line_whole)
+
+        # filter
+        rounding = 1 << (FIR_FRACTION - 1)
+        sum_i = rounding
+        sum_q = rounding
+        for (x_i, x_q), (w_i, w_q) in zip(self.line, self.taps):
+            w_i >>= FIR_SHIFT
+            w_q >>= FIR_SHIFT
+            sum_i += x_i * w_i - x_q * w_q
+            sum_q += x_i * w_q + x_q * w_i
+        output_i = saturate(sum_i >> FIR_FRACTION, 16)
+        output_q = saturate(sum_q >> FIR_FRACTION, 16)
+
+        # error, decision less output
+        decision_i, decision_q, level_i, level_q = slice(self.order, self.scale, output_i, output_q)
+
+        # phase error of the equalized symbol for the carrier loop's next update
+        self.equalized_error = 0
+        if pass_number >= 2 and window_whole:
+            self.equalized_error = ((output_q >> DETECTOR_SHIFT) * level_i
+                                    - (output_i >> DETECTOR_SHIFT) * level_q)
+        error_i = saturate((decision_i - output_i) >> self.step_shift, UPDATE_BITS)
+        error_q = saturate((decision_q - output_q) >> self.step_shift, UPDATE_BITS)
+
+        # tap update, w += mu e conj(x)
+        if pass_number == 2 and window_whole:
+            rounding = 1 << (UPDATE_SHIFT - 1)
+            taps = []
+            for (x_i, x_q), (w_i, w_q) in zip(self.line, self.taps):
+                x_i >>= UPDATE_INPUT_SHIFT
+                x_q >>= UPDATE_INPUT_SHIFT
+                w_i += (error_i * x_i + error_q * x_q + rounding) >> UPDATE_SHIFT
+                w_q += (error_q * x_i - error_i * x_q + rounding) >> UPDATE_SHIFT
+                taps.append((wrap(w_i, TAP_BITS), wrap(w_q, TAP_BITS)))
+            self.taps = taps
+
+        store = int(pass_number == 3 and window_whole)
+        return output_i, output_q, store, int(last), pass_number
+
+    def step(self, symbol_i, symbol_q, first, last, whole, pass_number):
+        rotated_i, rotated_q = self.carrier(symbol_i, symbol_q, first, last, whole, pass_number)
+        return self.equalizer(rotated_i, rotated_q, first, last, whole, pass_number)
+
+    def run(self, symbols):
+        return [self.step(*symbol) for symbol in symbols]
+
+
+def defaults(order, slicer_scale=None):
+    # register words for the nominal case: constellation rms near 13,000 at the slicer;
+    # the detector gain follows the level unit, so each step of SLICER_SCALE below nominal
+    # adds one to every loop shift
+    nominal = (13, 12, 11, 10)[order]
+    if slicer_scale is None:
+        slicer_scale = nominal
+    offset = nominal - slicer_scale
+    tracking = ((14, 7), (13, 6), (12, 5), (11, 4))[order]
+    acquisition = ((14, 7), (14, 6), (12, 4), (13, 5))[order]
+    shifts = (tracking[0], tracking[1], acquisition[0], acquisition[1])
+    shifts = [min(15, max(0, shift + offset)) for shift in shifts]
+    gain = shifts[0] | (shifts[1] << 8) | (shifts[2] << 16) | (shifts[3] << 24)
+    return {
+        'mode': order | (1 << 5),
+        'slicer_scale': slicer_scale,
+        'carrier_freq': 0,
+        'carrier_gain': gain,
+        'eq_step': 1,
+    }

@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+import math
+import sys
+
+import numpy as np
+
+import back
+import fitter
+import make_cases
+import signals
+from make_cases import QAM256, Case
+
+# whole-window symbols of the workload record (8 samples per symbol, no timing offset)
+EXPECTED_COUNT = {13: 497, 17: 495, 25: 491}
+
+# allowance of the receiver chain on top of the fitter's own bounds
+CHAIN_EVM = 0.025
+CHAIN_OFFSET = 0.004
+CHAIN_SHAPE = 0.004
+RELATIVE = 0.03
+EVM_RELATIVE = 0.08
+
+# the fitter's own bounds, for symbols that all slice to their transmitted point
+FITTER_EVM_RELATIVE = 0.08
+FITTER_FLOOR = 2e-4
+FITTER_SYMBOLS = 500
+FITTER_SETS = 10
+
+CARRIER_OFFSET_TOLERANCE = 0.05
+RATE_TOLERANCE = 2e-4
+
+
+def bounds(truth, reported, count):
+    """Failures of the reported results against the true impairments."""
+    failures = []
+    spread = reported['evm'] / math.sqrt(count)
+    evm_low = truth['evm'] * (1 - EVM_RELATIVE)
+    evm_high = math.hypot(truth['evm'], CHAIN_EVM) * (1 + EVM_RELATIVE)
+    if not evm_low <= reported['evm'] <= evm_high:
+        failures.append('evm %.4f outside %.4f..%.4f' % (reported['evm'], evm_low, evm_high))
+    limits = {
+        'offset_i': 3 * spread + CHAIN_OFFSET,
+        'offset_q': 3 * spread + CHAIN_OFFSET,
+        'gain_imbalance': 5 * spread + CHAIN_SHAPE,
+        'quadrature_error': 5 * spread + CHAIN_SHAPE,
+    }
+    for name, limit in limits.items():
+        limit += RELATIVE * abs(truth[name])
+        error = reported[name] - truth[name]
+        if abs(error) > limit:
+            failures.append('%s %+.4f against %+.4f (limit %.4f)'
+                            % (name, reported[name], truth[name], limit))
+    return failures
+
+
+def fitter_set(order, snr, rng):
+    # symbols at the slicer's input with known distortion, without the chain
+    scale = back.defaults(order)['slicer_scale'] - 1
+    level_i, level_q = signals.symbols(order, FITTER_SYMBOLS, rng)
+    data = (level_i + 1j * level_q) / signals.constellation_rms(order)
+    size = 0.25 if order == QAM256 else 1.0
+    offset = complex(*(size * rng.uniform(-0.05, 0.05, 2)))
+    impairments = signals.Impairments(gain_imbalance=size * rng.uniform(-0.05, 0.05),
+                                      quadrature_error=size * rng.uniform(-3, 3),
+                                      offset=offset, snr=snr)
+    gain_i, gain_q, half = impairments.gains()
+    mixed = (gain_i * np.cos(half) * data.real + gain_q * np.sin(half) * data.imag
+             + 1j * (gain_i * np.sin(half) * data.real + gain_q * np.cos(half) * data.imag) + offset)
+    sigma = 10 ** (-snr / 20) / math.sqrt(2)
+    noisy = mixed + sigma * (rng.standard_normal(FITTER_SYMBOLS) + 1j * rng.standard_normal(FITTER_SYMBOLS))
+    noisy *= signals.constellation_rms(order) * (1 << scale)
+    symbols = [(int(round(value.real)), int(round(value.imag))) for value in noisy]
+    levels = fitter.reference_levels(order, scale, symbols, make_cases.analyzer.level_slicer)
+    reported = fitter.decode(fitter.results(fitter.fit_levels(symbols, levels)))
+    truth = impairments.truth()
+    sent = math.sqrt(np.mean(np.abs(data) ** 2))
+    truth['offset_i'] /= sent
+    truth['offset_q'] /= sent
+    return truth, reported
+
+
+def check_fitter():
+    results = []
+    rng = np.random.default_rng(2024)
+    for order in range(4):
+        for snr in (30.0, 40.0):
+            failures = []
+            for _ in range(FITTER_SETS):
+                truth, reported = fitter_set(order, snr, rng)
+                spread = truth['evm'] / math.sqrt(FITTER_SYMBOLS)
+                if abs(reported['evm'] - truth['evm']) > FITTER_EVM_RELATIVE * truth['evm'] + FITTER_FLOOR:
+                    failures.append('evm %.5f against %.5f' % (reported['evm'], truth['evm']))
+                limits = {'offset_i': 3, 'offset_q': 3, 'gain_imbalance': 5, 'quadrature_error': 5}
+                for name, factor in limits.items():
+                    if abs(reported[name] - truth[name]) > factor * spread + FITTER_FLOOR:
+                        failures.append('%s %+.5f against %+.5f' % (name, reported[name], truth[name]))
+            results.append(('fitter_order_%d_%d_db' % (order, snr), failures))
+    return results
+
+
+def check_case(case, taps=17):
+    measurement = make_cases.run(case, taps)
+    failures = bounds(case.impairments.truth(), measurement.values, len(measurement.symbols))
+    if measurement.clipped:
+        failures.append('%d samples clipped' % measurement.clipped)
+    return failures, measurement
+
+
+def check_counts():
+    results = []
+    workload = next(case for case in make_cases.CASES if case.name == 'workload')
+    for taps, expected in EXPECTED_COUNT.items():
+        failures, measurement = check_case(workload, taps)
+        count = len(measurement.symbols)
+        if count != expected:
+            failures.append('%d symbols stored, expected %d' % (count, expected))
+        results.append(('count_taps_%d' % taps, failures))
+    return results
+
+
+def check_phases():
+    results = []
+    for step in range(13):
+        phase = 7.5 * step
+        case = Case('phase', QAM256, 100 + step, snr=40.0, carrier_phase=phase, timing_offset=0.15)
+        failures, _ = check_case(case)
+        results.append(('phase_%.1f' % phase, failures))
+    return results
+
+
+def check_offsets():
+    case = next(case for case in make_cases.CASES if case.name == 'qam256_offsets')
+    failures, measurement = check_case(case)
+    registers = measurement.registers
+    frequency = registers[make_cases.analyzer.CARRIER_FREQ_EST]
+    if frequency & 0x80000000:
+        frequency -= 1 << 32
+    cycles = frequency / 2 ** 32
+    target = case.impairments.carrier_offset
+    if abs(cycles - target) > CARRIER_OFFSET_TOLERANCE * target:
+        failures.append('carrier estimate %.3e cycles per symbol, expected %.3e' % (cycles, target))
+    rate = registers[make_cases.analyzer.TIMING_STEP_EST] / 2 ** 28
+    expected = case.impairments.samples_per_symbol
+    if abs(rate - expected) > RATE_TOLERANCE * expected:
+        failures.append('timing estimate %.5f samples per symbol, expected %.5f' % (rate, expected))
+    return [('offsets_r1', failures)]
+
+
+def main():
+    results = check_fitter()
+    for case in make_cases.CASES:
+        failures, _ = check_case(case)
+        results.append(('bounds_' + case.name, failures))
+    results += check_counts()
+    results += check_phases()
+    results += check_offsets()
+
+    passed = 0
+    for name, failures in results:
+        if failures:
+            print('FAIL %-24s %s' % (name, '; '.join(failures)))
+        else:
+            print('pass %s' % name)
+            passed += 1
+    failed = len(results) - passed
+    print('%d passed, %d failed' % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

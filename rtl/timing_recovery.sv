@@ -1,0 +1,389 @@
+module timing_recovery #(
+  parameter int TAPS = 17
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               clear,
+
+  input  logic [31:0]        config_timing_step,
+  input  logic [31:0]        config_timing_gain,
+
+  input  logic               symbol_valid,
+  input  logic signed [15:0] symbol_i,
+  input  logic signed [15:0] symbol_q,
+  input  logic signed [15:0] symbol_mid_i,
+  input  logic signed [15:0] symbol_mid_q,
+  input  logic               symbol_whole,
+  input  logic [1:0]         symbol_pass,
+  input  logic [9:0]         symbol_index,
+
+  input  logic               step_request,
+  input  logic               step_ended,
+  input  logic [1:0]         step_pass,
+  input  logic               step_seam,
+  output logic               step_valid,
+  output logic [31:0]        step_value,
+  output logic [40:0]        pass_phase,
+
+  output logic [31:0]        timing_step_estimate
+);
+
+  localparam int CENTRE = (TAPS - 1) / 2;
+  localparam bit ON_NEWEST = (CENTRE % 2) == 1;
+  localparam int ON_CENTRE = ON_NEWEST ? CENTRE : CENTRE + 1;
+  localparam int LAG = (ON_CENTRE - 1) / 2;
+  localparam int DELAY = LAG + 7;
+  localparam int DEPTH = 8;
+  localparam int ENTRY = 45;
+  localparam logic [31:0] STEP_MIN = 32'd6 << 28;
+  localparam logic [31:0] STEP_MAX = 32'd12 << 28;
+
+  // gardner detector
+  logic [9:1]         gardner_stage;
+  logic signed [15:0] previous_i;
+  logic signed [15:0] previous_q;
+  logic signed [15:0] previous_mid_i;
+  logic signed [15:0] previous_mid_q;
+  logic               previous_whole;
+  logic signed [15:0] centre_i;
+  logic signed [15:0] centre_q_next;
+
+  assign centre_i = ON_NEWEST ? symbol_mid_i : previous_mid_i;
+  assign centre_q_next = ON_NEWEST ? symbol_mid_q : previous_mid_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gardner_stage <= '0;
+      previous_i <= '0;
+      previous_q <= '0;
+      previous_mid_i <= '0;
+      previous_mid_q <= '0;
+      previous_whole <= 1'b0;
+    end else if (clear) begin
+      gardner_stage <= '0;
+      previous_i <= '0;
+      previous_q <= '0;
+      previous_mid_i <= '0;
+      previous_mid_q <= '0;
+      previous_whole <= 1'b0;
+    end else begin
+      gardner_stage <= {gardner_stage[8:1], symbol_valid};
+      if (symbol_valid) begin
+        previous_i <= symbol_i;
+        previous_q <= symbol_q;
+        previous_mid_i <= symbol_mid_i;
+        previous_mid_q <= symbol_mid_q;
+        previous_whole <= symbol_whole;
+      end
+    end
+  end
+
+  // One 17 x 11 bit multiplier serves the detector. Each 16-bit centre sample is split into a signed
+  // upper 6 bits and an unsigned lower 10 bits, so the two Gardner products take four steps and the
+  // landing product a fifth.
+  logic signed [16:0] operand_a;
+  logic signed [10:0] operand_b;
+  logic signed [27:0] product;
+  logic signed [16:0] difference_q;
+  logic signed [15:0] centre_q;
+  logic [9:0]         centre_i_low;
+  logic               error_valid;
+  logic [1:0]         error_pass;
+  logic [9:0]         landing;
+  logic signed [23:0] sum_high;
+  logic signed [28:0] sum_low;
+  logic signed [33:0] error_sum;
+  logic signed [19:0] error_scaled;
+  logic signed [15:0] error_next;
+  logic signed [15:0] error;
+  logic               push_valid;
+  logic [1:0]         push_pass;
+
+  assign error_scaled = 20'(error_sum >>> 14);
+
+  always_comb begin
+    if (error_scaled > 20'sd32767) begin
+      error_next = 16'sd32767;
+    end else if (error_scaled < -20'sd32768) begin
+      error_next = -16'sd32768;
+    end else begin
+      error_next = error_scaled[15:0];
+    end
+    if (!error_valid) begin
+      error_next = '0;
+    end
+  end
+
+  // pipeline data below carries no reset, the stage bits do
+  always_ff @(posedge clk) begin
+    product <= operand_a * operand_b;
+    if (symbol_valid) begin
+      operand_a <= 17'(previous_i) - 17'(symbol_i);
+      operand_b <= 11'($signed(centre_i[15:10]));
+      difference_q <= 17'(previous_q) - 17'(symbol_q);
+      centre_q <= centre_q_next;
+      centre_i_low <= centre_i[9:0];
+      error_valid <= symbol_whole && previous_whole;
+      error_pass <= symbol_pass;
+      landing <= symbol_index + 10'(DELAY);
+    end
+    if (gardner_stage[1]) begin
+      operand_b <= $signed({1'b0, centre_i_low});
+    end
+    if (gardner_stage[2]) begin
+      operand_a <= difference_q;
+      operand_b <= 11'($signed(centre_q[15:10]));
+      sum_high <= 24'(product);
+    end
+    if (gardner_stage[3]) begin
+      operand_b <= $signed({1'b0, centre_q[9:0]});
+      sum_low <= 29'(product);
+    end
+    if (gardner_stage[4]) begin
+      sum_high <= sum_high + 24'(product);
+    end
+    if (gardner_stage[5]) begin
+      sum_low <= sum_low + 29'(product);
+    end
+    if (gardner_stage[6]) begin
+      error_sum <= (34'(sum_high) <<< 10) + 34'(sum_low);
+    end
+    if (gardner_stage[7]) begin
+      error <= error_next;
+      push_valid <= error_valid;
+      push_pass <= error_pass;
+      operand_a <= 17'(error_next);
+      operand_b <= $signed({1'b0, landing});
+    end
+  end
+
+  // corrections wait here until the nco reaches pair index + DELAY
+  logic [ENTRY-1:0] fifo [DEPTH];
+  logic [2:0]       fifo_write;
+  logic [2:0]       fifo_read;
+  logic [3:0]       fifo_count;
+  logic             fifo_push;
+  logic             fifo_pop;
+  logic [4:0]       pair_count;
+  logic [ENTRY-1:0] head;
+
+  // entries that can no longer land after the last pair of pass 4 are dropped
+  assign fifo_push = gardner_stage[9] && (fifo_count != 4'(DEPTH) || fifo_pop);
+  assign fifo_pop = step_request && pair_count >= 5'(DELAY);
+  assign head = fifo[fifo_read];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+      pair_count <= '0;
+    end else if (clear) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+      pair_count <= '0;
+    end else begin
+      if (fifo_push) begin
+        fifo_write <= fifo_write + 3'd1;
+      end
+      if (fifo_pop) begin
+        fifo_read <= fifo_read + 3'd1;
+      end
+      fifo_count <= fifo_count + 4'(fifo_push) - 4'(fifo_pop);
+      if (step_request && pair_count < 5'(DELAY)) begin
+        pair_count <= pair_count + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_push) begin
+      fifo[fifo_write] <= {push_valid, push_pass, error, product[25:0]};
+    end
+  end
+
+  // The loop filter result for the head entry is prepared over five cycles before its landing pair
+  // is requested, so the request only selects it. The head and the frequency word change only at a
+  // pop or at a push into an empty queue, and requests are at least six cycles apart.
+  logic [3:0]         head_shift_proportional;
+  logic [3:0]         head_shift_integral;
+  logic               proportional_enable;
+  logic               integral_enable;
+  logic signed [15:0] head_error;
+  logic signed [25:0] head_product;
+
+  assign head_error = head[41:26];
+  assign head_product = head[25:0];
+  assign head_shift_proportional = head[43:42] == 2'd0 ? config_timing_gain[3:0] : config_timing_gain[7:4];
+  assign head_shift_integral = head[43:42] == 2'd0 ? config_timing_gain[11:8] : config_timing_gain[15:12];
+  assign proportional_enable = config_timing_gain[16];
+  assign integral_enable = config_timing_gain[17];
+
+  logic               landing_valid;
+  logic [1:0]         landing_pass;
+  logic signed [31:0] landing_delta;
+  logic signed [39:0] landing_proportional;
+  logic signed [43:0] landing_phase;
+  logic signed [33:0] frequency_sum;
+  logic [31:0]        frequency_candidate;
+  logic [32:0]        step_low;
+  logic [31:0]        step_candidate;
+  logic signed [8:0]  step_high;
+  logic [31:0]        frequency;
+  logic [31:0]        frequency_clamped;
+
+  assign step_high = 9'($signed(landing_proportional[39:32])) + 9'(step_low[32]);
+
+  always_ff @(posedge clk) begin
+    landing_valid <= head[44] && fifo_count != 4'd0;
+    landing_pass <= head[43:42];
+    landing_delta <= integral_enable ? 32'(head_error) <<< head_shift_integral : '0;
+    landing_proportional <= proportional_enable ? 40'(head_error) <<< (5'(head_shift_proportional) + 5'd8) : '0;
+    landing_phase <= integral_enable ? 44'(head_product) <<< head_shift_integral : '0;
+
+    frequency_sum <= $signed({2'b0, frequency}) + 34'(landing_delta);
+
+    if (!integral_enable) begin
+      frequency_candidate <= frequency;
+    end else if (frequency_sum < $signed({2'b0, STEP_MIN})) begin
+      frequency_candidate <= STEP_MIN;
+    end else if (frequency_sum > $signed({2'b0, STEP_MAX})) begin
+      frequency_candidate <= STEP_MAX;
+    end else begin
+      frequency_candidate <= frequency_sum[31:0];
+    end
+
+    step_low <= {1'b0, frequency_candidate} + {1'b0, landing_proportional[31:0]};
+
+    if (step_high < 0 || (step_high == 0 && step_low[31:0] < STEP_MIN)) begin
+      step_candidate <= STEP_MIN;
+    end else if (step_high > 0 || step_low[31:0] > STEP_MAX) begin
+      step_candidate <= STEP_MAX;
+    end else begin
+      step_candidate <= step_low[31:0];
+    end
+  end
+
+  always_comb begin
+    frequency_clamped = frequency;
+    if (frequency < STEP_MIN) begin
+      frequency_clamped = STEP_MIN;
+    end
+    if (frequency > STEP_MAX) begin
+      frequency_clamped = STEP_MAX;
+    end
+  end
+
+  // settling of the prepared result, checked at every landing
+  logic [2:0] settled;
+  logic       apply;
+
+  assign apply = fifo_pop && landing_valid && landing_pass == step_pass;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= '0;
+    end else if (clear || fifo_pop || (fifo_push && fifo_count == 4'd0)) begin
+      settled <= '0;
+    end else if (settled != 3'd7) begin
+      settled <= settled + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear && fifo_pop) begin
+      assert (fifo_count != 4'd0);
+    end
+    if (rst_n && !clear && apply) begin
+      assert (settled >= 3'd5);
+    end
+    if (rst_n && !clear && gardner_stage[9] && !fifo_push) begin
+      assert (step_ended);
+    end
+  end
+
+  // step, frequency word and phase at the landing pair; the phase is added in two 22-bit halves
+  logic [21:0]        phase_low;
+  logic signed [21:0] phase_high;
+  logic signed [23:0] phase_low_sum;
+  logic signed [1:0]  phase_carry;
+  logic               phase_pending;
+  logic signed [43:0] normalized;
+
+  assign phase_low_sum = $signed({2'b0, phase_low}) + $signed({2'b0, landing_proportional[21:0]})
+                         - $signed({2'b0, landing_phase[21:0]});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frequency <= '0;
+      phase_low <= '0;
+      phase_high <= '0;
+      phase_carry <= '0;
+      phase_pending <= 1'b0;
+      step_valid <= 1'b0;
+    end else if (clear) begin
+      frequency <= config_timing_step;
+      phase_low <= '0;
+      phase_high <= '0;
+      phase_carry <= '0;
+      phase_pending <= 1'b0;
+      step_valid <= 1'b0;
+    end else begin
+      step_valid <= step_request;
+      phase_pending <= apply;
+      if (apply) begin
+        frequency <= frequency_candidate;
+        phase_low <= phase_low_sum[21:0];
+        phase_carry <= phase_low_sum[23:22];
+      end
+      if (phase_pending) begin
+        phase_high <= phase_high + 22'($signed(landing_proportional[39:22])) - landing_phase[43:22] + 22'(phase_carry);
+      end
+      if (step_request && step_seam) begin
+        phase_low <= normalized[21:0];
+        phase_high <= normalized[43:22];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_request) begin
+      step_value <= apply ? step_candidate : frequency_clamped;
+    end
+  end
+
+  // phase for sample 0 of the next pass, folded into one step of the frequency word
+  logic [22:0]        plus_low;
+  logic [22:0]        minus_low;
+  logic signed [21:0] plus_high;
+  logic signed [21:0] minus_high;
+  logic signed [43:0] phase_plus;
+  logic signed [43:0] phase_minus;
+
+  always_ff @(posedge clk) begin
+    plus_low <= {1'b0, phase_low} + {1'b0, frequency[21:0]};
+    minus_low <= {1'b0, phase_low} - {1'b0, frequency[21:0]};
+  end
+
+  assign plus_high = phase_high + 22'(frequency[31:22]) + 22'(plus_low[22]);
+  assign minus_high = phase_high - 22'(frequency[31:22]) - 22'(minus_low[22]);
+  assign phase_plus = {plus_high, plus_low[21:0]};
+  assign phase_minus = {minus_high, minus_low[21:0]};
+
+  always_comb begin
+    normalized = {phase_high, phase_low};
+    if (phase_high < 0) begin
+      normalized = phase_plus;
+    end else if (minus_high >= 0) begin
+      normalized = phase_minus;
+    end
+    if (normalized < 0) begin
+      normalized = '0;
+    end
+  end
+
+  assign pass_phase = normalized[40:0];
+  assign timing_step_estimate = frequency;
+
+endmodule

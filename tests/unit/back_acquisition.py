@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+# carrier acquisition over every start phase of a quarter turn, at the accepted carrier offsets
+import multiprocessing
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, 'model'))
+
+import back  # noqa: E402
+
+RECORD_SYMBOLS = 512
+PARTIAL = 5
+OFFSETS = (-1e-4, 0.0, 1e-4)
+# order, start phase step in degrees, noise rms relative to the constellation rms, EVM limit
+ORDERS = [
+    (3, 1.0, 0.01, 0.015),
+    (2, 3.0, 0.02, 0.03),
+    (1, 3.0, 0.03, 0.045),
+    (0, 3.0, 0.05, 0.075),
+]
+
+
+def record(order, scale, phase, offset, noise, seed):
+    rng = np.random.default_rng(seed)
+    levels = back.levels_of(order)
+    level_i = 2 * rng.integers(0, levels, RECORD_SYMBOLS) - (levels - 1)
+    level_q = 2 * rng.integers(0, levels, RECORD_SYMBOLS) - (levels - 1)
+    points = (level_i + 1j * level_q) * (1 << scale)
+    rms = np.sqrt(np.mean(np.abs(points) ** 2))
+    signal = points + noise * rms / np.sqrt(2) * (rng.standard_normal(RECORD_SYMBOLS)
+                                                  + 1j * rng.standard_normal(RECORD_SYMBOLS))
+    signal = signal * np.exp(1j * (np.radians(phase) + 2 * np.pi * offset * np.arange(RECORD_SYMBOLS)))
+    values_i = np.clip(np.round(signal.real), -32768, 32767).astype(int)
+    values_q = np.clip(np.round(signal.imag), -32768, 32767).astype(int)
+    return values_i, values_q, points
+
+
+def measure(arguments):
+    order, phase, offset, noise, seed = arguments
+    settings = back.defaults(order)
+    values_i, values_q, points = record(order, settings['slicer_scale'], phase, offset, noise, seed)
+    model = back.Back(settings['mode'], settings['slicer_scale'], settings['carrier_freq'],
+                      settings['carrier_gain'], settings['eq_step'])
+    symbols = []
+    for pass_number in range(4):
+        for index in range(RECORD_SYMBOLS):
+            whole = int(PARTIAL <= index < RECORD_SYMBOLS - PARTIAL)
+            symbols.append((int(values_i[index]), int(values_q[index]), int(index == 0),
+                            int(index == RECORD_SYMBOLS - 1), whole, pass_number))
+    outputs = model.run(symbols)
+    stored = [(index % RECORD_SYMBOLS, output) for index, output in enumerate(outputs) if output[2]]
+    received = np.array([output[0] + 1j * output[1] for _, output in stored])
+    reference = points[np.array([index - back.CENTRE_TAP for index, _ in stored])]
+    # the loop may settle on any quarter turn of the constellation
+    evm = min(np.sqrt(np.mean(np.abs(received - reference * 1j ** turn) ** 2) / np.mean(np.abs(reference) ** 2))
+              for turn in range(4))
+    return order, phase, offset, evm
+
+
+def main():
+    jobs = []
+    seed = 0
+    for order, phase_step, noise, limit in ORDERS:
+        for phase in np.arange(0.0, 90.0, phase_step):
+            for offset in OFFSETS:
+                jobs.append((order, float(phase), offset, noise, seed))
+                seed += 1
+    with multiprocessing.Pool(4) as pool:
+        results = pool.map(measure, jobs)
+    failed = 0
+    for order, phase_step, noise, limit in ORDERS:
+        evms = [evm for result_order, _, _, evm in results if result_order == order]
+        misses = [(phase, offset, evm) for result_order, phase, offset, evm in results
+                  if result_order == order and evm > limit]
+        print('order %d: %d starts, EVM median %.4f, worst %.4f, limit %.4f, %d over the limit'
+              % (order, len(evms), np.median(evms), max(evms), limit, len(misses)))
+        for phase, offset, evm in misses:
+            print('  start %.1f degrees, offset %.0e: EVM %.4f' % (phase, offset, evm))
+        failed += len(misses)
+    if failed:
+        print('FAIL acquisition')
+        sys.exit(1)
+    print('PASS acquisition')
+
+
+if __name__ == '__main__':
+    main()
