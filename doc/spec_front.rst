@@ -172,41 +172,59 @@ and the output is evaluated by Horner's rule with a floor after each product:
 * a2 = floor(a1 mu / 2^12) + c1
 * y = floor(a2 mu / 2^12) + c0
 
-The branch sums take two pipeline stages. Jobs then alternate between two
-lanes, each with one 17 x 13 bit multiplier. A lane evaluates I on even steps
-and Q on odd steps, with the product and the following add in separate stages:
+Strobes alternate between two lanes. A lane evaluates I on even steps and Q
+on odd steps. Its multiplier operand and ``mu`` are registers, and the 17 x 12
+bit product is formed as two 17 x 6 bit partial products, on the upper and the
+lower six bits of ``mu``, which the add stage sums with the branch coefficient.
+The product and the add are in separate stages:
 
 .. list-table::
    :header-rows: 1
 
-   * - lane step
-     - multiplier
-     - adder
-   * - 0
-     - c3(I) mu
+   * - cycle after the strobe
+     - operand register loaded with
+     - partial products of
+     - add stage
+   * - 0 (strobe)
+     - c3(I)
+     -
      -
    * - 1
+     - c3(Q)
+     - c3(I) mu
+     -
+   * - 2
+     - a1(I)
      - c3(Q) mu
      - a1(I)
-   * - 2
+   * - 3
+     - a1(Q)
      - a1(I) mu
      - a1(Q)
-   * - 3
+   * - 4
+     - a2(I)
      - a1(Q) mu
      - a2(I)
-   * - 4
+   * - 5
+     - a2(Q)
      - a2(I) mu
      - a2(Q)
-   * - 5
+   * - 6
+     -
      - a2(Q) mu
      - y(I)
-   * - 6
+   * - 7
+     -
      -
      - y(Q), written into the queue
 
-Strobes are at least three samples apart and samples arrive at most one per
-cycle, so a lane always finishes before its next job. An interpolated sample
-is in the queue nine cycles after its window is complete.
+c3(I) is formed at the strobe from the window and the arriving sample. One
+cycle later the four-sample window holds exactly the strobe's samples, and
+c3(Q), c2, c1 and x0 of both rails are taken from it. The addends then shift
+through the lane in their order of use, so the add stage has no operand
+select. Strobes are at least three samples apart, so a lane's next strobe is
+at least six cycles after its last one and starts while the lane finishes.
+An interpolated sample is in the queue eight cycles after its strobe.
 
 Timing NCO
 ~~~~~~~~~~
@@ -231,25 +249,37 @@ of pass 4 it stops, and the interpolator appends ``LAG`` zero pairs, marked as
 filler, so that the filter can emit the last symbols of the measurement.
 
 The step request for pair m is raised in the cycle after the mid-symbol strobe
-of pair m - 1 fires. The step arrives three cycles later, and the next
-mid-symbol strobe is at least six cycles after that firing.
+of pair m - 1 fires, and the position moves to P(m) in the same cycle. The step
+arrives one cycle later and stays on its port until the next request. The
+mid-symbol position and the next on-time position are then added in two
+cycles, fraction first and integer part second, so they are ready four cycles
+after the firing. The next mid-symbol strobe fires at least six cycles after
+it, because mid-symbol strobes are at least six samples apart.
 
 Output queue and read hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The queue holds six interpolated samples. At the last cycle of every
-eight-cycle slot, a pair leaves the queue for the filter if the queue holds at
-least two entries. Otherwise the whole slot is skipped and nothing after the
-queue advances.
+The queue holds six interpolated samples of 30 bits (I, Q, the whole flag and
+the pair's last flag). At the last cycle of every eight-cycle slot, a pair
+leaves the queue for the filter if the queue holds at least two entries.
+Otherwise the whole slot is skipped and nothing after the queue advances. The
+pair index and pass are counted at the release from the previous pair's last
+flag, and every pair after the last pair of pass 4 is filler.
 
-``sample_hold`` is registered and rises when the queue entries, the jobs in
-the interpolator pipeline and a strobe firing in the current cycle number five
-or more. The reads already issued when the hold takes effect cover at most six
-samples, which carry at most two strobes, so the queue can never overflow.
-The plan's four entries do not suffice for this rule, because the nine-cycle
-pipeline holds two to three jobs at the nominal rate, and counting them
-against four entries stalls the reads in about one slot in three. In the unit
-tests the queue holds at most four entries.
+``sample_hold`` is registered and rises when the queue entries, the strobes
+in the interpolator pipeline and a strobe firing in the current cycle number
+five or more. The reads already issued when the hold takes effect cover at
+most five samples, which carry at most two strobes, so the queue can never
+overflow.
+
+The architecture plan gives the queue four entries. Six are kept because the
+hold counts every strobe in flight as an occupied entry. At the nominal rate a
+strobe fires every four cycles, so two strobes are always in the eight-cycle
+pipeline while two or three entries wait for the slot boundary. With four or
+five entries the hold then rises in most slots, and four passes at exactly
+eight samples per symbol take 24,587 cycles in the unit test, against the
+limit of 16,500. In the unit tests the six-entry queue holds at most four
+entries.
 
 Matched filter
 --------------
@@ -312,17 +342,18 @@ coefficient 2u + (c mod 2):
    * - stage
      - work
    * - 1
-     - select the two taps of the step and pre-add them (15 bits)
+     - select the two taps and the coefficient of the step, pre-add the taps (15 bits)
    * - 2
-     - multiply by the coefficient (31-bit product)
+     - two partial products, pre-sum times the signed upper and the unsigned lower coefficient byte
    * - 3
-     - register the product
-   * - 4
-     - accumulate the two products of one output per multiplier
-   * - 5 to 7
-     - adder tree over the multipliers
-   * - 8
-     - add 2^12, shift right by 13, saturate to 16 bits
+     - accumulate both partial products of the two steps of one output per multiplier (32 bits)
+   * - 4 to 6
+     - adder tree over the multipliers, with 2^12 for rounding in a free leaf
+   * - 7
+     - shift right by 13, saturate to 16 bits
+
+Each multiplier counts the slot steps with its own counter, so that the
+operand select of all multipliers does not hang on one register.
 
 The on-time I output of a slot is ready in slot step 7, the mid-symbol Q output
 in step 13, that is step 5 of the next slot. The symbol is published on the
@@ -343,17 +374,25 @@ between them, the error is
 
 * e(k) = saturate16(floor(((yI(k-1) - yI(k)) mI + (yQ(k-1) - yQ(k)) mQ) / 2^14))
 
-which is positive when the strobes are early. The two products and the sum
-take separate stages on the unit's one 17 x 16 bit multiplier. The error
-updates the loop only when symbols k - 1 and k are both whole.
+which is positive when the strobes are early. The unit has one 16 x 11 bit
+multiplier. Each 17-bit difference is split into its signed upper 7 bits and
+unsigned lower 10 bits, so the two Gardner products take four multiplier
+cycles, and the upper and lower partial sums are joined in a further stage.
+The error updates the loop only when symbols k - 1 and k are both whole.
 
 Each error is queued with its pass and the product (m(k) + D) e(k), formed on
-the same multiplier, where m(k) is the index of symbol k in its pass. The
-correction lands on the NCO at pair k + D, counted from the clear, with
-D = LAG + 7 (11 at 17 taps). A correction whose landing pair lies in another
-pass than symbol k is dropped, so the last corrections of a pass never reach
-the next. The correction queue has eight entries and held at most six in the
-unit tests. Entries produced after the last pair of pass 4 are dropped.
+the same multiplier in a fifth cycle, where m(k) is the index of symbol k in
+its pass. The correction lands on the NCO at pair k + D, counted from the
+clear, with D = LAG + 7 (11 at 17 taps). A correction whose landing pair lies
+in another pass than symbol k is dropped, so the last corrections of a pass
+never reach the next. Entries produced after the last pair of pass 4 are
+dropped.
+
+The correction queue has six entries. Symbol k is filtered only after pair
+k + LAG has left the interpolator, and pair k + LAG + 1 is requested as soon as
+that pair's mid-symbol strobe fires. When symbol k is queued, at least
+k + LAG + 2 pairs have therefore been requested and D - LAG - 1 = 6 entries at
+most are waiting, whatever the filter length. The unit tests reach six.
 
 At the landing pair, with shifts p and i of the pair's pass,
 
@@ -362,8 +401,20 @@ At the landing pair, with shifts p and i of the pair's pass,
 * phase = phase + e 2^(p + 8) - (m + D) e 2^i
 
 where clamp limits a value to 6.0 to 12.0 samples and the phase is a signed
-44-bit value. Pairs without a correction use T = F. F starts from TIMING_STEP
-at the clear and carries over between passes. TIMING_STEP_EST is F.
+44-bit value. Pairs without a correction use T = clamp(F). F starts from
+TIMING_STEP at the clear and carries over between passes. TIMING_STEP_EST is F.
+
+The new F and T of the queue head are prepared before its landing pair is
+requested. The head is copied into a register, shifted for its pass, and one
+register then holds e 2^i, the sum with F and its clamp in turn, before
+F + e 2^(p + 8) is added. The head and F change only at a pop or at a push
+into an empty queue, the result is ready five cycles after such a change, and
+requests are at least six cycles apart. An assertion checks this at every
+landing. The request then only clamps and selects the step, which is on
+``step_value`` one cycle later. The phase is updated in two 22-bit halves, the
+lower one at the landing and the upper one in the next cycle. The folded phase
+below is formed from registered half sums and is valid from the second cycle
+after the landing, at least four cycles before the seam takes it.
 
 Pass seams
 ----------
@@ -403,10 +454,10 @@ Interface between the units
      - pulse for every pair, its pass, and the first pair of a pass
    * - ``step_valid``, ``step_value[31:0]``
      - timing recovery, interpolator
-     - step of the requested pair, three cycles after the request
+     - step of the requested pair, one cycle after the request, held until the next request
    * - ``pass_phase[40:0]``
      - timing recovery, interpolator
-     - folded phase, taken one cycle after the last pair of a pass
+     - folded phase, taken in the cycle after the mid-symbol strobe of the last pair of a pass
    * - ``step_ended``
      - interpolator, timing recovery
      - the last pair of pass 4 has been produced
@@ -420,12 +471,12 @@ Interface between the units
 ``clear`` returns every unit to its reset state in one cycle. Pipeline data
 registers carry no reset or clear, and their valid bits do.
 
-Cell counts
------------
+Cell counts and timing
+----------------------
 
-Each unit was synthesized alone with Yosys (``synth -booth``), mapped to the
-slow-corner library and counted. The figures are first estimates without
-placement.
+Each unit was synthesized alone with Yosys (``synth -booth``, ``abc -D 8510``),
+mapped to the slow-corner library and counted. The figures are estimates
+without placement.
 
 .. list-table::
    :header-rows: 1
@@ -437,37 +488,60 @@ placement.
      - multipliers
    * - ``farrow_interpolator``
      - 2,500
-     - 7,327
-     - 1,125
-     - 2 (17 x 13)
+     - 6,756
+     - 863
+     - 2 (17 x 12, each as two 17 x 6 partial products)
    * - ``matched_filter`` (17 taps)
      - 5,500
-     - 10,434
-     - 1,406
-     - 5 (15 x 16)
+     - 12,102
+     - 1,506
+     - 5 (15 x 16, each as 15 x 8 and 15 x 9 partial products)
    * - ``timing_recovery``
      - 1,500
-     - 6,231
-     - 978
-     - 1 (17 x 16)
+     - 5,769
+     - 901
+     - 1 (16 x 11)
 
-A 16 x 16 bit multiplier alone maps to 1,086 cells with Booth recoding and
-1,700 without, against the 600 that the architecture plan assumed, so the
-planned size of the block must be corrected.
+The multipliers take most of the cells. A 16 x 16 bit multiplier alone maps to
+1,086 cells with Booth recoding and 1,700 without, against the 600 that the
+architecture plan assumed, so the planned size of the block must be
+corrected.
 
-Static timing of the same netlists at the slow corner, before placement and
-without buffering, gives a worst slack of -4.6 ns in the interpolator (lane
-operand select and multiplier), -3.9 ns in the filter (operand select and
-pre-add, driven by the slot step counter without buffering) and -8.3 ns in the
-timing recovery (correction queue read, gain shift and frequency sum in one
-stage). A registered 16 x 16 bit multiplier alone arrives at 8.4 ns, 0.3 ns
-beyond the period less the uncertainty. These figures are unplaced estimates.
+Every multiplier has its operands registered directly before it and its
+product registered directly after it, with at most 17 x 11 bits in one
+product. Wider adders, shifts and selects have stages of their own. Static
+timing at the slow corner of netlists mapped with ``abc -D 4000``, without
+wires, buffering or uncertainty, gives these arrival times at 8.51 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - multiplier stage
+     - slowest other path
+   * - ``farrow_interpolator``
+     - 7.6 ns
+     - 5.9 ns (window to lane addend)
+   * - ``matched_filter``
+     - 8.1 ns
+     - 6.7 ns (partial products into the accumulator)
+   * - ``timing_recovery``
+     - 8.1 ns
+     - 6.5 ns (phase carry into the upper half)
+
+A registered 16 x 12 bit multiplier alone arrives at 7.9 ns in the same setup,
+mostly through unbuffered fanout of its operand registers and a ripple carry
+adder. Mapped as in the flow, with buffering and sizing, the slowest path of
+each unit arrives at 5.5 ns, 5.9 ns and 6.5 ns. The enables that
+``pair_valid`` and ``step_request`` drive across unit boundaries reach several
+hundred flops and are left to clock gating and buffering in the flow.
 
 Verification
 ------------
 
-``tests/unit/run_front.sh`` builds the three units with a behavioural capture
-read of four-cycle latency that obeys ``sample_hold``, and runs every case in
+``tests/unit/run_front.sh`` builds the three units, with their assertions, and
+a behavioural capture read of four-cycle latency that obeys ``sample_hold``,
+and runs every case in
 ``tests/cases/unit_front``. ``tests/unit/make_unit_front.py`` writes the cases
 from the model. Each case runs four passes back to back and compares every
 published symbol, its flags and TIMING_STEP_EST.
@@ -480,7 +554,7 @@ published symbol, its flags and TIMING_STEP_EST.
      - what it covers
    * - ``exact_eighth``
      - 64-QAM, 8.00 samples per symbol, no offset
-     - throughput: last symbol 16,443 cycles after the first read
+     - throughput: last symbol 16,435 cycles after the first read
    * - ``nominal``
      - QPSK, 8.00, offset 0.3 symbols
      - acquisition and pass seams

@@ -130,7 +130,8 @@ Runs
    ``phase_start``   Measures ``phase_start`` with a random ``sym_tready``.
    ``backpressure``  Holds ``sym_tready`` low through a measurement and expects its DONE and results. A new
                      capture is armed and completed while STREAMING. The next measurement must wait in front of
-                     pass 4 until the stream is released and must count the wait in PASS_CYCLES. After
+                     pass 4 while the stream is held, also after a quarter of it has been sent, and must count
+                     the wait in PASS_CYCLES. After
                      STREAM_ENABLE is cleared, pass 4 still waits for the previous stream, and a measurement with
                      the stream disabled sends nothing and does not wait.
    ``phases``        Lets pass 4 wait for a stream released one ``clk_core`` cycle later in each of four
@@ -152,7 +153,7 @@ Runs
                      false trigger), ``rst_core_n`` during a capture followed by a new one that must be stored from
                      sample 0, TRIGGER written at once after ARM, ``rst_axi_n`` at once after ARM, a trigger on the
                      fourth sample after ARM with FILL read during the capture, DISARM swept over the end of a
-                     capture, and DISARM of an armed capture.
+                     capture, a trigger with a four-bit tag mask, and DISARM of an armed capture.
    ``axi``           Covers the register interface: ID, unmapped and unaligned addresses, partial strobes,
                      read-only registers, field widths, coefficient slots beyond the filter, a write and a read
                      of one register on one edge, address and data three cycles apart, back-to-back writes, reads
@@ -192,20 +193,20 @@ Run times
    ================  =============  ==============
    Run               Simulated      Wall time
    ================  =============  ==============
-   ``workload``      0.69 ms        0.7 s
-   ``modulation``    1.1 ms         0.9 s
-   ``offsets``       0.28 ms        0.2 s
-   ``channel``       0.56 ms        0.7 s
-   ``slow_rate``     0.29 ms        0.4 s
+   ``workload``      0.69 ms        0.8 s
+   ``modulation``    1.1 ms         1.0 s
+   ``offsets``       0.28 ms        0.3 s
+   ``channel``       0.56 ms        0.5 s
+   ``slow_rate``     0.29 ms        0.3 s
    ``phase_start``   0.28 ms        0.4 s
-   ``backpressure``  1.0 ms         1.0 s
-   ``phases``        2.0 ms         1.8 s
-   ``resets``        1.0 ms         0.9 s
-   ``reset_sweep``   1.0 ms         0.8 s
-   ``capture``       3.0 ms         4.1 s
+   ``backpressure``  1.0 ms         1.1 s
+   ``phases``        2.0 ms         3.3 s
+   ``resets``        1.0 ms         0.8 s
+   ``reset_sweep``   1.0 ms         1.7 s
+   ``capture``       3.0 ms         2.3 s
    ``axi``           0.29 ms        0.3 s
    ================  =============  ==============
 
-The twelve runs take about 12 s together. Each run has a watchdog of about
+The twelve runs take about 13 s together. Each run has a watchdog of about
 twice its simulated time, and every wait for a response, an interrupt or a
 stream has its own time-out, so a hang ends the run with ``BENCH FAIL``.

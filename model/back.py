@@ -1,14 +1,3 @@
-# Bit-exact sequence-level model of carrier_loop, lms_equalizer and symbol_slicer.
-#
-# Back(mode, slicer_scale, carrier_freq, carrier_gain, eq_step) takes the five register words
-# and holds the state of one measurement from the clear.
-#   step(symbol_i, symbol_q, first, last, whole, pass_number) takes one symbol of the symbol_* bus
-#     and returns the equalized_* word that leaves for it: (equalized_i, equalized_q, store, last, pass).
-#   run(symbols) does the same for a list of tuples and returns the list of outputs.
-#   carrier_frequency_estimate is the CARRIER_FREQ_EST register (read it after pass 4).
-# slice(order, scale, i, q) is the slicer: (decision_i, decision_q, level_i, level_q) for the
-# ORDER field and the SLICER_SCALE register. It accepts integers or numpy integer arrays.
-
 import math
 
 import numpy as np
@@ -23,7 +12,6 @@ PHASE_ONLY_SYMBOLS = 128
 # acquisition threshold on max + min / 2 of the magnitudes, in quarters of the level spacing unit
 ACQUISITION_THRESHOLD = (0, 14, 34, 82)
 DETECTOR_SHIFT = 4
-COMBINED = 0
 COUNT_BITS = 11
 
 TAPS = 8
@@ -75,6 +63,7 @@ def slice_rail(order, scale, value):
 
 
 def slice(order, scale, i, q):
+    """Decisions and level indices (decision_i, decision_q, level_i, level_q) for ORDER and SLICER_SCALE."""
     decision_i, level_i = slice_rail(order, scale_of(scale), i)
     decision_q, level_q = slice_rail(order, scale_of(scale), q)
     if np.ndim(i) == 0 and np.ndim(q) == 0:
@@ -123,6 +112,12 @@ def magnitude(value):
 
 
 class Back:
+    """Carrier loop and equalizer from one clear, for the register words of one measurement.
+
+    step() takes one symbol of the symbol bus, (i, q, first, last, whole, pass), and returns
+    the equalized word that leaves for it, (i, q, store, last, pass).
+    """
+
     def __init__(self, mode, slicer_scale, carrier_freq, carrier_gain, eq_step):
         self.order = order_of(mode)
         self.track = (mode >> 5) & 1
@@ -162,9 +157,12 @@ class Back:
         history = [0] * (TAPS - 1) if first else self.carrier_whole[:-1]
         self.carrier_whole = [whole] + history
 
-        # decisions; ring symbols add the corner of their quadrant
+        # decisions: pass 1 acquires on the ring symbols' quadrant corners alone, and pass 2
+        # adds those corners to the full decisions for its first symbols before full decisions
         _, _, level_i, level_q = slice(self.order, self.scale, rotated_i, rotated_q)
-        acquiring = pass_number == 1 and self.count <= ACQUISITION_SYMBOLS
+        ring_only = pass_number == 0
+        acquiring = ring_only or (pass_number == 1 and self.count <= ACQUISITION_SYMBOLS)
+        phase_only = ring_only and self.count <= PHASE_ONLY_SYMBOLS
         magnitude_i = magnitude(rotated_i)
         magnitude_q = magnitude(rotated_q)
         norm = max(magnitude_i, magnitude_q) + (min(magnitude_i, magnitude_q) >> 1)
@@ -172,13 +170,13 @@ class Back:
         corner = levels_of(self.order) - 1 if ring else 0
         corner_i = -corner if rotated_i < 0 else corner
         corner_q = -corner if rotated_q < 0 else corner
-        if acquiring and (not COMBINED or self.count <= PHASE_ONLY_SYMBOLS):
+        if ring_only:
             level_i = corner_i
             level_q = corner_q
         elif acquiring:
             level_i += corner_i
             level_q += corner_q
-        update = pass_number == 1 and all(self.carrier_whole)
+        update = pass_number <= 1 and all(self.carrier_whole)
 
         # phase detector, Im(y conj d); passes 3 and 4 track on the previous equalized symbol
         error = 0
@@ -198,7 +196,7 @@ class Back:
             integral_shift = self.acquisition_integral_shift
         # the integrator waits for the phase, to avoid a frequency excursion on a large start error
         frequency_step = error << integral_shift
-        if acquiring and self.count <= PHASE_ONLY_SYMBOLS:
+        if phase_only:
             frequency_step = 0
         increment += error << proportional_shift
         self.frequency = (self.frequency + frequency_step) & MASK32

@@ -351,15 +351,17 @@ module carrier_loop (
   end
 
   // loop mode of this symbol
+  logic ring_only;
   logic acquiring;
   logic phase_only;
   logic equalized_tracking;
   logic update;
 
-  assign acquiring = (pass == 2'd1) && (count <= COUNT_BITS'(ACQUISITION_SYMBOLS));
-  assign phase_only = acquiring && (count <= COUNT_BITS'(PHASE_ONLY_SYMBOLS));
+  assign ring_only = pass == 2'd0;
+  assign acquiring = ring_only || ((pass == 2'd1) && (count <= COUNT_BITS'(ACQUISITION_SYMBOLS)));
+  assign phase_only = ring_only && (count <= COUNT_BITS'(PHASE_ONLY_SYMBOLS));
   assign equalized_tracking = (pass >= 2'd2) && carrier_track;
-  assign update = (pass == 2'd1) && (&whole_history) && (!acquiring || ring);
+  assign update = (pass <= 2'd1) && (&whole_history);
 
   // equalized symbol, tracked in passes 3 and 4 by the next symbol's update
   logic               tracked_valid;
@@ -392,26 +394,35 @@ module carrier_loop (
     end
   end
 
-  // phase detector products, quadrant corners while acquiring
-  logic signed [4:0]  reference_i;
-  logic signed [4:0]  reference_q;
+  // phase detector products; pass 1 takes the ring symbols' quadrant corners alone, and the
+  // start of pass 2 adds them to the full decisions
+  logic signed [5:0]  corner_i;
+  logic signed [5:0]  corner_q;
+  logic signed [5:0]  reference_i;
+  logic signed [5:0]  reference_q;
   logic signed [11:0] sample_i;
   logic signed [11:0] sample_q;
-  logic signed [16:0] detector_product_i;
-  logic signed [16:0] detector_product_q;
+  logic signed [17:0] detector_product_i;
+  logic signed [17:0] detector_product_q;
+
+  assign corner_i = !ring ? 6'sd0 : sign_i ? -6'(outer_level) : 6'(outer_level);
+  assign corner_q = !ring ? 6'sd0 : sign_q ? -6'(outer_level) : 6'(outer_level);
 
   always_comb begin
-    reference_i = decided_i;
-    reference_q = decided_q;
+    reference_i = 6'(decided_i);
+    reference_q = 6'(decided_q);
     sample_i = detector_i;
     sample_q = detector_q;
-    if (acquiring) begin
-      reference_i = sign_i ? -outer_level : outer_level;
-      reference_q = sign_q ? -outer_level : outer_level;
+    if (ring_only) begin
+      reference_i = corner_i;
+      reference_q = corner_q;
+    end else if (acquiring) begin
+      reference_i = 6'(decided_i) + corner_i;
+      reference_q = 6'(decided_q) + corner_q;
     end
     if (tracked_valid) begin
-      reference_i = tracked_level_i;
-      reference_q = tracked_level_q;
+      reference_i = 6'(tracked_level_i);
+      reference_q = 6'(tracked_level_q);
       sample_i = tracked_detector_i;
       sample_q = tracked_detector_q;
     end
@@ -437,11 +448,11 @@ module carrier_loop (
   end
 
   // error and loop filter
-  logic signed [17:0] error;
+  logic signed [18:0] error;
   logic [3:0]         error_proportional_shift;
   logic [3:0]         error_integral_shift;
 
-  assign error = (equalized_tracking ? tracked_update : update) ? 18'(detector_product_q) - 18'(detector_product_i) : '0;
+  assign error = (equalized_tracking ? tracked_update : update) ? 19'(detector_product_q) - 19'(detector_product_i) : '0;
   assign error_proportional_shift = acquiring ? acquisition_proportional_shift : proportional_shift;
   assign error_integral_shift = acquiring ? acquisition_integral_shift : integral_shift;
 

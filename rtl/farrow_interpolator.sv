@@ -119,7 +119,8 @@ module farrow_interpolator #(
   logic        next_carry;
   logic [12:0] next_base;
   logic        nco_last;
-  logic        seam_load;
+  logic        advance;
+  logic        advance_seam;
   logic        first_request;
 
   logic        base_match;
@@ -133,7 +134,7 @@ module farrow_interpolator #(
   assign target = nco_waiting_mid ? mid_base : position[40:28];
   assign fire_mu = nco_waiting_mid ? mid_mu : position[27:16];
   assign nco_last = next_base > LAST_PAIR_BASE;
-  assign base_match = sample_valid && !nco_ended && !seam_load && arriving_pass == nco_pass
+  assign base_match = sample_valid && !nco_ended && !advance && arriving_pass == nco_pass
                       && !arriving_base[12] && arriving_base == target;
   assign fire_on = base_match && !nco_waiting_mid;
   assign fire_mid = base_match && nco_waiting_mid;
@@ -142,8 +143,9 @@ module farrow_interpolator #(
                         && window_pass[1] == nco_pass && window_pass[2] == nco_pass;
 
   // The step stays on its port until the next request. The mid-symbol strobe P + T/2 and the next
-  // on-time strobe P + T are formed in two steps, fraction then integer part, and are ready two cycles
-  // after the step; the next mid-symbol strobe fires at least six cycles after the request.
+  // on-time strobe P + T are formed in two steps, fraction then integer part. They are ready four
+  // cycles after the mid-symbol strobe that raised the request, and the next one fires two or more
+  // cycles later.
   logic [28:0] mid_fraction_sum;
   logic [28:0] next_fraction_sum;
 
@@ -158,7 +160,8 @@ module farrow_interpolator #(
       nco_step_ready <= 1'b0;
       step_stage <= '0;
       position <= '0;
-      seam_load <= 1'b0;
+      advance <= 1'b0;
+      advance_seam <= 1'b0;
       first_request <= 1'b1;
       step_request <= 1'b0;
       step_pass <= '0;
@@ -170,7 +173,8 @@ module farrow_interpolator #(
       nco_step_ready <= 1'b0;
       step_stage <= '0;
       position <= '0;
-      seam_load <= 1'b0;
+      advance <= 1'b0;
+      advance_seam <= 1'b0;
       first_request <= 1'b1;
       step_request <= 1'b0;
       step_pass <= '0;
@@ -179,7 +183,7 @@ module farrow_interpolator #(
       first_request <= 1'b0;
       step_request <= first_request;
       step_seam <= 1'b0;
-      seam_load <= 1'b0;
+      advance <= 1'b0;
       step_stage <= {step_stage[0], step_valid};
 
       if (step_stage[1]) begin
@@ -194,24 +198,26 @@ module farrow_interpolator #(
       if (fire_mid) begin
         nco_waiting_mid <= 1'b0;
         nco_step_ready <= 1'b0;
+        advance_seam <= nco_last;
         if (nco_last && nco_pass == 2'd3) begin
           nco_ended <= 1'b1;
         end else if (nco_last) begin
           nco_pass <= nco_pass + 2'd1;
-          seam_load <= 1'b1;
+          advance <= 1'b1;
           step_request <= 1'b1;
           step_pass <= nco_pass + 2'd1;
           step_seam <= 1'b1;
         end else begin
-          position <= {next_base, next_fraction};
+          advance <= 1'b1;
           step_request <= 1'b1;
           step_pass <= nco_pass;
         end
       end
 
-      // the rewound phase is taken one cycle after the seam, once the last update has settled
-      if (seam_load) begin
-        position <= pass_phase;
+      // The position moves one cycle after the mid strobe, together with the request. At a seam it
+      // takes the rewound phase, which has settled by then.
+      if (advance) begin
+        position <= advance_seam ? pass_phase : {next_base, next_fraction};
       end
     end
   end
@@ -266,17 +272,14 @@ module farrow_interpolator #(
   logic signed [15:0] strobe_c3_i;
   logic signed [15:0] held_c3_q;
   logic signed [15:0] held_c2 [2];
-  logic signed [15:0] held_c1 [2];
-  logic signed [15:0] held_c0 [2];
+  logic signed [12:0] held_c1 [2];
 
   assign strobe_c3_i = branch3(window_i[2], window_i[1], window_i[0], sample_i);
   assign held_c3_q = branch3(window_q[3], window_q[2], window_q[1], window_q[0]);
   assign held_c2[0] = branch2(window_i[3], window_i[2], window_i[1], window_i[0]);
   assign held_c2[1] = branch2(window_q[3], window_q[2], window_q[1], window_q[0]);
-  assign held_c1[0] = 16'(window_i[1]) - 16'(window_i[3]);
-  assign held_c1[1] = 16'(window_q[1]) - 16'(window_q[3]);
-  assign held_c0[0] = 16'(window_i[2]) <<< 1;
-  assign held_c0[1] = 16'(window_q[2]) <<< 1;
+  assign held_c1[0] = 13'(window_i[1]) - 13'(window_i[3]);
+  assign held_c1[1] = 13'(window_q[1]) - 13'(window_q[3]);
 
   // strobe flags, read by the lane one cycle later
   logic strobe_whole;
@@ -290,7 +293,9 @@ module farrow_interpolator #(
   end
 
   // Horner lanes: strobes alternate between two lanes, I on even and Q on odd steps. Each lane has one
-  // 17 x 12 bit product, formed as two 17 x 6 bit partial products that the add stage sums.
+  // 17 x 12 bit product, formed as two 17 x 6 bit partial products that the add stage sums. The
+  // addends c2, c1 and c0 of both rails shift through the lane in the order of use, c0 = 2 x0 being
+  // doubled on its way.
   localparam int ENTRY = 30;
 
   logic               lane_select;
@@ -318,7 +323,9 @@ module farrow_interpolator #(
     logic [11:0]        mu;
     logic signed [23:0] product_high;
     logic signed [23:0] product_low;
-    logic signed [15:0] addend [6];
+    logic signed [15:0] addend_wide [2];
+    logic signed [12:0] addend_narrow [2];
+    logic signed [11:0] addend_sample [2];
     logic               whole;
     logic               last;
     logic signed [13:0] result_i;
@@ -326,7 +333,7 @@ module farrow_interpolator #(
     logic signed [18:0] sum;
 
     // floor((product_high * 64 + product_low) / 4096) + addend
-    assign total = (31'(product_high) <<< 6) + 31'(product_low) + (31'(addend[0]) <<< 12);
+    assign total = (31'(product_high) <<< 6) + 31'(product_low) + (31'(addend_wide[0]) <<< 12);
     assign sum = total[30:12];
 
     assign lane_done[lane] = finishing;
@@ -355,9 +362,11 @@ module farrow_interpolator #(
     always_ff @(posedge clk) begin
       product_high <= operand * $signed({1'b0, mu[11:6]});
       product_low <= operand * $signed({1'b0, mu[5:0]});
-      for (int n = 0; n < 5; n++) begin
-        addend[n] <= addend[n+1];
-      end
+      addend_wide[0] <= addend_wide[1];
+      addend_wide[1] <= 16'(addend_narrow[0]);
+      addend_narrow[0] <= addend_narrow[1];
+      addend_narrow[1] <= {addend_sample[0], 1'b0};
+      addend_sample[0] <= addend_sample[1];
       if (lane_start[lane]) begin
         operand <= 17'(strobe_c3_i);
         mu <= fire_mu;
@@ -367,12 +376,12 @@ module farrow_interpolator #(
         operand <= 17'(sum);
       end
       if (count == 3'd1) begin
-        addend[0] <= held_c2[0];
-        addend[1] <= held_c2[1];
-        addend[2] <= held_c1[0];
-        addend[3] <= held_c1[1];
-        addend[4] <= held_c0[0];
-        addend[5] <= held_c0[1];
+        addend_wide[0] <= held_c2[0];
+        addend_wide[1] <= held_c2[1];
+        addend_narrow[0] <= held_c1[0];
+        addend_narrow[1] <= held_c1[1];
+        addend_sample[0] <= window_i[2];
+        addend_sample[1] <= window_q[2];
         whole <= strobe_whole;
         last <= strobe_last;
       end
@@ -394,11 +403,11 @@ module farrow_interpolator #(
     end
   end
 
-  // output queue
+  // output queue, read as a pair of entries with one read pointer for each
   logic [ENTRY-1:0] queue [QUEUE];
   logic [2:0]       queue_write;
-  logic [2:0]       queue_read;
-  logic [2:0]       queue_read_next;
+  logic [2:0]       read_on;
+  logic [2:0]       read_mid;
   logic [2:0]       queue_count;
   logic             push;
   logic [ENTRY-1:0] push_entry;
@@ -427,7 +436,8 @@ module farrow_interpolator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_write <= '0;
-      queue_read <= '0;
+      read_on <= 3'd0;
+      read_mid <= 3'd1;
       queue_count <= '0;
       slot <= '0;
       fill_active <= 1'b0;
@@ -435,7 +445,8 @@ module farrow_interpolator #(
       in_flight <= '0;
     end else if (clear) begin
       queue_write <= '0;
-      queue_read <= '0;
+      read_on <= 3'd0;
+      read_mid <= 3'd1;
       queue_count <= '0;
       slot <= '0;
       fill_active <= 1'b0;
@@ -448,7 +459,8 @@ module farrow_interpolator #(
         queue_write <= queue_write == 3'(QUEUE - 1) ? 3'd0 : queue_write + 3'd1;
       end
       if (pop) begin
-        queue_read <= queue_read_next == 3'(QUEUE - 1) ? 3'd0 : queue_read_next + 3'd1;
+        read_on <= read_on >= 3'(QUEUE - 2) ? read_on - 3'(QUEUE - 2) : read_on + 3'd2;
+        read_mid <= read_mid >= 3'(QUEUE - 2) ? read_mid - 3'(QUEUE - 2) : read_mid + 3'd2;
       end
       queue_count <= queue_count + 3'(push) - (pop ? 3'd2 : 3'd0);
       if (fire_mid && nco_last && nco_pass == 2'd3) begin
@@ -487,36 +499,41 @@ module farrow_interpolator #(
     end
   end
 
-  // pair release at the slot boundary; index and pass are counted here, and pairs after the last one
-  // of pass 4 are filler
+  // Pair release at the slot boundary. Index and pass follow from the previous pair, and pairs after
+  // the last one of pass 4 are filler.
   logic [ENTRY-1:0] head_on;
   logic [ENTRY-1:0] head_mid;
-  logic [9:0]       release_index;
-  logic [1:0]       release_pass;
-  logic             release_ended;
+  logic             released;
 
-  assign queue_read_next = queue_read == 3'(QUEUE - 1) ? 3'd0 : queue_read + 3'd1;
-  assign head_on = queue[queue_read];
-  assign head_mid = queue[queue_read_next];
+  assign head_on = queue[read_on];
+  assign head_mid = queue[read_mid];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
-      release_index <= '0;
-      release_pass <= '0;
-      release_ended <= 1'b0;
+      released <= 1'b0;
+      pair_index <= '0;
+      pair_pass <= '0;
+      pair_real <= 1'b1;
+      pair_last <= 1'b0;
     end else if (clear) begin
       pair_valid <= 1'b0;
-      release_index <= '0;
-      release_pass <= '0;
-      release_ended <= 1'b0;
+      released <= 1'b0;
+      pair_index <= '0;
+      pair_pass <= '0;
+      pair_real <= 1'b1;
+      pair_last <= 1'b0;
     end else begin
       pair_valid <= pop;
       if (pop) begin
-        release_index <= head_mid[29] ? 10'd0 : release_index + 10'd1;
-        release_pass <= release_pass + 2'(head_mid[29]);
-        if (head_mid[29] && release_pass == 2'd3) begin
-          release_ended <= 1'b1;
+        released <= 1'b1;
+        pair_last <= head_mid[29];
+        if (released) begin
+          pair_index <= pair_last || !pair_real ? 10'd0 : pair_index + 10'd1;
+          pair_pass <= pair_pass + 2'(pair_last);
+          if (pair_last && pair_pass == 2'd3) begin
+            pair_real <= 1'b0;
+          end
         end
       end
     end
@@ -530,10 +547,6 @@ module farrow_interpolator #(
       pair_mid_i <= head_mid[13:0];
       pair_mid_q <= head_mid[27:14];
       pair_mid_whole <= head_mid[28];
-      pair_last <= head_mid[29];
-      pair_index <= release_ended ? 10'd0 : release_index;
-      pair_pass <= release_pass;
-      pair_real <= !release_ended;
     end
   end
 

@@ -172,6 +172,8 @@ module matched_filter #(
     localparam int K0 = 2 * u;
     localparam int K1 = 2 * u + 1;
 
+    logic [2:0]         lane_step;
+    logic [1:0]         lane_parity;
     logic signed [13:0] near;
     logic signed [13:0] far;
     logic               far_used;
@@ -182,14 +184,26 @@ module matched_filter #(
     logic signed [22:0] product_high;
     logic signed [23:0] product_low;
 
+    // Each multiplier counts the slot steps itself, so that no one register drives the operand
+    // selection of all of them.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_step <= '0;
+      end else if (clear || pair_valid) begin
+        lane_step <= '0;
+      end else begin
+        lane_step <= lane_step + 3'd1;
+      end
+    end
+
     // operands are selected before the one pre-adder of this multiplier
     always_comb begin
       int offset;
       int k;
-      offset = step[2] ? MID_OFFSET : ON_OFFSET;
-      k = step[0] ? K1 : K0;
-      near = step[1] ? line_q[offset + (k % COUNT)] : line_i[offset + (k % COUNT)];
-      far = step[1] ? line_q[offset + TAPS - 1 - (k % COUNT)] : line_i[offset + TAPS - 1 - (k % COUNT)];
+      offset = lane_step[2] ? MID_OFFSET : ON_OFFSET;
+      k = lane_step[0] ? K1 : K0;
+      near = lane_step[1] ? line_q[offset + (k % COUNT)] : line_i[offset + (k % COUNT)];
+      far = lane_step[1] ? line_q[offset + TAPS - 1 - (k % COUNT)] : line_i[offset + TAPS - 1 - (k % COUNT)];
       far_used = k < CENTRE;
       if (k >= COUNT) begin
         near = '0;
@@ -198,10 +212,10 @@ module matched_filter #(
 
     always_comb begin
       coefficient = '0;
-      if (!step[0] && K0 < COUNT) begin
+      if (!lane_step[0] && K0 < COUNT) begin
         coefficient = config_coefficients[16*(K0 % COUNT) +: 16];
       end
-      if (step[0] && K1 < COUNT) begin
+      if (lane_step[0] && K1 < COUNT) begin
         coefficient = config_coefficients[16*(K1 % COUNT) +: 16];
       end
     end
@@ -209,12 +223,13 @@ module matched_filter #(
     // The 15 x 16 bit product is formed as two partial products on the coefficient's signed upper and
     // unsigned lower byte, and the accumulator adds both.
     always_ff @(posedge clk) begin
+      lane_parity <= {lane_parity[0], lane_step[0]};
       pre_sum <= 15'(near) + (far_used ? 15'(far) : 15'sd0);
       coefficient_high <= coefficient[15:8];
       coefficient_low <= coefficient[7:0];
       product_high <= pre_sum * coefficient_high;
       product_low <= pre_sum * $signed({1'b0, coefficient_low});
-      if (!tag[1][0]) begin
+      if (!lane_parity[1]) begin
         partial[u] <= (32'(product_high) <<< 8) + 32'(product_low);
       end else begin
         partial[u] <= partial[u] + (32'(product_high) <<< 8) + 32'(product_low);

@@ -190,6 +190,30 @@ module qam_analyzer #(
 
   assign config_mode = {26'd0, config_carrier_track, config_stream_enable, 2'd0, config_order};
 
+  // datapath configuration held in clk_core
+  // The registers are written only while no measurement runs, so one core
+  // stage here takes the half-period clk_axi to clk_core paths out of the
+  // datapath's deep logic without changing what it computes.
+  logic [31:0] held_mode;
+  logic [31:0] held_slicer_scale;
+  logic [31:0] held_timing_step;
+  logic [31:0] held_timing_gain;
+  logic [31:0] held_carrier_freq;
+  logic [31:0] held_carrier_gain;
+  logic [31:0] held_eq_step;
+  logic [13*16-1:0] held_coefficients;
+
+  always_ff @(posedge clk_core) begin
+    held_mode <= config_mode;
+    held_slicer_scale <= config_slicer_scale;
+    held_timing_step <= config_timing_step;
+    held_timing_gain <= config_timing_gain;
+    held_carrier_freq <= config_carrier_freq;
+    held_carrier_gain <= config_carrier_gain;
+    held_eq_step <= config_eq_step;
+    held_coefficients <= config_coefficients;
+  end
+
   // reset synchronizers
   // The synchronous resets clear the logic of clk_core and clk_axi, so a flop
   // that the other domain reads changes only on a clock edge. The asynchronous
@@ -528,7 +552,7 @@ module qam_analyzer #(
     .clk                 (clk_core),
     .rst_n               (core_reset_n),
     .clear               (clear),
-    .config_coefficients (config_coefficients),
+    .config_coefficients (held_coefficients),
     .pair_valid          (pair_valid),
     .pair_on_i           (pair_on_i),
     .pair_on_q           (pair_on_q),
@@ -558,8 +582,8 @@ module qam_analyzer #(
     .clk                  (clk_core),
     .rst_n                (core_reset_n),
     .clear                (clear),
-    .config_timing_step   (config_timing_step),
-    .config_timing_gain   (config_timing_gain),
+    .config_timing_step   (held_timing_step),
+    .config_timing_gain   (held_timing_gain),
     .symbol_valid         (symbol_valid),
     .symbol_i             (symbol_i),
     .symbol_q             (symbol_q),
@@ -583,10 +607,10 @@ module qam_analyzer #(
     .clk                        (clk_core),
     .rst_n                      (core_reset_n),
     .clear                      (clear),
-    .config_mode                (config_mode),
-    .config_slicer_scale        (config_slicer_scale),
-    .config_carrier_freq        (config_carrier_freq),
-    .config_carrier_gain        (config_carrier_gain),
+    .config_mode                (held_mode),
+    .config_slicer_scale        (held_slicer_scale),
+    .config_carrier_freq        (held_carrier_freq),
+    .config_carrier_gain        (held_carrier_gain),
     .symbol_valid               (symbol_valid),
     .symbol_i                   (symbol_i),
     .symbol_q                   (symbol_q),
@@ -615,9 +639,9 @@ module qam_analyzer #(
     .clk                 (clk_core),
     .rst_n               (core_reset_n),
     .clear               (clear),
-    .config_mode         (config_mode),
-    .config_slicer_scale (config_slicer_scale),
-    .config_eq_step      (config_eq_step),
+    .config_mode         (held_mode),
+    .config_slicer_scale (held_slicer_scale),
+    .config_eq_step      (held_eq_step),
     .rotated_valid       (rotated_valid),
     .rotated_i           (rotated_i),
     .rotated_q           (rotated_q),
@@ -641,8 +665,8 @@ module qam_analyzer #(
     .clk                     (clk_core),
     .rst_n                   (core_reset_n),
     .clear                   (clear),
-    .config_mode             (config_mode),
-    .config_slicer_scale     (config_slicer_scale),
+    .config_mode             (held_mode),
+    .config_slicer_scale     (held_slicer_scale),
     .fit_start               (fit_start),
     .fit_done                (fit_done),
     .fit_read                (fit_read),

@@ -33,7 +33,7 @@ module timing_recovery #(
   localparam int ON_CENTRE = ON_NEWEST ? CENTRE : CENTRE + 1;
   localparam int LAG = (ON_CENTRE - 1) / 2;
   localparam int DELAY = LAG + 7;
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 6;
   localparam int ENTRY = 45;
   localparam logic [31:0] STEP_MIN = 32'd6 << 28;
   localparam logic [31:0] STEP_MAX = 32'd12 << 28;
@@ -47,6 +47,7 @@ module timing_recovery #(
   logic               previous_whole;
   logic signed [15:0] centre_i;
   logic signed [15:0] centre_q_next;
+  logic [9:0]         difference_i_low;
 
   assign centre_i = ON_NEWEST ? symbol_mid_i : previous_mid_i;
   assign centre_q_next = ON_NEWEST ? symbol_mid_q : previous_mid_q;
@@ -78,28 +79,28 @@ module timing_recovery #(
     end
   end
 
-  // One 17 x 11 bit multiplier serves the detector. Each 16-bit centre sample is split into a signed
-  // upper 6 bits and an unsigned lower 10 bits, so the two Gardner products take four steps and the
+  // One 16 x 11 bit multiplier serves the detector. Each 17-bit difference is split into a signed
+  // upper 7 bits and an unsigned lower 10 bits, so the two Gardner products take four steps and the
   // landing product a fifth.
-  logic signed [16:0] operand_a;
+  logic signed [15:0] operand_a;
   logic signed [10:0] operand_b;
-  logic signed [27:0] product;
+  logic signed [26:0] product;
+  logic signed [16:0] difference_i;
   logic signed [16:0] difference_q;
   logic signed [15:0] centre_q;
-  logic [9:0]         centre_i_low;
   logic               error_valid;
   logic [1:0]         error_pass;
   logic [9:0]         landing;
-  logic signed [23:0] sum_high;
-  logic signed [28:0] sum_low;
-  logic signed [33:0] error_sum;
+  logic signed [22:0] sum_high;
+  logic signed [33:0] sum_low;
   logic signed [19:0] error_scaled;
   logic signed [15:0] error_next;
   logic signed [15:0] error;
   logic               push_valid;
   logic [1:0]         push_pass;
 
-  assign error_scaled = 20'(error_sum >>> 14);
+  assign difference_i = 17'(previous_i) - 17'(symbol_i);
+  assign error_scaled = 20'(sum_low >>> 14);
 
   always_comb begin
     if (error_scaled > 20'sd32767) begin
@@ -118,46 +119,47 @@ module timing_recovery #(
   always_ff @(posedge clk) begin
     product <= operand_a * operand_b;
     if (symbol_valid) begin
-      operand_a <= 17'(previous_i) - 17'(symbol_i);
-      operand_b <= 11'($signed(centre_i[15:10]));
+      operand_a <= centre_i;
+      operand_b <= 11'($signed(difference_i[16:10]));
       difference_q <= 17'(previous_q) - 17'(symbol_q);
       centre_q <= centre_q_next;
-      centre_i_low <= centre_i[9:0];
+      difference_i_low <= difference_i[9:0];
       error_valid <= symbol_whole && previous_whole;
       error_pass <= symbol_pass;
       landing <= symbol_index + 10'(DELAY);
     end
     if (gardner_stage[1]) begin
-      operand_b <= $signed({1'b0, centre_i_low});
+      operand_b <= $signed({1'b0, difference_i_low});
     end
     if (gardner_stage[2]) begin
-      operand_a <= difference_q;
-      operand_b <= 11'($signed(centre_q[15:10]));
-      sum_high <= 24'(product);
+      operand_a <= centre_q;
+      operand_b <= 11'($signed(difference_q[16:10]));
+      sum_high <= 23'(product);
     end
     if (gardner_stage[3]) begin
-      operand_b <= $signed({1'b0, centre_q[9:0]});
-      sum_low <= 29'(product);
+      operand_b <= $signed({1'b0, difference_q[9:0]});
+      sum_low <= 34'(product);
     end
     if (gardner_stage[4]) begin
-      sum_high <= sum_high + 24'(product);
+      sum_high <= sum_high + 23'(product);
     end
     if (gardner_stage[5]) begin
-      sum_low <= sum_low + 29'(product);
+      sum_low <= 34'(28'(sum_low) + 28'(product));
     end
     if (gardner_stage[6]) begin
-      error_sum <= (34'(sum_high) <<< 10) + 34'(sum_low);
+      sum_low <= {24'(sum_high) + sum_low[33:10], sum_low[9:0]};
     end
     if (gardner_stage[7]) begin
       error <= error_next;
       push_valid <= error_valid;
       push_pass <= error_pass;
-      operand_a <= 17'(error_next);
+      operand_a <= error_next;
       operand_b <= $signed({1'b0, landing});
     end
   end
 
-  // corrections wait here until the nco reaches pair index + DELAY
+  // Corrections wait here until the nco reaches pair index + DELAY. When symbol k is pushed, pair
+  // k + LAG + 1 has been requested, so at most DELAY - LAG - 1 = 6 entries are waiting.
   logic [ENTRY-1:0] fifo [DEPTH];
   logic [2:0]       fifo_write;
   logic [2:0]       fifo_read;
@@ -166,11 +168,11 @@ module timing_recovery #(
   logic             fifo_pop;
   logic [4:0]       pair_count;
   logic [ENTRY-1:0] head;
+  logic             head_present;
 
   // entries that can no longer land after the last pair of pass 4 are dropped
-  assign fifo_push = gardner_stage[9] && (fifo_count != 4'(DEPTH) || fifo_pop);
+  assign fifo_push = gardner_stage[9] && fifo_count != 4'(DEPTH);
   assign fifo_pop = step_request && pair_count >= 5'(DELAY);
-  assign head = fifo[fifo_read];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,10 +187,10 @@ module timing_recovery #(
       pair_count <= '0;
     end else begin
       if (fifo_push) begin
-        fifo_write <= fifo_write + 3'd1;
+        fifo_write <= fifo_write == 3'(DEPTH - 1) ? 3'd0 : fifo_write + 3'd1;
       end
       if (fifo_pop) begin
-        fifo_read <= fifo_read + 3'd1;
+        fifo_read <= fifo_read == 3'(DEPTH - 1) ? 3'd0 : fifo_read + 3'd1;
       end
       fifo_count <= fifo_count + 4'(fifo_push) - 4'(fifo_pop);
       if (step_request && pair_count < 5'(DELAY)) begin
@@ -201,17 +203,21 @@ module timing_recovery #(
     if (fifo_push) begin
       fifo[fifo_write] <= {push_valid, push_pass, error, product[25:0]};
     end
+    head <= fifo[fifo_read];
+    head_present <= fifo_count != 4'd0;
   end
 
-  // The loop filter result for the head entry is prepared over five cycles before its landing pair
-  // is requested, so the request only selects it. The head and the frequency word change only at a
-  // pop or at a push into an empty queue, and requests are at least six cycles apart.
+  // The loop filter result for the head entry is prepared in the cycles after the head or the
+  // frequency word changes, which happens only at a pop or at a push into an empty queue. One register
+  // holds the frequency step, then the new frequency word before and after its clamp. Requests are
+  // at least six cycles apart, and the result is ready five cycles after the change.
   logic [3:0]         head_shift_proportional;
   logic [3:0]         head_shift_integral;
   logic               proportional_enable;
   logic               integral_enable;
   logic signed [15:0] head_error;
   logic signed [25:0] head_product;
+  logic [2:0]         settled;
 
   assign head_error = head[41:26];
   assign head_product = head[25:0];
@@ -222,10 +228,9 @@ module timing_recovery #(
 
   logic               landing_valid;
   logic [1:0]         landing_pass;
-  logic signed [31:0] landing_delta;
   logic signed [39:0] landing_proportional;
   logic signed [43:0] landing_phase;
-  logic signed [33:0] frequency_sum;
+  logic signed [33:0] frequency_work;
   logic [31:0]        frequency_candidate;
   logic [32:0]        step_low;
   logic [31:0]        step_candidate;
@@ -233,35 +238,42 @@ module timing_recovery #(
   logic [31:0]        frequency;
   logic [31:0]        frequency_clamped;
 
+  assign frequency_candidate = frequency_work[31:0];
   assign step_high = 9'($signed(landing_proportional[39:32])) + 9'(step_low[32]);
 
   always_ff @(posedge clk) begin
-    landing_valid <= head[44] && fifo_count != 4'd0;
+    landing_valid <= head[44] && head_present;
     landing_pass <= head[43:42];
-    landing_delta <= integral_enable ? 32'(head_error) <<< head_shift_integral : '0;
-    landing_proportional <= proportional_enable ? 40'(head_error) <<< (5'(head_shift_proportional) + 5'd8) : '0;
+    landing_proportional <= proportional_enable
+                            ? 40'(head_error) <<< (5'(head_shift_proportional) + 5'd8) : '0;
     landing_phase <= integral_enable ? 44'(head_product) <<< head_shift_integral : '0;
 
-    frequency_sum <= $signed({2'b0, frequency}) + 34'(landing_delta);
-
-    if (!integral_enable) begin
-      frequency_candidate <= frequency;
-    end else if (frequency_sum < $signed({2'b0, STEP_MIN})) begin
-      frequency_candidate <= STEP_MIN;
-    end else if (frequency_sum > $signed({2'b0, STEP_MAX})) begin
-      frequency_candidate <= STEP_MAX;
-    end else begin
-      frequency_candidate <= frequency_sum[31:0];
+    if (settled == 3'd1) begin
+      frequency_work <= integral_enable ? 34'(head_error) <<< head_shift_integral : '0;
+    end
+    if (settled == 3'd2) begin
+      frequency_work <= $signed({2'b0, frequency}) + frequency_work;
+    end
+    if (settled == 3'd3) begin
+      if (!integral_enable) begin
+        frequency_work <= {2'b0, frequency};
+      end else if (frequency_work < $signed({2'b0, STEP_MIN})) begin
+        frequency_work <= {2'b0, STEP_MIN};
+      end else if (frequency_work > $signed({2'b0, STEP_MAX})) begin
+        frequency_work <= {2'b0, STEP_MAX};
+      end
     end
 
     step_low <= {1'b0, frequency_candidate} + {1'b0, landing_proportional[31:0]};
+  end
 
+  always_comb begin
     if (step_high < 0 || (step_high == 0 && step_low[31:0] < STEP_MIN)) begin
-      step_candidate <= STEP_MIN;
+      step_candidate = STEP_MIN;
     end else if (step_high > 0 || step_low[31:0] > STEP_MAX) begin
-      step_candidate <= STEP_MAX;
+      step_candidate = STEP_MAX;
     end else begin
-      step_candidate <= step_low[31:0];
+      step_candidate = step_low[31:0];
     end
   end
 
@@ -276,7 +288,6 @@ module timing_recovery #(
   end
 
   // settling of the prepared result, checked at every landing
-  logic [2:0] settled;
   logic       apply;
 
   assign apply = fifo_pop && landing_valid && landing_pass == step_pass;
@@ -338,7 +349,8 @@ module timing_recovery #(
         phase_carry <= phase_low_sum[23:22];
       end
       if (phase_pending) begin
-        phase_high <= phase_high + 22'($signed(landing_proportional[39:22])) - landing_phase[43:22] + 22'(phase_carry);
+        phase_high <= phase_high + 22'($signed(landing_proportional[39:22])) - landing_phase[43:22]
+                      + 22'(phase_carry);
       end
       if (step_request && step_seam) begin
         phase_low <= normalized[21:0];

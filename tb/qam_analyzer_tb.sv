@@ -1216,9 +1216,17 @@ module qam_analyzer_tb;
     check(irq === 1'b0 && status[STATUS_BUSY],
           $sformatf("pass 4 waits for the held stream (STATUS 0x%08h, irq %b)", status, irq));
 
-    // release with random back-pressure up to the last symbol, then hold again
+    // a partly sent stream still holds pass 4
     held_count = design_symbol_count;
-    ready_target = beats_total + held_count;
+    ready_target = beats_total + held_count / 4;
+    ready_mode = READY_UNTIL_TARGET;
+    core_step(6000);
+    read_status(status);
+    check(beats_total == ready_target && irq === 1'b0 && status[STATUS_BUSY] && status[4],
+          $sformatf("pass 4 waits for the rest of a partly sent stream, STREAMING (STATUS 0x%08h)", status));
+
+    // release with random back-pressure up to the last symbol, then hold again
+    ready_target = beats_total + held_count - held_count / 4;
     ready_mode = READY_RANDOM;
     while (beats_total < ready_target - 1) begin
       core_step(1);
@@ -1557,7 +1565,7 @@ module qam_analyzer_tb;
                   $sformatf("%s: ARM answer %0d agrees with STATUS 0x%08h and IRQ_STATUS 0x%0h", label, response,
                             status, events));
     end
-    quiet_check(!status[STATUS_CORE_IN_RESET] && !status[STATUS_RECORD] && events[1:0] == 2'b00,
+    quiet_check(!status[STATUS_CORE_IN_RESET] && !status[STATUS_RECORD] && events[1:0] == 2'b00 && !events[3],
                 $sformatf("%s: out of reset with no record and no event (STATUS 0x%08h, IRQ_STATUS 0x%0h)", label,
                           status, events));
     if (events[3:0] != 4'h0) begin
@@ -1612,7 +1620,7 @@ module qam_analyzer_tb;
     axi_step(20);
     read_status(status);
     read_register(ADDRESS_IRQ_STATUS, value);
-    check(!status[STATUS_ARMED] && !status[STATUS_RECORD] && !status[STATUS_CORE_IN_RESET] && value[1:0] == 2'b00,
+    check(!status[STATUS_ARMED] && !status[STATUS_RECORD] && !status[STATUS_CORE_IN_RESET] && value[3:0] == 4'h0,
           $sformatf("shortest core reset in a capture: not armed, no record, no event (STATUS 0x%08h, IRQ 0x%0h)",
                     status, value));
     clear_all_events();
@@ -1742,6 +1750,9 @@ module qam_analyzer_tb;
   // capture handshake, trigger settings and record position
   task automatic test_capture();
     int disarm_won;
+    int masked_index;
+    logic [31:0] masked_setting;
+    logic [31:0] saved_setting;
     logic [31:0] status;
     logic [31:0] value;
     logic [1:0] response;
@@ -1834,9 +1845,10 @@ module qam_analyzer_tb;
     sample_queue.delete();
     axi_step(10);
     read_status(status);
-    check(!status[STATUS_ARMED] && !status[STATUS_RECORD],
-          $sformatf("core reset drops the arm and the record (STATUS 0x%08h)", status));
-    clear_all_events();
+    read_register(ADDRESS_IRQ_STATUS, value);
+    check(!status[STATUS_ARMED] && !status[STATUS_RECORD] && value[3:0] == 4'h0,
+          $sformatf("core reset drops the arm and the record, no ABORTED while not busy (STATUS 0x%08h, IRQ 0x%0h)",
+                    status, value));
     arm_after_reset("after aborted capture");
     sample_step(8);
     push_stream(0);
@@ -1908,6 +1920,30 @@ module qam_analyzer_tb;
     end
     check(error_count == errors_before && disarm_won > 0 && disarm_won < 9,
           $sformatf("DISARM over the end of a capture: DISARM won %0d of 9, the capture the rest", disarm_won));
+
+    // a trigger mask of four bits finds the same trigger sample with a value that differs in the others
+    masked_setting = {16'h0, trigger_setting[15:12], 4'h0, trigger_setting[7:4], ~trigger_setting[3:0]};
+    masked_index = -1;
+    for (int index = 0; index < stream_word_count && masked_index < 0; index++) begin
+      if (tag_matches(stream_words[index][31:0], masked_setting)) begin
+        masked_index = index;
+      end
+    end
+    check(masked_index == trigger_index && trigger_setting[15:12] != 4'h0,
+          $sformatf("case allows a partial trigger mask 0x%04h", masked_setting[15:0]));
+    if (masked_index == trigger_index) begin
+      saved_setting = trigger_setting;
+      trigger_setting = masked_setting;
+      write_register(ADDRESS_TRIGGER, masked_setting, OKAY, "");
+      arm("partial mask");
+      sample_step(8);
+      push_stream(20);
+      wait_captured("partial mask");
+      wait_samples_drained();
+      measure_and_stream("partial mask");
+      trigger_setting = saved_setting;
+      write_register(ADDRESS_TRIGGER, saved_setting, OKAY, "");
+    end
 
     // disarm drops the capture
     arm("disarm");

@@ -13,13 +13,13 @@ import back  # noqa: E402
 
 RECORD_SYMBOLS = 512
 PARTIAL = 5
-OFFSETS = (-1e-4, 0.0, 1e-4)
-# order, start phase step in degrees, noise rms relative to the constellation rms, EVM limit
+# order, start phase step in degrees, carrier offsets in cycles per symbol, noise rms relative to
+# the constellation rms, EVM limit
 ORDERS = [
-    (3, 1.0, 0.01, 0.015),
-    (2, 3.0, 0.02, 0.03),
-    (1, 3.0, 0.03, 0.045),
-    (0, 3.0, 0.05, 0.075),
+    (3, 1.0, (-2e-4, -1e-4, 0.0, 1e-4, 2e-4), 0.01, 0.015),
+    (2, 3.0, (-2e-4, 0.0, 2e-4), 0.02, 0.03),
+    (1, 3.0, (-2e-4, 0.0, 2e-4), 0.03, 0.045),
+    (0, 3.0, (-2e-4, 0.0, 2e-4), 0.05, 0.075),
 ]
 
 
@@ -63,15 +63,15 @@ def measure(arguments):
 def main():
     jobs = []
     seed = 0
-    for order, phase_step, noise, limit in ORDERS:
+    for order, phase_step, offsets, noise, limit in ORDERS:
         for phase in np.arange(0.0, 90.0, phase_step):
-            for offset in OFFSETS:
+            for offset in offsets:
                 jobs.append((order, float(phase), offset, noise, seed))
                 seed += 1
     with multiprocessing.Pool(4) as pool:
         results = pool.map(measure, jobs)
     failed = 0
-    for order, phase_step, noise, limit in ORDERS:
+    for order, phase_step, offsets, noise, limit in ORDERS:
         evms = [evm for result_order, _, _, evm in results if result_order == order]
         misses = [(phase, offset, evm) for result_order, phase, offset, evm in results
                   if result_order == order and evm > limit]

@@ -43,7 +43,7 @@ module back_bench;
 
   // vectors
   logic [31:0] settings [7];
-  logic [37:0] symbols [4096];
+  logic [36:0] symbols [4096];
   logic [35:0] expected [4096];
   logic [31:0] expected_estimate [1];
 
