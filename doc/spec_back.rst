@@ -7,12 +7,15 @@ measures the phase error and closes a proportional-integral loop onto the NCO.
 The ``lms_equalizer`` filters the rotated symbols with an 8-tap complex FIR,
 slices its output and updates the taps with the least-mean-squares rule. The
 ``symbol_slicer`` makes the QPSK, 16-, 64- and 256-QAM decisions for both. The
-carrier loop uses six real multipliers and the equalizer sixteen, and every
-multiplier is one product with multiplexed operands.
+carrier loop uses five real multipliers and the equalizer sixteen. Every
+multiplier has its own operand registers directly before it and its product
+register directly after it, with no select, shift or add between them, and no
+product is wider than 16 x 12 bits.
 
 Both loops close within one eight-cycle symbol slot, so every result is a
 function of the symbol sequence and the configuration only, and skipped slots
-change nothing. The reference model (``model/back.py``) is bit-exact at the
+change nothing. The one exception is the carrier tracking of passes 3 and 4
+with CARRIER_TRACK set, described under "Tracking in passes 3 and 4". The reference model (``model/back.py``) is bit-exact at the
 sequence level. The unit testbench (``tests/unit/back_bench.sv``) compares
 every equalized word, its flags and the final frequency word against it.
 
@@ -35,22 +38,28 @@ Number formats
      - 32 bits, modulo one cycle
      - 2^-32 cycles (per symbol for the frequency)
    * - cosine and sine
-     - signed 13 bits, amplitude 4,095
-     - 2^-12
+     - signed 11 bits, amplitude 1,023
+     - 2^-10
+   * - rotator input
+     - signed 15 bits, the symbol floored to an even value
+     - 2 symbol LSBs
    * - phase detector error
      - signed 19 bits
      - (symbol / 16) x level index
    * - equalizer tap
      - signed 22 bits, Q2.20
      - 2^-20
-   * - tap in the FIR
-     - signed 13 bits, Q2.11 (the top 13 bits of the tap)
-     - 2^-11
+   * - filter input
+     - signed 14 bits, the rotated symbol floored and limited to +-8,191
+     - 4 symbol LSBs
+   * - tap in the filter
+     - signed 12 bits, Q2.10 (the top 12 bits of the tap)
+     - 2^-10
    * - update error
      - signed 10 bits, saturated
      - 2^EQ_STEP output LSBs
    * - update sample
-     - signed 10 bits
+     - signed 10 bits, limited to +-511
      - 64 output LSBs
 
 L is the number of levels per rail: 2, 4, 8 and 16 for QPSK, 16-, 64- and
@@ -64,8 +73,10 @@ Registers
 ---------
 
 The register map and access rules are in :doc:`interface`. The reset value of
-every register below is 0, so software writes the values for its order before
-START.
+every register below is 0, CARRIER_TRACK included, so software writes the
+values for its order before START. With CARRIER_TRACK at its reset value the
+carrier loop runs free in passes 3 and 4, and the eight-cycle loop of the
+requirements holds in every pass.
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +161,10 @@ below for any scale.
      - 1
      - 13,351
 
-MODE carries CARRIER_TRACK set, and CARRIER_FREQ is the expected carrier
-offset, or 0.
+CARRIER_FREQ is the expected carrier offset, or 0. ``back.defaults`` also sets
+CARRIER_TRACK, which a measurement at 256-QAM with the largest accepted
+offsets needs (see "Tracking in passes 3 and 4"). It is a setting that software
+writes, not the reset value.
 
 Slicer
 ------
@@ -164,10 +177,13 @@ takes the level index
 * 2 floor(y / 2^(SCALE + 1)) + 1 otherwise
 
 and the decision is the level index times 2^SCALE. The decision cells are
-half-open, so a value on a boundary takes the level above it. The slicer is
-combinational and has three instances: in the carrier loop, in the equalizer
-and in the fitter. ``back.slice(order, scale, i, q)`` returns the decisions
-and the level indices.
+half-open, so a value on a boundary takes the level above it. The slicer forms
+the cell number floor(y / 2^(SCALE + 1)) with one shift, and y lies beyond the
+outer boundaries exactly when that number lies outside -2^ORDER to
+2^ORDER - 1, so no second shift is needed. The slicer is combinational and has
+three instances: in the carrier loop, in the equalizer and in the fitter.
+``back.slice(order, scale, i, q)`` returns the decisions and the level
+indices.
 
 Carrier loop
 ------------
@@ -175,18 +191,24 @@ Carrier loop
 Rotator and table
 ~~~~~~~~~~~~~~~~~
 
-The rotator multiplies the symbol by the conjugate of the NCO phasor:
+The rotator multiplies the halved symbol h = floor(x / 2) on each rail by the
+conjugate of the NCO phasor:
 
-* y_i = sat16((x_i c + x_q s + 2^11) / 2^12)
-* y_q = sat16((x_q c - x_i s + 2^11) / 2^12)
+* y_i = sat16((h_i c + h_q s + 2^8) / 2^9)
+* y_q = sat16((h_q c - h_i s + 2^8) / 2^9)
 
-with floor division. The cosine c and sine s come from a 128-entry first-octant
-table of round(4,095 cos) and round(4,095 sin) at the centres of the phase
-steps, (k + 0.5) 2 pi / 1,024. The top three phase bits select the octant, and
+with floor division. Three products form the two rails, c (h_i + h_q),
+h_q (s - c) and h_i (c + s), with y_i from the sum of the first two and y_q
+from the first less the third. The sums of the operands are formed before the
+operand registers, so no operand register drives two multipliers. The cosine c
+and sine s come from a 128-entry first-octant table of round(1,023 cos) and
+round(1,023 sin) at the centres of the phase steps, (k + 0.5) 2 pi / 1,024. The top three phase bits select the octant, and
 the next seven the entry, complemented in odd octants. Octants 1, 2, 5 and 6
 swap cosine and sine, octants 2 to 5 negate the cosine and octants 4 to 7
 negate the sine. The phase is thus quantized to 1,024 steps and rounded to the
-nearest, with an rms error of 0.10 degrees.
+nearest, with an rms error of 0.10 degrees. The table's amplitude error is at
+most 0.05%, and halving the symbol adds at most one symbol LSB before the
+rotation, both far below the loop's own phase jitter.
 
 Phase detector and loop filter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,9 +253,9 @@ first symbol (n = 1 for ``symbol_first``):
      - track
      - on
 
-A ring symbol has max(|y_i|, |y_q|) + min(|y_i|, |y_q|) / 2 at or above a
-threshold of 0, 3.5, 8.5 and 20.5 times 2^SCALE for QPSK, 16-, 64- and
-256-QAM, where |y| is the ones' complement magnitude. Its quadrant corner is
+With a_i and a_q the ones' complement magnitudes of y_i and y_q, a ring
+symbol has max(a_i, a_q) + min(a_i, a_q) / 2 at or above a threshold of 0,
+3.5, 8.5 and 20.5 times 2^SCALE for QPSK, 16-, 64- and 256-QAM. Its quadrant corner is
 (L - 1) times the signs of y_i and y_q. At 256-QAM the ring holds the
 corner points and their neighbours, about 6% of the symbols.
 
@@ -254,11 +276,11 @@ The last symbol of a pass (``symbol_last``) rewinds the phase. Its NCO step is
 where N is the pass's symbol count and the frequency word is the one in force
 before that symbol's update. The next pass's first symbol therefore gets the
 phase that the final frequency implies for the first symbol of the record.
-The product N x frequency modulo 2^32 is formed in the rotator's multipliers
-in the cycle after the last symbol's rotation. The rotator input register
-takes bits 14:0 and 29:15 of the frequency word and N, and the rewind is the
-first product plus the second shifted left by 15, plus the low two bits of
-N x (bits 31:30) shifted left by 30.
+The product N x frequency modulo 2^32 is formed in the rotator's second and
+third multipliers in the cycle after the last symbol's rotation. Their operand
+registers take bits 13:0 and 27:14 of the frequency word and N, and the rewind
+is the first product plus the second shifted left by 14, plus the low four
+bits of N x (bits 31:28) shifted left by 28.
 
 ``clear`` sets the phase to 0, the frequency word to CARRIER_FREQ and the
 symbol count and whole history to 0.
@@ -301,7 +323,7 @@ against the transmitted ones, allowing any quarter-turn rotation:
      - 0 to 89 degrees in steps of 1
      - -2e-4, -1e-4, 0, 1e-4, 2e-4
      - 1%
-     - 1.06%, 1.13%
+     - 1.06%, 1.15%
      - 1.5%
    * - 64-QAM
      - 0 to 87 degrees in steps of 3
@@ -313,13 +335,13 @@ against the transmitted ones, allowing any quarter-turn rotation:
      - 0 to 87 degrees in steps of 3
      - -2e-4, 0, 2e-4
      - 3%
-     - 3.10%, 3.33%
+     - 3.11%, 3.33%
      - 4.5%
    * - QPSK
      - 0 to 87 degrees in steps of 3
      - -2e-4, 0, 2e-4
      - 5%
-     - 5.11%, 5.39%
+     - 5.11%, 5.38%
      - 7.5%
 
 Every start locks. The accepted carrier offset, after CARRIER_FREQ is
@@ -330,15 +352,24 @@ Tracking in passes 3 and 4
 
 The loop's own decisions are taken ahead of the equalizer, where the channel's
 intersymbol interference closes the eye long before it troubles the
-equalized symbols. In passes 3 and 4 the loop therefore takes its error from
-the equalized symbols. The error of the equalized symbol of input symbol n
-updates the phase at symbol n + 1, so it acts on the rotation of symbol n + 2.
-The three symbols of the equalizer's centre delay add to this, and a loop
-delay of five symbols costs the tracking loop about 9 degrees of phase margin.
+equalized symbols. With CARRIER_TRACK set, the loop therefore takes its error
+in passes 3 and 4 from the equalized symbols. The error of the equalized
+symbol of input symbol n updates the phase in cycle 6 of symbol n + 1, so it
+acts on the rotation of symbol n + 2.
 
-Tracking is the default, because it holds at 256-QAM with the largest
-accepted offsets and because it is needed with intersymbol interference. The
-model gives, over 30 starting phases each:
+This tracking path runs through the equalizer and is longer than the eight
+cycles that the requirements set for the carrier loop. Counted from the
+rotator operand registers of symbol n, the equalized symbol arrives in cycle
+11, its detector products are registered at the end of cycle 12, and the
+phase that it corrects first reaches the rotator operands with symbol n + 2,
+16 cycles later at the earliest. The equalizer's centre delay of three symbols
+adds to this, and a loop delay of five symbols costs the tracking loop about 9
+degrees of phase margin. The eight-cycle loop holds in passes 1 and 2, and in
+every pass when CARRIER_TRACK is clear, which is its reset value.
+
+Tracking is needed at 256-QAM with the largest accepted offsets and with
+intersymbol interference. The model gave, over 30 starting phases each and
+before the operand widths were narrowed (see "Filter and update"):
 
 .. list-table::
    :header-rows: 1
@@ -366,42 +397,51 @@ work of the cycle and the register written at its end.
      - work
      - register written
    * - 0
-     - octant swap and signs from the table register
-     - rotator input (symbol, cosine, sine), flags, count, whole history
+     - octant swap and signs from the table register, operand sums
+     - rotator operands, flags, count, whole history
    * - 1
-     - four rotator products
-     - products; on a last symbol the rotator input takes the rewind operands
+     - three rotator products, loop mode from the pass and count
+     - products, loop mode and shifts; on a last symbol the rotator operands
+       take the rewind operands
    * - 2
      - rotator sums, rounding, saturation
      - rotated symbol to the equalizer; products of the rewind operands
    * - 3
-     - slicer, ring test
-     - level indices, ring, signs, detector samples; rewind on a last symbol
+     - slicer, ring test, detector reference
+     - detector operands; rewind on a last symbol
    * - 4
      - two detector products
      - detector products; frequency word less the rewind on a last symbol
    * - 5
-     - error, shifts, loop filter
-     - phase step, frequency word
+     - error, proportional and integral shifts
+     - phase step, frequency step
    * - 6
-     - NCO sum
-     - phase
+     - NCO sum, integral sum
+     - phase, frequency word
    * - 7
      - table lookup
      - table register
    * - 8
      - the next symbol's cycle 0, at the earliest
-     - rotator input
+     - rotator operands
 
-The loop closes in eight cycles, from the rotator input register written at
-the end of cycle 0 to the next one at the end of cycle 8, with one register
-per stage. An assertion checks that no symbol of the loop is in flight when
-the next symbol arrives and that the table register holds the current phase.
-In passes 3 and 4 the equalized symbol arrives in cycle 8, its detector
-samples are registered at the end of cycle 8 and its products at the end of
-cycle 9. The next symbol's own detector products are not written, and its
-cycle 5 (at cycle 13 or later) takes the error. A second assertion checks that
-the products are fresh.
+The loop closes in eight cycles, from the rotator operand registers written at
+the end of cycle 0 to the next ones at the end of cycle 8, with one register
+per stage. The ring test compares both a_i + a_q / 2 and
+a_q + a_i / 2 with the threshold, which equals the test on
+max(a_i, a_q) + min(a_i, a_q) / 2. The threshold, shifted by SCALE, is registered from the
+configuration, so the slicer stage holds no barrel shift or compare-select.
+The error stage subtracts the detector products and shifts the error twice,
+and the NCO stage adds the phase, the rewound frequency word and the phase
+step. An assertion checks that no symbol of the loop is in flight when the
+next symbol arrives and that the table register holds the current phase.
+
+In passes 3 and 4 with CARRIER_TRACK set, the equalized symbol arrives in cycle
+11, which can be cycle 3 of the next symbol. That symbol then tracks too and
+leaves the detector operands alone, so the equalized symbol's sample and
+level are registered as the detector operands at the end of cycle 11 and its
+products at the end of cycle 12. The next symbol's cycle 5 (at cycle 13 or
+later) takes the error. A second assertion checks that the operands are fresh.
 
 Equalizer
 ---------
@@ -409,96 +449,111 @@ Equalizer
 Filter and update
 ~~~~~~~~~~~~~~~~~
 
-The delay line holds the last eight rotated symbols x_0 (newest) to x_7. The
-output for the window ending at symbol n is centred on symbol n - 3, so tap 3
-is the centre tap. ``clear`` sets tap 3 to 1.0 and the others to 0, and empties
-the delay line and its whole history. With these taps the output equals the
-input three symbols earlier.
+The delay line holds the last eight filter inputs x_0 (newest) to x_7, each the
+rotated symbol divided by 4, floored and limited to +-8,191. The output for
+the window ending at symbol n is centred on symbol n - 3, so tap 3 is the
+centre tap. ``clear`` sets tap 3 to 1.0 and the others to 0, and empties the
+delay line and its whole history. With these taps the output equals the input
+three symbols earlier, floored to a multiple of 4.
 
-* s = 2^10 + sum over k of x_k w_k, with w_k the top 13 bits of tap k
-* output = sat16(floor(s / 2^11)), on each rail
+* s = 2^7 + sum over k of x_k w_k, with w_k the top 12 bits of tap k
+* output = sat16(floor(s / 2^8)), on each rail
 
 The slicer decides the output, and the error is the decision less the output,
 shifted right by EQ_STEP and saturated to 10 bits. In pass 3, when the window
 is whole, every tap is updated with
 
-* w_k += floor((e conj(x_k / 64) + 32) / 64)
+* w_k += floor((e conj(u_k) + 32) / 64)
 
-where x_k / 64 is the floor of each rail. The step size is about 2^(-4.6 -
-EQ_STEP) for a constellation rms near 13,000, and taps wrap at 22 bits. The
-taps are held in passes 1, 2 and 4.
+where u_k is x_k / 16, floored on each rail and limited to +-511. The step
+size is about 2^(-4.6 - EQ_STEP) for a constellation rms near 13,000, and taps
+wrap at 22 bits. The taps are held in passes 1, 2 and 4.
+
+The filter input and the taps in the filter were narrowed to keep each product
+within 14 x 12 bits. Dropping two input bits adds about 1.2 LSB rms to an
+output of about 13,000 rms, and the update in pass 3 adapts the 12-bit taps
+that the filter uses. Noiseless records at a carrier offset of 1e-4 cycles per
+symbol give 0.18% to 0.31% EVM with these widths, against 0.19% to 0.33% with
+the earlier 16-bit input, 13-bit table and 13-bit taps, so the narrowing costs
+less than the loops' own jitter. The limits change a value only at the most
+negative input.
 
 Schedule
 ~~~~~~~~
 
-Step 0 is the cycle in which the rotated symbol arrives (cycle 3 of the carrier
-loop). The delay line shifts at the end of step 1, so the filter reads the
-incoming symbol and x_0 before the shift and x_4 to x_7 after it.
+The taps are held in a ring of four positions, one pair per position, which
+turns by one position every cycle. The filter multipliers read position 0
+directly. An update is added in as its pair moves from position 1 into
+position 0, so no tap select lies in front of a multiplier. The order in which
+the pairs are read depends on the ring's position when a symbol arrives, and
+the update follows the same order. The delay-line samples are fetched a cycle
+ahead, then registered once as they are and once negated, so that each
+multiplier has its own operand register. The products of the Q rail that take
+the negated copy enter the sum inverted.
+
+Step 0 is the cycle after ``rotated_valid`` (cycle 4 of the carrier loop). The
+delay line shifts at the end of step 1, so the pairs fetched for steps 0 and 1
+see the incoming symbol at the line's input.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - filter multipliers
-     - update multipliers
-     - adds
+     - filter
+     - update
    * - 0
-     - taps 0, 1 with the input and x_0
-     -
+     - operands of the first pair
      -
    * - 1
-     - taps 2, 3 with x_1, x_2
+     - products of the first pair, operands of the second
      -
-     - sum of taps 0, 1
    * - 2
-     - taps 4, 5 with x_4, x_5
+     - products of the second pair, carry-save sum of the first
      -
-     - sum of taps 2, 3
    * - 3
-     - taps 6, 7 with x_6, x_7
+     - products of the third pair, carry-save sum of the second
      -
-     - sum of taps 4, 5
    * - 4
+     - products of the fourth pair, carry-save sum of the third
      -
-     -
-     - final sum, rounding, saturation: equalized symbol
    * - 5
+     - sum of the fourth pair and carry-propagate add: filter output
      -
-     -
-     - slicer, error, shift, saturation
    * - 6
-     -
-     - taps 0, 1
-     -
+     - saturated output
+     - error, operands of the first pair
    * - 7
      -
-     - taps 2, 3
-     - taps 0, 1 written
+     - products of the first pair
    * - 8
-     - (next symbol, taps 0, 1)
-     - taps 4, 5
-     - taps 2, 3 written
+     - (next symbol, step 0)
+     - first pair written, products of the second
    * - 9
-     - (next symbol, taps 2, 3)
-     - taps 6, 7
-     - taps 4, 5 written
+     - (next symbol, products of the first pair)
+     - second pair written, products of the third
    * - 10
-     - (next symbol, taps 4, 5)
-     -
-     - taps 6, 7 written
+     - (next symbol, products of the second pair)
+     - third pair written, products of the fourth
+   * - 11
+     - (next symbol, products of the third pair)
+     - fourth pair written
 
 Each tap pair is written at the end of the cycle before the next symbol's
 filter reads it, so the loop closes in eight cycles with the product and the
-add in separate stages. The update reads the delay line in steps 6 to 9,
-before the next symbol shifts it at the end of its step 1. An assertion checks
-that no pair is read while its update is pending and that each pair is
-written in its own step.
+add in separate stages. The accumulator is kept in carry-save form, so steps 2
+to 4 have no carry chain and step 5 holds the one carry-propagate add. The
+error stage takes the unsaturated output. Inside the outer levels the error is
+2^SCALE less the output modulo 2^(SCALE + 1), and beyond them it is the outer
+point less the saturated output. The candidates are formed side by side and
+selected afterwards, which gives exactly the slicer's decision less the
+saturated output. An assertion checks that no pair is read while its update is
+pending and that each write meets a pending pair.
 
 Outputs and flags
 ~~~~~~~~~~~~~~~~~
 
-``equalized_valid`` rises in step 5, eight cycles after ``symbol_valid``, once
-for every input symbol. ``equalized_last`` and ``equalized_pass`` are those of
+``equalized_valid`` is high in step 7, eleven cycles after ``symbol_valid``,
+once for every input symbol. ``equalized_last`` and ``equalized_pass`` are those of
 the newest input symbol. The window is whole when the eight symbols in the
 delay line are whole and belong to the same pass, and ``equalized_store`` is
 set for whole windows of pass 4. ``symbol_first`` empties the whole history.
@@ -560,15 +615,13 @@ Ports between the units
 The carrier loop also takes ``equalized_valid``, ``equalized_i``,
 ``equalized_q`` and ``equalized_pass``.
 
-Cell count
-----------
+Cell count and timing
+---------------------
 
-Each unit was synthesized alone with the kit's slow Liberty, with the flow's
-delay-driven mapping at the core period and inferred clock gates. The
-multipliers dominate. A 16 x 13 multiplier maps to about 1,030 cells, a
-10 x 10 to about 510 and a 12 x 6 to about 440, against the plan's 600 for
-16 x 16. Booth encoding (``synth -booth``) removes a fifth of the carrier
-loop and a third of the equalizer.
+Each unit was synthesized alone with ``synth -booth``, mapped to the kit's slow
+Liberty (1.08 V, 125 C) with ``abc -D 4000``, and timed with OpenSTA at
+8.51 ns with zero input delay, no wires and no derate. The slicer is counted
+alone, and again inside both units.
 
 .. list-table::
    :header-rows: 1
@@ -576,30 +629,38 @@ loop and a third of the equalizer.
    * - unit
      - budget
      - cells
-     - cells with Booth encoding
      - flops
-     - clock gates
+     - worst slack
    * - ``carrier_loop`` (with its slicer)
      - 5,000
-     - 10,810
-     - 8,857
-     - 531
-     - 12
+     - 7,275
+     - 547
+     - +0.73 ns
    * - ``lms_equalizer`` (with its slicer)
      - 11,000
-     - 26,633
-     - 17,393
-     - 1,143
-     - 10
+     - 15,774
+     - 1,508
+     - -0.27 ns
    * - ``symbol_slicer``
      - 300
-     - 607
-     - 607
+     - 291
      - 0
-     - 0
+     - +4.57 ns
 
-The back end thus needs about 26,000 cells with Booth encoding against the
-plan's 16,600, and the planned block size must be corrected to match.
+The sign-off adds 0.256 ns of uncertainty, a 5% derate and wires, so a path
+should arrive by about 6.5 ns before placement, and a product of at most
+16 x 12 bits, which arrives by 7.7 ns here, is the allowed exception. The
+carrier loop's worst paths are its rotator products (15 x 12 and 16 x 11 bits,
+7.3 to 7.6 ns), and every other carrier path arrives by 6.7 ns. In the
+equalizer the filter products (14 x 12 bits) arrive by 7.9 ns and the update
+products (10 x 10 bits) by 6.5 ns. The worst equalizer paths are the delay
+line's shift enable, which loads 232 flops, and the pair selects of the operand
+fetch. This mapping inserts no buffers, so their delay is that of one
+unbuffered net. With the flow's mapping, which buffers and sizes, the worst
+slack is +1.89 ns in the carrier loop and +2.33 ns in the equalizer.
+
+The back end needs about 23,000 cells against the plan's 16,600, mostly in
+multipliers, and the planned block size must be corrected to match.
 
 Verification
 ------------
@@ -612,4 +673,6 @@ echoes up to 25% of the main path, CARRIER_TRACK clear, and skipped slots. The
 bench compares all 2,036 to 2,056 equalized words with their flags, and the
 final frequency word. A corrupted expected word makes the bench fail, and a
 symbol spacing of seven cycles or a tap write one step late trips the latency
-assertions.
+assertions. The slicer was compared with its earlier two-shift form for every
+16-bit value at every order and every scale up to 14 - ORDER, with no
+difference.

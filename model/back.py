@@ -5,8 +5,11 @@ import numpy as np
 MASK32 = (1 << 32) - 1
 
 TABLE_BITS = 10
-TABLE_FRACTION = 12
+TABLE_FRACTION = 10
 TABLE_AMPLITUDE = (1 << TABLE_FRACTION) - 1
+# the rotator takes the symbol halved, so its products shift by one less than the table fraction
+ROTATOR_INPUT_SHIFT = 1
+ROTATOR_SHIFT = TABLE_FRACTION - ROTATOR_INPUT_SHIFT
 ACQUISITION_SYMBOLS = 256
 PHASE_ONLY_SYMBOLS = 128
 # acquisition threshold on max + min / 2 of the magnitudes, in quarters of the level spacing unit
@@ -18,9 +21,11 @@ TAPS = 8
 CENTRE_TAP = 3
 TAP_BITS = 22
 TAP_FRACTION = 20
-FIR_TAP_BITS = 13
+FIR_TAP_BITS = 12
 FIR_SHIFT = TAP_BITS - FIR_TAP_BITS
-FIR_FRACTION = TAP_FRACTION - FIR_SHIFT
+FIR_INPUT_BITS = 14
+FIR_INPUT_SHIFT = 16 - FIR_INPUT_BITS
+FIR_FRACTION = TAP_FRACTION - FIR_SHIFT - FIR_INPUT_SHIFT
 UPDATE_BITS = 10
 UPDATE_INPUT_SHIFT = 6
 UPDATE_SHIFT = 6
@@ -37,6 +42,11 @@ def saturate(value, bits):
     high = (1 << (bits - 1)) - 1
     low = -(1 << (bits - 1))
     return max(low, min(high, value))
+
+
+def floor_limited(value, shift, bits):
+    """value >> shift, limited to the symmetric range of a signed word of bits."""
+    return max(value >> shift, -(1 << (bits - 1)) + 1)
 
 
 def order_of(mode):
@@ -148,9 +158,11 @@ class Back:
     def carrier(self, symbol_i, symbol_q, first, last, whole, pass_number):
         # rotator
         cosine, sine = cosine_sine(self.phase)
-        rounding = 1 << (TABLE_FRACTION - 1)
-        rotated_i = saturate((symbol_i * cosine + symbol_q * sine + rounding) >> TABLE_FRACTION, 16)
-        rotated_q = saturate((symbol_q * cosine - symbol_i * sine + rounding) >> TABLE_FRACTION, 16)
+        half_i = symbol_i >> ROTATOR_INPUT_SHIFT
+        half_q = symbol_q >> ROTATOR_INPUT_SHIFT
+        rounding = 1 << (ROTATOR_SHIFT - 1)
+        rotated_i = saturate((half_i * cosine + half_q * sine + rounding) >> ROTATOR_SHIFT, 16)
+        rotated_q = saturate((half_q * cosine - half_i * sine + rounding) >> ROTATOR_SHIFT, 16)
 
         # seam count and whole window
         self.count = 1 if first else min(self.count + 1, (1 << COUNT_BITS) - 1)
@@ -204,6 +216,9 @@ class Back:
         return rotated_i, rotated_q
 
     def equalizer(self, value_i, value_q, first, last, whole, pass_number):
+        # the filter takes the symbol floored to 14 bits and limited to +-8191
+        value_i = floor_limited(value_i, FIR_INPUT_SHIFT, FIR_INPUT_BITS)
+        value_q = floor_limited(value_q, FIR_INPUT_SHIFT, FIR_INPUT_BITS)
         self.line = [(value_i, value_q)] + self.line[:-1]
         history = [0] * (TAPS - 1) if first else self.line_whole[:-1]
         self.line_whole = [whole] + history
@@ -237,8 +252,8 @@ class Back:
             rounding = 1 << (UPDATE_SHIFT - 1)
             taps = []
             for (x_i, x_q), (w_i, w_q) in zip(self.line, self.taps):
-                x_i >>= UPDATE_INPUT_SHIFT
-                x_q >>= UPDATE_INPUT_SHIFT
+                x_i = floor_limited(x_i, UPDATE_INPUT_SHIFT - FIR_INPUT_SHIFT, UPDATE_BITS)
+                x_q = floor_limited(x_q, UPDATE_INPUT_SHIFT - FIR_INPUT_SHIFT, UPDATE_BITS)
                 w_i += (error_i * x_i + error_q * x_q + rounding) >> UPDATE_SHIFT
                 w_q += (error_q * x_i - error_i * x_q + rounding) >> UPDATE_SHIFT
                 taps.append((wrap(w_i, TAP_BITS), wrap(w_q, TAP_BITS)))

@@ -32,48 +32,49 @@ module carrier_loop (
 
   localparam int TABLE_BITS = 10;
   localparam int INDEX_BITS = TABLE_BITS - 3;
-  localparam int TABLE_FRACTION = 12;
+  localparam int TABLE_FRACTION = 10;
+  localparam int ROTATOR_SHIFT = TABLE_FRACTION - 1;
   localparam int COUNT_BITS = 11;
   localparam int ACQUISITION_SYMBOLS = 256;
   localparam int PHASE_ONLY_SYMBOLS = 128;
   localparam int DETECTOR_SHIFT = 4;
 
-  // first octant, round(4095 cos) and round(4095 sin) at the centre of each phase step
-  localparam logic [11:0] COSINE [1 << INDEX_BITS] = '{
-    12'd4095, 12'd4095, 12'd4095, 12'd4094, 12'd4093, 12'd4093, 12'd4092, 12'd4091,
-    12'd4089, 12'd4088, 12'd4087, 12'd4085, 12'd4083, 12'd4081, 12'd4079, 12'd4076,
-    12'd4074, 12'd4071, 12'd4069, 12'd4066, 12'd4063, 12'd4059, 12'd4056, 12'd4053,
-    12'd4049, 12'd4045, 12'd4041, 12'd4037, 12'd4033, 12'd4028, 12'd4023, 12'd4019,
-    12'd4014, 12'd4009, 12'd4004, 12'd3998, 12'd3993, 12'd3987, 12'd3981, 12'd3975,
-    12'd3969, 12'd3963, 12'd3957, 12'd3950, 12'd3943, 12'd3936, 12'd3929, 12'd3922,
-    12'd3915, 12'd3908, 12'd3900, 12'd3892, 12'd3884, 12'd3876, 12'd3868, 12'd3860,
-    12'd3851, 12'd3843, 12'd3834, 12'd3825, 12'd3816, 12'd3807, 12'd3798, 12'd3788,
-    12'd3778, 12'd3769, 12'd3759, 12'd3749, 12'd3739, 12'd3728, 12'd3718, 12'd3707,
-    12'd3696, 12'd3686, 12'd3675, 12'd3663, 12'd3652, 12'd3641, 12'd3629, 12'd3617,
-    12'd3606, 12'd3594, 12'd3581, 12'd3569, 12'd3557, 12'd3544, 12'd3532, 12'd3519,
-    12'd3506, 12'd3493, 12'd3480, 12'd3466, 12'd3453, 12'd3439, 12'd3426, 12'd3412,
-    12'd3398, 12'd3384, 12'd3370, 12'd3355, 12'd3341, 12'd3326, 12'd3311, 12'd3297,
-    12'd3282, 12'd3267, 12'd3251, 12'd3236, 12'd3221, 12'd3205, 12'd3189, 12'd3173,
-    12'd3157, 12'd3141, 12'd3125, 12'd3109, 12'd3093, 12'd3076, 12'd3059, 12'd3043,
-    12'd3026, 12'd3009, 12'd2992, 12'd2974, 12'd2957, 12'd2940, 12'd2922, 12'd2904
+  // first octant, round(1023 cos) and round(1023 sin) at the centre of each phase step
+  localparam logic [9:0] COSINE [1 << INDEX_BITS] = '{
+    10'd1023, 10'd1023, 10'd1023, 10'd1023, 10'd1023, 10'd1022, 10'd1022, 10'd1022,
+    10'd1022, 10'd1021, 10'd1021, 10'd1020, 10'd1020, 10'd1019, 10'd1019, 10'd1018,
+    10'd1018, 10'd1017, 10'd1016, 10'd1016, 10'd1015, 10'd1014, 10'd1013, 10'd1012,
+    10'd1011, 10'd1011, 10'd1010, 10'd1008, 10'd1007, 10'd1006, 10'd1005, 10'd1004,
+    10'd1003, 10'd1001, 10'd1000, 10'd999, 10'd997, 10'd996, 10'd995, 10'd993,
+    10'd992, 10'd990, 10'd988, 10'd987, 10'd985, 10'd983, 10'd982, 10'd980,
+    10'd978, 10'd976, 10'd974, 10'd972, 10'd970, 10'd968, 10'd966, 10'd964,
+    10'd962, 10'd960, 10'd958, 10'd956, 10'd953, 10'd951, 10'd949, 10'd946,
+    10'd944, 10'd941, 10'd939, 10'd937, 10'd934, 10'd931, 10'd929, 10'd926,
+    10'd923, 10'd921, 10'd918, 10'd915, 10'd912, 10'd909, 10'd907, 10'd904,
+    10'd901, 10'd898, 10'd895, 10'd892, 10'd889, 10'd885, 10'd882, 10'd879,
+    10'd876, 10'd873, 10'd869, 10'd866, 10'd863, 10'd859, 10'd856, 10'd852,
+    10'd849, 10'd845, 10'd842, 10'd838, 10'd835, 10'd831, 10'd827, 10'd824,
+    10'd820, 10'd816, 10'd812, 10'd808, 10'd805, 10'd801, 10'd797, 10'd793,
+    10'd789, 10'd785, 10'd781, 10'd777, 10'd773, 10'd768, 10'd764, 10'd760,
+    10'd756, 10'd752, 10'd747, 10'd743, 10'd739, 10'd734, 10'd730, 10'd726
   };
-  localparam logic [11:0] SINE [1 << INDEX_BITS] = '{
-    12'd13, 12'd38, 12'd63, 12'd88, 12'd113, 12'd138, 12'd163, 12'd188,
-    12'd213, 12'd239, 12'd264, 12'd289, 12'd314, 12'd339, 12'd364, 12'd389,
-    12'd414, 12'd439, 12'd464, 12'd489, 12'd514, 12'd539, 12'd564, 12'd588,
-    12'd613, 12'd638, 12'd663, 12'd688, 12'd712, 12'd737, 12'd762, 12'd787,
-    12'd811, 12'd836, 12'd860, 12'd885, 12'd909, 12'd934, 12'd958, 12'd983,
-    12'd1007, 12'd1032, 12'd1056, 12'd1080, 12'd1104, 12'd1128, 12'd1153, 12'd1177,
-    12'd1201, 12'd1225, 12'd1249, 12'd1273, 12'd1296, 12'd1320, 12'd1344, 12'd1368,
-    12'd1391, 12'd1415, 12'd1439, 12'd1462, 12'd1485, 12'd1509, 12'd1532, 12'd1555,
-    12'd1579, 12'd1602, 12'd1625, 12'd1648, 12'd1671, 12'd1694, 12'd1717, 12'd1739,
-    12'd1762, 12'd1785, 12'd1807, 12'd1830, 12'd1852, 12'd1875, 12'd1897, 12'd1919,
-    12'd1941, 12'd1964, 12'd1986, 12'd2007, 12'd2029, 12'd2051, 12'd2073, 12'd2094,
-    12'd2116, 12'd2137, 12'd2159, 12'd2180, 12'd2201, 12'd2223, 12'd2244, 12'd2265,
-    12'd2285, 12'd2306, 12'd2327, 12'd2348, 12'd2368, 12'd2389, 12'd2409, 12'd2429,
-    12'd2449, 12'd2470, 12'd2490, 12'd2509, 12'd2529, 12'd2549, 12'd2569, 12'd2588,
-    12'd2608, 12'd2627, 12'd2646, 12'd2665, 12'd2684, 12'd2703, 12'd2722, 12'd2741,
-    12'd2759, 12'd2778, 12'd2796, 12'd2815, 12'd2833, 12'd2851, 12'd2869, 12'd2887
+  localparam logic [9:0] SINE [1 << INDEX_BITS] = '{
+    10'd3, 10'd9, 10'd16, 10'd22, 10'd28, 10'd35, 10'd41, 10'd47,
+    10'd53, 10'd60, 10'd66, 10'd72, 10'd78, 10'd85, 10'd91, 10'd97,
+    10'd103, 10'd110, 10'd116, 10'd122, 10'd128, 10'd135, 10'd141, 10'd147,
+    10'd153, 10'd159, 10'd166, 10'd172, 10'd178, 10'd184, 10'd190, 10'd196,
+    10'd203, 10'd209, 10'd215, 10'd221, 10'd227, 10'd233, 10'd239, 10'd246,
+    10'd252, 10'd258, 10'd264, 10'd270, 10'd276, 10'd282, 10'd288, 10'd294,
+    10'd300, 10'd306, 10'd312, 10'd318, 10'd324, 10'd330, 10'd336, 10'd342,
+    10'd348, 10'd353, 10'd359, 10'd365, 10'd371, 10'd377, 10'd383, 10'd389,
+    10'd394, 10'd400, 10'd406, 10'd412, 10'd417, 10'd423, 10'd429, 10'd435,
+    10'd440, 10'd446, 10'd452, 10'd457, 10'd463, 10'd468, 10'd474, 10'd479,
+    10'd485, 10'd491, 10'd496, 10'd502, 10'd507, 10'd512, 10'd518, 10'd523,
+    10'd529, 10'd534, 10'd539, 10'd545, 10'd550, 10'd555, 10'd560, 10'd566,
+    10'd571, 10'd576, 10'd581, 10'd586, 10'd592, 10'd597, 10'd602, 10'd607,
+    10'd612, 10'd617, 10'd622, 10'd627, 10'd632, 10'd637, 10'd642, 10'd647,
+    10'd651, 10'd656, 10'd661, 10'd666, 10'd671, 10'd675, 10'd680, 10'd685,
+    10'd689, 10'd694, 10'd699, 10'd703, 10'd708, 10'd712, 10'd717, 10'd721
   };
 
   // ring threshold on max + min / 2, in quarters of the level unit
@@ -108,6 +109,19 @@ module carrier_loop (
   assign acquisition_integral_shift = config_carrier_gain[27:24];
   assign outer_level = (5'd2 << order) - 5'd1;
 
+  // ring threshold in symbol units, as 2^17 less the threshold
+  // The configuration is stable while a measurement runs, so the threshold is registered to keep
+  // the barrel shift out of the slicer stage, and the ring test then needs only a carry out.
+  logic [17:0] threshold_complement;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_complement <= '0;
+    end else begin
+      threshold_complement <= 18'h20000 - 18'((23'(RING_THRESHOLD[order]) << scale) >> 2);
+    end
+  end
+
   // stage valid bits, stage k is k cycles after symbol_valid
   logic [7:1] stage_valid;
 
@@ -124,15 +138,14 @@ module carrier_loop (
   // oscillator state
   logic [31:0] phase;
   logic [31:0] frequency;
-  logic [31:0] increment;
   logic [31:0] rewind;
   logic [31:0] base;
 
   // table stage
   logic [2:0]            octant;
   logic [INDEX_BITS-1:0] table_index;
-  logic [11:0]           table_cosine;
-  logic [11:0]           table_sine;
+  logic [9:0]            table_cosine;
+  logic [9:0]            table_sine;
   logic [2:0]            table_octant;
 
   assign octant = phase[31:29];
@@ -154,10 +167,10 @@ module carrier_loop (
   logic               swap;
   logic               negate_cosine;
   logic               negate_sine;
-  logic signed [12:0] cosine_magnitude;
-  logic signed [12:0] sine_magnitude;
-  logic signed [12:0] next_cosine;
-  logic signed [12:0] next_sine;
+  logic signed [10:0] cosine_magnitude;
+  logic signed [10:0] sine_magnitude;
+  logic signed [10:0] next_cosine;
+  logic signed [10:0] next_sine;
 
   assign swap = table_octant[0] ^ table_octant[1];
   assign negate_cosine = table_octant[2] ^ table_octant[1];
@@ -207,57 +220,99 @@ module carrier_loop (
     end
   end
 
-  // rotator input, reloaded in stage 1 of a pass's last symbol with the rewind operands
-  logic signed [15:0] operand_i;
-  logic signed [15:0] operand_q;
-  logic signed [12:0] operand_cosine;
-  logic signed [12:0] operand_sine;
+  // loop mode of this symbol, registered in stage 1
+  logic       ring_only;
+  logic       acquiring;
+  logic       phase_only;
+  logic       equalized_tracking;
+  logic       update;
+  logic [3:0] step_proportional_shift;
+  logic [3:0] step_integral_shift;
+  logic       acquiring_count;
+
+  assign acquiring_count = (pass == 2'd0) || ((pass == 2'd1) && (count <= COUNT_BITS'(ACQUISITION_SYMBOLS)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_i <= '0;
-      operand_q <= '0;
+      ring_only <= 1'b0;
+      acquiring <= 1'b0;
+      phase_only <= 1'b0;
+      equalized_tracking <= 1'b0;
+      update <= 1'b0;
+      step_proportional_shift <= '0;
+      step_integral_shift <= '0;
+    end else if (stage_valid[1]) begin
+      ring_only <= pass == 2'd0;
+      acquiring <= acquiring_count;
+      phase_only <= (pass == 2'd0) && (count <= COUNT_BITS'(PHASE_ONLY_SYMBOLS));
+      equalized_tracking <= (pass >= 2'd2) && carrier_track;
+      update <= (pass <= 2'd1) && (&whole_history);
+      if (acquiring_count) begin
+        step_proportional_shift <= acquisition_proportional_shift;
+        step_integral_shift <= acquisition_integral_shift;
+      end else begin
+        step_proportional_shift <= proportional_shift;
+        step_integral_shift <= integral_shift;
+      end
+    end
+  end
+
+  // rotator input, reloaded in stage 1 of a pass's last symbol with the rewind operands
+  // Three products c (h_i + h_q), h_q (s - c) and h_i (c + s) of the halved symbol h give the
+  // rotation, so that no operand register drives two multipliers.
+  logic signed [15:0] operand_sum;
+  logic signed [10:0] operand_cosine;
+  logic signed [14:0] operand_q;
+  logic signed [11:0] operand_difference;
+  logic signed [14:0] operand_i;
+  logic signed [11:0] operand_total;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_sum <= '0;
       operand_cosine <= '0;
-      operand_sine <= '0;
+      operand_q <= '0;
+      operand_difference <= '0;
+      operand_i <= '0;
+      operand_total <= '0;
     end else if (symbol_valid) begin
-      operand_i <= symbol_i;
-      operand_q <= symbol_q;
+      operand_sum <= 16'(symbol_i >>> 1) + 16'(symbol_q >>> 1);
       operand_cosine <= next_cosine;
-      operand_sine <= next_sine;
+      operand_q <= 15'(symbol_q >>> 1);
+      operand_difference <= 12'(next_sine) - 12'(next_cosine);
+      operand_i <= 15'(symbol_i >>> 1);
+      operand_total <= 12'(next_cosine) + 12'(next_sine);
     end else if (stage_valid[1] && last) begin
-      operand_i <= {1'b0, frequency[14:0]};
-      operand_q <= {1'b0, frequency[29:15]};
-      operand_cosine <= 13'(count);
-      operand_sine <= 13'(count);
+      operand_q <= {1'b0, frequency[13:0]};
+      operand_difference <= 12'(count);
+      operand_i <= {1'b0, frequency[27:14]};
+      operand_total <= 12'(count);
     end
   end
 
   // rotator products
-  logic signed [28:0] product_0;
-  logic signed [28:0] product_1;
-  logic signed [28:0] product_2;
-  logic signed [28:0] product_3;
+  logic signed [26:0] product_common;
+  logic signed [26:0] product_q;
+  logic signed [26:0] product_i;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_0 <= '0;
-      product_1 <= '0;
-      product_2 <= '0;
-      product_3 <= '0;
+      product_common <= '0;
+      product_q <= '0;
+      product_i <= '0;
     end else begin
-      product_0 <= operand_i * operand_cosine;
-      product_1 <= operand_q * operand_sine;
-      product_2 <= operand_q * operand_cosine;
-      product_3 <= operand_i * operand_sine;
+      product_common <= operand_cosine * operand_sum;
+      product_q <= operand_difference * operand_q;
+      product_i <= operand_total * operand_i;
     end
   end
 
   // rotator sums
-  logic signed [29:0] sum_i;
-  logic signed [29:0] sum_q;
+  logic signed [27:0] sum_i;
+  logic signed [27:0] sum_q;
 
-  assign sum_i = 30'(product_0) + 30'(product_1) + 30'sd2048;
-  assign sum_q = 30'(product_2) - 30'(product_3) + 30'sd2048;
+  assign sum_i = 28'(product_common) + 28'(product_q) + 28'sd256;
+  assign sum_q = 28'(product_common) - 28'(product_i) + 28'sd256;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -271,8 +326,8 @@ module carrier_loop (
     end else begin
       rotated_valid <= stage_valid[2] && !clear;
       if (stage_valid[2]) begin
-        rotated_i <= saturate(19'(sum_i >>> TABLE_FRACTION));
-        rotated_q <= saturate(19'(sum_q >>> TABLE_FRACTION));
+        rotated_i <= saturate(19'(sum_i >>> ROTATOR_SHIFT));
+        rotated_q <= saturate(19'(sum_q >>> ROTATOR_SHIFT));
         rotated_first <= first;
         rotated_last <= last;
         rotated_whole <= whole;
@@ -282,34 +337,24 @@ module carrier_loop (
   end
 
   // rewind, count times frequency modulo 2^32 from the reloaded products
-  logic [1:0] rewind_top;
+  logic [3:0] rewind_top;
 
-  assign rewind_top = 2'(count[1:0] * frequency[31:30]);
+  assign rewind_top = 4'(count[3:0] * frequency[31:28]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rewind <= '0;
     end else if (stage_valid[3] && last) begin
-      rewind <= 32'(product_0) + (32'(product_1) << 15) + {rewind_top, 30'b0};
+      rewind <= 32'(product_q) + (32'(product_i) << 14) + {rewind_top, 28'b0};
     end
   end
 
   // slicer and ring detection
-  logic signed [4:0]  level_i;
-  logic signed [4:0]  level_q;
-  logic signed [4:0]  decided_i;
-  logic signed [4:0]  decided_q;
-  logic [14:0]        magnitude_i;
-  logic [14:0]        magnitude_q;
-  logic [14:0]        larger;
-  logic [14:0]        smaller;
-  logic [15:0]        norm;
-  logic [22:0]        threshold;
-  logic               ring;
-  logic               sign_i;
-  logic               sign_q;
-  logic signed [11:0] detector_i;
-  logic signed [11:0] detector_q;
+  logic signed [4:0] level_i;
+  logic signed [4:0] level_q;
+  logic [14:0]       magnitude_i;
+  logic [14:0]       magnitude_q;
+  logic              ring;
 
   symbol_slicer slicer (
     .order      (order),
@@ -322,163 +367,135 @@ module carrier_loop (
     .level_q    (level_q)
   );
 
-  // ones' complement magnitudes, as in the model
+  // max + min / 2 reaches the threshold exactly when either rail plus half the other does,
+  // so the two tests run side by side without a compare-select
+  logic [17:0] ring_sum_i;
+  logic [17:0] ring_sum_q;
+
   assign magnitude_i = rotated_i[15] ? ~rotated_i[14:0] : rotated_i[14:0];
   assign magnitude_q = rotated_q[15] ? ~rotated_q[14:0] : rotated_q[14:0];
-  assign larger = (magnitude_i > magnitude_q) ? magnitude_i : magnitude_q;
-  assign smaller = (magnitude_i > magnitude_q) ? magnitude_q : magnitude_i;
-  assign norm = 16'(larger) + 16'(smaller >> 1);
-  assign threshold = (23'(RING_THRESHOLD[order]) << scale) >> 2;
+  assign ring_sum_i = 18'(magnitude_i) + 18'(magnitude_q >> 1) + threshold_complement;
+  assign ring_sum_q = 18'(magnitude_q) + 18'(magnitude_i >> 1) + threshold_complement;
+  assign ring = ring_sum_i[17] || ring_sum_q[17];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      decided_i <= '0;
-      decided_q <= '0;
-      ring <= 1'b0;
-      sign_i <= 1'b0;
-      sign_q <= 1'b0;
-      detector_i <= '0;
-      detector_q <= '0;
-    end else if (stage_valid[3]) begin
-      decided_i <= level_i;
-      decided_q <= level_q;
-      ring <= 23'(norm) >= threshold;
-      sign_i <= rotated_i[15];
-      sign_q <= rotated_q[15];
-      detector_i <= 12'(rotated_i >>> DETECTOR_SHIFT);
-      detector_q <= 12'(rotated_q >>> DETECTOR_SHIFT);
-    end
-  end
-
-  // loop mode of this symbol
-  logic ring_only;
-  logic acquiring;
-  logic phase_only;
-  logic equalized_tracking;
-  logic update;
-
-  assign ring_only = pass == 2'd0;
-  assign acquiring = ring_only || ((pass == 2'd1) && (count <= COUNT_BITS'(ACQUISITION_SYMBOLS)));
-  assign phase_only = ring_only && (count <= COUNT_BITS'(PHASE_ONLY_SYMBOLS));
-  assign equalized_tracking = (pass >= 2'd2) && carrier_track;
-  assign update = (pass <= 2'd1) && (&whole_history);
-
-  // equalized symbol, tracked in passes 3 and 4 by the next symbol's update
-  logic               tracked_valid;
-  logic               tracked_update;
-  logic signed [11:0] tracked_detector_i;
-  logic signed [11:0] tracked_detector_q;
-  logic signed [4:0]  tracked_level_i;
-  logic signed [4:0]  tracked_level_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tracked_valid <= 1'b0;
-      tracked_update <= 1'b0;
-      tracked_detector_i <= '0;
-      tracked_detector_q <= '0;
-      tracked_level_i <= '0;
-      tracked_level_q <= '0;
-    end else if (clear) begin
-      tracked_valid <= 1'b0;
-      tracked_update <= 1'b0;
-    end else begin
-      tracked_valid <= equalized_valid;
-      if (equalized_valid) begin
-        tracked_update <= (equalized_pass >= 2'd2) && equalized_window && carrier_track;
-        tracked_detector_i <= 12'(equalized_i >>> DETECTOR_SHIFT);
-        tracked_detector_q <= 12'(equalized_q >>> DETECTOR_SHIFT);
-        tracked_level_i <= equalized_level_i;
-        tracked_level_q <= equalized_level_q;
-      end
-    end
-  end
-
-  // phase detector products; pass 1 takes the ring symbols' quadrant corners alone, and the
+  // detector reference; pass 1 takes the ring symbols' quadrant corners alone, and the
   // start of pass 2 adds them to the full decisions
-  logic signed [5:0]  corner_i;
-  logic signed [5:0]  corner_q;
-  logic signed [5:0]  reference_i;
-  logic signed [5:0]  reference_q;
-  logic signed [11:0] sample_i;
-  logic signed [11:0] sample_q;
-  logic signed [17:0] detector_product_i;
-  logic signed [17:0] detector_product_q;
+  logic signed [5:0] corner_i;
+  logic signed [5:0] corner_q;
+  logic signed [5:0] reference_i;
+  logic signed [5:0] reference_q;
 
-  assign corner_i = !ring ? 6'sd0 : sign_i ? -6'(outer_level) : 6'(outer_level);
-  assign corner_q = !ring ? 6'sd0 : sign_q ? -6'(outer_level) : 6'(outer_level);
+  assign corner_i = !ring ? 6'sd0 : rotated_i[15] ? -6'(outer_level) : 6'(outer_level);
+  assign corner_q = !ring ? 6'sd0 : rotated_q[15] ? -6'(outer_level) : 6'(outer_level);
 
   always_comb begin
-    reference_i = 6'(decided_i);
-    reference_q = 6'(decided_q);
-    sample_i = detector_i;
-    sample_q = detector_q;
+    reference_i = 6'(level_i);
+    reference_q = 6'(level_q);
     if (ring_only) begin
       reference_i = corner_i;
       reference_q = corner_q;
     end else if (acquiring) begin
-      reference_i = 6'(decided_i) + corner_i;
-      reference_q = 6'(decided_q) + corner_q;
-    end
-    if (tracked_valid) begin
-      reference_i = 6'(tracked_level_i);
-      reference_q = 6'(tracked_level_q);
-      sample_i = tracked_detector_i;
-      sample_q = tracked_detector_q;
+      reference_i = 6'(level_i) + corner_i;
+      reference_q = 6'(level_q) + corner_q;
     end
   end
 
-  // the multipliers serve the equalized symbol one cycle after it arrives, which never meets stage 4
+  // detector operands: this symbol in stage 3, or in passes 3 and 4 the equalized symbol
+  // The equalized symbol can arrive in stage 3 of the next symbol, but then that symbol tracks
+  // the equalizer too and leaves the operands alone.
+  logic               tracked_load;
+  logic               tracked_update;
+  logic signed [11:0] detector_sample_i;
+  logic signed [11:0] detector_sample_q;
+  logic signed [5:0]  detector_reference_i;
+  logic signed [5:0]  detector_reference_q;
+
+  assign tracked_load = equalized_valid && (equalized_pass >= 2'd2) && equalized_window && carrier_track;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detector_sample_i <= '0;
+      detector_sample_q <= '0;
+      detector_reference_i <= '0;
+      detector_reference_q <= '0;
+    end else if (tracked_load) begin
+      detector_sample_i <= 12'(equalized_i >>> DETECTOR_SHIFT);
+      detector_sample_q <= 12'(equalized_q >>> DETECTOR_SHIFT);
+      detector_reference_i <= 6'(equalized_level_i);
+      detector_reference_q <= 6'(equalized_level_q);
+    end else if (stage_valid[3] && !equalized_tracking) begin
+      detector_sample_i <= 12'(rotated_i >>> DETECTOR_SHIFT);
+      detector_sample_q <= 12'(rotated_q >>> DETECTOR_SHIFT);
+      detector_reference_i <= reference_i;
+      detector_reference_q <= reference_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracked_update <= 1'b0;
+    end else if (clear) begin
+      tracked_update <= 1'b0;
+    end else if (equalized_valid) begin
+      tracked_update <= tracked_load;
+    end
+  end
+
+  // phase detector products
+  logic signed [17:0] detector_product_i;
+  logic signed [17:0] detector_product_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       detector_product_i <= '0;
       detector_product_q <= '0;
-    end else if ((stage_valid[4] && !equalized_tracking) || (tracked_valid && tracked_update)) begin
-      detector_product_i <= sample_i * reference_q;
-      detector_product_q <= sample_q * reference_i;
+    end else begin
+      detector_product_i <= detector_sample_i * detector_reference_q;
+      detector_product_q <= detector_sample_q * detector_reference_i;
     end
   end
+
+  // frequency word less the rewind, and whether this symbol's error counts
+  logic use_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base <= '0;
+      use_error <= 1'b0;
     end else if (stage_valid[4]) begin
       base <= last ? frequency - rewind : frequency;
+      use_error <= equalized_tracking ? tracked_update : update;
     end
   end
 
-  // error and loop filter
+  // error and loop filter shifts
   logic signed [18:0] error;
-  logic [3:0]         error_proportional_shift;
-  logic [3:0]         error_integral_shift;
+  logic [31:0]        proportional_step;
+  logic [31:0]        integral_step;
 
-  assign error = (equalized_tracking ? tracked_update : update) ? 19'(detector_product_q) - 19'(detector_product_i) : '0;
-  assign error_proportional_shift = acquiring ? acquisition_proportional_shift : proportional_shift;
-  assign error_integral_shift = acquiring ? acquisition_integral_shift : integral_shift;
+  assign error = use_error ? 19'(detector_product_q) - 19'(detector_product_i) : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      increment <= '0;
+      proportional_step <= '0;
+      integral_step <= '0;
+    end else if (stage_valid[5]) begin
+      proportional_step <= 32'(error) <<< step_proportional_shift;
+      integral_step <= phase_only ? '0 : 32'(error) <<< step_integral_shift;
+    end
+  end
+
+  // oscillator and integral path
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
       frequency <= '0;
     end else if (clear) begin
-      increment <= '0;
+      phase <= '0;
       frequency <= config_carrier_freq;
-    end else if (stage_valid[5]) begin
-      increment <= base + (32'(error) <<< error_proportional_shift);
-      if (!phase_only) begin
-        frequency <= frequency + (32'(error) <<< error_integral_shift);
-      end
-    end
-  end
-
-  // oscillator
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= '0;
-    end else if (clear) begin
-      phase <= '0;
     end else if (stage_valid[6]) begin
-      phase <= phase + increment;
+      phase <= phase + base + proportional_step;
+      frequency <= frequency + integral_step;
     end
   end
 
@@ -495,7 +512,7 @@ module carrier_loop (
     end
   end
 
-  // the equalized symbol before this one has been taken into the products
+  // the equalized symbol before this one has been taken into the detector operands
   logic tracked_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -503,7 +520,7 @@ module carrier_loop (
       tracked_ready <= 1'b0;
     end else if (clear) begin
       tracked_ready <= 1'b0;
-    end else if (tracked_valid) begin
+    end else if (equalized_valid) begin
       tracked_ready <= 1'b1;
     end else if (stage_valid[5]) begin
       tracked_ready <= 1'b0;
@@ -517,6 +534,9 @@ module carrier_loop (
     end
     if (rst_n && stage_valid[5] && equalized_tracking && !first) begin
       assert (tracked_ready);
+    end
+    if (rst_n && tracked_load) begin
+      assert (!(stage_valid[3] && !equalized_tracking));
     end
   end
 

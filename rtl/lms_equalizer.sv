@@ -25,18 +25,20 @@ module lms_equalizer (
 
   localparam int TAP_BITS = 22;
   localparam int TAP_FRACTION = 20;
-  localparam int FIR_TAP_BITS = 13;
-  localparam int FIR_FRACTION = 11;
+  localparam int FIR_TAP_BITS = 12;
+  localparam int FIR_INPUT_BITS = 14;
+  localparam int FIR_FRACTION = 8;
+  localparam int SUM_BITS = 30;
   localparam int UPDATE_BITS = 10;
   localparam int UPDATE_INPUT_SHIFT = 6;
   localparam int UPDATE_SHIFT = 6;
   localparam int CENTRE_TAP = 3;
 
-  function automatic logic signed [15:0] saturate(input logic signed [22:0] value);
-    if (value > 23'sd32767) begin
+  function automatic logic signed [15:0] saturate(input logic signed [SUM_BITS-FIR_FRACTION-1:0] value);
+    if (value > (SUM_BITS-FIR_FRACTION)'(32767)) begin
       return 16'sh7fff;
     end
-    if (value < -23'sd32768) begin
+    if (value < -(SUM_BITS-FIR_FRACTION)'(32768)) begin
       return -16'sh8000;
     end
     return value[15:0];
@@ -52,8 +54,8 @@ module lms_equalizer (
     return value[UPDATE_BITS-1:0];
   endfunction
 
-  // slot schedule: step k is k cycles after rotated_valid; two symbols overlap in steps 8 to 10
-  logic [10:0] step;
+  // slot schedule: step k is k + 1 cycles after rotated_valid; two symbols overlap in steps 8 to 11
+  logic [11:0] step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -61,14 +63,39 @@ module lms_equalizer (
     end else if (clear) begin
       step <= '0;
     end else begin
-      step <= {step[9:0], rotated_valid};
+      step <= {step[10:0], rotated_valid};
     end
   end
 
+  // filter input, the rotated symbol floored to FIR_INPUT_BITS and limited to a symmetric range
+  function automatic logic signed [FIR_INPUT_BITS-1:0] filter_input(input logic signed [15:0] value);
+    logic signed [FIR_INPUT_BITS-1:0] floored;
+    floored = FIR_INPUT_BITS'(value >>> (16 - FIR_INPUT_BITS));
+    if (floored == {1'b1, (FIR_INPUT_BITS-1)'(0)}) begin
+      return floored + 1'b1;
+    end
+    return floored;
+  endfunction
+
+  logic signed [FIR_INPUT_BITS-1:0] input_i;
+  logic signed [FIR_INPUT_BITS-1:0] input_q;
+
+  assign input_i = filter_input(rotated_i);
+  assign input_q = filter_input(rotated_q);
+
   // delay line, newest first; shifts at the end of step 1
-  logic signed [15:0] line_i [8];
-  logic signed [15:0] line_q [8];
-  logic [7:0]         whole_history;
+  logic signed [FIR_INPUT_BITS-1:0] line_i [8];
+  logic signed [FIR_INPUT_BITS-1:0] line_q [8];
+  logic [7:0]                       whole_history;
+  logic                             shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= 1'b0;
+    end else begin
+      shift <= step[0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,9 +110,9 @@ module lms_equalizer (
         line_q[k] <= '0;
       end
       whole_history <= '0;
-    end else if (step[1]) begin
-      line_i[0] <= rotated_i;
-      line_q[0] <= rotated_q;
+    end else if (shift) begin
+      line_i[0] <= input_i;
+      line_q[0] <= input_q;
       for (int k = 1; k < 8; k++) begin
         line_i[k] <= line_i[k-1];
         line_q[k] <= line_q[k-1];
@@ -98,118 +125,186 @@ module lms_equalizer (
     end
   end
 
-  // taps
-  logic signed [TAP_BITS-1:0] tap_i [8];
-  logic signed [TAP_BITS-1:0] tap_q [8];
+  // tap ring, one pair per position, turning one position every cycle
+  // The filter multipliers read position 0 directly, so no tap select lies in their stage, and
+  // an update is added in as its pair moves into position 0, one cycle before the next read.
+  logic signed [TAP_BITS-1:0] ring_i [4][2];
+  logic signed [TAP_BITS-1:0] ring_q [4][2];
+  logic [1:0]                 ring_pair;
+  logic [1:0]                 update_pair;
 
-  // filter operands, one tap pair per step in steps 0 to 3
-  logic signed [15:0]             fir_x_i [2];
-  logic signed [15:0]             fir_x_q [2];
-  logic signed [FIR_TAP_BITS-1:0] fir_w_i [2];
-  logic signed [FIR_TAP_BITS-1:0] fir_w_q [2];
-  logic [1:0]                     fir_pair;
+  // filter operands, the pair that reaches position 0 next, used in steps 0 to 3
+  // Each multiplier has its own operand register, so that no Booth select line drives two
+  // multipliers, and the second copy holds the negated input. The operands are fetched from the
+  // delay line a cycle ahead, so that the negation is the only logic before them. Until the
+  // shift at the end of step 1 the newest symbol is still at the line's input.
+  logic                             next_before_shift;
+  logic [1:0]                       fetch_pair;
+  logic signed [FIR_INPUT_BITS-1:0] fetch_i [2];
+  logic signed [FIR_INPUT_BITS-1:0] fetch_q [2];
+  logic signed [FIR_INPUT_BITS-1:0] fir_x_i [2];
+  logic signed [FIR_INPUT_BITS-1:0] fir_x_q [2];
+  logic signed [FIR_INPUT_BITS-1:0] negated_x_i [2];
+  logic signed [FIR_INPUT_BITS-1:0] negated_x_q [2];
 
-  always_comb begin
-    fir_pair = 2'd0;
-    if (step[1]) begin
-      fir_pair = 2'd1;
-    end
-    if (step[2]) begin
-      fir_pair = 2'd2;
-    end
-    if (step[3]) begin
-      fir_pair = 2'd3;
+  assign next_before_shift = rotated_valid || step[0] || step[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        fetch_i[k] <= '0;
+        fetch_q[k] <= '0;
+        fir_x_i[k] <= '0;
+        fir_x_q[k] <= '0;
+        negated_x_i[k] <= '0;
+        negated_x_q[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (!next_before_shift) begin
+          fetch_i[k] <= line_i[2 * fetch_pair + k];
+          fetch_q[k] <= line_q[2 * fetch_pair + k];
+        end else if (fetch_pair == 2'd0 && k == 0) begin
+          fetch_i[k] <= input_i;
+          fetch_q[k] <= input_q;
+        end else begin
+          fetch_i[k] <= line_i[2 * fetch_pair + k - 1];
+          fetch_q[k] <= line_q[2 * fetch_pair + k - 1];
+        end
+        fir_x_i[k] <= fetch_i[k];
+        fir_x_q[k] <= fetch_q[k];
+        negated_x_i[k] <= -fetch_i[k];
+        negated_x_q[k] <= -fetch_q[k];
+      end
     end
   end
 
-  always_comb begin
-    case (fir_pair)
-      2'd0: begin
-        fir_x_i[0] = rotated_i;
-        fir_x_q[0] = rotated_q;
-        fir_x_i[1] = line_i[0];
-        fir_x_q[1] = line_q[0];
-      end
-      2'd1: begin
-        fir_x_i[0] = line_i[1];
-        fir_x_q[0] = line_q[1];
-        fir_x_i[1] = line_i[2];
-        fir_x_q[1] = line_q[2];
-      end
-      2'd2: begin
-        fir_x_i[0] = line_i[4];
-        fir_x_q[0] = line_q[4];
-        fir_x_i[1] = line_i[5];
-        fir_x_q[1] = line_q[5];
-      end
-      default: begin
-        fir_x_i[0] = line_i[6];
-        fir_x_q[0] = line_q[6];
-        fir_x_i[1] = line_i[7];
-        fir_x_q[1] = line_q[7];
-      end
-    endcase
-  end
+  // filter products, used in steps 1 to 4
+  logic signed [FIR_TAP_BITS-1:0]                fir_w_i [2];
+  logic signed [FIR_TAP_BITS-1:0]                fir_w_q [2];
+  logic signed [FIR_INPUT_BITS+FIR_TAP_BITS-1:0] fir_product_ii [2];
+  logic signed [FIR_INPUT_BITS+FIR_TAP_BITS-1:0] fir_product_negated_qq [2];
+  logic signed [FIR_INPUT_BITS+FIR_TAP_BITS-1:0] fir_product_negated_iq [2];
+  logic signed [FIR_INPUT_BITS+FIR_TAP_BITS-1:0] fir_product_qi [2];
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      fir_w_i[k] = tap_i[2 * fir_pair + k][TAP_BITS-1 -: FIR_TAP_BITS];
-      fir_w_q[k] = tap_q[2 * fir_pair + k][TAP_BITS-1 -: FIR_TAP_BITS];
+      fir_w_i[k] = ring_i[0][k][TAP_BITS-1 -: FIR_TAP_BITS];
+      fir_w_q[k] = ring_q[0][k][TAP_BITS-1 -: FIR_TAP_BITS];
     end
   end
-
-  // filter products
-  logic signed [28:0] fir_product_ii [2];
-  logic signed [28:0] fir_product_qq [2];
-  logic signed [28:0] fir_product_iq [2];
-  logic signed [28:0] fir_product_qi [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 2; k++) begin
         fir_product_ii[k] <= '0;
-        fir_product_qq[k] <= '0;
-        fir_product_iq[k] <= '0;
+        fir_product_negated_qq[k] <= '0;
+        fir_product_negated_iq[k] <= '0;
         fir_product_qi[k] <= '0;
       end
-    end else if (|step[3:0]) begin
+    end else begin
       for (int k = 0; k < 2; k++) begin
-        fir_product_ii[k] <= fir_x_i[k] * fir_w_i[k];
-        fir_product_qq[k] <= fir_x_q[k] * fir_w_q[k];
-        fir_product_iq[k] <= fir_x_i[k] * fir_w_q[k];
-        fir_product_qi[k] <= fir_x_q[k] * fir_w_i[k];
+        fir_product_ii[k] <= fir_w_i[k] * fir_x_i[k];
+        fir_product_negated_qq[k] <= fir_w_q[k] * negated_x_q[k];
+        fir_product_negated_iq[k] <= fir_w_q[k] * negated_x_i[k];
+        fir_product_qi[k] <= fir_w_i[k] * fir_x_q[k];
       end
     end
   end
 
-  // accumulation in steps 1 to 3, final sum in step 4
-  logic signed [32:0] pair_sum_i;
-  logic signed [32:0] pair_sum_q;
-  logic signed [32:0] accumulator_i;
-  logic signed [32:0] accumulator_q;
-  logic signed [32:0] running_i;
-  logic signed [32:0] running_q;
-  logic signed [32:0] total_i;
-  logic signed [32:0] total_q;
+  // carry-save accumulation, started in step 1 and used in steps 2 to 4
+  // The products of a step are added without a carry chain, and the one carry-propagate add is
+  // left to step 5. The negated products of the Q rail enter inverted, and their eight ones are
+  // in the start value.
+  function automatic logic [2*SUM_BITS-1:0] compress(input logic [SUM_BITS-1:0] a, input logic [SUM_BITS-1:0] b,
+                                                     input logic [SUM_BITS-1:0] c);
+    logic [SUM_BITS-1:0] sum;
+    logic [SUM_BITS-1:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
 
-  assign pair_sum_i = 33'(fir_product_ii[0]) - 33'(fir_product_qq[0]) + 33'(fir_product_ii[1]) - 33'(fir_product_qq[1]);
-  assign pair_sum_q = 33'(fir_product_iq[0]) + 33'(fir_product_qi[0]) + 33'(fir_product_iq[1]) + 33'(fir_product_qi[1]);
-  assign running_i = step[1] ? 33'sd1024 : accumulator_i;
-  assign running_q = step[1] ? 33'sd1024 : accumulator_q;
-  assign total_i = running_i + pair_sum_i;
-  assign total_q = running_q + pair_sum_q;
+  function automatic logic [2*SUM_BITS-1:0] compress_six(input logic [SUM_BITS-1:0] a, input logic [SUM_BITS-1:0] b,
+                                                         input logic [SUM_BITS-1:0] c, input logic [SUM_BITS-1:0] d,
+                                                         input logic [SUM_BITS-1:0] e, input logic [SUM_BITS-1:0] f);
+    logic [2*SUM_BITS-1:0] first;
+    logic [2*SUM_BITS-1:0] second;
+    logic [2*SUM_BITS-1:0] third;
+    first = compress(a, b, c);
+    second = compress(d, e, f);
+    third = compress(first[SUM_BITS-1:0], first[2*SUM_BITS-1:SUM_BITS], second[SUM_BITS-1:0]);
+    return compress(third[SUM_BITS-1:0], third[2*SUM_BITS-1:SUM_BITS], second[2*SUM_BITS-1:SUM_BITS]);
+  endfunction
+
+  logic [SUM_BITS-1:0]   accumulator_sum_i;
+  logic [SUM_BITS-1:0]   accumulator_carry_i;
+  logic [SUM_BITS-1:0]   accumulator_sum_q;
+  logic [SUM_BITS-1:0]   accumulator_carry_q;
+  logic [2*SUM_BITS-1:0] compressed_i;
+  logic [2*SUM_BITS-1:0] compressed_q;
+  logic                  start;
+
+  // The start is a flop of its own, apart from the line's shift enable, since each loads over a
+  // hundred flops. Loading it on clear as well keeps synthesis from merging the two.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start <= 1'b0;
+    end else begin
+      start <= step[0] || clear;
+    end
+  end
+
+  assign compressed_i = compress_six(accumulator_sum_i, accumulator_carry_i,
+                                     SUM_BITS'(fir_product_ii[0]), SUM_BITS'(fir_product_negated_qq[0]),
+                                     SUM_BITS'(fir_product_ii[1]), SUM_BITS'(fir_product_negated_qq[1]));
+  assign compressed_q = compress_six(accumulator_sum_q, accumulator_carry_q,
+                                     ~SUM_BITS'(fir_product_negated_iq[0]), SUM_BITS'(fir_product_qi[0]),
+                                     ~SUM_BITS'(fir_product_negated_iq[1]), SUM_BITS'(fir_product_qi[1]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accumulator_i <= '0;
-      accumulator_q <= '0;
-    end else if (|step[3:1]) begin
-      accumulator_i <= total_i;
-      accumulator_q <= total_q;
+      accumulator_sum_i <= '0;
+      accumulator_carry_i <= '0;
+      accumulator_sum_q <= '0;
+      accumulator_carry_q <= '0;
+    end else if (start) begin
+      accumulator_sum_i <= SUM_BITS'(1 << (FIR_FRACTION - 1));
+      accumulator_carry_i <= '0;
+      accumulator_sum_q <= SUM_BITS'((1 << (FIR_FRACTION - 1)) + 8);
+      accumulator_carry_q <= '0;
+    end else begin
+      {accumulator_carry_i, accumulator_sum_i} <= compressed_i;
+      {accumulator_carry_q, accumulator_sum_q} <= compressed_q;
     end
   end
 
-  // equalized output
+  // final sum and rounding in step 5
+  logic signed [SUM_BITS-1:0]              total_i;
+  logic signed [SUM_BITS-1:0]              total_q;
+  logic signed [SUM_BITS-FIR_FRACTION-1:0] output_i;
+  logic signed [SUM_BITS-FIR_FRACTION-1:0] output_q;
+  logic                                    output_store;
+  logic                                    output_window;
+
+  assign total_i = compressed_i[SUM_BITS-1:0] + compressed_i[2*SUM_BITS-1:SUM_BITS];
+  assign total_q = compressed_q[SUM_BITS-1:0] + compressed_q[2*SUM_BITS-1:SUM_BITS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_i <= '0;
+      output_q <= '0;
+      output_store <= 1'b0;
+      output_window <= 1'b0;
+    end else if (step[5]) begin
+      output_i <= total_i[SUM_BITS-1:FIR_FRACTION];
+      output_q <= total_q[SUM_BITS-1:FIR_FRACTION];
+      output_store <= (rotated_pass == 2'd3) && (&whole_history);
+      output_window <= &whole_history;
+    end
+  end
+
+  // saturated output in step 6, beside the error
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       equalized_valid <= 1'b0;
@@ -220,40 +315,100 @@ module lms_equalizer (
       equalized_pass <= '0;
       equalized_window <= 1'b0;
     end else begin
-      equalized_valid <= step[4] && !clear;
-      if (step[4]) begin
-        equalized_i <= saturate(23'(total_i >>> FIR_FRACTION));
-        equalized_q <= saturate(23'(total_q >>> FIR_FRACTION));
-        equalized_store <= (rotated_pass == 2'd3) && (&whole_history);
+      equalized_valid <= step[6] && !clear;
+      if (step[6]) begin
+        equalized_i <= saturate(output_i);
+        equalized_q <= saturate(output_q);
+        equalized_store <= output_store;
         equalized_last <= rotated_last;
         equalized_pass <= rotated_pass;
-        equalized_window <= &whole_history;
+        equalized_window <= output_window;
       end
     end
   end
-
-  // slicer and error in step 5
-  logic signed [15:0]            decision_i;
-  logic signed [15:0]            decision_q;
-  logic signed [16:0]            error_i;
-  logic signed [16:0]            error_q;
-  logic signed [UPDATE_BITS-1:0] update_error_i;
-  logic signed [UPDATE_BITS-1:0] update_error_q;
-  logic                          adapt;
 
   symbol_slicer slicer (
     .order      (config_mode[1:0]),
     .scale      (config_slicer_scale[3:0]),
     .value_i    (equalized_i),
     .value_q    (equalized_q),
-    .decision_i (decision_i),
-    .decision_q (decision_q),
+    .decision_i (),
+    .decision_q (),
     .level_i    (equalized_level_i),
     .level_q    (equalized_level_q)
   );
 
-  assign error_i = (17'(decision_i) - 17'(equalized_i)) >>> config_eq_step[2:0];
-  assign error_q = (17'(decision_q) - 17'(equalized_q)) >>> config_eq_step[2:0];
+  // slicer constants; the configuration is stable while a measurement runs
+  logic [15:0]                      cell_mask;
+  logic [16:0]                      cell_centre;
+  logic [16:0]                      outer_point;
+  logic [16:0]                      negative_outer_point;
+  logic [SUM_BITS-FIR_FRACTION-1:0] clamp_mask;
+  logic [16:0]                      outer_level;
+
+  assign outer_level = 17'((5'd2 << config_mode[1:0]) - 5'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_mask <= '0;
+      cell_centre <= '0;
+      outer_point <= '0;
+      negative_outer_point <= '0;
+      clamp_mask <= '0;
+    end else begin
+      cell_mask <= 16'((17'd2 << config_slicer_scale[3:0]) - 17'd1);
+      cell_centre <= 17'd1 << config_slicer_scale[3:0];
+      outer_point <= outer_level << config_slicer_scale[3:0];
+      negative_outer_point <= -(outer_level << config_slicer_scale[3:0]);
+      clamp_mask <= ~((SUM_BITS-FIR_FRACTION)'(1) << (config_slicer_scale[3:0] + 4'(config_mode[1:0]) + 4'd1))
+                    + (SUM_BITS-FIR_FRACTION)'(1);
+    end
+  end
+
+  // error in step 6, the decision of the saturated output less that output
+  // The decision cell is found from the unsaturated sum: inside the outer levels the error is
+  // 2^SCALE less the sum modulo 2^(SCALE+1), and beyond them the outer point less the saturated
+  // sum. The differences are formed side by side and selected afterwards, which keeps the
+  // slicer's barrel shift and compare-select out of the loop.
+  function automatic logic signed [16:0] slicer_error(input logic signed [SUM_BITS-FIR_FRACTION-1:0] value,
+                                                       input logic [15:0] mask, input logic [16:0] centre,
+                                                       input logic [16:0] outer, input logic [16:0] negative_outer,
+                                                       input logic [SUM_BITS-FIR_FRACTION-1:0] clamp);
+    logic        negative;
+    logic        beyond;
+    logic        over;
+    logic [16:0] sample;
+    logic [16:0] interior;
+    logic [16:0] above;
+    logic [16:0] below;
+    logic [16:0] above_limit;
+    logic [16:0] below_limit;
+    negative = value[SUM_BITS-FIR_FRACTION-1];
+    beyond = negative ? |(~value & clamp) : |(value & clamp);
+    over = negative ? !(&value[SUM_BITS-FIR_FRACTION-2:15]) : |value[SUM_BITS-FIR_FRACTION-2:15];
+    sample = {value[15], value[15:0]};
+    interior = centre - {1'b0, value[15:0] & mask};
+    above = outer - sample;
+    below = negative_outer - sample;
+    above_limit = outer - 17'h07fff;
+    below_limit = negative_outer + 17'h08000;
+    if (!beyond) begin
+      return interior;
+    end
+    if (negative) begin
+      return over ? below_limit : below;
+    end
+    return over ? above_limit : above;
+  endfunction
+
+  logic signed [16:0]            error_i;
+  logic signed [16:0]            error_q;
+  logic signed [UPDATE_BITS-1:0] update_error_i;
+  logic signed [UPDATE_BITS-1:0] update_error_q;
+  logic                          adapt;
+
+  assign error_i = slicer_error(output_i, cell_mask, cell_centre, outer_point, negative_outer_point, clamp_mask) >>> config_eq_step[2:0];
+  assign error_q = slicer_error(output_q, cell_mask, cell_centre, outer_point, negative_outer_point, clamp_mask) >>> config_eq_step[2:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -262,110 +417,123 @@ module lms_equalizer (
       adapt <= 1'b0;
     end else if (clear) begin
       adapt <= 1'b0;
-    end else if (step[5]) begin
+    end else if (step[6]) begin
       update_error_i <= saturate_update(error_i);
       update_error_q <= saturate_update(error_q);
-      adapt <= (rotated_pass == 2'd2) && (&whole_history);
+      adapt <= (rotated_pass == 2'd2) && output_window;
     end
   end
 
-  // update operands, one tap pair per step in steps 6 to 9
-  logic [1:0]                    update_pair;
+  // update operands, the pairs in the order the filter read them, used in steps 6 to 9
+  // As in the filter, each multiplier has its own sample register, the second copy negated, and
+  // the sample is limited to -511 so that its negation fits.
+  function automatic logic signed [UPDATE_BITS-1:0] update_input(input logic signed [FIR_INPUT_BITS-1:0] value);
+    logic signed [UPDATE_BITS-1:0] floored;
+    floored = UPDATE_BITS'(value >>> (UPDATE_INPUT_SHIFT - 16 + FIR_INPUT_BITS));
+    if (floored == {1'b1, (UPDATE_BITS-1)'(0)}) begin
+      return floored + 1'b1;
+    end
+    return floored;
+  endfunction
+
   logic signed [UPDATE_BITS-1:0] update_x_i [2];
   logic signed [UPDATE_BITS-1:0] update_x_q [2];
+  logic signed [UPDATE_BITS-1:0] negated_update_x_i [2];
+  logic signed [UPDATE_BITS-1:0] negated_update_x_q [2];
 
-  always_comb begin
-    update_pair = 2'd0;
-    if (step[7]) begin
-      update_pair = 2'd1;
-    end
-    if (step[8]) begin
-      update_pair = 2'd2;
-    end
-    if (step[9]) begin
-      update_pair = 2'd3;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        update_x_i[k] <= '0;
+        update_x_q[k] <= '0;
+        negated_update_x_i[k] <= '0;
+        negated_update_x_q[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        update_x_i[k] <= update_input(line_i[2 * update_pair + k]);
+        update_x_q[k] <= update_input(line_q[2 * update_pair + k]);
+        negated_update_x_i[k] <= -update_input(line_i[2 * update_pair + k]);
+        negated_update_x_q[k] <= -update_input(line_q[2 * update_pair + k]);
+      end
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      update_x_i[k] = UPDATE_BITS'(line_i[2 * update_pair + k] >>> UPDATE_INPUT_SHIFT);
-      update_x_q[k] = UPDATE_BITS'(line_q[2 * update_pair + k] >>> UPDATE_INPUT_SHIFT);
-    end
-  end
-
-  // update products, e times conj(x)
+  // update products, e times conj(x), used in steps 7 to 10
   logic signed [19:0] update_product_ii [2];
   logic signed [19:0] update_product_qq [2];
-  logic signed [19:0] update_product_qi [2];
-  logic signed [19:0] update_product_iq [2];
+  logic signed [19:0] update_product_negated_qi [2];
+  logic signed [19:0] update_product_negated_iq [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 2; k++) begin
         update_product_ii[k] <= '0;
         update_product_qq[k] <= '0;
-        update_product_qi[k] <= '0;
-        update_product_iq[k] <= '0;
+        update_product_negated_qi[k] <= '0;
+        update_product_negated_iq[k] <= '0;
       end
-    end else if (|step[9:6]) begin
+    end else begin
       for (int k = 0; k < 2; k++) begin
         update_product_ii[k] <= update_error_i * update_x_i[k];
         update_product_qq[k] <= update_error_q * update_x_q[k];
-        update_product_qi[k] <= update_error_q * update_x_i[k];
-        update_product_iq[k] <= update_error_i * update_x_q[k];
+        update_product_negated_qi[k] <= update_error_q * negated_update_x_i[k];
+        update_product_negated_iq[k] <= update_error_i * negated_update_x_q[k];
       end
     end
   end
 
-  // add into the taps in steps 7 to 10, one cycle before the next symbol reads them
-  logic [1:0]                 write_pair;
-  logic                       write;
-  logic signed [TAP_BITS-1:0] new_tap_i [2];
-  logic signed [TAP_BITS-1:0] new_tap_q [2];
-  logic signed [20:0]         step_i [2];
-  logic signed [20:0]         step_q [2];
+  // add into the taps in steps 8 to 11 as each pair moves into position 0
+  localparam int WIDE_TAP_BITS = TAP_BITS + UPDATE_SHIFT;
 
-  always_comb begin
-    write_pair = 2'd0;
-    if (step[8]) begin
-      write_pair = 2'd1;
-    end
-    if (step[9]) begin
-      write_pair = 2'd2;
-    end
-    if (step[10]) begin
-      write_pair = 2'd3;
-    end
-  end
+  logic                            write;
+  logic signed [WIDE_TAP_BITS-1:0] wide_tap_i [2];
+  logic signed [WIDE_TAP_BITS-1:0] wide_tap_q [2];
 
-  assign write = adapt && (|step[10:7]);
+  assign write = adapt && (|step[11:8]);
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      step_i[k] = (21'(update_product_ii[k]) + 21'(update_product_qq[k]) + 21'sd32) >>> UPDATE_SHIFT;
-      step_q[k] = (21'(update_product_qi[k]) - 21'(update_product_iq[k]) + 21'sd32) >>> UPDATE_SHIFT;
-      new_tap_i[k] = tap_i[2 * write_pair + k] + TAP_BITS'(step_i[k]);
-      new_tap_q[k] = tap_q[2 * write_pair + k] + TAP_BITS'(step_q[k]);
+      wide_tap_i[k] = {ring_i[1][k], UPDATE_SHIFT'(32)} + WIDE_TAP_BITS'(update_product_ii[k]) + WIDE_TAP_BITS'(update_product_qq[k]);
+      wide_tap_q[k] = {ring_q[1][k], UPDATE_SHIFT'(32)} + WIDE_TAP_BITS'(update_product_negated_iq[k]) - WIDE_TAP_BITS'(update_product_negated_qi[k]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 8; k++) begin
-        tap_i[k] <= (k == CENTRE_TAP) ? TAP_BITS'(1 << TAP_FRACTION) : '0;
-        tap_q[k] <= '0;
+      for (int p = 0; p < 4; p++) begin
+        for (int k = 0; k < 2; k++) begin
+          ring_i[p][k] <= (2 * p + k == CENTRE_TAP) ? TAP_BITS'(1 << TAP_FRACTION) : '0;
+          ring_q[p][k] <= '0;
+        end
       end
+      ring_pair <= '0;
+      fetch_pair <= 2'd2;
+      update_pair <= 2'd3;
     end else if (clear) begin
-      for (int k = 0; k < 8; k++) begin
-        tap_i[k] <= (k == CENTRE_TAP) ? TAP_BITS'(1 << TAP_FRACTION) : '0;
-        tap_q[k] <= '0;
+      for (int p = 0; p < 4; p++) begin
+        for (int k = 0; k < 2; k++) begin
+          ring_i[p][k] <= (2 * p + k == CENTRE_TAP) ? TAP_BITS'(1 << TAP_FRACTION) : '0;
+          ring_q[p][k] <= '0;
+        end
       end
-    end else if (write) begin
+      ring_pair <= '0;
+      fetch_pair <= 2'd2;
+      update_pair <= 2'd3;
+    end else begin
       for (int k = 0; k < 2; k++) begin
-        tap_i[2 * write_pair + k] <= new_tap_i[k];
-        tap_q[2 * write_pair + k] <= new_tap_q[k];
+        ring_i[0][k] <= write ? wide_tap_i[k][WIDE_TAP_BITS-1:UPDATE_SHIFT] : ring_i[1][k];
+        ring_q[0][k] <= write ? wide_tap_q[k][WIDE_TAP_BITS-1:UPDATE_SHIFT] : ring_q[1][k];
+        ring_i[1][k] <= ring_i[2][k];
+        ring_q[1][k] <= ring_q[2][k];
+        ring_i[2][k] <= ring_i[3][k];
+        ring_q[2][k] <= ring_q[3][k];
+        ring_i[3][k] <= ring_i[0][k];
+        ring_q[3][k] <= ring_q[0][k];
       end
+      ring_pair <= ring_pair + 2'd1;
+      fetch_pair <= fetch_pair + 2'd1;
+      update_pair <= update_pair + 2'd1;
     end
   end
 
@@ -379,9 +547,9 @@ module lms_equalizer (
       pending <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (step[5] && (rotated_pass == 2'd2) && (&whole_history)) begin
+        if (step[6] && (rotated_pass == 2'd2) && output_window) begin
           pending[p] <= 1'b1;
-        end else if (write && (write_pair == 2'(p))) begin
+        end else if (write && (ring_pair + 2'd1 == 2'(p))) begin
           pending[p] <= 1'b0;
         end
       end
@@ -389,11 +557,11 @@ module lms_equalizer (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && (|step[3:0])) begin
-      assert (!pending[fir_pair]);
+    if (rst_n && (|step[4:1])) begin
+      assert (!pending[ring_pair]);
     end
     if (rst_n && write) begin
-      assert (step[7 + write_pair]);
+      assert (pending[ring_pair + 2'd1]);
     end
   end
 

@@ -869,6 +869,18 @@ module qam_analyzer_tb;
     end
   endtask
 
+  // valid samples whose tag differs from the trigger value in one masked bit each
+  task automatic push_tag_decoys(input logic [7:0] value, input logic [7:0] mask);
+    logic [31:0] word;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      if (mask[bit_index]) begin
+        word = stream_words[0][31:0];
+        word[31:24] = value ^ (8'h01 << bit_index);
+        sample_queue.push_back({2'b01, word});
+      end
+    end
+  endtask
+
   task automatic wait_samples_drained();
     while (sample_queue.size() > 0) begin
       sample_step(1);
@@ -886,6 +898,7 @@ module qam_analyzer_tb;
   bit held_pending = 1'b0;
   logic [31:0] held_data = '0;
   logic held_last = 1'b0;
+  bit idle_known = 1'b0;
   bit core_quiet = 1'b0;
 
   always @(posedge clk_core) begin
@@ -911,6 +924,15 @@ module qam_analyzer_tb;
                     $sformatf("sym_tdata and sym_tlast held while sym_tvalid and not sym_tready (core cycle %0d)",
                               core_cycles));
       end
+
+      // the output register loads only a word that it then offers
+      if (sym_tvalid !== 1'b1) begin
+        quiet_check(!idle_known || sym_tdata === held_data,
+                    $sformatf("sym_tdata keeps the last word while sym_tvalid is low (core cycle %0d)", core_cycles));
+        quiet_check(sym_tlast === 1'b0, $sformatf("sym_tlast low while sym_tvalid is low (core cycle %0d)",
+                                                  core_cycles));
+      end
+      idle_known = 1'b1;
       if (sym_tvalid === 1'b1) begin
         valid_cycles++;
       end
@@ -923,6 +945,7 @@ module qam_analyzer_tb;
       held_last = sym_tlast;
     end else begin
       held_pending = 1'b0;
+      idle_known = 1'b0;
     end
     if (core_quiet) begin
       quiet_check(sym_tvalid === 1'b0, $sformatf("sym_tvalid low while clk_core logic is in reset (core cycle %0d)",
@@ -1542,6 +1565,102 @@ module qam_analyzer_tb;
     push_stream(0);
     wait_captured("after sample reset");
     measure_and_stream("after sample reset");
+
+    scan_mode_resets();
+  endtask
+
+  // With scan_mode at 1 the reset ports bypass the synchronizers, so each domain leaves reset two edges of its
+  // clock earlier than in func mode. Each check below sits on an edge where the two modes differ.
+  task automatic scan_mode_resets();
+    longint release_cycle;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    scan_mode = 1'b1;
+    clear_all_events();
+
+    // clk_core logic: released one ns after a clk_core edge between two clk_axi edges, and STATUS read with its
+    // data taken on the next clk_axi edge, one clk_core edge after the release
+    for (int mode = 0; mode < 2; mode++) begin
+      scan_mode = mode[0];
+      fork
+        begin
+          @(posedge clk_axi);
+          #(drive_delay_ns);
+          rst_core_n = 1'b0;
+          core_quiet = 1'b1;
+          axi_step(CORE_RESET_MINIMUM);
+          core_step(1);
+          rst_core_n = 1'b1;
+          release_cycle = axi_cycles;
+          release_quiet_core();
+        end
+        begin
+          axi_step(CORE_RESET_MINIMUM - 2);
+          axi_read(ADDRESS_STATUS, status, read_response);
+        end
+      join
+      check(read_handshake_axi_cycle == release_cycle && status[STATUS_CORE_IN_RESET] == !scan_mode,
+            $sformatf("scan_mode %0d: STATUS read one clk_core edge after the core reset shows CORE_IN_RESET %0d",
+                      scan_mode, !scan_mode));
+      axi_step(20);
+      clear_all_events();
+    end
+    scan_mode = 1'b1;
+
+    // clk_axi logic: requests offered through the reset complete on the second edge after it
+    fork
+      begin
+        rst_axi_n = 1'b0;
+        axi_resets++;
+        axi_quiet = 1'b1;
+        axi_step(AXI_RESET_MINIMUM);
+        rst_axi_n = 1'b1;
+        release_cycle = axi_cycles;
+        axi_quiet = 1'b0;
+      end
+      begin
+        axi_step(1);
+        fork
+          axi_write(ADDRESS_IRQ_ENABLE, IRQ_ALL, 4'hF, response);
+          axi_read(ADDRESS_ID, value, read_response);
+        join
+      end
+    join
+    check(response == OKAY && read_response == OKAY && value == ID_VALUE,
+          "scan mode: write and read offered through the clk_axi reset complete after it");
+    check(write_handshake_axi_cycle == release_cycle + 2 && read_handshake_axi_cycle == release_cycle + 2,
+          $sformatf("scan mode: first handshakes on the second edge after the clk_axi reset (write %0d, read %0d)",
+                    write_handshake_axi_cycle - release_cycle, read_handshake_axi_cycle - release_cycle));
+    configure(1'b1);
+
+    // clk_sample logic: the trigger sample on the first edge after the reset starts the record
+    arm("scan mode sample reset");
+    sample_step(8);
+    push_stream(0);
+    wait_record_samples(random_range(200, 3800));
+    fill_meaningful = 1'b0;
+    @(posedge clk_sample);
+    #(2 * drive_delay_ns);
+    sample_queue.delete();
+    sample_override_word = pretrigger_sample();
+    sample_override_on = 1'b1;
+    {smp_tag, smp_q, smp_i} = sample_override_word[31:0];
+    smp_valid = 1'b1;
+    rst_sample_n = 1'b0;
+    repeat (SAMPLE_RESET_MINIMUM) @(posedge clk_sample);
+    #(2 * drive_delay_ns);
+    rst_sample_n = 1'b1;
+    sample_override_word = {2'b01, stream_words[trigger_index][31:0]};
+    {smp_tag, smp_q, smp_i} = sample_override_word[31:0];
+    push_stream_from(trigger_index + 1, 0);
+    @(posedge clk_sample);
+    sample_override_on = 1'b0;
+    record_samples_driven++;
+    wait_captured("scan mode sample reset");
+    measure_and_stream("scan mode sample reset");
+    scan_mode = 1'b0;
   endtask
 
   task automatic clear_all_events();
@@ -1941,6 +2060,41 @@ module qam_analyzer_tb;
       wait_captured("partial mask");
       wait_samples_drained();
       measure_and_stream("partial mask");
+      trigger_setting = saved_setting;
+      write_register(ADDRESS_TRIGGER, saved_setting, OKAY, "");
+    end
+
+    // every tag bit decides the trigger: a decoy per masked bit that differs from the value in that bit alone
+    // comes before the trigger sample, and must not trigger
+    check(trigger_setting[15:8] == 8'hFF, $sformatf("case triggers on all eight tag bits (TRIGGER 0x%04h)",
+                                                    trigger_setting[15:0]));
+    arm("tag decoys");
+    sample_step(8);
+    push_tag_decoys(trigger_setting[7:0], trigger_setting[15:8]);
+    push_stream(0);
+    wait_captured("tag decoys");
+    wait_samples_drained();
+
+    // the same with the low nibble masked and the high one unmasked; the trigger sample differs from the
+    // value in the high nibble, so every mask bit decides too
+    masked_setting = {16'h0, 8'h0F, ~trigger_setting[7:4], trigger_setting[3:0]};
+    masked_index = -1;
+    for (int index = 0; index < stream_word_count && masked_index < 0; index++) begin
+      if (tag_matches(stream_words[index][31:0], masked_setting)) begin
+        masked_index = index;
+      end
+    end
+    check(masked_index == trigger_index, $sformatf("case allows the trigger mask 0x%04h", masked_setting[15:0]));
+    if (masked_index == trigger_index) begin
+      saved_setting = trigger_setting;
+      trigger_setting = masked_setting;
+      write_register(ADDRESS_TRIGGER, masked_setting, OKAY, "");
+      arm("low nibble decoys");
+      sample_step(8);
+      push_tag_decoys(masked_setting[7:0], masked_setting[15:8]);
+      push_stream(0);
+      wait_captured("low nibble decoys");
+      wait_samples_drained();
       trigger_setting = saved_setting;
       write_register(ADDRESS_TRIGGER, saved_setting, OKAY, "");
     end
