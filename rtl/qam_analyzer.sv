@@ -1,5 +1,5 @@
 module qam_analyzer #(
-  parameter int TAPS = 17
+  parameter int TAPS = 13
 ) (
   input  logic        clk_core,
   input  logic        clk_axi,

@@ -2,6 +2,9 @@ include = "signoff/qam_analyzer.limits.toml"
 design = "design.json"
 patience = 4
 
+# clk_axi is clk_core divided by two in the chip's clock generator
+related_clocks = [["clk_core", "clk_axi"]]
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/9_final.odb"
@@ -20,3 +23,17 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# every data port while shifting takes a quarter of the 40 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# scan ports in functional mode take a quarter of the core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.1275]
+output_ns = [0.0, 2.1275]
