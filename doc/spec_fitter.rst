@@ -212,6 +212,15 @@ in 44-bit registers. Each of the two sums is updated at most every other cycle,
 so its low 22 bits are added in one cycle and its high 22 bits with the carry in
 the next, because a 44-bit ripple sum does not close in one period.
 
+Every fitted value and every residual is registered before the lane 0 operand
+select, because the saturation, the subtraction and the select together do not
+close in one period after placement. Counting from the cycle after the word
+arrives as cycle 0, lane 1 completes the I fit at the end of cycle 3 and the Q
+fit at the end of cycle 5. Lane 0 takes the I fit in cycle 5, the I residual in
+cycle 6, the Q fit in cycle 7 and the Q residual in cycle 8. Cycle 8 is cycle 0
+of the next slot, in which lane 0 is otherwise idle, so the read rate stays at
+one symbol every eight cycles.
+
 The last steps give
 
 .. list-table::
@@ -228,8 +237,8 @@ Timing
 ------
 
 From ``fit_start`` to ``fit_done`` the fitter takes 6N cycles for the sums,
-8N cycles for the residuals and 874 cycles for the solve, 7,804 cycles for 495
-symbols (66 us). The fitter reads the buffer at higher priority than the
+8N + 1 cycles for the residuals and 874 cycles for the solve, 7,805 cycles for
+495 symbols (66 us). The fitter reads the buffer at higher priority than the
 stream and never waits for it. Nothing in the fitter depends on the timing of
 the rest of the measurement.
 
@@ -317,8 +326,8 @@ Size
 
 A quick synthesis of ``lsq_fitter`` alone with booth multipliers, clock gating
 and the flow's delay-oriented mapping at 8.51 ns gives about 9,500 cells, of
-which 1,320 are flops, and meets the slow-corner period before placement
-(worst slack 0.0 ns). The two-stage 17 x 17 multiplier takes about 1,500 cells,
+which 1,350 are flops, and meets the slow-corner period before placement with
+0.6 ns of slack. The two-stage 17 x 17 multiplier takes about 1,500 cells,
 so the planned 3,000 cells, which assumed 600 cells per multiplier, cannot hold.
 The remainder goes to the sums and solve registers, the three wide adders, the
 divider and square root, and the operand selection. The figure is an estimate

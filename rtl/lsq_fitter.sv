@@ -153,6 +153,13 @@ module lsq_fitter (
   logic       product_first;
   logic       accumulate_first;
   logic       late_first;
+  logic       slot_tail;
+  logic       product_tail;
+  logic       accumulate_tail;
+  logic       late_tail;
+  logic       square_fit;
+  logic       square_error;
+  logic       square_first;
   logic [1:0] order;
 
   // captured symbol and its reference levels
@@ -204,6 +211,7 @@ module lsq_fitter (
   logic signed [18:0]        error_value;
   logic signed [OPERAND-1:0] error_now;
   logic signed [OPERAND-1:0] fit_saved;
+  logic signed [OPERAND-1:0] error_saved;
 
   // results
   logic signed [OPERAND-1:0] evm;
@@ -384,6 +392,8 @@ module lsq_fitter (
   // symbol slots: operands, then products a cycle later and the accumulation after
   // them, one cycle later again in lane 0 for its two-stage multiplier; the
   // first symbol's accumulation starts each sum from 0
+  // A residual slot issues its last lane 0 operand in a tail cycle after the
+  // slot, which overlaps cycle 0 of the next slot, where lane 0 is idle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       captured_count <= '0;
@@ -399,6 +409,13 @@ module lsq_fitter (
       product_first <= 1'b0;
       accumulate_first <= 1'b0;
       late_first <= 1'b0;
+      slot_tail <= 1'b0;
+      product_tail <= 1'b0;
+      accumulate_tail <= 1'b0;
+      late_tail <= 1'b0;
+      square_fit <= 1'b0;
+      square_error <= 1'b0;
+      square_first <= 1'b0;
     end else if (clear || state != READ) begin
       captured_count <= '0;
       slot_active <= 1'b0;
@@ -413,7 +430,21 @@ module lsq_fitter (
       product_first <= 1'b0;
       accumulate_first <= 1'b0;
       late_first <= 1'b0;
+      slot_tail <= 1'b0;
+      product_tail <= 1'b0;
+      accumulate_tail <= 1'b0;
+      late_tail <= 1'b0;
+      square_fit <= 1'b0;
+      square_error <= 1'b0;
+      square_first <= 1'b0;
     end else begin
+      slot_tail <= residual_pass && slot_active && slot_cycle == 3'd7;
+      product_tail <= slot_tail;
+      accumulate_tail <= product_tail;
+      late_tail <= accumulate_tail;
+      square_fit <= accumulate_active && (accumulate_cycle == 3'd5 || accumulate_cycle == 3'd7);
+      square_error <= (accumulate_active && accumulate_cycle == 3'd6) || accumulate_tail;
+      square_first <= accumulate_first && (accumulate_cycle == 3'd5 || accumulate_cycle == 3'd6);
       product_first <= slot_first;
       accumulate_first <= product_first;
       late_first <= accumulate_first;
@@ -436,14 +467,16 @@ module lsq_fitter (
     end
   end
 
-  // fitted value and error of one rail
+  // fitted value and error of one rail, each registered before the lane 0 select
+  // Saturation, subtraction and the operand select in one cycle miss the period
+  // after placement.
   assign fit_value = saturate(ACCUMULATOR'(fit_total >>> 3));
 
   always_comb begin
-    if (slot_cycle == 3'd4) begin
-      error_value = 19'(2 * symbol_i) - 19'(fit_value) - 19'(offset_i);
+    if (slot_cycle == 3'd5) begin
+      error_value = 19'(2 * symbol_i) - 19'(fit_saved) - 19'(offset_i);
     end else begin
-      error_value = 19'(2 * symbol_q) - 19'(fit_value) - 19'(offset_q);
+      error_value = 19'(2 * symbol_q) - 19'(fit_saved) - 19'(offset_q);
     end
     error_now = saturate(ACCUMULATOR'(error_value));
   end
@@ -451,8 +484,14 @@ module lsq_fitter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fit_saved <= '0;
-    end else if (state == READ && slot_active && (slot_cycle == 3'd4 || slot_cycle == 3'd6)) begin
-      fit_saved <= fit_value;
+      error_saved <= '0;
+    end else if (state == READ && slot_active) begin
+      if (slot_cycle == 3'd4 || slot_cycle == 3'd6) begin
+        fit_saved <= fit_value;
+      end
+      if (slot_cycle == 3'd5 || slot_cycle == 3'd7) begin
+        error_saved <= error_now;
+      end
     end
   end
 
@@ -517,23 +556,25 @@ module lsq_fitter (
           select_a1 = gain_qq;
           select_b1 = level_q;
         end
-        3'd4: begin
-          select_a0 = error_now;
-          select_b0 = error_now;
-        end
         3'd5: begin
           select_a0 = fit_saved;
           select_b0 = fit_saved;
         end
         3'd6: begin
-          select_a0 = error_now;
-          select_b0 = error_now;
+          select_a0 = error_saved;
+          select_b0 = error_saved;
         end
-        default: begin
+        3'd7: begin
           select_a0 = fit_saved;
           select_b0 = fit_saved;
         end
+        default: begin
+        end
       endcase
+      if (slot_tail) begin
+        select_a0 = error_saved;
+        select_b0 = error_saved;
+      end
     end
   end
 
@@ -614,13 +655,15 @@ module lsq_fitter (
   // sums of squares of the residual pass: the low half, then the high half a
   // cycle later, because a 44-bit ripple sum does not fit one period and each
   // sum is updated at most every other cycle
+  // Fitted values come in slot cycles 5 and 7, errors in cycle 6 and the tail,
+  // and the slot pipeline decodes which one a cycle ahead.
   logic [21:0] square_low_base;
   logic [21:0] square_high_base;
 
   always_comb begin
-    if (late_first && late_cycle <= 3'd5) begin
+    if (square_first) begin
       square_low_base = '0;
-    end else if (late_cycle[0]) begin
+    end else if (square_fit) begin
       square_low_base = fit_sum[21:0];
     end else begin
       square_low_base = error_sum[21:0];
@@ -644,9 +687,9 @@ module lsq_fitter (
       square_carry <= 1'b0;
       square_product_high <= '0;
     end else begin
-      square_pending <= state == READ && late_active && residual_pass && late_cycle >= 3'd4;
-      square_pending_fit <= late_cycle[0];
-      square_pending_first <= late_first && late_cycle <= 3'd5;
+      square_pending <= state == READ && residual_pass && (square_fit || square_error);
+      square_pending_fit <= square_fit;
+      square_pending_first <= square_first;
       square_carry <= square_low[22];
       square_product_high <= product0[33:22];
     end
@@ -716,9 +759,9 @@ module lsq_fitter (
       if (accumulate_active && accumulate_cycle <= 3'd3) begin
         fit_total <= lane1_sum[23:0];
       end
-      if (late_active && late_cycle >= 3'd4 && late_cycle[0]) begin
+      if (square_fit) begin
         fit_sum[21:0] <= square_low[21:0];
-      end else if (late_active && late_cycle >= 3'd4) begin
+      end else if (square_error) begin
         error_sum[21:0] <= square_low[21:0];
       end
       if (square_pending && square_pending_fit) begin
@@ -1548,7 +1591,7 @@ module lsq_fitter (
           end
         end
         READ: begin
-          if (captured_count == count && !slot_active && !product_active && !accumulate_active && !late_active && !square_pending) begin
+          if (captured_count == count && !slot_active && !product_active && !accumulate_active && !late_active && !late_tail && !square_pending) begin
             state <= SOLVE;
             phase <= '0;
             if (residual_pass) begin

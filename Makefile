@@ -1,0 +1,144 @@
+SHELL := /bin/bash
+TOP ?= qam_analyzer
+NUM_THREADS ?= 8
+TECH_DIR ?= build/tech
+FLOW_DIR ?= build/flow
+STAMPS := $(FLOW_DIR)/stamps
+LOGS := $(FLOW_DIR)/logs
+REPORTS := $(FLOW_DIR)/reports
+
+OPENROAD ?= openroad -no_init -exit
+YOSYS ?= yosys -q
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+CLOCK_PERIOD_PS ?= 8510
+CLOCK_GATE_MODULE ?= clock_gate
+CLOCK_GATE_PORTS ?= enable:clock:gated_clock:test_enable
+SDC ?= constraints/qam_analyzer.sdc
+SDC_FILES := constraints/qam_analyzer.sdc
+
+# stage scripts after placement
+SCAN_SCRIPT ?= flow/scan_stitch.tcl
+CTS_SCRIPT ?= flow/cts.tcl
+GRT_SCRIPT ?= flow/global_route.tcl
+ROUTE_SCRIPT ?= flow/detail_route.tcl
+FINAL_SCRIPT ?= flow/finish.tcl
+
+export TOP NUM_THREADS TECH_DIR SDC CLOCK_PERIOD_PS CLOCK_GATE_MODULE CLOCK_GATE_PORTS
+export QT_QPA_PLATFORM := offscreen
+
+.PHONY: all tech synth floorplan power place scan cts grt route final ci-flow check-floorplan clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: final
+
+tech: $(TECH_DIR)/kit.tcl
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+power: $(FLOW_DIR)/3_power.odb
+place: $(FLOW_DIR)/4_place.odb
+scan: $(FLOW_DIR)/5_scan.odb
+cts: $(FLOW_DIR)/6_cts.odb
+grt: $(FLOW_DIR)/7_grt.odb
+route: $(FLOW_DIR)/8_route.odb
+final: $(FLOW_DIR)/9_final.odb
+
+# content stamps
+# A stamp holds the hash of a stage's inputs and settings, and is rewritten only when that hash changes, so a
+# stage reruns when its inputs' content changes and not when their dates do.
+define stamp
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,tech,flow/technology.tcl,$(PDK_ROOT)))
+$(eval $(call stamp,synth,flow/synth.tcl $(RTL_FILES) $(TECH_DIR)/kit.tcl,$(TOP) $(CLOCK_PERIOD_PS) $(CLOCK_GATE_MODULE) $(CLOCK_GATE_PORTS)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/load.tcl $(FLOW_DIR)/1_synth.v $(TECH_DIR)/kit.tcl $(TECH_DIR)/tracks.tcl,$(TOP)))
+$(eval $(call stamp,power,flow/power.tcl flow/load.tcl $(FLOW_DIR)/2_floorplan.odb,))
+$(eval $(call stamp,place,flow/place.tcl flow/load.tcl $(FLOW_DIR)/3_power.odb $(SDC_FILES) $(TECH_DIR)/rc.tcl,$(SDC)))
+$(eval $(call stamp,scan,$(SCAN_SCRIPT) flow/load.tcl $(FLOW_DIR)/4_place.odb $(SDC_FILES),$(SDC)))
+$(eval $(call stamp,cts,$(CTS_SCRIPT) flow/load.tcl $(FLOW_DIR)/5_scan.odb $(SDC_FILES),$(SDC)))
+$(eval $(call stamp,grt,$(GRT_SCRIPT) flow/load.tcl $(FLOW_DIR)/6_cts.odb $(SDC_FILES),$(SDC)))
+$(eval $(call stamp,route,$(ROUTE_SCRIPT) flow/load.tcl $(FLOW_DIR)/7_grt.odb $(SDC_FILES),$(SDC)))
+$(eval $(call stamp,final,$(FINAL_SCRIPT) flow/load.tcl $(FLOW_DIR)/8_route.odb $(SDC_FILES),$(SDC)))
+
+# kit set-up
+$(TECH_DIR)/kit.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc.tcl &: $(STAMPS)/tech.sha
+	tclsh flow/technology.tcl $(TECH_DIR)
+
+# synthesis
+$(FLOW_DIR)/1_synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	RTL_FILES="$(RTL_FILES)" OUTPUT=$@ REPORTS=$(REPORTS) $(YOSYS) -l $(LOGS)/1_synth.log -c flow/synth.tcl
+	ln -sf 1_synth.v $(FLOW_DIR)/synth.v
+	cat $(REPORTS)/synth_units.txt
+
+# floorplan, macros, pins and scan flops
+$(FLOW_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	INPUT=$(FLOW_DIR)/1_synth.v OUTPUT=$@ REPORTS=$(REPORTS) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+# power grid
+$(FLOW_DIR)/3_power.odb: $(STAMPS)/power.sha
+	@mkdir -p $(LOGS)
+	INPUT=$(FLOW_DIR)/2_floorplan.odb OUTPUT=$@ $(OPENROAD) flow/power.tcl 2>&1 | tee $(LOGS)/3_power.log; test $${PIPESTATUS[0]} -eq 0
+
+# placement
+$(FLOW_DIR)/4_place.odb: $(STAMPS)/place.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	INPUT=$(FLOW_DIR)/3_power.odb OUTPUT=$@ REPORTS=$(REPORTS) IMAGE=$(REPORTS)/place.png $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log; test $${PIPESTATUS[0]} -eq 0
+
+# stages after placement, one script each
+define stage
+$(FLOW_DIR)/$(1).odb: $(STAMPS)/$(2).sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	INPUT=$(FLOW_DIR)/$(3).odb OUTPUT=$$@ REPORTS=$(REPORTS) $(OPENROAD) $(4) 2>&1 | tee $(LOGS)/$(1).log; test $$$${PIPESTATUS[0]} -eq 0
+endef
+
+$(eval $(call stage,5_scan,scan,4_place,$(SCAN_SCRIPT)))
+$(eval $(call stage,6_cts,cts,5_scan,$(CTS_SCRIPT)))
+$(eval $(call stage,7_grt,grt,6_cts,$(GRT_SCRIPT)))
+$(eval $(call stage,8_route,route,7_grt,$(ROUTE_SCRIPT)))
+$(eval $(call stage,9_final,final,8_route,$(FINAL_SCRIPT)))
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_DIR)/4_place.odb
+	DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# continuous integration: the flow through placement
+ci-flow: $(FLOW_DIR)/4_place.odb check-floorplan
+	@! grep -E '\[WARNING STA-[0-9]+\].*(not found|matched no|no objects)' $(LOGS)/4_place.log
+	@grep -q '^unconstrained endpoints 0$$' $(REPORTS)/place_checks.txt || { cat $(REPORTS)/place_checks.txt; false; }
+	@awk '/^Warning/ && !/unconstrained endpoints/ { print; bad = 1 } END { exit bad }' $(REPORTS)/check_setup.txt
+	@grep -q '^unconnected supply pins 0$$' $(REPORTS)/place_checks.txt || { cat $(REPORTS)/place_checks.txt; false; }
+	@! grep -E '\[(ERROR|WARNING) DPL-' $(LOGS)/4_place.log
+	@echo "ci-flow: placement, constraints, macros and supplies pass"
+
+clean-flow:
+	rm -rf $(FLOW_DIR) $(TECH_DIR)
+
+FORCE:
+
+# GDS, hand-off views and the checks on the finished block
+-include flow/backend.mk
+
+# the README's test command: function checks and the flow through placement side by side
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_OUT := build/signoff/ci
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory ci-flow NUM_THREADS=8 > $(CI_OUT)/flow.log 2>&1 & flow=$$!; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/function; function=$$?; \
+	wait $$flow; placed=$$?; \
+	tail -3 $(CI_OUT)/flow.log; \
+	early=1; \
+	if [ $$placed -eq 0 ]; then signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.odb --out $(CI_OUT)/early; early=$$?; fi; \
+	passed=0; failed=0; \
+	for status in $$function $$placed $$early; do if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: ci
