@@ -21,15 +21,25 @@ model in :doc:`spec_model`.
 Clocks and modes
 ----------------
 
-.. table:: Clocks
+.. list-table:: Clocks
+   :header-rows: 1
 
-   ============  ==========================  =========  ======================================================
-   Clock         Source                      Period     Domain
-   ============  ==========================  =========  ======================================================
-   ``clk_core``  port at the south-west      8.51 ns    processing, capture read ports, symbol buffer, stream
-   ``clk_axi``   port beside ``clk_core``    17.02 ns   AXI4-Lite slave, registers and ``irq``
-   ``clk_sample`` port at the south-west     16.27 ns   capture write ports and the trigger
-   ============  ==========================  =========  ======================================================
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk_core``
+     - port at the south-west
+     - 8.51 ns
+     - processing, capture read ports, symbol buffer, stream
+   * - ``clk_axi``
+     - port beside ``clk_core``
+     - 17.02 ns
+     - AXI4-Lite slave, registers and ``irq``
+   * - ``clk_sample``
+     - port at the south-west
+     - 16.27 ns
+     - capture write ports and the trigger
 
 ``clk_axi`` is ``clk_core`` divided by two in the chip's clock generator. Its
 rising edges fall on every other rising edge of ``clk_core``, and it reaches
@@ -55,16 +65,19 @@ intervals.
 Software then starts the measurement. The pass sequencer reads the record four
 times, once per pass, at one sample per core cycle:
 
-.. table:: Passes
+.. list-table:: Passes
+   :header-rows: 1
 
-   ======  ===========================================================================
-   Pass    Work
-   ======  ===========================================================================
-   1       timing recovery adapts; the carrier loop and the equalizer hold
-   2       the carrier loop acquires and then tracks with full decisions
-   3       the equalizer adapts; the carrier loop tracks when ``CARRIER_TRACK`` is set
-   4       the equalizer holds; whole-window symbols are stored in the symbol buffer
-   ======  ===========================================================================
+   * - Pass
+     - Work
+   * - 1
+     - timing recovery adapts; the carrier loop acquires on corner symbols; the equalizer holds
+   * - 2
+     - the carrier loop tracks, first with corner and full decisions, then with full decisions
+   * - 3
+     - the equalizer adapts; the carrier loop tracks when ``CARRIER_TRACK`` is set
+   * - 4
+     - the equalizer holds; whole-window symbols are stored in the symbol buffer
 
 The least-squares fitter then reads the stored symbols back, rebuilds the
 ideal reference by slicing them, and solves for the results. The stream sends
@@ -92,7 +105,7 @@ Units and pipeline
 
 The record is read at one sample per core cycle. The interpolator turns it
 into two samples per symbol, on-time and mid-symbol, three to five input
-samples apart as the timing loop moves the strobe. A four-entry queue after
+samples apart as the timing loop moves the strobe. A six-entry queue after
 the interpolator releases them to the matched filter in symbol pairs, in fixed
 eight-cycle slots. Reads stall only when the queue is full, which happens only
 while the record's symbol rate is above one eighth of the sample rate. When the
@@ -101,30 +114,73 @@ and no delay line, NCO or loop downstream advances, so each symbol keeps its
 own on-time and mid-symbol pair. From the matched filter on, every unit works
 in fixed eight-cycle slots and shares its multipliers over them.
 
+The plan drew a four-entry queue. The interpolator's pipeline holds up to
+three samples in flight that the queue must take, and with four or five
+entries the read hold rose in most slots, so that four passes at exactly eight
+samples per symbol took 24,587 cycles. Six entries never overflow and keep
+reads free of stalls on such a record, as :doc:`spec_front` derives.
+
 The datapath's results depend only on the record and the configuration, never
 on stall timing or stream back-pressure. Loop corrections that travel upstream
 (the timing error to the interpolator's NCO) are applied at a fixed symbol
 count. This is what makes the reference model exact at the level of symbol
 sequences.
 
-.. table:: Units, work per symbol and cell budget
+.. list-table:: Units, work per symbol and cell budget
+   :header-rows: 1
 
-   =======================  ===============================================================  ===========  ===========
-   Unit                     Work per symbol                                                  Multipliers  Cell budget
-   =======================  ===============================================================  ===========  ===========
-   ``capture_write``        arm, trigger on ``smp_tag``, bank write, Gray write pointer       0            600
-   ``capture_read``         read address, eight banks, bank registers, read gather           0            1,500
-   ``farrow_interpolator``  cubic Farrow, two outputs, timing NCO, output queue               2            2,500
-   ``matched_filter``       ``TAPS``-tap symmetric RRC on I and Q, two outputs               5            5,500
-   ``timing_recovery``      Gardner detector and loop filter, steps the NCO                  1            1,500
-   ``carrier_loop``         rotator, slicer, phase detector, loop filter, NCO, table         6            5,000
-   ``lms_equalizer``        8-tap complex FIR and tap update                                 16           11,000
-   ``symbol_slicer``        QPSK, 16-, 64- and 256-QAM decisions (three instances)           0            900
-   ``symbol_store``         pass-4 writes, fitter read-back, stream read-back                0            500
-   ``lsq_fitter``           sums during read-back, then a sequential solve                   2            3,000
-   ``pass_sequencer``       passes 1 to 4, read-back, done                                   0            500
-   ``axil_registers``       AXI4-Lite slave, control, coefficients, results, interrupt      0            2,000
-   =======================  ===============================================================  ===========  ===========
+   * - Unit
+     - Work per symbol
+     - Multipliers
+     - Cell budget
+   * - ``capture_write``
+     - arm, trigger on ``smp_tag``, bank write, Gray write pointer
+     - 0
+     - 600
+   * - ``capture_read``
+     - read address, eight banks, bank registers, read gather
+     - 0
+     - 1,500
+   * - ``farrow_interpolator``
+     - cubic Farrow, two outputs, timing NCO, output queue
+     - 2
+     - 2,500
+   * - ``matched_filter``
+     - ``TAPS``-tap symmetric RRC on I and Q, two outputs
+     - 5
+     - 5,500
+   * - ``timing_recovery``
+     - Gardner detector and loop filter, steps the NCO
+     - 1
+     - 1,500
+   * - ``carrier_loop``
+     - rotator, slicer, phase detector, loop filter, NCO, table
+     - 6
+     - 5,000
+   * - ``lms_equalizer``
+     - 8-tap complex FIR and tap update
+     - 16
+     - 11,000
+   * - ``symbol_slicer``
+     - QPSK, 16-, 64- and 256-QAM decisions (three instances)
+     - 0
+     - 900
+   * - ``symbol_store``
+     - pass-4 writes, fitter read-back, stream read-back
+     - 0
+     - 500
+   * - ``lsq_fitter``
+     - sums during read-back, then a sequential solve
+     - 2
+     - 3,000
+   * - ``pass_sequencer``
+     - passes 1 to 4, read-back, done
+     - 0
+     - 500
+   * - ``axil_registers``
+     - AXI4-Lite slave, control, coefficients, results, interrupt      0
+     - 2
+     - ,000
 
 The budgets add up to 34,500 cells, 32 multipliers among them. The kit has no
 full-adder cell, so a 16 x 16 multiplier costs about 600 cells, and the
@@ -153,6 +209,17 @@ the register at the rotator input. The next symbol's rotation uses the phase
 that the previous symbol produced. An assertion in ``carrier_loop`` checks the
 latency.
 
+The carrier loop acquires in pass 1 on near-corner symbols with quadrant
+decisions, because the decision-directed detector has stable false locks at
+256-QAM (near 36.87 degrees, where lattice point (15, 5) lands on (9, 13), and
+near 8.5 degrees). The model sweeps the starting phase over 90 degrees and
+locks at every start. With ``CARRIER_TRACK`` set, the carrier loop keeps
+tracking in passes 3 and 4 on the equalized symbols. That path runs through
+the equalizer and takes 16 cycles or more, longer than the requirements'
+eight, so ``CARRIER_TRACK`` resets to 0, and the eight-cycle loop holds in
+passes 1 and 2 and whenever the bit is clear. Software sets it where a
+multipath channel needs it, as :doc:`spec_back` shows.
+
 The equalizer's loop also closes in eight cycles. Two complex multipliers
 compute the FIR over four cycles, the sum takes one, and the slicer and the
 error share one. Two more complex multipliers update the taps one pair a cycle,
@@ -165,16 +232,21 @@ order.
 Memories
 --------
 
-.. table:: Memories
+.. list-table:: Memories
+   :header-rows: 1
 
-   ===============  ======================================  =====  ====================================================
-   Use              Macro (wrapper)                         Count  Ports
-   ===============  ======================================  =====  ====================================================
-   capture banks    ``RM_IHPSG13_2P_512x32_c2_bm_bist``     8      A writes on ``clk_sample``, B reads on ``clk_core``
-                    (``sram_2p_512x32``)
-   symbol buffer    ``RM_IHPSG13_1P_512x32_c2_bm_bist``     1      ``clk_core``
-                    (``sram_1p_512x32``)
-   ===============  ======================================  =====  ====================================================
+   * - Use
+     - Macro (wrapper)
+     - Count
+     - Ports
+   * - capture banks
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (``sram_2p_512x32``)
+     - 8
+     - A writes on ``clk_sample``, B reads on ``clk_core``
+   * - symbol buffer
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (``sram_1p_512x32``)
+     - 1
+     - ``clk_core``
 
 The wrappers tie the BIST inputs off, the bit masks high and ``A_DLY`` and
 ``B_DLY`` to 1. The capture buffer holds 8 x 512 = 4,096 words, one record.
@@ -229,16 +301,21 @@ Each domain has its own active-low reset, asserted asynchronously and released
 through a two-flop reset synchronizer of its domain. In ``scan_mode`` the
 synchronizers are bypassed by the reset ports.
 
-.. table:: Reset lengths
+.. list-table:: Reset lengths
+   :header-rows: 1
 
-   ================  =============================  ===========================================================
-   Reset             Minimum length                 Reason
-   ================  =============================  ===========================================================
-   ``rst_core_n``    8 ``clk_core`` cycles          both synchronizers (release and synchronous clear) and the
-                                                    toggle handshakes with ``clk_axi``
-   ``rst_axi_n``     4 ``clk_axi`` cycles           both synchronizers of the AXI domain
-   ``rst_sample_n``  4 ``clk_sample`` cycles        the reset synchronizer of the sample domain
-   ================  =============================  ===========================================================
+   * - Reset
+     - Minimum length
+     - Reason
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - both synchronizers (release and synchronous clear) and the toggle handshakes with ``clk_axi``
+   * - ``rst_axi_n``
+     - 4 ``clk_axi`` cycles
+     - both synchronizers of the AXI domain
+   * - ``rst_sample_n``
+     - 4 ``clk_sample`` cycles
+     - the reset synchronizer of the sample domain
 
 What a reset of one domain alone does is specified in :doc:`interface`.
 
@@ -269,17 +346,27 @@ stream near the east pins. Every macro has a 20 um halo and lies on the
 manufacturing grid, and the channels between macro columns are at least 60 um
 wide.
 
-.. table:: Pins
+.. list-table:: Pins
+   :header-rows: 1
 
-   ===================  =========================  ===================
-   Interface            Ports                      Edge
-   ===================  =========================  ===================
-   clocks and resets    ``clk_*``, ``rst_*``       south, at the west end
-   scan                 ``scan_*``                 south, at the west end
-   sample input         ``smp_*``                  west, lower half
-   symbol stream        ``sym_*``                  east, lower half
-   AXI4-Lite            ``s_axil_*``, ``irq``      south
-   ===================  =========================  ===================
+   * - Interface
+     - Ports
+     - Edge
+   * - clocks and resets
+     - ``clk_*``, ``rst_*``
+     - south, at the west end
+   * - scan
+     - ``scan_*``
+     - south, at the west end
+   * - sample input
+     - ``smp_*``
+     - west, lower half
+   * - symbol stream
+     - ``sym_*``
+     - east, lower half
+   * - AXI4-Lite
+     - ``s_axil_*``, ``irq``
+     - south
 
 Clock tree
 ----------

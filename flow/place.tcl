@@ -1,0 +1,79 @@
+source flow/load.tcl
+read_db $::env(INPUT)
+set_dont_use [get_lib_cells $dont_use]
+source $::env(TECH_DIR)/rc.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+read_sdc $::env(SDC)
+set reports $::env(REPORTS)
+file mkdir $reports
+set block [ord::get_db_block]
+
+# global placement
+# Timing-driven placement needs the resizer's estimates, and falls back to wire length alone where they fail.
+if {[catch {global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1} message]} {
+  puts "timing-driven placement failed ($message), placing by wire length"
+  global_placement -density 0.6 -pad_left 1 -pad_right 1
+}
+estimate_parasitics -placement
+
+# port buffers and electrical repair
+buffer_ports -inputs -outputs
+repair_design
+
+# tie cells next to their loads, up to the kit's fanout of eight
+repair_tie_fanout -separation 5 -max_fanout 8 [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout -separation 5 -max_fanout 8 [lindex $tie_low 0]/[lindex $tie_low 1]
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# timing at the slow corner, 5% derate and 3% uncertainty from the SDC
+set stream [open $reports/place_timing.txt w]
+puts $stream [format "worst setup slack %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $stream [format "total negative setup slack %.3f ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $stream [format "worst hold slack %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $stream
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout capacitance slew} -digits 3 >> $reports/place_timing.txt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $reports/place_timing.txt
+report_design_area >> $reports/place_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout >> $reports/place_timing.txt
+puts [exec head -3 $reports/place_timing.txt]
+
+# checks for continuous integration
+# check_setup also lists register inputs that only a set_max_delay times (the reset synchronizers), and the scan
+# data and enable pins that the scan stage joins after placement. Neither is counted as unconstrained here.
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $reports/check_setup.txt
+set stream [open $reports/check_setup.txt]
+set lines [split [read $stream] \n]
+close $stream
+set unconstrained {}
+foreach line $lines {
+  if {![regexp {^  (\S+)$} $line -> pin] || [regexp {/(SCD|SCE)$} $pin]} {
+    continue
+  }
+  if {![llength [find_timing_paths -path_delay max -to [get_pins $pin]]]} {
+    lappend unconstrained $pin
+  }
+}
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+set stream [open $reports/place_checks.txt w]
+puts $stream "unconstrained endpoints [llength $unconstrained]"
+foreach pin $unconstrained {
+  puts $stream "  $pin"
+}
+puts $stream "unconnected supply pins $unconnected"
+close $stream
+
+write_db $::env(OUTPUT)
+save_image -width 1000 $::env(IMAGE)

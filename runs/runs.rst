@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner with the 5% derate and the 3% setup uncertainty. Before the clock tree
+the clocks are ideal, so the hold column there shows the macros' input hold
+that the tree and hold repair must still meet. Cells are the synthesized count
+with ABC's buffers, and area is the standard-cell area after the scan swap.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (mm2)
+     - Record
+   * - synth_1
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 80,892
+     - 1.08 [1]_
+     - :doc:`synth_1`
+   * - place_1
+     - placement
+     - -3.853
+     - -358.2
+     - -0.646
+     - n/a
+     - n/a
+     - 80,333
+     - 1.11
+     - :doc:`place_1`
+   * - place_2
+     - placement
+     - -0.440
+     - -4.12
+     - -0.651
+     - n/a
+     - n/a
+     - 65,328
+     - 1.00
+     - :doc:`place_2`
+   * - place_3
+     - placement
+     - +0.058
+     - 0
+     - -0.652
+     - n/a
+     - n/a
+     - 65,424
+     - 1.01
+     - :doc:`place_2`
+
+.. [1] before the scan swap
