@@ -1,4 +1,6 @@
 SHELL := /bin/bash
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 TOP ?= qam_analyzer
 NUM_THREADS ?= 8
 TECH_DIR ?= build/tech
