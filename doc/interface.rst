@@ -144,8 +144,10 @@ independent. A write is taken when both ``s_axil_awvalid`` and
 together on the first ``clk_axi`` edge that sees both valid signals high and
 stay high for one cycle, so the handshake completes on the next edge. The
 register changes on the first edge after the handshake, and ``s_axil_bvalid``
-rises on that same edge. A command write answers one cycle later, on the
-second edge after the handshake, when the core has acknowledged the command.
+rises on that same edge. A write to COMMAND with exactly one command bit set
+answers one cycle later, on the second edge after the handshake, when the core
+has acknowledged the command. A write to COMMAND of 0 or of several bits
+answers like a register write.
 ``s_axil_arready`` rises on the first edge that sees ``s_axil_arvalid`` high,
 for one cycle, and ``s_axil_rvalid`` rises on the first edge after the read
 handshake. Only the
@@ -197,7 +199,7 @@ Registers
 Bits outside the listed fields read 0 and are not stored. ORDER selects QPSK
 (0), 16-QAM (1), 64-QAM (2) or 256-QAM (3). CARRIER_TRACK keeps the carrier
 loop tracking in passes 3 and 4. MF_COEF[k] exists for k below (TAPS + 1) / 2
-(9 at 17 taps). The others read 0, and a write to them is ignored with OKAY.
+(7 at the block's 13 taps). The others read 0, and a write to them is ignored with OKAY.
 The addresses 0x034 to 0x03C and 0x074 to 0x0FC are unmapped, and so is every
 address above 0x120.
 

@@ -43,7 +43,8 @@ output is sampled on the falling edge, where it holds the value that the next
 rising edge sees. Two agents run the AXI4-Lite write and read channels. They
 drive at 1.5 ns and take requests that the test queues at the falling edge,
 so a write and a read queued together start on the same edge. The
-``scan_mode``, ``scan_en`` and ``scan_in`` ports are held at 0.
+``scan_en`` and ``scan_in`` ports are held at 0, and so is ``scan_mode``
+except in the part of the ``resets`` run that checks the reset bypass.
 
 Every run starts with all three resets low for 10 ``clk_axi`` cycles and
 judges no output before the release.
@@ -97,6 +98,8 @@ The following checks run in every cycle of every run.
    ===================================  ==========================================================================
    stream hold                          while ``sym_tvalid`` is high and ``sym_tready`` low, ``sym_tdata`` and
                                         ``sym_tlast`` hold until the transfer
+   stream idle                          while ``sym_tvalid`` is low, ``sym_tdata`` keeps the last word and
+                                        ``sym_tlast`` is low
    AXI handshake timing                 ready rises on the first edge that sees the request, the response one edge
                                         after the handshake, and a one-hot command one edge later again
    AXI responses                        ``s_axil_bvalid`` and ``s_axil_rvalid`` only while a transfer is open
@@ -109,6 +112,14 @@ The following checks run in every cycle of every run.
 The timing monitor leaves out transfers that overlap an AXI reset and the
 back-to-back sequences of the ``axi`` run. Its count of transfers off is a
 check at the end of every run.
+
+The stream idle monitor checks the design as built rather than a rule of
+:doc:`interface`, which leaves ``sym_tdata`` open between words. The output
+register of the stream loads only a word that it then offers, so the port
+does not toggle between words. The monitor starts again after each
+``rst_core_n``, because the output register may still load a word in the two
+cycles before the reset reaches the stream logic, while ``sym_tvalid`` is
+already held low.
 
 Runs
 ----
@@ -143,7 +154,8 @@ Runs
                      during a read whose data waits and during a measurement (registers reset, measurement
                      aborted, record kept), and ``rst_sample_n`` during a capture (the capture starts again from
                      sample 0 on a new trigger). Each is followed by an access in the first cycle after the
-                     release and by a full measurement.
+                     release and by a full measurement. The run ends with the reset bypass of ``scan_mode``,
+                     described below.
    ``reset_sweep``   Applies each reset alone at its minimum length at a random point of a capture or a
                      measurement, then all three together, and sweeps ``rst_core_n`` and ``rst_axi_n`` over 16
                      successive ``clk_core`` cycles of an ARM command's crossing. After every step STATUS and the
@@ -153,14 +165,36 @@ Runs
                      false trigger), ``rst_core_n`` during a capture followed by a new one that must be stored from
                      sample 0, TRIGGER written at once after ARM, ``rst_axi_n`` at once after ARM, a trigger on the
                      fourth sample after ARM with FILL read during the capture, DISARM swept over the end of a
-                     capture, a trigger with a four-bit tag mask, and DISARM of an armed capture.
+                     capture, a trigger with a four-bit tag mask, captures with tag decoys (below), and DISARM
+                     of an armed capture.
    ``axi``           Covers the register interface: ID, unmapped and unaligned addresses, partial strobes,
                      read-only registers, field widths, coefficient slots beyond the filter, a write and a read
                      of one register on one edge, address and data three cycles apart, back-to-back writes, reads
                      and commands, interrupt masking and clearing, and every command refusal, among them
                      configuration writes, ARM and START while BUSY. The refused writes must leave the
-                     measurement's results unchanged.
+                     measurement's results unchanged. The run ends with two measurements of a record of zeros
+                     (below).
    ================  ============================================================================================
+
+Before the trigger sample of a decoy capture the bench drives one valid
+sample for each bit of TAG_MASK that is set, whose tag differs from
+TAG_VALUE in that bit alone. One capture uses the case's mask of eight bits,
+and one a mask of the low four bits with TAG_VALUE's high four bits inverted,
+so that the trigger sample differs from TAG_VALUE in every unmasked bit. A
+tag bit or mask bit that does not decide the compare therefore starts the
+record early, which the CAPTURED check sees, or never, which ends the run at
+the capture's time-out.
+
+A record of zeros gives the timing and carrier loops a zero error in every
+symbol, so their frequency words keep the start values that :doc:`spec_front`
+and :doc:`spec_back` give them at the clear. The ``axi`` run measures such a
+record twice, with TIMING_STEP 0x9A5A_A5A5 and CARRIER_FREQ 0x5A5A_A5A5, then
+with 0xA5A5_5A5A in both, and expects TIMING_STEP_EST and CARRIER_FREQ_EST to
+equal the values written. The two CARRIER_FREQ values complement each other
+in all 32 bits and the two TIMING_STEP values in bits 29 to 0, which is as
+far as steps of 8.0 to 12.0 samples per symbol allow, so each of those bits
+is seen at 0 and at 1 on its way from the register to the loop. The stream
+must send SYMBOL_COUNT zero words, with ``sym_tlast`` on the last.
 
 A reset during a capture is checked by a junk sample with a matching tag,
 driven while the reset is low and on the first two edges after it. A sample
@@ -169,6 +203,33 @@ would not match the model.
 
 The tests sweep reset points and command timings in steps of one cycle, and
 they draw random points from the seed. The verdict must not depend on the seed.
+
+Reset bypass in scan mode
+-------------------------
+
+With ``scan_mode`` at 1 each reset port drives its domain's resets directly,
+so a domain leaves reset when its port rises, two edges of its clock earlier
+than through its synchronizer. The ``resets`` run checks one edge per domain
+on which the two modes differ. The AXI reset monitor stops at the release of
+``rst_axi_n`` in this part, because the ready outputs may then rise on the
+first edge.
+
+.. table:: Reset bypass checks
+
+   ================  ===============================================================================================
+   Reset             Check with ``scan_mode`` at 1
+   ================  ===============================================================================================
+   ``rst_core_n``    Released 1 ns after a ``clk_core`` edge that carries no ``clk_axi`` edge, with a STATUS read
+                     whose handshake is on the last ``clk_axi`` edge before the release. Its data is taken on the
+                     next ``clk_axi`` edge, one ``clk_core`` edge after the release, and shows CORE_IN_RESET 0. The
+                     same read with ``scan_mode`` at 0 must show 1, which confirms that the read lands on that edge.
+   ``rst_axi_n``     A write and a read offered through the reset complete their handshakes on the second
+                     ``clk_axi`` edge after the release, where ``scan_mode`` at 0 gives the fourth.
+   ``rst_sample_n``  Asserted in mid-capture. The trigger sample is on the port at the first ``clk_sample`` edge
+                     after the release and must start the record, which the measurement after it compares with the
+                     model. Through the synchronizer that sample would be ignored, and the capture would trigger
+                     on a later matching tag and never complete.
+   ================  ===============================================================================================
 
 Limits
 ------
@@ -193,20 +254,22 @@ Run times
    ================  =============  ==============
    Run               Simulated      Wall time
    ================  =============  ==============
-   ``workload``      0.69 ms        0.8 s
-   ``modulation``    1.1 ms         1.0 s
+   ``workload``      0.69 ms        0.9 s
+   ``modulation``    1.1 ms         1.4 s
    ``offsets``       0.28 ms        0.3 s
-   ``channel``       0.56 ms        0.5 s
-   ``slow_rate``     0.29 ms        0.3 s
+   ``channel``       0.56 ms        0.6 s
+   ``slow_rate``     0.29 ms        0.4 s
    ``phase_start``   0.28 ms        0.4 s
-   ``backpressure``  1.0 ms         1.1 s
-   ``phases``        2.0 ms         3.3 s
-   ``resets``        1.0 ms         0.8 s
-   ``reset_sweep``   1.0 ms         1.7 s
-   ``capture``       3.0 ms         2.3 s
-   ``axi``           0.29 ms        0.3 s
+   ``backpressure``  1.2 ms         1.3 s
+   ``phases``        2.4 ms         3.3 s
+   ``resets``        1.4 ms         1.5 s
+   ``reset_sweep``   1.2 ms         1.8 s
+   ``capture``       3.2 ms         3.3 s
+   ``axi``           0.83 ms        0.9 s
    ================  =============  ==============
 
-The twelve runs take about 13 s together. Each run has a watchdog of about
-twice its simulated time, and every wait for a response, an interrupt or a
-stream has its own time-out, so a hang ends the run with ``BENCH FAIL``.
+The twelve runs take about 16 s together, measured one after another on a
+shared machine. Each run prints its simulated time before the verdict. Each
+run has a watchdog of about twice its simulated time, and every wait for a
+response, an interrupt or a stream has its own time-out, so a hang ends the
+run with ``BENCH FAIL``.

@@ -366,10 +366,10 @@ module lsq_fitter (
 
   // the symbol buffer answers each read exactly two cycles later
   always_ff @(posedge clk) begin
-    if (state == READ && read_timer == 3'd2) begin
+    if (rst_n && state == READ && read_timer == 3'd2) begin
       assert (fit_data_valid == (read_count != captured_count));
     end
-    if (fit_data_valid) begin
+    if (rst_n && fit_data_valid) begin
       assert (state == READ && read_timer == 3'd2);
     end
   end

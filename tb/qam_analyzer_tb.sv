@@ -12,11 +12,14 @@ module qam_analyzer_tb;
   localparam logic [11:0] ADDRESS_MODE = 12'h014;
   localparam logic [11:0] ADDRESS_TRIGGER = 12'h018;
   localparam logic [11:0] ADDRESS_SLICER_SCALE = 12'h01C;
+  localparam logic [11:0] ADDRESS_TIMING_STEP = 12'h020;
+  localparam logic [11:0] ADDRESS_CARRIER_FREQ = 12'h028;
   localparam logic [11:0] ADDRESS_EQ_STEP = 12'h030;
   localparam logic [11:0] ADDRESS_MF_COEF = 12'h040;
   localparam logic [11:0] ADDRESS_EVM = 12'h100;
   localparam logic [11:0] ADDRESS_SYMBOL_COUNT = 12'h114;
   localparam logic [11:0] ADDRESS_PASS_CYCLES = 12'h118;
+  localparam logic [11:0] ADDRESS_TIMING_STEP_EST = 12'h11C;
   localparam logic [11:0] ADDRESS_CARRIER_FREQ_EST = 12'h120;
 
   localparam logic [31:0] ID_VALUE = 32'h514D_0001;
@@ -209,6 +212,7 @@ module qam_analyzer_tb;
 
   task automatic finish_run();
     check(timing_violations == 0, $sformatf("AXI handshake timing as specified (%0d transfers off)", timing_violations));
+    $display("simulated %0.0f us", $realtime / 1000.0);
     if (error_count == 0) begin
       $display("%0d checks passed, 0 failed", check_count);
       $display("BENCH PASS");
@@ -1179,6 +1183,8 @@ module qam_analyzer_tb;
     case_run("qam16", 0, READY_ALWAYS);
     case_run("qam64", 0, READY_ALWAYS);
     case_run("qam256", 0, READY_ALWAYS);
+    case_run("hot_signal", 0, READY_ALWAYS);
+    case_run("large_offset", 0, READY_ALWAYS);
   endtask
 
   task automatic test_offsets();
@@ -1580,8 +1586,9 @@ module qam_analyzer_tb;
     scan_mode = 1'b1;
     clear_all_events();
 
-    // clk_core logic: released one ns after a clk_core edge between two clk_axi edges, and STATUS read with its
-    // data taken on the next clk_axi edge, one clk_core edge after the release
+    // core reset bypass
+    // Released 1 ns after a clk_core edge between two clk_axi edges, so the STATUS data taken on the next
+    // clk_axi edge comes one clk_core edge after the release.
     for (int mode = 0; mode < 2; mode++) begin
       scan_mode = mode[0];
       fork
@@ -1609,7 +1616,7 @@ module qam_analyzer_tb;
     end
     scan_mode = 1'b1;
 
-    // clk_axi logic: requests offered through the reset complete on the second edge after it
+    // axi reset bypass
     fork
       begin
         rst_axi_n = 1'b0;
@@ -1635,7 +1642,8 @@ module qam_analyzer_tb;
                     write_handshake_axi_cycle - release_cycle, read_handshake_axi_cycle - release_cycle));
     configure(1'b1);
 
-    // clk_sample logic: the trigger sample on the first edge after the reset starts the record
+    // sample reset bypass
+    // The trigger sample is on the port at the first clk_sample edge after the release.
     arm("scan mode sample reset");
     sample_step(8);
     push_stream(0);
@@ -2064,8 +2072,8 @@ module qam_analyzer_tb;
       write_register(ADDRESS_TRIGGER, saved_setting, OKAY, "");
     end
 
-    // every tag bit decides the trigger: a decoy per masked bit that differs from the value in that bit alone
-    // comes before the trigger sample, and must not trigger
+    // tag decoys, full mask
+    // Each decoy differs from the trigger value in one masked bit alone and comes before the trigger sample.
     check(trigger_setting[15:8] == 8'hFF, $sformatf("case triggers on all eight tag bits (TRIGGER 0x%04h)",
                                                     trigger_setting[15:0]));
     arm("tag decoys");
@@ -2075,8 +2083,8 @@ module qam_analyzer_tb;
     wait_captured("tag decoys");
     wait_samples_drained();
 
-    // the same with the low nibble masked and the high one unmasked; the trigger sample differs from the
-    // value in the high nibble, so every mask bit decides too
+    // tag decoys, low nibble mask
+    // The trigger sample differs from the value in every unmasked bit, so each mask bit decides as well.
     masked_setting = {16'h0, 8'h0F, ~trigger_setting[7:4], trigger_setting[3:0]};
     masked_index = -1;
     for (int index = 0; index < stream_word_count && masked_index < 0; index++) begin
@@ -2401,6 +2409,75 @@ module qam_analyzer_tb;
     write_register(ADDRESS_IRQ_ENABLE, IRQ_ALL, OKAY, "IRQ_ENABLE write while busy");
     finish_measurement("axi busy", start_cycle, pass_cycles);
     collect_stream("axi busy", 20000);
+
+    // start values of the loops
+    // A record of zeros gives both loops a zero error, so the estimates must return TIMING_STEP and CARRIER_FREQ
+    // as written. The second pair complements the first in all bits of CARRIER_FREQ and in bits 29 to 0 of
+    // TIMING_STEP, as far as steps of 8.0 to 12.0 samples allow.
+    zero_record_measurement(32'h9A5A_A5A5, 32'h5A5A_A5A5);
+    zero_record_measurement(32'hA5A5_5A5A, 32'hA5A5_5A5A);
+  endtask
+
+  task automatic zero_record_measurement(input logic [31:0] timing_step, input logic [31:0] carrier_frequency);
+    string label;
+    longint start_cycle;
+    logic [31:0] value;
+    logic [31:0] estimate;
+    int count;
+    int nonzero;
+    int wrong_last;
+    int waited;
+    int taken;
+    logic [32:0] beat;
+    label = $sformatf("zero record with TIMING_STEP 0x%08h", timing_step);
+    write_register(ADDRESS_TIMING_STEP, timing_step, OKAY, "");
+    write_register(ADDRESS_CARRIER_FREQ, carrier_frequency, OKAY, "");
+
+    // capture
+    arm(label);
+    sample_step(8);
+    record_samples_driven = 0;
+    repeat (16) sample_queue.push_back(pretrigger_sample());
+    sample_queue.push_back({2'b11, trigger_setting[7:0], 24'h0});
+    repeat (RECORD_LENGTH - 1) sample_queue.push_back({2'b11, 32'h0});
+    repeat (16) sample_queue.push_back({2'b01, 32'h0});
+    wait_captured(label);
+    wait_samples_drained();
+
+    // measurement
+    start_measurement(label, start_cycle);
+    wait_irq(MEASUREMENT_TIMEOUT_CORE / 2, {label, " measurement"});
+    expect_irq_status(IRQ_DONE, {label, " measurement"});
+    read_register(ADDRESS_TIMING_STEP_EST, estimate);
+    read_register(ADDRESS_CARRIER_FREQ_EST, value);
+    check(estimate == timing_step && value == carrier_frequency,
+          $sformatf("%s: TIMING_STEP_EST 0x%08h and CARRIER_FREQ_EST 0x%08h keep the start values", label, estimate,
+                    value));
+
+    // stream of zero symbols
+    read_register(ADDRESS_SYMBOL_COUNT, value);
+    count = int'(value[9:0]);
+    waited = 0;
+    while (beat_queue.size() < count && waited < 20000) begin
+      core_step(1);
+      waited++;
+    end
+    nonzero = 0;
+    wrong_last = 0;
+    taken = 0;
+    for (int index = 0; index < count && beat_queue.size() > 0; index++) begin
+      beat = beat_queue.pop_front();
+      taken++;
+      if (beat[31:0] !== 32'h0) begin
+        nonzero++;
+      end
+      if (beat[32] !== (index == count - 1)) begin
+        wrong_last++;
+      end
+    end
+    check(count > 0 && taken == count && beat_queue.size() == 0 && nonzero == 0 && wrong_last == 0,
+          $sformatf("%s: stream sends SYMBOL_COUNT %0d zero symbols (got %0d, %0d nonzero, %0d with sym_tlast wrong)",
+                    label, count, taken, nonzero, wrong_last));
   endtask
 
   // main; each test has its own process
@@ -2542,10 +2619,10 @@ module qam_analyzer_tb;
       "phase_start": watchdog_us = 800.0;
       "backpressure": watchdog_us = 2500.0;
       "phases": watchdog_us = 4500.0;
-      "resets": watchdog_us = 2500.0;
+      "resets": watchdog_us = 3000.0;
       "reset_sweep": watchdog_us = 2500.0;
       "capture": watchdog_us = 6000.0;
-      "axi": watchdog_us = 1000.0;
+      "axi": watchdog_us = 1800.0;
       default: watchdog_us = 100.0;
     endcase
     #(watchdog_us * 1000.0);
