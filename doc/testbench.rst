@@ -273,3 +273,27 @@ shared machine. Each run prints its simulated time before the verdict. Each
 run has a watchdog of about twice its simulated time, and every wait for a
 response, an interrupt or a stream has its own time-out, so a hang ends the
 run with ``BENCH FAIL``.
+
+Mutants that survive
+--------------------
+
+The sign-off's mutant check catches 27 of the 30 mutants drawn over all
+modules and 19 of the 20 drawn in control logic. The four survivors cannot be
+seen at the ports, for these reasons:
+
+- ``farrow_interpolator``, bit 2 of the low partial product inverted. Bits 5 to
+  0 of that product reach only bits 5 to 0 of the lane's total, nothing carries
+  out of them, and the sum keeps bits 30 to 12.
+- ``lsq_fitter``, bit 15 of ``sum_cross_qi`` inverted at the register's output.
+  The register then toggles that bit on every cycle that it holds, and the
+  fitter's fixed schedule reads it an odd number of cycles after each write, so
+  every read sees the right value.
+- ``symbol_slicer``, bit 0 of the Q value stuck at 0. The bit is shifted out
+  unless SLICER_SCALE is 15, which the specification does not allow (at most
+  14 - ORDER). At 15 the RTL's 4-bit ``scale + 1`` wraps to a shift of 0 while
+  the model shifts by 16, a difference outside the allowed range that no test
+  exercises.
+- ``axil_registers``, the write-ready condition inverted. The mutant takes the
+  address and data on the edge that raises ready rather than on the handshake
+  edge, which only a master that breaks the AXI rule of holding them stable
+  would see. The bench has no such master.

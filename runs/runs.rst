@@ -60,5 +60,15 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 65,424
      - 1.01
      - :doc:`place_2`
+   * - route_1
+     - global route
+     - -0.17
+     - -2.14
+     - +0.03
+     - 0
+     - n/a
+     - 65,424
+     - 1.01
+     - :doc:`route_1`
 
 .. [1] before the scan swap
