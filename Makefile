@@ -144,3 +144,9 @@ ci:
 	[ $$failed -eq 0 ]
 
 .PHONY: ci
+
+# the full sign-off: every stage to GDS, the project's own checks, then the command
+signoff: $(FLOW_DIR)/9_final.gds backend-checks
+	signoff run $(SIGNOFF_CONFIG)
+
+.PHONY: signoff
