@@ -55,3 +55,26 @@ includes the clock gates' branches, and the project's own measurement over
 every register and macro clock pin, at every corner, was not run on this
 database. Neither was the fast corner. Detailed routing, GDS and the sign-off
 run were started after this record.
+
+Detailed routing
+----------------
+
+Detailed routing of the same database on Metal2 to Metal5 (8 threads)
+converged to 0 router violations after 8 iterations, from 8,266 after the
+first. An antenna repair round then rerouted the touched nets to 0 violations
+again, and a second round found 6 antenna violations left.
+
+::
+
+   Completing 100% with 8266 violations.      (iteration 0)
+   Completing 100% with 0 violations.         (iteration 7)
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 3819546 um.
+   Total wire length on LAYER TopMetal1 = 0 um.
+   Total wire length on LAYER TopMetal2 = 0 um.
+   [INFO ANT-0002] Found 6 net violations.
+
+No signal wire lies on TopMetal1 or TopMetal2. The third antenna round was
+still running when this record was written, so the routed database, its
+timing with extracted parasitics, the GDS and the sign-off run are not yet
+judged.

@@ -70,5 +70,15 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 65,424
      - 1.01
      - :doc:`route_1`
+   * - route_1
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router, 6 antenna
+     - 65,424
+     - 1.01
+     - :doc:`route_1`
 
 .. [1] before the scan swap
