@@ -95,9 +95,10 @@ create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *
 # trunks of clk_core and clk_sample: buffers from the clock pin along the line to the
 # centroid of the domain's registers and macro clock pins, ending in taps that split
 # registers and clock gates by quadrant
-# The macros and the clock gates with the deepest trees below them are tapped one trunk
-# stage early, so that they meet the other registers without delay being added everywhere.
-set trunk_step [expr {350 * $dbu}]
+# The clock gates and the macros are tapped one trunk stage early. A gate and the tree below
+# it take about as long as that stage, so the gated registers then meet the others without
+# delay being added to every tree.
+set trunk_step [expr {700 * $dbu}]
 set large_gate 50
 set trunk_buffer sg13g2_buf_16
 set tap_buffer sg13g2_buf_8
@@ -166,7 +167,7 @@ foreach clock {clk_core clk_sample} {
         set macro_net [make_tap $clock macro_[incr macro_count] $tap [list $iterm]]
         lappend groups [list $clock $macro_net]
       }
-    } elseif {$name eq "gates_large"} {
+    } elseif {[string match gates_* $name]} {
       lappend tree_nets [make_tap $clock $name $previous_net $members]
     } else {
       set tap [make_tap $clock $name $driver_net $members]
@@ -187,10 +188,17 @@ foreach net $trunk_nets {
 
 # clk_axi has no trunk, since its registers sit by the south edge, but its own taps for
 # registers and clock gates
-set axi_root [[$block findBTerm clk_axi] getNet]
+set axi_port [$block findBTerm clk_axi]
+set axi_root [$axi_port getNet]
 set gated [gated_nets $axi_root]
+set loads [signal_loads $axi_root]
+set buffer [add_buffer clk_axi_trunk_buffer_0 $trunk_buffer [center [lindex [$axi_port getBPins] 0]]]
+[$buffer findITerm A] connect $axi_root
+set axi_trunk [odb::dbNet_create $block clk_axi_trunk_0]
+$axi_trunk setSigType CLOCK
+[$buffer findITerm X] connect $axi_trunk
 set taps {}
-foreach iterm [signal_loads $axi_root] {
+foreach iterm $loads {
   if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
     dict lappend taps gates $iterm
   } else {
@@ -198,7 +206,7 @@ foreach iterm [signal_loads $axi_root] {
   }
 }
 dict for {name members} $taps {
-  set tap [make_tap clk_axi $name $axi_root $members]
+  set tap [make_tap clk_axi $name $axi_trunk $members]
   lappend tree_nets $tap
   if {$name eq "registers"} {
     lappend groups [list clk_axi $tap]
