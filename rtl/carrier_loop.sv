@@ -39,8 +39,11 @@ module carrier_loop (
   localparam int PHASE_ONLY_SYMBOLS = 128;
   localparam int DETECTOR_SHIFT = 4;
 
+  // tables as flat vectors with entry 0 at the top, since Icarus reads no array parameters
+  localparam int TABLE_ENTRIES = 1 << INDEX_BITS;
+
   // first octant, round(1023 cos) and round(1023 sin) at the centre of each phase step
-  localparam logic [9:0] COSINE [1 << INDEX_BITS] = '{
+  localparam logic [10 * TABLE_ENTRIES - 1:0] COSINE = {
     10'd1023, 10'd1023, 10'd1023, 10'd1023, 10'd1023, 10'd1022, 10'd1022, 10'd1022,
     10'd1022, 10'd1021, 10'd1021, 10'd1020, 10'd1020, 10'd1019, 10'd1019, 10'd1018,
     10'd1018, 10'd1017, 10'd1016, 10'd1016, 10'd1015, 10'd1014, 10'd1013, 10'd1012,
@@ -58,7 +61,7 @@ module carrier_loop (
     10'd789, 10'd785, 10'd781, 10'd777, 10'd773, 10'd768, 10'd764, 10'd760,
     10'd756, 10'd752, 10'd747, 10'd743, 10'd739, 10'd734, 10'd730, 10'd726
   };
-  localparam logic [9:0] SINE [1 << INDEX_BITS] = '{
+  localparam logic [10 * TABLE_ENTRIES - 1:0] SINE = {
     10'd3, 10'd9, 10'd16, 10'd22, 10'd28, 10'd35, 10'd41, 10'd47,
     10'd53, 10'd60, 10'd66, 10'd72, 10'd78, 10'd85, 10'd91, 10'd97,
     10'd103, 10'd110, 10'd116, 10'd122, 10'd128, 10'd135, 10'd141, 10'd147,
@@ -78,7 +81,7 @@ module carrier_loop (
   };
 
   // ring threshold on max + min / 2, in quarters of the level unit
-  localparam logic [6:0] RING_THRESHOLD [4] = '{7'd0, 7'd14, 7'd34, 7'd82};
+  localparam logic [27:0] RING_THRESHOLD = {7'd0, 7'd14, 7'd34, 7'd82};
 
   function automatic logic signed [15:0] saturate(input logic signed [18:0] value);
     if (value > 19'sd32767) begin
@@ -118,7 +121,7 @@ module carrier_loop (
     if (!rst_n) begin
       threshold_complement <= '0;
     end else begin
-      threshold_complement <= 18'h20000 - 18'((23'(RING_THRESHOLD[order]) << scale) >> 2);
+      threshold_complement <= 18'h20000 - 18'((23'(RING_THRESHOLD[7 * (3 - int'(order)) +: 7]) << scale) >> 2);
     end
   end
 
@@ -157,8 +160,8 @@ module carrier_loop (
       table_sine <= '0;
       table_octant <= '0;
     end else begin
-      table_cosine <= COSINE[table_index];
-      table_sine <= SINE[table_index];
+      table_cosine <= COSINE[10 * (TABLE_ENTRIES - 1 - int'(table_index)) +: 10];
+      table_sine <= SINE[10 * (TABLE_ENTRIES - 1 - int'(table_index)) +: 10];
       table_octant <= octant;
     end
   end
