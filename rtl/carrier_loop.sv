@@ -154,14 +154,19 @@ module carrier_loop (
   assign octant = phase[31:29];
   assign table_index = octant[0] ? ~phase[28 -: INDEX_BITS] : phase[28 -: INDEX_BITS];
 
+  // row of the entry in the flat tables, counted from the bottom
+  // The select is a plain multiple of the row, which synthesis maps to a multiplexer rather than a shifter.
+  logic [INDEX_BITS-1:0] table_row;
+  assign table_row = ~table_index;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_cosine <= '0;
       table_sine <= '0;
       table_octant <= '0;
     end else begin
-      table_cosine <= COSINE[10 * (TABLE_ENTRIES - 1 - int'(table_index)) +: 10];
-      table_sine <= SINE[10 * (TABLE_ENTRIES - 1 - int'(table_index)) +: 10];
+      table_cosine <= COSINE[10 * table_row +: 10];
+      table_sine <= SINE[10 * table_row +: 10];
       table_octant <= octant;
     end
   end
