@@ -21,38 +21,38 @@ checks as in :doc:`spec_model`.
    * - R1
      - A carrier offset of 1e-4 cycles per symbol leaves each pass 18 degrees off, so 256-QAM corner points are sliced wrongly.
      - high
-     - Both NCO phases are rewound at every seam by the pass's count times    m the frequency word.
-     - odel check of the offsets; bench run ``test=offsets``
+     - Both NCO phases are rewound at every seam by the pass's count times the frequency word.
+     - model check of the offsets; bench run ``test=offsets``
    * - R2
      - Symbols built across the seam enter the fit, so an EVM of 1% reads near 17%.
      - high
-     - Only whole-window symbols are stored and measured, their count is      m reported, and updates wait for the equalizer's delay line too.
-     - odel check of the counts at 13, 17 and 25 taps; SYMBOL_COUNT in every bench run
+     - Only whole-window symbols are stored and measured, their count is reported, and updates wait for the equalizer's delay line too.
+     - model check of the counts at 13, 17 and 25 taps; SYMBOL_COUNT in every bench run
    * - R3
      - Stalling a read on each short strobe interval makes the pass length depend on the signal and passes 16,500 cycles.
      - medium
-     - A six-entry queue after the interpolator feeds the filter in fixed     b slots, and reads stall only when it is full.
-     - ench run ``test=workload`` (``FIGURE pass_cycles``)
+     - A six-entry queue after the interpolator feeds the filter in fixed slots, and reads stall only when it is full.
+     - bench run ``test=workload`` (``FIGURE pass_cycles``)
    * - R4
      - With ``sym_tready`` low the fitter never finishes and no interrupt arrives.
      - medium
-     - The fitter's read-back never waits; the stream has its own             b lower-priority read address and a two-word skid buffer.
-     - ench run ``test=backpressure``
+     - The fitter's read-back never waits; the stream has its own lower-priority read address and a two-word skid buffer.
+     - bench run ``test=backpressure``
    * - R5
      - A tap update with products and add in one stage needs about 9.8 ns against 8.51 ns.
      - medium
-     - The update takes two stages, and slicer and error share one cycle.     p
-     - laced and routed slack of the update at the slow corner; the loop assertion
+     - The update takes two stages, and slicer and error share one cycle.
+     - placed and routed slack of the update at the slow corner; the loop assertion
    * - R6
      - 41 multipliers put the count past 33,000 before any control.
      - medium
-     - 32 multipliers; each unit has a cell budget; ``TAPS`` is set after     f the first synthesis.
-     - irst synthesis record under ``runs/``
+     - 32 multipliers; each unit has a cell budget; ``TAPS`` is set after the first synthesis.
+     - first synthesis record under ``runs/``
    * - R7
      - The lag of ``clk_axi`` behind ``clk_core`` comes straight off every hold check between the two clocks.
      - medium
-     - The lag window is source latency in the constraints, and both trees    h are built to the same insertion.
-     - old between the two clocks at the slow and fast corners in the sign-off run
+     - The lag window is source latency in the constraints, and both trees are built to the same insertion.
+     - hold between the two clocks at the slow and fast corners in the sign-off run
    * - R8
      - A re-arm or a reset of the sample domain alone can report a complete record that was never written.
      - medium
@@ -76,50 +76,50 @@ checks as in :doc:`spec_model`.
    * - S1
      - Asynchronous assertion of ``rst_core_n`` changes core flops inside the setup window of the ``clk_axi`` flops that read them.
      - medium
-     - Flops that the other domain reads are cleared synchronously from a     b reset synchronized in assertion and release.
-     - ench run ``test=resets``
+     - Flops that the other domain reads are cleared synchronously from a reset synchronized in assertion and release.
+     - bench run ``test=resets``
    * - S2
      - Arming during a measurement overwrites the record being measured.
      - high
-     - ARM is refused while BUSY, and START is refused while ARMED.           b
-     - ench runs ``test=axi``, ``test=capture``
+     - ARM is refused while BUSY, and START is refused while ARMED.
+     - bench runs ``test=axi``, ``test=capture``
    * - S3
      - After a capture aborted by ``rst_core_n``, the next record is stored rotated by the stale write pointer.
      - medium
-     - The banks are addressed by a sample index cleared at every capture     b start; the Gray pointer only reports fill.
-     - ench run ``test=capture``
+     - The banks are addressed by a sample index cleared at every capture start; the Gray pointer only reports fill.
+     - bench run ``test=capture``
    * - S4
      - The decision-directed carrier loop locks 256-QAM at about 36.4 degrees.
      - high
-     - Pass 1 acquires with a detector on near-corner symbols only,          mo with quadrant decisions, then switches to full decisions.
-     - del check of the start-phase sweep; bench run ``test=phase_start``
+     - Pass 1 acquires with a detector on near-corner symbols only, with quadrant decisions, then switches to full decisions.
+     - model check of the start-phase sweep; bench run ``test=phase_start``
    * - S5
      - A TRIGGER write just after ARM reaches the sample domain's copy.
      - medium
-     - The settings are copied into ``clk_core`` holding registers when ARM   b is accepted and held until the sample domain acknowledges.
-     - ench run ``test=capture``
+     - The settings are copied into ``clk_core`` holding registers when ARM is accepted and held until the sample domain acknowledges.
+     - bench run ``test=capture``
    * - S6
      - An empty interpolator queue skips a four-cycle slot and swaps the on-time and mid-symbol samples downstream.
      - medium
-     - Samples are released only in symbol pairs; a slot without a pair is    b skipped whole and nothing downstream advances.
-     - ench run ``test=slow_rate``; the front unit test at 8.02 samples per symbol
+     - Samples are released only in symbol pairs; a slot without a pair is skipped whole and nothing downstream advances.
+     - bench run ``test=slow_rate``; the front unit test at 8.02 samples per symbol
    * - A1
      - The plan's four-entry queue overflows: the interpolator holds up to three samples in flight, and four passes take 24,587 cycles.
      - medium
-     - Six entries, derived in the front end's specification.                 b
-     - ench runs ``test=workload`` and ``test=slow_rate``; front unit test
+     - Six entries, derived in the front end's specification.
+     - bench runs ``test=workload`` and ``test=slow_rate``; front unit test
    * - A2
      - Tracking the carrier on equalized symbols in passes 3 and 4 adds a path of 16 cycles or more, beyond the requirements' eight.
      - medium
-     - ``CARRIER_TRACK`` resets to 0; with it clear the eight-cycle loop      o holds in every pass. The bit stays for multipath channels.
-     - pen: the bench cases run with the bit set; no case runs passes 3 and 4 clear
+     - ``CARRIER_TRACK`` resets to 0; with it clear the eight-cycle loop holds in every pass. The bit stays for multipath channels.
+     - open: the bench cases run with the bit set; no case runs passes 3 and 4 clear
    * - A3
      - A 16 x 16 multiplier costs about 1,086 cells here, not 600, so the block cannot come near 33,000 cells.
      - medium
-     - Booth and Han-Carlson mapping, ``TAPS`` = 13, and the planned size     r corrected to the measured count.
-     - uns ``synth_1`` and ``place_2``
+     - Booth and Han-Carlson mapping, ``TAPS`` = 13, and the planned size corrected to the measured count.
+     - runs ``synth_1`` and ``place_2``
    * - A4
      - ``DONE`` always reaches ``clk_axi`` on the same phase, so the bench cannot end a measurement on the other phase.
      - low
-     - None needed: the toggle handshake takes either phase, and CAPTURED     b arrives on both.
-     - ench run ``test=phases`` (limit listed in :doc:`testbench`)
+     - None needed: the toggle handshake takes either phase, and CAPTURED arrives on both.
+     - bench run ``test=phases`` (limit listed in :doc:`testbench`)

@@ -178,9 +178,9 @@ sequences.
      - 0
      - 500
    * - ``axil_registers``
-     - AXI4-Lite slave, control, coefficients, results, interrupt      0
-     - 2
-     - ,000
+     - AXI4-Lite slave, control, coefficients, results, interrupt
+     - 0
+     - 2,000
 
 The budgets add up to 34,500 cells, 32 multipliers among them. The kit has no
 full-adder cell, so a 16 x 16 multiplier costs about 600 cells, and the

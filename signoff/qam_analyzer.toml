@@ -18,6 +18,13 @@ sdc = ["constraints/qam_analyzer.sdc"]
 name = "shift"
 sdc = ["constraints/qam_analyzer.sdc"]
 
+# the eight chains are stitched by location after placement; the RTL leaves scan_in unread and scan_out low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and scan_en selects their flops' scan inputs"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
