@@ -240,6 +240,39 @@ clock_tree_synthesis -clk_nets $tree_names \
 
 set_propagated_clock [all_clocks]
 
+# buffers beside distant clock gates
+# A gate's clock pin counts as a register clock pin, so the router keeps the net that feeds it on the signal
+# layers, and the tree builder's few-sink trees leave gates up to 1,100 um from their leaf buffer. On Metal3
+# that wire slowed one gated branch by 0.4 ns after extraction. A buffer beside each distant gate makes the
+# long net a tree net, routed on Metal4 and Metal5.
+set gate_reach [expr {100 * $dbu}]
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  lassign [center [$net getFirstOutput]] driver_x driver_y
+  lassign [center $clock_pin] gate_x gate_y
+  if {abs($driver_x - $gate_x) + abs($driver_y - $gate_y) <= $gate_reach} {
+    continue
+  }
+  incr gate_buffers
+  set buffer [add_buffer clock_gate_feed_buffer_$gate_buffers sg13g2_buf_4 [list $gate_x $gate_y]]
+  set feed [odb::dbNet_create $block clock_gate_feed_$gate_buffers]
+  $feed setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $feed
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $feed
+}
+utl::info FLW 23 "$gate_buffers clock gates farther than [expr {$gate_reach / $dbu}] um from their driver got a buffer beside them"
+detailed_placement
+
 # register and macro clock pins behind a tree's root, not through clock gates
 proc group_sinks {net} {
   set found {}
@@ -357,5 +390,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_clock_latency
 
 write_db $::env(OUTPUT)

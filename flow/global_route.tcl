@@ -47,5 +47,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_clock_latency
 
 write_db $::env(OUTPUT)
