@@ -146,7 +146,7 @@ ci:
 .PHONY: ci
 
 # the full sign-off: every stage to GDS, the project's own checks, then the command
-signoff: $(FLOW_DIR)/9_final.gds backend-checks
+signoff: $(FLOW_DIR)/10_eco.gds backend-checks review-timing
 	signoff run $(SIGNOFF_CONFIG)
 
 .PHONY: signoff

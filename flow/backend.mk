@@ -9,52 +9,62 @@ VIEWS ?= $(FLOW_DIR)/views
 LOGS ?= $(FLOW_DIR)/logs
 UTILIZATION_MAX ?= 70
 
-export TECH_DIR TOP SDC NUM_THREADS REPORTS VIEWS
+export TECH_DIR TOP SDC NUM_THREADS REPORTS
 
 OPENROAD_RUN = taskset -c $(CPUS) openroad -threads $(NUM_THREADS) -no_splash -exit
 KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 VIEW_CORNERS = slow typ fast
 CHECK_MODES = func shift
 
-.PHONY: gds eco views backend-checks \
+# the signed-off database is the ECO's, on the routed and filled block
+FINAL = $(FLOW_DIR)/10_eco
+ROUTED_VIEWS = $(FLOW_DIR)/routed
+
+.PHONY: gds eco views backend-checks review-timing \
 	check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x
 
-gds: $(FLOW_DIR)/9_final.gds
-eco: $(FLOW_DIR)/10_eco.odb
+gds: $(FINAL).gds
+eco: $(FINAL).odb
 
 $(FLOW_DIR)/chains.txt: $(FLOW_DIR)/5_scan.odb
 
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/9_final.odb
+# parasitics of the routed block, which the ECO repairs against
+$(foreach corner,$(VIEW_CORNERS),$(ROUTED_VIEWS)/$(TOP)_$(corner).spef) &: $(FLOW_DIR)/9_final.odb flow/extract.tcl
+	@mkdir -p $(ROUTED_VIEWS) $(LOGS)
+	INPUT=$< VIEWS=$(ROUTED_VIEWS) $(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/extract_routed.log 2>&1 || \
+	  { tail -5 $(LOGS)/extract_routed.log; exit 1; }
 
-$(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py
+# ECO: timing repair on the extracted layout, with only the touched nets routed again
+$(FINAL).odb $(FINAL).def $(FINAL).v &: $(FLOW_DIR)/9_final.odb flow/eco.tcl \
+	$(foreach corner,$(VIEW_CORNERS),$(ROUTED_VIEWS)/$(TOP)_$(corner).spef)
+	INPUT=$< OUTPUT=$(FINAL).odb VIEWS=$(ROUTED_VIEWS) $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/10_eco.log 2>&1 || \
+	  { tail -5 $(LOGS)/10_eco.log; exit 1; }
+
+$(FINAL).gds: $(FINAL).def flow/stream_gds.py
 	@mkdir -p $(LOGS)
 	lefs=$$(echo 'source $(TECH_DIR)/kit.tcl; puts [concat $$tech_lef $$cell_lef $$macro_lef]' | tclsh) && \
 	layouts=$$(echo 'source $(TECH_DIR)/kit.tcl; puts [concat $$cell_gds $$macro_gds]' | tclsh) && \
 	klayout -zz -r flow/stream_gds.py -rd design=$(TOP) -rd def_file=$< -rd lef_files="$$lefs" \
-	  -rd gds_files="$$layouts" -rd layer_map=$(KIT_LAYER_MAP) -rd output=$@ > $(LOGS)/9_gds.log 2>&1 || \
-	  { tail -5 $(LOGS)/9_gds.log; exit 1; }
-
-# incremental repair on the routed database, outside the main flow
-$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/9_final.odb flow/eco.tcl $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
-	INPUT=$< OUTPUT=$@ $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/10_eco.log 2>&1 || { tail -5 $(LOGS)/10_eco.log; exit 1; }
+	  -rd gds_files="$$layouts" -rd layer_map=$(KIT_LAYER_MAP) -rd output=$@ > $(LOGS)/gds.log 2>&1 || \
+	  { tail -5 $(LOGS)/gds.log; exit 1; }
 
 # hand-off views, one session a corner for the timing models
 views: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) \
 	$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP).gds
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) &: $(FLOW_DIR)/9_final.odb flow/extract.tcl
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) &: $(FINAL).odb flow/extract.tcl
 	@mkdir -p $(VIEWS)
-	INPUT=$< $(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/extract.log 2>&1 || { tail -5 $(LOGS)/extract.log; exit 1; }
+	INPUT=$< VIEWS=$(VIEWS) $(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/extract.log 2>&1 || { tail -5 $(LOGS)/extract.log; exit 1; }
 
-$(VIEWS)/$(TOP)_%.lib: $(FLOW_DIR)/9_final.odb $(VIEWS)/$(TOP)_%.spef flow/timing_model.tcl $(SDC)
-	INPUT=$< CORNER=$* $(OPENROAD_RUN) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || \
+$(VIEWS)/$(TOP)_%.lib: $(FINAL).odb $(VIEWS)/$(TOP)_%.spef flow/timing_model.tcl $(SDC)
+	INPUT=$< CORNER=$* VIEWS=$(VIEWS) $(OPENROAD_RUN) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || \
 	  { tail -5 $(LOGS)/timing_model_$*.log; exit 1; }
 
-$(VIEWS)/$(TOP).lef: $(FLOW_DIR)/9_final.odb flow/abstract.tcl
+$(VIEWS)/$(TOP).lef: $(FINAL).odb flow/abstract.tcl
 	@mkdir -p $(VIEWS)
-	INPUT=$< $(OPENROAD_RUN) flow/abstract.tcl > $(LOGS)/abstract.log 2>&1 || { tail -5 $(LOGS)/abstract.log; exit 1; }
+	INPUT=$< VIEWS=$(VIEWS) $(OPENROAD_RUN) flow/abstract.tcl > $(LOGS)/abstract.log 2>&1 || { tail -5 $(LOGS)/abstract.log; exit 1; }
 
-$(VIEWS)/$(TOP).v: $(FLOW_DIR)/final.v
+$(VIEWS)/$(TOP).v: $(FINAL).v
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -62,34 +72,43 @@ $(VIEWS)/$(TOP).sdc: $(SDC)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).gds: $(FLOW_DIR)/9_final.gds
+$(VIEWS)/$(TOP).gds: $(FINAL).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+# figures for the review's path findings, one corner a session
+review-timing: $(foreach corner,slow fast,$(REPORTS)/review_timing_$(corner).txt)
+
+$(REPORTS)/review_timing_%.txt: $(FINAL).odb $(VIEWS)/$(TOP)_%.spef flow/review_timing.tcl $(SDC)
+	@mkdir -p $(REPORTS)
+	INPUT=$< CORNER=$* VIEWS=$(VIEWS) $(OPENROAD_RUN) flow/review_timing.tcl > $(LOGS)/review_timing_$*.log 2>&1 || \
+	  { tail -5 $(LOGS)/review_timing_$*.log; exit 1; }
+	grep -A30 '^review paths' $(LOGS)/review_timing_$*.log > $@
 
 # the project's own checks on the finished block
 backend-checks: check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x
 
-check-clock-tree: $(FLOW_DIR)/9_final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
+check-clock-tree: $(FINAL).odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 	@mkdir -p $(REPORTS)
 	@failed=0; for mode in $(CHECK_MODES); do for corner in $(VIEW_CORNERS); do \
-	  CHECK_DB=$(FLOW_DIR)/9_final.odb CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$(SDC) \
+	  CHECK_DB=$(FINAL).odb CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$(SDC) \
 	  CHECK_SPEF=$(VIEWS)/$(TOP)_$$corner.spef $(OPENROAD_RUN) scripts/clock_tree.tcl \
 	    > $(REPORTS)/clock_tree_$${mode}_$$corner.txt 2>&1 || failed=1; \
 	  grep -E '^(pass|FAIL|the SDC)' $(REPORTS)/clock_tree_$${mode}_$$corner.txt | sed "s/^/$$mode $$corner: /"; \
 	done; done; exit $$failed
 
-check-withdrawn: $(FLOW_DIR)/final.v views
-	scripts/withdrawn_macro.sh $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def \
+check-withdrawn: $(FINAL).v views
+	scripts/withdrawn_macro.sh $(FLOW_DIR)/1_synth.v $(FINAL).odb $(FINAL).v $(FINAL).def \
 	  $(TECH_DIR)/macros.txt $(VIEWS)/*
 
-check-topmetal2: $(FLOW_DIR)/9_final.gds
+check-topmetal2: $(FINAL).gds
 	klayout -b -r scripts/topmetal2.py -rd gds=$<
 
-check-utilization: $(FLOW_DIR)/9_final.odb
+check-utilization: $(FINAL).odb
 	CHECK_DB=$< UTILIZATION_MAX=$(UTILIZATION_MAX) $(OPENROAD_RUN) scripts/utilization.tcl
 
-check-scan-shift: $(FLOW_DIR)/final.v $(FLOW_DIR)/chains.txt
-	scripts/scan_shift.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/chains.txt $(FLOW_DIR)/scan_shift
+check-scan-shift: $(FINAL).v $(FLOW_DIR)/chains.txt
+	scripts/scan_shift.sh $(FINAL).v $(FLOW_DIR)/chains.txt $(FLOW_DIR)/scan_shift
 
 check-reset-x:
 	scripts/reset_x.sh design.json $(FLOW_DIR)/reset_x

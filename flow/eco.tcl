@@ -8,6 +8,7 @@ file mkdir $::env(REPORTS)
 set clock_tree_built 1
 source $::env(SDC)
 unset_case_analysis [get_ports {scan_en scan_mode}]
+set_propagated_clock [all_clocks]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -20,25 +21,31 @@ foreach corner $corners {
 }
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 
-# fresh global routes
-# Routes rebuilt from the detailed wiring miss pins, which stops the repair (RSZ-0074) or crashes it. The wires
-# go, the placement stays, and the design is routed again around the repaired cells.
-remove_fillers
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -congestion_report_file $::env(REPORTS)/congestion_eco_start.rpt
-estimate_parasitics -global_routing
-
-# the placement before repair
+# the placement and connections before repair
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
 
+# repair on extracted parasitics
+# The detailed wires stay. Repair reads the extracted values, and only the nets it touches are
+# routed again.
+remove_fillers
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
@@ -62,16 +69,38 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 60 "$changed cells added or resized"
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
-foreach name [glob -nocomplain $::env(REPORTS)/congestion_eco*.rpt] {
-  if {[file size $name] > 0} {
-    utl::error FLW 61 "the ECO's global route overflows, see $name"
+
+# wires of every net whose pins changed, or whose cells changed size or place
+# The router's incremental mode already drops the wires of the nets that repair rewires. This catches the rest.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
+      set touched 1
+    }
+  }
+  if {$touched} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    incr unrouted
+  }
+}
+utl::info FLW 63 "$unrouted nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
+if {[file exists $::env(REPORTS)/congestion_eco.rpt] && [file size $::env(REPORTS)/congestion_eco.rpt] > 0} {
+  utl::error FLW 61 "the ECO's global route overflows, see $::env(REPORTS)/congestion_eco.rpt"
+}
 
+# detailed route and antennas
 set drc_report $::env(REPORTS)/route_drc_eco.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
@@ -92,9 +121,12 @@ if {[file exists $drc_report] && [file size $drc_report] > 0} {
   close $report
 }
 
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
 global_connect
 write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def
+write_verilog -remove_cells $fill_cells [file rootname $::env(OUTPUT)].v
 if {$antennas > 0 || $markers > 0} {
   utl::error FLW 62 "the ECO left $markers routing markers and $antennas antenna violations"
 }

@@ -7,8 +7,8 @@ related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/9_final.odb"
-gds = "build/flow/9_final.gds"
+odb = "build/flow/10_eco.odb"
+gds = "build/flow/10_eco.gds"
 
 [[mode]]
 name = "func"
