@@ -25,6 +25,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and scan_en selects their flops' scan inputs"
 
+# AXI4-Lite answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, whose low bit is 0"
+
+# capture handshake: arm, acknowledge and done are levels, the record-full bit and the fill
+# pointer are a level and a Gray count, each into a two-stage synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture_read.arm_reg", "u_capture_write.capture_acknowledge_reg", "u_capture_write.capture_done_reg", "u_capture_write.write_count[12]_reg", "u_capture_write.write_pointer_gray[*]_reg"]
+reason = "level handshake of the capture, and the Gray fill pointer with its full bit"
+
+# trigger settings, held in clk_core from the accepted arm and copied at the synchronized arm
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture_read.trigger_value[*]_reg", "u_capture_read.trigger_mask[*]_reg"]
+to = ["u_capture_write.value_copy[*]_reg", "u_capture_write.mask_copy[*]_reg"]
+reason = "held until the sample domain acknowledges the arm, and loaded on the synchronized arm"
+
+# resets: flops read across clk_core and clk_axi are cleared by resets synchronized in assertion
+# too; the others are asserted asynchronously and released through two stages; scan_mode bypasses all
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_axi_n"]
+to = ["u_core_reset.gen_synchronous.u_sync.first_stage_reg", "u_axi_reset.gen_synchronous.u_sync.first_stage_reg"]
+modes = ["func"]
+reason = "flops that the other clock reads are cleared synchronously, from a reset sampled by two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sample_n", "rst_core_n", "rst_axi_n"]
+modes = ["func"]
+reason = "reset synchronizers, released two clock edges after the port"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
