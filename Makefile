@@ -146,7 +146,13 @@ ci:
 .PHONY: ci
 
 # the full sign-off: every stage to GDS, the project's own checks, then the command
-signoff: $(FLOW_DIR)/10_eco.gds backend-checks review-timing
-	signoff run $(SIGNOFF_CONFIG)
+SIGNOFF_FLAGS ?= -j 8
+
+# The command runs even when an own check fails, and the target fails if either did.
+signoff: $(FLOW_DIR)/10_eco.gds review-timing picture
+	@$(MAKE) --no-print-directory -k backend-checks; checks=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); verdict=$$?; \
+	echo "own checks exit $$checks, signoff exit $$verdict"; \
+	[ $$checks -eq 0 ] && [ $$verdict -eq 0 ]
 
 .PHONY: signoff

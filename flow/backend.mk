@@ -20,7 +20,7 @@ CHECK_MODES = func shift
 FINAL = $(FLOW_DIR)/10_eco
 ROUTED_VIEWS = $(FLOW_DIR)/routed
 
-.PHONY: gds eco views backend-checks review-timing \
+.PHONY: gds eco views picture backend-checks review-timing \
 	check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x
 
 gds: $(FINAL).gds
@@ -75,6 +75,14 @@ $(VIEWS)/$(TOP).sdc: $(SDC)
 $(VIEWS)/$(TOP).gds: $(FINAL).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+# layout picture of the signed-off database
+picture: $(REPORTS)/final.png
+
+$(REPORTS)/final.png: $(FINAL).odb flow/picture.tcl
+	@mkdir -p $(REPORTS)
+	INPUT=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || \
+	  { tail -5 $(LOGS)/picture.log; exit 1; }
 
 # figures for the review's path findings, one corner a session
 review-timing: $(foreach corner,slow fast,$(REPORTS)/review_timing_$(corner).txt)

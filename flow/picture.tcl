@@ -1,0 +1,2 @@
+read_db $::env(INPUT)
+save_image -width 1000 $::env(IMAGE)
