@@ -7,7 +7,8 @@ A4 are changes of the architecture made during the design, reviewed the same
 way. Each finding below has its
 failing case, its severity, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in :doc:`testbench`, model
-checks as in :doc:`spec_model`.
+checks as in :doc:`spec_model`. Path figures come from
+``flow/review_timing.tcl`` on the extracted layout (``make review-timing``).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -42,7 +43,7 @@ checks as in :doc:`spec_model`.
      - A tap update with products and add in one stage needs about 9.8 ns against 8.51 ns.
      - medium
      - The update takes two stages, and slicer and error share one cycle.
-     - placed and routed slack of the update at the slow corner; the loop assertion
+     - routed slack at the slow corner, run ``route_3``: +0.511 ns into the update products and +2.643 ns into the taps; the loop assertion
    * - R6
      - 41 multipliers put the count past 33,000 before any control.
      - medium
@@ -52,22 +53,22 @@ checks as in :doc:`spec_model`.
      - The lag of ``clk_axi`` behind ``clk_core`` comes straight off every hold check between the two clocks.
      - medium
      - The lag window is source latency in the constraints, and both trees are built to the same insertion.
-     - hold between the two clocks at the slow and fast corners in the sign-off run
+     - hold between the two clocks with the 0.19 to 0.40 ns lag of ``clk_axi`` as source latency, run ``route_3``: ``clk_core`` to ``clk_axi`` +0.860 ns slow and +0.118 ns fast, ``clk_axi`` to ``clk_core`` +0.384 ns slow and +0.192 ns fast
    * - R8
      - A re-arm or a reset of the sample domain alone can report a complete record that was never written.
      - medium
-     - Arm and done cross as a level handshake that a reset of either domain  b drops; RECORD is cleared at arm; the Gray pointer only reports fill.
-     - ench run ``test=capture``
+     - Arm and done cross as a level handshake that a reset of either domain drops; RECORD is cleared at arm; the Gray pointer only reports fill.
+     - bench run ``test=capture``
    * - R9
      - ``rst_axi_n`` alone during an armed capture changes the trigger compare bits, so a false trigger can fire.
      - medium
-     - The settings are held in ``clk_core`` registers from the accepted arm  b and copied into ``clk_sample`` registers at the synchronized arm.
-     - ench run ``test=capture``
+     - The settings are held in ``clk_core`` registers from the accepted arm and copied into ``clk_sample`` registers at the synchronized arm.
+     - bench run ``test=capture``
    * - R10
      - ``irq`` launched from a ``clk_core`` flop has 0.91 ns to its port before uncertainty.
      - low
-     - Every AXI4-Lite and ``irq`` port path starts or ends at a ``clk_axi``  p flop.
-     - ort timing in ``func`` at the slow corner
+     - Every AXI4-Lite and ``irq`` port path starts or ends at a ``clk_axi`` flop.
+     - port timing in ``func``, run ``route_3``: AXI inputs +5.678 ns setup (slow) and +0.082 ns hold (fast), AXI outputs and ``irq`` +7.031 ns setup (slow) and +0.174 ns hold (fast)
    * - R11
      - A one-cycle event between ``clk_core`` and ``clk_axi`` is lost or seen twice.
      - low

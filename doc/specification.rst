@@ -334,8 +334,13 @@ Floorplan
 The macros cover 8 x 685.49 x 219.77 + 416.64 x 191.34 = 1,284,921 um2. The
 outline is fixed from the synthesized standard-cell area at a starting
 utilization of 52%, counted as standard cells plus macros over the core area,
-with an aspect ratio of 1.5:1 and the long side east-west. With the planned
-0.6 mm2 of standard cells the core is about 3.6 mm2, roughly 2,330 x 1,555 um.
+with an aspect ratio of 1.5:1 and the long side east-west. At the RTL freeze
+the synthesized standard cells cover 893,427 um2 (ABC's buffers left out, since
+repair puts back those that are needed), so the core needs (893,427 +
+1,284,921) / 0.52 = 4,189,131 um2, or 2,506.7 x 1,671.2 um. The die adds a
+10 um margin for the pins on each side and is 2,531.73 x 1,687.82 um
+(4,273,105 um2). The core rounded to whole rows and sites is 2,511.36 x
+1,663.20 um, which gives a starting utilization of 52.2%.
 
 The capture banks fill the northern half in three columns. Banks 0 to 2 (R0)
 and banks 3 to 5 (MX) face one shared pin channel, which holds their bank
@@ -375,7 +380,10 @@ The clock roots are at the south-west corner and the farthest sinks lie 3.1 to
 3.5 mm away. ``clk_core`` and ``clk_sample`` therefore get a designed trunk on
 Metal4 and Metal5 at double width and spacing, with sized buffers from the root
 to the centroid of their registers, and the tree builder works only below the
-trunk's taps. ``clk_axi`` is built to the same insertion delay as ``clk_core``.
+trunk's taps. A clock gate more than 100 um from the buffer that drives it
+gets a buffer of its own beside it, because the router treats a gate's clock
+pin as a register's and keeps a net that ends on one to Metal2 and Metal3.
+``clk_axi`` is built to the same insertion delay as ``clk_core``.
 The core clock's insertion delay is at most 2.7 ns and the skew within each
 domain at most 0.6 ns, over every register and macro clock pin at every
 corner.
@@ -390,3 +398,10 @@ straps, which the chip joins from TopMetal2. TopMetal2 carries nothing of the
 block, and signals route on Metal1 to Metal5. The static IR drop is at most 3%
 per rail, with the sources where the chip's TopMetal2 straps cross the block's
 TopMetal1 straps.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``62033c2``. Any later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, and reopens the
+layout from synthesis.
