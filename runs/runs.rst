@@ -81,4 +81,45 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 1.01
      - :doc:`route_1`
 
+   * - route_2
+     - GDS and views
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router, 0 antenna
+     - 65,424
+     - 1.01
+     - :doc:`route_2`
+   * - place_4
+     - placement
+     - -0.567
+     - -2.779
+     - -0.648
+     - n/a
+     - n/a
+     - 65,563
+     - 1.01
+     - :doc:`route_3`
+   * - route_3
+     - global route
+     - -0.32
+     - -5.46
+     - +0.04
+     - 0
+     - n/a
+     - 65,563
+     - 1.01
+     - :doc:`route_3`
+   * - route_3
+     - ECO and full sign-off
+     - met
+     - 0
+     - met
+     - 0
+     - 0 router, 0 antenna, DRC not ended
+     - 65,563
+     - 1.01
+     - :doc:`route_3`
+
 .. [1] before the scan swap
