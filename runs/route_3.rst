@@ -106,10 +106,12 @@ Sign-off
 --------
 
 ``signoff run`` judged the ECO's database and GDS in both modes at the slow,
-typical and fast corners (run folder ``build/signoff/full1``). Setup, hold and
-every other timing check pass, and so do the layout checks, power, IR drop,
-LVS, equivalence with the synthesized netlist, the bench on the netlists, the
-mutants and coverage.
+typical and fast corners (run folder ``build/signoff/full1``). Every check
+but DRC ended. Setup, hold and every other timing check pass, and so do the
+layout checks, power, IR drop, LVS, equivalence with the synthesized netlist,
+the bench on the netlists, the mutants and coverage. Two of DRC's extra rule
+sets were still running when this record was written, so the run has no
+verdict line.
 
 .. list-table:: ``signoff run`` on ``route_3``
    :header-rows: 1
