@@ -119,7 +119,7 @@ verdict line.
    * - Check
      - Result
    * - lock, design, size, bench, coverage, mutants, gatesim, equiv
-     - pass (mutants 26 of 30 and 19 of 20)
+     - pass (mutants 27 of 30 and 19 of 20)
    * - placement, macros, grid, routing, antenna
      - pass
    * - corners, slack, clocks, constrained, exceptions, sdc
