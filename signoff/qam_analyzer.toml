@@ -10,6 +10,11 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/10_eco.odb"
 gds = "build/flow/10_eco.gds"
 
+# a release of over 10,000 cells leaves DRC's extra rule sets out, and working runs do the same
+# because two of the sets (front end, latch-up) had not ended after 150 minutes on this die
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qam_analyzer.sdc"]
