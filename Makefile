@@ -146,7 +146,7 @@ ci:
 .PHONY: ci
 
 # the full sign-off: every stage to GDS, the project's own checks, then the command
-SIGNOFF_FLAGS ?= -j 8
+SIGNOFF_FLAGS ?= -j 8 -D flow=$(FLOW_DIR)
 
 # The command runs even when an own check fails, and the target fails if either did.
 signoff: $(FLOW_DIR)/10_eco.gds review-timing picture

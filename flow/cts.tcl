@@ -127,6 +127,7 @@ foreach clock {clk_core clk_sample} {
   set gated [gated_nets $root]
   lappend tree_nets {*}$gated
   set driver_net $root
+  set chain [list $root]
   for {set stage 0} {$stage <= $stages} {incr stage} {
     set fraction [expr {double($stage) / $stages}]
     set x [expr {int([lindex $pin 0] + $fraction * ($centroid_x - [lindex $pin 0]))}]
@@ -138,6 +139,7 @@ foreach clock {clk_core clk_sample} {
     $driver_net setSigType CLOCK
     [$buffer findITerm X] connect $driver_net
     lappend trunk_nets $driver_net
+    lappend chain $driver_net
   }
   lappend trunk_nets $root
 
@@ -168,7 +170,7 @@ foreach clock {clk_core clk_sample} {
         lappend groups [list $clock $macro_net]
       }
     } elseif {[string match gates_* $name]} {
-      lappend tree_nets [make_tap $clock $name $previous_net $members]
+      lappend tree_nets [make_tap $clock $name [lindex $chain [expr {max(0, [llength $chain] - 3)}]] $members]
     } else {
       set tap [make_tap $clock $name $driver_net $members]
       lappend tree_nets $tap
@@ -271,6 +273,48 @@ foreach inst [$block getInsts] {
   [$buffer findITerm X] connect $feed
 }
 utl::info FLW 23 "$gate_buffers clock gates farther than [expr {$gate_reach / $dbu}] um from their driver got a buffer beside them"
+
+# clock drivers over the kit's fanout of eight
+# The tree builder's first buffer below a clock gate can drive 16 loads. Its loads are split from west
+# to east among buffers at their centroids, eight at most each.
+proc by_x {a b} {
+  return [expr {[lindex [center $a] 0] - [lindex [center $b] 0]}]
+}
+set split_buffers 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set driver_name [[$driver getInst] getName]
+  set clock_driver [expr {[[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"}]
+  foreach pattern {clkbuf_* clk_* clock_*} {
+    if {[string match $pattern $driver_name]} {
+      set clock_driver 1
+    }
+  }
+  set loads [signal_loads $net]
+  if {!$clock_driver || [llength $loads] <= 8} {
+    continue
+  }
+  set sorted [lsort -command by_x $loads]
+  set parts [expr {([llength $sorted] + 7) / 8}]
+  set size [expr {([llength $sorted] + $parts - 1) / $parts}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set members [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    incr split_buffers
+    set buffer [add_buffer clock_split_buffer_$split_buffers sg13g2_buf_8 [mean_location $members]]
+    set branch [odb::dbNet_create $block clock_split_$split_buffers]
+    $branch setSigType CLOCK
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+  }
+}
+utl::info FLW 24 "$split_buffers buffers split clock nets of more than eight loads"
 detailed_placement
 
 # register and macro clock pins behind a tree's root, not through clock gates

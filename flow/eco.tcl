@@ -47,6 +47,7 @@ foreach net [$block getNets] {
 # routed again.
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 

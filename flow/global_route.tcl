@@ -17,13 +17,16 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-pin_access
+# no pin_access here: its router data follows later edits, and on one placement the repair below
+# then stopped in the incremental pin access (DRT-9419) and crashed
 global_route -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
 
 # repair with global-route parasitics
 set_propagated_clock [all_clocks]
+# Routed slews and loads came out up to a third above the global-route estimate at the SRAM
+# address pins and on wide fanouts, so design repair keeps a margin.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 25 -cap_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair_design.rpt

@@ -77,13 +77,18 @@ proc clock_port {net} {
   return ""
 }
 
-# first stage of a synchronizer: data from a register of another clock, or from a tie cell
-# (the first stage of a reset synchronizer)
+# first stage of a synchronizer: data from a register of another clock, from a tie cell or from a
+# reset port (the first stage of a reset synchronizer)
 proc is_first_stage {inst clock} {
   set net [[$inst findITerm D] getNet]
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[string match rst_* [$bterm getName]]} {
+          return 1
+        }
+      }
       return 0
     }
     set source [$driver getInst]

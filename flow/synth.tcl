@@ -39,8 +39,10 @@ foreach name $withdrawn_macros {
 
 # generic synthesis, hierarchy kept
 # Booth multipliers and Han-Carlson carry trees, since ripple adders at the slow corner miss the period.
-synth -top $top -booth -extra-map +/choices/han-carlson.v -run :fine
-synth -top $top -booth -extra-map +/choices/han-carlson.v -run fine:check
+# State machines keep the RTL's encoding: recoded ones left their registers and everything they steer
+# without a partner in the RTL comparison of sign-off.
+synth -top $top -booth -nofsm -extra-map +/choices/han-carlson.v -run :fine
+synth -top $top -booth -nofsm -extra-map +/choices/han-carlson.v -run fine:check
 
 # clock gates on the RTL's wrapper
 # The test enable is tied low here and joined to scan_en once the design is flat.
