@@ -335,12 +335,13 @@ The macros cover 8 x 685.49 x 219.77 + 416.64 x 191.34 = 1,284,921 um2. The
 outline is fixed from the synthesized standard-cell area at a starting
 utilization of 52%, counted as standard cells plus macros over the core area,
 with an aspect ratio of 1.5:1 and the long side east-west. At the RTL freeze
-the synthesized standard cells cover 893,427 um2 (ABC's buffers left out, since
-repair puts back those that are needed), so the core needs (893,427 +
-1,284,921) / 0.52 = 4,189,131 um2, or 2,506.7 x 1,671.2 um. The die adds a
-10 um margin for the pins on each side and is 2,531.73 x 1,687.82 um
-(4,273,105 um2). The core rounded to whole rows and sites is 2,511.36 x
-1,663.20 um, which gives a starting utilization of 52.2%.
+the synthesized standard cells cover 891,551 um2 (ABC's buffers left out, since
+repair puts back those that are needed), so the core needs (891,551 +
+1,284,921) / 0.52 = 4,185,523 um2. The die keeps the 1.5:1 aspect and adds a
+10 um margin for the pins on each side, which makes it 2,530.65 x 1,687.10 um
+(4,269,460 um2) around a core of 2,510.65 x 1,667.10 um. The core rounded to
+whole rows and sites is 2,510.40 x 1,663.20 um, which gives a starting
+utilization of 52.1%.
 
 The capture banks fill the northern half in three columns. Banks 0 to 2 (R0)
 and banks 3 to 5 (MX) face one shared pin channel, which holds their bank
@@ -404,4 +405,6 @@ RTL freeze
 
 The RTL is frozen at commit ``62033c2``. Any later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, and reopens the
-layout from synthesis.
+layout from synthesis. Synthesis keeps the RTL's state machine encodings from
+commit ``d5526ea`` on, so that the sign-off comparison with the RTL pairs
+every state register. The areas above are those of that synthesis.

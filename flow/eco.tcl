@@ -43,8 +43,8 @@ foreach net [$block getNets] {
 }
 
 # repair on extracted parasitics
-# The detailed wires stay. Repair reads the extracted values, and only the nets it touches are
-# routed again.
+# Repair reads the extracted values of the routed block, and global routing updates the guides of
+# the nets it touches.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
@@ -99,6 +99,15 @@ utl::info FLW 63 "$unrouted nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
 if {[file exists $::env(REPORTS)/congestion_eco.rpt] && [file size $::env(REPORTS)/congestion_eco.rpt] > 0} {
   utl::error FLW 61 "the ECO's global route overflows, see $::env(REPORTS)/congestion_eco.rpt"
+}
+
+# every wire routed again from the guides
+# Detailed routing over the kept wires left four clock trunk nets of route_4, and one signal net
+# of route_3, partly unconnected without a router marker, so the ECO routes the whole block again.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 
 # detailed route and antennas

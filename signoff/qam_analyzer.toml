@@ -19,13 +19,6 @@ gds = "$flow/10_eco.gds"
 [decks]
 extra_rules = false
 
-# Synthesis merges the slicer bits with the equal bits of cell_centre, and keeps only bits 12 to 33 of the
-# matched filter's first second-level sum as flops, so these RTL bits have no flop of their own.
-[[retimed]]
-registers = ["u_lms_equalizer.cell_mask[15]", "u_lms_equalizer.outer_point[0]", "u_lms_equalizer.negative_outer_point[0]",
-             "u_matched_filter.level2[0][0]", "u_matched_filter.level2[0][1]", "u_matched_filter.level2[0][2]", "u_matched_filter.level2[0][3]", "u_matched_filter.level2[0][4]", "u_matched_filter.level2[0][5]", "u_matched_filter.level2[0][6]", "u_matched_filter.level2[0][7]", "u_matched_filter.level2[0][8]", "u_matched_filter.level2[0][9]", "u_matched_filter.level2[0][10]", "u_matched_filter.level2[0][11]"]
-reason = "bits that synthesis merges with equal registers or restructures into the adder after them"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/qam_analyzer.sdc"]
