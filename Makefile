@@ -149,7 +149,7 @@ ci:
 SIGNOFF_FLAGS ?= -j 8 -D flow=$(FLOW_DIR)
 
 # The command runs even when an own check fails, and the target fails if either did.
-signoff: $(FLOW_DIR)/10_eco.gds review-timing picture
+signoff: $(FINAL).gds review-timing picture
 	@$(MAKE) --no-print-directory -k backend-checks; checks=$$?; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); verdict=$$?; \
 	echo "own checks exit $$checks, signoff exit $$verdict"; \

@@ -16,9 +16,11 @@ KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 VIEW_CORNERS = slow typ fast
 CHECK_MODES = func shift
 
-# the signed-off database is the ECO's, on the routed and filled block
-FINAL = $(FLOW_DIR)/10_eco
+# the signed-off database is the second ECO pass's, on the routed and filled block
+FIRST_ECO = $(FLOW_DIR)/10_eco
+FINAL = $(FLOW_DIR)/11_eco
 ROUTED_VIEWS = $(FLOW_DIR)/routed
+ECO_VIEWS = $(FLOW_DIR)/eco_views
 
 .PHONY: gds eco views picture backend-checks review-timing \
 	check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x
@@ -34,11 +36,25 @@ $(foreach corner,$(VIEW_CORNERS),$(ROUTED_VIEWS)/$(TOP)_$(corner).spef) &: $(FLO
 	INPUT=$< VIEWS=$(ROUTED_VIEWS) $(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/extract_routed.log 2>&1 || \
 	  { tail -5 $(LOGS)/extract_routed.log; exit 1; }
 
-# ECO: timing repair on the extracted layout, with only the touched nets routed again
-$(FINAL).odb $(FINAL).def $(FINAL).v &: $(FLOW_DIR)/9_final.odb flow/eco.tcl \
+# ECO: repair on the extracted layout, then the block routed again from its guides
+$(FIRST_ECO).odb $(FIRST_ECO).def $(FIRST_ECO).v &: $(FLOW_DIR)/9_final.odb flow/eco.tcl \
 	$(foreach corner,$(VIEW_CORNERS),$(ROUTED_VIEWS)/$(TOP)_$(corner).spef)
-	INPUT=$< OUTPUT=$(FINAL).odb VIEWS=$(ROUTED_VIEWS) $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/10_eco.log 2>&1 || \
+	INPUT=$< OUTPUT=$(FIRST_ECO).odb VIEWS=$(ROUTED_VIEWS) $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/10_eco.log 2>&1 || \
 	  { tail -5 $(LOGS)/10_eco.log; exit 1; }
+
+# second ECO pass
+# The first pass repairs the nets that its own design repair splits on estimated parasitics. In
+# route_4 that left a 0.2 ns hold miss at an SRAM address, so the same script runs again on the
+# extracted result.
+$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(corner).spef) &: $(FIRST_ECO).odb flow/extract.tcl
+	@mkdir -p $(ECO_VIEWS) $(LOGS)
+	INPUT=$< VIEWS=$(ECO_VIEWS) $(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/extract_eco.log 2>&1 || \
+	  { tail -5 $(LOGS)/extract_eco.log; exit 1; }
+
+$(FINAL).odb $(FINAL).def $(FINAL).v &: $(FIRST_ECO).odb flow/eco.tcl \
+	$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(corner).spef)
+	INPUT=$< OUTPUT=$(FINAL).odb VIEWS=$(ECO_VIEWS) $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/11_eco.log 2>&1 || \
+	  { tail -5 $(LOGS)/11_eco.log; exit 1; }
 
 $(FINAL).gds: $(FINAL).def flow/stream_gds.py
 	@mkdir -p $(LOGS)

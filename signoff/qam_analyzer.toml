@@ -11,8 +11,8 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/1_synth.v"
-odb = "$flow/10_eco.odb"
-gds = "$flow/10_eco.gds"
+odb = "$flow/11_eco.odb"
+gds = "$flow/11_eco.gds"
 
 # a release of over 10,000 cells leaves DRC's extra rule sets out, and working runs do the same
 # because two of the sets (front end, latch-up) had not ended after 150 minutes on this die
