@@ -117,9 +117,49 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 0
      - met
      - 0
-     - 0 router, 0 antenna, DRC not ended
+     - 0 router, 0 antenna, DRC passes without the extra rule sets
      - 65,563
      - 1.01
      - :doc:`route_3`
+   * - route_4
+     - placement
+     - -0.292
+     - -0.486
+     - -0.646
+     - n/a
+     - n/a
+     - 65,578
+     - 1.00
+     - :doc:`route_4`
+   * - route_4
+     - global route
+     - -0.18
+     - -0.92
+     - +0.03
+     - 0
+     - n/a
+     - 65,578
+     - 1.00
+     - :doc:`route_4`
+   * - route_4
+     - first ECO pass, full sign-off
+     - +0.148
+     - 0
+     - -0.205
+     - 0
+     - 0 router, 0 antenna, DRC passes without the extra rule sets
+     - 65,578
+     - 1.00
+     - :doc:`route_4`
+   * - route_4
+     - second ECO pass, full sign-off
+     - +0.162
+     - 0
+     - +0.063
+     - 0
+     - 0 router, 0 antenna, DRC passes without the extra rule sets
+     - 65,578
+     - 1.00
+     - :doc:`route_4`
 
 .. [1] before the scan swap
