@@ -45,8 +45,8 @@ balancing step reached ``clk_core`` 2.219 ns, against 2.385 ns in
    [INFO FLW-0023] 124 clock gates farther than 100 um from their driver got a buffer beside them
    [INFO FLW-0024] 10 buffers split clock nets of more than eight loads
    [INFO FLW-0022] trees balanced in 9 rounds to clk_core 2.2194524168466523 clk_sample 1.44667790625 clk_axi 2.2194524168466523
-   func slow: pass: clk_core insertion 2.593 ns, limit 2.700
-   func slow: pass: clk_core skew 0.529 ns, limit 0.600
+   func slow: pass: clk_core insertion 2.605 ns, limit 2.700
+   func slow: pass: clk_core skew 0.538 ns, limit 0.600
 
 Routing and ECO
 ---------------
