@@ -72,3 +72,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_pass_cycles"
 max = 16500
+
+# outline fixed at RTL freeze: 2,530.65 x 1,687.10 um, aspect 1.5:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4269000
+max = 4270000
