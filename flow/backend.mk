@@ -7,7 +7,8 @@ CPUS ?= 0-7
 REPORTS ?= $(FLOW_DIR)/reports
 VIEWS ?= $(FLOW_DIR)/views
 LOGS ?= $(FLOW_DIR)/logs
-UTILIZATION_MAX ?= 70
+UTILIZATION_TARGET ?= 52
+UTILIZATION_TOLERANCE ?= 1
 
 export TECH_DIR TOP SDC NUM_THREADS REPORTS
 
@@ -37,7 +38,7 @@ $(foreach corner,$(VIEW_CORNERS),$(ROUTED_VIEWS)/$(TOP)_$(corner).spef) &: $(FLO
 	  { tail -5 $(LOGS)/extract_routed.log; exit 1; }
 
 # ECO: repair on the extracted layout, then the block routed again from its guides
-$(FIRST_ECO).odb $(FIRST_ECO).def $(FIRST_ECO).v &: $(FLOW_DIR)/9_final.odb flow/eco.tcl \
+$(FIRST_ECO).odb $(FIRST_ECO).def $(FIRST_ECO).v &: $(FLOW_DIR)/9_final.odb flow/eco.tcl flow/wires.tcl \
 	$(foreach corner,$(VIEW_CORNERS),$(ROUTED_VIEWS)/$(TOP)_$(corner).spef)
 	INPUT=$< OUTPUT=$(FIRST_ECO).odb VIEWS=$(ROUTED_VIEWS) $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/10_eco.log 2>&1 || \
 	  { tail -5 $(LOGS)/10_eco.log; exit 1; }
@@ -51,7 +52,7 @@ $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(corner).spef) &: $(FIRST_
 	INPUT=$< VIEWS=$(ECO_VIEWS) $(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/extract_eco.log 2>&1 || \
 	  { tail -5 $(LOGS)/extract_eco.log; exit 1; }
 
-$(FINAL).odb $(FINAL).def $(FINAL).v &: $(FIRST_ECO).odb flow/eco.tcl \
+$(FINAL).odb $(FINAL).def $(FINAL).v &: $(FIRST_ECO).odb flow/eco.tcl flow/wires.tcl \
 	$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(corner).spef)
 	INPUT=$< OUTPUT=$(FINAL).odb VIEWS=$(ECO_VIEWS) $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/11_eco.log 2>&1 || \
 	  { tail -5 $(LOGS)/11_eco.log; exit 1; }
@@ -129,7 +130,8 @@ check-topmetal2: $(FINAL).gds
 	klayout -b -r scripts/topmetal2.py -rd gds=$<
 
 check-utilization: $(FINAL).odb
-	CHECK_DB=$< UTILIZATION_MAX=$(UTILIZATION_MAX) $(OPENROAD_RUN) scripts/utilization.tcl
+	CHECK_DB=$< UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
+	  $(OPENROAD_RUN) scripts/utilization.tcl
 
 check-scan-shift: $(FINAL).v $(FLOW_DIR)/chains.txt
 	scripts/scan_shift.sh $(FINAL).v $(FLOW_DIR)/chains.txt $(FLOW_DIR)/scan_shift

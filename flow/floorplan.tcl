@@ -32,18 +32,12 @@ proc instance_areas {block dbu} {
 }
 lassign [instance_areas $block $dbu] cell_area macro_area
 
-# outline at the starting utilization, long side east-west
-# The die is the core and a margin for the pins, so the height solves
-# aspect h^2 - 2 margin (1 + aspect) h + 4 margin^2 - core area = 0.
-set utilization 0.52
-set aspect 1.5
+# outline fixed at RTL freeze
+# The die was sized from the frozen synthesis for 52% starting utilization at an aspect of 1.5:1,
+# with a 10 um margin for the pins around the core. It no longer follows each synthesis.
+set die_width 2530.65
+set die_height 1687.10
 set margin 10.0
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {2.0 * $margin * (1.0 + $aspect)}]
-set constant [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect * $constant)) / (2.0 * $aspect)}]
-set die_height [expr {round($die_height * 100.0) / 100.0}]
-set die_width [expr {$aspect * $die_height}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
@@ -58,6 +52,10 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 puts $report [format "standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 puts $report [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 puts $report [format "starting utilization %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+# synthesized areas, kept in the database for the utilization check
+odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
+odb::dbDoubleProperty_create $block synthesized_macro_area $macro_area
 
 # macros by role
 set banks {}
