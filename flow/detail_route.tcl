@@ -17,13 +17,21 @@ proc route {name} {
 route route_drc
 
 # antennas: diodes and a reroute, up to three rounds
+# Only the diodes are legalized, and the nets on any cell that moved lose their wires, so that no
+# kept wire ends short of a moved pin.
+source flow/wires.tcl
+set block [ord::get_db_block]
 for {set round 1} {$round <= 3} {incr round} {
   if {[check_antennas -report_file $::env(REPORTS)/antennas_$round.txt] == 0} {
     break
   }
+  set cells [cell_snapshot $block]
+  set connections [connection_snapshot $block]
   repair_antennas sg13g2_antennanp -iterations 1
-  detailed_placement
+  legalize_changed $block $cells
   check_placement -verbose
+  set dropped [drop_changed_wires $block $cells $connections]
+  utl::info FLW 41 "antenna round $round: [llength [unrouted_nets $block]] nets to route again"
   route route_drc_antenna_$round
 }
 set antennas [check_antennas -report_file $::env(REPORTS)/antennas.txt]

@@ -23,103 +23,46 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# the placement and connections before repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set connections {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set connections [$net getName] [net_pins $net]
-  }
-}
+source flow/wires.tcl
+set cells [cell_snapshot $block]
+set connections [connection_snapshot $block]
 
 # repair on extracted parasitics
-# Repair reads the extracted values of the routed block, and global routing updates the guides of
-# the nets it touches.
+# The untouched nets keep their wires, so repair reads the parasitics that sign-off extracts. The
+# 20% design margin covers the estimate of the nets that repair splits, which are routed again.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
-
-# only new and resized cells move
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    incr changed
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+set changed [legalize_changed $block $cells]
 utl::info FLW 60 "$changed cells added or resized"
-
-# wires of every net whose pins changed, or whose cells changed size or place
-# The router's incremental mode already drops the wires of the nets that repair rewires. This catches the rest.
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
-      set touched 1
-    }
-  }
-  if {$touched} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
-    incr unrouted
-  }
-}
-utl::info FLW 63 "$unrouted nets to route again"
+drop_changed_wires $block $cells $connections
+set rerouted [unrouted_nets $block]
+utl::info FLW 63 "[llength $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
 if {[file exists $::env(REPORTS)/congestion_eco.rpt] && [file size $::env(REPORTS)/congestion_eco.rpt] > 0} {
   utl::error FLW 61 "the ECO's global route overflows, see $::env(REPORTS)/congestion_eco.rpt"
 }
 
-# every wire routed again from the guides
-# Detailed routing over the kept wires left four clock trunk nets of route_4, and one signal net
-# of route_3, partly unconnected without a router marker, so the ECO routes the whole block again.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-# detailed route and antennas
+# detailed route of the changed nets
 set drc_report $::env(REPORTS)/route_drc_eco.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
+
+# antennas: diodes on the routed nets, legalized alone
 for {set round 1} {$round <= 3} {incr round} {
   if {[check_antennas] == 0} {
     break
   }
+  set cells [cell_snapshot $block]
+  set connections [connection_snapshot $block]
   repair_antennas sg13g2_antennanp -iterations 1
-  detailed_placement
+  legalize_changed $block $cells
+  drop_changed_wires $block $cells $connections
+  set again [unrouted_nets $block]
+  utl::info FLW 64 "antenna round $round: [llength $again] nets to route again"
+  lappend rerouted {*}$again
   file delete $drc_report
   detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
 }
@@ -130,6 +73,11 @@ if {[file exists $drc_report] && [file size $drc_report] > 0} {
   set markers [expr {max(1, [regexp -all -nocase -line {violation type} [read $report]])}]
   close $report
 }
+set rerouted [lsort -unique $rerouted]
+set listing [open $::env(REPORTS)/[file rootname [file tail $::env(OUTPUT)]]_rerouted.txt w]
+puts $listing [join $rerouted \n]
+close $listing
+utl::info FLW 65 "[llength $rerouted] nets routed again in all"
 
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
