@@ -7,6 +7,7 @@ read_sdc $::env(SDC)
 set reports $::env(REPORTS)
 file mkdir $reports
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # global placement
 # Timing-driven placement needs the resizer's estimates, and falls back to wire length alone where they fail.
@@ -16,9 +17,61 @@ if {[catch {global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 
 }
 estimate_parasitics -placement
 
-# port buffers and electrical repair
+# port buffers
 buffer_ports -inputs -outputs
-repair_design
+
+# buffers at the SRAM outputs
+# An SRAM output allows 64 fF at the slow corner. Each output whose net has more than one load, or a
+# load beyond 50 um, gets a buffer at the pin, which then drives only that buffer's input.
+set output_buffer sg13g2_buf_4
+set reach [expr {50 * $dbu}]
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set loads 0
+    set far 0
+    foreach load [$net getITerms] {
+      if {[$load getIoType] ne "INPUT"} {
+        continue
+      }
+      incr loads
+      lassign [$load getAvgXY] found load_x load_y
+      if {abs($load_x - $pin_x) + abs($load_y - $pin_y) > $reach} {
+        set far 1
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      set far 1
+    }
+    if {$loads == 0 || ($loads == 1 && !$far)} {
+      continue
+    }
+    if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
+      set y [expr {[$box yMin] - 2 * $dbu}]
+    } else {
+      set y [expr {[$box yMax] + 2 * $dbu}]
+    }
+    insert_buffer -buffer_cell $output_buffer -net [$net getName] \
+      -buffer_name sram_output_buffer -net_name sram_output \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr buffered
+  }
+}
+utl::info FLW 10 "$buffered SRAM outputs buffered at the pin"
+
+# electrical repair
+# Wires over 400 um get repeaters. A 600 um branch of a write-data tree, driven by one buf_4, came out
+# above the SRAM's 0.595 ns input slew limit once routed.
+repair_design -max_wire_length 400
 
 # tie cells next to their loads, up to the kit's fanout of eight
 repair_tie_fanout -separation 5 -max_fanout 8 [lindex $tie_high 0]/[lindex $tie_high 1]
