@@ -546,7 +546,13 @@ error stage takes the unsaturated output. Inside the outer levels the error is
 2^SCALE less the output modulo 2^(SCALE + 1), and beyond them it is the outer
 point less the saturated output. The candidates are formed side by side and
 selected afterwards, which gives exactly the slicer's decision less the
-saturated output. An assertion checks that no pair is read while its update is
+saturated output. The slicer's constants (cell mask, cell centre, outer point, its
+negation and the clamp mask) are registered from the configuration. A bit that
+always equals a bit of another constant is taken from that one instead of a
+register of its own. The mask's top bit is the centre's bit 15, bit 0 of both
+outer points is the centre's bit 0 (the outer level is odd), and the clamp
+mask's bits from 15 up are the cell mask's bit 0, since the clamp's shift is a
+4-bit sum. An assertion checks that no pair is read while its update is
 pending and that each write meets a pending pair.
 
 Outputs and flags

@@ -339,14 +339,24 @@ module lms_equalizer (
   );
 
   // slicer constants; the configuration is stable while a measurement runs
-  logic [15:0]                      cell_mask;
-  logic [16:0]                      cell_centre;
-  logic [16:0]                      outer_point;
-  logic [16:0]                      negative_outer_point;
-  logic [SUM_BITS-FIR_FRACTION-1:0] clamp_mask;
+  // Bits that always equal another constant's bit have no flop of their own. The mask's top bit is the
+  // centre's, bit 0 of both outer points is the centre's bit 0 (the outer level is odd), and the clamp
+  // mask's bits from 15 up equal the cell mask's bit 0, as its shift is a 4-bit sum.
+  logic [14:0]                      cell_mask;
+  logic [15:0]                      cell_centre;
+  logic [16:1]                      outer_point;
+  logic [16:1]                      negative_outer_point;
+  logic [14:0]                      clamp_mask;
   logic [16:0]                      outer_level;
+  logic [16:0]                      shifted_outer_level;
+  logic [16:0]                      negated_outer_level;
+  logic [SUM_BITS-FIR_FRACTION-1:0] clamp_word;
 
   assign outer_level = 17'((5'd2 << config_mode[1:0]) - 5'd1);
+  assign shifted_outer_level = outer_level << config_slicer_scale[3:0];
+  assign negated_outer_level = -shifted_outer_level;
+  assign clamp_word = ~((SUM_BITS-FIR_FRACTION)'(1) << (config_slicer_scale[3:0] + 4'(config_mode[1:0]) + 4'd1))
+                      + (SUM_BITS-FIR_FRACTION)'(1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -356,14 +366,26 @@ module lms_equalizer (
       negative_outer_point <= '0;
       clamp_mask <= '0;
     end else begin
-      cell_mask <= 16'((17'd2 << config_slicer_scale[3:0]) - 17'd1);
-      cell_centre <= 17'd1 << config_slicer_scale[3:0];
-      outer_point <= outer_level << config_slicer_scale[3:0];
-      negative_outer_point <= -(outer_level << config_slicer_scale[3:0]);
-      clamp_mask <= ~((SUM_BITS-FIR_FRACTION)'(1) << (config_slicer_scale[3:0] + 4'(config_mode[1:0]) + 4'd1))
-                    + (SUM_BITS-FIR_FRACTION)'(1);
+      cell_mask <= 15'((17'd2 << config_slicer_scale[3:0]) - 17'd1);
+      cell_centre <= 16'(17'd1 << config_slicer_scale[3:0]);
+      outer_point <= shifted_outer_level[16:1];
+      negative_outer_point <= negated_outer_level[16:1];
+      clamp_mask <= clamp_word[14:0];
     end
   end
+
+  // whole slicer constants
+  logic [15:0]                      slicer_mask;
+  logic [16:0]                      slicer_centre;
+  logic [16:0]                      slicer_outer;
+  logic [16:0]                      slicer_negative_outer;
+  logic [SUM_BITS-FIR_FRACTION-1:0] slicer_clamp;
+
+  assign slicer_mask = {cell_centre[15], cell_mask};
+  assign slicer_centre = {1'b0, cell_centre};
+  assign slicer_outer = {outer_point, cell_centre[0]};
+  assign slicer_negative_outer = {negative_outer_point, cell_centre[0]};
+  assign slicer_clamp = {{(SUM_BITS-FIR_FRACTION-15){cell_mask[0]}}, clamp_mask};
 
   // error in step 6, the decision of the saturated output less that output
   // The decision cell is found from the unsaturated sum: inside the outer levels the error is
@@ -407,8 +429,8 @@ module lms_equalizer (
   logic signed [UPDATE_BITS-1:0] update_error_q;
   logic                          adapt;
 
-  assign error_i = slicer_error(output_i, cell_mask, cell_centre, outer_point, negative_outer_point, clamp_mask) >>> config_eq_step[2:0];
-  assign error_q = slicer_error(output_q, cell_mask, cell_centre, outer_point, negative_outer_point, clamp_mask) >>> config_eq_step[2:0];
+  assign error_i = slicer_error(output_i, slicer_mask, slicer_centre, slicer_outer, slicer_negative_outer, slicer_clamp) >>> config_eq_step[2:0];
+  assign error_q = slicer_error(output_q, slicer_mask, slicer_centre, slicer_outer, slicer_negative_outer, slicer_clamp) >>> config_eq_step[2:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
