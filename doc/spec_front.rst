@@ -347,13 +347,20 @@ coefficient 2u + (c mod 2):
      - two partial products, pre-sum times the signed upper and the unsigned lower coefficient byte
    * - 3
      - accumulate both partial products of the two steps of one output per multiplier (32 bits)
-   * - 4 to 6
-     - adder tree over the multipliers, with 2^12 for rounding in a free leaf
-   * - 7
-     - shift right by 13, saturate to 16 bits
+   * - 4 to 5
+     - adder tree over the multipliers, with 2^12 for rounding in the last addition, which keeps the bits from 2^13 up (22 bits)
+   * - 6
+     - saturate to 16 bits
 
 Each multiplier counts the slot steps with its own counter, so that the
 operand select of all multipliers does not hang on one register.
+
+Up to four multipliers (``TAPS`` up to 15) need one level of pair sums, and
+the last addition then falls in stage 5. Five to seven multipliers take a
+second level of pair sums in stage 5, and the last addition moves into stage
+6 before the saturation. The tree holds no register that is constant or
+unread, since the rounding constant never stands alone in a register and no
+register keeps a sum bit below 2^13 that nothing reads.
 
 The on-time I output of a slot is ready in slot step 7, the mid-symbol Q output
 in step 13, that is step 5 of the next slot. The symbol is published on the

@@ -237,51 +237,58 @@ module matched_filter #(
     end
   end
 
-  // Adder tree over the multipliers, one level per stage. The rounding constant 2^12 takes the first
-  // free leaf, there is always one since at most seven multipliers are used.
-  logic signed [31:0] leaf [8];
-  logic signed [32:0] level1 [4];
-  logic signed [33:0] level2 [2];
-  logic signed [34:0] total;
+  // Adder tree over the multipliers, one level per stage. The rounding constant 2^12 enters the last
+  // addition, and only the sum's bits from 2^13 up are kept, since the symbol takes no lower bit. Four
+  // multipliers or fewer need one level of pair sums, and the saturation then takes a stage of its own.
+  localparam int PAIRS = (MULTIPLIERS + 1) / 2;
+
+  function automatic logic signed [15:0] saturate(input logic signed [21:0] value);
+    if (value > 22'sd32767) begin
+      return 16'sd32767;
+    end
+    if (value < -22'sd32768) begin
+      return -16'sd32768;
+    end
+    return value[15:0];
+  endfunction
+
+  logic signed [31:0] leaf [2 * PAIRS];
+  logic signed [32:0] level1 [PAIRS];
+  logic signed [15:0] result;
 
   always_comb begin
-    for (int n = 0; n < 8; n++) begin
+    for (int n = 0; n < 2 * PAIRS; n++) begin
       leaf[n] = '0;
       if (n < MULTIPLIERS) begin
         leaf[n] = partial[n % MULTIPLIERS];
-      end
-      if (n == MULTIPLIERS) begin
-        leaf[n] = 32'sd4096;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int n = 0; n < 4; n++) begin
+    for (int n = 0; n < PAIRS; n++) begin
       level1[n] <= 33'(leaf[2*n]) + 33'(leaf[2*n + 1]);
     end
-    level2[0] <= 34'(level1[0]) + 34'(level1[1]);
-    level2[1] <= 34'(level1[2]) + 34'(level1[3]);
-    total <= 35'(level2[0]) + 35'(level2[1]);
   end
 
-  // symbol scale and saturation
-  logic signed [21:0] scaled;
-  logic signed [15:0] result;
+  if (PAIRS <= 2) begin : short_tree
+    logic signed [21:0] scaled;
 
-  assign scaled = 22'(total >>> 13);
+    always_ff @(posedge clk) begin
+      scaled <= 22'((35'(level1[0]) + (PAIRS > 1 ? 35'(level1[PAIRS - 1]) : 35'sd0) + 35'sd4096) >>> 13);
+      result <= saturate(scaled);
+    end
+  end else begin : long_tree
+    logic signed [33:0] level2 [2];
 
-  always_comb begin
-    if (scaled > 22'sd32767) begin
-      result = 16'sd32767;
-    end else if (scaled < -22'sd32768) begin
-      result = -16'sd32768;
-    end else begin
-      result = scaled[15:0];
+    always_ff @(posedge clk) begin
+      level2[0] <= 34'(level1[0]) + 34'(level1[1]);
+      level2[1] <= 34'(level1[2]) + (PAIRS > 3 ? 34'(level1[PAIRS - 1]) : 34'sd0);
+      result <= saturate(22'((35'(level2[0]) + 35'(level2[1]) + 35'sd4096) >>> 13));
     end
   end
 
-  // tag[5] marks the cycle in which total holds the sum for pre-add step tag[5][2:0]
+  // tag[5] marks the cycle in which result holds the output of pre-add step tag[5][2:0]
   logic signed [15:0] on_i;
   logic signed [15:0] on_q;
   logic signed [15:0] mid_i;
