@@ -408,3 +408,17 @@ reason from a report, a review finding or a failing test, and reopens the
 layout from synthesis. Synthesis keeps the RTL's state machine encodings from
 commit ``d5526ea`` on, so that the sign-off comparison with the RTL pairs
 every state register. The areas above are those of that synthesis.
+
+Two changes after the freeze remove registers that repeat another register or
+that nothing reads, with the function bit-exact. The sign-off RTL comparison of
+``route_4`` found 20 next states of the equalizer's update error differing,
+all fed through ``cell_mask[15]``, ``outer_point[0]`` and
+``negative_outer_point[0]``, which always equal bits of ``cell_centre`` and
+which synthesis merged with them. The equalizer now takes those bits, and the
+clamp mask's bits from 15 up, from the one register they repeat
+(``rtl/lms_equalizer.sv``). The same comparison found no partner for the
+twelve low bits of the matched filter's ``level2[0]``. With four multipliers
+the rounding leaf made three tree registers constant, and those twelve bits fed
+only sum bits that nothing reads. The rounding now enters the last addition,
+which keeps only the bits that the symbol takes (``rtl/matched_filter.sv``).
+The areas above stay those of ``route_4`` until the layout is run again.
