@@ -64,26 +64,42 @@ $(FINAL).gds: $(FINAL).def flow/stream_gds.py
 	  -rd gds_files="$$layouts" -rd layer_map=$(KIT_LAYER_MAP) -rd output=$@ > $(LOGS)/gds.log 2>&1 || \
 	  { tail -5 $(LOGS)/gds.log; exit 1; }
 
-# hand-off views, one session a corner for the timing models
-views: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) \
-	$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP).gds
+# hand-off views
+VIEW_FILES = $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_pins.csv $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP).gds \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) \
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
+
+views: $(VIEW_FILES)
 
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) &: $(FINAL).odb flow/extract.tcl
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(VIEWS) $(LOGS)
 	INPUT=$< VIEWS=$(VIEWS) $(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/extract.log 2>&1 || { tail -5 $(LOGS)/extract.log; exit 1; }
 
-$(VIEWS)/$(TOP)_%.lib: $(FINAL).odb $(VIEWS)/$(TOP)_%.spef flow/timing_model.tcl $(SDC)
-	INPUT=$< CORNER=$* VIEWS=$(VIEWS) $(OPENROAD_RUN) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || \
+# timing model and resolved constraints, one session a corner and mode
+# A session with several corners loaded gives every model the delays of the first. The shift session
+# writes its constraints only, since its model would equal the functional one.
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_func_%.sdc: $(FINAL).odb $(VIEWS)/$(TOP)_%.spef flow/timing_model.tcl $(SDC)
+	INPUT=$< MODE=func CORNER=$* VIEWS=$(VIEWS) $(OPENROAD_RUN) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || \
 	  { tail -5 $(LOGS)/timing_model_$*.log; exit 1; }
 
+$(VIEWS)/$(TOP)_shift_%.sdc: $(FINAL).odb $(VIEWS)/$(TOP)_%.spef flow/timing_model.tcl $(SDC)
+	INPUT=$< MODE=shift CORNER=$* VIEWS=$(VIEWS) $(OPENROAD_RUN) flow/timing_model.tcl > $(LOGS)/constraints_shift_$*.log 2>&1 || \
+	  { tail -5 $(LOGS)/constraints_shift_$*.log; exit 1; }
+
 $(VIEWS)/$(TOP).lef: $(FINAL).odb flow/abstract.tcl
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(VIEWS) $(LOGS)
 	INPUT=$< VIEWS=$(VIEWS) $(OPENROAD_RUN) flow/abstract.tcl > $(LOGS)/abstract.log 2>&1 || { tail -5 $(LOGS)/abstract.log; exit 1; }
+
+$(VIEWS)/$(TOP)_pins.csv: $(FINAL).odb flow/pin_order.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	INPUT=$< OUTPUT=$@ $(OPENROAD_RUN) flow/pin_order.tcl > $(LOGS)/pin_order.log 2>&1 || { tail -5 $(LOGS)/pin_order.log; exit 1; }
 
 $(VIEWS)/$(TOP).v: $(FINAL).v
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
+# the source constraints of both modes, which need the sign-off machine's clock arrival procedures
 $(VIEWS)/$(TOP).sdc: $(SDC)
 	@mkdir -p $(VIEWS)
 	cp $< $@
@@ -121,9 +137,10 @@ check-clock-tree: $(FINAL).odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_
 	  grep -E '^(pass|FAIL|the SDC)' $(REPORTS)/clock_tree_$${mode}_$$corner.txt | sed "s/^/$$mode $$corner: /"; \
 	done; done; exit $$failed
 
-check-withdrawn: $(FINAL).v views
+# every view by name, so that a missing one fails
+check-withdrawn: $(FINAL).v $(VIEW_FILES)
 	scripts/withdrawn_macro.sh $(FLOW_DIR)/1_synth.v $(FINAL).odb $(FINAL).v $(FINAL).def \
-	  $(TECH_DIR)/macros.txt $(VIEWS)/*
+	  $(TECH_DIR)/macros.txt $(VIEW_FILES)
 
 check-topmetal2: $(FINAL).gds
 	klayout -b -r scripts/topmetal2.py -rd gds=$<
