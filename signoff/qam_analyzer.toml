@@ -88,3 +88,17 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 2.1275]
 output_ns = [0.0, 2.1275]
+
+# the SRAM wrapper names the withdrawn macro, which synthesis refuses
+[[fault]]
+patch = "tests/faults/withdrawn_macro.patch"
+command = "make synth FLOW_DIR=build/fault_synth"
+says = "names the withdrawn macro RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# chain 3 of the final netlist skips a register, which the scan shift simulation finds
+[[fault]]
+name = "broken_scan_chain"
+build = "python3 tests/faults/break_scan_chain.py"
+command = "scripts/scan_shift.sh build/flow/11_eco.v build/flow/chains.txt build/fault_scan_shift"
+says = "FAIL: chain 3"
+needs = ["build/flow/11_eco.v", "build/flow/chains.txt"]
