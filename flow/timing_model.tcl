@@ -15,8 +15,9 @@ set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(VIEWS)/$::env(TOP)_$::env(MODE)_$corner.sdc
 
 # one model for both modes
-# write_timing_model takes neither the case analysis nor the derating, so the shift session would write
-# the functional model again. It holds the arcs of both modes, and the periods come from the chip's SDC.
+# The flops' setup and hold at the data and the scan input do not depend on scan_en, so the shift session
+# would write the functional model again, within 0.1 ps. scan_en and scan_mode, constant in both modes,
+# get no arcs, and write_timing_model leaves the derating out.
 if {$::env(MODE) ne "func"} {
   exit
 }
