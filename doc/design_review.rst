@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 and again later from a second reading of the plan (rows S1 to S6). Rows A1 to
-A4 are changes of the architecture made during the design, reviewed the same
+A5 are changes of the architecture made during the design, reviewed the same
 way. Each finding below has its
 failing case, its severity, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in :doc:`testbench`, model
@@ -113,7 +113,7 @@ checks as in :doc:`spec_model`. Path figures come from
      - Tracking the carrier on equalized symbols in passes 3 and 4 adds a path of 16 cycles or more, beyond the requirements' eight.
      - medium
      - ``CARRIER_TRACK`` resets to 0; with it clear the eight-cycle loop holds in every pass. The bit stays for multipath channels.
-     - open: the bench cases run with the bit set; no case runs passes 3 and 4 clear
+     - replaced by A5
    * - A3
      - A 16 x 16 multiplier costs about 1,086 cells here, not 600, so the block cannot come near 33,000 cells.
      - medium
@@ -124,3 +124,8 @@ checks as in :doc:`spec_model`. Path figures come from
      - low
      - None needed: the toggle handshake takes either phase, and CAPTURED arrives on both.
      - bench run ``test=phases`` (limit listed in :doc:`testbench`)
+   * - A5
+     - Loop of 16 cycles with ``CARRIER_TRACK`` set: the generated cases set the bit, so passes 3 and 4 of every measurement track through the equalizer, beyond the requirements' eight cycles.
+     - high
+     - The loop tracks on its own full decisions in passes 3 and 4, and the equalizer adapts in pass 4 too and takes up the residual phase. Bit 5 of MODE is reserved and reads 0. Multipath accuracy falls, as :doc:`spec_back` lists.
+     - the bench's 8-cycle assertion in ``carrier_loop``, active in every pass of every run; model sweep ``tests/unit/back_acquisition.py``; bench case ``phase_45``

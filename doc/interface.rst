@@ -176,7 +176,7 @@ Registers
    0x008                    STATUS            RO      0            see below
    0x00C                    IRQ_STATUS        RW1C    0            bit 0 DONE, bit 1 CAPTURED, bit 2 REFUSED, bit 3 ABORTED
    0x010                    IRQ_ENABLE        RW      0            bits 3:0, one enable per IRQ_STATUS bit
-   0x014                    MODE              RW      0            bits 1:0 ORDER, bit 4 STREAM_ENABLE, bit 5 CARRIER_TRACK
+   0x014                    MODE              RW      0            bits 1:0 ORDER, bit 4 STREAM_ENABLE
    0x018                    TRIGGER           RW      0            bits 7:0 TAG_VALUE, bits 15:8 TAG_MASK
    0x01C                    SLICER_SCALE      RW      0            bits 31:0, fields in :doc:`spec_back`
    0x020                    TIMING_STEP       RW      0x8000_0000  bits 31:0, fields in :doc:`spec_front`
@@ -197,8 +197,9 @@ Registers
    =======================  ================  ======  ===========  =======================================================================
 
 Bits outside the listed fields read 0 and are not stored. ORDER selects QPSK
-(0), 16-QAM (1), 64-QAM (2) or 256-QAM (3). CARRIER_TRACK keeps the carrier
-loop tracking in passes 3 and 4. MF_COEF[k] exists for k below (TAPS + 1) / 2
+(0), 16-QAM (1), 64-QAM (2) or 256-QAM (3). Bit 5 of MODE is reserved and
+reads 0, since the carrier loop tracks in passes 3 and 4 without a setting.
+MF_COEF[k] exists for k below (TAPS + 1) / 2
 (7 at the block's 13 taps). The others read 0, and a write to them is ignored with OKAY.
 The addresses 0x034 to 0x03C and 0x074 to 0x0FC are unmapped, and so is every
 address above 0x120.

@@ -12,11 +12,10 @@ multiplier has its own operand registers directly before it and its product
 register directly after it, with no select, shift or add between them, and no
 product is wider than 16 x 12 bits.
 
-Both loops close within one eight-cycle symbol slot, so every result is a
-function of the symbol sequence and the configuration only, and skipped slots
-change nothing. The one exception is the carrier tracking of passes 3 and 4
-with CARRIER_TRACK set, described under "Tracking in passes 3 and 4". The reference model (``model/back.py``) is bit-exact at the
-sequence level. The unit testbench (``tests/unit/back_bench.sv``) compares
+Both loops close within one eight-cycle symbol slot in every pass and every
+configuration, so every result is a function of the symbol sequence and the
+configuration only, and skipped slots change nothing. The reference model
+(``model/back.py``) is bit-exact at the sequence level. The unit testbench (``tests/unit/back_bench.sv``) compares
 every equalized word, its flags and the final frequency word against it.
 
 Number formats
@@ -73,10 +72,8 @@ Registers
 ---------
 
 The register map and access rules are in :doc:`interface`. The reset value of
-every register below is 0, CARRIER_TRACK included, so software writes the
-values for its order before START. With CARRIER_TRACK at its reset value the
-carrier loop runs free in passes 3 and 4, and the eight-cycle loop of the
-requirements holds in every pass.
+every register below is 0, so software writes the values for its order before
+START.
 
 .. list-table::
    :header-rows: 1
@@ -89,10 +86,6 @@ requirements holds in every pass.
      - 1:0
      - ORDER
      - 0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM
-   * -
-     - 5
-     - CARRIER_TRACK
-     - the carrier loop tracks the equalized symbols in passes 3 and 4
    * - SLICER_SCALE
      - 3:0
      - SCALE
@@ -161,10 +154,7 @@ below for any scale.
      - 1
      - 13,351
 
-CARRIER_FREQ is the expected carrier offset, or 0. ``back.defaults`` also sets
-CARRIER_TRACK, which a measurement at 256-QAM with the largest accepted
-offsets needs (see "Tracking in passes 3 and 4"). It is a setting that software
-writes, not the reset value.
+CARRIER_FREQ is the expected carrier offset, or 0.
 
 Slicer
 ------
@@ -249,7 +239,7 @@ first symbol (n = 1 for ``symbol_first``):
      - on
    * - 3 and 4
      - all
-     - previous equalized symbol and its decision, when CARRIER_TRACK is set
+     - full decision
      - track
      - on
 
@@ -260,11 +250,8 @@ symbol has max(a_i, a_q) + min(a_i, a_q) / 2 at or above a threshold of 0,
 corner points and their neighbours, about 6% of the symbols.
 
 A symbol updates the loop only when it and the seven symbols before it in the
-same pass are whole. In passes 3 and 4 the error comes instead from the
-equalized symbol of the previous input symbol, with the same detector on the
-equalizer's output and its decision, and only when that output's window is
-whole. With CARRIER_TRACK clear, the loop runs free in passes 3 and 4 at the
-frequency word that pass 2 left.
+same pass are whole. The loop never takes an error from the equalizer, so its
+path from the rotator back to the rotator is the same in every pass.
 
 Pass seams
 ~~~~~~~~~~
@@ -323,25 +310,25 @@ against the transmitted ones, allowing any quarter-turn rotation:
      - 0 to 89 degrees in steps of 1
      - -2e-4, -1e-4, 0, 1e-4, 2e-4
      - 1%
-     - 1.06%, 1.15%
+     - 1.08%, 1.16%
      - 1.5%
    * - 64-QAM
      - 0 to 87 degrees in steps of 3
      - -2e-4, 0, 2e-4
      - 2%
-     - 2.08%, 2.20%
+     - 2.12%, 2.25%
      - 3%
    * - 16-QAM
      - 0 to 87 degrees in steps of 3
      - -2e-4, 0, 2e-4
      - 3%
-     - 3.11%, 3.33%
+     - 3.15%, 3.31%
      - 4.5%
    * - QPSK
      - 0 to 87 degrees in steps of 3
      - -2e-4, 0, 2e-4
      - 5%
-     - 5.11%, 5.38%
+     - 5.17%, 5.53%
      - 7.5%
 
 Every start locks. The accepted carrier offset, after CARRIER_FREQ is
@@ -350,39 +337,40 @@ subtracted, is 2e-4 cycles per symbol.
 Tracking in passes 3 and 4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The loop's own decisions are taken ahead of the equalizer, where the channel's
-intersymbol interference closes the eye long before it troubles the
-equalized symbols. With CARRIER_TRACK set, the loop therefore takes its error
-in passes 3 and 4 from the equalized symbols. The error of the equalized
-symbol of input symbol n updates the phase in cycle 6 of symbol n + 1, so it
-acts on the rotation of symbol n + 2.
+In passes 3 and 4 the loop tracks on its own full decisions with the tracking
+shifts, exactly as in the second part of pass 2, so it stays inside the
+eight-cycle loop. The equalizer adapts in pass 4 as well as in pass 3, and its
+taps take up the phase that the loop leaves, as a constant rotation of the
+centre tap.
 
-This tracking path runs through the equalizer and is longer than the eight
-cycles that the requirements set for the carrier loop. Counted from the
-rotator operand registers of symbol n, the equalized symbol arrives in cycle
-11, its detector products are registered at the end of cycle 12, and the
-phase that it corrects first reaches the rotator operands with symbol n + 2,
-16 cycles later at the earliest. The equalizer's centre delay of three symbols
-adds to this, and a loop delay of five symbols costs the tracking loop about 9
-degrees of phase margin. The eight-cycle loop holds in passes 1 and 2, and in
-every pass when CARRIER_TRACK is clear, which is its reset value.
-
-Tracking is needed at 256-QAM with the largest accepted offsets and with
-intersymbol interference. The model gave, over 30 starting phases each and
-before the operand widths were narrowed (see "Filter and update"):
+``python3 tests/unit/back_acquisition.py`` measures the loop and the
+equalizer together, with the method of "Acquisition":
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - CARRIER_TRACK = 1
-     - CARRIER_TRACK = 0
-   * - 256-QAM, offsets of +-2e-4, 1% noise
-     - median 1.05%, worst 1.09%
-     - median 1.17%, worst 1.76%
-   * - 16-QAM, echoes of 0.25 and 0.1, offsets of +-1e-4, 2.5% noise
-     - median 3.09%, worst 3.35%
-     - median 6.32%, worst 17.1%
+     - starting phases
+     - measured EVM, median and worst
+   * - 256-QAM, offsets of -2e-4 to 2e-4, 1% noise
+     - 0 to 89 degrees in steps of 1
+     - 1.08%, 1.16%
+   * - 16-QAM, echoes of 0.25 at one symbol and 0.1 at two, offsets of
+       +-1e-4, 2.5% noise
+     - 0 to 87 degrees in steps of 3
+     - 4.49%, 18.0%
+
+The loop's decisions are taken ahead of the equalizer, where intersymbol
+interference moves the symbols towards their decision boundaries. With echoes
+of 0.25 and 0.1 at 16-QAM many decisions are wrong, the detector's error is
+noisy and biased by the data, and the phase wanders by several degrees in
+passes 3 and 4. The adapting taps follow the slow part of it. The design
+cannot reach the earlier figures of a loop that tracked the equalized symbols
+(3.1% median and 3.4% worst on the echo case), because that path runs through
+the equalizer and takes 16 cycles or more. The echo case therefore has no EVM
+limit in the sweep. At 256-QAM without echoes the loop tracks as well as
+before. Multipath records at 256-QAM lock at every start only for echoes up to
+about 5%, as before.
 
 Pipeline
 ~~~~~~~~
@@ -434,14 +422,8 @@ configuration, so the slicer stage holds no barrel shift or compare-select.
 The error stage subtracts the detector products and shifts the error twice,
 and the NCO stage adds the phase, the rewound frequency word and the phase
 step. An assertion checks that no symbol of the loop is in flight when the
-next symbol arrives and that the table register holds the current phase.
-
-In passes 3 and 4 with CARRIER_TRACK set, the equalized symbol arrives in cycle
-11, which can be cycle 3 of the next symbol. That symbol then tracks too and
-leaves the detector operands alone, so the equalized symbol's sample and
-level are registered as the detector operands at the end of cycle 11 and its
-products at the end of cycle 12. The next symbol's cycle 5 (at cycle 13 or
-later) takes the error. A second assertion checks that the operands are fresh.
+next symbol arrives and that the table register holds the current phase. The
+same pipeline serves all four passes.
 
 Equalizer
 ---------
@@ -460,18 +442,18 @@ three symbols earlier, floored to a multiple of 4.
 * output = sat16(floor(s / 2^8)), on each rail
 
 The slicer decides the output, and the error is the decision less the output,
-shifted right by EQ_STEP and saturated to 10 bits. In pass 3, when the window
-is whole, every tap is updated with
+shifted right by EQ_STEP and saturated to 10 bits. In passes 3 and 4, when the
+window is whole, every tap is updated with
 
 * w_k += floor((e conj(u_k) + 32) / 64)
 
 where u_k is x_k / 16, floored on each rail and limited to +-511. The step
 size is about 2^(-4.6 - EQ_STEP) for a constellation rms near 13,000, and taps
-wrap at 22 bits. The taps are held in passes 1, 2 and 4.
+wrap at 22 bits. The taps are held in passes 1 and 2.
 
 The filter input and the taps in the filter were narrowed to keep each product
 within 14 x 12 bits. Dropping two input bits adds about 1.2 LSB rms to an
-output of about 13,000 rms, and the update in pass 3 adapts the 12-bit taps
+output of about 13,000 rms, and the update in passes 3 and 4 adapts the 12-bit taps
 that the filter uses. Noiseless records at a carrier offset of 1e-4 cycles per
 symbol give 0.18% to 0.31% EVM with these widths, against 0.19% to 0.33% with
 the earlier 16-bit input, 13-bit table and 13-bit taps, so the narrowing costs
@@ -576,11 +558,11 @@ Pass behaviour
      - ring corners plus full decisions for 256 symbols, then full decisions
      - holds
    * - 3
-     - tracks the equalized symbols (CARRIER_TRACK) or runs free
+     - full decisions
      - adapts
    * - 4
-     - tracks the equalized symbols (CARRIER_TRACK) or runs free
-     - holds; whole windows are stored
+     - full decisions
+     - adapts; whole windows are stored
 
 The units follow the pass of each symbol (``symbol_pass``), not
 ``pass_number``, because symbols of the previous pass are still in flight
@@ -605,15 +587,8 @@ Ports between the units
    * - ``rotated_first``, ``rotated_last``, ``rotated_whole``, ``rotated_pass`` [1:0]
      - carrier loop to equalizer
      - the symbol's flags, held with it
-   * - ``equalized_level_i``, ``equalized_level_q`` [4:0]
-     - equalizer to carrier loop
-     - level indices of the equalized symbol's decision
-   * - ``equalized_window``
-     - equalizer to carrier loop
-     - the equalized symbol's window is whole
 
-The carrier loop also takes ``equalized_valid``, ``equalized_i``,
-``equalized_q`` and ``equalized_pass``.
+Nothing passes from the equalizer back to the carrier loop.
 
 Cell count and timing
 ---------------------
@@ -669,10 +644,50 @@ Verification
 Verilator and runs every case in ``tests/cases/unit_back/``, which
 ``tests/unit/make_unit_back.py`` writes from the model. The cases cover each
 order over the four passes, carrier offsets up to 1e-4 cycles per symbol,
-echoes up to 25% of the main path, CARRIER_TRACK clear, and skipped slots. The
+echoes up to 25% of the main path, and skipped slots. The
 bench compares all 2,036 to 2,056 equalized words with their flags, and the
 final frequency word. A corrupted expected word makes the bench fail, and a
 symbol spacing of seven cycles or a tap write one step late trips the latency
 assertions. The slicer was compared with its earlier two-shift form for every
 16-bit value at every order and every scale up to 14 - ORDER, with no
 difference.
+
+RTL changes for tracking ahead of the equalizer
+-----------------------------------------------
+
+The RTL of ``carrier_loop``, ``lms_equalizer``, ``axil_registers`` and
+``qam_analyzer`` still carries the tracking on equalized symbols and must be
+changed as follows to match the model.
+
+In ``carrier_loop`` the stage-1 update flag is set from the whole history
+alone (``update <= &whole_history``), so passes 3 and 4 take the full decisions
+of stage 3 exactly as the second part of pass 2 does. The loop mode of stage 1
+already selects the tracking shifts and the full decisions for any pass above
+1 and needs no change. ``carrier_track``, ``equalized_tracking``,
+``tracked_load``, ``tracked_update`` and ``tracked_ready`` are removed, the
+detector operands load only from stage 3, and ``use_error`` is ``update``. The
+two assertions on ``tracked_ready`` and ``tracked_load`` go with them. The
+inputs ``equalized_valid``, ``equalized_i``, ``equalized_q``,
+``equalized_level_i``, ``equalized_level_q``, ``equalized_window`` and
+``equalized_pass`` are removed. The cycle table under "Pipeline" is then the
+loop's only schedule. The first assertion, that no symbol is in flight when
+the next arrives and that the table register holds the current phase, covers
+every pass.
+
+In ``lms_equalizer`` the update condition becomes ``rotated_pass[1]`` (passes 3
+and 4) in place of ``rotated_pass == 2'd2``, both for ``adapt`` and for the
+``pending`` flags of the latency assertion. The level outputs to the carrier
+loop are removed. The store flag is unchanged.
+
+In ``axil_registers`` the ``config_carrier_track`` flop and port are removed,
+and MODE reads ``{26'd0, 1'b0, config_stream_enable, 2'd0, config_order}``. In
+``qam_analyzer`` bit 5 of ``config_mode`` is 0.
+
+The testbench needs these additions. The assertion that no carrier symbol is
+in flight when the next symbol arrives must be active in every pass of every
+run, and the run fails if it fires. The cases ``phase_45`` (256-QAM started at
+45 degrees, the model's check record) and ``multipath`` run passes 3 and 4
+with the new tracking and adapting taps. A case that writes MODE with bit 5 set
+must read it back as 0 and give the same words as with bit 5 clear. The unit
+cases in ``tests/cases/unit_back`` were regenerated without bit 5.
+

@@ -75,9 +75,9 @@ times, once per pass, at one sample per core cycle:
    * - 2
      - the carrier loop tracks, first with corner and full decisions, then with full decisions
    * - 3
-     - the equalizer adapts; the carrier loop tracks when ``CARRIER_TRACK`` is set
+     - the equalizer adapts; the carrier loop tracks with full decisions
    * - 4
-     - the equalizer holds; whole-window symbols are stored in the symbol buffer
+     - the equalizer keeps adapting; whole-window symbols are stored in the symbol buffer
 
 The least-squares fitter then reads the stored symbols back, rebuilds the
 ideal reference by slicing them, and solves for the results. The stream sends
@@ -213,12 +213,12 @@ The carrier loop acquires in pass 1 on near-corner symbols with quadrant
 decisions, because the decision-directed detector has stable false locks at
 256-QAM (near 36.87 degrees, where lattice point (15, 5) lands on (9, 13), and
 near 8.5 degrees). The model sweeps the starting phase over 90 degrees and
-locks at every start. With ``CARRIER_TRACK`` set, the carrier loop keeps
-tracking in passes 3 and 4 on the equalized symbols. That path runs through
-the equalizer and takes 16 cycles or more, longer than the requirements'
-eight, so ``CARRIER_TRACK`` resets to 0, and the eight-cycle loop holds in
-passes 1 and 2 and whenever the bit is clear. Software sets it where a
-multipath channel needs it, as :doc:`spec_back` shows.
+locks at every start. In passes 3 and 4 the loop keeps tracking on its own
+full decisions, so it closes in eight cycles in every pass. The equalizer
+adapts in passes 3 and 4 and takes up the phase that the loop leaves. A loop
+that tracked the equalized symbols would run through the equalizer in 16 cycles
+or more, and :doc:`spec_back` gives the accuracy that multipath channels lose
+without it.
 
 The equalizer's loop also closes in eight cycles. Two complex multipliers
 compute the FIR over four cycles, the sum takes one, and the slicer and the

@@ -130,7 +130,6 @@ class Back:
 
     def __init__(self, mode, slicer_scale, carrier_freq, carrier_gain, eq_step):
         self.order = order_of(mode)
-        self.track = (mode >> 5) & 1
         self.scale = scale_of(slicer_scale)
         self.start_frequency = carrier_freq & MASK32
         self.proportional_shift = carrier_gain & 0xF
@@ -149,7 +148,6 @@ class Back:
         self.line_whole = [0] * TAPS
         self.taps = [(0, 0)] * TAPS
         self.taps[CENTRE_TAP] = (1 << TAP_FRACTION, 0)
-        self.equalized_error = 0
 
     @property
     def carrier_frequency_estimate(self):
@@ -169,8 +167,9 @@ class Back:
         history = [0] * (TAPS - 1) if first else self.carrier_whole[:-1]
         self.carrier_whole = [whole] + history
 
-        # decisions: pass 1 acquires on the ring symbols' quadrant corners alone, and pass 2
-        # adds those corners to the full decisions for its first symbols before full decisions
+        # decisions: pass 1 acquires on the ring symbols' quadrant corners alone, pass 2 adds
+        # those corners to the full decisions for its first symbols, and the rest track on full
+        # decisions ahead of the equalizer, so that the loop stays within one symbol slot
         _, _, level_i, level_q = slice(self.order, self.scale, rotated_i, rotated_q)
         ring_only = pass_number == 0
         acquiring = ring_only or (pass_number == 1 and self.count <= ACQUISITION_SYMBOLS)
@@ -188,14 +187,12 @@ class Back:
         elif acquiring:
             level_i += corner_i
             level_q += corner_q
-        update = pass_number <= 1 and all(self.carrier_whole)
+        update = all(self.carrier_whole)
 
-        # phase detector, Im(y conj d); passes 3 and 4 track on the previous equalized symbol
+        # phase detector
         error = 0
         if update:
             error = (rotated_q >> DETECTOR_SHIFT) * level_i - (rotated_i >> DETECTOR_SHIFT) * level_q
-        if pass_number >= 2 and self.track:
-            error = self.equalized_error
 
         # loop filter and oscillator; the last symbol rewinds the phase by the pass's advance
         increment = self.frequency
@@ -237,18 +234,13 @@ class Back:
         output_q = saturate(sum_q >> FIR_FRACTION, 16)
 
         # error, decision less output
-        decision_i, decision_q, level_i, level_q = slice(self.order, self.scale, output_i, output_q)
+        decision_i, decision_q, _, _ = slice(self.order, self.scale, output_i, output_q)
 
-        # phase error of the equalized symbol for the carrier loop's next update
-        self.equalized_error = 0
-        if pass_number >= 2 and window_whole:
-            self.equalized_error = ((output_q >> DETECTOR_SHIFT) * level_i
-                                    - (output_i >> DETECTOR_SHIFT) * level_q)
         error_i = saturate((decision_i - output_i) >> self.step_shift, UPDATE_BITS)
         error_q = saturate((decision_q - output_q) >> self.step_shift, UPDATE_BITS)
 
-        # tap update, w += mu e conj(x)
-        if pass_number == 2 and window_whole:
+        # tap update, w += mu e conj(x); pass 4 keeps adapting to take up the carrier loop's residual phase
+        if pass_number >= 2 and window_whole:
             rounding = 1 << (UPDATE_SHIFT - 1)
             taps = []
             for (x_i, x_q), (w_i, w_q) in zip(self.line, self.taps):
@@ -284,7 +276,7 @@ def defaults(order, slicer_scale=None):
     shifts = [min(15, max(0, shift + offset)) for shift in shifts]
     gain = shifts[0] | (shifts[1] << 8) | (shifts[2] << 16) | (shifts[3] << 24)
     return {
-        'mode': order | (1 << 5),
+        'mode': order,
         'slicer_scale': slicer_scale,
         'carrier_freq': 0,
         'carrier_gain': gain,

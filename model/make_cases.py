@@ -51,6 +51,8 @@ CASES = [
          channel=[(0.0, 1.0), (1.0, 0.15 * np.exp(0.6j)), (2.0, 0.06 * np.exp(-1.2j))]),
     Case('slow_rate', QAM16, 9, snr=30.0, samples_per_symbol=8.02, timing_offset=0.0),
     Case('phase_start', QAM256, 10, snr=40.0, carrier_phase=36.87),
+    # the record of the model's 45 degree start check, midway between two quarter-turn locks
+    Case('phase_45', QAM256, 106, snr=40.0, carrier_phase=45.0, timing_offset=0.15),
     # a record hotter than the coefficients expect, past the slicer's outer levels
     Case('hot_signal', QAM64, 12, snr=34.0, channel=[(0.0, 1.3)]),
     # an I offset larger than the signal, so the fitter's gains saturate

@@ -13,24 +13,31 @@ import back  # noqa: E402
 
 RECORD_SYMBOLS = 512
 PARTIAL = 5
+DIRECT = ((0, 1.0),)
+ECHOES = ((0, 1.0), (1, 0.25 * np.exp(0.6j)), (2, 0.1 * np.exp(-1.2j)))
 # order, start phase step in degrees, carrier offsets in cycles per symbol, noise rms relative to
-# the constellation rms, EVM limit
+# the constellation rms, channel as (delay in symbols, gain), EVM limit; the echo case has no
+# limit, since the loop decides ahead of the equalizer and its figures are only reported
 ORDERS = [
-    (3, 1.0, (-2e-4, -1e-4, 0.0, 1e-4, 2e-4), 0.01, 0.015),
-    (2, 3.0, (-2e-4, 0.0, 2e-4), 0.02, 0.03),
-    (1, 3.0, (-2e-4, 0.0, 2e-4), 0.03, 0.045),
-    (0, 3.0, (-2e-4, 0.0, 2e-4), 0.05, 0.075),
+    (3, 1.0, (-2e-4, -1e-4, 0.0, 1e-4, 2e-4), 0.01, DIRECT, 0.015),
+    (2, 3.0, (-2e-4, 0.0, 2e-4), 0.02, DIRECT, 0.03),
+    (1, 3.0, (-2e-4, 0.0, 2e-4), 0.03, DIRECT, 0.045),
+    (0, 3.0, (-2e-4, 0.0, 2e-4), 0.05, DIRECT, 0.075),
+    (1, 3.0, (-1e-4, 1e-4), 0.025, ECHOES, None),
 ]
 
 
-def record(order, scale, phase, offset, noise, seed):
+def record(order, scale, phase, offset, noise, channel, seed):
     rng = np.random.default_rng(seed)
     levels = back.levels_of(order)
     level_i = 2 * rng.integers(0, levels, RECORD_SYMBOLS) - (levels - 1)
     level_q = 2 * rng.integers(0, levels, RECORD_SYMBOLS) - (levels - 1)
     points = (level_i + 1j * level_q) * (1 << scale)
     rms = np.sqrt(np.mean(np.abs(points) ** 2))
-    signal = points + noise * rms / np.sqrt(2) * (rng.standard_normal(RECORD_SYMBOLS)
+    signal = np.zeros(RECORD_SYMBOLS, dtype=complex)
+    for delay, gain in channel:
+        signal[delay:] += gain * points[:RECORD_SYMBOLS - delay]
+    signal = signal + noise * rms / np.sqrt(2) * (rng.standard_normal(RECORD_SYMBOLS)
                                                   + 1j * rng.standard_normal(RECORD_SYMBOLS))
     signal = signal * np.exp(1j * (np.radians(phase) + 2 * np.pi * offset * np.arange(RECORD_SYMBOLS)))
     values_i = np.clip(np.round(signal.real), -32768, 32767).astype(int)
@@ -39,9 +46,9 @@ def record(order, scale, phase, offset, noise, seed):
 
 
 def measure(arguments):
-    order, phase, offset, noise, seed = arguments
+    case, order, phase, offset, noise, channel, seed = arguments
     settings = back.defaults(order)
-    values_i, values_q, points = record(order, settings['slicer_scale'], phase, offset, noise, seed)
+    values_i, values_q, points = record(order, settings['slicer_scale'], phase, offset, noise, channel, seed)
     model = back.Back(settings['mode'], settings['slicer_scale'], settings['carrier_freq'],
                       settings['carrier_gain'], settings['eq_step'])
     symbols = []
@@ -57,26 +64,29 @@ def measure(arguments):
     # the loop may settle on any quarter turn of the constellation
     evm = min(np.sqrt(np.mean(np.abs(received - reference * 1j ** turn) ** 2) / np.mean(np.abs(reference) ** 2))
               for turn in range(4))
-    return order, phase, offset, evm
+    return case, phase, offset, evm
 
 
 def main():
     jobs = []
     seed = 0
-    for order, phase_step, offsets, noise, limit in ORDERS:
+    for case, (order, phase_step, offsets, noise, channel, limit) in enumerate(ORDERS):
         for phase in np.arange(0.0, 90.0, phase_step):
             for offset in offsets:
-                jobs.append((order, float(phase), offset, noise, seed))
+                jobs.append((case, order, float(phase), offset, noise, channel, seed))
                 seed += 1
     with multiprocessing.Pool(4) as pool:
         results = pool.map(measure, jobs)
     failed = 0
-    for order, phase_step, offsets, noise, limit in ORDERS:
-        evms = [evm for result_order, _, _, evm in results if result_order == order]
-        misses = [(phase, offset, evm) for result_order, phase, offset, evm in results
-                  if result_order == order and evm > limit]
-        print('order %d: %d starts, EVM median %.4f, worst %.4f, limit %.4f, %d over the limit'
-              % (order, len(evms), np.median(evms), max(evms), limit, len(misses)))
+    for case, (order, phase_step, offsets, noise, channel, limit) in enumerate(ORDERS):
+        evms = [evm for result_case, _, _, evm in results if result_case == case]
+        print('order %d, %d paths: %d starts, EVM median %.4f, worst %.4f'
+              % (order, len(channel), len(evms), np.median(evms), max(evms)))
+        if limit is None:
+            continue
+        misses = [(phase, offset, evm) for result_case, phase, offset, evm in results
+                  if result_case == case and evm > limit]
+        print('  limit %.4f, %d over the limit' % (limit, len(misses)))
         for phase, offset, evm in misses:
             print('  start %.1f degrees, offset %.0e: EVM %.4f' % (phase, offset, evm))
         failed += len(misses)

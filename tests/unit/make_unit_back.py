@@ -14,12 +14,12 @@ OUTPUT = os.path.join(ROOT, 'tests', 'cases', 'unit_back')
 
 # name, order, start phase in degrees, carrier offset in cycles per symbol, channel taps,
 # noise rms relative to the constellation rms, symbols per pass, partial symbols at each end,
-# carrier track, slot gap (a slot is skipped when the bench's lfsr has its low n bits at 0)
+# slot gap (a slot is skipped when the bench's lfsr has its low n bits at 0)
 CASES = [
-    ('qam256_offset', 3, 30.0, 1e-4, (1.0, 0.04 + 0.02j, -0.015), 0.01, 512, 6, 1, 0),
-    ('qam64_gaps', 2, -61.0, -7e-5, (1.0, -0.05j, 0.04), 0.015, 509, 5, 1, 3),
-    ('qam16_held', 1, 12.0, 4e-5, (1.0, 0.1), 0.02, 511, 7, 0, 2),
-    ('qpsk_gaps', 0, 80.0, -1e-4, (0.9, 0.2 - 0.1j), 0.03, 514, 4, 1, 2),
+    ('qam256_offset', 3, 30.0, 1e-4, (1.0, 0.04 + 0.02j, -0.015), 0.01, 512, 6, 0),
+    ('qam64_gaps', 2, -61.0, -7e-5, (1.0, -0.05j, 0.04), 0.015, 509, 5, 3),
+    ('qam16_held', 1, 12.0, 4e-5, (1.0, 0.1), 0.02, 511, 7, 2),
+    ('qpsk_gaps', 0, 80.0, -1e-4, (0.9, 0.2 - 0.1j), 0.03, 514, 4, 2),
 ]
 
 
@@ -46,9 +46,9 @@ def write(path, words, digits):
 
 
 def main():
-    for seed, (name, order, phase, offset, channel, noise, count, partial, track, gap) in enumerate(CASES):
+    for seed, (name, order, phase, offset, channel, noise, count, partial, gap) in enumerate(CASES):
         settings = back.defaults(order)
-        mode = order | (track << 5)
+        mode = order
         values_i, values_q = record(order, settings['slicer_scale'], count, phase, offset, channel, noise, seed + 11)
         symbols = []
         for pass_number in range(4):
