@@ -1,3 +1,5 @@
+import math
+
 import back
 import fitter
 import front
@@ -29,6 +31,9 @@ RESULT_ADDRESSES = (EVM, OFFSET_I, OFFSET_Q, GAIN_IMBALANCE, QUADRATURE_ERROR,
 # the coefficient and output scaling, and the pulse energy over half-symbol steps
 FILTER_GAIN = 2 * 4
 
+# symbol rms for which the timing loop's default shifts are set
+TIMING_GAIN_LEVEL = 4000.0
+
 
 def registers(order, slicer_scale=None, amplitude=500.0, taps=17, trigger=0xFFA5,
               carrier_freq=0, timing_step=front.DEFAULT_TIMING_STEP):
@@ -49,7 +54,7 @@ def registers(order, slicer_scale=None, amplitude=500.0, taps=17, trigger=0xFFA5
         TRIGGER: trigger,
         SLICER_SCALE: slicer_scale,
         TIMING_STEP: timing_step,
-        TIMING_GAIN: front.DEFAULT_TIMING_GAIN,
+        TIMING_GAIN: timing_gain(target),
         CARRIER_FREQ: carrier_freq & 0xFFFFFFFF,
         CARRIER_GAIN: acquisition_gain(order, settings['carrier_gain']),
         EQ_STEP: settings['eq_step'],
@@ -58,6 +63,18 @@ def registers(order, slicer_scale=None, amplitude=500.0, taps=17, trigger=0xFFA5
         value = coefficients[index] if index < (taps + 1) // 2 else 0
         words[MF_COEF + 4 * index] = value & 0xFFFF
     return words
+
+
+def timing_gain(level):
+    # the gardner gain grows with the square of the symbol level, so every shift steps down by
+    # twice the base-2 logarithm of the level over the defaults' level, rounded
+    steps = int(round(2 * math.log2(level / TIMING_GAIN_LEVEL)))
+    gain = front.DEFAULT_TIMING_GAIN
+    for position in (0, 4, 8, 12):
+        shift = (gain >> position) & 0xF
+        shift = min(15, max(0, shift - steps))
+        gain = (gain & ~(0xF << position)) | (shift << position)
+    return gain
 
 
 def acquisition_gain(order, gain):
