@@ -43,7 +43,6 @@ module axil_registers #(
   // configuration
   output logic [1:0]   config_order,
   output logic         config_stream_enable,
-  output logic         config_carrier_track,
   output logic [7:0]   config_tag_value,
   output logic [7:0]   config_tag_mask,
   output logic [31:0]  config_slicer_scale,
@@ -274,7 +273,6 @@ module axil_registers #(
     if (!rst_n || register_write && write_word == MODE) begin
       config_order <= write_value[1:0];
       config_stream_enable <= write_value[4];
-      config_carrier_track <= write_value[5];
     end
   end
 
@@ -430,7 +428,7 @@ module axil_registers #(
         STATUS: read_value = {3'd0, core_fill, 10'd0, core_in_reset, core_streaming, core_done, core_busy, core_record, core_armed};
         IRQ_STATUS: read_value = {28'd0, irq_status};
         IRQ_ENABLE: read_value = {28'd0, irq_enable};
-        MODE: read_value = {26'd0, config_carrier_track, config_stream_enable, 2'd0, config_order};
+        MODE: read_value = {26'd0, 1'b0, config_stream_enable, 2'd0, config_order};
         TRIGGER: read_value = {16'd0, config_tag_mask, config_tag_value};
         SLICER_SCALE: read_value = config_slicer_scale;
         TIMING_STEP: read_value = config_timing_step;

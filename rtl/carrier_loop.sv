@@ -13,13 +13,6 @@ module carrier_loop (
   input  logic               symbol_last,
   input  logic               symbol_whole,
   input  logic [1:0]         symbol_pass,
-  input  logic               equalized_valid,
-  input  logic signed [15:0] equalized_i,
-  input  logic signed [15:0] equalized_q,
-  input  logic signed [4:0]  equalized_level_i,
-  input  logic signed [4:0]  equalized_level_q,
-  input  logic               equalized_window,
-  input  logic [1:0]         equalized_pass,
   output logic               rotated_valid,
   output logic signed [15:0] rotated_i,
   output logic signed [15:0] rotated_q,
@@ -95,7 +88,6 @@ module carrier_loop (
 
   // configuration fields
   logic [1:0] order;
-  logic       carrier_track;
   logic [3:0] scale;
   logic [3:0] proportional_shift;
   logic [3:0] integral_shift;
@@ -104,7 +96,6 @@ module carrier_loop (
   logic [4:0] outer_level;
 
   assign order = config_mode[1:0];
-  assign carrier_track = config_mode[5];
   assign scale = config_slicer_scale[3:0];
   assign proportional_shift = config_carrier_gain[3:0];
   assign integral_shift = config_carrier_gain[11:8];
@@ -232,7 +223,6 @@ module carrier_loop (
   logic       ring_only;
   logic       acquiring;
   logic       phase_only;
-  logic       equalized_tracking;
   logic       update;
   logic [3:0] step_proportional_shift;
   logic [3:0] step_integral_shift;
@@ -245,7 +235,6 @@ module carrier_loop (
       ring_only <= 1'b0;
       acquiring <= 1'b0;
       phase_only <= 1'b0;
-      equalized_tracking <= 1'b0;
       update <= 1'b0;
       step_proportional_shift <= '0;
       step_integral_shift <= '0;
@@ -253,8 +242,7 @@ module carrier_loop (
       ring_only <= pass == 2'd0;
       acquiring <= acquiring_count;
       phase_only <= (pass == 2'd0) && (count <= COUNT_BITS'(PHASE_ONLY_SYMBOLS));
-      equalized_tracking <= (pass >= 2'd2) && carrier_track;
-      update <= (pass <= 2'd1) && (&whole_history);
+      update <= &whole_history;
       if (acquiring_count) begin
         step_proportional_shift <= acquisition_proportional_shift;
         step_integral_shift <= acquisition_integral_shift;
@@ -408,17 +396,11 @@ module carrier_loop (
     end
   end
 
-  // detector operands: this symbol in stage 3, or in passes 3 and 4 the equalized symbol
-  // The equalized symbol can arrive in stage 3 of the next symbol, but then that symbol tracks
-  // the equalizer too and leaves the operands alone.
-  logic               tracked_load;
-  logic               tracked_update;
+  // detector operands
   logic signed [11:0] detector_sample_i;
   logic signed [11:0] detector_sample_q;
   logic signed [5:0]  detector_reference_i;
   logic signed [5:0]  detector_reference_q;
-
-  assign tracked_load = equalized_valid && (equalized_pass >= 2'd2) && equalized_window && carrier_track;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -426,26 +408,11 @@ module carrier_loop (
       detector_sample_q <= '0;
       detector_reference_i <= '0;
       detector_reference_q <= '0;
-    end else if (tracked_load) begin
-      detector_sample_i <= 12'(equalized_i >>> DETECTOR_SHIFT);
-      detector_sample_q <= 12'(equalized_q >>> DETECTOR_SHIFT);
-      detector_reference_i <= 6'(equalized_level_i);
-      detector_reference_q <= 6'(equalized_level_q);
-    end else if (stage_valid[3] && !equalized_tracking) begin
+    end else if (stage_valid[3]) begin
       detector_sample_i <= 12'(rotated_i >>> DETECTOR_SHIFT);
       detector_sample_q <= 12'(rotated_q >>> DETECTOR_SHIFT);
       detector_reference_i <= reference_i;
       detector_reference_q <= reference_q;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tracked_update <= 1'b0;
-    end else if (clear) begin
-      tracked_update <= 1'b0;
-    end else if (equalized_valid) begin
-      tracked_update <= tracked_load;
     end
   end
 
@@ -472,7 +439,7 @@ module carrier_loop (
       use_error <= 1'b0;
     end else if (stage_valid[4]) begin
       base <= last ? frequency - rewind : frequency;
-      use_error <= equalized_tracking ? tracked_update : update;
+      use_error <= update;
     end
   end
 
@@ -520,31 +487,10 @@ module carrier_loop (
     end
   end
 
-  // the equalized symbol before this one has been taken into the detector operands
-  logic tracked_ready;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tracked_ready <= 1'b0;
-    end else if (clear) begin
-      tracked_ready <= 1'b0;
-    end else if (equalized_valid) begin
-      tracked_ready <= 1'b1;
-    end else if (stage_valid[5]) begin
-      tracked_ready <= 1'b0;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst_n && symbol_valid) begin
       assert (stage_valid == '0);
       assert (table_phase == phase[31 -: TABLE_BITS]);
-    end
-    if (rst_n && stage_valid[5] && equalized_tracking && !first) begin
-      assert (tracked_ready);
-    end
-    if (rst_n && tracked_load) begin
-      assert (!(stage_valid[3] && !equalized_tracking));
     end
   end
 

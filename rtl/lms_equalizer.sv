@@ -17,10 +17,7 @@ module lms_equalizer (
   output logic signed [15:0] equalized_q,
   output logic               equalized_store,
   output logic               equalized_last,
-  output logic [1:0]         equalized_pass,
-  output logic signed [4:0]  equalized_level_i,
-  output logic signed [4:0]  equalized_level_q,
-  output logic               equalized_window
+  output logic [1:0]         equalized_pass
 );
 
   localparam int TAP_BITS = 22;
@@ -313,7 +310,6 @@ module lms_equalizer (
       equalized_store <= 1'b0;
       equalized_last <= 1'b0;
       equalized_pass <= '0;
-      equalized_window <= 1'b0;
     end else begin
       equalized_valid <= step[6] && !clear;
       if (step[6]) begin
@@ -322,21 +318,9 @@ module lms_equalizer (
         equalized_store <= output_store;
         equalized_last <= rotated_last;
         equalized_pass <= rotated_pass;
-        equalized_window <= output_window;
       end
     end
   end
-
-  symbol_slicer slicer (
-    .order      (config_mode[1:0]),
-    .scale      (config_slicer_scale[3:0]),
-    .value_i    (equalized_i),
-    .value_q    (equalized_q),
-    .decision_i (),
-    .decision_q (),
-    .level_i    (equalized_level_i),
-    .level_q    (equalized_level_q)
-  );
 
   // slicer constants; the configuration is stable while a measurement runs
   logic [15:0]                      cell_mask;
@@ -420,7 +404,7 @@ module lms_equalizer (
     end else if (step[6]) begin
       update_error_i <= saturate_update(error_i);
       update_error_q <= saturate_update(error_q);
-      adapt <= (rotated_pass == 2'd2) && output_window;
+      adapt <= rotated_pass[1] && output_window;
     end
   end
 
@@ -547,7 +531,7 @@ module lms_equalizer (
       pending <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (step[6] && (rotated_pass == 2'd2) && output_window) begin
+        if (step[6] && rotated_pass[1] && output_window) begin
           pending[p] <= 1'b1;
         end else if (write && (ring_pair + 2'd1 == 2'(p))) begin
           pending[p] <= 1'b0;

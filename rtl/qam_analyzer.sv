@@ -98,7 +98,6 @@ module qam_analyzer #(
   logic [31:0] config_mode;
   logic [1:0]  config_order;
   logic        config_stream_enable;
-  logic        config_carrier_track;
   logic [7:0]  config_tag_value;
   logic [7:0]  config_tag_mask;
   logic [31:0] config_slicer_scale;
@@ -158,9 +157,6 @@ module qam_analyzer #(
   logic        equalized_store;
   logic        equalized_last;
   logic [1:0]  equalized_pass;
-  logic [4:0]  equalized_level_i;
-  logic [4:0]  equalized_level_q;
-  logic        equalized_window;
   logic [31:0] carrier_frequency_estimate;
 
   // symbol store and fitter
@@ -188,7 +184,7 @@ module qam_analyzer #(
 
   assign scan_out = 8'd0;
 
-  assign config_mode = {26'd0, config_carrier_track, config_stream_enable, 2'd0, config_order};
+  assign config_mode = {26'd0, 1'b0, config_stream_enable, 2'd0, config_order};
 
   // datapath configuration held in clk_core
   // The registers are written only while no measurement runs, so one core
@@ -305,7 +301,6 @@ module qam_analyzer #(
     .core_fill               (fill),
     .config_order            (config_order),
     .config_stream_enable    (config_stream_enable),
-    .config_carrier_track    (config_carrier_track),
     .config_tag_value        (config_tag_value),
     .config_tag_mask         (config_tag_mask),
     .config_slicer_scale     (config_slicer_scale),
@@ -618,13 +613,6 @@ module qam_analyzer #(
     .symbol_last                (symbol_last),
     .symbol_whole               (symbol_whole),
     .symbol_pass                (symbol_pass),
-    .equalized_valid            (equalized_valid),
-    .equalized_i                (equalized_i),
-    .equalized_q                (equalized_q),
-    .equalized_level_i          (equalized_level_i),
-    .equalized_level_q          (equalized_level_q),
-    .equalized_window           (equalized_window),
-    .equalized_pass             (equalized_pass),
     .rotated_valid              (rotated_valid),
     .rotated_i                  (rotated_i),
     .rotated_q                  (rotated_q),
@@ -654,10 +642,7 @@ module qam_analyzer #(
     .equalized_q         (equalized_q),
     .equalized_store     (equalized_store),
     .equalized_last      (equalized_last),
-    .equalized_pass      (equalized_pass),
-    .equalized_level_i   (equalized_level_i),
-    .equalized_level_q   (equalized_level_q),
-    .equalized_window    (equalized_window)
+    .equalized_pass      (equalized_pass)
   );
 
   // fitter
