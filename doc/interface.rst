@@ -180,7 +180,7 @@ Registers
    0x018                    TRIGGER           RW      0            bits 7:0 TAG_VALUE, bits 15:8 TAG_MASK
    0x01C                    SLICER_SCALE      RW      0            bits 31:0, fields in :doc:`spec_back`
    0x020                    TIMING_STEP       RW      0x8000_0000  bits 31:0, fields in :doc:`spec_front`
-   0x024                    TIMING_GAIN       RW      0x0003_6968  bits 17:0, fields in :doc:`spec_front`
+   0x024                    TIMING_GAIN       RW      0x0003_5857  bits 17:0, fields in :doc:`spec_front`
    0x028                    CARRIER_FREQ      RW      0            bits 31:0, fields in :doc:`spec_back`
    0x02C                    CARRIER_GAIN      RW      0            bits 31:0, fields in :doc:`spec_back`
    0x030                    EQ_STEP           RW      0            bits 31:0, fields in :doc:`spec_back`
@@ -209,6 +209,19 @@ in the section Registers of :doc:`spec_front`. They set 8 samples per symbol,
 the default timing loop gains, and a root-raised-cosine pulse centred on
 coefficient (TAPS - 1) / 2, so a measurement can run on those three registers
 untouched.
+
+The reset shifts of TIMING_GAIN are set for symbols of 5,657 rms at the
+matched filter's output, in output LSBs (an eighth of an input step). The
+Gardner gain grows with the square of the symbol level, so for symbols of
+another rms R software lowers each of the four shift fields (bits 3:0, 7:4,
+11:8 and 15:12) by round(2 log2(R / 5,657)), raises them where that count is
+negative, limits each field to 0 to 15, and leaves bits 17:16 set. With
+SLICER_SCALE one step below its nominal value in :doc:`spec_back` and the
+coefficients scaled to put the symbols on the slicer grid, as the reference
+model sets them, the symbols of every order have an rms between 5,800 and
+6,700. The count is then 0, and TIMING_GAIN can keep its reset value. A
+64-QAM record 10% above that grid (R of about 7,300) gives a count of 1 and
+the word 0x0003_4746.
 
 .. table:: STATUS
 

@@ -76,22 +76,22 @@ register map and access rules are in :doc:`interface`.
      - 3:0
      - PROPORTIONAL_ACQUIRE
      - proportional shift in pass 1
-     - 8
+     - 7
    * -
      - 7:4
      - PROPORTIONAL_TRACK
      - proportional shift in passes 2 to 4
-     - 6
+     - 5
    * -
      - 11:8
      - INTEGRAL_ACQUIRE
      - integral shift in pass 1
-     - 9
+     - 8
    * -
      - 15:12
      - INTEGRAL_TRACK
      - integral shift in passes 2 to 4
-     - 6
+     - 5
    * -
      - 16
      - PROPORTIONAL_ENABLE
@@ -113,12 +113,12 @@ register map and access rules are in :doc:`interface`.
      - loop frequency word after the last pair of pass 4, UQ4.28
      - 0
 
-The reset value of TIMING_GAIN is 0x0003_6968. The shifts are gains of
+The reset value of TIMING_GAIN is 0x0003_5857. The shifts are gains of
 2^(n + 8) for the proportional path and 2^n for the integral path, both in
-units of 2^-28 samples per unit of timing error. The Gardner gain grows with
-the square of the signal level, so the defaults suit symbols of about 4,000
-output LSBs (about -20 dBFS at the input). Each step of a shift doubles the
-gain.
+units of 2^-28 samples per unit of timing error. Each step of a shift doubles
+the gain. The Gardner gain grows with the square of the signal level, so the
+reset shifts suit one symbol level, and :doc:`interface` gives that level and
+the rule by which software sets the shifts for another.
 
 The default coefficients are a root-raised-cosine pulse with a roll-off of
 0.25, of unit energy, sampled at half-symbol spacing and multiplied by the
@@ -278,8 +278,8 @@ strobe fires every four cycles, so two strobes are always in the eight-cycle
 pipeline while two or three entries wait for the slot boundary. With four or
 five entries the hold then rises in most slots, and four passes at exactly
 eight samples per symbol take 24,587 cycles in the unit test, against the
-limit of 16,500. In the unit tests the six-entry queue holds at most four
-entries.
+limit of 16,500. In the unit tests the six-entry queue holds at most five
+entries (case ``rate_7p98``).
 
 Matched filter
 --------------

@@ -51,16 +51,15 @@ slicer is about 6,500, and scales the default matched-filter coefficients so
 that an ideal symbol lands on the slicer's levels. MODE sets STREAM_ENABLE.
 Where the settings leave the carrier loop's acquisition shifts at 0, it sets
 them to 15 - ORDER (proportional) and the back end's gear step plus 1
-(integral). TIMING_GAIN is the reset value with every shift lowered by twice
-the base-2 logarithm of the constellation rms over 4,000, rounded, because
-the Gardner gain grows with the square of the level (:doc:`spec_front`). At
-about 6,500 that is one step, 0x0003_5857. With the reset value the timing
-loop ran at 2.6 times its intended gain. Its frequency word then ended pass 3
-up to 1.4e-3 samples per symbol off, the seam's rewind by 511 times that word
-started pass 4 0.7 samples early, and the first 100 stored symbols carried the
-resulting intersymbol interference. The check ``phase_45.0`` read 3.1% EVM
-against its bound of 2.9% with the reset value, and reads 1.9% with the
-lowered shifts.
+(integral). TIMING_GAIN follows the level rule of :doc:`interface` for the
+constellation rms, which gives the reset value 0x0003_5857 for every order.
+The earlier reset value, 0x0003_6968, had every shift one step higher and was
+set for symbols of 4,000 rms, so at about 6,500 the timing loop ran at 2.6
+times its intended gain. Its frequency word then ended pass 3 up to 1.4e-3
+samples per symbol off, the seam's rewind by 511 times that word started pass
+4 0.7 samples early, and the first 100 stored symbols carried the resulting
+intersymbol interference. The check ``phase_45.0`` read 3.1% EVM against its
+bound of 2.9% with the earlier value, and reads 1.9% with the present one.
 TIMING_STEP is always the nominal eight samples per symbol, so
 that the timing loop has to find any rate offset itself.
 

@@ -31,8 +31,8 @@ RESULT_ADDRESSES = (EVM, OFFSET_I, OFFSET_Q, GAIN_IMBALANCE, QUADRATURE_ERROR,
 # the coefficient and output scaling, and the pulse energy over half-symbol steps
 FILTER_GAIN = 2 * 4
 
-# symbol rms for which the timing loop's default shifts are set
-TIMING_GAIN_LEVEL = 4000.0
+# symbol rms for which the reset shifts of TIMING_GAIN are set
+TIMING_GAIN_LEVEL = 5657.0
 
 
 def registers(order, slicer_scale=None, amplitude=500.0, taps=17, trigger=0xFFA5,
@@ -67,7 +67,7 @@ def registers(order, slicer_scale=None, amplitude=500.0, taps=17, trigger=0xFFA5
 
 def timing_gain(level):
     # the gardner gain grows with the square of the symbol level, so every shift steps down by
-    # twice the base-2 logarithm of the level over the defaults' level, rounded
+    # twice the base-2 logarithm of the level over the reset value's level, rounded
     steps = int(round(2 * math.log2(level / TIMING_GAIN_LEVEL)))
     gain = front.DEFAULT_TIMING_GAIN
     for position in (0, 4, 8, 12):

@@ -69,7 +69,7 @@ module axil_registers #(
   // reset values: 8 samples per symbol, the default loop gains, and a
   // root-raised-cosine pulse whose centre lands on coefficient (TAPS - 1) / 2
   localparam logic [31:0] TIMING_STEP_RESET = 32'h8000_0000;
-  localparam logic [17:0] TIMING_GAIN_RESET = 18'h3_6968;
+  localparam logic [17:0] TIMING_GAIN_RESET = 18'h3_5857;
 
   function automatic logic [15:0] pulse(input int index);
     case (index)
