@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started,
 and again later from a second reading of the plan (rows S1 to S6). Rows A1 to
 A5 are changes of the architecture made during the design, reviewed the same
-way. Each finding below has its
+way, and rows A6 to A8 are findings of the review of A5. Each finding below has its
 failing case, its severity, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in :doc:`testbench`, model
 checks as in :doc:`spec_model`. Path figures come from
@@ -128,4 +128,19 @@ checks as in :doc:`spec_model`. Path figures come from
      - Loop of 16 cycles with ``CARRIER_TRACK`` set: the generated cases set the bit, so passes 3 and 4 of every measurement track through the equalizer, beyond the requirements' eight cycles.
      - high
      - The loop tracks on its own full decisions in passes 3 and 4, and the equalizer adapts in pass 4 too and takes up the residual phase. Bit 5 of MODE is reserved and reads 0. Multipath accuracy falls, as :doc:`spec_back` lists.
-     - the bench's 8-cycle assertion in ``carrier_loop``, active in every pass of every run; model sweep ``tests/unit/back_acquisition.py``; bench case ``phase_45``
+     - the 8-cycle assertion in ``carrier_loop``, active in every pass of every bench run; model sweep ``tests/unit/back_acquisition.py``, whose echo case fails above 20% EVM against the design's worst 18.0%; bench case ``phase_45``
+   * - A6
+     - TIMING_GAIN resets to 0x0003_6968, set for symbols of 4,000 rms, while the symbols at the reference model's slicer scale are 5,800 to 6,700 rms. A measurement with the register untouched runs the timing loop at 2.6 times its gain, and ``phase_45.0`` read 3.1% EVM against 2.9%.
+     - medium
+     - The reset value is 0x0003_5857, and :doc:`interface` gives the rule for other levels. The model's register words equal the reset value at every order.
+     - model check ``phase_45.0``; every bench case, whose TIMING_GAIN word is the reset value
+   * - A7
+     - ``count_taps_13`` and ``count_taps_25`` store 498 and 492 symbols against 497 and 491.
+     - low
+     - None in the design. The workload record's last symbol lies on the 4,088-sample boundary of the last pair, and the pass-4 pairs end 0.005 and 0.013 samples before it, so a correct timing estimate gives either count.
+     - the two model checks, kept as listed misses
+   * - A8
+     - No case sits at the edge of the accepted level range, 10% above the slicer grid, where the loop's decisions ahead of the equalizer start to fail.
+     - low
+     - Generated case ``level_edge`` at 10%, and the sweep's 64-QAM records at 10% (limit 3%) and 20% above the grid, as :doc:`spec_back` lists.
+     - model check ``bounds_level_edge``; model sweep ``tests/unit/back_acquisition.py``

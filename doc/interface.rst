@@ -219,9 +219,9 @@ negative, limits each field to 0 to 15, and leaves bits 17:16 set. With
 SLICER_SCALE one step below its nominal value in :doc:`spec_back` and the
 coefficients scaled to put the symbols on the slicer grid, as the reference
 model sets them, the symbols of every order have an rms between 5,800 and
-6,700. The count is then 0, and TIMING_GAIN can keep its reset value. A
-64-QAM record 10% above that grid (R of about 7,300) gives a count of 1 and
-the word 0x0003_4746.
+6,700. The count is then 0, and TIMING_GAIN can keep its reset value. With
+SLICER_SCALE at its nominal value the symbols are twice as large, the count
+is 2, and the word is 0x0003_3635.
 
 .. table:: STATUS
 

@@ -352,13 +352,16 @@ equalizer together, with the method of "Acquisition":
    * - case
      - starting phases
      - measured EVM, median and worst
+     - limit
    * - 256-QAM, offsets of -2e-4 to 2e-4, 1% noise
      - 0 to 89 degrees in steps of 1
      - 1.08%, 1.16%
+     - 1.5%
    * - 16-QAM, echoes of 0.25 at one symbol and 0.1 at two, offsets of
        +-1e-4, 2.5% noise
      - 0 to 87 degrees in steps of 3
      - 4.49%, 18.0%
+     - 20%
 
 The loop's decisions are taken ahead of the equalizer, where intersymbol
 interference moves the symbols towards their decision boundaries. With echoes
@@ -367,10 +370,40 @@ noisy and biased by the data, and the phase wanders by several degrees in
 passes 3 and 4. The adapting taps follow the slow part of it. The design
 cannot reach the earlier figures of a loop that tracked the equalized symbols
 (3.1% median and 3.4% worst on the echo case), because that path runs through
-the equalizer and takes 16 cycles or more. The echo case therefore has no EVM
-limit in the sweep. At 256-QAM without echoes the loop tracks as well as
-before. Multipath records at 256-QAM lock at every start only for echoes up to
-about 5%, as before.
+the equalizer and takes 16 cycles or more. The echo case's limit therefore
+lies just above its worst start, so that the sweep fails on any further loss.
+At 256-QAM without echoes the loop tracks as well as before. Multipath records
+at 256-QAM lock at every start only for echoes up to about 5%, as before.
+
+The loop's decisions also see the symbol level before the equalizer corrects
+it. At 10% above the grid a symbol still lies inside its decision cell with
+room for the noise. At 20% the second-outermost level of a rail moves onto the
+boundary of the outer level's cell (level 5 to 6 at 64-QAM), and many
+decisions are wrong. The same sweep gives, for 64-QAM with offsets of -2e-4,
+0 and 2e-4, 2% noise and starts from 0 to 87 degrees in steps of 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbol level
+     - measured EVM, median and worst
+     - starts over 3%
+     - limit
+   * - 10% above the grid
+     - 1.94%, 2.07%
+     - 0 of 90
+     - 3%
+   * - 20% above the grid
+     - 2.87%, 26.5%
+     - 36 of 90
+     - none, outside the accepted range
+
+The loop's own decisions therefore fall apart between 10% and 20% above the
+grid, and the 10% of "Number formats" is the edge of the accepted range. The
+generated case ``level_edge`` puts a 64-QAM record at 34 dB exactly there, and
+``python3 model/check_model.py`` reads 2.28% EVM on it within the bounds of
+1.84% to 3.45%. The case ``hot_signal`` at 30% above the grid reads 4.87%,
+outside the same bounds.
 
 Pipeline
 ~~~~~~~~

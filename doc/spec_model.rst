@@ -170,6 +170,18 @@ per line in hexadecimal.
      - 256-QAM
      - carrier phase 36.87 degrees, 40 dB
      - the false-lock angle of 256-QAM
+   * - ``level_edge``
+     - 64-QAM
+     - symbols 10% above the slicer grid, 34 dB
+     - the edge of the accepted level range
+   * - ``hot_signal``
+     - 64-QAM
+     - symbols 30% above the slicer grid, 34 dB
+     - outside the accepted level range, expected outside the bounds
+   * - ``large_offset``
+     - QPSK
+     - I offset equal to the signal rms, 30 dB
+     - outside the fitter's characterization, expected outside the bounds
 
 ``python3 model/make_cases.py`` rewrites all cases, and with case names as
 arguments only those. It must be run again whenever a model file changes, and

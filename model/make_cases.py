@@ -53,6 +53,8 @@ CASES = [
     Case('phase_start', QAM256, 10, snr=40.0, carrier_phase=36.87),
     # the record of the model's 45 degree start check, midway between two quarter-turn locks
     Case('phase_45', QAM256, 106, snr=40.0, carrier_phase=45.0, timing_offset=0.15),
+    # a record 10% above the slicer grid, the edge of the accepted level range
+    Case('level_edge', QAM64, 11, snr=34.0, channel=[(0.0, 1.1)]),
     # a record hotter than the coefficients expect, past the slicer's outer levels
     Case('hot_signal', QAM64, 12, snr=34.0, channel=[(0.0, 1.3)]),
     # an I offset larger than the signal, so the fitter's gains saturate

@@ -15,15 +15,22 @@ RECORD_SYMBOLS = 512
 PARTIAL = 5
 DIRECT = ((0, 1.0),)
 ECHOES = ((0, 1.0), (1, 0.25 * np.exp(0.6j)), (2, 0.1 * np.exp(-1.2j)))
+ABOVE_GRID_10 = ((0, 1.1),)
+ABOVE_GRID_20 = ((0, 1.2),)
+
 # order, start phase step in degrees, carrier offsets in cycles per symbol, noise rms relative to
-# the constellation rms, channel as (delay in symbols, gain), EVM limit; the echo case has no
-# limit, since the loop decides ahead of the equalizer and its figures are only reported
+# the constellation rms, channel as (delay in symbols, gain), EVM limit
+# The echo case's limit sits just above its worst start, since the loop decides ahead of the
+# equalizer there, and guards against any further loss. The record 20% above the grid lies
+# outside the accepted level range and is only reported.
 ORDERS = [
     (3, 1.0, (-2e-4, -1e-4, 0.0, 1e-4, 2e-4), 0.01, DIRECT, 0.015),
     (2, 3.0, (-2e-4, 0.0, 2e-4), 0.02, DIRECT, 0.03),
     (1, 3.0, (-2e-4, 0.0, 2e-4), 0.03, DIRECT, 0.045),
     (0, 3.0, (-2e-4, 0.0, 2e-4), 0.05, DIRECT, 0.075),
-    (1, 3.0, (-1e-4, 1e-4), 0.025, ECHOES, None),
+    (1, 3.0, (-1e-4, 1e-4), 0.025, ECHOES, 0.2),
+    (2, 3.0, (-2e-4, 0.0, 2e-4), 0.02, ABOVE_GRID_10, 0.03),
+    (2, 3.0, (-2e-4, 0.0, 2e-4), 0.02, ABOVE_GRID_20, None),
 ]
 
 
@@ -80,9 +87,11 @@ def main():
     failed = 0
     for case, (order, phase_step, offsets, noise, channel, limit) in enumerate(ORDERS):
         evms = [evm for result_case, _, _, evm in results if result_case == case]
-        print('order %d, %d paths: %d starts, EVM median %.4f, worst %.4f'
-              % (order, len(channel), len(evms), np.median(evms), max(evms)))
+        print('order %d, %d paths, main path %.2f: %d starts, EVM median %.4f, worst %.4f'
+              % (order, len(channel), abs(channel[0][1]), len(evms), np.median(evms), max(evms)))
         if limit is None:
+            over = sum(1 for result_case, _, _, evm in results if result_case == case and evm > 0.03)
+            print('  reported only, %d starts over 3%% EVM' % over)
             continue
         misses = [(phase, offset, evm) for result_case, phase, offset, evm in results
                   if result_case == case and evm > limit]
