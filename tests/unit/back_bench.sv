@@ -30,9 +30,6 @@ module back_bench;
   logic               equalized_store;
   logic               equalized_last;
   logic [1:0]         equalized_pass;
-  logic signed [4:0]  equalized_level_i;
-  logic signed [4:0]  equalized_level_q;
-  logic               equalized_window;
   logic [31:0]        carrier_frequency_estimate;
 
   carrier_loop carrier (.*);
