@@ -689,8 +689,8 @@ RTL changes for tracking ahead of the equalizer
 -----------------------------------------------
 
 The RTL of ``carrier_loop``, ``lms_equalizer``, ``axil_registers`` and
-``qam_analyzer`` still carries the tracking on equalized symbols and must be
-changed as follows to match the model.
+``qam_analyzer`` was changed as follows to match the model, and the unit
+bench runs every case in ``tests/cases/unit_back`` bit-exactly on it.
 
 In ``carrier_loop`` the stage-1 update flag is set from the whole history
 alone (``update <= &whole_history``), so passes 3 and 4 take the full decisions
@@ -710,7 +710,8 @@ every pass.
 In ``lms_equalizer`` the update condition becomes ``rotated_pass[1]`` (passes 3
 and 4) in place of ``rotated_pass == 2'd2``, both for ``adapt`` and for the
 ``pending`` flags of the latency assertion. The level outputs to the carrier
-loop are removed. The store flag is unchanged.
+loop are removed, and with them the slicer that drove them. The store flag is
+unchanged.
 
 In ``axil_registers`` the ``config_carrier_track`` flop and port are removed,
 and MODE reads ``{26'd0, 1'b0, config_stream_enable, 2'd0, config_order}``. In
@@ -721,6 +722,8 @@ in flight when the next symbol arrives must be active in every pass of every
 run, and the run fails if it fires. The cases ``phase_45`` (256-QAM started at
 45 degrees, the model's check record) and ``multipath`` run passes 3 and 4
 with the new tracking and adapting taps. A case that writes MODE with bit 5 set
-must read it back as 0 and give the same words as with bit 5 clear. The unit
-cases in ``tests/cases/unit_back`` were regenerated without bit 5.
+must read it back as 0 and give the same words as with bit 5 clear. The
+field check of the ``axi`` run must expect MODE to read 0x0000_0013, not
+0x0000_0033, after a write of all ones. The unit cases in
+``tests/cases/unit_back`` were regenerated without bit 5.
 

@@ -408,3 +408,25 @@ reason from a report, a review finding or a failing test, and reopens the
 layout from synthesis. Synthesis keeps the RTL's state machine encodings from
 commit ``d5526ea`` on, so that the sign-off comparison with the RTL pairs
 every state register. The areas above are those of that synthesis.
+
+The RTL has changed since the freeze as follows. Both changes reopen the
+layout from synthesis, and the areas above predate them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``91d4357``
+     - ``carrier_loop`` tracks on its own full decisions in every pass and
+       takes no input from the equalizer, ``lms_equalizer`` adapts in passes
+       3 and 4 and loses its level outputs, and MODE bit 5 (CARRIER_TRACK) is
+       reserved and reads 0
+     - the requirements' carrier loop of at most eight cycles, which the
+       tracking on equalized symbols broke with 16 or more (review row A5 of
+       :doc:`design_review`)
+   * - ``185f82b``
+     - TIMING_GAIN resets to 0x0003_5857 in place of 0x0003_6968
+     - review row A6 of :doc:`design_review`, a reset value set for symbols
+       of 4,000 rms where the block's are about 6,500
