@@ -176,11 +176,11 @@ Registers
    0x008                    STATUS            RO      0            see below
    0x00C                    IRQ_STATUS        RW1C    0            bit 0 DONE, bit 1 CAPTURED, bit 2 REFUSED, bit 3 ABORTED
    0x010                    IRQ_ENABLE        RW      0            bits 3:0, one enable per IRQ_STATUS bit
-   0x014                    MODE              RW      0            bits 1:0 ORDER, bit 4 STREAM_ENABLE, bit 5 CARRIER_TRACK
+   0x014                    MODE              RW      0            bits 1:0 ORDER, bit 4 STREAM_ENABLE
    0x018                    TRIGGER           RW      0            bits 7:0 TAG_VALUE, bits 15:8 TAG_MASK
    0x01C                    SLICER_SCALE      RW      0            bits 31:0, fields in :doc:`spec_back`
    0x020                    TIMING_STEP       RW      0x8000_0000  bits 31:0, fields in :doc:`spec_front`
-   0x024                    TIMING_GAIN       RW      0x0003_6968  bits 17:0, fields in :doc:`spec_front`
+   0x024                    TIMING_GAIN       RW      0x0003_5857  bits 17:0, fields in :doc:`spec_front`
    0x028                    CARRIER_FREQ      RW      0            bits 31:0, fields in :doc:`spec_back`
    0x02C                    CARRIER_GAIN      RW      0            bits 31:0, fields in :doc:`spec_back`
    0x030                    EQ_STEP           RW      0            bits 31:0, fields in :doc:`spec_back`
@@ -197,8 +197,9 @@ Registers
    =======================  ================  ======  ===========  =======================================================================
 
 Bits outside the listed fields read 0 and are not stored. ORDER selects QPSK
-(0), 16-QAM (1), 64-QAM (2) or 256-QAM (3). CARRIER_TRACK keeps the carrier
-loop tracking in passes 3 and 4. MF_COEF[k] exists for k below (TAPS + 1) / 2
+(0), 16-QAM (1), 64-QAM (2) or 256-QAM (3). Bit 5 of MODE is reserved and
+reads 0, since the carrier loop tracks in passes 3 and 4 without a setting.
+MF_COEF[k] exists for k below (TAPS + 1) / 2
 (7 at the block's 13 taps). The others read 0, and a write to them is ignored with OKAY.
 The addresses 0x034 to 0x03C and 0x074 to 0x0FC are unmapped, and so is every
 address above 0x120.
@@ -208,6 +209,19 @@ in the section Registers of :doc:`spec_front`. They set 8 samples per symbol,
 the default timing loop gains, and a root-raised-cosine pulse centred on
 coefficient (TAPS - 1) / 2, so a measurement can run on those three registers
 untouched.
+
+The reset shifts of TIMING_GAIN are set for symbols of 5,657 rms at the
+matched filter's output, in output LSBs (an eighth of an input step). The
+Gardner gain grows with the square of the symbol level, so for symbols of
+another rms R software lowers each of the four shift fields (bits 3:0, 7:4,
+11:8 and 15:12) by round(2 log2(R / 5,657)), raises them where that count is
+negative, limits each field to 0 to 15, and leaves bits 17:16 set. With
+SLICER_SCALE one step below its nominal value in :doc:`spec_back` and the
+coefficients scaled to put the symbols on the slicer grid, as the reference
+model sets them, the symbols of every order have an rms between 5,800 and
+6,700. The count is then 0, and TIMING_GAIN can keep its reset value. With
+SLICER_SCALE at its nominal value the symbols are twice as large, the count
+is 2, and the word is 0x0003_3635.
 
 .. table:: STATUS
 

@@ -75,9 +75,9 @@ times, once per pass, at one sample per core cycle:
    * - 2
      - the carrier loop tracks, first with corner and full decisions, then with full decisions
    * - 3
-     - the equalizer adapts; the carrier loop tracks when ``CARRIER_TRACK`` is set
+     - the equalizer adapts; the carrier loop tracks with full decisions
    * - 4
-     - the equalizer holds; whole-window symbols are stored in the symbol buffer
+     - the equalizer keeps adapting; whole-window symbols are stored in the symbol buffer
 
 The least-squares fitter then reads the stored symbols back, rebuilds the
 ideal reference by slicing them, and solves for the results. The stream sends
@@ -213,12 +213,12 @@ The carrier loop acquires in pass 1 on near-corner symbols with quadrant
 decisions, because the decision-directed detector has stable false locks at
 256-QAM (near 36.87 degrees, where lattice point (15, 5) lands on (9, 13), and
 near 8.5 degrees). The model sweeps the starting phase over 90 degrees and
-locks at every start. With ``CARRIER_TRACK`` set, the carrier loop keeps
-tracking in passes 3 and 4 on the equalized symbols. That path runs through
-the equalizer and takes 16 cycles or more, longer than the requirements'
-eight, so ``CARRIER_TRACK`` resets to 0, and the eight-cycle loop holds in
-passes 1 and 2 and whenever the bit is clear. Software sets it where a
-multipath channel needs it, as :doc:`spec_back` shows.
+locks at every start. In passes 3 and 4 the loop keeps tracking on its own
+full decisions, so it closes in eight cycles in every pass. The equalizer
+adapts in passes 3 and 4 and takes up the phase that the loop leaves. A loop
+that tracked the equalized symbols would run through the equalizer in 16 cycles
+or more, and :doc:`spec_back` gives the accuracy that multipath channels lose
+without it.
 
 The equalizer's loop also closes in eight cycles. Two complex multipliers
 compute the FIR over four cycles, the sum takes one, and the slicer and the
@@ -409,16 +409,38 @@ layout from synthesis. Synthesis keeps the RTL's state machine encodings from
 commit ``d5526ea`` on, so that the sign-off comparison with the RTL pairs
 every state register. The areas above are those of that synthesis.
 
-Two changes after the freeze remove registers that repeat another register or
-that nothing reads, with the function bit-exact. The sign-off RTL comparison of
-``route_4`` found 20 next states of the equalizer's update error differing,
-all fed through ``cell_mask[15]``, ``outer_point[0]`` and
-``negative_outer_point[0]``, which always equal bits of ``cell_centre`` and
-which synthesis merged with them. The equalizer now takes those bits, and the
-clamp mask's bits from 15 up, from the one register they repeat
-(``rtl/lms_equalizer.sv``). The same comparison found no partner for the
-twelve low bits of the matched filter's ``level2[0]``. With four multipliers
-the rounding leaf made three tree registers constant, and those twelve bits fed
-only sum bits that nothing reads. The rounding now enters the last addition,
-which keeps only the bits that the symbol takes (``rtl/matched_filter.sv``).
-The areas above stay those of ``route_4`` until the layout is run again.
+The RTL has changed since the freeze as follows. The changes reopen the
+layout from synthesis, and the areas above predate them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``fcc3e25``
+     - the equalizer takes ``cell_mask[15]``, bit 0 of ``outer_point`` and
+       ``negative_outer_point``, and the clamp mask's bits from 15 up, from
+       the one register that they repeat (``rtl/lms_equalizer.sv``)
+     - the sign-off RTL comparison of ``route_4`` found 20 next states of the
+       equalizer's update error differing, all fed through those bits, which
+       always equal bits of ``cell_centre`` and which synthesis merged with
+       them
+   * - ``3096cf5``
+     - the matched filter's rounding enters the last addition, which keeps
+       only the bits that the symbol takes (``rtl/matched_filter.sv``)
+     - with four multipliers the rounding leaf made three tree registers
+       constant, and the twelve low bits of ``level2[0]`` fed only sum bits
+       that nothing reads, so synthesis removed them
+   * - ``91d4357``
+     - ``carrier_loop`` tracks on its own full decisions in every pass and
+       takes no input from the equalizer, ``lms_equalizer`` adapts in passes
+       3 and 4 and loses its level outputs, and MODE bit 5 (CARRIER_TRACK) is
+       reserved and reads 0
+     - the requirements' carrier loop of at most eight cycles, which the
+       tracking on equalized symbols broke with 16 or more (review row A5 of
+       :doc:`design_review`)
+   * - ``185f82b``
+     - TIMING_GAIN resets to 0x0003_5857 in place of 0x0003_6968
+     - review row A6 of :doc:`design_review`, a reset value set for symbols
+       of 4,000 rms where the block's are about 6,500
