@@ -156,3 +156,10 @@ signoff: $(FINAL).gds review-timing picture
 	[ $$checks -eq 0 ] && [ $$verdict -eq 0 ]
 
 .PHONY: signoff
+
+# release: the full sign-off under the command's release bars, from an empty build folder, with
+# the figures recorded in runs/signoff.csv
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="-j 8 -D flow=$(FLOW_DIR) --release --record"
+
+.PHONY: release
