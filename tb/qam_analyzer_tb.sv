@@ -13,6 +13,7 @@ module qam_analyzer_tb;
   localparam logic [11:0] ADDRESS_TRIGGER = 12'h018;
   localparam logic [11:0] ADDRESS_SLICER_SCALE = 12'h01C;
   localparam logic [11:0] ADDRESS_TIMING_STEP = 12'h020;
+  localparam logic [11:0] ADDRESS_TIMING_GAIN = 12'h024;
   localparam logic [11:0] ADDRESS_CARRIER_FREQ = 12'h028;
   localparam logic [11:0] ADDRESS_EQ_STEP = 12'h030;
   localparam logic [11:0] ADDRESS_MF_COEF = 12'h040;
@@ -23,6 +24,8 @@ module qam_analyzer_tb;
   localparam logic [11:0] ADDRESS_CARRIER_FREQ_EST = 12'h120;
 
   localparam logic [31:0] ID_VALUE = 32'h514D_0001;
+  localparam logic [31:0] TIMING_GAIN_RESET = 32'h0003_5857;
+  localparam logic [31:0] MODE_RESERVED = 32'h0000_0020;
 
   localparam logic [31:0] COMMAND_ARM = 32'h1;
   localparam logic [31:0] COMMAND_START = 32'h2;
@@ -1001,11 +1004,13 @@ module qam_analyzer_tb;
     axi_step(6);
   endtask
 
-  // measurement steps
-  task automatic configure(input bit stream_enable);
+  // measurement steps; a skipped address keeps the value that the register has
+  task automatic configure(input bit stream_enable, input logic [11:0] skipped_address = 12'hFFF);
     logic [31:0] mode;
     for (int index = 0; index < register_write_count; index++) begin
-      write_register(register_words[index * 2][11:0], register_words[index * 2 + 1][31:0], OKAY, "");
+      if (register_words[index * 2][11:0] != skipped_address) begin
+        write_register(register_words[index * 2][11:0], register_words[index * 2 + 1][31:0], OKAY, "");
+      end
     end
     read_register(ADDRESS_MODE, mode);
     mode[4] = stream_enable;
@@ -1191,9 +1196,23 @@ module qam_analyzer_tb;
     case_run("qam256_offsets", 0, READY_ALWAYS);
   endtask
 
+  // the multipath record again with the reserved MODE bit written, which once selected tracking through the equalizer
   task automatic test_channel();
+    logic [31:0] mode;
+    logic [31:0] value;
+    int pass_cycles;
     case_run("impairments", 0, READY_RANDOM);
     case_run("multipath", 0, READY_ALWAYS);
+    if (!case_ready) begin
+      return;
+    end
+    read_register(ADDRESS_MODE, mode);
+    write_register(ADDRESS_MODE, mode | MODE_RESERVED, OKAY, "MODE write with bit 5 set");
+    read_register(ADDRESS_MODE, value);
+    check(value == (mode & ~MODE_RESERVED) && !value[5],
+          $sformatf("MODE reads 0x%08h after 0x%08h was written, bit 5 reads 0", value, mode | MODE_RESERVED));
+    measure("multipath with MODE bit 5", pass_cycles);
+    collect_stream("multipath with MODE bit 5", 20000);
   endtask
 
   // samples with smp_valid low in between must leave the record unchanged
@@ -1201,7 +1220,29 @@ module qam_analyzer_tb;
     case_run("slow_rate", 20, READY_ALWAYS);
   endtask
 
+  // the 45 degree record first with TIMING_GAIN as it comes out of reset, then with the case's own words
   task automatic test_phase_start();
+    logic [31:0] value;
+    int pass_cycles;
+    read_register(ADDRESS_TIMING_GAIN, value);
+    check(value == TIMING_GAIN_RESET, $sformatf("TIMING_GAIN reads its reset value 0x%08h (0x%08h)", TIMING_GAIN_RESET,
+                                                value));
+    load_case("phase_45");
+    if (case_ready) begin
+      for (int index = 0; index < register_write_count; index++) begin
+        if (register_words[index * 2][11:0] == ADDRESS_TIMING_GAIN) begin
+          check(register_words[index * 2 + 1][31:0] == TIMING_GAIN_RESET,
+                $sformatf("phase_45 case writes the reset TIMING_GAIN (0x%08h)", register_words[index * 2 + 1][31:0]));
+        end
+      end
+      configure(1'b1, ADDRESS_TIMING_GAIN);
+      capture("phase_45", 0);
+      measure("phase_45 with TIMING_GAIN at reset", pass_cycles);
+      collect_stream("phase_45 with TIMING_GAIN at reset", 20000);
+      configure(1'b1);
+      measure("phase_45", pass_cycles);
+      collect_stream("phase_45", 20000);
+    end
     case_run("phase_start", 0, READY_RANDOM);
   endtask
 
@@ -2193,7 +2234,7 @@ module qam_analyzer_tb;
     errors_before = error_count;
     write_register(ADDRESS_MODE, 32'hFFFF_FFFF, OKAY, "");
     read_register(ADDRESS_MODE, value);
-    quiet_check(value == 32'h0000_0033, $sformatf("MODE keeps bits 5, 4, 1 and 0 (0x%08h)", value));
+    quiet_check(value == 32'h0000_0013, $sformatf("MODE keeps bits 4, 1 and 0, and bit 5 reads 0 (0x%08h)", value));
     write_register(ADDRESS_MODE, 32'hFFFF_FFCC, OKAY, "");
     read_register(ADDRESS_MODE, value);
     quiet_check(value == 32'h0, $sformatf("MODE stores nothing else (0x%08h)", value));
@@ -2614,9 +2655,9 @@ module qam_analyzer_tb;
       "workload": watchdog_us = 1500.0;
       "modulation": watchdog_us = 2500.0;
       "offsets": watchdog_us = 800.0;
-      "channel": watchdog_us = 1300.0;
+      "channel": watchdog_us = 1800.0;
       "slow_rate": watchdog_us = 800.0;
-      "phase_start": watchdog_us = 800.0;
+      "phase_start": watchdog_us = 2000.0;
       "backpressure": watchdog_us = 2500.0;
       "phases": watchdog_us = 4500.0;
       "resets": watchdog_us = 3000.0;
