@@ -121,6 +121,46 @@ does not toggle between words. The monitor starts again after each
 cycles before the reset reaches the stream logic, while ``sym_tvalid`` is
 already held low.
 
+Carrier loop latency
+--------------------
+
+The carrier loop must close in eight cycles in every pass, as the pipeline
+in :doc:`spec_back` gives it. The sign-off's rules for benches keep the bench
+out of the design, so the loop is covered by two checks together.
+
+The assertion in ``carrier_loop`` checks at every ``symbol_valid`` that no
+earlier symbol is still in the loop and that the table register holds the
+current phase. It has no condition on the pass or the configuration, so it is
+active in every pass of every run. Verilator builds immediate assertions
+without further options, and a failing one stops the run with an error and
+without ``BENCH PASS``, which the sign-off counts as a failed run.
+
+The model rotates every symbol with the phase that the update of the symbol
+before it has left. A loop that takes longer than eight cycles rotates a
+symbol that arrives eight cycles after its predecessor with an older phase,
+and symbols arrive at that spacing in every pass. The stored words and
+CARRIER_FREQ_EST of every case run then differ from the model, also when only
+pass 1, 2 or 3 is late, because the frequency word carries into pass 4.
+
+Both checks were seen to fail on copies of the RTL in which the loop took one
+cycle more in one pass at a time. Each copy was built with the sign-off's
+Verilator options and run with ``+test=phase_start``. The unchanged copy
+gives ``BENCH PASS``.
+
+.. table:: Carrier loop made one cycle longer
+
+   ====================================================  =========  ====================================================
+   Change in the copy                                    Late pass  Result
+   ====================================================  =========  ====================================================
+   phase and frequency word written in cycle 7, not 6    1          assertion fails at 71 us, run stopped
+   \                                                     2          assertion fails at 106 us, run stopped
+   \                                                     3          assertion fails at 141 us, run stopped
+   \                                                     4          assertion fails at 176 us, run stopped
+   table register loaded from the phase a cycle late     1 to 4     ``BENCH FAIL`` in each pass alone, with results
+                                                                    and stream of all three measurements off the
+                                                                    model, while the assertion stays silent
+   ====================================================  =========  ====================================================
+
 Runs
 ----
 
@@ -135,10 +175,15 @@ Runs
                      is over 16,500. It is the run whose activity gives power.
    ``modulation``    Measures ``qpsk``, ``qam16``, ``qam64`` and ``qam256`` in turn.
    ``offsets``       Measures ``qam256_offsets``, with the carrier and symbol-rate offsets of the seam rewind.
-   ``channel``       Measures ``impairments`` with a random ``sym_tready``, then ``multipath``.
+   ``channel``       Measures ``impairments`` with a random ``sym_tready``, then ``multipath``. It then writes MODE
+                     with bit 5 set, expects the bit to read 0 and the other bits to be kept, and measures
+                     ``multipath`` again, which must match the model as before.
    ``slow_rate``     Measures ``slow_rate`` with invalid samples between a fifth of the valid ones. The invalid
                      samples carry a matching tag and random data, so a capture that took them would fail.
-   ``phase_start``   Measures ``phase_start`` with a random ``sym_tready``.
+   ``phase_start``   Reads TIMING_GAIN after reset and expects 0x0003_5857. It then measures ``phase_45``
+                     (256-QAM started at 45 degrees) with every register word of the case except TIMING_GAIN,
+                     which keeps its reset value, and measures the same record again with all of them. Both
+                     must match the model. The run ends with ``phase_start`` and a random ``sym_tready``.
    ``backpressure``  Holds ``sym_tready`` low through a measurement and expects its DONE and results. A new
                      capture is armed and completed while STREAMING. The next measurement must wait in front of
                      pass 4 while the stream is held, also after a quarter of it has been sent, and must count
@@ -168,7 +213,7 @@ Runs
                      capture, a trigger with a four-bit tag mask, captures with tag decoys (below), and DISARM
                      of an armed capture.
    ``axi``           Covers the register interface: ID, unmapped and unaligned addresses, partial strobes,
-                     read-only registers, field widths, coefficient slots beyond the filter, a write and a read
+                     read-only registers, field widths (MODE bit 5 reads 0), coefficient slots beyond the filter, a write and a read
                      of one register on one edge, address and data three cycles apart, back-to-back writes, reads
                      and commands, interrupt masking and clearing, and every command refusal, among them
                      configuration writes, ARM and START while BUSY. The refused writes must leave the
@@ -255,20 +300,21 @@ Run times
    Run               Simulated      Wall time
    ================  =============  ==============
    ``workload``      0.69 ms        0.9 s
-   ``modulation``    1.1 ms         1.4 s
-   ``offsets``       0.28 ms        0.3 s
-   ``channel``       0.56 ms        0.6 s
+   ``modulation``    1.7 ms         1.6 s
+   ``offsets``       0.28 ms        0.4 s
+   ``channel``       0.76 ms        0.9 s
    ``slow_rate``     0.29 ms        0.4 s
-   ``phase_start``   0.28 ms        0.4 s
-   ``backpressure``  1.2 ms         1.3 s
+   ``phase_start``   0.76 ms        0.9 s
+   ``backpressure``  1.2 ms         1.7 s
    ``phases``        2.4 ms         3.3 s
    ``resets``        1.4 ms         1.5 s
-   ``reset_sweep``   1.2 ms         1.8 s
-   ``capture``       3.2 ms         3.3 s
+   ``reset_sweep``   1.2 ms         1.5 s
+   ``capture``       3.2 ms         4.1 s
    ``axi``           0.83 ms        0.9 s
    ================  =============  ==============
 
-The twelve runs take about 16 s together, measured one after another on a
+The twelve runs take about 18 s together, measured one after another with the
+binary of ``signoff run signoff/qam_analyzer.toml --only design,bench`` on a
 shared machine. Each run prints its simulated time before the verdict. Each
 run has a watchdog of about twice its simulated time, and every wait for a
 response, an interrupt or a stream has its own time-out, so a hang ends the
