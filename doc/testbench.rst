@@ -138,9 +138,9 @@ without ``BENCH PASS``, which the sign-off counts as a failed run.
 The model rotates every symbol with the phase that the update of the symbol
 before it has left. A loop that takes longer than eight cycles rotates a
 symbol that arrives eight cycles after its predecessor with an older phase,
-and symbols arrive at that spacing in every pass. The stored words and
-CARRIER_FREQ_EST of every case run then differ from the model, also when only
-pass 1, 2 or 3 is late, because the frequency word carries into pass 4.
+and symbols arrive at that spacing in every pass. The stored words and the
+results then differ from the model's, also when only pass 1, 2 or 3 is late,
+because the frequency word carries into pass 4.
 
 Both checks were seen to fail on copies of the RTL in which the loop took one
 cycle more in one pass at a time. Each copy was built with the sign-off's
@@ -323,9 +323,12 @@ run with ``BENCH FAIL``.
 Mutants that survive
 --------------------
 
-The sign-off's mutant check catches 27 of the 30 mutants drawn over all
-modules and 19 of the 20 drawn in control logic. The four survivors cannot be
-seen at the ports, for these reasons:
+The sign-off's mutant check
+(``signoff run signoff/qam_analyzer.toml --only design,bench,coverage,mutants``)
+catches 28 of the 30 mutants drawn over all modules and 19 of the 20 drawn in
+control logic, and the runs together reach 99.2% of the RTL's lines and 98.3%
+of its branches. The three survivors cannot be seen at the ports, for these
+reasons:
 
 - ``farrow_interpolator``, bit 2 of the low partial product inverted. Bits 5 to
   0 of that product reach only bits 5 to 0 of the lane's total, nothing carries
@@ -334,11 +337,6 @@ seen at the ports, for these reasons:
   The register then toggles that bit on every cycle that it holds, and the
   fitter's fixed schedule reads it an odd number of cycles after each write, so
   every read sees the right value.
-- ``symbol_slicer``, bit 0 of the Q value stuck at 0. The bit is shifted out
-  unless SLICER_SCALE is 15, which the specification does not allow (at most
-  14 - ORDER). At 15 the RTL's 4-bit ``scale + 1`` wraps to a shift of 0 while
-  the model shifts by 16, a difference outside the allowed range that no test
-  exercises.
 - ``axil_registers``, the write-ready condition inverted. The mutant takes the
   address and data on the edge that raises ready rather than on the handshake
   edge, which only a master that breaks the AXI rule of holding them stable
