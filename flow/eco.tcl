@@ -32,6 +32,9 @@ set connections [connection_snapshot $block]
 # 20% design margin covers the estimate of the nets that repair splits, which are routed again.
 remove_fillers
 global_route -start_incremental
+# The smallest buffer is left out, since repair on a routed block put buf_1 cells on long SRAM
+# address and data nets whose routed slew then reached 2 ns.
+set_dont_use [get_lib_cells sg13g2_buf_1]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
@@ -45,7 +48,8 @@ if {[file exists $::env(REPORTS)/congestion_eco.rpt] && [file size $::env(REPORT
   utl::error FLW 61 "the ECO's global route overflows, see $::env(REPORTS)/congestion_eco.rpt"
 }
 
-# detailed route of the changed nets
+# detailed route of the changed nets and the trunks
+lappend rerouted {*}[drop_rule_wires $block]
 set drc_report $::env(REPORTS)/route_drc_eco.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
@@ -60,6 +64,7 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1
   legalize_changed $block $cells
   drop_changed_wires $block $cells $connections
+  drop_rule_wires $block
   set again [unrouted_nets $block]
   utl::info FLW 64 "antenna round $round: [llength $again] nets to route again"
   lappend rerouted {*}$again

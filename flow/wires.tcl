@@ -83,3 +83,18 @@ proc unrouted_nets {block} {
   }
   return $names
 }
+
+# drop the wires of the non-default-rule nets
+# Detailed routing over the kept wires of the clock trunks, the only nets with a non-default rule,
+# left trunk and tap buffer pins unconnected without a router marker (route_4's database, twice).
+# The same nets routed whole when routed again, so every detailed route in an ECO routes them again.
+proc drop_rule_wires {block} {
+  set dropped {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend dropped [$net getName]
+    }
+  }
+  return $dropped
+}
