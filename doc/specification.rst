@@ -16,7 +16,8 @@ This document is the specification from which the RTL, the reference model
 and the testbench are written. The ports and registers are specified in
 :doc:`interface`. The arithmetic of the units is specified in
 :doc:`spec_front`, :doc:`spec_back` and :doc:`spec_fitter`, and the reference
-model in :doc:`spec_model`.
+model in :doc:`spec_model`. What the chip needs to integrate the block is in
+:doc:`integration`.
 
 Clocks and modes
 ----------------

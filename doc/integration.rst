@@ -1,0 +1,716 @@
+Integration
+===========
+
+The modulation analyzer, ``qam_analyzer``, is handed to the chip as one hard
+block on IHP SG13G2. It sits between the digital down-converter to the west and
+the trace memory to the east, takes its clocks and resets from the chip's clock
+generator at its south-west corner, and is reached by software over AXI4-Lite
+on its south edge. This document gives what the chip team needs to place,
+supply, clock, constrain and test the block. Ports, registers and the
+behaviour at the ports are specified in :doc:`interface`, and the design in
+:doc:`specification`.
+
+The block is not signed off. Every figure below comes from run ``route_4``
+(the second ECO pass's database ``build/flow4/11_eco.odb``, recorded in
+``runs/route_4.rst``), and each table names the command that made it. The
+layout will be run again for closure, and its figures will replace these table
+by table.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/flow/views`` from the final
+database, that of the second ECO pass.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``qam_analyzer.lef``
+     - abstract with outline, signal pins, supply pins and obstructions
+   * - ``qam_analyzer_pins.csv``
+     - pin order, with edge, position, layer and centre of every signal port
+   * - ``qam_analyzer.gds``
+     - layout, without metal fill
+   * - ``qam_analyzer.v``
+     - routed netlist, without filler cells
+   * - ``qam_analyzer_{slow,typ,fast}.spef``
+     - parasitics of the routed block at each corner
+   * - ``qam_analyzer_{slow,typ,fast}.lib``
+     - timing model at each corner, with VDD and VSS as supply pins
+   * - ``qam_analyzer_{func,shift}_{slow,typ,fast}.sdc``
+     - the block's constraints of each mode, resolved at each corner
+   * - ``qam_analyzer.sdc``
+     - the block's source constraints of both modes
+
+Outline and pins
+----------------
+
+The block is a rectangle of 2,530.65 x 1,687.10 um with its origin at the
+south-west corner. It is placed unrotated (R0), so that the sample input faces
+the down-converter, the stream faces the trace memory, and the clock, reset,
+scan and AXI4-Lite pins face south. The core, macros included, starts at
+least 10 um inside the outline, so the block needs no halo beyond it.
+
+.. list-table:: Pin sides, ``route_4`` (``flow/pin_order.tcl``)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Layer
+     - Span along the edge (um)
+   * - south
+     - ``scan_in``
+     - 8
+     - Metal2
+     - x 10.56 to 20.64
+   * - south
+     - ``rst_*``, ``scan_out``, ``scan_mode``, ``scan_en``, ``clk_*``
+     - 16
+     - Metal2
+     - x 281.28 to 302.88
+   * - south
+     - ``s_axil_*``, ``irq``
+     - 107
+     - Metal2
+     - x 1,210.08 to 1,362.72
+   * - east
+     - ``sym_*``
+     - 35
+     - Metal3
+     - y 800.52 to 843.36
+   * - west
+     - ``smp_*``
+     - 33
+     - Metal3
+     - y 803.04 to 843.36
+
+The pin placer orders the ports within each interface's region, so bus bits
+are interleaved. The order binding for the chip is that of
+``qam_analyzer_pins.csv``, which ``flow/pin_order.tcl`` reads from the final
+database. It lists the 199 signal ports edge by edge, counter-clockwise from
+the south-west corner, with positions counted west to east on the south edge
+and south to north on the east and west edges. A later run can change the
+order within a region, so the chip takes the file of the run that it
+integrates.
+
+South pins are Metal2 shapes of 0.20 x 0.72 um at a 1.44 um pitch, and east and
+west pins are Metal3 shapes of 0.72 x 0.20 um at a 1.26 um pitch. Their centres
+lie on multiples of 0.48 um in x and 0.42 um in y from the block's origin,
+which are the kit's Metal2 and Metal3 track pitches. The chip keeps its tracks
+aligned by placing the origin on that same grid.
+
+Keep-out
+--------
+
+The abstract (``flow/abstract.tcl``) obstructs Metal1 to Metal5 over the whole
+outline, because the block's own cells and signal routes fill those layers.
+TopMetal1 is obstructed only at the block's supply straps, so the chip can
+route TopMetal1 in the 33.8 um gaps between them. TopMetal2 carries nothing of
+the block and is not named in the abstract.
+
+.. list-table:: Layers over the block
+   :header-rows: 1
+
+   * - Layer
+     - Use by the block
+     - Left to the chip
+   * - Metal1 to Metal5
+     - cells, signal routes, Metal5 supply straps
+     - nothing, and no chip cell may be placed in the outline
+   * - TopMetal1
+     - supply straps, which are the supply pins
+     - routes between the straps
+   * - TopMetal2
+     - none
+     - the chip's supply grid and routes
+
+Signals reach the pins from outside the outline, on the pin's own layer. The
+block's parasitics contain only its own wires, so coupling from the chip's
+TopMetal1 and TopMetal2 wires over the block is in none of the block's figures.
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS. The SRAMs' periphery and
+array supplies run from VDD inside the block. The supply pins are the
+TopMetal1 straps that ``flow/power.tcl`` draws, upright and the full height of
+the block, alternating VSS and VDD.
+
+.. list-table:: Supply pins, ``route_4`` abstract
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width
+     - Pitch
+     - West edge of the first and last strap (um)
+   * - VSS
+     - 33
+     - 4.0 um
+     - 75.6 um
+     - 45.88, 2,465.08
+   * - VDD
+     - 33
+     - 4.0 um
+     - 75.6 um
+     - 83.68, 2,502.88
+
+The chip's TopMetal2 grid must cross the block and join every strap of its net
+through TopVia2. The block's IR-drop figure takes each strap as held at the
+supply over its whole length, so the drop along a strap between the chip's
+crossings counts against the chip's share below. That drop is small. If the
+chip joined each strap only at the block's north and south edges, it would come
+to about 1.6 mV (0.13%) at mid-height, by estimate, with 33 straps sharing the
+47.8 mA evenly and TopMetal1 at 0.021 ohm per square as the sign-off IR check
+takes it.
+
+.. list-table:: Power at the sustained workload, ``route_4`` (``signoff run``, check ``power``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - total
+     - 57.39 mW (47.8 mA at 1.20 V)
+   * - internal, switching, leakage
+     - 37.24 mW, 20.13 mW, 0.018 mW
+   * - clock network, registers, logic, SRAMs
+     - 16.03 mW, 24.55 mW, 16.48 mW, 0.33 mW
+
+The figure is for bench run ``test=workload`` (four passes at one symbol per
+eight cycles, 693 us simulated), in ``func`` at the typical corner (1.20 V,
+25 C), on the routed netlist and its parasitics. The activity comes from a
+simulation without cell delays, so glitch power is left out. Power at the slow
+and fast corners was not measured.
+
+The specification limits the static IR drop to 3% per rail over the whole
+supply path. Drops in the block and in the chip's grid add, so the chip's grid, from
+its supply to the block's straps, may add at most 3% less the block's own drop.
+
+.. list-table:: Static IR drop, ``route_4`` (``signoff run``, check ``ir``, at 1.20 V with the workload's power)
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop
+     - Worst place
+     - Left to the chip's grid
+   * - VDD
+     - 0.45% (5.44 mV)
+     - ``ANTENNA_43`` at (2,474.64, 1,043.28)
+     - 2.55% (30.6 mV)
+   * - VSS
+     - 0.06% (0.69 mV)
+     - a clock buffer at (2,079.80, 911.28)
+     - 2.94% (35.3 mV)
+
+Dynamic IR drop and electromigration of the chip's connection were not
+checked.
+
+Clocks
+------
+
+The three clock ports lie on the south edge within 303 um of the south-west
+corner (``clk_axi`` at x 298.56 um, ``clk_core`` at 301.44 um and
+``clk_sample`` at 302.88 um). Their periods are given in :doc:`specification`.
+
+``clk_axi`` is ``clk_core`` divided by two in the chip's clock generator, and
+it enters in phase. Each rising edge of ``clk_axi`` must reach the block's port
+between 0.19 ns and 0.40 ns after the ``clk_core`` rising edge it belongs to,
+at every corner. The constraints (``constraints/qam_analyzer.sdc``) hold this
+window as source latency of ``clk_axi``, and the block's paths between the two
+clocks are timed as synchronous paths over it. The margins left at the fast
+corner are 0.058 ns of hold from ``clk_core`` to ``clk_axi``, which a later
+``clk_axi`` takes from, and 0.224 ns of hold from ``clk_axi`` to ``clk_core``,
+which an earlier one takes from (``make review-timing``, ``route_4``). The
+chip must therefore hold the divider's lag inside the window. ``clk_sample``
+is asynchronous to both.
+
+The chip balances its own clock tree to the block's. The timing model carries
+each tree's insertion delay from the port, without the source latency of
+``clk_axi`` and without derating, as its minimum and maximum clock tree path.
+
+.. list-table:: Insertion delay in the timing models, rising edge, ``route_4`` (``make views``), ns
+   :header-rows: 1
+
+   * - Clock
+     - Slow min
+     - Slow max
+     - Typical min
+     - Typical max
+     - Fast min
+     - Fast max
+   * - ``clk_core``
+     - 1.929
+     - 2.481
+     - 1.254
+     - 1.580
+     - 0.867
+     - 1.071
+   * - ``clk_axi``
+     - 2.207
+     - 2.478
+     - 1.367
+     - 1.538
+     - 0.904
+     - 1.018
+   * - ``clk_sample``
+     - 1.341
+     - 1.649
+     - 0.887
+     - 1.084
+     - 0.615
+     - 0.766
+
+With the 5% late derate, the latest ``clk_core`` sink sits at 2.605 ns at the
+slow corner against the specification's 2.7 ns, and the skew within the
+domains is 0.538 ns for ``clk_core``, 0.252 ns for ``clk_axi`` and 0.297 ns for
+``clk_sample`` (``make backend-checks``, check ``check-clock-tree``,
+``route_4``).
+
+The port budgets below count from the mean clock arrival at the block's
+registers, midway between early and late, with the derates and, for
+``clk_axi``, its source latency. The registers at the ports lie close to that
+mean.
+
+.. list-table:: Mean clock arrival and port registers, ``route_4`` (``signoff run``, check ``clocks``), ns
+   :header-rows: 1
+
+   * - Clock
+     - Mean slow
+     - Mean typical
+     - Mean fast
+     - Farthest port register from the mean, slow
+   * - ``clk_core``
+     - 2.181
+     - 1.405
+     - 0.962
+     - 0.123
+   * - ``clk_axi``
+     - 2.640
+     - 1.755
+     - 1.264
+     - 0.111
+   * - ``clk_sample``
+     - 1.423
+     - 0.942
+     - 0.665
+     - 0.069
+
+Resets
+------
+
+Each of the three reset ports is low active and belongs to one clock domain.
+Assertion is asynchronous, and release passes through a two-flop synchronizer
+of the domain. What a reset of one domain does alone, and the reasons for the
+minimum lengths, are given in :doc:`interface` under Resets.
+
+.. list-table:: Reset lengths with the clocks running
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Minimum length
+     - In time
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 8 cycles
+     - 68.08 ns
+   * - ``rst_axi_n``
+     - ``clk_axi``
+     - 4 cycles
+     - 68.08 ns
+   * - ``rst_sample_n``
+     - ``clk_sample``
+     - 4 cycles
+     - 65.08 ns
+
+The chip may drive the three ports from one reset or from separate ones, in any
+order. Inside the block each port reaches every reset pin of its domain within
+one core period (8.51 ns, ignoring clock latency), and the block's sign-off
+checks that bound. In ``scan_mode`` the synchronizers are bypassed and the
+ports drive the flops' resets directly, so the ports must stay high while the
+chains shift.
+
+Port budgets
+------------
+
+Each input was timed with an ``sg13g2_buf_4`` driving it and each output into a
+load of 20 fF, clocks included. The chip's driver at each input must give a
+transition at the port no slower than that cell's, and the chip's load on each
+output (wire and pins) must not exceed 20 fF. Every input delay and output
+delay counts from the mean clock arrival at the block's registers.
+
+.. list-table:: Port budgets in ``func`` (``constraints/qam_analyzer.sdc``, ``signoff/qam_analyzer.limits.toml``), ns
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay, min and max
+     - Output delay, min and max
+   * - sample input
+     - ``smp_*``
+     - ``clk_sample``
+     - 0 and 7.3
+     - none
+   * - symbol stream
+     - ``sym_*``
+     - ``clk_core``
+     - 0 and 3.8
+     - 0 and 3.8
+   * - AXI4-Lite and interrupt
+     - ``s_axil_*``, ``irq``
+     - ``clk_axi``
+     - 0 and 7.6
+     - 0 and 7.6
+   * - scan chains 0 to 5
+     - ``scan_in[0:5]``, ``scan_out[0:5]``
+     - ``clk_core``
+     - 0 and 2.1275
+     - 0 and 2.1275
+   * - scan chain 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk_axi``
+     - 0 and 4.255
+     - 0 and 4.255
+   * - scan chain 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_sample``
+     - 0 and 4.0675
+     - 0 and 4.0675
+
+In ``shift`` every data port, scan ports included, has a minimum of 0 and a
+maximum of 10 ns (a quarter of the 40 ns shift period) as input and output
+delay.
+
+At an input with a maximum of B, the chip's path from its launching clock edge
+to the block's port must take at most B at the slow corner, with the chip's own
+derates, when the chip's clock edge is aligned with the block's mean arrival.
+The minimum of 0 means that the chip's data must not change at the port
+before that edge, at the fast corner. At an output with a maximum of B, the
+chip's path from the port to its capturing register, with that register's
+setup time, must fit in B. The minimum of 0 means that the capturing register
+must need no more hold than its own path from the port supplies. The
+``scan_mode`` and ``scan_en`` ports are constant in both modes and have no
+budget.
+
+Scan and memory test
+--------------------
+
+Every flop of the block is a scan flop on one of eight chains, stitched by
+location after placement (``flow/scan_stitch.tcl``). No chain changes clock.
+
+.. list-table:: Scan chains, ``route_4`` (``build/flow4/chains.txt``)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Input and output
+     - Length
+   * - 0 to 5
+     - ``clk_core``
+     - ``scan_in[0:5]``, ``scan_out[0:5]``
+     - 1,197 each
+   * - 6
+     - ``clk_axi``
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 428
+   * - 7
+     - ``clk_sample``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 93
+
+The chains hold all 7,703 registers. While shifting, ``scan_mode`` and
+``scan_en`` are held at 1 and every clock runs at 40 ns (25 MHz), so the
+longest chain loads in 1,197 cycles (47.9 us). ``scan_en`` selects the scan
+input of every flop and enables every clock gate. ``scan_mode`` bypasses the
+reset synchronizers. A scan shift simulation of the ``route_4`` netlist flushed
+every chain (``make backend-checks``, check ``check-scan-shift``).
+
+The constraints have a functional and a shift mode only. Capture with
+``scan_mode`` at 1 and ``scan_en`` at 0 was not timed as a mode of its own.
+``scan_en`` is constant in both modes, so its delay across the block was not
+measured, and the test program changes it with the clocks stopped.
+
+The SRAMs have no test access from the chip. The wrappers (``rtl/sram_2p_512x32.sv``
+and ``rtl/sram_1p_512x32.sv``) tie the macros' test and BIST inputs as below,
+and the block has no memory test port.
+
+.. list-table:: SRAM test pins in the wrappers
+   :header-rows: 1
+
+   * - Macro pins
+     - Tied to
+   * - ``A_BIST_EN``, ``B_BIST_EN``
+     - 0, so the functional inputs are always used
+   * - ``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``, ``*_BIST_REN``, ``*_BIST_ADDR``, ``*_BIST_DIN``, ``*_BIST_BM``
+     - 0
+   * - ``A_BM``, ``B_BM``
+     - all ones, every bit written
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+   * - ``A_REN`` of the two-port banks, ``B_WEN``, ``B_DIN``
+     - 0, since port A only writes and port B only reads
+
+What the chip owns
+------------------
+
+The block's GDS has no metal fill. The chip fills the block's area on every
+layer to the kit's density rules, and the block's density was not checked.
+Fill adds capacitance that the block's parasitics do not hold, while the
+block's worst setup slack is 0.162 ns at the slow corner and its worst hold
+slack 0.063 ns at the fast corner (``signoff run``, check ``slack``,
+``route_4``). The chip must therefore time the block again, flat with its
+netlist, after fill.
+
+TopMetal2 over the block belongs to the chip, and the block's GDS has no
+TopMetal2 shape (``make backend-checks``, check ``check-topmetal2``,
+``route_4``). Every TopMetal2 line that the chip draws over the block, power
+straps and rings included, must keep the kit's TM2.bR rule. Two TopMetal2 lines
+of which one is wider than 5 um, and which run side by side for more than
+50 um, need 5 um between them. The block's runs did not check this rule,
+since the block has no TopMetal2.
+
+DRC of ``route_4`` ran the kit's main deck without its extra rule sets and
+without the density rules, as a release of over 10,000 cells does, and found
+no marker. On ``route_3`` the extra sets 1, 2, 3 and 5 found no marker, and
+sets 0 (wells, active, gate and fill rules) and 4 (latch-up) were stopped after
+more than 150 minutes. The chip's full DRC is thus the first to run sets 0 and
+4 and the density rules over the block. The SRAM macros are the kit's, and DRC
+and LVS treat them as black boxes.
+
+Timing models
+-------------
+
+``flow/timing_model.tcl`` writes one Liberty model per corner with
+``write_timing_model`` from the routed block, its extracted parasitics and its
+functional constraints. The arcs serve both modes, because the flops' checks
+do not depend on ``scan_en``. The models rest on the kit's SRAM Liberty at each
+corner, which is fully characterised at slow (1.08 V, 125 C), typical (1.20 V,
+25 C) and fast (1.32 V, -55 C), so they are not estimates on that ground. The
+standard cells' fast corner is at -40 C.
+
+A model has no on-chip-variation derating, and it keeps one delay per arc
+(the late one, which also serves hold). It counts neither the input driver nor
+the source latency of ``clk_axi``, because the chip gives both again. The comparison below times the routed block with the
+SDC's derates and its model without, at one input, one output and the register
+behind one port of each interface.
+
+.. list-table:: Model against block in ``func``, ``route_4`` (``scripts/compare_timing_model.tcl``), ns
+   :header-rows: 1
+
+   * - Port
+     - Check
+     - Slow, block
+     - Slow, model
+     - Slow, difference
+     - Fast, block
+     - Fast, model
+     - Fast, difference
+   * - ``s_axil_awaddr[1]``
+     - setup
+     - 0.675
+     - 0.426
+     - -0.250
+     - 0.240
+     - 0.137
+     - -0.104
+   * - ``s_axil_awaddr[1]``
+     - hold
+     - 0.091
+     - -0.123
+     - -0.214
+     - 0.066
+     - -0.020
+     - -0.086
+   * - ``s_axil_rdata[0]``
+     - clock to output
+     - 3.973
+     - 3.899
+     - -0.074
+     - 1.619
+     - 1.591
+     - -0.028
+   * - ``s_axil_rdata[0]``
+     - minimum clock to output
+     - 3.544
+     - 3.886
+     - +0.342
+     - 1.432
+     - 1.583
+     - +0.151
+   * - ``irq``
+     - clock to output
+     - 3.669
+     - 3.600
+     - -0.070
+     - 1.504
+     - 1.480
+     - -0.023
+   * - ``irq``
+     - minimum clock to output
+     - 3.272
+     - 3.598
+     - +0.327
+     - 1.337
+     - 1.477
+     - +0.140
+   * - ``smp_valid``
+     - setup
+     - 0.563
+     - 0.430
+     - -0.133
+     - 0.048
+     - -0.010
+     - -0.057
+   * - ``smp_valid``
+     - hold
+     - -0.020
+     - -0.132
+     - -0.113
+     - 0.181
+     - 0.137
+     - -0.045
+   * - ``sym_tready``
+     - setup
+     - -0.099
+     - -0.223
+     - -0.124
+     - -0.201
+     - -0.256
+     - -0.055
+   * - ``sym_tready``
+     - hold
+     - 1.475
+     - 1.352
+     - -0.123
+     - 0.722
+     - 0.670
+     - -0.052
+   * - ``sym_tvalid`` (slow), ``sym_tdata[4]`` (fast)
+     - clock to output
+     - 3.195
+     - 3.163
+     - -0.032
+     - 1.387
+     - 1.371
+     - -0.016
+   * - ``sym_tvalid`` (slow), ``sym_tdata[4]`` (fast)
+     - minimum clock to output
+     - 2.778
+     - 3.098
+     - +0.320
+     - 1.214
+     - 1.355
+     - +0.141
+
+Setup and hold times at the inputs read smaller in the model than in the
+block, and the minimum clock-to-output delays larger, so the model is
+optimistic on both. Where the chip times with the model, it adds the margins
+below to the paths into and out of the block, for example as extra setup and
+hold uncertainty on them. They are the largest differences of the table, at
+one sampled port per interface, and other ports were not compared.
+
+.. list-table:: Margins to add when timing with the model, ``route_4``, ns
+   :header-rows: 1
+
+   * - Check at the port
+     - Slow
+     - Fast
+   * - input setup time
+     - 0.250
+     - 0.104
+   * - input hold time
+     - 0.214
+     - 0.086
+   * - clock-to-output delay, for the chip's setup
+     - 0.074
+     - 0.028
+   * - minimum clock-to-output delay, for the chip's hold
+     - 0.342
+     - 0.151
+
+A model cannot express the checks that stay inside the block: the bound of
+8.51 ns from each reset port to its reset pins, the crossings between
+``clk_sample`` and ``clk_core``, the register-to-register paths, and the
+timing of ``scan_en``. The model gives each reset port a setup arc against its
+own clock, which the chip should not time as a synchronous input, since
+assertion is asynchronous. The registers behind the ports keep a wide setup
+slack inside the block.
+
+.. list-table:: Setup slack of the register behind a port, ``route_4`` (``scripts/compare_timing_model.tcl``), ns
+   :header-rows: 1
+
+   * - Interface
+     - Register at
+     - Slow
+     - Fast
+   * - AXI4-Lite
+     - ``s_axil_rdata[0]``
+     - 15.165
+     - 16.312
+   * - interrupt
+     - ``irq``
+     - 14.855
+     - 16.197
+   * - sample input
+     - ``smp_valid``
+     - 9.759
+     - 14.003
+   * - symbol stream
+     - ``sym_tvalid`` (slow), ``sym_tdata[4]`` (fast)
+     - 6.444
+     - 7.473
+
+The block's source constraints, ``qam_analyzer.sdc``, place the port budgets
+with procedures of the sign-off command's helper (``/opt/signoff/sdc.tcl``),
+which is not shipped. For the chip, ``flow/timing_model.tcl`` writes the
+constraints of each mode as resolved at each corner,
+``qam_analyzer_{func,shift}_{slow,typ,fast}.sdc``. They name the register
+clock pins inside the block to which each budget refers, so they are used with
+the netlist and the SPEF of the same corner, for flat timing of the block in
+the chip.
+
+Runs and estimates
+------------------
+
+.. list-table:: Sources of the figures
+   :header-rows: 1
+
+   * - Figures
+     - Run or command
+     - Estimate
+   * - outline, pins, supply straps
+     - ``route_4`` database, ``flow/pin_order.tcl`` and ``flow/abstract.tcl``
+     - no
+   * - power
+     - ``signoff run``, ``route_4`` (``build/signoff/route_4``)
+     - yes, typical corner only and without glitch power
+   * - static IR drop
+     - ``signoff run``, ``route_4``
+     - yes, with ideal supplies over the whole strap
+   * - drop along a strap, supply current
+     - derived here from the power and the IR check's sheet resistance
+     - yes
+   * - insertion delay in the models, model comparison
+     - ``make views`` and ``scripts/compare_timing_model.tcl`` on ``route_4``
+     - no
+   * - clock-tree check, scan shift, TopMetal2
+     - ``make backend-checks``, ``route_4``
+     - no
+   * - slack, mean clock arrival
+     - ``signoff run``, ``route_4``
+     - no
+   * - lag margins of ``clk_axi``
+     - ``make review-timing``, ``route_4``
+     - no
+
+The full ``signoff run`` of ``route_4`` ended ``SIGNOFF OPEN``, with the
+``electrical`` and ``rtl`` checks open and every other check passing. The
+following were not run: the kit's extra DRC rule sets and density rules on
+``route_4``, the TM2.bR rule over the block, IR drop through the chip's grid,
+dynamic IR drop, power at the slow and fast corners, timing of a capture mode
+and of ``scan_en``, the model comparison at the typical corner and at other
+ports, and the abstract in a chip floorplan.
