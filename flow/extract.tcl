@@ -6,7 +6,9 @@ file mkdir $output_dir
 
 # parasitics by corner
 # The kit's extraction rules are nominal. The slow and fast corners scale capacitance by the spread of its other
-# rule sets, 12% either way. Each adjust_rc scales the extracted values, not the previous adjustment.
+# rule sets, 12% either way, and keep resistance nominal, as the sign-off's extraction does. On route_4 both gave
+# equal resistance and capacitance on every net compared. Each adjust_rc scales the extracted values, not the
+# previous adjustment.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_root/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $output_dir/$::env(TOP)_typ.spef
