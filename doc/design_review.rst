@@ -144,3 +144,13 @@ checks as in :doc:`spec_model`. Path figures come from
      - low
      - Generated case ``level_edge`` at 10%, and the sweep's 64-QAM records at 10% (limit 3%) and 20% above the grid, as :doc:`spec_back` lists.
      - model check ``bounds_level_edge``; model sweep ``tests/unit/back_acquisition.py``
+   * - A9
+     - The floorplan derives the die from each synthesis, so the outline moved in ``route_4`` after the RTL freeze that fixes it.
+     - medium
+     - The die is 2,530.65 x 1,687.10 um as constants in ``flow/floorplan.tcl``, with the derivation in :doc:`specification`. The utilization check holds the starting utilization of each synthesis to 52% within a point.
+     - ``make check-utilization``; sign-off goal ``die_area_um2``; run ``route_5``
+   * - A10
+     - The ECO destroys every wire and routes the whole block again, about 40 minutes a pass, so the block cannot take a metal-only change.
+     - medium
+     - The ECO keeps the wires of unchanged nets and routes again only the changed nets and the clock trunks, whose kept wires the detailed router cut at their buffer pins.
+     - run ``eco_1``; sign-off ``parasitics`` of run ``route_5``

@@ -344,6 +344,13 @@ repair puts back those that are needed), so the core needs (891,551 +
 whole rows and sites is 2,510.40 x 1,663.20 um, which gives a starting
 utilization of 52.1%.
 
+From the freeze on, ``flow/floorplan.tcl`` holds this die as constants and no
+longer derives it from each synthesis, and it reports the starting utilization
+that the synthesized area gives in it. After the RTL changes below, synthesis
+gives 883,952 um2 of standard cells and a starting utilization of 51.9%
+(run ``route_5``). The check ``make check-utilization`` holds that figure to
+52% within one point and reports the final figure beside it.
+
 The capture banks fill the northern half in three columns. Banks 0 to 2 (R0)
 and banks 3 to 5 (MX) face one shared pin channel, which holds their bank
 registers and the first gather stage. Banks 6 and 7 and the symbol buffer face

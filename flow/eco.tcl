@@ -36,6 +36,72 @@ global_route -start_incremental
 # address and data nets whose routed slew then reached 2 ns.
 set_dont_use [get_lib_cells sg13g2_buf_1]
 repair_design -slew_margin 20 -cap_margin 20
+
+# nets still over a slew or load limit
+# Design repair judges a net that it splits by a Steiner estimate, which lies below the routed wire
+# of long SRAM data nets, so eco_1 left them over the limit after two passes. Each net with a pin
+# over its limit on the extracted layout gets a buffer halfway between its driver and its loads.
+proc find_iterm {block name} {
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set pin_name [string range $name [expr {$slash + 1}] end]
+  foreach candidate [list $inst_name [string map {\[ \\\[ \] \\\]} $inst_name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return [$inst findITerm $pin_name]
+    }
+  }
+  return NULL
+}
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set text [sta::redirect_string_end]
+set violators {}
+foreach line [split $text \n] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+    lappend violators $pin
+  }
+}
+set violators [lsort -unique $violators]
+set dbu [$block getDbUnitsPerMicron]
+set split_nets {}
+foreach name $violators {
+  set iterm [find_iterm $block $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 66 "no pin $name to buffer"
+    continue
+  }
+  set net [$iterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [dict exists $split_nets [$net getName]]} {
+    continue
+  }
+  set driver_x {}
+  set load_x 0
+  set load_y 0
+  set loads 0
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found x y
+    if {[$pin getIoType] eq "OUTPUT"} {
+      set driver_x $x
+      set driver_y $y
+    } elseif {[$pin getIoType] eq "INPUT"} {
+      set load_x [expr {$load_x + $x}]
+      set load_y [expr {$load_y + $y}]
+      incr loads
+    }
+  }
+  if {$driver_x eq "" || $loads == 0} {
+    utl::warn FLW 67 "net [$net getName] has no placed driver or load to buffer between"
+    continue
+  }
+  set x [expr {($driver_x + $load_x / double($loads)) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $load_y / double($loads)) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list $x $y] \
+    -buffer_name electrical_buffer -net_name electrical
+  dict set split_nets [$net getName] $name
+}
+utl::info FLW 68 "[llength $violators] pins over a slew or load limit, [dict size $split_nets] nets split"
+
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 set changed [legalize_changed $block $cells]
