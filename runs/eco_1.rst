@@ -103,6 +103,36 @@ have no extracted parasitics and repair reads them by wire load
 the same SRAM address hold miss after one pass and closed it in the second,
 which is why the flow runs the ECO twice.
 
+Trial 2, second pass
+--------------------
+
+The second pass, on the extraction of the first, changed 10 cells and routed
+40 nets again. Hold closed, and the parasitics stayed whole::
+
+   [INFO FLW-0060] 10 cells added or resized
+   [INFO FLW-0063] 23 nets to route again
+   [INFO FLW-0065] 40 nets routed again in all
+   FAIL  electrical   15 of 19 items passed, 153 s
+         fail slew/func/slow_1p08V_125C: 5 pins over; worst u_bank1.u_sram/A_DIN[8] 0.6016 ns (at most 0.5952)
+         fail capacitance/func/slow_1p08V_125C: 2 pins over; worst place16720/X 318.5 fF (at most 300), u_symbol_buffer.u_sram/A_DOUT[0] 66.45 fF (at most 64)
+   PASS  parasitics   3 of 3 items passed, 155 s
+   PASS  slack        39 of 39 items passed, 155 s
+   figures: period_ns=8.51 setup_slack_ns=0.13978 hold_slack_ns=0.07078
+
+The pins left over their limits were the same in both passes, although
+design repair found them with its 20% margin. Repair rebuilds a net from its
+Steiner estimate, which lies below the routed wire of these long SRAM data
+nets and of ``place16720``, so it judged them met and left them. The ECO now
+reads the violators from OpenSTA on the extracted layout after design repair
+and puts an ``sg13g2_buf_4`` halfway between each such net's driver and the
+centre of its loads. On the second pass's database that split seven nets::
+
+   [INFO FLW-0068] 9 pins over a slew or load limit, 7 nets split
+
+That step was checked on the database alone and first runs in full in
+``route_5``, whose placement also buffers the SRAM outputs at their pins and
+limits wires to 400 um.
+
 .. list-table:: Trials on route_4's routed database
    :header-rows: 1
 
@@ -126,3 +156,11 @@ which is why the flow runs the ECO twice.
      - pass
      - 6 and 3
      - -0.069
+   * - trial 2, two passes
+     - 354 and 40
+     - pass
+     - 5 and 2
+     - +0.071
+
+The trials did not run the antenna, DRC, LVS or routing checks, and the
+step that buffers the remaining nets was not routed on route_4.

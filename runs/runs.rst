@@ -161,5 +161,25 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 65,578
      - 1.00
      - :doc:`route_4`
+   * - eco_1
+     - ECO trial 1 on route_4, one pass
+     - +0.07
+     - 0
+     - -0.094
+     - 0
+     - 0 router, 0 antenna; four trunk nets cut
+     - 65,578
+     - 1.00
+     - :doc:`eco_1`
+   * - eco_1
+     - ECO trial 2 on route_4, two passes
+     - +0.140
+     - 0
+     - +0.071
+     - 0
+     - 0 router, 0 antenna
+     - 65,578
+     - 1.00
+     - :doc:`eco_1`
 
 .. [1] before the scan swap
