@@ -23,7 +23,7 @@ FINAL = $(FLOW_DIR)/11_eco
 ROUTED_VIEWS = $(FLOW_DIR)/routed
 ECO_VIEWS = $(FLOW_DIR)/eco_views
 
-.PHONY: gds eco views picture backend-checks review-timing \
+.PHONY: gds eco views picture backend-checks review-timing compare-models \
 	check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x
 
 gds: $(FINAL).gds
@@ -125,6 +125,15 @@ $(REPORTS)/review_timing_%.txt: $(FINAL).odb $(VIEWS)/$(TOP)_%.spef flow/review_
 	INPUT=$< CORNER=$* VIEWS=$(VIEWS) $(OPENROAD_RUN) flow/review_timing.tcl > $(LOGS)/review_timing_$*.log 2>&1 || \
 	  { tail -5 $(LOGS)/review_timing_$*.log; exit 1; }
 	grep -A30 '^review paths' $(LOGS)/review_timing_$*.log > $@
+
+# timing models against the block's own timing at one input, output and register path of each
+# interface, one corner a session
+compare-models: $(foreach corner,slow fast,$(REPORTS)/compare_func_$(corner).txt)
+
+$(REPORTS)/compare_func_%.txt: $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef $(FINAL).v scripts/compare_timing_model.tcl $(SDC)
+	@mkdir -p $(REPORTS)
+	CORNER=$* MODE=func VIEWS=$(VIEWS) NETLIST=$(FINAL).v WORK=$(FLOW_DIR)/compare \
+	  sta -no_splash -exit scripts/compare_timing_model.tcl > $@
 
 # the project's own checks on the finished block
 backend-checks: check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x
