@@ -157,9 +157,10 @@ signoff: $(FINAL).gds review-timing picture
 
 .PHONY: signoff
 
-# release: the full sign-off under the command's release bars, from an empty build folder, with
-# the figures recorded in runs/signoff.csv
+# release: the full sign-off under the command's release bars, from an empty build folder
+# The release bars compare the figures with runs/signoff.csv, which a run of its own records
+# (make signoff SIGNOFF_FLAGS="-j 8 -D flow=build/flow --record").
 release:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="-j 8 -D flow=$(FLOW_DIR) --release --record"
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="-j 8 -D flow=$(FLOW_DIR) --release"
 
 .PHONY: release

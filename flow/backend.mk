@@ -17,11 +17,13 @@ KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 VIEW_CORNERS = slow typ fast
 CHECK_MODES = func shift
 
-# the signed-off database is the second ECO pass's, on the routed and filled block
+# the signed-off database is the clock ECO's, after two repair passes on the routed and filled block
 FIRST_ECO = $(FLOW_DIR)/10_eco
-FINAL = $(FLOW_DIR)/11_eco
+SECOND_ECO = $(FLOW_DIR)/11_eco
+FINAL = $(FLOW_DIR)/12_eco
 ROUTED_VIEWS = $(FLOW_DIR)/routed
 ECO_VIEWS = $(FLOW_DIR)/eco_views
+CLOCK_ECO_VIEWS = $(FLOW_DIR)/clock_eco_views
 
 .PHONY: gds eco views picture backend-checks review-timing compare-models \
 	check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x
@@ -52,10 +54,21 @@ $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(corner).spef) &: $(FIRST_
 	INPUT=$< VIEWS=$(ECO_VIEWS) $(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/extract_eco.log 2>&1 || \
 	  { tail -5 $(LOGS)/extract_eco.log; exit 1; }
 
-$(FINAL).odb $(FINAL).def $(FINAL).v &: $(FIRST_ECO).odb flow/eco.tcl flow/wires.tcl \
+$(SECOND_ECO).odb $(SECOND_ECO).def $(SECOND_ECO).v &: $(FIRST_ECO).odb flow/eco.tcl flow/wires.tcl \
 	$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(corner).spef)
-	INPUT=$< OUTPUT=$(FINAL).odb VIEWS=$(ECO_VIEWS) $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/11_eco.log 2>&1 || \
+	INPUT=$< OUTPUT=$(SECOND_ECO).odb VIEWS=$(ECO_VIEWS) $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/11_eco.log 2>&1 || \
 	  { tail -5 $(LOGS)/11_eco.log; exit 1; }
+
+# clock ECO: the core clock's late gated branches made earlier on the extracted layout
+$(foreach corner,$(VIEW_CORNERS),$(CLOCK_ECO_VIEWS)/$(TOP)_$(corner).spef) &: $(SECOND_ECO).odb flow/extract.tcl
+	@mkdir -p $(CLOCK_ECO_VIEWS) $(LOGS)
+	INPUT=$< VIEWS=$(CLOCK_ECO_VIEWS) $(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/extract_clock_eco.log 2>&1 || \
+	  { tail -5 $(LOGS)/extract_clock_eco.log; exit 1; }
+
+$(FINAL).odb $(FINAL).def $(FINAL).v &: $(SECOND_ECO).odb flow/eco_clock.tcl flow/wires.tcl \
+	$(foreach corner,$(VIEW_CORNERS),$(CLOCK_ECO_VIEWS)/$(TOP)_$(corner).spef)
+	INPUT=$< OUTPUT=$(FINAL).odb VIEWS=$(CLOCK_ECO_VIEWS) $(OPENROAD_RUN) flow/eco_clock.tcl > $(LOGS)/12_eco.log 2>&1 || \
+	  { tail -5 $(LOGS)/12_eco.log; exit 1; }
 
 $(FINAL).gds: $(FINAL).def flow/stream_gds.py
 	@mkdir -p $(LOGS)

@@ -11,8 +11,8 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/1_synth.v"
-odb = "$flow/11_eco.odb"
-gds = "$flow/11_eco.gds"
+odb = "$flow/12_eco.odb"
+gds = "$flow/12_eco.gds"
 
 # a release of over 10,000 cells leaves DRC's extra rule sets out, and working runs do the same
 # because two of the sets (front end, latch-up) had not ended after 150 minutes on this die
@@ -99,6 +99,6 @@ says = "names the withdrawn macro RM_IHPSG13_2P_1024x32_c2_bm_bist"
 [[fault]]
 name = "broken_scan_chain"
 build = "python3 tests/faults/break_scan_chain.py"
-command = "scripts/scan_shift.sh build/flow/11_eco.v build/flow/chains.txt build/fault_scan_shift"
+command = "scripts/scan_shift.sh build/flow/12_eco.v build/flow/chains.txt build/fault_scan_shift"
 says = "FAIL: chain 3"
-needs = ["build/flow/11_eco.v", "build/flow/chains.txt"]
+needs = ["build/flow/12_eco.v", "build/flow/chains.txt"]

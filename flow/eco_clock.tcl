@@ -1,0 +1,125 @@
+set corners {slow fast}
+source flow/load.tcl
+read_db $::env(INPUT)
+source $::env(TECH_DIR)/rc.tcl
+set_dont_use [get_lib_cells $dont_use]
+set_dont_use [get_lib_cells sg13g2_buf_1]
+set block [ord::get_db_block]
+file mkdir $::env(REPORTS)
+set clock_tree_built 1
+source $::env(SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+foreach corner $corners {
+  read_spef -corner $corner $::env(VIEWS)/$::env(TOP)_$corner.spef
+}
+source flow/wires.tcl
+set cells [cell_snapshot $block]
+set connections [connection_snapshot $block]
+
+# late branches of the core clock
+# The tree balanced the gated branches to an estimate of 2.35 ns, and in route_5 the routed
+# branches of four capture-read clock gates came out at 2.73 to 2.77 ns against the 2.7 ns
+# insertion limit. Each branch with a register later than 2.68 ns at the slow corner has the delay
+# cell of its balancing chain swapped for a buffer, which takes about 0.14 ns off that branch.
+set late_limit 2.68
+set delay_cells {}
+foreach pin [all_registers -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk_core"} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival <= $late_limit} {
+    continue
+  }
+  set load $pin
+  for {set stage 0} {$stage < 12} {incr stage} {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match *_delay_buffer_* [get_full_name $cell]] && [string match sg13g2_dlygate* [get_property $cell ref_name]]} {
+      dict set delay_cells [get_full_name $cell] $arrival
+      break
+    }
+    set load [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+  }
+}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+foreach name [dict keys $delay_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 70 "no delay cell $name in the database"
+  }
+  $inst swapMaster $buffer_master
+}
+utl::info FLW 71 "[dict size $delay_cells] delay cells of late clk_core branches swapped for sg13g2_buf_2: [dict keys $delay_cells]"
+
+# timing on the earlier branches
+# The swapped cells keep their extracted wires, so repair reads routed parasitics on them.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+set changed [legalize_changed $block $cells]
+utl::info FLW 60 "$changed cells added or resized"
+drop_changed_wires $block $cells $connections
+set rerouted [unrouted_nets $block]
+utl::info FLW 63 "[llength $rerouted] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco_clock.rpt
+if {[file exists $::env(REPORTS)/congestion_eco_clock.rpt] && [file size $::env(REPORTS)/congestion_eco_clock.rpt] > 0} {
+  utl::error FLW 61 "the ECO's global route overflows, see $::env(REPORTS)/congestion_eco_clock.rpt"
+}
+
+# detailed route of the changed nets and the trunks
+lappend rerouted {*}[drop_rule_wires $block]
+set drc_report $::env(REPORTS)/route_drc_eco_clock.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
+
+# antennas: diodes on the routed nets, legalized alone
+for {set round 1} {$round <= 3} {incr round} {
+  if {[check_antennas] == 0} {
+    break
+  }
+  set cells [cell_snapshot $block]
+  set connections [connection_snapshot $block]
+  repair_antennas sg13g2_antennanp -iterations 1
+  legalize_changed $block $cells
+  drop_changed_wires $block $cells $connections
+  drop_rule_wires $block
+  set again [unrouted_nets $block]
+  utl::info FLW 64 "antenna round $round: [llength $again] nets to route again"
+  lappend rerouted {*}$again
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
+}
+set antennas [check_antennas]
+set markers 0
+if {[file exists $drc_report] && [file size $drc_report] > 0} {
+  set report [open $drc_report]
+  set markers [expr {max(1, [regexp -all -nocase -line {violation type} [read $report]])}]
+  close $report
+}
+set rerouted [lsort -unique $rerouted]
+set listing [open $::env(REPORTS)/[file rootname [file tail $::env(OUTPUT)]]_rerouted.txt w]
+puts $listing [join $rerouted \n]
+close $listing
+utl::info FLW 65 "[llength $rerouted] nets routed again in all"
+
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def
+write_verilog -remove_cells $fill_cells [file rootname $::env(OUTPUT)].v
+if {$antennas > 0 || $markers > 0} {
+  utl::error FLW 62 "the ECO left $markers routing markers and $antennas antenna violations"
+}
