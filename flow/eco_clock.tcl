@@ -62,6 +62,25 @@ foreach name [dict keys $delay_cells] {
 }
 utl::info FLW 71 "[dict size $delay_cells] delay cells of late clk_core branches swapped for sg13g2_buf_2: [dict keys $delay_cells]"
 
+# clock pins with a slow edge
+# Sign-off holds every clock pin to 150 ps at the typical corner, and route_5 left one register on
+# a tree net 600 um from its driver at 189 ps. A clock pin over 0.22 ns at the slow corner, about
+# 140 ps at typical, gets a buffer beside it that drives that pin alone.
+set slew_limit 0.22
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]] == 0 || [get_property $pin slew_max] <= $slew_limit} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -load_pins [list $pin] \
+    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+    -buffer_name clock_pin_buffer -net_name clock_pin
+  lappend slow_pins [get_full_name $pin]
+}
+utl::info FLW 72 "[llength $slow_pins] clock pins over $slew_limit ns at the slow corner buffered: $slow_pins"
+
 # timing on the earlier branches
 # The swapped cells keep their extracted wires, so repair reads routed parasitics on them.
 remove_fillers
