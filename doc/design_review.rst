@@ -43,7 +43,7 @@ checks as in :doc:`spec_model`. Path figures come from
      - A tap update with products and add in one stage needs about 9.8 ns against 8.51 ns.
      - medium
      - The update takes two stages, and slicer and error share one cycle.
-     - routed slack at the slow corner, run ``route_4``: +0.264 ns into the update products and +2.974 ns into the taps; the loop assertion
+     - routed slack at the slow corner, run ``route_5``: +0.331 ns into the update products and +2.401 ns into the taps; the loop assertion
    * - R6
      - 41 multipliers put the count past 33,000 before any control.
      - medium
@@ -53,7 +53,7 @@ checks as in :doc:`spec_model`. Path figures come from
      - The lag of ``clk_axi`` behind ``clk_core`` comes straight off every hold check between the two clocks.
      - medium
      - The lag window is source latency in the constraints, and both trees are built to the same insertion.
-     - hold between the two clocks with the 0.19 to 0.40 ns lag of ``clk_axi`` as source latency, run ``route_4``: ``clk_core`` to ``clk_axi`` +0.729 ns slow and +0.058 ns fast, ``clk_axi`` to ``clk_core`` +0.561 ns slow and +0.224 ns fast
+     - hold between the two clocks with the 0.19 to 0.40 ns lag of ``clk_axi`` as source latency, run ``route_5``: ``clk_core`` to ``clk_axi`` +0.817 ns slow and +0.053 ns fast, ``clk_axi`` to ``clk_core`` +0.430 ns slow and +0.169 ns fast
    * - R8
      - A re-arm or a reset of the sample domain alone can report a complete record that was never written.
      - medium
@@ -68,7 +68,7 @@ checks as in :doc:`spec_model`. Path figures come from
      - ``irq`` launched from a ``clk_core`` flop has 0.91 ns to its port before uncertainty.
      - low
      - Every AXI4-Lite and ``irq`` port path starts or ends at a ``clk_axi`` flop.
-     - port timing in ``func``, run ``route_4``: AXI inputs +5.542 ns setup (slow) and +0.072 ns hold (fast), AXI outputs and ``irq`` +7.208 ns setup (slow) and +0.170 ns hold (fast)
+     - port timing in ``func``, run ``route_5``: AXI inputs +5.267 ns setup (slow) and +0.011 ns hold (fast, sign-off ``slack``), AXI outputs and ``irq`` +7.078 ns setup (slow) and +0.179 ns hold (fast)
    * - R11
      - A one-cycle event between ``clk_core`` and ``clk_axi`` is lost or seen twice.
      - low
