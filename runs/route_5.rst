@@ -79,4 +79,98 @@ changed::
 
    [INFO FLW-0071] 7 delay cells of late clk_core branches swapped for sg13g2_buf_2
 
-RESULTS
+A sign-off run on ``11_eco`` (``build/signoff/rel11``) also failed the
+command's ``clocks`` check on one pin, ``u_capture_read.bank_read[3]_reg/CLK``
+at 188.6 ps against 150 ps at the typical corner. That register hangs on a
+tree net whose driver lies 600 um away. The clock ECO therefore also puts an
+``sg13g2_buf_4`` beside every register clock pin over 0.22 ns at the slow
+corner, about 140 ps at typical::
+
+   [INFO FLW-0071] 7 delay cells of late clk_core branches swapped for sg13g2_buf_2
+   [INFO FLW-0072] 1 clock pins over 0.22 ns at the slow corner buffered: {u_capture_read.bank_read[3]_reg/CLK}
+   [INFO FLW-0060] 9 cells added or resized
+   [INFO FLW-0065] 27 nets routed again in all
+
+The first ECO pass routed 299 nets again, the second 41 and the clock ECO
+27, each in about 15 to 20 minutes, against about 40 minutes a pass when
+``route_4``'s ECO routed the whole block.
+
+Own checks and sign-off
+-----------------------
+
+::
+
+   func slow: pass: clk_core skew 0.539 ns, limit 0.600
+   func slow: pass: clk_core insertion 2.678 ns, limit 2.700
+   pass: starting utilization 51.9%, target 52% within 1 point (final 59.2%)
+   pass: every chain flushed over 2456 cycles
+   pass: no control output unknown from reset on
+   pass: no TopMetal2 shape and no TM2.bR pair
+   RM_IHPSG13_2P_1024x32_c2_bm_bist is absent from 22 files
+   PASS  electrical   19 of 19 items passed, 309 s
+   PASS  slack        39 of 39 items passed, 313 s
+   PASS  clocks       22 of 22 items passed, 563 s
+   PASS  drc          3 of 3 items passed, 1694 s
+   PASS  rtl          7 of 7 items passed, 2217 s
+   PASS  faults       2 of 2 items passed, 184 s
+   figures: bench_pass_cycles=16428 synth_cells=64537 die_area_um2=4.2695e+06 core_area_um2=4.1753e+06 cell_area_um2=1.1858e+06 wire_length_um=3.7993e+06 power_mw=57.596 period_ns=8.51 setup_slack_ns=0.21326 hold_slack_ns=0.010895 timed_endpoints=40650 exceptions=10 excepted_endpoints=9740 max_delays_ns=8.51
+   SIGNOFF PASS qam_analyzer: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+   own checks exit 0, signoff exit 0
+
+``lock`` was not applicable because the clone had no locked limits beside
+it. The limits file in the clone equals the locked one. The ``rtl``
+comparison, which failed on 20 registers in ``route_4``, passes with no
+``[[retimed]]`` entry.
+
+.. list-table:: route_4 against route_5
+   :header-rows: 1
+
+   * - figure
+     - route_4
+     - route_5
+   * - sign-off verdict
+     - ``SIGNOFF OPEN`` (electrical, rtl)
+     - ``SIGNOFF PASS``
+   * - worst setup, worst hold (ns)
+     - +0.162, +0.063
+     - +0.213, +0.011
+   * - slew and load pins over their limits
+     - 4 and 4
+     - none
+   * - differing registers in the RTL comparison
+     - 20
+     - none
+   * - ``clk_core`` insertion and skew, slow (ns)
+     - 2.605, 0.538
+     - 2.678, 0.539
+   * - fast hold ``clk_core`` to ``clk_axi`` (ns, review R7)
+     - +0.058
+     - +0.053
+   * - LMS update products and taps, slow setup (ns, review R5)
+     - +0.264, +2.974
+     - +0.331, +2.401
+   * - AXI inputs setup (slow) and hold (fast) (ns, review R10)
+     - +5.542, +0.072
+     - +5.267, +0.011
+   * - AXI outputs and ``irq`` setup (slow) and hold (fast) (ns, review R10)
+     - +7.208, +0.170
+     - +7.078, +0.179
+   * - nets routed again by the ECO
+     - every net, twice
+     - 299, 41 and 27
+   * - power at the workload, typical (mW)
+     - 57.4
+     - 57.6
+   * - static IR drop, VDD
+     - 0.45%
+     - 0.47%
+
+Not run or not settled
+----------------------
+
+DRC ran without the kit's extra rule sets and density rules. The review
+script reads the AXI input hold at the fast corner as -0.019 ns where the
+sign-off reads +0.011 ns, and the cause was not traced. The tree step's
+estimate of 2.35 ns came out 0.42 ns short of the routed tree, and the tree
+step was not changed. The run was not made under the release bars, and the
+release from an empty build folder is still to come.

@@ -181,5 +181,55 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 65,578
      - 1.00
      - :doc:`eco_1`
+   * - route_5
+     - placement
+     - +0.030
+     - 0
+     - -0.645
+     - n/a
+     - n/a
+     - 64,546
+     - 1.00
+     - :doc:`route_5`
+   * - route_5
+     - global route
+     - -0.19
+     - -0.98
+     - +0.03
+     - 0
+     - n/a
+     - 64,546
+     - 1.00
+     - :doc:`route_5`
+   * - route_5
+     - detailed route, extracted
+     - -0.33
+     - -1.64
+     - -0.07
+     - 0
+     - 0 router, 0 antenna
+     - 64,546
+     - 1.00
+     - :doc:`route_5`
+   * - route_5
+     - second ECO pass, own checks
+     - met
+     - 0
+     - met
+     - 0
+     - 0 router, 0 antenna; clock insertion 2.772 ns over 2.7
+     - 64,546
+     - 1.00
+     - :doc:`route_5`
+   * - route_5
+     - clock ECO, full sign-off
+     - +0.213
+     - 0
+     - +0.011
+     - 0
+     - 0 router, 0 antenna, DRC passes without the extra rule sets
+     - 64,546
+     - 1.00
+     - :doc:`route_5`
 
 .. [1] before the scan swap
