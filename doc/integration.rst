@@ -10,17 +10,18 @@ supply, clock, constrain and test the block. Ports, registers and the
 behaviour at the ports are specified in :doc:`interface`, and the design in
 :doc:`specification`.
 
-The block is not signed off. Every figure below comes from run ``route_4``
-(the second ECO pass's database ``build/flow4/11_eco.odb``, recorded in
-``runs/route_4.rst``), and each table names the command that made it. The
-layout will be run again for closure, and its figures will replace these table
-by table.
+Every figure below comes from run ``route_5``, the closure run, on the clock
+ECO's database ``build/flow/12_eco.odb`` with its netlist ``12_eco.v``
+(recorded in ``runs/route_5.rst``), and each table names the command that made
+it. The run's full sign-off (``make signoff``, with the sign-off command's
+``--record``) ended ``SIGNOFF PASS``, so the block is signed off on that
+database.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/flow/views`` from the final
-database, that of the second ECO pass.
+database, that of the clock ECO (``12_eco``).
 
 .. list-table:: Views
    :header-rows: 1
@@ -53,7 +54,7 @@ the down-converter, the stream faces the trace memory, and the clock, reset,
 scan and AXI4-Lite pins face south. The core, macros included, starts at
 least 10 um inside the outline, so the block needs no halo beyond it.
 
-.. list-table:: Pin sides, ``route_4`` (``flow/pin_order.tcl``)
+.. list-table:: Pin sides, ``route_5`` (``flow/pin_order.tcl``)
    :header-rows: 1
 
    * - Edge
@@ -139,7 +140,7 @@ array supplies run from VDD inside the block. The supply pins are the
 TopMetal1 straps that ``flow/power.tcl`` draws, upright and the full height of
 the block, alternating VSS and VDD.
 
-.. list-table:: Supply pins, ``route_4`` abstract
+.. list-table:: Supply pins, ``route_5`` abstract
    :header-rows: 1
 
    * - Net
@@ -164,23 +165,23 @@ supply over its whole length, so the drop along a strap between the chip's
 crossings counts against the chip's share below. That drop is small. If the
 chip joined each strap only at the block's north and south edges, it would come
 to about 1.6 mV (0.13%) at mid-height, by estimate, with 33 straps sharing the
-47.8 mA evenly and TopMetal1 at 0.021 ohm per square as the sign-off IR check
+48.0 mA evenly and TopMetal1 at 0.021 ohm per square as the sign-off IR check
 takes it.
 
-.. list-table:: Power at the sustained workload, ``route_4`` (``signoff run``, check ``power``)
+.. list-table:: Power at the sustained workload, ``route_5`` (``signoff run``, check ``power``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - total
-     - 57.39 mW (47.8 mA at 1.20 V)
+     - 57.60 mW (48.0 mA at 1.20 V)
    * - internal, switching, leakage
-     - 37.24 mW, 20.13 mW, 0.018 mW
+     - 37.50 mW, 20.07 mW, 0.019 mW
    * - clock network, registers, logic, SRAMs
-     - 16.03 mW, 24.55 mW, 16.48 mW, 0.33 mW
+     - 16.37 mW, 24.24 mW, 16.66 mW, 0.32 mW
 
 The figure is for bench run ``test=workload`` (four passes at one symbol per
-eight cycles, 693 us simulated), in ``func`` at the typical corner (1.20 V,
+eight cycles, 693.7 us simulated), in ``func`` at the typical corner (1.20 V,
 25 C), on the routed netlist and its parasitics. The activity comes from a
 simulation without cell delays, so glitch power is left out. Power at the slow
 and fast corners was not measured.
@@ -189,7 +190,7 @@ The specification limits the static IR drop to 3% per rail over the whole
 supply path. Drops in the block and in the chip's grid add, so the chip's grid, from
 its supply to the block's straps, may add at most 3% less the block's own drop.
 
-.. list-table:: Static IR drop, ``route_4`` (``signoff run``, check ``ir``, at 1.20 V with the workload's power)
+.. list-table:: Static IR drop, ``route_5`` (``signoff run``, check ``ir``, at 1.20 V with the workload's power)
    :header-rows: 1
 
    * - Rail
@@ -197,13 +198,13 @@ its supply to the block's straps, may add at most 3% less the block's own drop.
      - Worst place
      - Left to the chip's grid
    * - VDD
-     - 0.45% (5.44 mV)
-     - ``ANTENNA_43`` at (2,474.64, 1,043.28)
-     - 2.55% (30.6 mV)
+     - 0.47% (5.68 mV)
+     - a NAND gate, ``_083662_``, at (2,498.73, 1,043.56)
+     - 2.53% (30.3 mV)
    * - VSS
-     - 0.06% (0.69 mV)
-     - a clock buffer at (2,079.80, 911.28)
-     - 2.94% (35.3 mV)
+     - 0.07% (0.87 mV)
+     - a clock buffer at (2,080.76, 978.72)
+     - 2.93% (35.1 mV)
 
 Dynamic IR drop and electromigration of the chip's connection were not
 checked.
@@ -221,9 +222,9 @@ between 0.19 ns and 0.40 ns after the ``clk_core`` rising edge it belongs to,
 at every corner. The constraints (``constraints/qam_analyzer.sdc``) hold this
 window as source latency of ``clk_axi``, and the block's paths between the two
 clocks are timed as synchronous paths over it. The margins left at the fast
-corner are 0.058 ns of hold from ``clk_core`` to ``clk_axi``, which a later
-``clk_axi`` takes from, and 0.224 ns of hold from ``clk_axi`` to ``clk_core``,
-which an earlier one takes from (``make review-timing``, ``route_4``). The
+corner are 0.053 ns of hold from ``clk_core`` to ``clk_axi``, which a later
+``clk_axi`` takes from, and 0.169 ns of hold from ``clk_axi`` to ``clk_core``,
+which an earlier one takes from (``make review-timing``, ``route_5``). The
 chip must therefore hold the divider's lag inside the window. ``clk_sample``
 is asynchronous to both.
 
@@ -231,7 +232,7 @@ The chip balances its own clock tree to the block's. The timing model carries
 each tree's insertion delay from the port, without the source latency of
 ``clk_axi`` and without derating, as its minimum and maximum clock tree path.
 
-.. list-table:: Insertion delay in the timing models, rising edge, ``route_4`` (``make views``), ns
+.. list-table:: Insertion delay in the timing models, rising edge, ``route_5`` (``make views``), ns
    :header-rows: 1
 
    * - Clock
@@ -242,39 +243,41 @@ each tree's insertion delay from the port, without the source latency of
      - Fast min
      - Fast max
    * - ``clk_core``
-     - 1.929
-     - 2.481
-     - 1.254
-     - 1.580
-     - 0.867
-     - 1.071
-   * - ``clk_axi``
-     - 2.207
-     - 2.478
-     - 1.367
-     - 1.538
+     - 2.003
+     - 2.551
+     - 1.303
+     - 1.635
      - 0.904
-     - 1.018
+     - 1.158
+   * - ``clk_axi``
+     - 2.320
+     - 2.763
+     - 1.451
+     - 1.710
+     - 0.970
+     - 1.120
    * - ``clk_sample``
-     - 1.341
-     - 1.649
-     - 0.887
-     - 1.084
-     - 0.615
-     - 0.766
+     - 1.327
+     - 1.581
+     - 0.863
+     - 1.041
+     - 0.598
+     - 0.742
 
-With the 5% late derate, the latest ``clk_core`` sink sits at 2.605 ns at the
-slow corner against the specification's 2.7 ns, and the skew within the
-domains is 0.538 ns for ``clk_core``, 0.252 ns for ``clk_axi`` and 0.297 ns for
-``clk_sample`` (``make backend-checks``, check ``check-clock-tree``,
-``route_4``).
+With the 5% late derate, the latest ``clk_core`` sink sits at 2.678 ns at the
+slow corner, 0.022 ns inside the specification's 2.7 ns, and the skew within
+the domains is 0.539 ns for ``clk_core``, 0.419 ns for ``clk_axi`` and
+0.246 ns for ``clk_sample``. At the typical and fast corners the latest
+``clk_core`` sink sits at 1.717 ns and 1.215 ns, with a skew of 0.314 ns and
+0.236 ns. The check gives the same figures in ``shift`` as in ``func``
+(``make backend-checks``, check ``check-clock-tree``, ``route_5``).
 
 The port budgets below count from the mean clock arrival at the block's
 registers, midway between early and late, with the derates and, for
 ``clk_axi``, its source latency. The registers at the ports lie close to that
 mean.
 
-.. list-table:: Mean clock arrival and port registers, ``route_4`` (``signoff run``, check ``clocks``), ns
+.. list-table:: Mean clock arrival and port registers, ``route_5`` (``signoff run``, check ``clocks``), ns
    :header-rows: 1
 
    * - Clock
@@ -283,20 +286,20 @@ mean.
      - Mean fast
      - Farthest port register from the mean, slow
    * - ``clk_core``
-     - 2.181
-     - 1.405
-     - 0.962
-     - 0.123
+     - 2.318
+     - 1.494
+     - 1.026
+     - 0.126
    * - ``clk_axi``
-     - 2.640
-     - 1.755
-     - 1.264
-     - 0.111
+     - 2.759
+     - 1.836
+     - 1.322
+     - 0.280
    * - ``clk_sample``
-     - 1.423
-     - 0.942
-     - 0.665
-     - 0.069
+     - 1.375
+     - 0.911
+     - 0.644
+     - 0.044
 
 Resets
 ------
@@ -396,13 +399,20 @@ must need no more hold than its own path from the port supplies. The
 ``scan_mode`` and ``scan_en`` ports are constant in both modes and have no
 budget.
 
+At the AXI4-Lite inputs the review script finds -0.019 ns of hold at the fast
+corner, from ``s_axil_awaddr[3]`` to
+``u_axil_registers.coefficient_index[1]_reg`` (``make review-timing``,
+``route_5``). The sign-off's hold check gives +0.011 ns on the same path
+(``signoff run``, check ``slack``, ``route_5``). The sign-off's figure stands,
+and the cause of the difference was not traced.
+
 Scan and memory test
 --------------------
 
 Every flop of the block is a scan flop on one of eight chains, stitched by
 location after placement (``flow/scan_stitch.tcl``). No chain changes clock.
 
-.. list-table:: Scan chains, ``route_4`` (``build/flow4/chains.txt``)
+.. list-table:: Scan chains, ``route_5`` (``build/flow/chains.txt``)
    :header-rows: 1
 
    * - Chain
@@ -412,21 +422,21 @@ location after placement (``flow/scan_stitch.tcl``). No chain changes clock.
    * - 0 to 5
      - ``clk_core``
      - ``scan_in[0:5]``, ``scan_out[0:5]``
-     - 1,197 each
+     - 1,196 for chains 2 and 5, 1,195 for the others
    * - 6
      - ``clk_axi``
      - ``scan_in[6]``, ``scan_out[6]``
-     - 428
+     - 427
    * - 7
      - ``clk_sample``
      - ``scan_in[7]``, ``scan_out[7]``
      - 93
 
-The chains hold all 7,703 registers. While shifting, ``scan_mode`` and
-``scan_en`` are held at 1 and every clock runs at 40 ns (25 MHz), so the
-longest chain loads in 1,197 cycles (47.9 us). ``scan_en`` selects the scan
-input of every flop and enables every clock gate. ``scan_mode`` bypasses the
-reset synchronizers. A scan shift simulation of the ``route_4`` netlist flushed
+The chains hold all 7,692 registers of the netlist. While shifting,
+``scan_mode`` and ``scan_en`` are held at 1 and every clock runs at 40 ns
+(25 MHz), so the longest chain loads in 1,196 cycles (47.8 us). ``scan_en``
+selects the scan input of every flop and enables every clock gate. ``scan_mode`` bypasses the
+reset synchronizers. A scan shift simulation of the ``route_5`` netlist flushed
 every chain (``make backend-checks``, check ``check-scan-shift``).
 
 The constraints have a functional and a shift mode only. Capture with
@@ -460,24 +470,24 @@ What the chip owns
 The block's GDS has no metal fill. The chip fills the block's area on every
 layer to the kit's density rules, and the block's density was not checked.
 Fill adds capacitance that the block's parasitics do not hold, while the
-block's worst setup slack is 0.162 ns at the slow corner and its worst hold
-slack 0.063 ns at the fast corner (``signoff run``, check ``slack``,
-``route_4``). The chip must therefore time the block again, flat with its
-netlist, after fill.
+block's worst setup slack is 0.213 ns at the slow corner (``signoff run``,
+check ``slack``, ``route_5``), and its worst hold slack is that of the
+AXI4-Lite input under Port budgets. The chip must therefore time the block
+again, flat with its netlist, after fill.
 
 TopMetal2 over the block belongs to the chip, and the block's GDS has no
 TopMetal2 shape (``make backend-checks``, check ``check-topmetal2``,
-``route_4``). Every TopMetal2 line that the chip draws over the block, power
+``route_5``). Every TopMetal2 line that the chip draws over the block, power
 straps and rings included, must keep the kit's TM2.bR rule. Two TopMetal2 lines
 of which one is wider than 5 um, and which run side by side for more than
 50 um, need 5 um between them. The block's runs did not check this rule,
 since the block has no TopMetal2.
 
-DRC of ``route_4`` ran the kit's main deck without its extra rule sets and
-without the density rules, as a release of over 10,000 cells does, and found
-no marker. On ``route_3`` the extra sets 1, 2, 3 and 5 found no marker, and
-sets 0 (wells, active, gate and fill rules) and 4 (latch-up) were stopped after
-more than 150 minutes. The chip's full DRC is thus the first to run sets 0 and
+DRC of ``route_5`` ran the kit's main deck (590 rules) without its extra rule
+sets and without the density rules, as a release of over 10,000 cells does,
+and found no marker. On ``route_3`` the extra sets 1, 2, 3 and 5 found no
+marker, and sets 0 (wells, active, gate and fill rules) and 4 (latch-up) were
+stopped after more than 150 minutes. The chip's full DRC is thus the first to run sets 0 and
 4 and the density rules over the block. The SRAM macros are the kit's, and DRC
 and LVS treat them as black boxes.
 
@@ -498,7 +508,7 @@ the source latency of ``clk_axi``, because the chip gives both again. The compar
 SDC's derates and its model without, at one input, one output and the register
 behind one port of each interface.
 
-.. list-table:: Model against block in ``func``, ``route_4`` (``scripts/compare_timing_model.tcl``), ns
+.. list-table:: Model against block in ``func``, ``route_5`` (``scripts/compare_timing_model.tcl``), ns
    :header-rows: 1
 
    * - Port
@@ -509,128 +519,129 @@ behind one port of each interface.
      - Fast, block
      - Fast, model
      - Fast, difference
-   * - ``s_axil_awaddr[1]``
+   * - ``s_axil_wstrb[2]``
      - setup
-     - 0.675
-     - 0.426
-     - -0.250
-     - 0.240
-     - 0.137
-     - -0.104
-   * - ``s_axil_awaddr[1]``
+     - 0.821
+     - 0.534
+     - -0.287
+     - 0.358
+     - 0.238
+     - -0.120
+   * - ``s_axil_wstrb[2]``
      - hold
-     - 0.091
-     - -0.123
-     - -0.214
-     - 0.066
-     - -0.020
-     - -0.086
-   * - ``s_axil_rdata[0]``
+     - -0.096
+     - -0.363
+     - -0.267
+     - -0.037
+     - -0.143
+     - -0.107
+   * - ``s_axil_wready``
      - clock to output
-     - 3.973
-     - 3.899
-     - -0.074
-     - 1.619
-     - 1.591
+     - 4.232
+     - 4.145
+     - -0.087
+     - 1.731
+     - 1.698
+     - -0.033
+   * - ``s_axil_wready``
+     - minimum clock to output
+     - 3.770
+     - 4.126
+     - +0.357
+     - 1.530
+     - 1.688
+     - +0.158
+   * - ``irq``
+     - clock to output
+     - 3.822
+     - 3.745
+     - -0.077
+     - 1.587
+     - 1.559
      - -0.028
-   * - ``s_axil_rdata[0]``
-     - minimum clock to output
-     - 3.544
-     - 3.886
-     - +0.342
-     - 1.432
-     - 1.583
-     - +0.151
-   * - ``irq``
-     - clock to output
-     - 3.669
-     - 3.600
-     - -0.070
-     - 1.504
-     - 1.480
-     - -0.023
    * - ``irq``
      - minimum clock to output
-     - 3.272
-     - 3.598
-     - +0.327
-     - 1.337
-     - 1.477
-     - +0.140
-   * - ``smp_valid``
+     - 3.396
+     - 3.737
+     - +0.341
+     - 1.407
+     - 1.556
+     - +0.149
+   * - ``smp_valid`` (slow), ``smp_q[0]`` (fast)
      - setup
-     - 0.563
-     - 0.430
-     - -0.133
-     - 0.048
-     - -0.010
+     - 0.123
+     - 0.003
+     - -0.120
+     - -0.074
+     - -0.131
      - -0.057
-   * - ``smp_valid``
+   * - ``smp_valid`` (slow), ``smp_q[0]`` (fast)
      - hold
-     - -0.020
-     - -0.132
-     - -0.113
-     - 0.181
-     - 0.137
+     - 0.370
+     - 0.269
+     - -0.101
+     - 0.241
+     - 0.197
      - -0.045
    * - ``sym_tready``
      - setup
-     - -0.099
-     - -0.223
-     - -0.124
-     - -0.201
-     - -0.256
-     - -0.055
+     - 0.209
+     - 0.065
+     - -0.145
+     - -0.106
+     - -0.168
+     - -0.062
    * - ``sym_tready``
      - hold
-     - 1.475
-     - 1.352
-     - -0.123
-     - 0.722
-     - 0.670
-     - -0.052
-   * - ``sym_tvalid`` (slow), ``sym_tdata[4]`` (fast)
+     - 1.336
+     - 1.193
+     - -0.143
+     - 0.683
+     - 0.625
+     - -0.059
+   * - ``sym_tvalid``
      - clock to output
-     - 3.195
-     - 3.163
-     - -0.032
-     - 1.387
-     - 1.371
-     - -0.016
-   * - ``sym_tvalid`` (slow), ``sym_tdata[4]`` (fast)
+     - 3.529
+     - 3.476
+     - -0.053
+     - 1.510
+     - 1.488
+     - -0.023
+   * - ``sym_tvalid``
      - minimum clock to output
-     - 2.778
-     - 3.098
-     - +0.320
-     - 1.214
-     - 1.355
-     - +0.141
+     - 3.072
+     - 3.397
+     - +0.325
+     - 1.305
+     - 1.460
+     - +0.155
 
 Setup and hold times at the inputs read smaller in the model than in the
 block, and the minimum clock-to-output delays larger, so the model is
 optimistic on both. Where the chip times with the model, it adds the margins
 below to the paths into and out of the block, for example as extra setup and
 hold uncertainty on them. They are the largest differences of the table, at
-one sampled port per interface, and other ports were not compared.
+one sampled port per interface, and other ports were not compared. The
+``shift`` mode was not compared on ``route_5``.
 
-.. list-table:: Margins to add when timing with the model, ``route_4``, ns
+.. list-table:: Margins to add when timing with the model, ``route_5``, ns
    :header-rows: 1
 
    * - Check at the port
      - Slow
      - Fast
    * - input setup time
-     - 0.250
-     - 0.104
+     - 0.287
+     - 0.120
    * - input hold time
-     - 0.214
-     - 0.086
+     - 0.267
+     - 0.107
    * - clock-to-output delay, for the chip's setup
-     - 0.074
-     - 0.028
+     - 0.087
+     - 0.033
    * - minimum clock-to-output delay, for the chip's hold
-     - 0.342
-     - 0.151
+     - 0.357
+     - 0.158
 
 A model cannot express the checks that stay inside the block: the bound of
 8.51 ns from each reset port to its reset pins, the crossings between
@@ -640,7 +651,7 @@ own clock, which the chip should not time as a synchronous input, since
 assertion is asynchronous. The registers behind the ports keep a wide setup
 slack inside the block.
 
-.. list-table:: Setup slack of the register behind a port, ``route_4`` (``scripts/compare_timing_model.tcl``), ns
+.. list-table:: Setup slack of the register behind a port, ``route_5`` (``scripts/compare_timing_model.tcl``), ns
    :header-rows: 1
 
    * - Interface
@@ -648,21 +659,21 @@ slack inside the block.
      - Slow
      - Fast
    * - AXI4-Lite
-     - ``s_axil_rdata[0]``
-     - 15.165
-     - 16.312
+     - ``s_axil_wready``
+     - 15.142
+     - 16.281
    * - interrupt
      - ``irq``
-     - 14.855
-     - 16.197
+     - 15.534
+     - 16.435
    * - sample input
-     - ``smp_valid``
-     - 9.759
-     - 14.003
+     - ``smp_valid`` (slow), ``smp_q[0]`` (fast)
+     - 10.503
+     - 14.924
    * - symbol stream
-     - ``sym_tvalid`` (slow), ``sym_tdata[4]`` (fast)
-     - 6.444
-     - 7.473
+     - ``sym_tvalid``
+     - 6.112
+     - 7.588
 
 The block's source constraints, ``qam_analyzer.sdc``, place the port budgets
 with procedures of the sign-off command's helper (``/opt/signoff/sdc.tcl``),
@@ -683,34 +694,38 @@ Runs and estimates
      - Run or command
      - Estimate
    * - outline, pins, supply straps
-     - ``route_4`` database, ``flow/pin_order.tcl`` and ``flow/abstract.tcl``
+     - ``route_5`` database, ``flow/pin_order.tcl`` and ``flow/abstract.tcl``
      - no
    * - power
-     - ``signoff run``, ``route_4`` (``build/signoff/route_4``)
+     - ``signoff run --record``, ``route_5`` (``build/signoff/qam_analyzer``)
      - yes, typical corner only and without glitch power
    * - static IR drop
-     - ``signoff run``, ``route_4``
+     - ``signoff run --record``, ``route_5``
      - yes, with ideal supplies over the whole strap
    * - drop along a strap, supply current
      - derived here from the power and the IR check's sheet resistance
      - yes
    * - insertion delay in the models, model comparison
-     - ``make views`` and ``scripts/compare_timing_model.tcl`` on ``route_4``
+     - ``make views`` and ``scripts/compare_timing_model.tcl`` on ``route_5``, comparison in ``func`` only
      - no
    * - clock-tree check, scan shift, TopMetal2
-     - ``make backend-checks``, ``route_4``
+     - ``make backend-checks``, ``route_5``
      - no
-   * - slack, mean clock arrival
-     - ``signoff run``, ``route_4``
+   * - slack, mean clock arrival, hold at the AXI4-Lite inputs
+     - ``signoff run --record``, ``route_5``
      - no
-   * - lag margins of ``clk_axi``
-     - ``make review-timing``, ``route_4``
+   * - lag margins of ``clk_axi``, review hold at the AXI4-Lite inputs
+     - ``make review-timing``, ``route_5``
      - no
 
-The full ``signoff run`` of ``route_4`` ended ``SIGNOFF OPEN``, with the
-``electrical`` and ``rtl`` checks open and every other check passing. The
-following were not run: the kit's extra DRC rule sets and density rules on
-``route_4``, the TM2.bR rule over the block, IR drop through the chip's grid,
-dynamic IR drop, power at the slow and fast corners, timing of a capture mode
-and of ``scan_en``, the model comparison at the typical corner and at other
-ports, and the abstract in a chip floorplan.
+The full ``signoff run --record`` of ``route_5`` ended ``SIGNOFF PASS``. All
+29 checks that had something to judge passed, and ``lock``, ``frozen``,
+``rebuilt``, ``levels`` and ``record`` had nothing to judge. The release bars
+(``signoff run --release``) were not part of that run. The following were not
+run: the kit's extra DRC rule sets and density rules on ``route_5``, the
+TM2.bR rule over the block, IR drop through the chip's grid, dynamic IR drop,
+power at the slow and fast corners, timing of a capture mode and of
+``scan_en``, the model comparison in ``shift``, at the typical corner and at
+other ports, and the abstract in a chip floorplan. The cause of the
+difference in hold at ``s_axil_awaddr[3]`` between the review script and the
+sign-off was not traced.
