@@ -165,6 +165,19 @@ comparison, which failed on 20 registers in ``route_4``, passes with no
      - 0.45%
      - 0.47%
 
+Release bars
+------------
+
+``make release`` then ran the command under ``--release`` at commit
+``d966c3f`` in the same clone, on route_5's build folder, so every stage was
+up to date and only the own checks and the command ran again. The release
+bars compare the figures with ``runs/signoff.csv``, which they refuse to
+write, so route_5 had to record them first::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS qam_analyzer: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   own checks exit 0, signoff exit 0
+
 Not run or not settled
 ----------------------
 
@@ -172,5 +185,5 @@ DRC ran without the kit's extra rule sets and density rules. The review
 script reads the AXI input hold at the fast corner as -0.019 ns where the
 sign-off reads +0.011 ns, and the cause was not traced. The tree step's
 estimate of 2.35 ns came out 0.42 ns short of the routed tree, and the tree
-step was not changed. The run was not made under the release bars, and the
-release from an empty build folder is still to come.
+step was not changed. The release bars ran on route_5's built folder, not from an empty one, so
+release 1.0 from a clean checkout is still to come.

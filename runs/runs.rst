@@ -222,7 +222,7 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 1.00
      - :doc:`route_5`
    * - route_5
-     - clock ECO, full sign-off
+     - clock ECO, full sign-off and release bars
      - +0.213
      - 0
      - +0.011
