@@ -676,7 +676,7 @@ slack inside the block.
      - 7.588
 
 The block's source constraints, ``qam_analyzer.sdc``, place the port budgets
-with procedures of the sign-off command's helper (``/opt/signoff/sdc.tcl``),
+with procedures of the sign-off command's SDC library (``/opt/signoff/sdc.tcl``),
 which is not shipped. For the chip, ``flow/timing_model.tcl`` writes the
 constraints of each mode as resolved at each corner,
 ``qam_analyzer_{func,shift}_{slow,typ,fast}.sdc``. They name the register
