@@ -128,8 +128,16 @@ the block and is not named in the abstract.
      - none
      - the chip's supply grid and routes
 
-Signals reach the pins from outside the outline, on the pin's own layer. The
-block's parasitics contain only its own wires, so coupling from the chip's
+Signals reach the pins from outside the outline, on the pin's own layer. Each
+signal pin in the abstract carries the antenna areas of what its net reaches
+inside the block, summed from the kit's cell and SRAM abstracts. Inputs give
+``ANTENNAGATEAREA``, the gate area behind the pin, and outputs give
+``ANTENNADIFFAREA``, the driver's diffusion, so that the chip's router can
+judge the wire it joins to each pin. The block's own metal on the port net (``ANTENNAPARTIALMETALAREA``) is not
+given. In ``route_5`` each port net reaches its buffer or driver within 110 um
+of the pin, except ``scan_mode``, which runs about 680 um into the block and
+carries two of the block's antenna diodes, whose diffusion its pin lists. The block's
+parasitics contain only its own wires, so coupling from the chip's
 TopMetal1 and TopMetal2 wires over the block is in none of the block's figures.
 
 Power

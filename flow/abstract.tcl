@@ -53,6 +53,73 @@ proc inside {box boxes} {
   return 0
 }
 
+# antenna areas of the cells' pins
+# write_abstract_lef gives the pins no antenna figures, and without them the chip's router can't check
+# the wires that it joins to the block. Gate and diffusion areas are summed over what each port's net
+# reaches inside the block, as the cells' own abstracts give them.
+foreach file [list $cell_lef {*}$macro_lef] {
+  set stream [open $file]
+  set macro ""
+  set pin ""
+  foreach line [split [read $stream] \n] {
+    # Some lines of the kit's abstracts carry quotes that are not Tcl lists.
+    if {![regexp {^\s*(\S+)\s+(\S+)} $line -> keyword value]} {
+      continue
+    }
+    switch -- $keyword {
+      MACRO {
+        set macro $value
+      }
+      PIN {
+        set pin $value
+      }
+      ANTENNAGATEAREA -
+      ANTENNADIFFAREA {
+        set key [list $keyword $macro $pin]
+        if {![info exists antenna($key)] || $value > $antenna($key)} {
+          set antenna($key) $value
+        }
+      }
+    }
+  }
+  close $stream
+}
+
+# antenna areas of the ports
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set gate 0.0
+  set diffusion 0.0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set name [[$iterm getMTerm] getName]
+    set key [list ANTENNAGATEAREA [$master getName] $name]
+    if {[info exists antenna($key)]} {
+      set gate [expr {$gate + $antenna($key)}]
+    }
+    set key [list ANTENNADIFFAREA [$master getName] $name]
+    if {[info exists antenna($key)]} {
+      set diffusion [expr {$diffusion + $antenna($key)}]
+    }
+  }
+  if {[$bterm getIoType] eq "INPUT" && $gate == 0.0} {
+    error "input [$bterm getName] reaches no gate with an antenna area"
+  }
+  if {[$bterm getIoType] eq "OUTPUT" && $diffusion == 0.0} {
+    error "output [$bterm getName] has no driver with a diffusion area"
+  }
+  set port_antenna([$bterm getName]) {}
+  if {$gate > 0.0} {
+    lappend port_antenna([$bterm getName]) [format "    ANTENNAGATEAREA %.4f ;" $gate]
+  }
+  if {$diffusion > 0.0} {
+    lappend port_antenna([$bterm getName]) [format "    ANTENNADIFFAREA %.4f ;" $diffusion]
+  }
+}
+
 # abstract rewritten
 set output {}
 set pin ""
@@ -91,11 +158,19 @@ foreach line $lines {
     set pin ""
   }
   lappend output $line
+  if {$keyword eq "USE" && [info exists port_antenna($pin)]} {
+    lappend output {*}$port_antenna($pin)
+    unset port_antenna($pin)
+  }
   if {$keyword eq "LAYER" && $section eq "obs" && $layer eq "TopMetal1"} {
     foreach box $straps {
       lappend output "     [rectangle $box]"
     }
   }
+}
+
+if {[array size port_antenna] > 0} {
+  error "no pin section for [lsort [array names port_antenna]] in the abstract"
 }
 
 set stream [open $lef w]
