@@ -5,10 +5,6 @@ source $::env(TECH_DIR)/rc.tcl
 set_dont_use [get_lib_cells $dont_use]
 set block [ord::get_db_block]
 file mkdir $::env(REPORTS)
-set clock_tree_built 1
-source $::env(SDC)
-unset_case_analysis [get_ports {scan_en scan_mode}]
-set_propagated_clock [all_clocks]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -19,6 +15,15 @@ set_global_routing_layer_adjustment Metal5 0.15
 foreach corner $corners {
   read_spef -corner $corner $::env(VIEWS)/$::env(TOP)_$corner.spef
 }
+
+# constraints on the extracted clock tree
+# The port budgets name the register at the mean clock arrival, which the constraints pick when they
+# are read. Read ahead of the parasitics in route_5, they picked a later AXI register, and hold repair
+# saw +0.059 ns on an input that reads -0.017 ns against the register picked on extracted delays.
+set clock_tree_built 1
+source $::env(SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
