@@ -68,7 +68,7 @@ checks as in :doc:`spec_model`. Path figures come from
      - ``irq`` launched from a ``clk_core`` flop has 0.91 ns to its port before uncertainty.
      - low
      - Every AXI4-Lite and ``irq`` port path starts or ends at a ``clk_axi`` flop.
-     - port timing in ``func``, run ``route_5``: AXI inputs +5.267 ns setup (slow) and +0.011 ns hold (fast, sign-off ``slack``), AXI outputs and ``irq`` +7.078 ns setup (slow) and +0.179 ns hold (fast)
+     - port timing in ``func``, run ``release_1``: AXI inputs +5.271 ns setup (slow) and +0.149 ns hold (fast, sign-off ``slack``), AXI outputs and ``irq`` +7.075 ns setup (slow) and +0.179 ns hold (fast)
    * - R11
      - A one-cycle event between ``clk_core`` and ``clk_axi`` is lost or seen twice.
      - low

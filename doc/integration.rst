@@ -10,12 +10,13 @@ supply, clock, constrain and test the block. Ports, registers and the
 behaviour at the ports are specified in :doc:`interface`, and the design in
 :doc:`specification`.
 
-Every figure below comes from run ``route_5``, the closure run, on the clock
-ECO's database ``build/flow/12_eco.odb`` with its netlist ``12_eco.v``
-(recorded in ``runs/route_5.rst``), and each table names the command that made
-it. The run's full sign-off (``make signoff``, with the sign-off command's
-``--record``) ended ``SIGNOFF PASS``, so the block is signed off on that
-database.
+Every figure below comes from run ``release_1``, which built release 1.0 from
+commit ``9e43e0e`` in a clean checkout, on the clock ECO's database
+``build/flow/12_eco.odb`` with its netlist ``12_eco.v`` (recorded in
+``runs/release_1.rst``), and each table names the command that made it. The
+run's full sign-off under the command's release bars (``make release``) ended
+``SIGNOFF PASS``, so the block is signed off on that database and the views
+below are built from it.
 
 Hand-off views
 --------------
@@ -29,7 +30,7 @@ database, that of the clock ECO (``12_eco``).
    * - File
      - Contents
    * - ``qam_analyzer.lef``
-     - abstract with outline, signal pins, supply pins and obstructions
+     - abstract with outline, signal pins with their antenna areas, supply pins and obstructions
    * - ``qam_analyzer_pins.csv``
      - pin order, with edge, position, layer and centre of every signal port
    * - ``qam_analyzer.gds``
@@ -54,7 +55,7 @@ the down-converter, the stream faces the trace memory, and the clock, reset,
 scan and AXI4-Lite pins face south. The core, macros included, starts at
 least 10 um inside the outline, so the block needs no halo beyond it.
 
-.. list-table:: Pin sides, ``route_5`` (``flow/pin_order.tcl``)
+.. list-table:: Pin sides, ``release_1`` (``flow/pin_order.tcl``)
    :header-rows: 1
 
    * - Edge
@@ -134,7 +135,7 @@ inside the block, summed from the kit's cell and SRAM abstracts. Inputs give
 ``ANTENNAGATEAREA``, the gate area behind the pin, and outputs give
 ``ANTENNADIFFAREA``, the driver's diffusion, so that the chip's router can
 judge the wire it joins to each pin. The block's own metal on the port net (``ANTENNAPARTIALMETALAREA``) is not
-given. In ``route_5`` each port net reaches its buffer or driver within 110 um
+given. In ``release_1`` each port net reaches its buffer or driver within 110 um
 of the pin, except ``scan_mode``, which runs about 680 um into the block and
 carries two of the block's antenna diodes, whose diffusion its pin lists. The block's
 parasitics contain only its own wires, so coupling from the chip's
@@ -148,7 +149,7 @@ array supplies run from VDD inside the block. The supply pins are the
 TopMetal1 straps that ``flow/power.tcl`` draws, upright and the full height of
 the block, alternating VSS and VDD.
 
-.. list-table:: Supply pins, ``route_5`` abstract
+.. list-table:: Supply pins, ``release_1`` abstract
    :header-rows: 1
 
    * - Net
@@ -176,7 +177,7 @@ to about 1.6 mV (0.13%) at mid-height, by estimate, with 33 straps sharing the
 48.0 mA evenly and TopMetal1 at 0.021 ohm per square as the sign-off IR check
 takes it.
 
-.. list-table:: Power at the sustained workload, ``route_5`` (``signoff run``, check ``power``)
+.. list-table:: Power at the sustained workload, ``release_1`` (``signoff run``, check ``power``)
    :header-rows: 1
 
    * - Figure
@@ -198,7 +199,7 @@ The specification limits the static IR drop to 3% per rail over the whole
 supply path. Drops in the block and in the chip's grid add, so the chip's grid, from
 its supply to the block's straps, may add at most 3% less the block's own drop.
 
-.. list-table:: Static IR drop, ``route_5`` (``signoff run``, check ``ir``, at 1.20 V with the workload's power)
+.. list-table:: Static IR drop, ``release_1`` (``signoff run``, check ``ir``, at 1.20 V with the workload's power)
    :header-rows: 1
 
    * - Rail
@@ -232,7 +233,7 @@ window as source latency of ``clk_axi``, and the block's paths between the two
 clocks are timed as synchronous paths over it. The margins left at the fast
 corner are 0.053 ns of hold from ``clk_core`` to ``clk_axi``, which a later
 ``clk_axi`` takes from, and 0.169 ns of hold from ``clk_axi`` to ``clk_core``,
-which an earlier one takes from (``make review-timing``, ``route_5``). The
+which an earlier one takes from (``make review-timing``, ``release_1``). The
 chip must therefore hold the divider's lag inside the window. ``clk_sample``
 is asynchronous to both.
 
@@ -240,7 +241,7 @@ The chip balances its own clock tree to the block's. The timing model carries
 each tree's insertion delay from the port, without the source latency of
 ``clk_axi`` and without derating, as its minimum and maximum clock tree path.
 
-.. list-table:: Insertion delay in the timing models, rising edge, ``route_5`` (``make views``), ns
+.. list-table:: Insertion delay in the timing models, rising edge, ``release_1`` (``make views``), ns
    :header-rows: 1
 
    * - Clock
@@ -252,40 +253,40 @@ each tree's insertion delay from the port, without the source latency of
      - Fast max
    * - ``clk_core``
      - 2.003
-     - 2.551
+     - 2.550
      - 1.303
      - 1.635
      - 0.904
      - 1.158
    * - ``clk_axi``
      - 2.320
-     - 2.763
+     - 2.741
      - 1.451
-     - 1.710
+     - 1.698
      - 0.970
-     - 1.120
+     - 1.114
    * - ``clk_sample``
      - 1.327
      - 1.581
      - 0.863
      - 1.041
-     - 0.598
+     - 0.597
      - 0.742
 
 With the 5% late derate, the latest ``clk_core`` sink sits at 2.678 ns at the
 slow corner, 0.022 ns inside the specification's 2.7 ns, and the skew within
-the domains is 0.539 ns for ``clk_core``, 0.419 ns for ``clk_axi`` and
+the domains is 0.539 ns for ``clk_core``, 0.396 ns for ``clk_axi`` and
 0.246 ns for ``clk_sample``. At the typical and fast corners the latest
 ``clk_core`` sink sits at 1.717 ns and 1.215 ns, with a skew of 0.314 ns and
 0.236 ns. The check gives the same figures in ``shift`` as in ``func``
-(``make backend-checks``, check ``check-clock-tree``, ``route_5``).
+(``make backend-checks``, check ``check-clock-tree``, ``release_1``).
 
 The port budgets below count from the mean clock arrival at the block's
 registers, midway between early and late, with the derates and, for
 ``clk_axi``, its source latency. The registers at the ports lie close to that
 mean.
 
-.. list-table:: Mean clock arrival and port registers, ``route_5`` (``signoff run``, check ``clocks``), ns
+.. list-table:: Mean clock arrival and port registers, ``release_1`` (``signoff run``, check ``clocks``), ns
    :header-rows: 1
 
    * - Clock
@@ -299,10 +300,10 @@ mean.
      - 1.026
      - 0.126
    * - ``clk_axi``
-     - 2.759
-     - 1.836
-     - 1.322
-     - 0.280
+     - 2.758
+     - 1.835
+     - 1.321
+     - 0.259
    * - ``clk_sample``
      - 1.375
      - 0.911
@@ -407,12 +408,12 @@ must need no more hold than its own path from the port supplies. The
 ``scan_mode`` and ``scan_en`` ports are constant in both modes and have no
 budget.
 
-At the AXI4-Lite inputs the review script finds -0.019 ns of hold at the fast
-corner, from ``s_axil_awaddr[3]`` to
-``u_axil_registers.coefficient_index[1]_reg`` (``make review-timing``,
-``route_5``). The sign-off's hold check gives +0.011 ns on the same path
-(``signoff run``, check ``slack``, ``route_5``). The sign-off's figure stands,
-and the cause of the difference was not traced.
+The thinnest hold at the AXI4-Lite inputs is +0.149 ns at the fast corner,
+from ``s_axil_awvalid`` to ``u_axil_registers.s_axil_awready_reg``
+(``signoff run``, check ``slack``, ``release_1``), and the review script,
+which reads the kit's own Liberty (Timing models, below), gives +0.121 ns on
+the same path (``make review-timing``, ``release_1``). The worst setup at
+these inputs is +5.322 ns at the slow corner.
 
 Scan and memory test
 --------------------
@@ -420,7 +421,7 @@ Scan and memory test
 Every flop of the block is a scan flop on one of eight chains, stitched by
 location after placement (``flow/scan_stitch.tcl``). No chain changes clock.
 
-.. list-table:: Scan chains, ``route_5`` (``build/flow/chains.txt``)
+.. list-table:: Scan chains, ``release_1`` (``build/flow/chains.txt``)
    :header-rows: 1
 
    * - Chain
@@ -444,7 +445,7 @@ The chains hold all 7,692 registers of the netlist. While shifting,
 ``scan_mode`` and ``scan_en`` are held at 1 and every clock runs at 40 ns
 (25 MHz), so the longest chain loads in 1,196 cycles (47.8 us). ``scan_en``
 selects the scan input of every flop and enables every clock gate. ``scan_mode`` bypasses the
-reset synchronizers. A scan shift simulation of the ``route_5`` netlist flushed
+reset synchronizers. A scan shift simulation of the ``release_1`` netlist flushed
 every chain (``make backend-checks``, check ``check-scan-shift``).
 
 The constraints have a functional and a shift mode only. Capture with
@@ -478,20 +479,20 @@ What the chip owns
 The block's GDS has no metal fill. The chip fills the block's area on every
 layer to the kit's density rules, and the block's density was not checked.
 Fill adds capacitance that the block's parasitics do not hold, while the
-block's worst setup slack is 0.213 ns at the slow corner (``signoff run``,
-check ``slack``, ``route_5``), and its worst hold slack is that of the
-AXI4-Lite input under Port budgets. The chip must therefore time the block
+block's worst setup slack is 0.213 ns at the slow corner and its worst hold
+slack 0.065 ns at the fast corner, into an SRAM address pin (``signoff run``,
+check ``slack``, ``release_1``). The chip must therefore time the block
 again, flat with its netlist, after fill.
 
 TopMetal2 over the block belongs to the chip, and the block's GDS has no
 TopMetal2 shape (``make backend-checks``, check ``check-topmetal2``,
-``route_5``). Every TopMetal2 line that the chip draws over the block, power
+``release_1``). Every TopMetal2 line that the chip draws over the block, power
 straps and rings included, must keep the kit's TM2.bR rule. Two TopMetal2 lines
 of which one is wider than 5 um, and which run side by side for more than
 50 um, need 5 um between them. The block's runs did not check this rule,
 since the block has no TopMetal2.
 
-DRC of ``route_5`` ran the kit's main deck (590 rules) without its extra rule
+DRC of ``release_1`` ran the kit's main deck (590 rules) without its extra rule
 sets and without the density rules, as a release of over 10,000 cells does,
 and found no marker. On ``route_3`` the extra sets 1, 2, 3 and 5 found no
 marker, and sets 0 (wells, active, gate and fill rules) and 4 (latch-up) were
@@ -510,13 +511,25 @@ corner, which is fully characterised at slow (1.08 V, 125 C), typical (1.20 V,
 25 C) and fast (1.32 V, -55 C), so they are not estimates on that ground. The
 standard cells' fast corner is at -40 C.
 
+The flow, the review script and the models read the kit's standard-cell
+Liberty in ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``, revision
+0.1.4. The sign-off command reads its reference flow's copy of the same
+library, revision 0.1.3, which gives each input pin one capacitance where
+0.1.4 gives a range, and whose delay tables differ in the last digits. On one
+database and one set of parasitics the two revisions put a path up to 0.03 ns
+apart. With the kit's revision, timed by hand on the sign-off's parasitics of
+``release_1``, the block's worst hold is +0.046 ns at the fast corner and its
+worst setup +0.162 ns at the slow corner, both in ``func``, against +0.065 ns
+and +0.213 ns in the sign-off. The chip times the block with the revision that
+it uses for its own cells.
+
 A model has no on-chip-variation derating, and it keeps one delay per arc
 (the late one, which also serves hold). It counts neither the input driver nor
 the source latency of ``clk_axi``, because the chip gives both again. The comparison below times the routed block with the
 SDC's derates and its model without, at one input, one output and the register
 behind one port of each interface.
 
-.. list-table:: Model against block in ``func``, ``route_5`` (``scripts/compare_timing_model.tcl``), ns
+.. list-table:: Model against block in ``func``, ``release_1`` (``scripts/compare_timing_model.tcl``), ns
    :header-rows: 1
 
    * - Port
@@ -575,22 +588,22 @@ behind one port of each interface.
      - 1.407
      - 1.556
      - +0.149
-   * - ``smp_valid`` (slow), ``smp_q[0]`` (fast)
+   * - ``smp_valid``
      - setup
-     - 0.123
-     - 0.003
-     - -0.120
-     - -0.074
+     - 0.116
+     - -0.007
+     - -0.123
+     - -0.077
      - -0.131
-     - -0.057
-   * - ``smp_valid`` (slow), ``smp_q[0]`` (fast)
+     - -0.054
+   * - ``smp_valid``
      - hold
-     - 0.370
-     - 0.269
-     - -0.101
-     - 0.241
-     - 0.197
-     - -0.045
+     - 0.374
+     - 0.277
+     - -0.097
+     - 0.276
+     - 0.237
+     - -0.039
    * - ``sym_tready``
      - setup
      - 0.209
@@ -630,9 +643,9 @@ optimistic on both. Where the chip times with the model, it adds the margins
 below to the paths into and out of the block, for example as extra setup and
 hold uncertainty on them. They are the largest differences of the table, at
 one sampled port per interface, and other ports were not compared. The
-``shift`` mode was not compared on ``route_5``.
+``shift`` mode was not compared on ``release_1``.
 
-.. list-table:: Margins to add when timing with the model, ``route_5``, ns
+.. list-table:: Margins to add when timing with the model, ``release_1``, ns
    :header-rows: 1
 
    * - Check at the port
@@ -659,7 +672,7 @@ own clock, which the chip should not time as a synchronous input, since
 assertion is asynchronous. The registers behind the ports keep a wide setup
 slack inside the block.
 
-.. list-table:: Setup slack of the register behind a port, ``route_5`` (``scripts/compare_timing_model.tcl``), ns
+.. list-table:: Setup slack of the register behind a port, ``release_1`` (``scripts/compare_timing_model.tcl``), ns
    :header-rows: 1
 
    * - Interface
@@ -675,9 +688,9 @@ slack inside the block.
      - 15.534
      - 16.435
    * - sample input
-     - ``smp_valid`` (slow), ``smp_q[0]`` (fast)
-     - 10.503
-     - 14.924
+     - ``smp_valid``
+     - 10.502
+     - 14.141
    * - symbol stream
      - ``sym_tvalid``
      - 6.112
@@ -702,38 +715,39 @@ Runs and estimates
      - Run or command
      - Estimate
    * - outline, pins, supply straps
-     - ``route_5`` database, ``flow/pin_order.tcl`` and ``flow/abstract.tcl``
+     - ``release_1`` database, ``flow/pin_order.tcl`` and ``flow/abstract.tcl``
      - no
    * - power
-     - ``signoff run --record``, ``route_5`` (``build/signoff/qam_analyzer``)
+     - ``make release``, ``release_1`` (``build/signoff/qam_analyzer``)
      - yes, typical corner only and without glitch power
    * - static IR drop
-     - ``signoff run --record``, ``route_5``
+     - ``make release``, ``release_1``
      - yes, with ideal supplies over the whole strap
    * - drop along a strap, supply current
      - derived here from the power and the IR check's sheet resistance
      - yes
    * - insertion delay in the models, model comparison
-     - ``make views`` and ``scripts/compare_timing_model.tcl`` on ``route_5``, comparison in ``func`` only
+     - ``make views`` on ``release_1``, and ``make compare-models`` in its build folder after the release, comparison in ``func`` only
      - no
    * - clock-tree check, scan shift, TopMetal2
-     - ``make backend-checks``, ``route_5``
+     - ``make backend-checks``, ``release_1``
      - no
    * - slack, mean clock arrival, hold at the AXI4-Lite inputs
-     - ``signoff run --record``, ``route_5``
+     - ``make release``, ``release_1``
      - no
    * - lag margins of ``clk_axi``, review hold at the AXI4-Lite inputs
-     - ``make review-timing``, ``route_5``
+     - ``make review-timing``, ``release_1``
+     - no
+   * - worst setup and hold with the kit's Liberty revision
+     - OpenSTA by hand on the ``release_1`` database and the sign-off's parasitics, not a project check
      - no
 
-The full ``signoff run --record`` of ``route_5`` ended ``SIGNOFF PASS``. All
-29 checks that had something to judge passed, and ``lock``, ``frozen``,
-``rebuilt``, ``levels`` and ``record`` had nothing to judge. The release bars
-(``signoff run --release``) were not part of that run. The following were not
-run: the kit's extra DRC rule sets and density rules on ``route_5``, the
+The sign-off of ``release_1`` under the release bars ended ``SIGNOFF PASS``.
+All 30 checks that had something to judge passed, the comparison with the
+recorded figures in ``runs/signoff.csv`` among them, and ``lock``, ``frozen``,
+``rebuilt`` and ``levels`` had nothing to judge. The following were not
+run: the kit's extra DRC rule sets and density rules on ``release_1``, the
 TM2.bR rule over the block, IR drop through the chip's grid, dynamic IR drop,
 power at the slow and fast corners, timing of a capture mode and of
 ``scan_en``, the model comparison in ``shift``, at the typical corner and at
-other ports, and the abstract in a chip floorplan. The cause of the
-difference in hold at ``s_axil_awaddr[3]`` between the review script and the
-sign-off was not traced.
+other ports, and the abstract in a chip floorplan.

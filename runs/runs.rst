@@ -231,5 +231,15 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 64,546
      - 1.00
      - :doc:`route_5`
+   * - release_1
+     - clock ECO, release 1.0 under the release bars
+     - +0.213
+     - 0
+     - +0.065
+     - 0
+     - 0 router, 0 antenna, DRC passes without the extra rule sets
+     - 64,546
+     - 1.00
+     - :doc:`release_1`
 
 .. [1] before the scan swap
