@@ -516,8 +516,8 @@ Liberty in ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``, revision
 0.1.4. The sign-off command reads its reference flow's copy of the same
 library, revision 0.1.3, which gives each input pin one capacitance where
 0.1.4 gives a range, and whose delay tables differ in the last digits. On one
-database and one set of parasitics the two revisions put a path up to 0.03 ns
-apart. With the kit's revision, timed by hand on the sign-off's parasitics of
+database and one set of parasitics the worst paths of the two revisions lie up
+to 0.051 ns apart. With the kit's revision, timed by hand on the sign-off's parasitics of
 ``release_1``, the block's worst hold is +0.046 ns at the fast corner and its
 worst setup +0.162 ns at the slow corner, both in ``func``, against +0.065 ns
 and +0.213 ns in the sign-off. The chip times the block with the revision that
