@@ -503,13 +503,15 @@ and LVS treat them as black boxes.
 Timing models
 -------------
 
-``flow/timing_model.tcl`` writes one Liberty model per corner with
-``write_timing_model`` from the routed block, its extracted parasitics and its
-functional constraints. The arcs serve both modes, because the flops' checks
-do not depend on ``scan_en``. The models rest on the kit's SRAM Liberty at each
-corner, which is fully characterised at slow (1.08 V, 125 C), typical (1.20 V,
-25 C) and fast (1.32 V, -55 C), so they are not estimates on that ground. The
-standard cells' fast corner is at -40 C.
+``flow/timing_model.tcl`` writes two Liberty models per corner from the
+routed block, its extracted parasitics and its functional constraints, one
+session a corner. The late model bounds the block from above and serves setup
+analysis, and the early model bounds it from below and serves hold analysis.
+The arcs serve both modes, because the flops' checks do not depend on
+``scan_en``. The models rest on the kit's SRAM Liberty at each corner, which
+is fully characterised at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+fast (1.32 V, -55 C), so they are not estimates on that ground. The standard
+cells' fast corner is at -40 C.
 
 The flow, the review script and the models read the kit's standard-cell
 Liberty in ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``, revision
@@ -523,178 +525,145 @@ worst setup +0.162 ns at the slow corner, both in ``func``, against +0.065 ns
 and +0.213 ns in the sign-off. The chip times the block with the revision that
 it uses for its own cells.
 
-A model has no on-chip-variation derating, and it keeps one delay per arc
-(the late one, which also serves hold). It counts neither the input driver nor
-the source latency of ``clk_axi``, because the chip gives both again. The comparison below times the routed block with the
-SDC's derates and its model without, at one input, one output and the register
-behind one port of each interface.
-
-.. list-table:: Model against block in ``func``, ``release_1`` (``scripts/compare_timing_model.tcl``), ns
+.. list-table:: Timing models
    :header-rows: 1
 
-   * - Port
-     - Check
-     - Slow, block
-     - Slow, model
-     - Slow, difference
-     - Fast, block
-     - Fast, model
-     - Fast, difference
-   * - ``s_axil_wstrb[2]``
-     - setup
-     - 0.821
-     - 0.534
-     - -0.287
-     - 0.358
-     - 0.238
-     - -0.120
-   * - ``s_axil_wstrb[2]``
-     - hold
-     - -0.096
-     - -0.363
-     - -0.267
-     - -0.037
-     - -0.143
-     - -0.107
-   * - ``s_axil_wready``
-     - clock to output
-     - 4.232
-     - 4.145
-     - -0.087
-     - 1.731
-     - 1.698
-     - -0.033
-   * - ``s_axil_wready``
-     - minimum clock to output
-     - 3.770
-     - 4.126
-     - +0.357
-     - 1.530
-     - 1.688
-     - +0.158
-   * - ``irq``
-     - clock to output
-     - 3.822
-     - 3.745
-     - -0.077
-     - 1.587
-     - 1.559
-     - -0.028
-   * - ``irq``
-     - minimum clock to output
-     - 3.396
-     - 3.737
-     - +0.341
-     - 1.407
-     - 1.556
-     - +0.149
-   * - ``smp_valid``
-     - setup
-     - 0.116
-     - -0.007
-     - -0.123
-     - -0.077
-     - -0.131
-     - -0.054
-   * - ``smp_valid``
-     - hold
-     - 0.374
-     - 0.277
-     - -0.097
-     - 0.276
-     - 0.237
-     - -0.039
-   * - ``sym_tready``
-     - setup
-     - 0.209
-     - 0.065
-     - -0.145
-     - -0.106
-     - -0.168
-     - -0.062
-   * - ``sym_tready``
-     - hold
-     - 1.336
-     - 1.193
-     - -0.143
-     - 0.683
-     - 0.625
-     - -0.059
-   * - ``sym_tvalid``
-     - clock to output
-     - 3.529
-     - 3.476
-     - -0.053
-     - 1.510
-     - 1.488
-     - -0.023
-   * - ``sym_tvalid``
-     - minimum clock to output
-     - 3.072
-     - 3.397
-     - +0.325
-     - 1.305
-     - 1.460
-     - +0.155
+   * - File
+     - Library
+     - Read for
+   * - ``qam_analyzer_{slow,typ,fast}_late.lib``
+     - ``qam_analyzer_CORNER_late``
+     - setup analysis, as ``read_liberty -max``
+   * - ``qam_analyzer_{slow,typ,fast}_early.lib``
+     - ``qam_analyzer_CORNER_early``
+     - hold analysis, as ``read_liberty -min``
 
-Setup and hold times at the inputs read smaller in the model than in the
-block, and the minimum clock-to-output delays larger, so the model is
-optimistic on both. Where the chip times with the model, it adds the margins
-below to the paths into and out of the block, for example as extra setup and
-hold uncertainty on them. They are the largest differences of the table, at
-one sampled port per interface, and other ports were not compared. The
-``shift`` mode was not compared on ``release_1``.
+The chip reads both files of a corner in one session, the late one for the
+maximum and the early one for the minimum delays. A timer that takes one
+library for each analysis reads the late model for setup and the early model
+for hold. Neither model alone serves both, since each clock-to-output arc
+holds one delay.
 
-.. list-table:: Margins to add when timing with the model, ``release_1``, ns
+The flow flattens the block's sign-off timing into the models as follows.
+``write_timing_model`` gives the arcs, the output tables and the clock tree
+paths, without on-chip-variation derating and with one delay per arc, the
+late one. The script then times the block at every port and edge
+(``flow/port_timing.tcl``), with the SDC's 5% early and late derates on cells
+and nets, propagated clocks, zero port delays against the port's clock, no
+input driver, no source latency and no clock uncertainty. It writes these
+figures into the models.
+
+- Input setup and hold times are the block's own derated figures, plus a
+  margin of 2 ps, and are the same in both models.
+- The late clock-to-output tables carry the 5% late derating, and the early
+  ones the 5% early derating. Each table meets the block's figure at the SDC's
+  port load of 0.020 pF plus 2 ps on the pessimistic side. Above that load the
+  late tables rise 10% faster than ``write_timing_model``'s, whose slope falls
+  short of the block's.
+- The reset ports' setup arcs hold the bound of 8.51 ns from each reset port
+  to its reset pins, taken against the port's own clock.
+- The minimum and maximum clock tree paths are ``write_timing_model``'s,
+  without derating (Clocks, above).
+
+The chip gives the input driver, the source latency of ``clk_axi`` and its
+own clock uncertainty again, so the models leave them out. The setup and hold
+times are scalars at an ideal input edge, so a slow edge from the chip's
+driver, which delays the block's first gate, is not in them.
+
+The models that ``release_1`` handed over were single files per corner with
+neither derating nor early delays. Their setup and hold times at the inputs
+read up to 0.287 ns and 0.269 ns small at the slow corner, and their minimum
+clock-to-output delays up to 0.365 ns late. A chip that timed the block by
+them could pass hold at the block's inputs and outputs while the block's own
+timing fails it.
+
+``make compare-models`` (``scripts/compare_timing_model.tcl``) times the
+routed block and both models at every port, at the three corners, in the
+conditions above. It compares input setup and hold at each edge, against the
+less pessimistic of the two models, and the late and early clock-to-output
+delays at each edge against the late and early model. It compares the
+clock-to-output delays also at 0.005, 0.05, 0.1, 0.25 and 0.4 pF. It prints a
+table per corner in ``reports/compare_func_CORNER.txt`` and fails where a
+model figure is optimistic by more than 1 ps or where either side can't time
+a figure. The reset ports have no hold check, and ``s_axil_bresp[0]`` and
+``s_axil_rresp[0]`` are tied, so those figures are untimed on both sides.
+
+.. list-table:: Models against block in ``func``, ``release_1`` database (``make compare-models``), ns
+   :header-rows: 1
+
+   * - Corner
+     - Figures at 0.020 pF
+     - Ports
+     - Largest pessimism at 0.020 pF
+     - Late clock to output, other loads
+     - Early clock to output, other loads
+     - Optimistic
+   * - slow
+     - 762
+     - 192
+     - 0.002
+     - 0.079
+     - 0.021
+     - 0
+   * - typical
+     - 762
+     - 192
+     - 0.002
+     - 0.048
+     - 0.020
+     - 0
+   * - fast
+     - 762
+     - 192
+     - 0.002
+     - 0.029
+     - 0.020
+     - 0
+
+The largest pessimism is thus 2 ps for every figure at the SDC's port load,
+and up to 0.079 ns for the clock-to-output delay between 0.005 pF and 0.4 pF.
+The same comparison on the models of ``release_1`` found all 761 figures that
+both sides timed optimistic at each corner, and missed the falling setup of
+``rst_sample_n``, which that model had no arc for.
+
+.. list-table:: Largest optimism of the models of ``release_1``, at 0.020 pF, ns
    :header-rows: 1
 
    * - Check at the port
+     - Port
      - Slow
+     - Typical
      - Fast
    * - input setup time
+     - ``s_axil_wstrb[2]``
      - 0.287
+     - 0.179
      - 0.120
    * - input hold time
-     - 0.267
-     - 0.107
-   * - clock-to-output delay, for the chip's setup
-     - 0.087
-     - 0.033
-   * - minimum clock-to-output delay, for the chip's hold
-     - 0.357
-     - 0.158
+     - ``s_axil_wstrb[2]``
+     - 0.269
+     - 0.165
+     - 0.108
+   * - clock-to-output delay
+     - ``scan_out`` bits
+     - 0.129
+     - 0.076
+     - 0.050
+   * - minimum clock-to-output delay
+     - ``s_axil_wready``, ``scan_out[2]``
+     - 0.365
+     - 0.238
+     - 0.164
+   * - reset setup bound
+     - ``rst_axi_n``, ``rst_core_n``
+     - 2.465
+     - 1.538
+     - 1.025
 
-A model cannot express the checks that stay inside the block: the bound of
-8.51 ns from each reset port to its reset pins, the crossings between
-``clk_sample`` and ``clk_core``, the register-to-register paths, and the
-timing of ``scan_en``. The model gives each reset port a setup arc against its
-own clock, which the chip should not time as a synchronous input, since
-assertion is asynchronous. The registers behind the ports keep a wide setup
-slack inside the block.
-
-.. list-table:: Setup slack of the register behind a port, ``release_1`` (``scripts/compare_timing_model.tcl``), ns
-   :header-rows: 1
-
-   * - Interface
-     - Register at
-     - Slow
-     - Fast
-   * - AXI4-Lite
-     - ``s_axil_wready``
-     - 15.142
-     - 16.281
-   * - interrupt
-     - ``irq``
-     - 15.534
-     - 16.435
-   * - sample input
-     - ``smp_valid``
-     - 10.502
-     - 14.141
-   * - symbol stream
-     - ``sym_tvalid``
-     - 6.112
-     - 7.588
+A model cannot express the checks that stay inside the block: the crossings
+between ``clk_sample`` and ``clk_core``, the register-to-register paths, and
+the timing of ``scan_en``. The reset ports' setup arcs bound the release of
+reset only as a synchronous check. The ``shift`` mode was not compared.
 
 The block's source constraints, ``qam_analyzer.sdc``, place the port budgets
 with procedures of the sign-off command's SDC library (``/opt/signoff/sdc.tcl``),

@@ -79,9 +79,11 @@ $(FINAL).gds: $(FINAL).def flow/stream_gds.py
 	  { tail -5 $(LOGS)/gds.log; exit 1; }
 
 # hand-off views
+# The timing model of each corner comes as a late one, for setup, and an early one, for hold.
+MODEL_SIDES = late early
 VIEW_FILES = $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_pins.csv $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP).gds \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) \
+	$(foreach corner,$(VIEW_CORNERS),$(foreach side,$(MODEL_SIDES),$(VIEWS)/$(TOP)_$(corner)_$(side).lib)) \
 	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
 
 views: $(VIEW_FILES)
@@ -90,10 +92,12 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) &: $(FINAL).odb
 	@mkdir -p $(VIEWS) $(LOGS)
 	INPUT=$< VIEWS=$(VIEWS) $(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/extract.log 2>&1 || { tail -5 $(LOGS)/extract.log; exit 1; }
 
-# timing model and resolved constraints, one session a corner and mode
+# timing models and resolved constraints, one session a corner and mode
 # A session with several corners loaded gives every model the delays of the first. The shift session
-# writes its constraints only, since its model would equal the functional one.
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_func_%.sdc: $(FINAL).odb $(VIEWS)/$(TOP)_%.spef flow/timing_model.tcl $(SDC)
+# writes its constraints only, since its models would equal the functional ones. The functional session
+# times the block and each model at every port in sessions of its own (flow/port_timing.tcl).
+$(VIEWS)/$(TOP)_%_late.lib $(VIEWS)/$(TOP)_%_early.lib $(VIEWS)/$(TOP)_func_%.sdc: $(FINAL).odb $(VIEWS)/$(TOP)_%.spef \
+	$(VIEWS)/$(TOP)_pins.csv flow/timing_model.tcl flow/port_timing.tcl $(SDC)
 	INPUT=$< MODE=func CORNER=$* VIEWS=$(VIEWS) $(OPENROAD_RUN) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || \
 	  { tail -5 $(LOGS)/timing_model_$*.log; exit 1; }
 
@@ -139,14 +143,18 @@ $(REPORTS)/review_timing_%.txt: $(FINAL).odb $(VIEWS)/$(TOP)_%.spef flow/review_
 	  { tail -5 $(LOGS)/review_timing_$*.log; exit 1; }
 	grep -A30 '^review paths' $(LOGS)/review_timing_$*.log > $@
 
-# timing models against the block's own timing at one input, output and register path of each
-# interface, one corner a session
-compare-models: $(foreach corner,slow fast,$(REPORTS)/compare_func_$(corner).txt)
+# timing models against the block's own timing at every port, one corner a session
+# A figure on the optimistic side by more than 1 ps, or one that either side can't time, fails.
+compare-models: $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/compare_func_$(corner).txt)
 
-$(REPORTS)/compare_func_%.txt: $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef $(FINAL).v scripts/compare_timing_model.tcl $(SDC)
+$(REPORTS)/compare_func_%.txt: $(foreach side,$(MODEL_SIDES),$(VIEWS)/$(TOP)_%_$(side).lib) $(VIEWS)/$(TOP)_%.spef \
+	$(VIEWS)/$(TOP)_pins.csv $(FINAL).v scripts/compare_timing_model.tcl flow/port_timing.tcl $(SDC)
 	@mkdir -p $(REPORTS)
-	CORNER=$* MODE=func VIEWS=$(VIEWS) NETLIST=$(FINAL).v WORK=$(FLOW_DIR)/compare \
-	  sta -no_splash -exit scripts/compare_timing_model.tcl > $@
+	CORNER=$* MODE=func LATE_MODEL=$(VIEWS)/$(TOP)_$*_late.lib EARLY_MODEL=$(VIEWS)/$(TOP)_$*_early.lib \
+	  PINS=$(VIEWS)/$(TOP)_pins.csv SPEF=$(VIEWS)/$(TOP)_$*.spef NETLIST=$(FINAL).v WORK=$(FLOW_DIR)/compare \
+	  taskset -c $(CPUS) sta -no_splash -exit scripts/compare_timing_model.tcl > $@.log || { tail -9 $@.log; exit 1; }
+	@mv $@.log $@
+	@tail -1 $@
 
 # the project's own checks on the finished block
 backend-checks: check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x

@@ -1,201 +1,156 @@
-# scripts/compare_timing_model.tcl, in sta with CORNER, MODE, VIEWS, NETLIST, TECH_DIR, SDC, TOP and WORK set:
-# times the routed block and its timing model in two sessions and prints their figures side by side
+# scripts/compare_timing_model.tcl, in sta with CORNER, MODE, LATE_MODEL, EARLY_MODEL, PINS, SPEF, NETLIST,
+# TECH_DIR, SDC, TOP and WORK set: times the routed block and its two timing models at every port, prints
+# the figures side by side and fails where a model is optimistic or a figure is missing
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set top $::env(TOP)
-set model $::env(VIEWS)/${top}_$corner.lib
-set interfaces {axi irq sample stream}
-if {$mode eq "shift"} {
-  set interfaces {scan}
-}
+set tolerance 0.001
+file mkdir $::env(WORK)
 
-if {![info exists ::env(SIDE)]} {
-  file mkdir $::env(WORK)
-  set script [info script]
-  set ::env(SIDE) block
-  set block_lines [split [exec sta -no_splash -exit $script 2> $::env(WORK)/block_${mode}_$corner.log] \n]
-  set ::env(PORTS) [lindex [lsearch -inline -index 0 $block_lines ports] 1]
-  set ::env(SIDE) model
-  set model_lines [split [exec sta -no_splash -exit $script 2> $::env(WORK)/model_${mode}_$corner.log] \n]
-
-  # figures side by side
-  foreach line $model_lines {
+# figures of one side, from a session of its own
+proc figures {side args} {
+  foreach {name value} $args {
+    set ::env($name) $value
+  }
+  set log $::env(WORK)/[string map {" " _} $side]_${::mode}_$::corner.log
+  if {[catch {exec sta -no_splash -exit flow/port_timing.tcl 2> $log} output]} {
+    puts "FAIL: the $side can't be timed, see $log"
+    exit 1
+  }
+  foreach name [dict keys $args] {
+    unset ::env($name)
+  }
+  set found {}
+  foreach line [split $output \n] {
     if {[lindex $line 0] eq "figure"} {
-      set model_figure([lrange $line 1 3]) [lindex $line 4]
+      lassign $line - port clock check edge value load
+      dict set found [list $port $check $edge {*}$load] $value
+    } elseif {[string trim $line] ne "" && ![string match "Warning*" $line]} {
+      puts "FAIL: unexpected line from the $side: $line"
+      exit 1
     }
   }
-  puts "$mode mode, $corner corner, ns: block from the routed netlist and SPEF, model from [file tail $model]"
-  puts [format "%-8s %-36s %-17s %9s %9s %9s" interface path check block model difference]
-  foreach line $block_lines {
-    if {[lindex $line 0] ne "figure"} {
-      continue
+  if {[dict size $found] == 0} {
+    puts "FAIL: no figures from the $side"
+    exit 1
+  }
+  return $found
+}
+
+# clock to output also at loads other than the SDC's, between and beyond the tables' points
+set ::env(LOADS) {0.005 0.05 0.1 0.25 0.4}
+
+set start [clock seconds]
+set block [figures block]
+set late [figures "late model" MODEL $::env(LATE_MODEL)]
+set early [figures "early model" MODEL $::env(EARLY_MODEL)]
+
+# figures that no side can time
+# The reset ports have no hold check (false path in the SDC), and s_axil_bresp[0] and s_axil_rresp[0] are
+# tied, since the block answers OKAY or SLVERR only.
+set untimed {}
+foreach port {rst_axi_n rst_core_n rst_sample_n} {
+  foreach edge {rise fall} {
+    lappend untimed [list $port hold $edge]
+  }
+}
+foreach port {s_axil_bresp[0] s_axil_rresp[0]} {
+  foreach check {late early} {
+    foreach edge {rise fall} {
+      lappend untimed [list $port $check $edge]
     }
-    lassign $line - interface path check value
-    set key [list $interface $path $check]
-    if {[info exists model_figure($key)] && $model_figure($key) ne "none" && $value ne "none"} {
-      set other $model_figure($key)
-      set difference [format %9.3f [expr {$other - $value}]]
-      set other [format %9.3f $other]
+  }
+}
+
+# each figure against the model that the chip reads for it
+# Setup and hold are in both models, and the less pessimistic of the two counts. Pessimism is the model less
+# the block, except for the minimum clock to output, where it is the block less the model.
+set names {setup setup hold hold late "clock to output" early "min clock to output"}
+puts "$mode mode, $corner corner, ns: block from the routed netlist and SPEF with the SDC's derates, models\
+  [file tail $::env(LATE_MODEL)] and [file tail $::env(EARLY_MODEL)]"
+puts [format "%-18s %-28s %-4s %9s %9s %9s  %s" port check edge block model pessimism result]
+set optimistic 0
+set missing 0
+set compared 0
+set ports {}
+set largest {}
+set smallest {}
+foreach key [lsort -dictionary [dict keys $block]] {
+  lassign $key port check edge load
+  set value [dict get $block $key]
+  set name [dict get $names $check]
+  if {$load ne ""} {
+    set name "$name at $load"
+    set key [list $port $check $edge]
+  }
+  set models {}
+  set model_key [list $port $check $edge {*}$load]
+  foreach side [dict get {setup {late early} hold {late early} late late early early} $check] {
+    if {[dict exists [set $side] $model_key] && [dict get [set $side] $model_key] ne "none"} {
+      lappend models [dict get [set $side] $model_key]
     } else {
-      set other "none"
-      set difference ""
+      lappend models none
     }
-    if {$value ne "none"} {
-      set value [format %9.3f $value]
-    }
-    puts [format "%-8s %-36s %-17s %9s %9s %9s" $interface $path $check $value $other $difference]
   }
-  exit
-}
-
-# libraries and design of the side
-source $::env(TECH_DIR)/kit.tcl
-read_liberty $cell_lib($corner)
-if {$::env(SIDE) eq "block"} {
-  foreach lib $macro_lib($corner) {
-    read_liberty $lib
-  }
-  read_verilog $::env(NETLIST)
-  link_design $top
-  read_spef $::env(VIEWS)/${top}_$corner.spef
-} else {
-  read_liberty $model
-
-  # wrapper around the model, with the block's ports
-  set stream [open $::env(VIEWS)/${top}_pins.csv]
-  gets $stream
-  while {[gets $stream line] >= 0} {
-    lassign [split $line ,] port direction
-    if {[regexp {^(\w+)\[(\d+)\]$} $port - base bit]} {
-      if {![info exists width($base)] || $width($base) <= $bit} {
-        set width($base) [expr {$bit + 1}]
-      }
+  if {$key in $untimed} {
+    if {$value eq "none" && [lsort -unique $models] eq "none"} {
+      puts [format "%-18s %-28s %-4s %9s %9s %9s  %s" $port $name $edge none none "" untimed]
     } else {
-      set base $port
-      set width($base) 0
+      puts [format "%-18s %-28s %-4s %9s %9s %9s  %s" $port $name $edge $value [join $models /] "" \
+        "FAIL, listed as untimed"]
+      incr missing
     }
-    set kind($base) $direction
-  }
-  close $stream
-  set wrapper $::env(WORK)/${top}_model_wrapper.v
-  set stream [open $wrapper w]
-  puts $stream "module ${top}_wrapper ([join [lsort [array names kind]] {, }]);"
-  foreach base [lsort [array names kind]] {
-    set range [expr {$width($base) ? "\[[expr {$width($base) - 1}]:0\] " : ""}]
-    puts $stream "  $kind($base) $range$base;"
-  }
-  set connections {}
-  foreach base [lsort [array names kind]] {
-    lappend connections ".$base\($base\)"
-  }
-  puts $stream "  $top model ([join $connections {, }]);"
-  puts $stream "endmodule"
-  close $stream
-  read_verilog $wrapper
-  link_design ${top}_wrapper
-}
-
-# constraints of the mode with ideal clocks
-# The SDC refers its port budgets to a register's clock pin once the tree is built, and OpenSTA can't
-# replace such a delay, so it is read before the clocks are propagated.
-set SIGNOFF_MODE $mode
-source $::env(SDC)
-set_propagated_clock [all_clocks]
-
-# conditions of the model
-# The model holds the derated delays already, and neither side counts the port driver, the source
-# latency or the uncertainty.
-if {$::env(SIDE) eq "model"} {
-  unset_timing_derate
-}
-set_drive 0 [all_inputs]
-set_clock_latency -source 0 [all_clocks]
-set_clock_uncertainty -setup 0 [all_clocks]
-set_clock_uncertainty -hold 0 [all_clocks]
-
-# interfaces with zero port delays
-set clock(axi) clk_axi
-set inputs(axi) [get_ports -filter "direction == input" s_axil_*]
-set outputs(axi) [get_ports -filter "direction == output" s_axil_*]
-set clock(irq) clk_axi
-set inputs(irq) {}
-set outputs(irq) [get_ports irq]
-set clock(sample) clk_sample
-set inputs(sample) [get_ports {smp_valid smp_i[*] smp_q[*] smp_tag[*]}]
-set outputs(sample) {}
-set clock(stream) clk_core
-set inputs(stream) [get_ports sym_tready]
-set outputs(stream) [get_ports {sym_tdata[*] sym_tvalid sym_tlast}]
-set clock(scan) clk_core
-set inputs(scan) [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set outputs(scan) [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-foreach interface $interfaces {
-  if {[llength $inputs($interface)]} {
-    set_input_delay 0 -clock $clock($interface) $inputs($interface)
-  }
-  if {[llength $outputs($interface)]} {
-    set_output_delay 0 -clock $clock($interface) $outputs($interface)
-  }
-}
-
-# Path ends last only until the next search, so each search gives one property at once.
-proc worst {property args} {
-  set paths [find_timing_paths {*}$args -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return none
-  }
-  return [get_property [lindex $paths 0] $property]
-}
-
-# worst ports of the block, which the model side measures too
-if {$::env(SIDE) eq "block"} {
-  set chosen {}
-  foreach interface $interfaces {
-    foreach group {inputs outputs} option {-from -to} point {startpoint endpoint} {
-      set ports [set ${group}($interface)]
-      if {[llength $ports]} {
-        lappend chosen $interface $group [get_full_name [worst $point -path_delay max $option $ports]]
-      }
-    }
-  }
-  puts [list ports $chosen]
-} else {
-  set chosen $::env(PORTS)
-}
-
-# setup and hold at inputs, clock to output at outputs
-foreach {interface group port} $chosen {
-  set period [get_property [get_clocks $clock($interface)] period]
-  if {$group eq "inputs"} {
-    set setup [worst slack -path_delay max -from [get_ports $port]]
-    set hold [worst slack -path_delay min -from [get_ports $port]]
-    set figures [list setup [expr {$setup eq "none" ? "none" : $period - $setup}] hold [expr {$hold eq "none" ? "none" : -$hold}]]
-  } else {
-    set late [worst slack -path_delay max -to [get_ports $port]]
-    set early [worst slack -path_delay min -to [get_ports $port]]
-    set figures [list "clock to out" [expr {$late eq "none" ? "none" : $period - $late}] "min clock to out" $early]
-  }
-  foreach {check value} $figures {
-    puts [list figure $interface $port $check $value]
-  }
-}
-
-# register paths inside the interface's clock, which the model leaves out
-# The register is the one that drives the interface's output, or for the sample input the one that takes it.
-foreach {interface group port} $chosen {
-  if {$group eq "inputs" && [llength $outputs($interface)]} {
     continue
   }
-  if {$::env(SIDE) eq "model"} {
-    puts [list figure $interface "register at $port" "setup slack" none]
+  if {$value eq "none" || "none" in $models} {
+    puts [format "%-18s %-28s %-4s %9s %9s %9s  %s" $port $name $edge $value [join $models /] "" \
+      "FAIL, not timed"]
+    incr missing
     continue
   }
-  if {$group eq "inputs"} {
-    set register [[worst endpoint -path_delay max -from [get_ports $port]] instance]
-    set slack [worst slack -path_delay max -from $register]
+  if {$check eq "early"} {
+    set model [tcl::mathfunc::max {*}$models]
+    set pessimism [expr {$value - $model}]
   } else {
-    set register [[worst startpoint -path_delay max -to [get_ports $port]] instance]
-    set slack [worst slack -path_delay max -to $register]
+    set model [tcl::mathfunc::min {*}$models]
+    set pessimism [expr {$model - $value}]
   }
-  puts [list figure $interface "register at $port" "setup slack" $slack]
+  set result ok
+  if {$pessimism < -$tolerance} {
+    set result OPTIMISTIC
+    incr optimistic
+  }
+  if {$load eq ""} {
+    incr compared
+  }
+  if {$load eq "" && $port ni $ports} {
+    lappend ports $port
+  }
+  set kind [expr {$load eq "" ? $check : "$check loads"}]
+  if {![dict exists $largest $kind] || $pessimism > [lindex [dict get $largest $kind] 0]} {
+    dict set largest $kind [list $pessimism $port $edge]
+  }
+  if {![dict exists $smallest $kind] || $pessimism < [lindex [dict get $smallest $kind] 0]} {
+    dict set smallest $kind [list $pessimism $port $edge]
+  }
+  puts [format "%-18s %-28s %-4s %9.3f %9.3f %9.3f  %s" $port $name $edge $value $model $pessimism $result]
+}
+
+# summary
+dict set names "late loads" "clock to output at other loads"
+dict set names "early loads" "min clock to output at other loads"
+foreach check {setup hold late early "late loads" "early loads"} {
+  if {[dict exists $largest $check]} {
+    lassign [dict get $largest $check] pessimism port edge
+    lassign [dict get $smallest $check] least least_port least_edge
+    puts [format "%s: pessimism %.3f ns at most (%s %s), %.3f ns at least (%s %s)" [dict get $names $check] \
+      $pessimism $port $edge $least $least_port $least_edge]
+  }
+}
+set largest_all [tcl::mathfunc::max {*}[lmap check {setup hold late early} {lindex [dict get $largest $check] 0}]]
+set verdict [expr {$optimistic || $missing ? "FAIL" : "pass"}]
+puts [format "%s: %s corner, %d figures at %d ports, largest pessimism %.3f ns, %d optimistic beyond %.0f ps,\
+  %d not timed, %d s" $verdict $corner $compared [llength $ports] $largest_all $optimistic [expr {$tolerance * 1000}] \
+  $missing [expr {[clock seconds] - $start}]]
+if {$verdict eq "FAIL"} {
+  exit 1
 }
