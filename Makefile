@@ -126,20 +126,28 @@ FORCE:
 # GDS, hand-off views and the checks on the finished block
 -include flow/backend.mk
 
-# the README's test command: function checks and the flow through placement side by side
+# release 1.1, the EVM limit ECO
+-include eco/evm_limit/evm_limit.mk
+
+# the README's test command: function checks of both releases and the flow through placement side by side
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_OUT := build/signoff/ci
 
 ci:
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory ci-flow NUM_THREADS=8 > $(CI_OUT)/flow.log 2>&1 & flow=$$!; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/function; function=$$?; \
+	{ $(MAKE) --no-print-directory evm-limit-source > $(CI_OUT)/evm_limit_source.log 2>&1 && \
+	  signoff run signoff/qam_analyzer_evm_limit.toml --only lock,design,bench,coverage,mutants -j 4 \
+	    --out $(CI_OUT)/evm_limit > $(CI_OUT)/evm_limit.log 2>&1; } & evm_limit=$$!; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/function; function=$$?; \
+	wait $$evm_limit; patched=$$?; \
+	tail -3 $(CI_OUT)/evm_limit_source.log $(CI_OUT)/evm_limit.log; \
 	wait $$flow; placed=$$?; \
 	tail -3 $(CI_OUT)/flow.log; \
 	early=1; \
 	if [ $$placed -eq 0 ]; then signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.odb --out $(CI_OUT)/early; early=$$?; fi; \
 	passed=0; failed=0; \
-	for status in $$function $$placed $$early; do if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; done; \
+	for status in $$function $$patched $$placed $$early; do if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -174,8 +174,8 @@ Registers
    0x000                    ID                RO      0x514D_0001  0x514D_0001
    0x004                    COMMAND           WO      0            bit 0 ARM, bit 1 START, bit 2 DISARM, reads 0
    0x008                    STATUS            RO      0            see below
-   0x00C                    IRQ_STATUS        RW1C    0            bit 0 DONE, bit 1 CAPTURED, bit 2 REFUSED, bit 3 ABORTED
-   0x010                    IRQ_ENABLE        RW      0            bits 3:0, one enable per IRQ_STATUS bit
+   0x00C                    IRQ_STATUS        RW1C    0            bit 0 DONE, bit 1 CAPTURED, bit 2 REFUSED, bit 3 ABORTED, bit 4 OVER_LIMIT
+   0x010                    IRQ_ENABLE        RW      0            bits 4:0, one enable per IRQ_STATUS bit
    0x014                    MODE              RW      0            bits 1:0 ORDER, bit 4 STREAM_ENABLE
    0x018                    TRIGGER           RW      0            bits 7:0 TAG_VALUE, bits 15:8 TAG_MASK
    0x01C                    SLICER_SCALE      RW      0            bits 31:0, fields in :doc:`spec_back`
@@ -194,6 +194,7 @@ Registers
    0x118                    PASS_CYCLES       RO      0            bits 23:0, see below
    0x11C                    TIMING_STEP_EST   RO      0            timing NCO step at the end of pass 4, format in :doc:`spec_front`
    0x120                    CARRIER_FREQ_EST  RO      0            carrier frequency word at the end of pass 4, format in :doc:`spec_back`
+   0x124                    EVM_LIMIT         RW      0            bits 15:0, limit of the EVM test on the EVM register's scale
    =======================  ================  ======  ===========  =======================================================================
 
 Bits outside the listed fields read 0 and are not stored. ORDER selects QPSK
@@ -202,7 +203,11 @@ reads 0, since the carrier loop tracks in passes 3 and 4 without a setting.
 MF_COEF[k] exists for k below (TAPS + 1) / 2
 (7 at the block's 13 taps). The others read 0, and a write to them is ignored with OKAY.
 The addresses 0x034 to 0x03C and 0x074 to 0x0FC are unmapped, and so is every
-address above 0x120.
+address above 0x124.
+
+EVM_LIMIT, STATUS.OVER_LIMIT, IRQ_STATUS.OVER_LIMIT and IRQ_ENABLE bit 4 exist
+from release 1.1 on. In release 1.0, 0x124 is unmapped (SLVERR on read and
+write), and those bits read 0 and are not stored.
 
 The reset values of TIMING_STEP, TIMING_GAIN and MF_COEF are the defaults given
 in the section Registers of :doc:`spec_front`. They set 8 samples per symbol,
@@ -234,6 +239,7 @@ is 2, and the word is 0x0003_3635.
    3       DONE            the result registers hold the last measurement
    4       STREAMING       the stream has words of the last measurement left to send
    5       CORE_IN_RESET   the core domain is in reset
+   6       OVER_LIMIT      the last measurement's EVM is above a non-zero EVM_LIMIT, valid while DONE is 1
    28:16   FILL            samples written since the last accepted ARM, 0 to 4,096
    ======  ==============  ===================================================================
 
@@ -251,6 +257,7 @@ response arrives.
    1     CAPTURED   a record is complete (RECORD rises)
    2     REFUSED    a command or a register write is refused by the command rules
    3     ABORTED    ``rst_core_n`` is asserted while BUSY
+   4     OVER_LIMIT a measurement finishes with its EVM above a non-zero EVM_LIMIT
    ====  =========  ================================================================
 
 PASS_CYCLES counts ``clk_core`` cycles from the edge that accepts START to the
@@ -259,6 +266,43 @@ includes any wait of pass 4 for the stream of the previous measurement, and it
 stops at 0xFFFFFF. The result registers, SYMBOL_COUNT, PASS_CYCLES and the two
 estimates are cleared when START is accepted and by ``rst_core_n``, and they
 are valid while DONE is 1.
+
+EVM limit test
+--------------
+
+A transmitter test compares the EVM of every measurement with a limit, and the
+block makes that comparison. EVM_LIMIT holds the limit in bits 15:0 on the
+scale of the EVM register, so the limit in percent is 100 EVM_LIMIT / 2^16.
+On the ``clk_core`` edge that sets DONE, the EVM register, read as an unsigned
+32-bit number, is compared with EVM_LIMIT. With EVM_LIMIT not 0, an EVM
+strictly greater than EVM_LIMIT sets STATUS.OVER_LIMIT on that edge, and
+IRQ_STATUS.OVER_LIMIT on the ``clk_axi`` edge that sets IRQ_STATUS.DONE. An
+EVM equal to the limit passes. With EVM_LIMIT at 0 nothing is tested, and
+neither bit is set. For example a limit of 2.5% is written as 1,638 (0x666),
+so an EVM of 1,638 passes and one of 1,639 fails.
+
+The comparison adds no cycle. DONE, IRQ_STATUS.DONE, ``irq`` and PASS_CYCLES
+keep the timing that they have without it.
+
+STATUS.OVER_LIMIT reads 1 only while DONE reads 1, so it is cleared with DONE
+by an accepted START and by ``rst_core_n``, and like DONE it is kept through
+``rst_axi_n``. The result of the comparison is held from the end of the
+measurement until the next one ends, so a later write to EVM_LIMIT changes
+neither bit. IRQ_STATUS.OVER_LIMIT is set only on an edge that also sets
+IRQ_STATUS.DONE, is cleared by writing 1 to it, and has its enable in
+IRQ_ENABLE bit 4.
+
+A measurement that stores no symbol (SYMBOL_COUNT 0) reads an EVM of 0, so it
+passes any limit. Software that must reject such a record checks SYMBOL_COUNT.
+ID is the same in both releases, and software finds the limit test by reading
+EVM_LIMIT, which answers OKAY from release 1.1 on and SLVERR before.
+
+EVM_LIMIT is a configuration register. A write while BUSY is refused
+(SLVERR and IRQ_STATUS.REFUSED), so a measurement is always compared with the
+limit that was set when its START was accepted. A write while ARMED is
+accepted. A write with ``s_axil_wstrb`` other than 4'hF, or to an unaligned
+address, answers SLVERR without REFUSED, like any other register. Bits 31:16
+are not stored and read 0.
 
 Commands
 --------
@@ -287,8 +331,8 @@ within that time is refused. Software that re-arms at once should retry a refuse
 ARM. While the ``clk_sample`` clock is stopped, the handshake does not become
 idle and ARM stays refused.
 
-Configuration registers, from MODE at 0x014 to MF_COEF[12] at 0x070, are
-refused while BUSY. TRIGGER is also refused while ARMED. IRQ_STATUS and
+Configuration registers, from MODE at 0x014 to MF_COEF[12] at 0x070 and
+EVM_LIMIT at 0x124, are refused while BUSY. TRIGGER is also refused while ARMED. IRQ_STATUS and
 IRQ_ENABLE can be written at any time. Configuration values are used directly
 by the datapath, and because they cannot change while BUSY, a measurement
 always runs on the values that were set when START was accepted.
@@ -318,6 +362,16 @@ Requests that meet
    START while STREAMING                                        accepted, passes 1 to 3 run and pass 4 waits for STREAMING 0
    stream back-pressure during the fit                          no effect on results, DONE or the interrupt
    fitter read and stream read of the symbol buffer, one cycle  the fitter reads, and the stream reads in a later cycle
+   EVM_LIMIT write while BUSY                                   refused, the measurement is compared with the old limit
+   EVM_LIMIT write after DONE                                   accepted, STATUS.OVER_LIMIT and IRQ_STATUS are unchanged,
+                                                                and the next measurement is compared with the new limit
+   OVER_LIMIT event and a write clearing IRQ_STATUS bit 4,      the bit stays set
+   one cycle
+   OVER_LIMIT event and a write setting IRQ_ENABLE bit 4,       ``irq`` rises on that edge
+   one cycle
+   START accepted on the ``clk_core`` edge after DONE's         DONE and STATUS.OVER_LIMIT fall, and IRQ_STATUS.DONE and
+                                                                IRQ_STATUS.OVER_LIMIT are still set as for that measurement
+   read of STATUS in the cycle after DONE rises                 DONE and OVER_LIMIT are read together
    ===========================================================  ============================================================
 
 The symbol buffer is written only in pass 4 and read by the fitter only after
@@ -365,19 +419,50 @@ port handshake flops (``sym_tvalid``, the AXI ready and valid outputs and
                      reads 1 until two edges after release. ARM and START are refused meanwhile. The
                      AXI registers and the configuration are unchanged. The capture buffer and the symbol
                      buffer keep their contents, but RECORD is 0, so a new capture is needed.
+                     STATUS.OVER_LIMIT reads 0 with DONE. A clear near the end of a measurement is
+                     described below the table.
    ``rst_axi_n``     The AXI ready and valid outputs and ``irq`` fall at once, and a transfer in progress
                      is dropped without a response. Two ``clk_axi`` edges later every register returns
-                     to its reset value, including IRQ_STATUS and IRQ_ENABLE. A running measurement is
-                     aborted because its configuration has changed, BUSY falls and DONE stays 0. An
+                     to its reset value, including IRQ_STATUS and IRQ_ENABLE. A measurement still running
+                     when the core sees that clear is aborted because its configuration has changed,
+                     BUSY falls and DONE stays 0. An
                      armed capture goes on with its held settings, and its completion sets RECORD.
                      Events raised during the reset are lost. A command whose write was cut off has
                      either taken effect or not, and STATUS tells which. The stream goes on.
+                     EVM_LIMIT returns to 0 and IRQ_STATUS.OVER_LIMIT to 0. STATUS.OVER_LIMIT keeps
+                     its value with DONE. A measurement that ends close to the reset is described
+                     below the table.
    ``rst_sample_n``  Samples are ignored at once. If a capture was armed and its record was not yet
                      complete, the capture starts again from sample 0 after release and waits for a
                      new trigger with the same settings. A record that the core has already reported
                      stays complete. FILL is not meaningful after this reset until the next accepted ARM,
                      because the write pointer restarts at 0.
    ================  =====================================================================================
+
+A reset can meet the end of a measurement. Call E the ``clk_core`` edge that
+ends the fit, sets DONE and makes the EVM comparison. IRQ_STATUS.OVER_LIMIT is
+never set without IRQ_STATUS.DONE on the same edge, whatever the reset.
+
+``rst_core_n`` clears the core on the second ``clk_core`` edge after the port
+falls. A clear on or before E ends the measurement without DONE, and neither
+OVER_LIMIT bit is set. A clear on the edge after E takes DONE and
+STATUS.OVER_LIMIT back to 0, and what IRQ_STATUS shows depends on the phase of
+``clk_axi``. When E is also a ``clk_axi`` edge, the clear returns the done
+toggle before the AXI domain has seen it, and IRQ_STATUS shows ABORTED alone.
+When E falls between two ``clk_axi`` edges, the next one sees the toggle, and
+IRQ_STATUS shows DONE, OVER_LIMIT as the comparison gave it, and ABORTED. A
+later clear finds both events already reported. Release 1.0 behaves in the same
+way for IRQ_STATUS.DONE.
+
+``rst_axi_n`` clears the AXI registers on the second ``clk_axi`` edge after the
+port falls, and the core sees that clear on the next ``clk_core`` edge, where it
+aborts a measurement that is still BUSY. A fit that ends on or after that edge
+is aborted, and neither OVER_LIMIT bit is set. A fit that ends before it
+completes, which happens when the port falls within the four ``clk_core``
+cycles before E (three when E falls between two ``clk_axi`` edges). DONE and
+STATUS.OVER_LIMIT are then set as for any measurement, compared with the limit
+that was set at START, and IRQ_STATUS.DONE and OVER_LIMIT are lost with the
+rest of IRQ_STATUS.
 
 When resets of several domains overlap, each domain behaves as above, and the
 command and event toggles settle within one ``clk_axi`` cycle after the later
