@@ -250,15 +250,15 @@ response arrives.
 
 .. table:: IRQ_STATUS events
 
-   ====  =========  ================================================================
-   Bit   Name       Set when
-   ====  =========  ================================================================
-   0     DONE       a measurement finishes and its results are valid
-   1     CAPTURED   a record is complete (RECORD rises)
-   2     REFUSED    a command or a register write is refused by the command rules
-   3     ABORTED    ``rst_core_n`` is asserted while BUSY
-   4     OVER_LIMIT a measurement finishes with its EVM above a non-zero EVM_LIMIT
-   ====  =========  ================================================================
+   ====  ==========  ================================================================
+   Bit   Name        Set when
+   ====  ==========  ================================================================
+   0     DONE        a measurement finishes and its results are valid
+   1     CAPTURED    a record is complete (RECORD rises)
+   2     REFUSED     a command or a register write is refused by the command rules
+   3     ABORTED     ``rst_core_n`` is asserted while BUSY
+   4     OVER_LIMIT  a measurement finishes with its EVM above a non-zero EVM_LIMIT
+   ====  ==========  ================================================================
 
 PASS_CYCLES counts ``clk_core`` cycles from the edge that accepts START to the
 edge on which the last pass-4 symbol is written to the symbol buffer. It
@@ -440,29 +440,58 @@ port handshake flops (``sym_tvalid``, the AXI ready and valid outputs and
    ================  =====================================================================================
 
 A reset can meet the end of a measurement. Call E the ``clk_core`` edge that
-ends the fit, sets DONE and makes the EVM comparison. IRQ_STATUS.OVER_LIMIT is
-never set without IRQ_STATUS.DONE on the same edge, whatever the reset.
+ends the fit, sets DONE and makes the EVM comparison. E falls on a ``clk_axi``
+edge or between two, depending on the record and on the edge that accepted
+START. A ``clk_axi`` edge on E, which follows it by the divider's lag, already
+sees DONE, so it sets IRQ_STATUS.DONE and raises ``irq``. With E between two
+``clk_axi`` edges the next one does so, one ``clk_core`` cycle after E.
+IRQ_STATUS.OVER_LIMIT is never set without IRQ_STATUS.DONE on the same edge,
+whatever the reset. Below, a port that falls after edge E - k falls in the
+``clk_core`` cycle that begins on that edge.
 
-``rst_core_n`` clears the core on the second ``clk_core`` edge after the port
-falls. A clear on or before E ends the measurement without DONE, and neither
-OVER_LIMIT bit is set. A clear on the edge after E takes DONE and
-STATUS.OVER_LIMIT back to 0, and what IRQ_STATUS shows depends on the phase of
-``clk_axi``. When E is also a ``clk_axi`` edge, the clear returns the done
-toggle before the AXI domain has seen it, and IRQ_STATUS shows ABORTED alone.
-When E falls between two ``clk_axi`` edges, the next one sees the toggle, and
-IRQ_STATUS shows DONE, OVER_LIMIT as the comparison gave it, and ABORTED. A
-later clear finds both events already reported. Release 1.0 behaves in the same
+``rst_core_n`` clears the core on the third ``clk_core`` edge after the port
+falls, since its synchronizer's output falls on the second. A clear on or
+before E ends the measurement without DONE. A later clear takes DONE and
+STATUS.OVER_LIMIT back to 0, and IRQ_STATUS keeps DONE and OVER_LIMIT only if a
+``clk_axi`` edge saw DONE before the clear. ABORTED is set unless a
+``clk_axi`` edge saw DONE before the first one that sees CORE_IN_RESET. All
+three bits are therefore set for a port that falls in one ``clk_core`` cycle
+only, the one that begins two ``clk_core`` edges before the ``clk_axi`` edge
+that would set IRQ_STATUS.DONE.
+
+.. table:: IRQ_STATUS after ``rst_core_n`` at the end of a failing measurement
+
+   ===============================  ===========================  ===========================
+   ``rst_core_n`` falls after edge  E on a ``clk_axi`` edge      E between ``clk_axi`` edges
+   ===============================  ===========================  ===========================
+   E - 3 or earlier                 ABORTED                      ABORTED
+   E - 2                            DONE, OVER_LIMIT, ABORTED    ABORTED
+   E - 1                            DONE, OVER_LIMIT             DONE, OVER_LIMIT, ABORTED
+   E or later                       DONE, OVER_LIMIT             DONE, OVER_LIMIT
+   ===============================  ===========================  ===========================
+
+A passing measurement gives the same without OVER_LIMIT, and STATUS shows
+neither DONE nor OVER_LIMIT after any of them. Release 1.0 behaves in the same
 way for IRQ_STATUS.DONE.
 
-``rst_axi_n`` clears the AXI registers on the second ``clk_axi`` edge after the
-port falls, and the core sees that clear on the next ``clk_core`` edge, where it
-aborts a measurement that is still BUSY. A fit that ends on or after that edge
-is aborted, and neither OVER_LIMIT bit is set. A fit that ends before it
-completes, which happens when the port falls within the four ``clk_core``
-cycles before E (three when E falls between two ``clk_axi`` edges). DONE and
-STATUS.OVER_LIMIT are then set as for any measurement, compared with the limit
-that was set at START, and IRQ_STATUS.DONE and OVER_LIMIT are lost with the
-rest of IRQ_STATUS.
+The table holds for the RTL simulated with ``clk_axi`` rising just after
+``clk_core``, as the testbench drives it. The netlist is timed so that a
+``clk_axi`` edge does not see what ``clk_core`` writes on the same edge (the
+hold check between the two clocks), so on silicon a ``clk_axi`` edge on E does
+not yet see DONE, and the two columns change places. The rules in the
+paragraph above, stated by the ``clk_axi`` edges that see DONE and
+CORE_IN_RESET, hold in both.
+
+``rst_axi_n`` clears the AXI registers on the third ``clk_axi`` edge after the
+port falls. Its synchronizer's output falls on the second, and the core sees
+it on the next ``clk_core`` edge, where it aborts a measurement that is still
+BUSY. A measurement therefore completes when the port falls after edge E - 4
+with E on a ``clk_axi`` edge, or after edge E - 3 with E between two, which in
+both phases is after the ``clk_axi`` edge two before the one that would set
+IRQ_STATUS.DONE. DONE and STATUS.OVER_LIMIT are then set as for any
+measurement, compared with the limit that was set at START, and IRQ_STATUS.DONE
+and OVER_LIMIT are lost with the rest of IRQ_STATUS. A port that falls earlier
+aborts the measurement, and neither OVER_LIMIT bit is set.
 
 When resets of several domains overlap, each domain behaves as above, and the
 command and event toggles settle within one ``clk_axi`` cycle after the later

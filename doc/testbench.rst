@@ -341,3 +341,171 @@ reasons:
   address and data on the edge that raises ready rather than on the handshake
   edge, which only a master that breaks the AXI rule of holding them stable
   would see. The bench has no such master.
+
+EVM limit checks
+----------------
+
+Release 1.1 adds the EVM limit test of :doc:`interface`. Its bench change is
+``eco/evm_limit/bench.patch``, which ``make evm-limit-source`` applies to the
+released bench. The sign-off accepts at most twelve runs and release 1.0 uses
+all twelve, so the new checks run at the end of two existing runs. The ``axi``
+run ends with the compare, the interrupt, the refusals and the requests that
+meet, and the ``resets`` run ends with each reset around the end of a
+measurement. The patch also brings the ``axi`` run's field check to IRQ_ENABLE
+bits 4 to 0, and it moves the unmapped address 0x124 of that run to 0x128. The
+IRQ_STATUS check of every run covers bit 4, so every measurement of the other
+runs also checks that OVER_LIMIT stays 0 with EVM_LIMIT at its reset value.
+
+Both parts measure the ``large_offset`` case, whose EVM reads 0xF06D (93.9%),
+and compare every result with the model. The first measurement of each part
+runs with EVM_LIMIT at 0 and gives the EVM, a PASS_CYCLES of 16,420 and the
+interrupt's ``clk_axi`` edge, 12,138 edges after the START response. Every
+later measurement must give the same PASS_CYCLES, and the same edge wherever
+its interrupt is enabled. START is always accepted on one phase of
+``clk_axi`` and DONE follows it by a fixed count, so the bench places the
+requests that must meet the end of a measurement on that edge. Each such check
+also confirms from the handshake and interrupt edges that the two met.
+
+.. table:: Limit checks at the end of the ``axi`` run
+
+   ====================  ===========================================================================
+   Step                  Checks
+   ====================  ===========================================================================
+   register              EVM_LIMIT reads 0 after reset, keeps bits 15 to 0 of 0xFFFF_FFFF,
+                         0x5A5A_A5A5 and 0xA5A5_5A5A, and reads 0 in bits 31 to 16. Writes with
+                         each partial strobe and to 0x125 to 0x127 answer SLVERR, change nothing and
+                         set no REFUSED.
+   capture               a write of EVM_LIMIT while ARMED is accepted
+   limit 0               DONE alone in IRQ_STATUS and STATUS, at an EVM of 93.9%
+   limit equal to EVM    Passes. A write of one below while BUSY answers SLVERR, sets REFUSED and
+                         leaves the register, and the measurement is compared with the old limit.
+                         Partial strobe and unaligned writes while BUSY set no REFUSED. A write
+                         after DONE is accepted and changes neither STATUS nor IRQ_STATUS.
+   limit one below       Fails. With IRQ_ENABLE bit 4 alone, ``irq`` rises on the edge that raises
+                         DONE's interrupt. Writes of 0 and of one above after DONE change neither
+                         bit. ``irq`` follows bit 4 of IRQ_ENABLE by the write response, writing
+                         bits 3 to 0 of IRQ_STATUS keeps OVER_LIMIT, and writing 1 to bit 4 clears
+                         it.
+   limit one above       Passes, and ``irq`` stays low with bit 4 alone enabled. The START before
+                         it clears DONE and OVER_LIMIT.
+   clear on the event    a write of 1 to IRQ_STATUS bit 4 that changes the register on the event's
+                         edge leaves the bit set
+   enable on the event   a write of IRQ_ENABLE bit 4 on the event's edge raises ``irq`` on that edge
+   START race            A START whose handshake is two ``clk_axi`` edges before the interrupt is
+                         refused, and one edge later it is accepted. STATUS then shows BUSY without
+                         DONE and OVER_LIMIT, and IRQ_STATUS holds DONE and OVER_LIMIT of the
+                         measurement before, set on their usual edge.
+   STATUS over the end   Five failing measurements read STATUS every five ``clk_axi`` edges, each
+                         one edge later than the one before. Every read shows OVER_LIMIT exactly
+                         with DONE, and the first edge that shows DONE follows one that shows neither.
+   ====================  ===========================================================================
+
+The ``resets`` part places each reset relative to E, the ``clk_core`` edge
+that ends the fit and raises DONE. For this record E is a ``clk_axi`` edge,
+and that ``clk_axi`` edge, 0.19 ns after E in the bench, already sees DONE and
+raises the interrupt, so E is one ``clk_core`` edge before the count that the
+bench's interrupt monitor records. A scratch simulation with the fitter's and
+both domains' flops traced on every edge confirmed that anchoring. To reach the
+other phase the bench holds ``clk_axi`` for one more ``clk_core`` cycle in
+pass 1 of the measurement. That one ``clk_axi`` cycle of three ``clk_core``
+cycles moves every later ``clk_axi`` edge by one ``clk_core`` edge and puts E
+between two of them. A measurement with the stretched cycle and no reset must
+give DONE and OVER_LIMIT with the same results and PASS_CYCLES, and every point
+checks the phase of E from the last ``clk_axi`` edge before its reset.
+
+Each reset port falls 1 ns after the ``clk_core`` edge E + n. The core's flops
+are then cleared on E + n + 3, and the points sit on the one offset of each
+phase that reports DONE, OVER_LIMIT and ABORTED together and on either side of
+it. The ``clk_axi`` reset points sit on either side of the last offset that
+aborts, which is E - 5 with E on a ``clk_axi`` edge and E - 4 with E between.
+
+.. table:: Reset points at the end of the ``resets`` run
+
+   ================  ===  ======================================  ======================================
+   Reset             n    E on a ``clk_axi`` edge                 E between ``clk_axi`` edges
+   ================  ===  ======================================  ======================================
+   ``rst_core_n``    -3   IRQ_STATUS 0x8 (ABORTED)
+   ``rst_core_n``    -2   IRQ_STATUS 0x19 (DONE, ABORTED,         IRQ_STATUS 0x8 (ABORTED)
+                          OVER_LIMIT)
+   ``rst_core_n``    -1   IRQ_STATUS 0x11 (DONE, OVER_LIMIT)      IRQ_STATUS 0x19 (DONE, ABORTED,
+                                                                  OVER_LIMIT)
+   ``rst_core_n``    0                                            IRQ_STATUS 0x11 (DONE, OVER_LIMIT)
+   ``rst_axi_n``     -5   aborted
+   ``rst_axi_n``     -4   completed                               aborted
+   ``rst_axi_n``     -3                                           completed
+   ================  ===  ======================================  ======================================
+
+.. table:: Limit checks at the end of the ``resets`` run
+
+   ===================  ============================================================================
+   Reset                Checks
+   ===================  ============================================================================
+   ``rst_sample_n``     Held low from 40 ``clk_core`` cycles before the interrupt to 20 after. The
+                        results, both OVER_LIMIT bits, the interrupt's edge and RECORD are unchanged.
+   ``rst_axi_n``        An EVM_LIMIT read and a write of one above the EVM, offered through the
+                        reset, complete on the fourth edge after the release, and the read gives 0.
+                        IRQ_STATUS and IRQ_ENABLE read 0, EVM_LIMIT keeps the write, and the record
+                        is kept. A completed measurement shows DONE and OVER_LIMIT, so it was
+                        compared with the limit of one below the EVM that was set at START. An
+                        aborted one shows neither.
+   ``rst_core_n``       A STATUS read whose data is taken one ``clk_core`` edge after the release
+                        shows CORE_IN_RESET alone. STATUS then shows neither DONE nor OVER_LIMIT,
+                        EVM_LIMIT is unchanged, and IRQ_STATUS must equal the value of the points
+                        table.
+   ===================  ============================================================================
+
+The earlier version of these points took the core's clear to fall on
+E + n + 2 and expected ABORTED alone for n = -2 and -1 with E on a ``clk_axi``
+edge. The RTL gives 0x19 and 0x11 there, because the synchronizer's output
+falls on the second edge and the flops are cleared on the third, and because
+the ``clk_axi`` edge on E already sees DONE. :doc:`interface` now gives the
+outcomes by phase, and all six core reset points and all four ``clk_axi``
+reset points pass.
+
+.. table:: Outcomes of the scratch simulation, port 1 ns after edge E + n
+
+   ======  ===============================  ===============================  ==========================
+   n       ``rst_core_n``, E on an edge     ``rst_core_n``, E between        ``rst_axi_n``, on / between
+   ======  ===============================  ===============================  ==========================
+   -6                                                                        aborted / aborted
+   -5      cleared on E - 2, 0x08           cleared on E - 2, 0x08           aborted / aborted
+   -4      cleared on E - 1, 0x08           cleared on E - 1, 0x08           completed / aborted
+   -3      cleared on E, 0x08               cleared on E, 0x08               completed / completed
+   -2      cleared on E + 1, 0x19           cleared on E + 1, 0x08           completed / completed
+   -1      cleared on E + 2, 0x11           cleared on E + 2, 0x19           completed / completed
+   0       cleared on E + 3, 0x11           cleared on E + 3, 0x11           completed / completed
+   1       cleared on E + 4, 0x11           cleared on E + 4, 0x11
+   ======  ===============================  ===============================  ==========================
+
+After every core reset STATUS reads 0 and EVM_LIMIT keeps its value. After
+every ``clk_axi`` reset IRQ_STATUS and EVM_LIMIT read 0, and STATUS reads
+0x1000_004A (RECORD, DONE, OVER_LIMIT) when completed and 0x1000_0002 when
+aborted.
+
+The RTL's ``clk_axi`` edge on E sees what ``clk_core`` wrote on E because the
+bench's ``clk_axi`` lags by 0.19 ns and RTL flops have no delay. The netlist
+meets hold from ``clk_core`` to ``clk_axi`` over the 0.19 to 0.40 ns lag, so
+that edge takes the value from before E. The same scratch simulation with
+both clocks rising together gives the core reset outcomes with the two
+phases exchanged, and the same ``clk_axi`` reset outcomes. The bench does not
+check the limit points on the netlist.
+
+.. table:: Run times with the limit checks, Verilator 5.046, one thread
+
+   ==========  =========================  =========================
+   Run         Release 1.0                Release 1.1
+   ==========  =========================  =========================
+   ``axi``     0.83 ms, 0.9 s             2.8 ms, 2.7 s
+   ``resets``  1.4 ms, 1.5 s              4.5 ms, 4.3 s
+   ==========  =========================  =========================
+
+The sign-off's ``rtl_simulation_s`` for all twelve runs is 21.4 s with four
+runs at a time, and the workload's ``bench_pass_cycles`` stays at 16,428.
+Every run passes, so the sign-off judges coverage and mutants. Line coverage
+is 99.3% and branch coverage 98.5%. The bench catches 28 of the 30 mutants of
+the full draw that change the logic (93.3%) and 19 of the 20 control mutants
+(95.0%). Three survive. Mutant 0 inverts bit 2 of the product of the first
+Horner stage in ``farrow_interpolator.sv`` line 364, mutant 30 inverts bit 15
+of ``sum_cross_qi`` in ``lsq_fitter.sv`` line 720, and control mutant 103
+inverts ``write_ready`` as the condition that loads ``write_word`` in
+``axil_registers.sv`` line 193.

@@ -113,7 +113,7 @@
    endtask
  
    task automatic zero_record_measurement(input logic [31:0] timing_step, input logic [31:0] carrier_frequency);
-@@ -2521,6 +2535,538 @@
+@@ -2521,6 +2535,541 @@
                      label, count, taken, nonzero, wrong_last));
    endtask
  
@@ -455,10 +455,10 @@
 +  endtask
 +
 +  // each reset alone around the end of a failing measurement
-+  // E is the clk_core edge that ends the fit. It is the edge under the interrupt's clk_axi edge, one clk_core
-+  // edge before the monitor's count, and START is always accepted on one clk_axi phase, so E is a clk_axi edge.
-+  // One clk_axi cycle stretched to three clk_core cycles in pass 1 moves every later clk_axi edge by one clk_core
-+  // edge and puts E between two of them. No other stimulus reaches that phase.
++  // E is the clk_core edge that ends the fit. For this record it is a clk_axi edge, and the clk_axi edge that
++  // follows it 0.19 ns later already sees DONE and raises the interrupt, so E is one clk_core edge before the
++  // monitor's count. One clk_axi cycle stretched to three clk_core cycles in pass 1 moves every later clk_axi
++  // edge by one clk_core edge and puts E between two of them. No other stimulus reaches that phase.
 +  localparam int LIMIT_SLIP_CYCLE = 2000;
 +
 +  longint limit_fit_core = 0;
@@ -597,13 +597,16 @@
 +      write_register(ADDRESS_EVM_LIMIT, limit_evm - 1, OKAY, "");
 +    end
 +
-+    // clk_core reset: the port falls 1 ns after edge E + offset, so the clear falls on E + offset + 2
-+    core_offsets = '{-2, -1, 0, -2, -1, 0};
++    // clk_core reset: the port falls 1 ns after edge E + offset, and the core's flops are cleared on E + offset + 3
++    // Each phase has one offset that reports DONE, OVER_LIMIT and ABORTED together, and the points sit on it and
++    // on either side of it.
++    core_offsets = '{-3, -2, -1, -2, -1, 0};
 +    core_between = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1};
-+    core_events = '{5'(IRQ_ABORTED), 5'(IRQ_ABORTED), 5'(IRQ_DONE | IRQ_OVER_LIMIT),
++    core_events = '{5'(IRQ_ABORTED), 5'(IRQ_ABORTED | IRQ_DONE | IRQ_OVER_LIMIT), 5'(IRQ_DONE | IRQ_OVER_LIMIT),
 +                    5'(IRQ_ABORTED), 5'(IRQ_ABORTED | IRQ_DONE | IRQ_OVER_LIMIT), 5'(IRQ_DONE | IRQ_OVER_LIMIT)};
 +    foreach (core_offsets[point]) begin
-+      label = $sformatf("core clear on E%s, %s", core_offsets[point] == -2 ? "" : $sformatf("+%0d", core_offsets[point] + 2),
++      label = $sformatf("core reset at E%0d, clear on E%s, %s", core_offsets[point],
++                        core_offsets[point] == -3 ? "" : $sformatf("+%0d", core_offsets[point] + 3),
 +                        phase_name(core_between[point]));
 +      if (point > 0) begin
 +        arm_after_reset(label);
@@ -652,7 +655,7 @@
    // main; each test has its own process
    bit tests_may_start = 1'b0;
  
-@@ -2660,10 +3206,10 @@
+@@ -2660,10 +3209,10 @@
        "phase_start": watchdog_us = 1500.0;
        "backpressure": watchdog_us = 2500.0;
        "phases": watchdog_us = 4500.0;

@@ -77,10 +77,11 @@ evm-limit: $(EVM_LIMIT_FINAL).odb
 
 evm-limit-views: evm-limit
 
-# the own checks on release 1.1, the four-state reset on the patched RTL
+# the own checks on release 1.1, the four-state reset on the patched RTL, and its models against the block
 evm-limit-checks: evm-limit
 	@failed=0; \
 	$(EVM_LIMIT_MAKE) -k check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift || failed=1; \
+	$(EVM_LIMIT_MAKE) -j 3 compare-models || failed=1; \
 	scripts/reset_x.sh eco/evm_limit/design.json $(EVM_LIMIT_DIR)/reset_x || failed=1; \
 	exit $$failed
 
