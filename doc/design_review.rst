@@ -4,7 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work started,
 and again later from a second reading of the plan (rows S1 to S6). Rows A1 to
 A5 are changes of the architecture made during the design, reviewed the same
-way, and rows A6 to A8 are findings of the review of A5. Each finding below has its
+way, and rows A6 to A8 are findings of the review of A5. Rows E1 to E5 come
+from the review of release 1.1's EVM limit test (:doc:`interface`, EVM limit
+test), which was given the requirements, the specification and the RTL patch
+and worked its requests, resets and timing against DONE cycle by cycle, and
+from the bench written for it. Each finding below has its
 failing case, its severity, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in :doc:`testbench`, model
 checks as in :doc:`spec_model`. Path figures come from
@@ -154,3 +158,29 @@ checks as in :doc:`spec_model`. Path figures come from
      - medium
      - The ECO keeps the wires of unchanged nets and routes again only the changed nets and the clock trunks, whose kept wires the detailed router cut at their buffer pins.
      - run ``eco_1``; sign-off ``parasitics`` of run ``route_5``
+   * - E1
+     - ``rst_axi_n`` falls within the last four ``clk_core`` cycles before the edge that ends the fit. The core sees the AXI domain's clear only after that edge, so the measurement completes with DONE and STATUS.OVER_LIMIT set, where the first text of the limit test said it was aborted.
+     - medium
+     - None in the design. :doc:`interface` (Resets) gives the window in both ``clk_axi`` phases, and that the completed measurement is compared with the limit set at START.
+     - bench run ``test=resets``, ``rst_axi_n`` on both sides of the window in both phases
+   * - E2
+     - ``rst_core_n`` clears the core one or two edges after the edge that ends the fit. Whether IRQ_STATUS keeps DONE and OVER_LIMIT, and whether ABORTED is set, depends on the ``clk_axi`` edge that first sees DONE, which the text did not give, and the bench's first version read 0x19 where it expected ABORTED alone.
+     - low
+     - None in the design. :doc:`interface` (Resets) states the rule by the ``clk_axi`` edges that see DONE and CORE_IN_RESET, a table of the outcomes, and that OVER_LIMIT is never set without DONE.
+     - bench run ``test=resets``, six ``rst_core_n`` points in both phases
+   * - E3
+     - ID reads 0x514D_0001 in both releases, so software cannot tell release 1.1 from 1.0 by it.
+     - low
+     - :doc:`interface` (EVM limit test): EVM_LIMIT answers OKAY from release 1.1 on and SLVERR before. ID is left as it is, since a new value would change released logic.
+     - bench run ``test=axi``, EVM_LIMIT read and written with OKAY
+   * - E4
+     - A measurement that stores no symbol reads an EVM of 0 and passes any limit, although the test is said to compare every measurement.
+     - low
+     - :doc:`interface` (EVM limit test) states it, and software that must reject such a record checks SYMBOL_COUNT.
+     - none: no bench record stores no symbol, listed in :doc:`testbench`
+   * - E5
+     - The bench raises ``clk_axi`` just after ``clk_core``, so at an edge that both clocks share the RTL simulation lets ``clk_axi`` see what ``clk_core`` wrote on it, while the netlist is timed so that it does not. The two phase columns of the reset table change places on silicon.
+     - low
+     - :doc:`interface` (Resets) says so, and its rules are stated by the edges that see DONE, which hold in both.
+     - none on the netlist: gate simulation does not sweep these points, listed in :doc:`testbench`
+

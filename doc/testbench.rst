@@ -488,7 +488,8 @@ meets hold from ``clk_core`` to ``clk_axi`` over the 0.19 to 0.40 ns lag, so
 that edge takes the value from before E. The same scratch simulation with
 both clocks rising together gives the core reset outcomes with the two
 phases exchanged, and the same ``clk_axi`` reset outcomes. The bench does not
-check the limit points on the netlist.
+check the limit points on the netlist. No limit check runs on a measurement
+that stores no symbol, whose EVM of 0 passes any limit (review row E4).
 
 .. table:: Run times with the limit checks, Verilator 5.046, one thread
 
