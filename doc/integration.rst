@@ -39,8 +39,10 @@ database, that of the clock ECO (``12_eco``).
      - routed netlist, without filler cells
    * - ``qam_analyzer_{slow,typ,fast}.spef``
      - parasitics of the routed block at each corner
-   * - ``qam_analyzer_{slow,typ,fast}.lib``
-     - timing model at each corner, with VDD and VSS as supply pins
+   * - ``qam_analyzer_{slow,typ,fast}_late.lib``
+     - late timing model at each corner, for setup, with VDD and VSS as supply pins (Timing models)
+   * - ``qam_analyzer_{slow,typ,fast}_early.lib``
+     - early timing model at each corner, for hold, with VDD and VSS as supply pins (Timing models)
    * - ``qam_analyzer_{func,shift}_{slow,typ,fast}.sdc``
      - the block's constraints of each mode, resolved at each corner
    * - ``qam_analyzer.sdc``

@@ -21,8 +21,8 @@ gds = "$eco/14_eco.gds"
 [frozen]
 start = "$flow/12_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be written"
+except = ["u_axil_registers.config_evm_limit*", "u_axil_registers.irq_status*4*_reg", "u_axil_registers.irq_enable*4*_reg", "u_pass_sequencer.over_limit_reg"]
+reason = "the 19 registers that the patch adds hang on leaves of the released clock tree, and change only its sinks"
 
 # a release of over 10,000 cells leaves DRC's extra rule sets out, and working runs do the same
 # because two of the sets (front end, latch-up) had not ended after 150 minutes on this die

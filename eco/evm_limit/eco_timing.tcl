@@ -21,8 +21,8 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_propagated_clock [all_clocks]
 
 # only the patch may change
-# Every cell of release 1.0 is held, and so is every net of it that no new cell touches, so the repair
-# buffers the patch's own nets and the released nets that now reach new cells. The hold misses that
+# Every cell of release 1.0 is held, and so is every net of it that no new cell touches, so the repairs
+# buffer the patch's own nets and the released nets that now reach new cells. The hold misses that
 # the first extraction showed lie on the paths that the new gates ahead of released flops shortened,
 # and on the scan hops between new and released registers.
 proc read_names {path} {
@@ -71,10 +71,15 @@ set connections [connection_snapshot $block]
 remove_fillers
 global_route -start_incremental
 
+# fanout, slew and load of the patch's nets
+# The copied logic leaves ABC's buffers out, so a released register that feeds many new gates (the
+# EVM's sign bit reaches 22) and the enable of the 16 EVM_LIMIT multiplexers get theirs here.
+set_dont_use [get_lib_cells sg13g2_buf_1]
+repair_design -slew_margin 20 -cap_margin 20
+
 # hold with the worst slack of release 1.0 kept
 # Release 1.0 signed off with +0.065 ns of hold at the fast corner. The repair aims 0.08 ns above
 # zero on the flow's timing, which read 0.014 ns apart from the sign-off's on release 1.0's paths.
-set_dont_use [get_lib_cells sg13g2_buf_1]
 repair_timing -hold -hold_margin 0.08
 report_worst_slack -max
 report_worst_slack -min

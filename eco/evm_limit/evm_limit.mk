@@ -48,7 +48,7 @@ $(EVM_LIMIT_CHANGE).odb $(EVM_LIMIT_DIR)/chains.txt $(EVM_LIMIT_DIR)/reports/evm
 	  $(OPENROAD_RUN) eco/evm_limit/eco.tcl > $(EVM_LIMIT_DIR)/logs/13_eco.log 2>&1 || \
 	  { tail -5 $(EVM_LIMIT_DIR)/logs/13_eco.log; exit 1; }
 
-# hold repair of the patch's own nets on the extracted result
+# design and hold repair of the patch's own nets on the extracted result
 $(foreach corner,$(VIEW_CORNERS),$(EVM_LIMIT_EXTRACTED)/$(TOP)_$(corner).spef) &: $(EVM_LIMIT_CHANGE).odb flow/extract.tcl
 	@mkdir -p $(EVM_LIMIT_EXTRACTED)
 	INPUT=$< VIEWS=$(EVM_LIMIT_EXTRACTED) $(OPENROAD_RUN) flow/extract.tcl > $(EVM_LIMIT_DIR)/logs/extract_13.log 2>&1 || \
