@@ -136,7 +136,7 @@
      end else begin
        core_in_reset_seen <= core_in_reset;
        core_busy_seen <= core_busy;
-@@ -400,10 +429,12 @@
+@@ -400,10 +429,14 @@
      end else if (!rst_n) begin
        irq <= 1'b0;
      end else begin
@@ -145,12 +145,14 @@
      end
    end
  
-+  assign limit_interrupt = rst_n && irq_status_next[4] && irq_enable_next[4];
++  // The released line misses REFUSED from a refused EVM_LIMIT write too, so
++  // the term carries it beside the new interrupt.
++  assign limit_interrupt = rst_n && (irq_status_next[4] && irq_enable_next[4] || limit_refused_event && irq_enable_next[2]);
 +
    // read channel
    assign s_axil_arready = read_ready;
  
-@@ -426,8 +457,8 @@
+@@ -426,8 +459,8 @@
          ID: read_value = 32'h514D_0001;
          COMMAND: read_value = 32'd0;
          STATUS: read_value = {3'd0, core_fill, 10'd0, core_in_reset, core_streaming, core_done, core_busy, core_record, core_armed};
@@ -161,7 +163,7 @@
          MODE: read_value = {26'd0, 1'b0, config_stream_enable, 2'd0, config_order};
          TRIGGER: read_value = {16'd0, config_tag_mask, config_tag_value};
          SLICER_SCALE: read_value = config_slicer_scale;
-@@ -450,6 +481,24 @@
+@@ -450,6 +483,24 @@
      end
    end
  
@@ -186,7 +188,7 @@
    always_ff @(posedge clk or negedge port_rst_n) begin
      if (!port_rst_n) begin
        read_ready <= 1'b0;
-@@ -468,8 +517,8 @@
+@@ -468,8 +519,8 @@
          READ_DECODE: begin
            read_state <= READ_RESPONSE;
            s_axil_rvalid <= 1'b1;
