@@ -99,6 +99,24 @@ modes = ["func"]
 input_ns = [0.0, 2.1275]
 output_ns = [0.0, 2.1275]
 
+# size of the ECO, bounded from the patch's synthesized size of 257 cells (19 registers and 238
+# gates; derivation in doc/specification.rst, Release 1.1)
+[[goal]]
+figure = "cells_added"
+max = 385
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 899
+
 # the SRAM wrapper names the withdrawn macro, which synthesis refuses
 [[fault]]
 patch = "tests/faults/withdrawn_macro.patch"
