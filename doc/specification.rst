@@ -452,3 +452,114 @@ layout from synthesis, and the areas above predate them.
      - TIMING_GAIN resets to 0x0003_5857 in place of 0x0003_6968
      - review row A6 of :doc:`design_review`, a reset value set for symbols
        of 4,000 rms where the block's are about 6,500
+
+Release 1.1
+-----------
+
+Release 1.1 adds the EVM limit test of :doc:`interface` (EVM limit test) as an
+ECO on release 1.0's routed database, ``build/flow/12_eco.odb``. The RTL,
+bench, constraints and stage scripts of release 1.0 stay as they are, so that
+``make`` still rebuilds that database. The change is a patch in
+``eco/evm_limit``: ``rtl.patch`` changes ``rtl/axil_registers.sv``,
+``rtl/pass_sequencer.sv`` and ``rtl/qam_analyzer.sv``, ``bench.patch`` adds
+the limit checks to the bench, and make applies both to a copy in
+``build/evm_limit/source``.
+
+The patch is written so that release 1.0's netlist changes as little as the
+function allows. The released read mux, write decode and interrupt logic are
+left as they are and still take 0x124 for an unmapped address. Five terms,
+kept as nets of their own (``limit_read_data``, ``limit_read_ok``,
+``limit_write_ok``, ``limit_refused_event`` and ``limit_interrupt``), override
+them at the flops they reach. Each term carries its own state and reset
+condition, so it joins the released logic through one gate ahead of each
+flop: an OR gate ahead of the 16 low read data flops, the REFUSED event flop
+and ``irq``, and an AND with the inverted term ahead of the SLVERR bits of the
+read and write responses. The comparison is made in ``pass_sequencer`` on the
+``clk_core`` edge that sets DONE, into one flop that is written only there, so
+that a START accepted on the next edge cannot clear it before ``clk_axi`` has
+seen the done toggle. STATUS.OVER_LIMIT is that flop and DONE together.
+
+The gate-level change is taken from the patched RTL synthesized by the
+released script, ``build/evm_limit/1_synth.v``, which is also the sign-off's
+equivalence reference. ``eco/evm_limit/cones.py`` copies from it the logic
+ahead of each new register's data and clock enable and ahead of each kept
+term, back to the registers, ports and named RTL nets that release 1.0's
+netlist holds. It leaves ABC's buffers out. ``eco/evm_limit/eco.tcl`` then
+builds that logic into the routed database (stage ``13_eco``).
+
+.. list-table:: Netlist change
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - From
+   * - new registers, scan flops
+     - 19
+     - EVM_LIMIT (16), IRQ_STATUS bit 4 and IRQ_ENABLE bit 4 on ``clk_axi``, the comparison result on ``clk_core``
+   * - logic copied from the patched netlist
+     - 238
+     - the cones above
+   * - hold multiplexers
+     - 17
+     - one for each new register behind a clock gate in the patched netlist
+   * - join gates
+     - 20
+     - one for each released flop that a kept term reaches
+   * - tie cells
+     - 19
+     - one for the reset pin of each new register, as in release 1.0
+   * - total
+     - 313
+     -
+
+A register behind a clock gate in the patched netlist takes its enable through
+a multiplexer that holds its output, so that every new register hangs on a
+leaf of the built tree and no gated branch is added. Each new register goes
+on the nearest leaf of its own clock whose buffer drives fewer than eight
+sinks, and is placed among that leaf's sinks. The new logic is placed at the
+mean of the cells it connects to, and the legalizer takes the nearest free
+sites with every released cell locked. Each new register joins the scan chain
+of its own clock after the nearest register of that chain, so no chain gains
+or changes an end. Only nets whose pins changed are routed again, with the
+clock trunks, whose kept wires the detailed router cuts (review row A10 of
+:doc:`design_review`).
+
+A second stage, ``14_eco`` (``eco/evm_limit/eco_timing.tcl``), works on the
+extracted result. It holds every released cell, and every released net that no
+new cell touches, so its buffers go on the patch's own nets and on the released
+nets that now reach new cells. It buffers the nets over the fanout limit of 8
+first, since the copied logic has none of ABC's buffers (the EVM's sign bit
+drives 22 new gates, and the EVM_LIMIT enable 16 multiplexers), and then
+repairs hold with a margin of 0.08 ns, which keeps release 1.0's worst hold of
++0.065 ns at sign-off.
+
+The sign-off configuration ``signoff/qam_analyzer_evm_limit.toml`` includes
+the same locked limits and holds ports, pins, pin order, outline, placement
+and clock tree to release 1.0's database, the clock tree except for the 19 new
+sinks. Its own targets bound the change from the patch's synthesized size S,
+the 257 cells (19 registers and 238 gates) that the copy takes from the
+patched netlist. The change itself adds 313 cells, 1.22 S: one tie cell for
+each register, a multiplexer for each gated one and a join gate for each
+released flop that a kept term reaches. A trial of the ECO rerouted 2.1 nets
+for each cell it added: each new cell's own output net, the released nets
+whose pins change, the nets that the detailed router moves aside, and the nine
+clock trunk nets.
+
+.. list-table:: Targets of the ECO
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 385
+     - 1.5 S, the change's 1.22 S and the rest for the repairs' buffers
+   * - ``cells_removed``
+     - 0
+     - the patch replaces no released logic
+   * - ``cells_moved``
+     - 0
+     - every released cell is locked while the new ones are legalized
+   * - ``nets_rerouted``
+     - 899
+     - 3.5 S, 2.1 nets for each of the change's 1.22 S cells, and the rest for the repairs
