@@ -21,10 +21,11 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_propagated_clock [all_clocks]
 
 # only the patch may change
-# Every cell of release 1.0 is held, and so is every net of it that no new cell touches, so the repairs
-# buffer the patch's own nets and the released nets that now reach new cells. The hold misses that
-# the first extraction showed lie on the paths that the new gates ahead of released flops shortened,
-# and on the scan hops between new and released registers.
+# Every cell and net of release 1.0 is held for design repair, and every released net that a new cell
+# reaches is freed for hold repair, so the repairs buffer only the patch's own nets and, for hold,
+# the released nets that now reach new cells. The hold misses that the first extraction showed lie on
+# the paths that the new gates ahead of released flops shortened, and on the scan hops between new and
+# released registers.
 proc read_names {path} {
   set stream [open $path]
   set names [dict create]
@@ -36,46 +37,104 @@ proc read_names {path} {
 }
 set patch_cells [read_names $::env(REPORTS)/evm_limit_cells.txt]
 set patch_nets [read_names $::env(REPORTS)/evm_limit_nets.txt]
-proc hold_release {held} {
+source flow/wires.tcl
+set cells [cell_snapshot $block]
+set connections [connection_snapshot $block]
+set released_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER" && ![dict exists $patch_cells [$inst getName]]} {
+    dict set released_cells [$inst getName] 1
+  }
+}
+set released_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $patch_nets [$net getName]]} {
+    dict set released_nets [$net getName] 1
+  }
+}
+proc hold_release {held boundary} {
   set count 0
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER" && ![dict exists $::patch_cells [$inst getName]]} {
+    if {[dict exists $::released_cells [$inst getName]]} {
       $inst setDoNotTouch $held
       incr count
     }
   }
   foreach net [$::block getNets] {
-    if {[$net isSpecial] || [dict exists $::patch_nets [$net getName]]} {
+    if {![dict exists $::released_nets [$net getName]]} {
       continue
     }
-    set boundary 0
+    set touched 0
     foreach iterm [$net getITerms] {
-      if {[dict exists $::patch_cells [[$iterm getInst] getName]]} {
-        set boundary 1
+      if {![dict exists $::released_cells [[$iterm getInst] getName]]} {
+        set touched 1
       }
     }
-    if {!$boundary} {
+    if {!$touched || $boundary} {
       $net setDoNotTouch $held
       incr count
     }
   }
   return $count
 }
-utl::info FLW 100 "[hold_release 1] cells and nets of release 1.0 held"
+utl::info FLW 100 "[hold_release 1 1] cells and nets of release 1.0 held"
 report_worst_slack -max
 report_worst_slack -min
 
-source flow/wires.tcl
-set cells [cell_snapshot $block]
-set connections [connection_snapshot $block]
 remove_fillers
 global_route -start_incremental
 
-# fanout, slew and load of the patch's nets
-# The copied logic leaves ABC's buffers out, so a released register that feeds many new gates (the
-# EVM's sign bit reaches 22) and the enable of the 16 EVM_LIMIT multiplexers get theirs here.
+# new loads of released nets over the fanout limit
+# The copied logic leaves ABC's buffers out, so a released register whose output now reaches many new
+# gates (the EVM's sign bit reaches 22) gets one buffer for them here. Design repair can't split a
+# released net itself, since the released loads on it are held, and stops with RSZ-3006.
+set split 0
+foreach net [$block getNets] {
+  if {![dict exists $released_nets [$net getName]]} {
+    continue
+  }
+  set new_loads {}
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr fanout
+    if {![dict exists $released_cells [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {$fanout <= 8 || [llength $new_loads] < 2} {
+    continue
+  }
+  set x 0
+  set y 0
+  set pins {}
+  foreach iterm $new_loads {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {$x / [llength $new_loads] / double($dbu)}] [expr {$y / [llength $new_loads] / double($dbu)}]]
+  $net setDoNotTouch 0
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $pins -location $location \
+    -buffer_name evm_limit_fanout_buffer -net_name evm_limit_fanout
+  $net setDoNotTouch 1
+  utl::info FLW 107 "[$net getName]: [llength $new_loads] of its $fanout loads moved behind a buffer"
+  incr split
+}
+
+# fanout, slew and load of the patch's own nets
 set_dont_use [get_lib_cells sg13g2_buf_1]
 repair_design -slew_margin 20 -cap_margin 20
+
+# hold, with the released nets that reach new cells free
+# A scan hop from a released register into a new one, and a data input of a new cell, can only be
+# delayed on the released net that feeds it.
+hold_release 0 1
+hold_release 1 0
 
 # hold with the worst slack of release 1.0 kept
 # Release 1.0 signed off with +0.065 ns of hold at the fast corner. The repair aims 0.08 ns above
@@ -83,7 +142,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.08
 report_worst_slack -max
 report_worst_slack -min
-hold_release 0
+hold_release 0 1
 set changed [legalize_changed $block $cells]
 utl::info FLW 101 "$changed cells added or resized"
 drop_changed_wires $block $cells $connections
