@@ -4,6 +4,7 @@ read_db $::env(INPUT)
 source $::env(TECH_DIR)/rc.tcl
 set_dont_use [get_lib_cells $dont_use]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 file mkdir $::env(REPORTS)
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
@@ -116,7 +117,6 @@ foreach net [$block getNets] {
     incr y $pin_y
     lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
-  set dbu [$block getDbUnitsPerMicron]
   set location [list [expr {$x / [llength $new_loads] / double($dbu)}] [expr {$y / [llength $new_loads] / double($dbu)}]]
   $net setDoNotTouch 0
   insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $pins -location $location \
@@ -130,16 +130,52 @@ foreach net [$block getNets] {
 set_dont_use [get_lib_cells sg13g2_buf_1]
 repair_design -slew_margin 20 -cap_margin 20
 
-# hold, with the released nets that reach new cells free
-# A scan hop from a released register into a new one, and a data input of a new cell, can only be
-# delayed on the released net that feeds it.
+# hold at the endpoints that the patch changed
+# The data and scan inputs of the new registers, and those of released registers that a new cell now
+# drives, are the only endpoints whose paths changed. Each below the target gets a delay cell beside
+# it, up to four rounds. Timing repair would also take released endpoints under the target, whose
+# held nets it cannot buffer (RSZ-3009 in release_1_1). Release 1.0 signed off with +0.065 ns of hold
+# at the fast corner, and the target of 0.08 ns on the flow's timing, which read 0.014 ns apart from
+# the sign-off's on release 1.0's paths, keeps that.
 hold_release 0 1
-hold_release 1 0
-
-# hold with the worst slack of release 1.0 kept
-# Release 1.0 signed off with +0.065 ns of hold at the fast corner. The repair aims 0.08 ns above
-# zero on the flow's timing, which read 0.014 ns apart from the sign-off's on release 1.0's paths.
-repair_timing -hold -hold_margin 0.08
+set hold_target 0.08
+set endpoints {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin_name {D SCD} {
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {![dict exists $released_cells [$inst getName]] || ![dict exists $released_nets [$net getName]]} {
+      lappend endpoints "[$inst getName]/$pin_name"
+    }
+  }
+}
+utl::info FLW 108 "[llength $endpoints] endpoints changed by the patch"
+set delays 0
+for {set round 1} {$round <= 4} {incr round} {
+  set late {}
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $hold_target} {
+      lappend late $pin
+    }
+  }
+  if {[llength $late] == 0} {
+    break
+  }
+  foreach pin $late {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name evm_limit_hold_delay -net_name evm_limit_hold
+    incr delays
+  }
+  utl::info FLW 109 "hold round $round: [llength $late] endpoints under $hold_target ns, [llength $late] delay cells"
+}
+utl::info FLW 110 "$delays delay cells for hold"
 report_worst_slack -max
 report_worst_slack -min
 hold_release 0 1
