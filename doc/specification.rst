@@ -525,13 +525,16 @@ clock trunks, whose kept wires the detailed router cuts (review row A10 of
 :doc:`design_review`).
 
 A second stage, ``14_eco`` (``eco/evm_limit/eco_timing.tcl``), works on the
-extracted result. It holds every released cell, and every released net that no
-new cell touches, so its buffers go on the patch's own nets and on the released
-nets that now reach new cells. It buffers the nets over the fanout limit of 8
-first, since the copied logic has none of ABC's buffers (the EVM's sign bit
-drives 22 new gates, and the EVM_LIMIT enable 16 multiplexers), and then
-repairs hold with a margin of 0.08 ns, which keeps release 1.0's worst hold of
-+0.065 ns at sign-off.
+extracted result. The copy has none of ABC's buffers, so a released register
+whose output now reaches many new gates (the EVM's sign bit reaches 22) would
+break the fanout limit of 8. The stage moves the new loads of each such net
+behind one buffer of their own, and then repairs fanout, slew and load on the
+patch's own nets with every released cell and net held. It then repairs hold
+at the only endpoints whose paths the patch changed, the data and scan inputs
+of the new registers and of the released registers that a new net drives, with
+a delay cell ahead of each that reads below 0.08 ns. That target keeps release
+1.0's worst hold of +0.065 ns at sign-off, since the flow's timing read
+0.014 ns apart from the sign-off's on release 1.0's paths.
 
 The sign-off configuration ``signoff/qam_analyzer_evm_limit.toml`` includes
 the same locked limits and holds ports, pins, pin order, outline, placement
