@@ -10,13 +10,86 @@ supply, clock, constrain and test the block. Ports, registers and the
 behaviour at the ports are specified in :doc:`interface`, and the design in
 :doc:`specification`.
 
-Every figure below comes from run ``release_1``, which built release 1.0 from
+Release 1.1 and what it changes for the chip are in the first section below.
+Every other figure comes from run ``release_1``, which built release 1.0 from
 commit ``9e43e0e`` in a clean checkout, on the clock ECO's database
 ``build/flow/12_eco.odb`` with its netlist ``12_eco.v`` (recorded in
 ``runs/release_1.rst``), and each table names the command that made it. The
 run's full sign-off under the command's release bars (``make release``) ended
 ``SIGNOFF PASS``, so the block is signed off on that database and the views
 below are built from it.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the EVM limit test of :doc:`interface` (EVM
+limit test), built as an ECO on release 1.0's routed database
+(:doc:`specification`, Release 1.1). Run ``release_1_1`` built it from commit
+``8da04cb`` and its sign-off under the release bars ended ``SIGNOFF PASS``
+(:doc:`../runs/release_1_1`). The ECO moved and removed no cell of release 1.0
+and kept its ports, pins, pin order, outline and supply straps, which the
+sign-off's frozen check holds, so the outline, pins, keep-out, power grid and
+clock structure below hold for both releases. It added 339 cells, 19 of
+them registers.
+
+.. list-table:: What the chip sees of release 1.1
+   :header-rows: 1
+
+   * - Item
+     - Change
+   * - EVM_LIMIT at 0x124
+     - new RW register, bits 15:0, reset 0, refused while BUSY like the other configuration registers
+   * - STATUS bit 6
+     - OVER_LIMIT, valid while DONE is 1
+   * - IRQ_STATUS bit 4, IRQ_ENABLE bit 4
+     - OVER_LIMIT and its enable, a new source of ``irq``
+   * - ports, pins, pin order, outline
+     - unchanged
+   * - timing models
+     - an early and a late model for each corner (Timing models)
+
+Software finds release 1.1 by EVM_LIMIT, which answers OKAY, where release
+1.0 answers SLVERR. ID is the same in both.
+
+``make evm-limit`` writes release 1.1's views into ``build/evm_limit/views``
+from ``build/evm_limit/14_eco.odb``, with the same names and the same
+methods as release 1.0's. The views of release 1.0 from before this release
+carried the optimistic timing models described under Timing models.
+``make views`` now writes release 1.0's models the same way as release 1.1's,
+and those are the corrected views of release 1.0.
+
+.. list-table:: Release 1.1 against release 1.0 (``release_1_1`` and ``release_1``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - worst setup slack, slow corner, ``func``
+     - +0.213 ns
+     - +0.213 ns
+   * - worst hold slack, fast corner
+     - +0.065 ns
+     - +0.063 ns
+   * - ``clk_core`` insertion delay, slow corner
+     - 2.678 ns
+     - 2.678 ns
+   * - skew ``clk_core``, ``clk_axi``, ``clk_sample``, slow corner
+     - 0.539, 0.396, 0.246 ns
+     - 0.539, 0.375, 0.247 ns
+   * - power, typical corner
+     - 57.6 mW
+     - 57.7 mW
+   * - static IR drop on VDD
+     - 0.474%
+     - 0.474%
+   * - scan chain 6 (``clk_axi``), chain 2, longest chain
+     - 427, 1,196, 1,196 registers
+     - 445, 1,197, 1,197 registers
+
+Every other figure in this document comes from ``release_1`` and holds for
+release 1.1 too, except where a table names ``release_1_1``. The port budgets
+and clock arrivals of release 1.1 are in the sign-off report of
+``release_1_1`` (``build/signoff/qam_analyzer_evm_limit/report.json``).
 
 Hand-off views
 --------------

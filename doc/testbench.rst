@@ -289,7 +289,9 @@ on either phase.
 The bench cannot see which ``clk_core`` edge raised an event. It checks each
 event by its count and by the state that follows it. PASS_CYCLES stopping at
 0xFFFFFF, and an event meeting a write that clears it in the same cycle, are
-not tested.
+not tested in release 1.0's bench. Release 1.1's limit checks (below) test
+the OVER_LIMIT event meeting its clearing write, and reach DONE's other phase
+by stretching one ``clk_axi`` cycle.
 
 Run times
 ---------

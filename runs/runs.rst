@@ -241,5 +241,26 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 64,546
      - 1.00
      - :doc:`release_1`
+   * - evm_limit_1
+     - trial of release 1.1's ECO on release_1's database, no DRC or LVS
+     - +0.213
+     - 0
+     - +0.062
+     - 0
+     - 0 router, 0 antenna
+     - 64,910 [2]_
+     - 1.00
+     - :doc:`evm_limit_1`
+   * - release_1_1
+     - release 1.1, the EVM limit ECO, under the release bars
+     - +0.213
+     - 0
+     - +0.063
+     - 0
+     - 0 router, 0 antenna, DRC passes without the extra rule sets
+     - 64,286 [2]_
+     - 1.00
+     - :doc:`release_1_1`
 
 .. [1] before the scan swap
+.. [2] the patched RTL's synthesis, the ECO's equivalence reference; the layout keeps release 1.0's cells
