@@ -143,5 +143,6 @@ to ``command[1]_reg``, at +0.063 ns. Its capturing register sits on the
 little later for it.
 
 Not run: the kit's extra DRC rule sets and the density rules, as for release
-1.0, and the model comparison in ``shift``. The run was not repeated whole
-after the two fixes to the second stage.
+1.0, and the model comparison in ``shift``. After each fix the second stage
+ran again whole from the first stage's database, so every stage ran once with
+the final scripts, but the make target was started three times.
