@@ -38,6 +38,7 @@ module axil_registers #(
   input  logic         core_record,
   input  logic         core_busy,
   input  logic         core_done,
+  input  logic         core_over_limit,
   input  logic         core_streaming,
   input  logic [12:0]  core_fill,
   // configuration
@@ -51,6 +52,7 @@ module axil_registers #(
   output logic [31:0]  config_carrier_freq,
   output logic [31:0]  config_carrier_gain,
   output logic [31:0]  config_eq_step,
+  output logic [15:0]  config_evm_limit,
   output logic [13*16-1:0] config_coefficients,
   // results
   input  logic [31:0]  result_evm,
@@ -118,6 +120,7 @@ module axil_registers #(
   localparam logic [9:0] PASS_CYCLES = 10'h046;
   localparam logic [9:0] TIMING_STEP_EST = 10'h047;
   localparam logic [9:0] CARRIER_FREQ_EST = 10'h048;
+  localparam logic [9:0] EVM_LIMIT = 10'h049;
 
   typedef enum logic [1:0] {
     WRITE_IDLE,
@@ -144,10 +147,10 @@ module axil_registers #(
   logic         write_aligned;
   logic         read_aligned;
   logic [9:0]   read_word;
-  logic [3:0]   irq_status;
-  logic [3:0]   irq_status_next;
-  logic [3:0]   irq_enable_next;
-  logic [3:0]   irq_enable;
+  logic [4:0]   irq_status;
+  logic [4:0]   irq_status_next;
+  logic [4:0]   irq_enable_next;
+  logic [4:0]   irq_enable;
   logic [15:0][15:0] coefficient;
 
   logic         configuration_word;
@@ -202,6 +205,8 @@ module axil_registers #(
       write_refused = write_data[2:0] != 3'd0 && !command_valid;
     end else if (configuration_word || coefficient_word) begin
       write_refused = core_busy || (write_word == TRIGGER && core_armed);
+    end else if (write_word == EVM_LIMIT) begin
+      write_refused = core_busy;
     end else if (write_word != IRQ_STATUS && write_word != IRQ_ENABLE) begin
       write_error = 1'b1;
     end
@@ -320,14 +325,20 @@ module axil_registers #(
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n || register_write && write_word == EVM_LIMIT) begin
+      config_evm_limit <= write_value[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n || register_write && write_word == IRQ_ENABLE) begin
-      irq_enable <= write_value[3:0];
+      irq_enable <= write_value[4:0];
     end
   end
 
   assign config_timing_gain = {14'd0, timing_gain};
 
-  assign irq_enable_next = register_write && write_word == IRQ_ENABLE ? write_data[3:0] : irq_enable;
+  assign irq_enable_next = register_write && write_word == IRQ_ENABLE ? write_data[4:0] : irq_enable;
 
   // matched-filter coefficients, tap k and tap TAPS-1-k share one register
   for (genvar index = 0; index < 16; index++) begin : gen_coefficient
@@ -364,7 +375,7 @@ module axil_registers #(
   always_comb begin
     irq_status_next = irq_status;
     if (register_write && write_word == IRQ_STATUS) begin
-      irq_status_next = irq_status & ~write_data[3:0];
+      irq_status_next = irq_status & ~write_data[4:0];
     end
     if (done_toggle != done_seen) begin
       irq_status_next[0] = 1'b1;
@@ -378,13 +389,16 @@ module axil_registers #(
     if (aborted_event) begin
       irq_status_next[3] = 1'b1;
     end
+    if (done_toggle != done_seen && core_over_limit) begin
+      irq_status_next[4] = 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_in_reset_seen <= 1'b0;
       core_busy_seen <= 1'b0;
-      irq_status <= 4'd0;
+      irq_status <= 5'd0;
     end else begin
       core_in_reset_seen <= core_in_reset;
       core_busy_seen <= core_busy;
@@ -425,9 +439,9 @@ module axil_registers #(
       case (read_word)
         ID: read_value = 32'h514D_0001;
         COMMAND: read_value = 32'd0;
-        STATUS: read_value = {3'd0, core_fill, 10'd0, core_in_reset, core_streaming, core_done, core_busy, core_record, core_armed};
-        IRQ_STATUS: read_value = {28'd0, irq_status};
-        IRQ_ENABLE: read_value = {28'd0, irq_enable};
+        STATUS: read_value = {3'd0, core_fill, 9'd0, core_done && core_over_limit, core_in_reset, core_streaming, core_done, core_busy, core_record, core_armed};
+        IRQ_STATUS: read_value = {27'd0, irq_status};
+        IRQ_ENABLE: read_value = {27'd0, irq_enable};
         MODE: read_value = {26'd0, 1'b0, config_stream_enable, 2'd0, config_order};
         TRIGGER: read_value = {16'd0, config_tag_mask, config_tag_value};
         SLICER_SCALE: read_value = config_slicer_scale;
@@ -445,6 +459,7 @@ module axil_registers #(
         PASS_CYCLES: read_value = {8'd0, result_pass_cycles};
         TIMING_STEP_EST: read_value = result_timing_step;
         CARRIER_FREQ_EST: read_value = result_carrier_freq;
+        EVM_LIMIT: read_value = {16'd0, config_evm_limit};
         default: read_error = 1'b1;
       endcase
     end

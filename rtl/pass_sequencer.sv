@@ -45,7 +45,11 @@ module pass_sequencer (
   output logic        done,
   output logic [23:0] pass_cycles,
   output logic [31:0] timing_step_result,
-  output logic [31:0] carrier_frequency_result
+  output logic [31:0] carrier_frequency_result,
+  // limit test
+  input  logic [31:0] evm,
+  input  logic [15:0] evm_limit,
+  output logic        over_limit
 );
 
   typedef enum logic [2:0] {
@@ -67,6 +71,7 @@ module pass_sequencer (
   logic        count_load;
   logic        cycles_latch;
   logic        estimates_latch;
+  logic        evm_over;
 
   // command decode
   assign command_pending = command_toggle != command_acknowledge;
@@ -226,6 +231,20 @@ module pass_sequencer (
     if (!rst_n || start_accept || estimates_latch) begin
       timing_step_result <= estimates_latch ? timing_step_estimate : 32'd0;
       carrier_frequency_result <= estimates_latch ? carrier_frequency_estimate : 32'd0;
+    end
+  end
+
+  // limit test at the end of the fit
+  // The result is written with the done toggle and held until the next
+  // measurement ends, so a START accepted just after DONE cannot clear it
+  // before clk_axi has seen the event. STATUS shows it only while DONE is 1.
+  assign evm_over = evm_limit != 16'd0 && evm > {16'd0, evm_limit};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      over_limit <= 1'b0;
+    end else if (fit_done && state == FIT) begin
+      over_limit <= evm_over;
     end
   end
 

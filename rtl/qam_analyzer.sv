@@ -172,6 +172,8 @@ module qam_analyzer #(
   logic [31:0] fit_data;
   logic        fit_data_valid;
   logic [31:0] result_evm;
+  logic [15:0] config_evm_limit;
+  logic        over_limit;
   logic [31:0] result_offset_i;
   logic [31:0] result_offset_q;
   logic [31:0] result_gain_imbalance;
@@ -297,6 +299,7 @@ module qam_analyzer #(
     .core_record             (record),
     .core_busy               (busy),
     .core_done               (done),
+    .core_over_limit         (over_limit),
     .core_streaming          (streaming),
     .core_fill               (fill),
     .config_order            (config_order),
@@ -309,6 +312,7 @@ module qam_analyzer #(
     .config_carrier_freq     (config_carrier_freq),
     .config_carrier_gain     (config_carrier_gain),
     .config_eq_step          (config_eq_step),
+    .config_evm_limit        (config_evm_limit),
     .config_coefficients     (config_coefficients),
     .result_evm              (result_evm),
     .result_offset_i         (result_offset_i),
@@ -362,7 +366,10 @@ module qam_analyzer #(
     .done                       (done),
     .pass_cycles                (pass_cycles),
     .timing_step_result         (timing_step_result),
-    .carrier_frequency_result   (carrier_frequency_result)
+    .carrier_frequency_result   (carrier_frequency_result),
+    .evm                        (result_evm),
+    .evm_limit                  (config_evm_limit),
+    .over_limit                 (over_limit)
   );
 
   // capture write, clk_sample

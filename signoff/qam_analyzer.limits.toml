@@ -78,3 +78,12 @@ max = 16500
 figure = "die_area_um2"
 min = 4269000
 max = 4270000
+
+# release 2.0: power at the sustained workload, functional mode, typical corner, the whole run
+[power]
+workload = "test=workload"
+mode = "func"
+
+[[goal]]
+figure = "power_mw"
+max = 45.0
