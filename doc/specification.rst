@@ -327,7 +327,136 @@ Every flop is a scan flop, stitched into eight chains after placement: six on
 ``clk_core``, one on ``clk_axi`` and one on ``clk_sample``, so no chain changes
 clock. No chain ends on a synchronizer's first stage. Clock gates are inferred
 in synthesis onto the ``clock_gate`` wrapper, whose cell is ``sg13g2_slgcp_1``,
-and their test enable is ``scan_en``.
+and their test enable is ``scan_en``. From release 2.0 the top level also
+instantiates six unit gates on the same wrapper, one at the root of each
+gated unit's clock, so that the gates that synthesis infers inside a unit sit
+below its unit gate. ``scan_en`` opens every gate while shifting, and reset
+opens the unit gates, so that the units' synchronous clears act.
+
+Power
+-----
+
+The power target is 45.0 mW at the workload (the bench's ``workload`` test:
+three captures and measurements of 16,428 cycles in 693.7 us, ``func`` mode,
+typical corner, over the whole run). Release 1.1 drew 57.70 mW there. The
+measurement ``runs/power_1_1.rst`` splits that figure by unit and by kind. The
+3,197 registers without a clock gate drew 20.6 mW and the clock buffers that
+drive them about 9.4 mW, although the datapath is busy in only 60% of the
+run. The fit takes 29% of the run and the capture before the first START
+another 10%, and the equalizer's output is read only in passes 3 and 4.
+
+Release 2.0 stops each unit's clock where its work does not count:
+
+.. list-table:: Unit clocks
+   :header-rows: 1
+
+   * - Gate
+     - Units
+     - Clock runs
+   * - ``u_interpolator_clock_gate``, ``u_filter_clock_gate``,
+       ``u_timing_clock_gate``, ``u_carrier_clock_gate``
+     - interpolator, matched filter, timing recovery, carrier loop
+     - from the launch to the last pass-4 symbol
+   * - ``u_equalizer_clock_gate``
+     - equalizer
+     - in the launch and from the start of pass 3 to the last pass-4 symbol
+   * - ``u_fitter_clock_gate``
+     - least-squares fitter
+     - in the launch and while the fit runs
+
+Each clock also runs for a tail of 255 cycles after its work ends, and again
+after each change of the held configuration, in which the unit's pipelines
+settle to the values that a free-running clock would leave in them. Every
+unit's results therefore equal release 1.1's at every port and in every
+cycle, which ``make check-port-trace`` compares on every bench test against
+release 1.1's RTL. Reset opens every unit gate. The held configuration copies
+at the top level load one core cycle after a configuration write or reset
+instead of on every edge, which gives them the same values.
+
+The equalizer's passes 1 and 2 are the largest saving. Its filter and update
+logic toggle on every symbol there while nothing reads its output, and the
+taps do not adapt before pass 3, so the equalizer needs only to be cleared at
+the launch. Updates wait after each seam until the delay line holds samples
+of the new pass, as in every pass, so the samples left from the previous
+measurement never reach a tap.
+
+The SRAM wrappers tie the capture banks' read and write enables high and let
+each port's select alone start an access, and the symbol buffer's read
+enable is the inverse of its write enable. The macros behave as before.
+Release 1.1's figure of 0.32 mW for the nine SRAMs was too low, because the
+power analysis weighs a Liberty condition by the product of its pins' duties
+and the wrappers drove a select and an enable from one net. The accesses
+counted in full cost about 3.1 mW, which release 2.0's figure includes.
+
+.. list-table:: Power budget at the workload (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.1
+     - Change
+     - Estimated saving
+     - Budget
+   * - ``lms_equalizer``
+     - 19.60
+     - clock stopped outside passes 3 and 4
+     - 12.0
+     - 7.6
+   * - ``matched_filter``
+     - 12.31
+     - clock stopped outside the passes
+     - 2.5
+     - 9.8
+   * - ``farrow_interpolator``
+     - 5.82
+     - clock stopped outside the passes
+     - 1.1
+     - 4.7
+   * - ``timing_recovery``
+     - 3.84
+     - clock stopped outside the passes
+     - 1.0
+     - 2.8
+   * - ``lsq_fitter``
+     - 3.31
+     - clock stopped outside the fit
+     - 1.6
+     - 1.7
+   * - ``carrier_loop``
+     - 1.79
+     - clock stopped outside the passes
+     - 0.5
+     - 1.3
+   * - top level (``held_*``)
+     - 1.61
+     - copies load after a write
+     - 1.4
+     - 0.2
+   * - SRAMs
+     - 0.32
+     - accesses counted in full
+     - -2.8
+     - 3.1
+   * - shared clock tree
+     - 5.16
+     - none
+     - 0
+     - 5.2
+   * - other units
+     - 3.94
+     - none
+     - 0
+     - 3.9
+   * - total
+     - 57.70
+     -
+     - 17.3
+     - 40.4
+
+The estimates scale each unit's ungated registers and the clock buffers below
+them by the fraction of the run in which its clock now runs, and the
+equalizer's logic by the share of its active passes. The 4.6 mW left below the
+target covers the error of these estimates, the clock tree's new shape and
+the added gates.
 
 Floorplan
 ---------

@@ -54,6 +54,7 @@ module axil_registers #(
   output logic [31:0]  config_eq_step,
   output logic [15:0]  config_evm_limit,
   output logic [13*16-1:0] config_coefficients,
+  output logic         config_written,
   // results
   input  logic [31:0]  result_evm,
   input  logic [31:0]  result_offset_i,
@@ -213,6 +214,13 @@ module axil_registers #(
   end
 
   assign register_write = write_state == WRITE_EXECUTE && !write_error && !write_refused;
+
+  // configuration change, one clk_axi cycle after each write or reset
+  // clk_core copies the configuration on this, so the copies change in the
+  // same core cycle as they would if they followed every cycle.
+  always_ff @(posedge clk) begin
+    config_written <= !rst_n || register_write && (configuration_word || coefficient_word);
+  end
 
   // write response
   always_ff @(posedge clk or negedge port_rst_n) begin

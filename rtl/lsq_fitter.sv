@@ -6,6 +6,7 @@ module lsq_fitter (
   input  logic [31:0] config_slicer_scale,
   input  logic        fit_start,
   output logic        fit_done,
+  output logic        active,
   output logic        fit_read,
   output logic [8:0]  fit_address,
   input  logic [31:0] fit_data,
@@ -1544,6 +1545,8 @@ module lsq_fitter (
       end
     end
   end
+
+  assign active = state != IDLE;
 
   // step sequencing
   always_comb begin

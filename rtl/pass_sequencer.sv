@@ -40,6 +40,12 @@ module pass_sequencer (
   output logic        stream_start,
   output logic        fit_start,
   input  logic        fit_done,
+  input  logic        fitter_active,
+  // unit clocks
+  input  logic        held_load,
+  output logic        front_clock_enable,
+  output logic        equalizer_clock_enable,
+  output logic        fitter_clock_enable,
   // status and results
   output logic        busy,
   output logic        done,
@@ -72,6 +78,12 @@ module pass_sequencer (
   logic        cycles_latch;
   logic        estimates_latch;
   logic        evm_over;
+  logic        front_run;
+  logic        equalizer_run;
+  logic        fitter_run;
+  logic [7:0]  front_tail;
+  logic [7:0]  equalizer_tail;
+  logic [7:0]  fitter_tail;
 
   // command decode
   assign command_pending = command_toggle != command_acknowledge;
@@ -247,5 +259,31 @@ module pass_sequencer (
       over_limit <= evm_over;
     end
   end
+
+  // unit clock enables
+  // A unit's clock runs from the launch until its work ends, and then for a
+  // settling tail of 255 cycles in which its pipelines reach the values that
+  // a free-running clock would leave in them. A change of the held
+  // configuration restarts the tails for the same reason. Reset opens every
+  // gate, so that synchronous clears reach the units' registers.
+  assign front_run = state == LAUNCH || state == READ || state == STREAM_WAIT || state == DRAIN;
+  assign equalizer_run = state == LAUNCH || front_run && pass_number[1];
+  assign fitter_run = state == LAUNCH || state == FIT || fitter_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front_tail <= 8'd0;
+      equalizer_tail <= 8'd0;
+      fitter_tail <= 8'd0;
+    end else begin
+      front_tail <= front_run || held_load ? 8'd255 : front_tail - {7'd0, front_tail != 8'd0};
+      equalizer_tail <= equalizer_run || held_load ? 8'd255 : equalizer_tail - {7'd0, equalizer_tail != 8'd0};
+      fitter_tail <= fitter_run || held_load ? 8'd255 : fitter_tail - {7'd0, fitter_tail != 8'd0};
+    end
+  end
+
+  assign front_clock_enable = !rst_n || front_run || front_tail != 8'd0;
+  assign equalizer_clock_enable = !rst_n || equalizer_run || equalizer_tail != 8'd0;
+  assign fitter_clock_enable = !rst_n || fitter_run || fitter_tail != 8'd0;
 
 endmodule

@@ -191,7 +191,10 @@ module qam_analyzer #(
   // datapath configuration held in clk_core
   // The registers are written only while no measurement runs, so one core
   // stage here takes the half-period clk_axi to clk_core paths out of the
-  // datapath's deep logic without changing what it computes.
+  // datapath's deep logic without changing what it computes. They load one
+  // core cycle after each configuration write or reset, which gives them the
+  // values that a copy taken every cycle would hold.
+  logic        held_load;
   logic [31:0] held_mode;
   logic [31:0] held_slicer_scale;
   logic [31:0] held_timing_step;
@@ -202,15 +205,74 @@ module qam_analyzer #(
   logic [13*16-1:0] held_coefficients;
 
   always_ff @(posedge clk_core) begin
-    held_mode <= config_mode;
-    held_slicer_scale <= config_slicer_scale;
-    held_timing_step <= config_timing_step;
-    held_timing_gain <= config_timing_gain;
-    held_carrier_freq <= config_carrier_freq;
-    held_carrier_gain <= config_carrier_gain;
-    held_eq_step <= config_eq_step;
-    held_coefficients <= config_coefficients;
+    if (held_load) begin
+      held_mode <= config_mode;
+      held_slicer_scale <= config_slicer_scale;
+      held_timing_step <= config_timing_step;
+      held_timing_gain <= config_timing_gain;
+      held_carrier_freq <= config_carrier_freq;
+      held_carrier_gain <= config_carrier_gain;
+      held_eq_step <= config_eq_step;
+      held_coefficients <= config_coefficients;
+    end
   end
+
+  // unit clocks
+  // Each datapath unit has a gate of its own at the root of its subtree, so
+  // that the unit's clock stops between measurements and, for the
+  // equalizer, in passes 1 and 2, whose output nothing reads.
+  logic front_clock_enable;
+  logic equalizer_clock_enable;
+  logic fitter_clock_enable;
+  logic fitter_active;
+  logic interpolator_clock;
+  logic filter_clock;
+  logic timing_clock;
+  logic carrier_clock;
+  logic equalizer_clock;
+  logic fitter_clock;
+
+  clock_gate u_interpolator_clock_gate (
+    .clock       (clk_core),
+    .enable      (front_clock_enable),
+    .test_enable (scan_en),
+    .gated_clock (interpolator_clock)
+  );
+
+  clock_gate u_filter_clock_gate (
+    .clock       (clk_core),
+    .enable      (front_clock_enable),
+    .test_enable (scan_en),
+    .gated_clock (filter_clock)
+  );
+
+  clock_gate u_timing_clock_gate (
+    .clock       (clk_core),
+    .enable      (front_clock_enable),
+    .test_enable (scan_en),
+    .gated_clock (timing_clock)
+  );
+
+  clock_gate u_carrier_clock_gate (
+    .clock       (clk_core),
+    .enable      (front_clock_enable),
+    .test_enable (scan_en),
+    .gated_clock (carrier_clock)
+  );
+
+  clock_gate u_equalizer_clock_gate (
+    .clock       (clk_core),
+    .enable      (equalizer_clock_enable),
+    .test_enable (scan_en),
+    .gated_clock (equalizer_clock)
+  );
+
+  clock_gate u_fitter_clock_gate (
+    .clock       (clk_core),
+    .enable      (fitter_clock_enable),
+    .test_enable (scan_en),
+    .gated_clock (fitter_clock)
+  );
 
   // reset synchronizers
   // The synchronous resets clear the logic of clk_core and clk_axi, so a flop
@@ -314,6 +376,7 @@ module qam_analyzer #(
     .config_eq_step          (config_eq_step),
     .config_evm_limit        (config_evm_limit),
     .config_coefficients     (config_coefficients),
+    .config_written          (held_load),
     .result_evm              (result_evm),
     .result_offset_i         (result_offset_i),
     .result_offset_q         (result_offset_q),
@@ -362,6 +425,11 @@ module qam_analyzer #(
     .stream_start               (stream_start),
     .fit_start                  (fit_start),
     .fit_done                   (fit_done),
+    .fitter_active              (fitter_active),
+    .held_load                  (held_load),
+    .front_clock_enable         (front_clock_enable),
+    .equalizer_clock_enable     (equalizer_clock_enable),
+    .fitter_clock_enable        (fitter_clock_enable),
     .busy                       (busy),
     .done                       (done),
     .pass_cycles                (pass_cycles),
@@ -517,7 +585,7 @@ module qam_analyzer #(
   farrow_interpolator #(
     .TAPS (TAPS)
   ) u_farrow_interpolator (
-    .clk            (clk_core),
+    .clk            (interpolator_clock),
     .rst_n          (core_reset_n),
     .clear          (clear),
     .sample_valid   (sample_valid),
@@ -551,7 +619,7 @@ module qam_analyzer #(
   matched_filter #(
     .TAPS (TAPS)
   ) u_matched_filter (
-    .clk                 (clk_core),
+    .clk                 (filter_clock),
     .rst_n               (core_reset_n),
     .clear               (clear),
     .config_coefficients (held_coefficients),
@@ -581,7 +649,7 @@ module qam_analyzer #(
   timing_recovery #(
     .TAPS (TAPS)
   ) u_timing_recovery (
-    .clk                  (clk_core),
+    .clk                  (timing_clock),
     .rst_n                (core_reset_n),
     .clear                (clear),
     .config_timing_step   (held_timing_step),
@@ -606,7 +674,7 @@ module qam_analyzer #(
 
   // back end
   carrier_loop u_carrier_loop (
-    .clk                        (clk_core),
+    .clk                        (carrier_clock),
     .rst_n                      (core_reset_n),
     .clear                      (clear),
     .config_mode                (held_mode),
@@ -631,7 +699,7 @@ module qam_analyzer #(
   );
 
   lms_equalizer u_lms_equalizer (
-    .clk                 (clk_core),
+    .clk                 (equalizer_clock),
     .rst_n               (core_reset_n),
     .clear               (clear),
     .config_mode         (held_mode),
@@ -654,13 +722,14 @@ module qam_analyzer #(
 
   // fitter
   lsq_fitter u_lsq_fitter (
-    .clk                     (clk_core),
+    .clk                     (fitter_clock),
     .rst_n                   (core_reset_n),
     .clear                   (clear),
     .config_mode             (held_mode),
     .config_slicer_scale     (held_slicer_scale),
     .fit_start               (fit_start),
     .fit_done                (fit_done),
+    .active                  (fitter_active),
     .fit_read                (fit_read),
     .fit_address             (fit_address),
     .fit_data                (fit_data),

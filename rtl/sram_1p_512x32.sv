@@ -11,11 +11,15 @@ module sram_1p_512x32 (
 
   assign select = read_enable | write_enable;
 
+  // The read enable is high whenever no write is asked for. The macro then
+  // does the same, and power analysis, which takes a Liberty condition's pins
+  // as independent, no longer weighs a read by the product of the select's
+  // and the read enable's duties.
   RM_IHPSG13_1P_512x32_c2_bm_bist u_sram (
     .A_CLK       (clk),
     .A_MEN       (select),
     .A_WEN       (write_enable),
-    .A_REN       (read_enable),
+    .A_REN       (!write_enable),
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),

@@ -9,10 +9,14 @@ module sram_2p_512x32 (
   output logic [31:0] read_data
 );
 
+  // Each port's enable drives only its select, and the write and read
+  // enables are tied high. The macro does the same, and power analysis,
+  // which takes a Liberty condition's pins as independent, then weighs each
+  // access by its select's duty rather than by the square of it.
   RM_IHPSG13_2P_512x32_c2_bm_bist u_sram (
     .A_CLK       (write_clock),
     .A_MEN       (write_enable),
-    .A_WEN       (write_enable),
+    .A_WEN       (1'b1),
     .A_REN       (1'b0),
     .A_ADDR      (write_address),
     .A_DIN       (write_data),
@@ -30,7 +34,7 @@ module sram_2p_512x32 (
     .B_CLK       (read_clock),
     .B_MEN       (read_enable),
     .B_WEN       (1'b0),
-    .B_REN       (read_enable),
+    .B_REN       (1'b1),
     .B_ADDR      (read_address),
     .B_DIN       (32'd0),
     .B_DLY       (1'b1),

@@ -1,0 +1,1 @@
+bind qam_analyzer port_trace u_port_trace (.*);
