@@ -126,28 +126,34 @@ FORCE:
 # GDS, hand-off views and the checks on the finished block
 -include flow/backend.mk
 
-# release 1.1, the EVM limit ECO
--include eco/evm_limit/evm_limit.mk
+# releases 1.0 and 1.1, rebuilt from their commits
+include flow/releases.mk
 
-# the README's test command: function checks of both releases and the flow through placement side by side
+# every bench test on this RTL and on release 1.1's, output ports compared cycle by cycle
+PORT_TRACE_REFERENCE ?= a22463a
+
+check-port-trace:
+	bash scripts/port_trace.sh build/port_trace $(PORT_TRACE_REFERENCE)
+
+.PHONY: check-port-trace
+
+# the README's test command: function checks and the flow through placement side by side
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_OUT := build/signoff/ci
 
 ci:
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory ci-flow NUM_THREADS=8 > $(CI_OUT)/flow.log 2>&1 & flow=$$!; \
-	{ $(MAKE) --no-print-directory evm-limit-source > $(CI_OUT)/evm_limit_source.log 2>&1 && \
-	  signoff run signoff/qam_analyzer_evm_limit.toml --only lock,design,bench,coverage,mutants -j 4 \
-	    --out $(CI_OUT)/evm_limit > $(CI_OUT)/evm_limit.log 2>&1; } & evm_limit=$$!; \
+	$(MAKE) --no-print-directory check-port-trace > $(CI_OUT)/port_trace.log 2>&1 & trace=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/function; function=$$?; \
-	wait $$evm_limit; patched=$$?; \
-	tail -3 $(CI_OUT)/evm_limit_source.log $(CI_OUT)/evm_limit.log; \
+	wait $$trace; traced=$$?; \
+	tail -3 $(CI_OUT)/port_trace.log; \
 	wait $$flow; placed=$$?; \
 	tail -3 $(CI_OUT)/flow.log; \
 	early=1; \
 	if [ $$placed -eq 0 ]; then signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.odb --out $(CI_OUT)/early; early=$$?; fi; \
 	passed=0; failed=0; \
-	for status in $$function $$patched $$placed $$early; do if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; done; \
+	for status in $$function $$traced $$placed $$early; do if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -26,7 +26,8 @@ ECO_VIEWS = $(FLOW_DIR)/eco_views
 CLOCK_ECO_VIEWS = $(FLOW_DIR)/clock_eco_views
 
 .PHONY: gds eco views picture backend-checks review-timing compare-models \
-	check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x
+	check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x \
+	check-abstract
 
 gds: $(FINAL).gds
 eco: $(FINAL).odb
@@ -134,14 +135,37 @@ $(REPORTS)/final.png: $(FINAL).odb flow/picture.tcl
 	INPUT=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || \
 	  { tail -5 $(LOGS)/picture.log; exit 1; }
 
-# figures for the review's path findings, one corner a session
-review-timing: $(foreach corner,slow fast,$(REPORTS)/review_timing_$(corner).txt)
+# block slacks, worst paths and the review's path figures, one corner and standard-cell Liberty a session
+# The sign-off command times with its reference flow's copy of the standard-cell Liberty, and the flow with the
+# kit's own, a later revision, so the block is timed with each. A Liberty of another revision than the one
+# named here fails, so that no figure is given under a wrong revision.
+SIGNOFF_CELL_LIB_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
+SIGNOFF_CELL_REVISION ?= 0.1.3
+KIT_CELL_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+KIT_CELL_REVISION ?= 0.1.4
+REVIEW_CORNERS = slow fast
+REVIEW_LIBRARIES = signoff kit
 
-$(REPORTS)/review_timing_%.txt: $(FINAL).odb $(VIEWS)/$(TOP)_%.spef flow/review_timing.tcl $(SDC)
-	@mkdir -p $(REPORTS)
-	INPUT=$< CORNER=$* VIEWS=$(VIEWS) $(OPENROAD_RUN) flow/review_timing.tcl > $(LOGS)/review_timing_$*.log 2>&1 || \
-	  { tail -5 $(LOGS)/review_timing_$*.log; exit 1; }
-	grep -A30 '^review paths' $(LOGS)/review_timing_$*.log > $@
+review-timing: $(REPORTS)/review_timing.txt
+
+# the slack lines of every session in one table
+$(REPORTS)/review_timing.txt: $(foreach library,$(REVIEW_LIBRARIES),$(foreach corner,$(REVIEW_CORNERS),\
+	$(REPORTS)/review_timing_$(corner)_$(library).txt))
+	awk 'FNR == 1 { corner = $$5 } FNR == 2 { revision = $$4; sub(/,$$/, "", revision) } \
+	  /^(setup|hold) +worst slack/ { printf "%-6s %-5s revision %-6s %s\n", $$1, corner, revision, substr($$0, 8); found++ } \
+	  END { if (found != 2 * (ARGC - 1)) { print "review timing: a report lacks its slack lines" > "/dev/stderr"; exit 1 } }' $^ > $@
+	@cat $@
+
+define review_timing
+$(REPORTS)/review_timing_%_$(1).txt: $(FINAL).odb $(VIEWS)/$(TOP)_%.spef flow/review_timing.tcl $(SDC)
+	@mkdir -p $(REPORTS) $(LOGS)
+	INPUT=$$< CORNER=$$* VIEWS=$(VIEWS) CELL_LIB_DIR=$(2) CELL_REVISION=$(3) OUTPUT=$$@ \
+	  $(OPENROAD_RUN) flow/review_timing.tcl > $(LOGS)/review_timing_$$*_$(1).log 2>&1 || \
+	  { tail -5 $(LOGS)/review_timing_$$*_$(1).log; exit 1; }
+endef
+
+$(eval $(call review_timing,signoff,$(SIGNOFF_CELL_LIB_DIR),$(SIGNOFF_CELL_REVISION)))
+$(eval $(call review_timing,kit,$(KIT_CELL_LIB_DIR),$(KIT_CELL_REVISION)))
 
 # timing models against the block's own timing at every port, one corner a session
 # A figure on the optimistic side by more than 1 ps, or one that either side can't time, fails.
@@ -157,7 +181,8 @@ $(REPORTS)/compare_func_%.txt: $(foreach side,$(MODEL_SIDES),$(VIEWS)/$(TOP)_%_$
 	@tail -1 $@
 
 # the project's own checks on the finished block
-backend-checks: check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x
+backend-checks: check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x \
+  check-abstract check-port-trace
 
 check-clock-tree: $(FINAL).odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 	@mkdir -p $(REPORTS)
@@ -175,6 +200,12 @@ check-withdrawn: $(FINAL).v $(VIEW_FILES)
 
 check-topmetal2: $(FINAL).gds
 	klayout -b -r scripts/topmetal2.py -rd gds=$<
+
+# outline, pins and supply straps of the abstract against release 1.1's, so that the block stays a drop-in
+# Obstructions follow the routing inside the block, so they are summarised and not compared.
+check-abstract: $(VIEWS)/$(TOP).lef scripts/abstract_summary.py runs/abstract_1_1.txt
+	@mkdir -p $(REPORTS)
+	python3 scripts/abstract_summary.py --output $(REPORTS)/abstract.txt --compare runs/abstract_1_1.txt $<
 
 check-utilization: $(FINAL).odb
 	CHECK_DB=$< UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \

@@ -102,3 +102,14 @@ build = "python3 tests/faults/break_scan_chain.py"
 command = "scripts/scan_shift.sh build/flow/12_eco.v build/flow/chains.txt build/fault_scan_shift"
 says = "FAIL: chain 3"
 needs = ["build/flow/12_eco.v", "build/flow/chains.txt"]
+
+# the limit test fails an EVM equal to the limit, which the bench's limit checks find
+[[fault]]
+patch = "tests/faults/limit_equal_fails.patch"
+fails = "bench"
+
+# the datapath units' clock gate misses the launch, which the port comparison with release 1.1 finds
+[[fault]]
+patch = "tests/faults/gate_misses_launch.patch"
+command = "make check-port-trace"
+says = "differ"

@@ -1,0 +1,32 @@
+# earlier releases, rebuilt from the commits they were made from
+# Release 1.0 is commit 9e43e0e. Release 1.1 is commit a22463a, whose scripts and configuration are those of
+# 8da04cb and whose runs/signoff.csv holds the figures that its release bars compare.
+RELEASES_DIR ?= build/releases
+RELEASE_1_0_COMMIT = 9e43e0e6c436f01429f36605f2e906381d779d96
+RELEASE_1_1_COMMIT = a22463a364bd66f7c491466f33f92f3b55cf00a1
+
+# this make's flags and the settings that this Makefile exports, which a release's Makefile would take over
+RELEASE_UNSET = MAKEFLAGS MFLAGS TOP TECH_DIR SDC REPORTS CLOCK_PERIOD_PS CLOCK_GATE_MODULE CLOCK_GATE_PORTS
+
+# release tree and build
+# Each release is extracted into a folder of its own and runs its own release target there, with its own
+# build folder under it and this make's NUM_THREADS and CPUS. A release needs an empty build folder, so the
+# rebuild removes what an earlier rebuild left in that folder. The release's make is called by name rather
+# than as $(MAKE), so that make -n here prints it instead of starting the release's sign-off.
+# The sign-off's lock check finds no locked limits beside an extracted tree and is not applicable there, as
+# in the release runs themselves. Each release is judged against the limits committed with it.
+define release_rebuild
+.PHONY: release-$(1)
+
+release-$(1):
+	@git cat-file -e $(2)^{commit} 2>/dev/null || \
+	  { echo "release $(1): commit $(2) is not in this clone, which needs the full history"; exit 1; }
+	rm -rf $(RELEASES_DIR)/$(1)
+	mkdir -p $(RELEASES_DIR)/$(1)
+	set -o pipefail; git archive $(2) | tar -x -C $(RELEASES_DIR)/$(1)
+	cd $(RELEASES_DIR)/$(1) && env $(addprefix -u ,$(RELEASE_UNSET)) \
+	  make --no-print-directory $(3) NUM_THREADS=$(NUM_THREADS) CPUS=$(CPUS)
+endef
+
+$(eval $(call release_rebuild,1.0,$(RELEASE_1_0_COMMIT),release))
+$(eval $(call release_rebuild,1.1,$(RELEASE_1_1_COMMIT),release-evm-limit))

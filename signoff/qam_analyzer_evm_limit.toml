@@ -1,138 +1,0 @@
-include = "signoff/qam_analyzer.limits.toml"
-name = "qam_analyzer_evm_limit"
-design = "eco/evm_limit/design.json"
-patience = 4
-
-# clk_axi is clk_core divided by two in the chip's clock generator
-related_clocks = [["clk_core", "clk_axi"]]
-
-# release 1.0's flow folder and the ECO's own
-[vars]
-flow = "build/flow"
-eco = "build/evm_limit"
-
-# the equivalence reference is the patched RTL synthesized by the released script
-[files]
-synth = "$eco/1_synth.v"
-odb = "$eco/14_eco.odb"
-gds = "$eco/14_eco.gds"
-
-# release 1.0's routed database is the start, and the ECO adds cells only
-[frozen]
-start = "$flow/12_eco.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_axil_registers.config_evm_limit*", "u_axil_registers.irq_status*4*_reg", "u_axil_registers.irq_enable*4*_reg", "u_pass_sequencer.over_limit_reg"]
-reason = "the 19 registers that the patch adds hang on leaves of the released clock tree, and change only its sinks"
-
-# a release of over 10,000 cells leaves DRC's extra rule sets out, and working runs do the same
-# because two of the sets (front end, latch-up) had not ended after 150 minutes on this die
-[decks]
-extra_rules = false
-
-[[mode]]
-name = "func"
-sdc = ["constraints/qam_analyzer.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/qam_analyzer.sdc"]
-
-# the eight chains are stitched by location after placement; the RTL leaves scan_in unread and scan_out low
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after placement, and scan_en selects their flops' scan inputs"
-
-# AXI4-Lite answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0
-[[allow]]
-what = "constant_output"
-names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
-reason = "the slave answers OKAY or SLVERR only, whose low bit is 0"
-
-# capture handshake: arm, acknowledge and done are levels, the record-full bit and the fill
-# pointer are a level and a Gray count, each into a two-stage synchronizer
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_capture_read.arm_reg", "u_capture_write.capture_acknowledge_reg", "u_capture_write.capture_done_reg", "u_capture_write.write_count[12]_reg", "u_capture_write.write_pointer_gray[*]_reg"]
-reason = "level handshake of the capture, and the Gray fill pointer with its full bit"
-
-# trigger settings, held in clk_core from the accepted arm and copied at the synchronized arm
-[[crossing]]
-scheme = "qualified"
-from = ["u_capture_read.trigger_value[*]_reg", "u_capture_read.trigger_mask[*]_reg"]
-to = ["u_capture_write.value_copy[*]_reg", "u_capture_write.mask_copy[*]_reg"]
-reason = "held until the sample domain acknowledges the arm, and loaded on the synchronized arm"
-
-# resets: flops read across clk_core and clk_axi are cleared by resets synchronized in assertion
-# too; the others are asserted asynchronously and released through two stages; scan_mode bypasses all
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_core_n", "rst_axi_n"]
-to = ["u_core_reset.gen_synchronous.u_sync.first_stage_reg", "u_axi_reset.gen_synchronous.u_sync.first_stage_reg"]
-modes = ["func"]
-reason = "flops that the other clock reads are cleared synchronously, from a reset sampled by two stages"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_sample_n", "rst_core_n", "rst_axi_n"]
-modes = ["func"]
-reason = "reset synchronizers, released two clock edges after the port"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-# every data port while shifting takes a quarter of the 40 ns period
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# scan ports in functional mode take a quarter of the core period
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 2.1275]
-output_ns = [0.0, 2.1275]
-
-# size of the ECO, bounded from the patch's synthesized size of 257 cells (19 registers and 238
-# gates; derivation in doc/specification.rst, Release 1.1)
-[[goal]]
-figure = "cells_added"
-max = 385
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 899
-
-# the SRAM wrapper names the withdrawn macro, which synthesis refuses
-[[fault]]
-patch = "tests/faults/withdrawn_macro.patch"
-command = "make synth FLOW_DIR=build/fault_synth"
-says = "names the withdrawn macro RM_IHPSG13_2P_1024x32_c2_bm_bist"
-
-# the limit test fails an EVM equal to the limit, which the bench's limit run finds
-[[fault]]
-patch = "tests/faults/limit_equal_fails.patch"
-build = "make evm-limit-source"
-fails = "bench"
-
-# chain 3 of the final netlist skips a register, which the scan shift simulation finds
-[[fault]]
-name = "broken_scan_chain"
-build = "python3 tests/faults/break_scan_chain.py build/evm_limit/14_eco.v build/evm_limit/chains.txt"
-command = "scripts/scan_shift.sh build/evm_limit/14_eco.v build/evm_limit/chains.txt build/fault_scan_shift"
-says = "FAIL: chain 3"
-needs = ["build/evm_limit/14_eco.v", "build/evm_limit/chains.txt"]
