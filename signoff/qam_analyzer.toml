@@ -112,4 +112,4 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/gate_misses_launch.patch"
 command = "make check-port-trace"
-says = "differ"
+says = "traces differ"
