@@ -59,7 +59,7 @@ $(eval $(call stamp,tech,flow/technology.tcl,$(PDK_ROOT)))
 $(eval $(call stamp,synth,flow/synth.tcl $(RTL_FILES) $(TECH_DIR)/kit.tcl,$(TOP) $(CLOCK_PERIOD_PS) $(CLOCK_GATE_MODULE) $(CLOCK_GATE_PORTS)))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/load.tcl $(FLOW_DIR)/1_synth.v $(TECH_DIR)/kit.tcl $(TECH_DIR)/tracks.tcl,$(TOP)))
 $(eval $(call stamp,power,flow/power.tcl flow/load.tcl $(FLOW_DIR)/2_floorplan.odb,))
-$(eval $(call stamp,place,flow/place.tcl flow/load.tcl $(FLOW_DIR)/3_power.odb $(SDC_FILES) $(TECH_DIR)/rc.tcl,$(SDC)))
+$(eval $(call stamp,place,flow/place.tcl flow/spare_cells.tcl flow/load.tcl $(FLOW_DIR)/3_power.odb $(SDC_FILES) $(TECH_DIR)/rc.tcl,$(SDC)))
 $(eval $(call stamp,scan,$(SCAN_SCRIPT) flow/load.tcl $(FLOW_DIR)/4_place.odb $(SDC_FILES),$(SDC)))
 $(eval $(call stamp,cts,$(CTS_SCRIPT) flow/load.tcl $(FLOW_DIR)/5_scan.odb $(SDC_FILES),$(SDC)))
 $(eval $(call stamp,grt,$(GRT_SCRIPT) flow/load.tcl $(FLOW_DIR)/6_cts.odb $(SDC_FILES),$(SDC)))
@@ -113,7 +113,8 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 ci-flow: $(FLOW_DIR)/4_place.odb check-floorplan
 	@! grep -E '\[WARNING STA-[0-9]+\].*(not found|matched no|no objects)' $(LOGS)/4_place.log
 	@grep -q '^unconstrained endpoints 0$$' $(REPORTS)/place_checks.txt || { cat $(REPORTS)/place_checks.txt; false; }
-	@awk '/^Warning/ && !/unconstrained endpoints/ { print; bad = 1 } END { exit bad }' $(REPORTS)/check_setup.txt
+	@awk '/^Warning/ && !/unconstrained endpoints/ && !/unclocked register/ { print; bad = 1 } END { exit bad }' $(REPORTS)/check_setup.txt
+	@grep -q '^unclocked register pins 0$$' $(REPORTS)/place_checks.txt || { cat $(REPORTS)/place_checks.txt; false; }
 	@grep -q '^unconnected supply pins 0$$' $(REPORTS)/place_checks.txt || { cat $(REPORTS)/place_checks.txt; false; }
 	@! grep -E '\[(ERROR|WARNING) DPL-' $(LOGS)/4_place.log
 	@echo "ci-flow: placement, constraints, macros and supplies pass"

@@ -77,6 +77,8 @@ repair_design -max_wire_length 400
 repair_tie_fanout -separation 5 -max_fanout 8 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 5 -max_fanout 8 [lindex $tie_low 0]/[lindex $tie_low 1]
 
+source flow/spare_cells.tcl
+
 # detailed placement
 detailed_placement
 optimize_mirroring
@@ -103,12 +105,20 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -
 set stream [open $reports/check_setup.txt]
 set lines [split [read $stream] \n]
 close $stream
+
+# pins by the warning that lists them
+# Spare flops have their clock tied low, so they stand among the unclocked pins and are left out by name.
 set unconstrained {}
+set unclocked {}
+set section ""
 foreach line $lines {
-  if {![regexp {^  (\S+)$} $line -> pin] || [regexp {/(SCD|SCE)$} $pin]} {
+  regexp {^Warning: There (?:is|are) \d+ (.+)\.$} $line -> section
+  if {![regexp {^  (\S+)$} $line -> pin] || [regexp {/(SCD|SCE)$} $pin] || [string match spare_* $pin]} {
     continue
   }
-  if {![llength [find_timing_paths -path_delay max -to [get_pins $pin]]]} {
+  if {[string match unclocked* $section]} {
+    lappend unclocked $pin
+  } elseif {![llength [find_timing_paths -path_delay max -to [get_pins $pin]]]} {
     lappend unconstrained $pin
   }
 }
@@ -123,6 +133,10 @@ foreach inst [$block getInsts] {
 set stream [open $reports/place_checks.txt w]
 puts $stream "unconstrained endpoints [llength $unconstrained]"
 foreach pin $unconstrained {
+  puts $stream "  $pin"
+}
+puts $stream "unclocked register pins [llength $unclocked]"
+foreach pin $unclocked {
   puts $stream "  $pin"
 }
 puts $stream "unconnected supply pins $unconnected"

@@ -207,10 +207,14 @@ proc sweep {net} {
 set db [ord::get_db]
 
 # registers by clock
+# Spare flops, named spare_ by the placement stage, stay out of the chains with their pins tied.
 set registers {}
 set unscanned {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
     set clock [clock_port [[$inst findITerm CLK] getNet]]
     if {$clock eq ""} {
