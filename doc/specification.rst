@@ -331,7 +331,7 @@ and their test enable is ``scan_en``. From release 2.0 the top level also
 instantiates six unit gates on the same wrapper, one at the root of each
 gated unit's clock, so that the gates that synthesis infers inside a unit sit
 below its unit gate. ``scan_en`` opens every gate while shifting, and reset
-opens the unit gates, so that the units' synchronous clears act.
+opens the unit gates.
 
 Power
 -----
@@ -364,14 +364,24 @@ Release 2.0 stops each unit's clock where its work does not count:
      - least-squares fitter
      - in the launch and while the fit runs
 
-Each clock also runs for a tail of 255 cycles after its work ends, and again
-after each change of the held configuration, in which the unit's pipelines
-settle to the values that a free-running clock would leave in them. Every
-unit's results therefore equal release 1.1's at every port and in every
-cycle, which ``make check-port-trace`` compares on every bench test against
-release 1.1's RTL. Reset opens every unit gate. The held configuration copies
-at the top level load one core cycle after a configuration write or reset
-instead of on every edge, which gives them the same values.
+A stopped unit keeps its registers, where a free-running clock would have
+moved some of them on, such as the interpolator's Horner lanes and the
+equalizer's tap ring, whose phase turns every cycle. The ports still see
+release 1.1's values in every cycle, because every such register is loaded
+before it is read again after the launch's clear, a pass seam or a reload of
+the held configuration, and the equalizer's filter sums the same four tap
+pairs in any ring phase. Each clock also runs for a tail of 255 cycles after
+its work ends and after each reload of the held configuration. The longest
+work left in a unit at that point is the equalizer's twelve-step slot and the
+fitter's last result writes, a few cycles each, so the tail is a margin of
+more than an order of magnitude. ``make check-port-trace`` compares the
+output ports with release 1.1's RTL in every cycle of every bench test, and
+assertions in the RTL check that no sample, symbol, read or clear reaches a
+stopped unit. The held configuration copies at the top level load one core
+cycle after a configuration write or reset instead of on every edge, which
+gives them the same values. Reset opens every unit gate, so that the clock
+runs through a reset as it did in release 1.1, although the gated units clear
+their registers asynchronously.
 
 The equalizer's passes 1 and 2 are the largest saving. Its filter and update
 logic toggle on every symbol there while nothing reads its output, and the

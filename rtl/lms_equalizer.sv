@@ -568,6 +568,7 @@ module lms_equalizer (
     end
     if (rst_n && write) begin
       assert (pending[ring_pair + 2'd1]);
+      assert (rotated_pass[1]);
     end
   end
 

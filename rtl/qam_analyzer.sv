@@ -274,6 +274,22 @@ module qam_analyzer #(
     .gated_clock (fitter_clock)
   );
 
+  // no work reaches a stopped unit
+  always_ff @(posedge clk_core) begin
+    if (core_reset_n && !equalizer_clock_enable) begin
+      assert (!(rotated_valid && rotated_pass[1]));
+    end
+    if (core_reset_n && !front_clock_enable) begin
+      assert (!(sample_valid || read_start || pass_start || clear));
+    end
+    if (core_reset_n && !fitter_clock_enable) begin
+      assert (!(fit_start || fit_data_valid || clear));
+    end
+    if (core_reset_n && axi_reset_n && held_load) begin
+      assert (!busy);
+    end
+  end
+
   // reset synchronizers
   // The synchronous resets clear the logic of clk_core and clk_axi, so a flop
   // that the other domain reads changes only on a clock edge. The asynchronous

@@ -85,6 +85,8 @@ module symbol_store (
   end
 
   // read data register, beside the macro's data pins
+  // A clear drops the fitter's reads still in flight, which an abort in the
+  // read-back and a START at once would otherwise deliver to an idle fitter.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fit_read_delayed <= 1'b0;
@@ -94,8 +96,8 @@ module symbol_store (
       stream_arrive <= 1'b0;
       stream_arrive_last <= 1'b0;
     end else begin
-      fit_read_delayed <= fit_read;
-      fit_data_valid <= fit_read_delayed;
+      fit_read_delayed <= fit_read && !clear;
+      fit_data_valid <= fit_read_delayed && !clear;
       stream_read_delayed <= stream_issue;
       stream_last_delayed <= stream_issue && stream_address == stream_end;
       stream_arrive <= stream_read_delayed;

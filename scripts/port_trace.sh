@@ -25,7 +25,7 @@ files() {
 build() {
   local name=$1
   local tree=$2
-  verilator --binary --timing --timescale 1ns/1ps -j 4 -O1 -DFUNCTIONAL -DUNIT_DELAY= \
+  verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -O1 -DFUNCTIONAL -DUNIT_DELAY= \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTITOP \
     --x-initial unique --x-assign unique --top-module qam_analyzer_tb \
     -Mdir "$work/obj_$name" -o bench \
