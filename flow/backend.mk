@@ -94,13 +94,14 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) &: $(FINAL).odb
 	INPUT=$< VIEWS=$(VIEWS) $(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/extract.log 2>&1 || { tail -5 $(LOGS)/extract.log; exit 1; }
 
 # timing models and resolved constraints, one session a corner and mode
-# A session with several corners loaded gives every model the delays of the first. The shift session
-# writes its constraints only, since its models would equal the functional ones. The functional session
-# times the block and each model at every port in sessions of its own (flow/port_timing.tcl).
-$(VIEWS)/$(TOP)_%_late.lib $(VIEWS)/$(TOP)_%_early.lib $(VIEWS)/$(TOP)_func_%.sdc: $(FINAL).odb $(VIEWS)/$(TOP)_%.spef \
-	$(VIEWS)/$(TOP)_pins.csv flow/timing_model.tcl flow/port_timing.tcl $(SDC)
-	INPUT=$< MODE=func CORNER=$* VIEWS=$(VIEWS) $(OPENROAD_RUN) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || \
-	  { tail -5 $(LOGS)/timing_model_$*.log; exit 1; }
+# A session with several corners loaded gives every model the delays of the first. The functional session
+# writes the models of both modes from the block's own figures, which flow/port_timing.tcl times on the
+# routed netlist in a session of its own for each mode. The shift session writes its constraints only.
+$(VIEWS)/$(TOP)_%_late.lib $(VIEWS)/$(TOP)_%_early.lib $(VIEWS)/$(TOP)_func_%.sdc: $(FINAL).odb $(FINAL).v \
+	$(VIEWS)/$(TOP)_%.spef flow/timing_model.tcl flow/port_timing.tcl $(SDC)
+	@mkdir -p $(LOGS)
+	INPUT=$< NETLIST=$(FINAL).v MODE=func CORNER=$* VIEWS=$(VIEWS) $(OPENROAD_RUN) flow/timing_model.tcl \
+	  > $(LOGS)/timing_model_$*.log 2>&1 || { tail -5 $(LOGS)/timing_model_$*.log; exit 1; }
 
 $(VIEWS)/$(TOP)_shift_%.sdc: $(FINAL).odb $(VIEWS)/$(TOP)_%.spef flow/timing_model.tcl $(SDC)
 	INPUT=$< MODE=shift CORNER=$* VIEWS=$(VIEWS) $(OPENROAD_RUN) flow/timing_model.tcl > $(LOGS)/constraints_shift_$*.log 2>&1 || \
@@ -167,18 +168,23 @@ endef
 $(eval $(call review_timing,signoff,$(SIGNOFF_CELL_LIB_DIR),$(SIGNOFF_CELL_REVISION)))
 $(eval $(call review_timing,kit,$(KIT_CELL_LIB_DIR),$(KIT_CELL_REVISION)))
 
-# timing models against the block's own timing at every port, one corner a session
-# A figure on the optimistic side by more than 1 ps, or one that either side can't time, fails.
-compare-models: $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/compare_func_$(corner).txt)
+# timing models against the block's own timing at every port, input transition and load, one corner and
+# mode a session
+# A figure on the optimistic side, or one that either side can't time, fails.
+compare-models: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(VIEW_CORNERS),$(REPORTS)/compare_$(mode)_$(corner).txt))
 
-$(REPORTS)/compare_func_%.txt: $(foreach side,$(MODEL_SIDES),$(VIEWS)/$(TOP)_%_$(side).lib) $(VIEWS)/$(TOP)_%.spef \
+define compare_models
+$(REPORTS)/compare_$(1)_%.txt: $(foreach side,$(MODEL_SIDES),$(VIEWS)/$(TOP)_%_$(side).lib) $(VIEWS)/$(TOP)_%.spef \
 	$(VIEWS)/$(TOP)_pins.csv $(FINAL).v scripts/compare_timing_model.tcl flow/port_timing.tcl $(SDC)
 	@mkdir -p $(REPORTS)
-	CORNER=$* MODE=func LATE_MODEL=$(VIEWS)/$(TOP)_$*_late.lib EARLY_MODEL=$(VIEWS)/$(TOP)_$*_early.lib \
-	  PINS=$(VIEWS)/$(TOP)_pins.csv SPEF=$(VIEWS)/$(TOP)_$*.spef NETLIST=$(FINAL).v WORK=$(FLOW_DIR)/compare \
-	  taskset -c $(CPUS) sta -no_splash -exit scripts/compare_timing_model.tcl > $@.log || { tail -9 $@.log; exit 1; }
-	@mv $@.log $@
-	@tail -1 $@
+	CORNER=$$* MODE=$(1) LATE_MODEL=$(VIEWS)/$(TOP)_$$*_late.lib EARLY_MODEL=$(VIEWS)/$(TOP)_$$*_early.lib \
+	  PINS=$(VIEWS)/$(TOP)_pins.csv SPEF=$(VIEWS)/$(TOP)_$$*.spef NETLIST=$(FINAL).v WORK=$(FLOW_DIR)/compare \
+	  taskset -c $(CPUS) sta -no_splash -exit scripts/compare_timing_model.tcl > $$@.log || { tail -9 $$@.log; exit 1; }
+	@mv $$@.log $$@
+	@tail -1 $$@
+endef
+
+$(foreach mode,$(CHECK_MODES),$(eval $(call compare_models,$(mode))))
 
 # the project's own checks on the finished block
 backend-checks: check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x \

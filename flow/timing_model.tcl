@@ -1,4 +1,44 @@
 set corner $::env(CORNER)
+
+# table points
+# Each figure is timed at every point of its table and midway between them, where a curved figure leaves
+# the table's straight line most.
+set transitions {0.01 0.03 0.1 0.3 0.6 1.0}
+set loads {0.002 0.01 0.04 0.12 0.3}
+foreach points {transitions loads} {
+  set midpoints($points) {}
+  foreach low [lrange [set $points] 0 end-1] high [lrange [set $points] 1 end] {
+    lappend midpoints($points) [expr {($low + $high) / 2.0}]
+  }
+}
+
+# block figures of both modes
+# flow/port_timing.tcl times the routed netlist in sessions of its own, since the port budgets of this
+# session can't be replaced. Each load costs the block a full timing update, so the loads of each mode are
+# shared by two sessions. All four run while this session writes the constraints and the raw model.
+if {$::env(MODE) eq "func"} {
+  set work $::env(VIEWS)/model_work_$corner
+  file delete -force $work
+  file mkdir $work
+  set ::env(SPEF) $::env(VIEWS)/$::env(TOP)_$corner.spef
+  set ::env(WORK) $work
+  set all_loads [concat $loads $midpoints(loads)]
+  foreach mode {func shift} {
+    foreach part {0 1} {
+      set ::env(MODE) $mode
+      set ::env(TRANSITIONS) [expr {$part ? {} : [concat $transitions $midpoints(transitions)]}]
+      set ::env(LOADS) {}
+      for {set i $part} {$i < [llength $all_loads]} {incr i 2} {
+        lappend ::env(LOADS) [lindex $all_loads $i]
+      }
+      set sessions($mode,$part) [open "|sta -threads $::env(NUM_THREADS) -no_splash -exit flow/port_timing.tcl \
+        > $work/block_${mode}_$part.txt 2> $work/block_${mode}_$part.log" w]
+    }
+  }
+  set ::env(MODE) func
+}
+
+# routed block at the corner
 set corners [list $corner]
 source flow/load.tcl
 read_db $::env(INPUT)
@@ -15,97 +55,235 @@ set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(VIEWS)/$::env(TOP)_$::env(MODE)_$corner.sdc
 
 # models for both modes
-# The flops' setup and hold at the data and the scan input do not depend on scan_en, so the shift session
-# would write the functional models again, within 0.1 ps. scan_en and scan_mode, constant in both modes,
-# get no arcs.
+# The functional session writes the models from the block's figures in both modes. The shift session
+# writes its constraints only.
 if {$::env(MODE) ne "func"} {
   exit
 }
 
-# The model would count the port driver into every arc and the clock's source latency into its clock
-# arrivals, and the chip gives both again.
-set_drive 0 [all_inputs]
-set_clock_latency -source 0 [all_clocks]
-
 # arcs without derating
-# write_timing_model drops the derates and keeps one delay per arc, the late one, so its setup and hold
-# read small and its minimum clock to output reads late. Its arcs, tables and clock tree paths are the
-# start of both models.
-set raw $::env(VIEWS)/$::env(TOP)_${corner}_raw.lib
+# write_timing_model gives the pins, their capacitances, the buses and the clock tree paths, the latter
+# without derating and with the SDC's port driver. Its arcs are replaced.
+set_clock_latency -source 0 [all_clocks]
+set raw $work/$::env(TOP)_${corner}_raw.lib
 write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $raw
 set stream [open $raw]
 set raw_text [read $stream]
 close $stream
-file delete $raw
 
-# Each model is bounded by the block's own figures, timed as the chip would see them at every port and
-# edge: setup and hold in the late and the early model alike, the late clock to output in the late one and
-# the early clock to output in the early one. Both sides are timed by flow/port_timing.tcl with the SDC's
-# derates, in sessions of their own, since the port budgets here can't be replaced.
-proc port_figures {args} {
-  foreach {name value} $args {
-    set ::env($name) $value
+# figures of each mode
+# A figure is keyed by port, check, edge and the transition or load at which it was timed.
+set figures {}
+set slews {}
+foreach session [lsort [array names sessions]] {
+  lassign [split $session ,] mode part
+  set name block_${mode}_$part
+  if {[catch {close $sessions($session)} message]} {
+    error "the block can't be timed in $mode, see $work/$name.log: $message"
   }
-  set figures {}
-  foreach line [split [exec {*}$::figure_command 2>@ stderr] \n] {
-    if {[lindex $line 0] eq "figure"} {
-      lassign $line - port clock check edge value
-      dict set figures [list $port $check $edge] $value
-      dict set ::port_clock $port $clock
+  set count 0
+  set stream [open $work/$name.txt]
+  while {[gets $stream line] >= 0} {
+    switch -- [lindex $line 0] {
+      figure {
+        incr count
+        lassign $line - port clock check edge condition value slew
+        dict set figures $mode [list $port $check $edge $condition] $value
+        if {$slew ne ""} {
+          dict set slews $mode [list $port $check $edge $condition] $slew
+        }
+        dict set port_clock $port $clock
+      }
+      clock_transition {
+      }
+      default {
+        error "unexpected line in $work/$name.txt: $line"
+      }
     }
   }
-  foreach name [dict keys $args] {
-    unset ::env($name)
+  close $stream
+  if {$count == 0} {
+    error "no figures of the block in $work/$name.txt"
   }
-  return $figures
 }
 
-# block figures
-set ::env(SPEF) $::env(VIEWS)/$::env(TOP)_$corner.spef
-set figure_command [list openroad -no_splash -exit flow/port_timing.tcl]
-set block [port_figures]
-if {[dict size $block] == 0} {
-  error "no port figures of the block"
+# The figures of one port, check and edge over the table points, in one mode, or none where untimed.
+proc row {mode port check edge points} {
+  set values {}
+  foreach point $points {
+    lappend values [dict get $::figures $mode [list $port $check $edge $point]]
+  }
+  if {[lsort -unique $values] eq "none"} {
+    return none
+  }
+  if {"none" in $values} {
+    error "$port $check $edge in $mode is timed at some of $points only: $values"
+  }
+  return $values
 }
 
-# a clock to output table of the model
-# The table is pinned to the block at the load where both are timed, the SDC's port load and the model's
-# own output pin capacitance, and scaled about that point by the derate. Above that load the late tables
-# rise by 10% more than write_timing_model's, whose slope falls short of the block's by up to 18 ps at
-# 0.4 pF at the slow corner.
-proc table_values {index values offset scale pivot} {
-  set index [split [string map {" " ""} $index] ,]
-  set values [split [string map {" " ""} $values] ,]
-  set at [lindex $values end]
-  for {set i 1} {$i < [llength $index]} {incr i} {
-    if {$pivot <= [lindex $index $i] || $i == [llength $index] - 1} {
-      set low [lindex $index [expr {$i - 1}]]
-      set fraction [expr {($pivot - $low) / ([lindex $index $i] - $low)}]
-      set before [lindex $values [expr {$i - 1}]]
-      set at [expr {$before + $fraction * ([lindex $values $i] - $before)}]
-      break
+# The worse of two rows, larger for every check but the early clock to output.
+proc worse {check first second} {
+  if {$first eq "none"} {
+    return $second
+  }
+  if {$second eq "none"} {
+    return $first
+  }
+  set pick [expr {$check eq "early" ? "min" : "max"}]
+  return [lmap a $first b $second {tcl::mathfunc::$pick $a $b}]
+}
+
+# arcs of a port and check, for each mode or for both
+# One arc serves both modes where their figures lie within the margin. Otherwise each mode gets its own,
+# conditioned on scan_mode, which is constant in both. This holds for the reset ports, whose 8.51 ns bound
+# the setup arc carries against a clock of another period in each mode, and which scan_mode connects to
+# every reset pin of their domain in shift.
+set margin 0.002
+proc arcs {port check points} {
+  set rows {}
+  set split 0
+  foreach edge {rise fall} {
+    set func [row func $port $check $edge $points]
+    set shift [row shift $port $check $edge $points]
+    if {($func eq "none") != ($shift eq "none")} {
+      set split 1
+    } elseif {$func ne "none"} {
+      foreach a $func b $shift {
+        if {abs($a - $b) > $::margin} {
+          set split 1
+        }
+      }
+    }
+    dict set rows func $edge $func
+    dict set rows shift $edge $shift
+    dict set rows both $edge [worse $check $func $shift]
+  }
+  if {$split} {
+    return [list func [dict get $rows func] shift [dict get $rows shift]]
+  }
+  return [list both [dict get $rows both]]
+}
+
+# a table's values, made safe between its points
+# Where a figure bulges out of the straight line between two points to the pessimistic side, the line misses
+# the curve by at most twice the bulge at the midpoint, as long as the curve bends one way there. Both points
+# move out by that much, and then by the margin.
+proc table {mode port check edge values points} {
+  set halfway none
+  foreach source [expr {$mode eq "both" ? {func shift} : $mode}] {
+    set halfway [worse $check $halfway [row $source $port $check $edge $::midpoints($points)]]
+  }
+  if {$halfway eq "none"} {
+    error "$port $check $edge is timed at the table points but not between them"
+  }
+  set sign [expr {$check eq "early" ? -1.0 : 1.0}]
+  set moves [lrepeat [llength $values] 0.0]
+  for {set i 0} {$i < [llength $halfway]} {incr i} {
+    set next [expr {$i + 1}]
+    set line [expr {([lindex $values $i] + [lindex $values $next]) / 2.0}]
+    set bulge [expr {max(0.0, $sign * ([lindex $halfway $i] - $line))}]
+    foreach j [list $i $next] {
+      lset moves $j [expr {max([lindex $moves $j], 2.0 * $bulge)}]
     }
   }
-  set scaled {}
-  foreach value $values {
-    set factor [expr {$scale > 1.0 && $value > $at ? $scale + 0.05 : $scale}]
-    lappend scaled [format %.5f [expr {$value + $offset + ($factor - 1.0) * ($value - $at)}]]
+  return [lmap value $values move $moves {expr {$value + $sign * ($move + $::margin)}}]
+}
+
+proc values_text {values} {
+  return [join [lmap value $values {format %.5f $value}] ", "]
+}
+
+# setup and hold groups of an input
+proc constraint_groups {port} {
+  set groups {}
+  foreach check {hold setup} {
+    dict for {mode edges} [arcs $port $check $::transitions] {
+      set tables {}
+      dict for {edge values} $edges {
+        if {$values ne "none"} {
+          lappend tables "        ${edge}_constraint(port_transition) \{" \
+            "          values(\"[values_text [table $mode $port $check $edge $values transitions]]\");" "        \}"
+        }
+      }
+      if {[llength $tables]} {
+        lappend groups "      timing() \{" "        related_pin : \"[dict get $::port_clock $port]\";" \
+          "        timing_type : ${check}_rising;" {*}[condition $mode] {*}$tables "      \}"
+      }
+    }
   }
-  return [join $scaled ,]
+  return $groups
+}
+
+# scan_mode conditions of an arc
+proc condition {mode} {
+  switch -- $mode {
+    func {
+      return [list "        when : \"!scan_mode\";" "        sdf_cond : \"scan_mode == 1'b0\";"]
+    }
+    shift {
+      return [list "        when : \"scan_mode\";" "        sdf_cond : \"scan_mode == 1'b1\";"]
+    }
+  }
+  return {}
+}
+
+# clock to output group of an output
+# The tables' loads are the pin's own capacitance, which the chip's timer adds, and the load at which the
+# block was timed.
+proc output_groups {port check capacitance} {
+  set index [values_text [lmap load $::loads {expr {$load + $capacitance}}]]
+  set groups {}
+  dict for {mode edges} [arcs $port $check $::loads] {
+    set tables {}
+    dict for {edge values} $edges {
+      if {$values eq "none"} {
+        continue
+      }
+      set transitions none
+      foreach source [expr {$mode eq "both" ? {func shift} : $mode}] {
+        set row [lmap load $::loads {dict get $::slews $source [list $port $check $edge $load]}]
+        set transitions [worse $check $transitions $row]
+      }
+      lappend tables "        cell_${edge}(port_load) \{" "          index_1(\"$index\");" \
+        "          values(\"[values_text [table $mode $port $check $edge $values loads]]\");" "        \}" \
+        "        ${edge}_transition(port_load) \{" "          index_1(\"$index\");" \
+        "          values(\"[values_text $transitions]\");" "        \}"
+    }
+    if {[llength $tables]} {
+      lappend groups "      timing() \{" "        related_pin : \"[dict get $::port_clock $port]\";" \
+        "        timing_type : rising_edge;" {*}[condition $mode] {*}$tables "      \}"
+    }
+  }
+  return $groups
 }
 
 # a model's text from the raw one
-# Setup and hold arcs are written afresh from the constraint values, and each clock to output table is
-# moved by its offset. Everything else is the raw model's.
-proc model_text {raw_text constraint offset scale} {
+# The raw model's table templates, setup and hold arcs and clock to output arcs give way to the block's
+# own. Everything else is the raw model's.
+proc model_text {raw_text side} {
   set output {}
   set pin ""
   set skip 0
   foreach line [split $raw_text \n] {
+    if {[regexp {^\s*lu_table_template\(} $line]} {
+      set skip 1
+    }
+    if {$skip} {
+      if {[regexp {^\s*\}} $line]} {
+        set skip 0
+        if {![info exists templates]} {
+          set templates 1
+          lappend output "  lu_table_template(port_transition) \{" "    variable_1 : constrained_pin_transition;" \
+            "    index_1(\"[values_text $::transitions]\");" "  \}" "  lu_table_template(port_load) \{" \
+            "    variable_1 : total_output_net_capacitance;" "    index_1(\"[values_text $::loads]\");" "  \}"
+        }
+      }
+      continue
+    }
     if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line - pin]} {
       set depth 0
       set capacitance 0.0
-      set edge ""
     }
     if {$pin eq ""} {
       lappend output $line
@@ -125,44 +303,18 @@ proc model_text {raw_text constraint offset scale} {
       if {$depth == $group_depth} {
         set text [join $group \n]
         unset group
-        if {[regexp {timing_type\s*:\s*(setup|hold)_rising} $text]} {
-          continue
+        if {![regexp {timing_type\s*:\s*(setup|hold)_rising|timing_type\s*:\s*(rising|falling)_edge} $text]} {
+          lappend output $text
         }
-        if {[regexp {timing_type\s*:\s*rising_edge} $text]} {
-          set moved {}
-          foreach row [split $text \n] {
-            if {[regexp {cell_(rise|fall)\(} $row - edge]} {
-            } elseif {[regexp {^(\s*)index_1\("([^"]+)"\)} $row - - index]} {
-            } elseif {$edge ne "" && [regexp {^(\s*)values\("([^"]+)"\)} $row - indent values]} {
-              set key [list $pin $edge]
-              set shift [expr {[dict exists $offset $key] ? [dict get $offset $key] : 0.0}]
-              set pivot [expr {0.020 + $capacitance}]
-              set row "${indent}values(\"[table_values $index $values $shift $scale $pivot]\");"
-              set edge ""
-            } elseif {[regexp {_transition\(} $row]} {
-              set edge ""
-            }
-            lappend moved $row
-          }
-          set text [join $moved \n]
-        }
-        lappend output $text
       }
       continue
     }
     if {$depth == 0 && $before > 0} {
-      foreach check {hold setup} {
-        set rows {}
-        foreach edge {rise fall} {
-          set key [list $pin $check $edge]
-          if {[dict exists $constraint $key]} {
-            lappend rows "        ${edge}_constraint(scalar) \{" \
-              "          values(\"[format %.5f [dict get $constraint $key]]\");" "        \}"
-          }
-        }
-        if {[llength $rows]} {
-          lappend output "      timing() \{" "        related_pin : \"[dict get $::port_clock $pin]\";" \
-            "        timing_type : ${check}_rising;" {*}$rows "      \}"
+      if {[dict exists $::port_clock $pin]} {
+        if {[dict exists $::figures func [list $pin setup rise [lindex $::transitions 0]]]} {
+          lappend output {*}[constraint_groups $pin]
+        } else {
+          lappend output {*}[output_groups $pin $side $capacitance]
         }
       }
       lappend output $line
@@ -171,52 +323,18 @@ proc model_text {raw_text constraint offset scale} {
     }
     lappend output $line
   }
+  if {![info exists templates]} {
+    error "no table template in the raw model"
+  }
   return [join $output \n]
 }
 
-# early and late models, pinned to the block and then moved by the margin
-# A second round moves each setup and hold onto the block's, where the model's own clock pin shifts it, and
-# each clock to output table towards the pessimistic side only. The margin of 2 ps covers Liberty's five
-# digits. Away from the SDC's load the tables keep write_timing_model's slope, which is not the block's.
-set margin 0.002
-set pins $::env(VIEWS)/$::env(TOP)_pins.csv
-set work $::env(VIEWS)/model_work_$corner
-file mkdir $work
-foreach side {late early} scale {1.05 0.95} sign {1 -1} {
-  set constraint {}
-  dict for {key value} $block {
-    lassign $key port check edge
-    if {$check in {setup hold} && $value ne "none"} {
-      dict set constraint $key $value
-    }
-  }
-  set offset {}
-  set model $::env(VIEWS)/$::env(TOP)_${corner}_$side.lib
-  set figure_command [list sta -no_splash -exit flow/port_timing.tcl]
-  foreach round {1 2 3} {
-    set stream [open $model w]
-    puts -nonewline $stream [model_text $raw_text $constraint $offset $scale]
-    close $stream
-    if {$round == 3} {
-      break
-    }
-    set figures [port_figures MODEL $model PINS $pins WORK $work]
-    dict for {key value} $block {
-      lassign $key port check edge
-      if {$value eq "none" || ![dict exists $figures $key] || [dict get $figures $key] eq "none"} {
-        continue
-      }
-      set difference [expr {$value - [dict get $figures $key]}]
-      if {$check in {setup hold}} {
-        dict set constraint $key [expr {[dict get $constraint $key] + $difference + ($round == 2 ? $margin : 0.0)}]
-      } elseif {$check eq $side} {
-        set old [expr {[dict exists $offset [list $port $edge]] ? [dict get $offset [list $port $edge]] : 0.0}]
-        set difference [expr {$sign * max(0.0, $sign * $difference)}]
-        dict set offset [list $port $edge] [expr {$old + $difference + ($round == 2 ? $sign * $margin : 0.0)}]
-      }
-    }
-  }
-  set models($side) $model
+# early and late models
+foreach side {late early} {
+  set models($side) $::env(VIEWS)/$::env(TOP)_${corner}_$side.lib
+  set stream [open $models($side) w]
+  puts -nonewline $stream [model_text $raw_text $side]
+  close $stream
 }
 file delete -force $work
 
@@ -240,17 +358,21 @@ foreach side {late early} {
   regsub {library \(([^)]+)\)} $text "library (\\1_$side)" text
   regsub {(nom_voltage\s*:\s*[0-9.]+;\n)} $text "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n" text
   if {$side eq "late"} {
-    set use "late model, for setup analysis (read_liberty -max): clock to output delays with the 5% late\
-      derating"
+    set use "late model, for setup analysis (read_liberty -max): the latest clock to output delays, with the\
+      5% late derating, and the slowest output transitions"
   } else {
-    set use "early model, for hold analysis (read_liberty -min): minimum clock to output delays with the 5%\
-      early derating"
+    set use "early model, for hold analysis (read_liberty -min): the earliest clock to output delays, with the\
+      5% early derating, and the fastest output transitions"
   }
   set note "$::env(TOP) at the $corner corner, arcs of the func and shift modes together, $use. Setup and\
-    hold at the inputs are the block's own derated figures at each port and edge plus 2 ps, in both models.\
-    Neither counts the port driver, the source latency of clk_axi or the clock uncertainty, and the clock\
-    tree paths carry no derating. The block's register paths, clock crossings and reset bounds are signed\
-    off inside it, and the reset ports' setup holds their 8.51 ns bound against their own clock."
+    hold at the inputs are tables over the transition at the pin, the same in both models, and the clock to\
+    output tables are over the load. Each value is the block's own derated figure at that point in the worse\
+    of the two modes, moved out by twice any bulge of the figure between the table points and by 2 ps, with\
+    the clock ports at the transition that the SDC's driving cell gives them. The reset ports' setup arcs hold\
+    their 8.51 ns bound against their own clock, one arc for each value of scan_mode. Neither model counts the\
+    port driver, the source latency of clk_axi or the clock uncertainty. The clock tree paths carry no\
+    derating and count the SDC's driving cell at the clock port. The block's register paths, clock crossings\
+    and reset bounds are signed off inside it."
   if {![regsub {comment\s*:\s*"";} $text "comment : \"$note\";" text]} {
     error "no comment field in $model"
   }
