@@ -130,6 +130,18 @@ FORCE:
 # releases 1.0 and 1.1, rebuilt from their commits
 include flow/releases.mk
 
+# workload power of a placed database, activity from the bench on the synthesized netlist
+# 1_synth.v is no prerequisite, so that its content stamp doesn't start a synthesis; the driver checks it.
+DATABASE ?= $(FLOW_DIR)/4_place.odb
+SIGNOFF_CELL_LIB_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
+
+power-estimate: $(TECH_DIR)/kit.tcl
+	@mkdir -p $(REPORTS)
+	CELL_LIB_DIR=$(SIGNOFF_CELL_LIB_DIR) python3 scripts/power_estimate.py --netlist $(FLOW_DIR)/1_synth.v \
+	  --database $(DATABASE) --work $(FLOW_DIR)/power_estimate --report $(REPORTS)/power_estimate.txt
+
+.PHONY: power-estimate
+
 # every bench test on this RTL and on release 1.1's, output ports compared cycle by cycle
 PORT_TRACE_REFERENCE ?= a22463a
 
