@@ -8,7 +8,11 @@ way, and rows A6 to A8 are findings of the review of A5. Rows E1 to E5 come
 from the review of release 1.1's EVM limit test (:doc:`interface`, EVM limit
 test), which was given the requirements, the specification and the RTL patch
 and worked its requests, resets and timing against DONE cycle by cycle, and
-from the bench written for it. Each finding below has its
+from the bench written for it. Rows G1 to G21 come from the review of release
+2.0's clock gating (:doc:`specification`, Power), which was given the
+requirements, the specification with the power budget and the RTL changes,
+and tried to break the gating with directed simulations of its own that ran
+the gated RTL in lockstep beside the ungated one. Each finding below has its
 failing case, its severity, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in :doc:`testbench`, model
 checks as in :doc:`spec_model`. Path figures come from
@@ -183,4 +187,108 @@ checks as in :doc:`spec_model`. Path figures come from
      - low
      - :doc:`interface` (Resets) says so, and its rules are stated by the edges that see DONE, which hold in both.
      - none on the netlist: gate simulation does not sweep these points, listed in :doc:`testbench`
-
+   * - G1
+     - Two gate levels in series (a unit gate, then a gate that synthesis infers inside the unit) put 3,562 of the 7,197 core registers one gate and one subtree deeper than in release 1.1, whose insertion was 2.678 ns against 2.7 ns. The estimate puts the latest registers near 3.0 to 3.3 ns.
+     - high
+     - The tree stage taps the unit gates early on the trunk and balances cascaded branches (``flow/cts.tcl``).
+     - tree stage's estimate and ``make check-clock-tree`` on the routed run ``release_2_0``
+   * - G2
+     - The specification said the 255-cycle tails let a stopped unit's pipelines settle to a free-running clock's values. The interpolator's Horner lanes and the equalizer's tap ring phase do not, and differed at every START in the lockstep runs while the ports matched.
+     - medium
+     - The specification now gives the real reason, that each such register is loaded before it is read after the launch, a seam or a configuration reload, and derives the tail as a margin.
+     - ``make check-port-trace``, assertions at the top level and in ``lms_equalizer``
+   * - G3
+     - The equalizer stops in the middle of a pass-1 symbol and restarts in pass 3 finishing that stale symbol, 68 cycles before the first pass-3 symbol. Its update cannot write a tap, since the symbol is tagged pass 1.
+     - low
+     - None in the design.
+     - assertion in ``lms_equalizer`` (a tap write only in passes 3 and 4); own gating bench
+   * - G4
+     - A gate that misses the launch cycle loses the units' clear.
+     - high
+     - None needed: the launch opens every unit gate.
+     - assertion at the top level (no clear to a stopped unit); fault ``gate_misses_launch``
+   * - G5
+     - A pass seam, or pass 4 held in STREAM_WAIT by a stream that is not taken, stops a unit that the next pass needs.
+     - medium
+     - None needed: the front units run through every seam and STREAM_WAIT.
+     - own gating bench ``gate_stream_wait``; the review's lockstep simulations, not kept in the repository
+   * - G6
+     - A START accepted just before or after the end of the fitter's tail finds the fitter stopped.
+     - medium
+     - None needed: the launch opens the fitter's gate.
+     - own gating bench ``gate_start_after_done``
+   * - G7
+     - ``rst_axi_n`` aborts a measurement at any point, and START follows at once.
+     - medium
+     - None needed.
+     - own gating bench ``gate_abort``
+   * - G8
+     - ``rst_core_n`` alone at any point of a measurement or a tail.
+     - medium
+     - None needed: reset opens every unit gate.
+     - own gating bench ``gate_core_reset``; bench run ``test=resets``
+   * - G9
+     - ``rst_axi_n`` alone while idle, and ``rst_sample_n`` alone.
+     - low
+     - None needed.
+     - bench runs ``test=resets`` and ``test=reset_sweep``
+   * - G10
+     - A configuration write inside a tail, in a core reset or during a capture leaves the held copies stale.
+     - medium
+     - None needed: the copies load one core cycle after every write or reset, and a reload restarts the tails.
+     - own gating bench ``gate_config``; assertion at the top level (no reload while BUSY)
+   * - G11
+     - A measurement that stores no symbol.
+     - low
+     - None needed.
+     - own gating bench ``gate_zero`` where the signal it forces exists in both releases
+   * - G12
+     - Timing recovery's step requests reach a stopped interpolator, or the estimates latched at the end of pass 4 come from a stopped unit.
+     - medium
+     - None needed: the four front units share one enable and run until the last pass-4 symbol.
+     - ``make check-port-trace`` (PASS_CYCLES and estimates read in every bench run)
+   * - G13
+     - An ungated register reads a stopped unit's output.
+     - low
+     - None needed.
+     - the review's lockstep simulations, not kept in the repository; assertions at the top level
+   * - G14
+     - The specification gave synchronous clears as the reason for opening the gates in reset, although the gated units reset asynchronously.
+     - low
+     - The specification now says the clock runs through a reset as it did in release 1.1.
+     - none
+   * - G15
+     - Scan shift and capture through cascaded gates.
+     - medium
+     - None needed: every gate takes ``scan_en`` as its test enable, which synthesis asserts.
+     - ``make check-scan-shift`` on the routed netlist of ``release_2_0``
+   * - G16
+     - The unit gates' enables are launched late and captured at gates high in the tree.
+     - low
+     - None needed: the enables come from flops in ``pass_sequencer`` through a few gates.
+     - sign-off setup in ``func`` of ``release_2_0``
+   * - G17
+     - ``rst_axi_n`` during the fit's read-back and START at once: a read still in flight reached the idle fitter and stopped simulation on its assertion. Release 1.1 has it too, and no port differs.
+     - medium
+     - A clear now drops the symbol buffer's reads in flight.
+     - own gating bench ``gate_fit_abort``
+   * - G18
+     - Hold on the gated branches.
+     - medium
+     - None in the design.
+     - sign-off hold at the fast corner of ``release_2_0``
+   * - G19
+     - The SRAM wrappers' tied enables change an access.
+     - low
+     - None needed: the kit's models access a port only with its select high.
+     - ``make check-port-trace``; bench
+   * - G20
+     - A stopped unit holds an unknown value that reaches a port.
+     - low
+     - None needed.
+     - ``make check-reset-x``; the review's lockstep simulations, not kept in the repository
+   * - G21
+     - ``make check-port-trace`` ran only the locked bench's sequences, none of those in G5 to G11, and compared ports only.
+     - medium
+     - The comparison also runs the own gating bench, whose tests read every result and status register after each measurement.
+     - ``make check-port-trace``

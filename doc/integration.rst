@@ -10,92 +10,133 @@ supply, clock, constrain and test the block. Ports, registers and the
 behaviour at the ports are specified in :doc:`interface`, and the design in
 :doc:`specification`.
 
-Release 1.1 and what it changes for the chip are in the first section below.
-Every other figure comes from run ``release_1``, which built release 1.0 from
-commit ``9e43e0e`` in a clean checkout, on the clock ECO's database
-``build/flow/12_eco.odb`` with its netlist ``12_eco.v`` (recorded in
-``runs/release_1.rst``), and each table names the command that made it. The
-run's full sign-off under the command's release bars (``make release``) ended
-``SIGNOFF PASS``, so the block is signed off on that database and the views
-below are built from it.
+This document covers release 2.0, which replaces release 1.1 in the chip
+without touching the chip's floorplan or its software. The figures of release
+2.0 come from run ``release_2_0``, which builds the block with ``make release``
+in a clean checkout, and those of release 1.1 from run ``release_1_1``
+(:doc:`../runs/release_1_1`). Each table names the run or the command that made
+its figures.
+
+Release 2.0
+-----------
+
+Release 2.0 lowers the block's power at the workload. Its RTL stops the clocks
+of six datapath units while their work does not count, loads the held copies
+of the configuration only after a write or a reset, and holds release 1.1's
+EVM limit test in the RTL itself (:doc:`specification`, Power). The whole flow
+builds it from that RTL, from synthesis to the clock ECO, rather than as an
+ECO on release 1.1's database. Its cells, netlist, parasitics and clock tree
+are therefore new, and only what the chip sees of the block stays as it was.
+
+.. list-table:: What the chip sees of release 2.0
+   :header-rows: 1
+
+   * - Item
+     - Against release 1.1
+   * - outline, pins, pin places and pin order
+     - unchanged, held by ``make check-abstract``
+   * - supply straps
+     - unchanged, held by ``make check-abstract``
+   * - register map and ID
+     - unchanged
+   * - behaviour at every port
+     - unchanged in every cycle, held by ``make check-port-trace``
+   * - power at the workload
+     - lower, from the unit clock gates (Power)
+   * - SRAM power
+     - counted in full
+   * - spare cells
+     - new, for metal-only changes (Spare cells)
+   * - timing models
+     - tables over the input transition and the load, with the arcs of both modes (Timing models)
+   * - checks
+     - ``make check-abstract``, ``make check-port-trace``, ``make compare-models`` in both modes, ``make review-timing`` with both Liberty revisions
+
+Software cannot tell release 2.0 from release 1.1, since ID and every other
+register read the same. ``make check-port-trace`` runs every test of the bench
+on release 2.0's RTL and on release 1.1's (commit ``a22463a`` with its EVM
+limit patch) and compares every output port in every cycle. A unit gate that
+misses the launch of a measurement makes the traces differ
+(``tests/faults/gate_misses_launch.patch``).
+
+Release 1.1's sign-off figure for the nine SRAMs was about 2.8 mW too low,
+because the timer weighs a Liberty condition by the product of its pins'
+duties, and release 1.1's wrappers drove a macro's select and its enable from
+one net (:doc:`../runs/power_1_1`). Release 2.0's wrappers start each access
+from the select alone, so every access counts in full, and the macros behave as
+before.
+
+``make check-abstract`` shows the drop-in. It writes a normalised summary of
+the LEF abstract (``scripts/abstract_summary.py``) and compares the outline,
+the 201 pins (the 199 signal pins with every port rectangle, and VDD and VSS)
+and the 66 supply strap rectangles with release 1.1's summary,
+``runs/abstract_1_1.txt``, which the same script generated from release 1.1's
+abstract. A pin moved by one track fails the check. Obstructions follow the
+routing inside the block, so they differ and are not compared, and neither are
+the pins' antenna areas.
+
+.. list-table:: Release 2.0 against release 1.1 (``release_2_0`` and ``release_1_1``, ``signoff run`` and ``make backend-checks``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+   * - worst setup slack, slow corner, ``func``
+     - +0.213 ns
+     - TBD
+   * - worst hold slack, fast corner
+     - +0.063 ns
+     - TBD
+   * - ``clk_core`` insertion delay, slow corner
+     - 2.678 ns
+     - TBD
+   * - skew ``clk_core``, ``clk_axi``, ``clk_sample``, slow corner
+     - 0.539, 0.375, 0.247 ns
+     - TBD
+   * - power at the workload, typical corner
+     - 57.70 mW
+     - TBD
+   * - static IR drop, VDD and VSS
+     - 0.474%, 0.073%
+     - TBD
+   * - cells in synthesis (``synth_cells``)
+     - 64,286
+     - TBD
+   * - spare cells
+     - none
+     - TBD
+
+The sections after Release 1.1 describe release 2.0, and a table that gives
+figures of release 1.1 says so.
 
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with the EVM limit test of :doc:`interface` (EVM
-limit test), built as an ECO on release 1.0's routed database
-(:doc:`specification`, Release 1.1). Run ``release_1_1`` built it from commit
-``8da04cb`` and its sign-off under the release bars ended ``SIGNOFF PASS``
-(:doc:`../runs/release_1_1`). The ECO moved and removed no cell of release 1.0
-and kept its ports, pins, pin order, outline and supply straps, which the
-sign-off's frozen check holds, so the outline, pins, keep-out, power grid and
-clock structure below hold for both releases. It added 339 cells, 19 of
-them registers.
+Release 1.1 added the EVM limit test of :doc:`interface` (EVM limit test) to
+release 1.0. It brought the register EVM_LIMIT at 0x124, bit 6 of STATUS
+(OVER_LIMIT), and bit 4 of IRQ_STATUS and IRQ_ENABLE as a new source of
+``irq``. It was built as an ECO on release 1.0's routed database that kept its
+ports, pins, outline and supply straps. Run ``release_1_1`` made it from commit
+``8da04cb``, and its sign-off under the release bars ended ``SIGNOFF PASS``.
+Software finds release 1.1 and later by EVM_LIMIT, which answers OKAY where
+release 1.0 answers SLVERR. ID is the same in all three releases.
 
-.. list-table:: What the chip sees of release 1.1
-   :header-rows: 1
-
-   * - Item
-     - Change
-   * - EVM_LIMIT at 0x124
-     - new RW register, bits 15:0, reset 0, refused while BUSY like the other configuration registers
-   * - STATUS bit 6
-     - OVER_LIMIT, valid while DONE is 1
-   * - IRQ_STATUS bit 4, IRQ_ENABLE bit 4
-     - OVER_LIMIT and its enable, a new source of ``irq``
-   * - ports, pins, pin order, outline
-     - unchanged
-   * - timing models
-     - an early and a late model for each corner (Timing models)
-
-Software finds release 1.1 by EVM_LIMIT, which answers OKAY, where release
-1.0 answers SLVERR. ID is the same in both.
-
-``make evm-limit`` writes release 1.1's views into ``build/evm_limit/views``
-from ``build/evm_limit/14_eco.odb``, with the same names and the same
-methods as release 1.0's. The views of release 1.0 from before this release
-carried the optimistic timing models described under Timing models.
-``make views`` now writes release 1.0's models the same way as release 1.1's,
-and those are the corrected views of release 1.0.
-
-.. list-table:: Release 1.1 against release 1.0 (``release_1_1`` and ``release_1``)
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.0
-     - Release 1.1
-   * - worst setup slack, slow corner, ``func``
-     - +0.213 ns
-     - +0.213 ns
-   * - worst hold slack, fast corner
-     - +0.065 ns
-     - +0.063 ns
-   * - ``clk_core`` insertion delay, slow corner
-     - 2.678 ns
-     - 2.678 ns
-   * - skew ``clk_core``, ``clk_axi``, ``clk_sample``, slow corner
-     - 0.539, 0.396, 0.246 ns
-     - 0.539, 0.375, 0.247 ns
-   * - power, typical corner
-     - 57.6 mW
-     - 57.7 mW
-   * - static IR drop on VDD
-     - 0.474%
-     - 0.474%
-   * - scan chain 6 (``clk_axi``), chain 2, longest chain
-     - 427, 1,196, 1,196 registers
-     - 445, 1,197, 1,197 registers
-
-Every other figure in this document comes from ``release_1`` and holds for
-release 1.1 too, except where a table names ``release_1_1``. The port budgets
-and clock arrivals of release 1.1 are in the sign-off report of
-``release_1_1`` (``build/signoff/qam_analyzer_evm_limit/report.json``).
+Releases 1.0 and 1.1 are rebuilt from their commits. ``make release-1.0``
+extracts commit ``9e43e0e`` into ``build/releases/1.0`` and runs its ``make
+release`` there. ``make release-1.1`` extracts commit ``a22463a``, whose
+scripts and configuration are those of ``8da04cb``, into
+``build/releases/1.1`` and runs its ``make release-evm-limit``. Each release
+builds in an empty build folder of its own, writes its views there, and needs a
+clone with the full history. The sign-off's lock check finds no locked limits
+beside an extracted tree and does not apply there, as in the release runs
+themselves, so each release is judged against the limits committed with it.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/flow/views`` from the final
-database, that of the clock ECO (``12_eco``).
+database, that of the clock ECO (``build/flow/12_eco.odb``). The files have
+the same names as release 1.1's, and the chip replaces all of them.
 
 .. list-table:: Views
    :header-rows: 1
@@ -113,9 +154,9 @@ database, that of the clock ECO (``12_eco``).
    * - ``qam_analyzer_{slow,typ,fast}.spef``
      - parasitics of the routed block at each corner
    * - ``qam_analyzer_{slow,typ,fast}_late.lib``
-     - late timing model at each corner, for setup, with VDD and VSS as supply pins (Timing models)
+     - late timing model at each corner, for setup, in tables over the input transition and the load, with VDD and VSS as supply pins (Timing models)
    * - ``qam_analyzer_{slow,typ,fast}_early.lib``
-     - early timing model at each corner, for hold, with VDD and VSS as supply pins (Timing models)
+     - early timing model at each corner, for hold, in the same tables (Timing models)
    * - ``qam_analyzer_{func,shift}_{slow,typ,fast}.sdc``
      - the block's constraints of each mode, resolved at each corner
    * - ``qam_analyzer.sdc``
@@ -130,7 +171,7 @@ the down-converter, the stream faces the trace memory, and the clock, reset,
 scan and AXI4-Lite pins face south. The core, macros included, starts at
 least 10 um inside the outline, so the block needs no halo beyond it.
 
-.. list-table:: Pin sides, ``release_1`` (``flow/pin_order.tcl``)
+.. list-table:: Pin sides, releases 1.1 and 2.0 (``flow/pin_order.tcl``, ``make check-abstract``)
    :header-rows: 1
 
    * - Edge
@@ -167,11 +208,11 @@ least 10 um inside the outline, so the block needs no halo beyond it.
 The pin placer orders the ports within each interface's region, so bus bits
 are interleaved. The order binding for the chip is that of
 ``qam_analyzer_pins.csv``, which ``flow/pin_order.tcl`` reads from the final
-database. It lists the 199 signal ports edge by edge, counter-clockwise from
-the south-west corner, with positions counted west to east on the south edge
-and south to north on the east and west edges. A later run can change the
-order within a region, so the chip takes the file of the run that it
-integrates.
+database. It lists the signal ports edge by edge, counter-clockwise from the
+south-west corner, with positions counted west to east on the south edge and
+south to north on the east and west edges. Release 2.0's file gives release
+1.1's order, since ``make check-abstract`` holds the shape of every pin by its
+name.
 
 South pins are Metal2 shapes of 0.20 x 0.72 um at a 1.44 um pitch, and east and
 west pins are Metal3 shapes of 0.72 x 0.20 um at a 1.26 um pitch. Their centres
@@ -209,12 +250,12 @@ signal pin in the abstract carries the antenna areas of what its net reaches
 inside the block, summed from the kit's cell and SRAM abstracts. Inputs give
 ``ANTENNAGATEAREA``, the gate area behind the pin, and outputs give
 ``ANTENNADIFFAREA``, the driver's diffusion, so that the chip's router can
-judge the wire it joins to each pin. The block's own metal on the port net (``ANTENNAPARTIALMETALAREA``) is not
-given. In ``release_1`` each port net reaches its buffer or driver within 110 um
-of the pin, except ``scan_mode``, which runs about 680 um into the block and
-carries two of the block's antenna diodes, whose diffusion its pin lists. The block's
-parasitics contain only its own wires, so coupling from the chip's
-TopMetal1 and TopMetal2 wires over the block is in none of the block's figures.
+judge the wire it joins to each pin. The block's own metal on the port net
+(``ANTENNAPARTIALMETALAREA``) is not given. The areas follow the cells that
+each port reaches in release 2.0's own layout, so the chip takes them from
+release 2.0's abstract. The block's parasitics contain only its own wires, so
+coupling from the chip's TopMetal1 and TopMetal2 wires over the block is in
+none of the block's figures.
 
 Power
 -----
@@ -224,7 +265,7 @@ array supplies run from VDD inside the block. The supply pins are the
 TopMetal1 straps that ``flow/power.tcl`` draws, upright and the full height of
 the block, alternating VSS and VDD.
 
-.. list-table:: Supply pins, ``release_1`` abstract
+.. list-table:: Supply pins, releases 1.1 and 2.0 (abstract, ``make check-abstract``)
    :header-rows: 1
 
    * - Net
@@ -246,50 +287,52 @@ the block, alternating VSS and VDD.
 The chip's TopMetal2 grid must cross the block and join every strap of its net
 through TopVia2. The block's IR-drop figure takes each strap as held at the
 supply over its whole length, so the drop along a strap between the chip's
-crossings counts against the chip's share below. That drop is small. If the
-chip joined each strap only at the block's north and south edges, it would come
-to about 1.6 mV (0.13%) at mid-height, by estimate, with 33 straps sharing the
-48.0 mA evenly and TopMetal1 at 0.021 ohm per square as the sign-off IR check
-takes it.
+crossings counts against the chip's share below. That drop is small. A strap
+of 1,687.1 um by 4.0 um of TopMetal1, at 0.021 ohm per square as the sign-off
+IR check takes it, has 8.86 ohm. With release 1.1's 48.1 mA shared evenly by
+33 straps, each carries 1.46 mA drawn along its length. If the chip joined
+each strap only at the block's north and south edges, the drop at mid-height
+would be 1.46 mA x 8.86 ohm / 8, about 1.6 mV (0.13%). The drop scales with
+the block's current.
 
-.. list-table:: Power at the sustained workload, ``release_1`` (``signoff run``, check ``power``)
+The block's power is taken at the sustained workload, bench run
+``test=workload`` (three captures and measurements of four passes each,
+693.7 us simulated), in ``func`` at the typical corner (1.20 V, 25 C), on the
+routed netlist and its parasitics. The specification's target there is
+45.0 mW. Release 2.0's total is in the table Release 2.0 against release 1.1.
+Release 2.0 stops the clocks of the interpolator, matched filter, timing
+recovery and carrier loop outside the passes, that of the equalizer outside
+the launch and passes 3 and 4, and that of the fitter outside the launch and
+the fit. The specification gives these clocks and the budget of each unit
+under Power. The SRAM row of release 2.0 counts every access, which release
+1.1's did not (Release 2.0).
+
+.. list-table:: Power at the workload by group, typical corner (``signoff run``, check ``power``), mW
    :header-rows: 1
 
-   * - Figure
-     - Value
-   * - total
-     - 57.60 mW (48.0 mA at 1.20 V)
-   * - internal, switching, leakage
-     - 37.50 mW, 20.07 mW, 0.019 mW
-   * - clock network, registers, logic, SRAMs
-     - 16.37 mW, 24.24 mW, 16.66 mW, 0.32 mW
+   * - Group
+     - Release 1.1
+     - Release 2.0
+   * - clock network
+     - 16.42
+     - TBD
+   * - registers
+     - 24.29
+     - TBD
+   * - logic
+     - 16.66
+     - TBD
+   * - SRAMs
+     - 0.32
+     - TBD
 
-The figure is for bench run ``test=workload`` (four passes at one symbol per
-eight cycles, 693.7 us simulated), in ``func`` at the typical corner (1.20 V,
-25 C), on the routed netlist and its parasitics. The activity comes from a
-simulation without cell delays, so glitch power is left out. Power at the slow
-and fast corners was not measured.
+The activity comes from a simulation without cell delays, so glitch power is
+left out. Power at the slow and fast corners was not measured.
 
 The specification limits the static IR drop to 3% per rail over the whole
-supply path. Drops in the block and in the chip's grid add, so the chip's grid, from
-its supply to the block's straps, may add at most 3% less the block's own drop.
-
-.. list-table:: Static IR drop, ``release_1`` (``signoff run``, check ``ir``, at 1.20 V with the workload's power)
-   :header-rows: 1
-
-   * - Rail
-     - Block's drop
-     - Worst place
-     - Left to the chip's grid
-   * - VDD
-     - 0.47% (5.68 mV)
-     - a NAND gate, ``_083662_``, at (2,498.73, 1,043.56)
-     - 2.53% (30.3 mV)
-   * - VSS
-     - 0.07% (0.87 mV)
-     - a clock buffer at (2,080.76, 978.72)
-     - 2.93% (35.1 mV)
-
+supply path. Drops in the block and in the chip's grid add, so the chip's grid,
+from its supply to the block's straps, may add at most 3% less the block's own
+drop, which the table Release 2.0 against release 1.1 gives for each rail.
 Dynamic IR drop and electromigration of the chip's connection were not
 checked.
 
@@ -305,85 +348,46 @@ it enters in phase. Each rising edge of ``clk_axi`` must reach the block's port
 between 0.19 ns and 0.40 ns after the ``clk_core`` rising edge it belongs to,
 at every corner. The constraints (``constraints/qam_analyzer.sdc``) hold this
 window as source latency of ``clk_axi``, and the block's paths between the two
-clocks are timed as synchronous paths over it. The margins left at the fast
-corner are 0.053 ns of hold from ``clk_core`` to ``clk_axi``, which a later
-``clk_axi`` takes from, and 0.169 ns of hold from ``clk_axi`` to ``clk_core``,
-which an earlier one takes from (``make review-timing``, ``release_1``). The
-chip must therefore hold the divider's lag inside the window. ``clk_sample``
-is asynchronous to both.
+clocks are timed as synchronous paths over it. A later ``clk_axi`` takes from
+the hold of the paths from ``clk_core`` to ``clk_axi``, and an earlier one from
+the hold of the paths back, so the chip must hold the divider's lag inside the
+window. ``clk_sample`` is asynchronous to both.
 
-The chip balances its own clock tree to the block's. The timing model carries
-each tree's insertion delay from the port, without the source latency of
-``clk_axi`` and without derating, as its minimum and maximum clock tree path.
-
-.. list-table:: Insertion delay in the timing models, rising edge, ``release_1`` (``make views``), ns
+.. list-table:: Hold between ``clk_core`` and ``clk_axi``, fast corner, ``release_2_0`` (``make review-timing``, the smaller figure of the two Liberty revisions)
    :header-rows: 1
 
-   * - Clock
-     - Slow min
-     - Slow max
-     - Typical min
-     - Typical max
-     - Fast min
-     - Fast max
-   * - ``clk_core``
-     - 2.003
-     - 2.550
-     - 1.303
-     - 1.635
-     - 0.904
-     - 1.158
-   * - ``clk_axi``
-     - 2.320
-     - 2.741
-     - 1.451
-     - 1.698
-     - 0.970
-     - 1.114
-   * - ``clk_sample``
-     - 1.327
-     - 1.581
-     - 0.863
-     - 1.041
-     - 0.597
-     - 0.742
+   * - Paths
+     - Taken from by
+     - Worst hold slack
+   * - ``clk_core`` to ``clk_axi``
+     - a later ``clk_axi``
+     - TBD
+   * - ``clk_axi`` to ``clk_core``
+     - an earlier ``clk_axi``
+     - TBD
 
-With the 5% late derate, the latest ``clk_core`` sink sits at 2.678 ns at the
-slow corner, 0.022 ns inside the specification's 2.7 ns, and the skew within
-the domains is 0.539 ns for ``clk_core``, 0.396 ns for ``clk_axi`` and
-0.246 ns for ``clk_sample``. At the typical and fast corners the latest
-``clk_core`` sink sits at 1.717 ns and 1.215 ns, with a skew of 0.314 ns and
-0.236 ns. The check gives the same figures in ``shift`` as in ``func``
-(``make backend-checks``, check ``check-clock-tree``, ``release_1``).
+Six unit clock gates stop the clocks of the datapath units. Each is an
+``sg13g2_slgcp_1`` of the ``clock_gate`` wrapper at the top level, at the root
+of its unit's subtree of ``clk_core``. The gates that synthesis infers inside a
+unit sit below its unit gate, so those registers are clocked through two
+gates in series. Reset opens every unit gate, and ``scan_en`` opens every gate
+while shifting. The gates lie inside the block, so the chip sees them only
+through the insertion delay and skew below.
+
+The chip balances its own clock tree to the block's. Each timing model
+carries each tree's insertion delay from the port as its minimum and maximum
+clock tree path (Timing models). The table Release 2.0 against release 1.1
+gives the latest ``clk_core`` sink at the slow corner with the 5% late derate,
+which the specification bounds at 2.7 ns, and the skew within each domain,
+which it bounds at 0.6 ns. ``make backend-checks`` (check
+``check-clock-tree``) gives both at every corner in both modes.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, midway between early and late, with the derates and, for
-``clk_axi``, its source latency. The registers at the ports lie close to that
-mean.
-
-.. list-table:: Mean clock arrival and port registers, ``release_1`` (``signoff run``, check ``clocks``), ns
-   :header-rows: 1
-
-   * - Clock
-     - Mean slow
-     - Mean typical
-     - Mean fast
-     - Farthest port register from the mean, slow
-   * - ``clk_core``
-     - 2.318
-     - 1.494
-     - 1.026
-     - 0.126
-   * - ``clk_axi``
-     - 2.758
-     - 1.835
-     - 1.321
-     - 0.259
-   * - ``clk_sample``
-     - 1.375
-     - 0.911
-     - 0.644
-     - 0.044
+``clk_axi``, its source latency. The sign-off's clocks check gives that mean
+for each clock at each corner in the sign-off report of ``release_2_0``
+(``build/signoff/qam_analyzer/report.json``). The resolved constraints of each
+corner name the register clock pin to which each budget refers.
 
 Resets
 ------
@@ -423,8 +427,9 @@ chains shift.
 Port budgets
 ------------
 
-Each input was timed with an ``sg13g2_buf_4`` driving it and each output into a
-load of 20 fF, clocks included. The chip's driver at each input must give a
+The constraints are release 1.1's, so the budgets are too. Each input was
+timed with an ``sg13g2_buf_4`` driving it and each output into a load of
+20 fF, clocks included. The chip's driver at each input must give a
 transition at the port no slower than that cell's, and the chip's load on each
 output (wire and pins) must not exceed 20 fF. Every input delay and output
 delay counts from the mean clock arrival at the block's registers.
@@ -481,22 +486,18 @@ chip's path from the port to its capturing register, with that register's
 setup time, must fit in B. The minimum of 0 means that the capturing register
 must need no more hold than its own path from the port supplies. The
 ``scan_mode`` and ``scan_en`` ports are constant in both modes and have no
-budget.
-
-The thinnest hold at the AXI4-Lite inputs is +0.149 ns at the fast corner,
-from ``s_axil_awvalid`` to ``u_axil_registers.s_axil_awready_reg``
-(``signoff run``, check ``slack``, ``release_1``), and the review script,
-which reads the kit's own Liberty (Timing models, below), gives +0.121 ns on
-the same path (``make review-timing``, ``release_1``). The worst setup at
-these inputs is +5.322 ns at the slow corner.
+budget. ``make review-timing`` lists the worst setup and hold at the
+AXI4-Lite inputs and outputs at each corner that it times.
 
 Scan and memory test
 --------------------
 
-Every flop of the block is a scan flop on one of eight chains, stitched by
-location after placement (``flow/scan_stitch.tcl``). No chain changes clock.
+Every flop of the block but the spare flops is a scan flop on one of eight
+chains, stitched by location after placement (``flow/scan_stitch.tcl``). No
+chain changes clock. The spare flops have their clocks tied low and lie in no
+chain (Spare cells).
 
-.. list-table:: Scan chains, ``release_1`` (``build/flow/chains.txt``)
+.. list-table:: Scan chains, ``release_2_0`` (``build/flow/chains.txt``)
    :header-rows: 1
 
    * - Chain
@@ -506,33 +507,34 @@ location after placement (``flow/scan_stitch.tcl``). No chain changes clock.
    * - 0 to 5
      - ``clk_core``
      - ``scan_in[0:5]``, ``scan_out[0:5]``
-     - 1,196 for chains 2 and 5, 1,195 for the others
+     - TBD
    * - 6
      - ``clk_axi``
      - ``scan_in[6]``, ``scan_out[6]``
-     - 427
+     - TBD
    * - 7
      - ``clk_sample``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 93
+     - TBD
 
-The chains hold all 7,692 registers of the netlist. While shifting,
-``scan_mode`` and ``scan_en`` are held at 1 and every clock runs at 40 ns
-(25 MHz), so the longest chain loads in 1,196 cycles (47.8 us). ``scan_en``
-selects the scan input of every flop and enables every clock gate. ``scan_mode`` bypasses the
-reset synchronizers. A scan shift simulation of the ``release_1`` netlist flushed
-every chain (``make backend-checks``, check ``check-scan-shift``).
+While shifting, ``scan_mode`` and ``scan_en`` are held at 1 and every clock
+runs at 40 ns (25 MHz), so a chain loads in as many cycles as it holds
+registers. ``scan_en`` selects the scan input of every flop and is the test
+enable of every clock gate, the six unit gates included, so that every gate
+passes the clock while shifting. ``scan_mode`` bypasses the reset
+synchronizers. ``make backend-checks`` flushes every chain of the final
+netlist in simulation (check ``check-scan-shift``).
 
 The constraints have a functional and a shift mode only. Capture with
 ``scan_mode`` at 1 and ``scan_en`` at 0 was not timed as a mode of its own.
 ``scan_en`` is constant in both modes, so its delay across the block was not
 measured, and the test program changes it with the clocks stopped.
 
-The SRAMs have no test access from the chip. The wrappers (``rtl/sram_2p_512x32.sv``
-and ``rtl/sram_1p_512x32.sv``) tie the macros' test and BIST inputs as below,
-and the block has no memory test port.
+The SRAMs have no test access from the chip. The wrappers
+(``rtl/sram_2p_512x32.sv`` and ``rtl/sram_1p_512x32.sv``) tie the macros' test
+and BIST inputs as below, and the block has no memory test port.
 
-.. list-table:: SRAM test pins in the wrappers
+.. list-table:: SRAM test and enable pins tied in the wrappers
    :header-rows: 1
 
    * - Macro pins
@@ -545,6 +547,8 @@ and the block has no memory test port.
      - all ones, every bit written
    * - ``A_DLY``, ``B_DLY``
      - 1
+   * - ``A_WEN`` and ``B_REN`` of the two-port banks
+     - 1, so that each port's select alone starts its write or read
    * - ``A_REN`` of the two-port banks, ``B_WEN``, ``B_DIN``
      - 0, since port A only writes and port B only reads
 
@@ -554,51 +558,155 @@ What the chip owns
 The block's GDS has no metal fill. The chip fills the block's area on every
 layer to the kit's density rules, and the block's density was not checked.
 Fill adds capacitance that the block's parasitics do not hold, while the
-block's worst setup slack is 0.213 ns at the slow corner and its worst hold
-slack 0.065 ns at the fast corner, into an SRAM address pin (``signoff run``,
-check ``slack``, ``release_1``). The chip must therefore time the block
-again, flat with its netlist, after fill.
+block's worst setup and hold slacks (Release 2.0) are fractions of a
+nanosecond. The chip must therefore time the block again, flat with its
+netlist, after fill.
 
-TopMetal2 over the block belongs to the chip, and the block's GDS has no
-TopMetal2 shape (``make backend-checks``, check ``check-topmetal2``,
-``release_1``). Every TopMetal2 line that the chip draws over the block, power
-straps and rings included, must keep the kit's TM2.bR rule. Two TopMetal2 lines
-of which one is wider than 5 um, and which run side by side for more than
-50 um, need 5 um between them. The block's runs did not check this rule,
-since the block has no TopMetal2.
+TopMetal2 over the block belongs to the chip, and ``make backend-checks``
+checks that the block's GDS has no TopMetal2 shape (check
+``check-topmetal2``). Every TopMetal2 line that the chip draws over the block,
+power straps and rings included, must keep the kit's TM2.bR rule. Two
+TopMetal2 lines of which one is wider than 5 um, and which run side by side
+for more than 50 um, need 5 um between them. The block's runs did not check
+this rule, since the block has no TopMetal2.
 
-DRC of ``release_1`` ran the kit's main deck (590 rules) without its extra rule
-sets and without the density rules, as a release of over 10,000 cells does,
-and found no marker. On ``route_3`` the extra sets 1, 2, 3 and 5 found no
-marker, and sets 0 (wells, active, gate and fill rules) and 4 (latch-up) were
-stopped after more than 150 minutes. The chip's full DRC is thus the first to run sets 0 and
-4 and the density rules over the block. The SRAM macros are the kit's, and DRC
-and LVS treat them as black boxes.
+The sign-off's DRC runs the kit's main deck (590 rules) without its extra rule
+sets and without the density rules, as for a release of over 10,000 cells. On
+``route_3`` the extra sets 1, 2, 3 and 5 found no marker, and sets 0 (wells,
+active, gate and fill rules) and 4 (latch-up) were stopped after more than
+150 minutes. The chip's full DRC is thus the first to run sets 0 and 4 and the
+density rules over the block. The SRAM macros are the kit's, and DRC and LVS
+treat them as black boxes.
+
+Spare cells
+-----------
+
+The placement stage adds spare cells after global placement and repair
+(``flow/spare_cells.tcl``, called from ``flow/place.tcl``), so that a later
+change of function can be made in metal only. It plans one spare for every
+hundred standard cells of the synthesized netlist. A fifth of them go on an
+even grid over the standard-cell area, into bins of 50 um that hold at least
+20 cells, and the rest into unit groups, in proportion to each unit's cells and
+spread as those cells are. Each group takes the kinds in a fixed order, so
+that a small group is still a mix. Detailed placement then legalizes them with
+the other cells.
+
+On release 1.0's netlist, with 60,002 synthesized cells, the stage placed the
+spares below. Legalization moved them by 2.5 um on average and by 21.9 um at
+most, and the spares with their ties add 13,945 um2 of cell area. Release
+2.0's count is in the table Release 2.0 against release 1.1, and its split in
+``build/flow/reports/spare_cells.txt``.
+
+.. list-table:: Spare cells by kind, release 1.0's netlist (``flow/spare_cells.tcl``)
+   :header-rows: 1
+
+   * - Kind in the name
+     - Cell
+     - Count
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 113
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 79
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 78
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 75
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 70
+   * - ``aoi``
+     - ``sg13g2_a21oi_1``
+     - 38
+   * - ``oai``
+     - ``sg13g2_o21ai_1``
+     - 37
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - 37
+   * - ``nand3``
+     - ``sg13g2_nand3_1``
+     - 36
+   * - ``nor3``
+     - ``sg13g2_nor3_1``
+     - 36
+   * - all kinds
+     -
+     - 599
+
+.. list-table:: Spare cells by group, release 1.0's netlist (``flow/spare_cells.tcl``)
+   :header-rows: 1
+
+   * - Group
+     - Spares
+   * - ``lms_equalizer``
+     - 129
+   * - ``lsq_fitter``
+     - 78
+   * - ``matched_filter``
+     - 77
+   * - ``farrow_interpolator``
+     - 53
+   * - ``timing_recovery``
+     - 51
+   * - ``carrier_loop``
+     - 46
+   * - ``capture_read``
+     - 18
+   * - ``axil_registers``
+     - 16
+   * - ``capture_write``, ``symbol_store``
+     - 4 each
+   * - ``pass_sequencer``
+     - 3
+   * - ``grid``
+     - 120
+
+A spare is named ``spare_UNIT_KIND_N``, where UNIT is the unit's instance name
+without ``u_``, or ``grid`` for a spare of the grid, KIND is the kind in the
+table above, and N counts from 0 within the group and kind, as in
+``spare_lms_equalizer_flop_0``. Each spare has tie cells of its own, so that
+using one changes no other. ``tie_low_SPARE`` (``sg13g2_tielo``) drives the
+net ``SPARE_low``, which holds every input of the spare low but a flop's
+``RESET_B``, which ``tie_high_SPARE`` (``sg13g2_tiehi``) holds high on the net
+``SPARE_high``. A spare flop thus has ``CLK``, ``D``, ``SCD`` and ``SCE`` low,
+never clocks, and lies in no scan chain. The spares, their ties and their tie
+nets carry ``dont_touch``, so that no repair of the flow resizes, buffers or
+removes them.
+
+A metal-only ECO clears ``dont_touch`` on each spare that it uses and on that
+spare's tie nets, since the database refuses to change a connection of either
+while it is set. It moves the inputs that the change needs from the tie nets
+to the change's nets, connects the spare's output, and routes only the nets
+that it touched, on Metal1 to Metal5 and Via1 to Via4. It moves, adds and
+removes no cell. The ECO's sign-off configuration holds it to that. It keeps
+the base layers, placement, ports, pins, pin order and outline against the
+released database, and keeps the layers TopMetal1 and TopVia1, which carry the
+supply straps and no signal.
+
+::
+
+   [frozen]
+   start = "build/flow/12_eco.odb"
+   keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
+   layers = ["TopMetal1", "TopVia1"]
+   reason = "a metal-only change rewires spare cells on Metal1 to Metal5 and Via1 to Via4, and keeps the base layers, the pins and the supply straps on TopMetal1 and TopVia1 of the release"
+
+A trial rewiring of spare cells passed all eight items of this configuration,
+and moving one cell by one site failed ``base_layers`` and ``placement``. A
+change that clocks a spare flop adds a sink to the clock tree, so a
+configuration that also keeps ``clock_tree`` names each such flop under
+``except``.
 
 Timing models
 -------------
 
 ``flow/timing_model.tcl`` writes two Liberty models per corner from the
-routed block, its extracted parasitics and its functional constraints, one
-session a corner. The late model bounds the block from above and serves setup
-analysis, and the early model bounds it from below and serves hold analysis.
-The arcs serve both modes, because the flops' checks do not depend on
-``scan_en``. The models rest on the kit's SRAM Liberty at each corner, which
-is fully characterised at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
-fast (1.32 V, -55 C), so they are not estimates on that ground. The standard
-cells' fast corner is at -40 C.
-
-The flow, the review script and the models read the kit's standard-cell
-Liberty in ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``, revision
-0.1.4. The sign-off command reads its reference flow's copy of the same
-library, revision 0.1.3, which gives each input pin one capacitance where
-0.1.4 gives a range, and whose delay tables differ in the last digits. On one
-database and one set of parasitics the worst paths of the two revisions lie up
-to 0.051 ns apart. With the kit's revision, timed by hand on the sign-off's parasitics of
-``release_1``, the block's worst hold is +0.046 ns at the fast corner and its
-worst setup +0.162 ns at the slow corner, both in ``func``, against +0.065 ns
-and +0.213 ns in the sign-off. The chip times the block with the revision that
-it uses for its own cells.
+routed block and its extracted parasitics, one session a corner. The late
+model serves setup analysis and the early model hold analysis.
 
 .. list-table:: Timing models
    :header-rows: 1
@@ -616,129 +724,105 @@ it uses for its own cells.
 The chip reads both files of a corner in one session, the late one for the
 maximum and the early one for the minimum delays. A timer that takes one
 library for each analysis reads the late model for setup and the early model
-for hold. Neither model alone serves both, since each clock-to-output arc
-holds one delay.
+for hold. Neither model alone serves both, since each holds one side of the
+clock-to-output delays.
 
-The flow flattens the block's sign-off timing into the models as follows.
-``write_timing_model`` gives the arcs, the output tables and the clock tree
-paths, without on-chip-variation derating and with one delay per arc, the
-late one. The script then times the block at every port and edge
-(``flow/port_timing.tcl``), with the SDC's 5% early and late derates on cells
-and nets, propagated clocks, zero port delays against the port's clock, no
-input driver, no source latency and no clock uncertainty. It writes these
-figures into the models.
+The models hold the block's own figures. ``flow/port_timing.tcl`` times the
+routed netlist at every port, in ``func`` and in ``shift`` in sessions of
+their own, with the SDC's 5% early and late derates on cells and nets,
+propagated clocks, zero port delays against the port's clock, no source
+latency and no clock uncertainty. Each clock port keeps the transition that
+the SDC's driving cell gives it, and each data input is driven with the
+transition of the table point. Every figure is timed at each table point and
+midway between the points. At each point the model takes the worse figure of
+the two modes and moves it out, on the pessimistic side, by twice any bulge of
+the block's figure between the points and by a margin of 2 ps.
 
-- Input setup and hold times are the block's own derated figures, plus a
-  margin of 2 ps, and are the same in both models.
-- The late clock-to-output tables carry the 5% late derating, and the early
-  ones the 5% early derating. Each table meets the block's figure at the SDC's
-  port load of 0.020 pF plus 2 ps on the pessimistic side. Above that load the
-  late tables rise 10% faster than ``write_timing_model``'s, whose slope falls
-  short of the block's.
-- The reset ports' setup arcs hold the bound of 8.51 ns from each reset port
-  to its reset pins, taken against the port's own clock.
-- The minimum and maximum clock tree paths are ``write_timing_model``'s,
-  without derating (Clocks, above).
+.. list-table:: Tables in the models
+   :header-rows: 1
 
-The chip gives the input driver, the source latency of ``clk_axi`` and its
-own clock uncertainty again, so the models leave them out. The setup and hold
-times are scalars at an ideal input edge, so a slow edge from the chip's
-driver, which delays the block's first gate, is not in them.
+   * - Figure
+     - Model
+     - Over
+   * - setup and hold at each input, against the port's clock
+     - both, the same
+     - transition at the pin, 0.01, 0.03, 0.1, 0.3, 0.6 and 1.0 ns
+   * - latest clock-to-output delay, with the 5% late derate, and slowest output transition
+     - late
+     - load beyond the pin's own capacitance, 0.002, 0.01, 0.04, 0.12 and 0.3 pF
+   * - earliest clock-to-output delay, with the 5% early derate, and fastest output transition
+     - early
+     - the same loads
+   * - setup of the reset ports, the 8.51 ns bound from each port to every reset pin of its domain, against the port's own clock
+     - both
+     - transition at the pin
+   * - minimum and maximum clock tree path, from ``write_timing_model``
+     - both
+     - no axis, without derating
 
-The models that ``release_1`` handed over were single files per corner with
-neither derating nor early delays. Their setup and hold times at the inputs
-read up to 0.287 ns and 0.269 ns small at the slow corner, and their minimum
-clock-to-output delays up to 0.365 ns late. A chip that timed the block by
-them could pass hold at the block's inputs and outputs while the block's own
-timing fails it.
+Where the figures of the two modes at a port lie within that margin of each
+other, one arc serves both. Otherwise each mode has an arc of its own,
+conditioned on ``scan_mode``. The reset ports' setup arcs are such a pair,
+since ``scan_mode`` joins each reset port to every reset pin of its domain in
+``shift``. The chip therefore holds ``scan_mode`` constant in its analysis, at
+0 for functional timing and at 1 for shift, so that the timer takes the arcs
+of that mode.
+The models leave out the input driver, the source latency of ``clk_axi`` and
+the clock uncertainty, which the chip gives again. The clock tree paths count
+the SDC's driving cell at the clock port, an ``sg13g2_buf_4`` of about
+0.02 ns. The models rest on the kit's SRAM Liberty at each corner, which is
+characterised at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -55 C). The standard cells' fast corner is at -40 C.
+
+The models have no axis for the clock's transition. Their figures hold for
+the clock edge that the SDC's driving cell gives at each clock port, and a
+clock edge slowed from ideal to 0.15 ns moves them by 50 to 85 ps. The chip
+must therefore deliver each clock with an edge no slower than that cell's, or
+count the difference itself. A model cannot express the checks that stay
+inside the block, which are the register paths, the crossings between
+``clk_sample`` and ``clk_core`` and the timing of ``scan_en``. The reset
+ports' setup arcs bound the release of reset only as a synchronous check.
 
 ``make compare-models`` (``scripts/compare_timing_model.tcl``) times the
-routed block and both models at every port, at the three corners, in the
-conditions above. It compares input setup and hold at each edge, against the
-less pessimistic of the two models, and the late and early clock-to-output
-delays at each edge against the late and early model. It compares the
-clock-to-output delays also at 0.005, 0.05, 0.1, 0.25 and 0.4 pF. It prints a
-table per corner in ``reports/compare_func_CORNER.txt`` and fails where a
-model figure is optimistic by more than 1 ps or where either side can't time
-a figure. The reset ports have no hold check, and ``s_axil_bresp[0]`` and
-``s_axil_rresp[0]`` are tied, so those figures are untimed on both sides.
+routed block and both models at every port, in both modes at every corner, at
+input transitions of 0.05, 0.2 and 0.5 ns and at loads of 0.005, 0.02, 0.05,
+0.1 and 0.2 pF, none of which is a table point. It compares setup and hold
+against the less pessimistic of the two models, and the latest and earliest
+clock-to-output delays against the late and the early model. It writes a table
+for each mode and corner into ``reports/compare_MODE_CORNER.txt``, and fails
+where a model figure is optimistic by more than 0.01 ps or where one side
+times a figure that the other cannot. The reset ports have no hold check,
+``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are tied, and in ``shift`` the
+falling edge of ``rst_sample_n`` reaches no check, so those figures are
+untimed on both sides. A model with one setup value lowered by 10 ps gave one
+optimistic figure and failed. The comparison leaves out the output transition
+tables. It has no point beyond 0.5 ns and 0.2 pF, so the tables above those
+are not checked.
 
-.. list-table:: Models against block in ``func``, ``release_1`` database (``make compare-models``), ns
+On release 1.1's database, with models written by the current script, the
+comparison timed 2,942 figures a corner at 192 ports in ``func`` (660 setup,
+642 hold, 820 latest and 820 earliest clock-to-output) and 2,939 in ``shift``,
+and none was optimistic. The models that release 1.1 handed over, with scalar
+setup and hold times at an ideal input edge, failed it with 531 optimistic
+figures at the slow corner in ``func``. Their data setup times read up to
+0.230 ns small, and their reset setup arcs 8.66 ns optimistic for
+``rst_axi_n`` and 7.91 ns for ``rst_sample_n``.
+
+.. list-table:: Models against the block, largest pessimism in both modes (``make compare-models``), ns
    :header-rows: 1
 
    * - Corner
-     - Figures at 0.020 pF
-     - Ports
-     - Largest pessimism at 0.020 pF
-     - Late clock to output, other loads
-     - Early clock to output, other loads
-     - Optimistic
+     - Release 1.1's database
+     - Release 2.0 (``release_2_0``), with optimistic figures
    * - slow
-     - 762
-     - 192
-     - 0.002
-     - 0.079
-     - 0.021
-     - 0
+     - 0.008
+     - TBD
    * - typical
-     - 762
-     - 192
-     - 0.002
-     - 0.048
-     - 0.020
-     - 0
+     - 0.007
+     - TBD
    * - fast
-     - 762
-     - 192
-     - 0.002
-     - 0.029
-     - 0.020
-     - 0
-
-The largest pessimism is thus 2 ps for every figure at the SDC's port load,
-and up to 0.079 ns for the clock-to-output delay between 0.005 pF and 0.4 pF.
-The same comparison on the models of ``release_1`` found all 761 figures that
-both sides timed optimistic at each corner, and missed the falling setup of
-``rst_sample_n``, which that model had no arc for.
-
-.. list-table:: Largest optimism of the models of ``release_1``, at 0.020 pF, ns
-   :header-rows: 1
-
-   * - Check at the port
-     - Port
-     - Slow
-     - Typical
-     - Fast
-   * - input setup time
-     - ``s_axil_wstrb[2]``
-     - 0.287
-     - 0.179
-     - 0.120
-   * - input hold time
-     - ``s_axil_wstrb[2]``
-     - 0.269
-     - 0.165
-     - 0.108
-   * - clock-to-output delay
-     - ``scan_out`` bits
-     - 0.129
-     - 0.076
-     - 0.050
-   * - minimum clock-to-output delay
-     - ``s_axil_wready``, ``scan_out[2]``
-     - 0.365
-     - 0.238
-     - 0.164
-   * - reset setup bound
-     - ``rst_axi_n``, ``rst_core_n``
-     - 2.465
-     - 1.538
-     - 1.025
-
-A model cannot express the checks that stay inside the block: the crossings
-between ``clk_sample`` and ``clk_core``, the register-to-register paths, and
-the timing of ``scan_en``. The reset ports' setup arcs bound the release of
-reset only as a synchronous check. The ``shift`` mode was not compared.
+     - 0.006
+     - TBD
 
 The block's source constraints, ``qam_analyzer.sdc``, place the port budgets
 with procedures of the sign-off command's SDC library (``/opt/signoff/sdc.tcl``),
@@ -746,8 +830,51 @@ which is not shipped. For the chip, ``flow/timing_model.tcl`` writes the
 constraints of each mode as resolved at each corner,
 ``qam_analyzer_{func,shift}_{slow,typ,fast}.sdc``. They name the register
 clock pins inside the block to which each budget refers, so they are used with
-the netlist and the SPEF of the same corner, for flat timing of the block in
-the chip.
+the netlist and the SPEF of the same corner and release, for flat timing of
+the block in the chip.
+
+Liberty revisions
+-----------------
+
+The flow and the models read the kit's standard-cell Liberty in
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``, revision 0.1.4. The
+sign-off command reads its reference flow's copy of the same library,
+revision 0.1.3, which gives each input pin one capacitance where 0.1.4 gives a
+range, and whose delay tables differ in the last digits. ``make
+review-timing`` times the final database in ``func`` with each revision at the
+slow and fast corners, one session each, on the parasitics of the views. A
+Liberty of another revision than the one named fails it.
+
+.. list-table:: Worst slack with each Liberty revision (``make review-timing``), ns
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1, 0.1.3
+     - Release 1.1, 0.1.4
+     - Release 2.0, 0.1.4
+   * - setup, slow corner
+     - +0.213
+     - +0.162
+     - TBD
+   * - hold, slow corner
+     - +0.147
+     - +0.108
+     - TBD
+   * - setup, fast corner
+     - +3.500
+     - +3.467
+     - TBD
+   * - hold, fast corner
+     - +0.063
+     - +0.037
+     - TBD
+
+On release 1.1's database the review with revision 0.1.3 gives the sign-off's
+own worst setup and hold. With 0.1.4 the worst setup at the slow corner moves
+from a capture bank's read (``u_bank6``'s ``B_DOUT[14]`` into
+``u_capture_read``'s bank register), which keeps +0.190 ns, to a product of
+the equalizer. The chip times the block with
+the revision that it uses for its own cells.
 
 Runs and estimates
 ------------------
@@ -759,39 +886,44 @@ Runs and estimates
      - Run or command
      - Estimate
    * - outline, pins, supply straps
-     - ``release_1`` database, ``flow/pin_order.tcl`` and ``flow/abstract.tcl``
+     - release 1.1's abstract summary (``runs/abstract_1_1.txt``), held for release 2.0 by ``make check-abstract``
      - no
-   * - power
-     - ``make release``, ``release_1`` (``build/signoff/qam_analyzer``)
-     - yes, typical corner only and without glitch power
-   * - static IR drop
-     - ``make release``, ``release_1``
-     - yes, with ideal supplies over the whole strap
+   * - behaviour at the ports
+     - ``make check-port-trace``, release 2.0's RTL against commit ``a22463a``
+     - no
+   * - slack, power, static IR drop, cells
+     - ``make release``, ``release_2_0`` (``build/signoff/qam_analyzer``), and ``make release-evm-limit``, ``release_1_1``, for release 1.1
+     - power and IR drop, at the typical corner only, without glitch power and with ideal supplies over the whole strap
+   * - SRAM shortfall of release 1.1
+     - ``runs/power_1_1.rst``, from the sign-off of ``release_1_1``
+     - yes
    * - drop along a strap, supply current
      - derived here from the power and the IR check's sheet resistance
      - yes
-   * - insertion delay in the models, model comparison
-     - ``make views`` on ``release_1``, and ``make compare-models`` in its build folder after the release, comparison in ``func`` only
+   * - insertion delay, skew
+     - ``make backend-checks``, check ``check-clock-tree``
      - no
-   * - clock-tree check, scan shift, TopMetal2
-     - ``make backend-checks``, ``release_1``
+   * - hold between ``clk_core`` and ``clk_axi``, worst slack with each Liberty revision
+     - ``make review-timing``, on release 1.1's database and in ``release_2_0``
      - no
-   * - slack, mean clock arrival, hold at the AXI4-Lite inputs
-     - ``make release``, ``release_1``
+   * - model comparison
+     - ``make views`` and ``make compare-models``, on release 1.1's database and in ``release_2_0``'s build folder after the release
      - no
-   * - lag margins of ``clk_axi``, review hold at the AXI4-Lite inputs
-     - ``make review-timing``, ``release_1``
+   * - scan chains
+     - ``build/flow/chains.txt``, ``release_2_0``
      - no
-   * - worst setup and hold with the kit's Liberty revision
-     - OpenSTA by hand on the ``release_1`` database and the sign-off's parasitics, not a project check
+   * - spare cells by kind and group
+     - ``flow/spare_cells.tcl`` on release 1.0's netlist
+     - no
+   * - frozen configuration of a metal-only ECO
+     - a trial rewiring of spare cells
      - no
 
-The sign-off of ``release_1`` under the release bars ended ``SIGNOFF PASS``.
-All 30 checks that had something to judge passed, the comparison with the
-recorded figures in ``runs/signoff.csv`` among them, and ``lock``, ``frozen``,
-``rebuilt`` and ``levels`` had nothing to judge. The following were not
-run: the kit's extra DRC rule sets and density rules on ``release_1``, the
-TM2.bR rule over the block, IR drop through the chip's grid, dynamic IR drop,
-power at the slow and fast corners, timing of a capture mode and of
-``scan_en``, the model comparison in ``shift``, at the typical corner and at
-other ports, and the abstract in a chip floorplan.
+No run covered the kit's extra DRC rule sets and density rules on a release,
+the TM2.bR rule over the block, IR drop through the chip's grid,
+dynamic IR drop, power at the slow and fast corners, timing of a capture mode
+and of ``scan_en``, the model comparison beyond 0.5 ns and 0.2 pF, on the
+output transitions and at other clock transitions, the abstract in a chip
+floorplan, or a metal-only ECO on release 2.0's database. ``make
+release-1.0`` and ``make release-1.1`` have run to synthesis only, not through
+their sign-off.
