@@ -27,15 +27,18 @@ proc signal_loads {net} {
   return $found
 }
 
-# clock pins of registers and macros behind a net, through clock gates
+# clock pins of registers and macros behind a net, through clock gates and taps
 proc clock_sinks {net} {
   set found {}
   foreach iterm [signal_loads $net] {
-    set gated [[$iterm getInst] findITerm GCLK]
+    set inst [$iterm getInst]
+    set gated [$inst findITerm GCLK]
     if {$gated ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
       if {[$gated getNet] ne "NULL"} {
         lappend found {*}[clock_sinks [$gated getNet]]
       }
+    } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+      lappend found {*}[clock_sinks [[$inst findITerm X] getNet]]
     } else {
       lappend found $iterm
     }
@@ -46,9 +49,12 @@ proc clock_sinks {net} {
 proc gated_nets {net} {
   set found {}
   foreach iterm [signal_loads $net] {
-    set gated [[$iterm getInst] findITerm GCLK]
+    set inst [$iterm getInst]
+    set gated [$inst findITerm GCLK]
     if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
       lappend found [$gated getNet] {*}[gated_nets [$gated getNet]]
+    } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+      lappend found {*}[gated_nets [[$inst findITerm X] getNet]]
     }
   }
   return $found
@@ -89,6 +95,102 @@ proc make_tap {clock name driver members} {
   return $tap
 }
 
+# clock gates at the head of their subtrees
+# The tree builder moves a clock gate that drives one of its nets to the root of that net's tree, after
+# it has built the tree above the gate to the gate's old place. In release 1.0 it moved 103 of the 135
+# core clock gates by over 100 um, and the wires to them came out up to 0.35 ns slower after routing
+# than the estimate had them. So each gate moves here to the middle of its loads' extent, where the
+# builder roots the tree below it, the inner gates of a cascade before the gate that feeds them, and
+# stays FIRM while the trees are built.
+proc gate_height {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  set height 0
+  if {$net ne "NULL"} {
+    foreach iterm [signal_loads $net] {
+      if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+        set height [expr {max($height, 1 + [gate_height [$iterm getInst]])}]
+      }
+    }
+  }
+  return $height
+}
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    lappend clock_gates [list [gate_height $inst] $inst]
+  }
+}
+set clock_gates [lsort -integer -index 0 $clock_gates]
+set gate_moves {}
+foreach entry $clock_gates {
+  set inst [lindex $entry 1]
+  set loads [signal_loads [[$inst findITerm GCLK] getNet]]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  lassign [center $inst] old_x old_y
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [center $iterm] load_x load_y
+    lappend xs $load_x
+    lappend ys $load_y
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  lappend gate_moves [expr {(abs($x - $old_x) + abs($y - $old_y)) / $dbu}]
+}
+set clock_gates [lmap entry $clock_gates {lindex $entry 1}]
+
+# taps below a gate of gates
+# A gate that drives other gates, as a unit's gate above the synthesized ones does, gets two taps beside
+# it, one for the inner gates and one for its own registers, each with a tree. The inner gates then hang
+# high below it, as the gate taps of a trunk do, and delay for its registers goes ahead of their tap, not
+# behind the gate, where it would delay the inner gates' registers too.
+set tap_buffer sg13g2_buf_8
+set inner_taps {}
+foreach inst $clock_gates {
+  set net [[$inst findITerm GCLK] getNet]
+  set members {}
+  foreach iterm [signal_loads $net] {
+    dict lappend members [expr {[[$iterm getInst] findITerm GCLK] ne "NULL" ? "gates" : "registers"}] $iterm
+  }
+  if {![dict exists $members gates]} {
+    continue
+  }
+  dict for {kind loads} $members {
+    set buffer [add_buffer [$net getName]_tap_buffer_$kind $tap_buffer [center $inst]]
+    [$buffer findITerm A] connect $net
+    set tap [odb::dbNet_create $block [$net getName]_tap_$kind]
+    $tap setSigType CLOCK
+    [$buffer findITerm X] connect $tap
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $tap
+    }
+    dict set inner_taps [$net getName] $kind $tap
+  }
+}
+utl::info FLW 26 "[llength $gate_moves] clock gates moved to the middle of their loads, by [format %.0f [tcl::mathfunc::max 0 {*}$gate_moves]] um at most"
+
+# trees and balance groups below a gate: the gated net, or the taps below a gate of gates
+proc gated_tree {clock net} {
+  if {[dict exists $::inner_taps [$net getName]]} {
+    dict for {kind tap} [dict get $::inner_taps [$net getName]] {
+      lappend ::tree_nets $tap
+      if {$kind eq "registers"} {
+        lappend ::groups [list $clock $tap]
+      }
+    }
+  } else {
+    lappend ::tree_nets $net
+    lappend ::groups [list $clock $net]
+  }
+}
+
 # trunk rule, double width and spacing
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 
@@ -97,11 +199,11 @@ create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *
 # registers and clock gates by quadrant
 # The clock gates and the macros are tapped one trunk stage early. A gate and the tree below
 # it take about as long as that stage, so the gated registers then meet the others without
-# delay being added to every tree.
+# delay being added to every tree. Gates over 50 registers, whose trees are deeper, are tapped
+# two stages early.
 set trunk_step [expr {700 * $dbu}]
 set large_gate 50
 set trunk_buffer sg13g2_buf_16
-set tap_buffer sg13g2_buf_8
 set tree_nets {}
 set trunk_nets {}
 set groups {}
@@ -125,7 +227,9 @@ foreach clock {clk_core clk_sample} {
 
   set loads [signal_loads $root]
   set gated [gated_nets $root]
-  lappend tree_nets {*}$gated
+  foreach net $gated {
+    gated_tree $clock $net
+  }
   set driver_net $root
   set chain [list $root]
   for {set stage 0} {$stage <= $stages} {incr stage} {
@@ -150,7 +254,9 @@ foreach clock {clk_core clk_sample} {
     if {[[$inst getMaster] isBlock]} {
       dict lappend taps macros_[expr {$x >= $centroid_x}] $iterm
     } elseif {[$inst findITerm GCLK] ne "NULL"} {
-      if {[llength [clock_sinks [[$inst findITerm GCLK] getNet]]] >= $large_gate} {
+      if {[dict exists $inner_taps [[[$inst findITerm GCLK] getNet] getName]]} {
+        dict lappend taps units_[llength [dict keys $taps units_*]] $iterm
+      } elseif {[llength [clock_sinks [[$inst findITerm GCLK] getNet]]] >= $large_gate} {
         dict lappend taps gates_large $iterm
       } else {
         dict lappend taps gates_[expr {($x >= $centroid_x) + 2 * ($y >= $centroid_y)}] $iterm
@@ -163,14 +269,32 @@ foreach clock {clk_core clk_sample} {
   }
   dict for {name members} $taps {
     if {[string match macros_* $name]} {
-      # each macro clock pin gets a buffer of its own beside it, so that each can be balanced alone
+      # each macro clock pin gets a buffer of its own beside it, so that each can be balanced alone;
+      # the tap's net, up to 1,700 um long, gets a tree
       set tap [make_tap $clock $name $previous_net $members]
+      lappend tree_nets $tap
       foreach iterm $members {
         set macro_net [make_tap $clock macro_[incr macro_count] $tap [list $iterm]]
         lappend groups [list $clock $macro_net]
       }
+    } elseif {[string match units_* $name]} {
+      # a gate of gates gets a feed of its own from the trunk buffer two stages early, driven from there
+      set stage [expr {max(1, [llength $chain] - 4)}]
+      set location [center [$block findInst ${clock}_trunk_buffer_$stage]]
+      set buffer [add_buffer ${clock}_tap_buffer_$name $trunk_buffer $location]
+      [$buffer findITerm A] connect [lindex $chain $stage]
+      set feed [odb::dbNet_create $block ${clock}_tap_$name]
+      $feed setSigType CLOCK
+      [$buffer findITerm X] connect $feed
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $feed
+      }
+      lappend trunk_nets $feed
+    } elseif {$name eq "gates_large"} {
+      lappend tree_nets [make_tap $clock $name [lindex $chain [expr {max(1, [llength $chain] - 4)}]] $members]
     } elseif {[string match gates_* $name]} {
-      lappend tree_nets [make_tap $clock $name [lindex $chain [expr {max(0, [llength $chain] - 3)}]] $members]
+      lappend tree_nets [make_tap $clock $name [lindex $chain [expr {max(1, [llength $chain] - 3)}]] $members]
     } else {
       set tap [make_tap $clock $name $driver_net $members]
       lappend tree_nets $tap
@@ -178,9 +302,6 @@ foreach clock {clk_core clk_sample} {
         lappend groups [list $clock $tap]
       }
     }
-  }
-  foreach net $gated {
-    lappend groups [list $clock $net]
   }
   utl::info FLW 20 "$clock trunk: [expr {$stages + 1}] buffers over [expr {$distance / $dbu}] um to ([expr {$centroid_x / $dbu}], [expr {$centroid_y / $dbu}]), taps [dict keys $taps], [llength $sinks] sinks"
 }
@@ -214,9 +335,8 @@ dict for {name members} $taps {
     lappend groups [list clk_axi $tap]
   }
 }
-lappend tree_nets {*}$gated
 foreach net $gated {
-  lappend groups [list clk_axi $net]
+  gated_tree clk_axi $net
 }
 
 detailed_placement
@@ -225,8 +345,18 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+foreach inst $clock_gates {
+  $inst setPlacementStatus FIRM
+}
+dict for {name taps} $inner_taps {
+  dict for {kind tap} $taps {
+    [[$tap getFirstOutput] getInst] setPlacementStatus FIRM
+  }
+}
 
 # trees below the taps; the kit's fanout limit of 8 binds the leaves
+# Dummy loads would balance a leaf against its neighbours by loading it, which costs power on
+# every cycle for skew that the limit does not need.
 set tree_names {}
 foreach net $tree_nets {
   lappend tree_names [$net getName]
@@ -238,21 +368,26 @@ clock_tree_synthesis -clk_nets $tree_names \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 300 \
+  -dont_use_dummy_load \
   -apply_ndr none
+foreach inst $clock_gates {
+  $inst setPlacementStatus PLACED
+}
+dict for {name taps} $inner_taps {
+  dict for {kind tap} $taps {
+    [[$tap getFirstOutput] getInst] setPlacementStatus PLACED
+  }
+}
 
 set_propagated_clock [all_clocks]
 
 # buffers beside distant clock gates
 # A gate's clock pin counts as a register clock pin, so the router keeps the net that feeds it on the signal
-# layers, and the tree builder's few-sink trees leave gates up to 1,100 um from their leaf buffer. On Metal3
-# that wire slowed one gated branch by 0.4 ns after extraction. A buffer beside each distant gate makes the
-# long net a tree net, routed on Metal4 and Metal5.
+# layers. A gate farther than 100 um from its driver gets a buffer beside it, which makes the long net a
+# tree net, routed on Metal4 and Metal5.
 set gate_reach [expr {100 * $dbu}]
 set gate_buffers 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-    continue
-  }
+foreach inst $clock_gates {
   set clock_pin [$inst findITerm CLK]
   set net [$clock_pin getNet]
   if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
@@ -287,7 +422,7 @@ foreach net [$block getNets] {
     continue
   }
   set driver_name [[$driver getInst] getName]
-  set clock_driver [expr {[[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"}]
+  set clock_driver [expr {[[[$driver getInst] getMaster] getName] eq $clock_gate_cell}]
   foreach pattern {clkbuf_* clk_* clock_*} {
     if {[string match $pattern $driver_name]} {
       set clock_driver 1
@@ -317,6 +452,82 @@ foreach net [$block getNets] {
 utl::info FLW 24 "$split_buffers buffers split clock nets of more than eight loads"
 detailed_placement
 
+# registers on an inner tree buffer
+# The tree builder hangs a few registers straight on buffers that also drive the next level, and those
+# registers came out up to 0.25 ns ahead of the rest. They get a leaf of their own at their centroid.
+set leaf_buffers 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set registers {}
+  set buffers 0
+  foreach iterm [signal_loads $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      incr buffers
+    } elseif {[$inst findITerm GCLK] eq "NULL"} {
+      lappend registers $iterm
+    }
+  }
+  if {$buffers == 0 || [llength $registers] == 0} {
+    continue
+  }
+  incr leaf_buffers
+  set buffer [add_buffer clock_leaf_buffer_$leaf_buffers sg13g2_buf_8 [mean_location $registers]]
+  set leaf [odb::dbNet_create $block clock_leaf_$leaf_buffers]
+  $leaf setSigType CLOCK
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf
+}
+utl::info FLW 25 "$leaf_buffers inner tree buffers gave their registers a leaf of their own"
+
+# leaves sized for their load
+# The tree builder makes every buffer an sg13g2_buf_8. A leaf drives at most eight clock pins within
+# 60 um, about 40 fF, which an sg13g2_buf_2 or _4 drives within the slew below at a third to half of
+# the power. Each leaf gets the smallest of the three whose estimated slew at the slow corner stays
+# under 0.15 ns, about 0.1 ns at typical against sign-off's 0.15 ns.
+set leaf_slew 0.15
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf_|clock_split_buffer_|clock_gate_feed_buffer_|clock_leaf_buffer_)} [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  set leaf 1
+  foreach iterm [signal_loads $output] {
+    if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    lappend leaves $inst
+  }
+}
+set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set pending $leaves
+foreach size $sizes {
+  foreach inst $pending {
+    $inst swapMaster [$db findMaster $size]
+  }
+  estimate_parasitics -placement
+  set over {}
+  foreach inst $pending {
+    if {[get_property [get_pins [$inst getName]/X] slew_max] > $leaf_slew} {
+      lappend over $inst
+    }
+  }
+  dict set leaf_sizes $size [expr {[llength $pending] - [llength $over]}]
+  set pending $over
+}
+utl::info FLW 27 "[llength $leaves] leaf buffers sized: $leaf_sizes, [llength $pending] over $leaf_slew ns as sg13g2_buf_8"
+detailed_placement
+
 # register and macro clock pins behind a tree's root, not through clock gates
 proc group_sinks {net} {
   set found {}
@@ -343,34 +554,48 @@ proc mean_arrival {clock net} {
   return [expr {$sum / max(1, [llength $pins]) - $source}]
 }
 
-# delay after the tree's driver: the loads move behind a new buffer
-proc delay_root {net master_name} {
+# one delay cell for a group, the longest that its shortfall holds
+# The delays are those seen in the tree at the slow corner, so that a group is not pushed past the
+# target, and a round measures what remains. Below a clock gate the cell follows the gate, whose tree
+# root lies beside it, and switches only when the gate is open. Ahead of a buffer the cell drives that
+# buffer alone, which keeps driving its long net as built.
+proc delay_cell {shortfall} {
+  foreach {master delay} {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd2_1 0.39 sg13g2_dlygate4sd1_1 0.3} {
+    if {$shortfall >= $delay} {
+      return $master
+    }
+  }
+  return sg13g2_buf_2
+}
+proc insert_delay {net master_name} {
   set driver [$net getFirstOutput]
   set name [$net getName]
   set count 0
   while {[$::block findNet ${name}_delay_$count] ne "NULL"} {
     incr count
   }
-  if {$driver ne "NULL"} {
-    set location [center [$driver getInst]]
-  } else {
-    set location [center [lindex [[lindex [$net getBTerms] 0] getBPins] 0]]
-  }
-  set buffer [add_buffer ${name}_delay_buffer_$count $master_name $location]
+  set buffer [add_buffer ${name}_delay_buffer_$count $master_name [center [$driver getInst]]]
   set feed [odb::dbNet_create $::block ${name}_delay_$count]
   $feed setSigType CLOCK
-  foreach iterm [signal_loads $net] {
-    $iterm disconnect
-    $iterm connect $feed
+  if {[[$driver getInst] findITerm GCLK] ne "NULL"} {
+    foreach iterm [signal_loads $net] {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    [$buffer findITerm A] connect $net
+  } else {
+    set input [[$driver getInst] findITerm A]
+    [$buffer findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $feed
   }
-  [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $feed
 }
 
 # balance the trees: delay each early root to the latest tree of its domain, as built;
 # the macros lead their registers slightly to help the read path, and clk_axi follows clk_core
 set macro_lead 0.1
-set tolerance 0.04
+set tolerance 0.1
 estimate_parasitics -placement
 
 # a gate that drives only other gates has no registers of its own
@@ -391,7 +616,8 @@ foreach group $groups {
   }
 }
 dict set targets clk_axi [dict get $targets clk_core]
-for {set round 1} {$round <= 60} {incr round} {
+set delay_cells {}
+for {set round 1} {$round <= 20} {incr round} {
   set inserted 0
   foreach group $groups {
     lassign $group clock net
@@ -399,11 +625,10 @@ for {set round 1} {$round <= 60} {incr round} {
     if {[string match *_tap_macro_* [$net getName]]} {
       set shortfall [expr {$shortfall - $macro_lead}]
     }
-    if {$shortfall > 0.4} {
-      delay_root $net sg13g2_dlygate4sd1_1
-      incr inserted
-    } elseif {$shortfall > $tolerance} {
-      delay_root $net sg13g2_buf_2
+    if {$shortfall > $tolerance} {
+      set master [delay_cell $shortfall]
+      insert_delay $net $master
+      dict incr delay_cells $master
       incr inserted
     }
   }
@@ -412,9 +637,46 @@ for {set round 1} {$round <= 60} {incr round} {
   }
   estimate_parasitics -placement
 }
-utl::info FLW 22 "trees balanced in $round rounds to $targets"
+utl::info FLW 22 "trees balanced in $round rounds to $targets with $delay_cells"
 
 detailed_placement
+
+# non-default rule on the long nets above the leaves
+# The kit's fitted wire table, which every estimate reads, gives Metal5 0.086 fF/um, as the trunks
+# extract with their double spacing. Tree nets at minimum spacing extracted at 0.170 fF/um on Metal5
+# in release 1.0, beside the supply straps, so their long nets were slower than estimated. Above 300 um
+# the rule also halves the wire's share of the load. Shorter nets and the leaves keep the default rule.
+set rule_length 300
+set rule_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set pins [list [$net getFirstOutput]]
+  set upper 1
+  foreach iterm [signal_loads $net] {
+    lappend pins $iterm
+    if {![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+      set upper 0
+    }
+  }
+  if {!$upper || [llength $pins] < 2} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $pins {
+    lassign [center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  if {$length >= $rule_length} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    lappend rule_nets [$net getName]
+  }
+}
+utl::info FLW 28 "[llength $rule_nets] tree nets over $rule_length um take the trunk rule"
 
 # port budgets count from the built tree
 set clock_tree_built 1
@@ -435,5 +697,20 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_clock_latency
+
+# latency at the register and macro clock pins, slow corner, late
+foreach clock {clk_core clk_sample clk_axi} {
+  set source [get_property [lindex [get_property [get_clocks $clock] sources] 0] arrival_max_rise]
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq $clock} {
+      lappend latencies [expr {[get_property $pin arrival_max_rise] - $source}]
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}$latencies]
+  set latest [tcl::mathfunc::max {*}$latencies]
+  utl::info FLW 29 [format "%s latency %.3f to %.3f ns, skew %.3f ns, %d clock pins" $clock $earliest $latest [expr {$latest - $earliest}] [llength $latencies]]
+}
 
 write_db $::env(OUTPUT)
