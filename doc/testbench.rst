@@ -512,3 +512,49 @@ Horner stage in ``farrow_interpolator.sv`` line 364, mutant 30 inverts bit 15
 of ``sum_cross_qi`` in ``lsq_fitter.sv`` line 720, and control mutant 103
 inverts ``write_ready`` as the condition that loads ``write_word`` in
 ``axil_registers.sv`` line 193.
+
+Clock gating bench
+------------------
+
+The unit clock gates of release 2.0 are compared with release 1.1 on sequences
+that the locked bench does not drive. ``gating_tb`` (``tests/gating/gating_tb.sv``)
+is a copy of ``qam_analyzer_tb`` that keeps its tasks, case files and checks,
+leaves out the processes of the twelve locked runs, and adds the eight runs of
+``tests/gating/gating_tests.svh``, chosen by ``+test=gate_NAME``. They abort
+measurements through ``rst_axi_n`` at points of every pass and of the fit, with
+and without a START at once, reset the core in every pass and inside the
+fitter's tail, accept START from 8 to 2,000 cycles after DONE, write the
+configuration inside the tails and in a core reset, hold pass 4 for 40,000
+cycles on the stream, force two measurements that store no symbol, and mix
+these at random from the seed. After every measurement that a run completes it
+reads the twelve result and status registers, so that results the run does not
+check still reach the ports. The runs read inside the design only signals that
+release 1.1 has under the same name.
+
+``make check-port-trace`` (``scripts/port_trace.sh``) builds the locked bench
+and the gating bench on this RTL and on release 1.1's (commit ``a22463a`` with
+its ECO patch), runs every run on both, and compares the output ports in every
+cycle. A run passes when the traces are equal and both simulations end with
+BENCH PASS. The builds run with assertions on. Release 1.1 fails its own
+fitter assertion after an abort in the read-back and a START at once (review
+row G17), so its simulation continues past its assertions, while the design's
+stops at the first. The two base measurements that a START 1 and 100 cycles
+after DONE clears cannot be read first.
+
+.. list-table:: Port comparison with release 1.1
+   :header-rows: 1
+
+   * - Runs
+     - Result
+   * - twelve locked runs
+     - 12 equal, 3,244 to 9,408 port changes each
+   * - eight gating runs
+     - 8 equal, 1,301 to 25,239 port changes each
+   * - fault ``gate_misses_launch`` (the launch does not open the front gate)
+     - 20 of 20 differ, each design run stopped by the front gate's assertion
+   * - fault ``fitter_stops_after_abort`` (the fitter's gate ignores its busy state)
+     - 1 of 20 differs, ``gate_abort``, where an aborted fit leaves EVM at 0
+
+The whole comparison takes about 5.5 minutes with four simulations at a time.
+An aborted fit still writes its results into the result registers without
+DONE, in both releases, which :doc:`interface` does not state.

@@ -1,5 +1,5 @@
 #!/bin/bash
-# scripts/port_trace.sh WORK REFERENCE_COMMIT: runs every bench test on the RTL and on the reference release's RTL and compares their output ports cycle by cycle
+# scripts/port_trace.sh WORK REFERENCE_COMMIT: runs every bench test and the clock gating tests on the RTL and on the reference release's RTL and compares their output ports cycle by cycle
 set -euo pipefail
 work=$1
 reference=$2
@@ -22,36 +22,64 @@ files() {
   python3 -c 'import json,sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' "$1/design.json" "$1"
 }
 
+# the gating bench's tests, which the locked bench does not have
+gating_tests="gate_abort gate_start_after_done gate_core_reset gate_config gate_zero gate_stream_wait gate_fit_abort gate_random"
+
+# The benches' C++ compiles at low optimization, which takes half the time of the default and runs as fast.
 build() {
   local name=$1
   local tree=$2
+  local top=$3
+  local bench=$4
   verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -O1 -DFUNCTIONAL -DUNIT_DELAY= \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTITOP \
-    --x-initial unique --x-assign unique --top-module qam_analyzer_tb \
+    --x-initial unique --x-assign unique --top-module "$top" +incdir+"$root/tests/gating" \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
     -Mdir "$work/obj_$name" -o bench \
     "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$root/scripts/sg13g2_slgcp_1.sv" \
-    $(files "$tree") "$root/tests/trace/port_trace.sv" "$root/tests/trace/port_trace_bind.sv" "$root/tb/qam_analyzer_tb.sv" \
+    $(files "$tree") "$root/tests/trace/port_trace.sv" "$root/tests/trace/port_trace_bind.sv" "$bench" \
     > "$work/$name.log" 2>&1 || { tail -20 "$work/$name.log"; echo "FAIL: $name did not build"; exit 1; }
 }
 
-build reference "$work/reference" &
+# locked bench, then gating bench, each on both
+build reference "$work/reference" qam_analyzer_tb "$root/tb/qam_analyzer_tb.sv" &
 reference_build=$!
-build design "$root"
+build design "$root" qam_analyzer_tb "$root/tb/qam_analyzer_tb.sv"
+wait $reference_build
+build gating_reference "$work/reference" gating_tb "$root/tests/gating/gating_tb.sv" &
+reference_build=$!
+build gating_design "$root" gating_tb "$root/tests/gating/gating_tb.sv"
 wait $reference_build
 
-# every test on both, four at a time
+# every test on both, four at a time, the long gating runs first
+# Release 1.1 fails its own fitter assertion after an abort in the fit's read-back and a START at once, since its
+# symbol store still delivers a read in flight to the cleared fitter. The reference therefore runs on past its
+# assertions, which the pass lines count, while the design stops at its first. A hang ends after 15 minutes.
 run() {
   local name=$1
   local test=$2
+  local bench=$work/obj_$name/bench
+  local limit=
+  local status=0
+  case $test in
+    gate_*) bench=$work/obj_gating_$name/bench ;;
+  esac
+  if [ "$name" = reference ]; then
+    limit=+verilator+error+limit+1000000
+  fi
   cd "$root"
-  "$work/obj_$name/bench" +verilator+seed+1 +test=$test +period_ns=8.51 +trace="$work/$name.$test.trace" > "$work/$name.$test.log" 2>&1
+  timeout 900 "$bench" +verilator+seed+1 +test=$test +period_ns=8.51 $limit +trace="$work/$name.$test.trace" \
+    > "$work/$name.$test.log" 2>&1 || status=$?
+  echo $status > "$work/$name.$test.exit"
 }
 export -f run
 export work root
-printf '%s\n' $tests | sed 's/^/reference /; p; s/^reference /design /' | xargs -P 4 -L 1 bash -c 'run "$0" "$1"' || true
+rm -f "$work"/*.trace "$work"/*.exit
+printf '%s\n' $gating_tests $tests | sed 's/^/reference /; p; s/^reference /design /' | xargs -P 4 -L 1 bash -c 'run "$0" "$1"' || true
 
+# a difference first, then a run that did not end with its bench's pass
 failed=0
-for test in $tests; do
+for test in $tests $gating_tests; do
   for name in reference design; do
     if [ ! -s "$work/$name.$test.trace" ]; then
       echo "FAIL $test: $name wrote no trace"
@@ -60,13 +88,36 @@ for test in $tests; do
     fi
   done
   lines=$(wc -l < "$work/design.$test.trace")
-  if cmp -s "$work/reference.$test.trace" "$work/design.$test.trace"; then
-    echo "pass $test: $lines port changes equal"
-  else
+  if ! cmp -s "$work/reference.$test.trace" "$work/design.$test.trace"; then
     first=$( (diff "$work/reference.$test.trace" "$work/design.$test.trace" || true) | sed -n '1,3p' | tr '\n' ' ')
     echo "FAIL $test: traces differ: $first"
+    for name in reference design; do
+      if [ "$(cat "$work/$name.$test.exit" 2>/dev/null || echo missing)" != 0 ]; then
+        echo "  $name stopped: $(grep -m 1 '%Error' "$work/$name.$test.log" || tail -n 1 "$work/$name.$test.log")"
+      fi
+    done
     failed=$((failed + 1))
+    continue
   fi
+  for name in reference design; do
+    status=$(cat "$work/$name.$test.exit" 2>/dev/null || echo missing)
+    if [ "$status" != 0 ] || ! grep -q '^BENCH PASS$' "$work/$name.$test.log"; then
+      echo "FAIL $test: $name ended with exit $status and no BENCH PASS: $(grep -m 1 '%Error\|: FAIL' "$work/$name.$test.log" || tail -n 1 "$work/$name.$test.log")"
+      failed=$((failed + 1))
+      continue 2
+    fi
+  done
+  note=
+  assertions=$(grep -c 'Assertion failed' "$work/reference.$test.log" || true)
+  if [ "$assertions" -gt 0 ]; then
+    where=$(grep -o '%Error: [a-z_]*\.sv:[0-9]*: Assertion' "$work/reference.$test.log" | sed 's/%Error: //; s/: Assertion//' | sort -u | paste -sd ' ' -)
+    count="$assertions times"
+    if [ "$assertions" -eq 1 ]; then
+      count=once
+    fi
+    note=" (reference assertions failed $count, $where)"
+  fi
+  echo "pass $test: $lines port changes equal$note"
 done
-echo "port trace: $(echo $tests | wc -w) tests, $failed differ"
+echo "port trace: $(echo $tests $gating_tests | wc -w) tests, $failed differ"
 [ $failed -eq 0 ]

@@ -113,3 +113,9 @@ fails = "bench"
 patch = "tests/faults/gate_misses_launch.patch"
 command = "make check-port-trace"
 says = "traces differ"
+
+# an aborted fit stops once the tails end, which the gating bench's abort run finds
+[[fault]]
+patch = "tests/faults/fitter_stops_after_abort.patch"
+command = "make check-port-trace"
+says = "traces differ"
