@@ -23,6 +23,8 @@ VERILATOR_FLAGS = ["--binary", "--timing", "--trace-saif", "--trace-underscore",
                    "-Wno-ZERODLY", "-Wno-PINMISSING", "-Wno-MULTIDRIVEN", "--timescale", "1ns/1ps", "-DFUNCTIONAL",
                    "-DUNIT_DELAY="]
 SAIF_SCOPE = "power_estimate_top/bench/dut"
+PROBE_SCOPE = "power_estimate_top/probes"
+PROBE_PATH = "power_estimate_top.bench.dut."
 CORE_MODELS = ["RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 
@@ -67,7 +69,8 @@ def prepare_netlist(netlist, path):
     """The netlist with its gated clock nets left out of the trace.
 
     Verilator 5.046 stops with an internal error in V3Localize when it traces a net that a clock gate drives, so
-    those nets are declared between tracing_off and tracing_on, and their activity follows from the gate's enable.
+    those nets are declared between tracing_off and tracing_on, and their activity follows from the gate's enable,
+    or below another gate from a probe flop.
     """
     text = open(netlist).read()
     gated = set(re.findall(r"\.GCLK\(\s*(\S+?)\s*\)", text))
@@ -85,6 +88,59 @@ def prepare_netlist(netlist, path):
     with open(path, "w") as stream:
         stream.write("\n".join(lines))
     return hidden
+
+
+def clock_gates(text):
+    """Clock gates of the netlist's text: name -> {pin: expression as written}."""
+    gates = {}
+    for name, body in re.findall(rf"\b{power_breakdown.CLOCK_GATE}\s+(\\\S+\s|\S+)\s*\((.*?)\);", text, re.S):
+        pins = dict(re.findall(r"\.(\w+)\(\s*(\\\S+\s|[A-Za-z_][\w$]*(?:\[\d+\])?)\s*\)", body))
+        if set(pins) != {"CLK", "GATE", "GCLK", "SCE"}:
+            raise Failure(f"unparsed clock gate {name.strip()} ({' '.join(body.split())})")
+        gates[name.strip().lstrip("\\")] = pins
+    return gates
+
+
+def net_name(expression):
+    return re.sub(r"[\\\s]", "", expression)
+
+
+def cascades(netlist):
+    """Gates clocked by another gate's output: name -> (gates from the root down to it, root clock)."""
+    gates = clock_gates(open(netlist).read())
+    above = {net_name(pins["GCLK"]): name for name, pins in gates.items()}
+    chains = {}
+    for name in sorted(gates):
+        chain = [name]
+        while net_name(gates[chain[0]]["CLK"]) in above:
+            chain.insert(0, above[net_name(gates[chain[0]]["CLK"])])
+            if len(chain) > len(gates):
+                raise Failure(f"{netlist}: clock gate {name} is in or below a loop of clock gates")
+        if len(chain) > 1:
+            chains[name] = (chain, gates[chain[0]]["CLK"])
+    return gates, chains
+
+
+def probe_module(netlist):
+    """A module with one flop per cascaded gate that toggles on each pulse the gate passes.
+
+    An inner gate's latch is open while its clock is held low, so at a root edge it holds its own enable of the
+    cycle before whether or not the gates above passed the edge. A pulse reaches the cascade's output when every
+    latch along it holds a one, which the flop samples at the same edge as the latches close.
+    """
+    gates, chains = cascades(netlist)
+    lines = ["module power_estimate_probes;", ""]
+    for index, name in enumerate(chains):
+        chain, root = chains[name]
+        enables = [f"({PROBE_PATH}{gates[gate]['GATE']} | {PROBE_PATH}{gates[gate]['SCE']})" for gate in chain]
+        lines.append(f"  // {name}, {len(chain)} gates deep")
+        lines.append(f"  logic pulses_{index};")
+        lines.append(f"  always @(posedge {PROBE_PATH}{root})")
+        lines.append(f"    if ({' & '.join(enables)})")
+        lines.append(f"      pulses_{index} <= !pulses_{index};")
+        lines.append("")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
 
 
 def read_saif(path, scope):
@@ -127,11 +183,41 @@ def write_activity(saif, netlist, path):
     """One line per net, 'name toggles-per-second duty', gated clocks from their enables."""
     nets, length = read_saif(saif, SAIF_SCOPE)
     instances, _, _ = power_breakdown.read_netlist(netlist)
+    gates, chains = cascades(netlist)
+    probes = read_saif(saif, PROBE_SCOPE)[0] if chains else {}
+    probe_names = {name: f"pulses_{index}" for index, name in enumerate(chains)}
     gated = 0
+    cascaded = 0
     for name, (cell, pins) in instances.items():
         if cell != power_breakdown.CLOCK_GATE:
             continue
         enable, clock, output = pins["GATE"][0], pins["CLK"][0], pins["GCLK"][0]
+        if name not in gates:
+            raise Failure(f"{netlist}: clock gate {name} not found in the netlist's text")
+
+        # cascaded gates from their probe flops
+        if name in chains:
+            chain, root = chains[name]
+            probe = probe_names[name]
+            root = net_name(root)
+            if probe not in probes or root not in nets:
+                raise Failure(f"{saif}: no activity for {name}'s pulse probe {probe} or root clock {root}")
+            period = 2 * length / nets[root][1]
+            pulses = probes[probe][1]
+
+            # no more pulses than any enable along the cascade allows, give or take the run's first and last edge
+            for gate in chain:
+                enable = net_name(gates[gate]["GATE"])
+                if enable not in nets:
+                    raise Failure(f"{saif}: no activity for {gate}'s GATE net {enable}")
+                if pulses > nets[enable][0] / period + 2:
+                    raise Failure(f"{saif}: {name} passes {pulses} pulses, more than the {nets[enable][0] / period:.0f} "
+                                  f"cycles that {gate}'s enable {enable} is high")
+            nets[output] = (pulses * period / 2, 2 * pulses)
+            gated += 1
+            cascaded += 1
+            continue
+
         if enable not in nets or clock not in nets:
             raise Failure(f"{saif}: no activity for {name}'s GATE net {enable} or CLK net {clock}")
         period = 2 * length / nets[clock][1]
@@ -139,11 +225,13 @@ def write_activity(saif, netlist, path):
         pulses = nets[enable][0] / period
         nets[output] = (pulses * period / 2, round(2 * pulses))
         gated += 1
+    if cascaded != len(chains):
+        raise Failure(f"{netlist}: {len(chains)} cascaded clock gates in the text, {cascaded} in the netlist")
     with open(path, "w") as stream:
         for name in sorted(nets):
             high, toggles = nets[name]
             stream.write(f"{name} {toggles / length:.6g} {high / length:.6g}\n")
-    return len(nets), gated
+    return len(nets), gated, cascaded
 
 
 def simulate(netlist, work, kit, threads):
@@ -156,7 +244,8 @@ def simulate(netlist, work, kit, threads):
         if not os.path.exists(path):
             raise Failure(f"missing simulation input {path}")
     version = subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout.strip()
-    key = digest(sources + [cell_liberty], version + " ".join(VERILATOR_FLAGS))
+    probe_text = probe_module(netlist)
+    key = digest(sources + [cell_liberty], version + " ".join(VERILATOR_FLAGS) + probe_text)
     folder = os.path.join(work, "simulation_" + key)
     saif = os.path.join(folder, "workload.saif")
     log = os.path.join(folder, "run.log")
@@ -165,6 +254,11 @@ def simulate(netlist, work, kit, threads):
         return saif
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
+
+    # pulse probes of the cascaded clock gates
+    probes = os.path.join(folder, "probes.sv")
+    with open(probes, "w") as stream:
+        stream.write(probe_text)
 
     # cell models from the Liberty functions, the clock gate's latch from scripts/sg13g2_slgcp_1.sv
     cells = os.path.join(folder, "cells.v")
@@ -176,7 +270,7 @@ def simulate(netlist, work, kit, threads):
     prepare_netlist(netlist, prepared)
     seconds = run(["verilator", "-j", str(threads), "--verilate-jobs", str(threads), *VERILATOR_FLAGS,
                    "-Mdir", os.path.join(folder, "obj"), TRACE_CONFIG, *models, *macro_verilog, cells, prepared,
-                   *BENCH], os.path.join(folder, "build.log"))
+                   probes, *BENCH], os.path.join(folder, "build.log"))
     print(f"simulation: built in {seconds:.0f} s")
     seconds = run([os.path.join(folder, "obj", "Vpower_estimate_top"), "+verilator+seed+1", "+test=workload",
                    "+period_ns=8.51", f"+saif={saif}"], log)
@@ -216,8 +310,8 @@ def estimate(arguments):
     if not os.path.exists(saif):
         raise Failure(f"missing activity file {saif}")
     activity = os.path.join(work, "activity.txt")
-    listed, gated = write_activity(saif, arguments.netlist, activity)
-    print(f"activity: {listed} nets, {gated} gated clocks from their enables")
+    listed, gated, cascaded = write_activity(saif, arguments.netlist, activity)
+    print(f"activity: {listed} nets, {gated} gated clocks from their enables, {cascaded} of them cascaded")
 
     # the timer on the database
     tables = os.path.join(work, "tables_" + os.path.splitext(os.path.basename(arguments.database))[0])
@@ -273,6 +367,7 @@ def estimate(arguments):
     lines.append(f"workload power estimate of {arguments.database}")
     lines.append(f"activity {saif} (bench test=workload on {arguments.netlist})")
     lines.append(f"typical corner, {liberty_paths[0]} and the flow's SRAM views, placement parasitics")
+    lines.append(f"clock gates {gated}, {cascaded} of them below another gate and counted by probe flops")
     for note in notes:
         if not note:
             raise Failure(f"{log} lacks a line on the clock tree or the annotation")

@@ -2,6 +2,9 @@ module power_estimate_top;
 
   qam_analyzer_tb bench ();
 
+  // pulse counts of the cascaded clock gates, generated for each netlist
+  power_estimate_probes probes ();
+
   // activity of the whole run, written when the bench finishes
   string saif_path = "workload.saif";
 
