@@ -468,6 +468,15 @@ equalizer's logic by the share of its active passes. The 4.6 mW left below the
 target covers the error of these estimates, the clock tree's new shape and
 the added gates.
 
+``make power-estimate`` judges the changes on a placed or tree-stage
+database, with the workload's activity from a simulation of the synthesized
+netlist (:doc:`../runs/power_1_1`). It gave release 1.0 45.96 mW at placement
+and 58.12 mW after the tree, against the sign-off's 57.70 mW for release 1.1.
+Release 2.0 gives 33.19 mW at placement and 35.22 mW after the tree of run
+``trial_2``, with the SRAMs' accesses counted in full in both, since the new
+wrappers let the timer weigh them right. The sign-off's figure for release 2.0
+is in :doc:`../runs/release_2_0`.
+
 Floorplan
 ---------
 
@@ -594,6 +603,10 @@ layout from synthesis, and the areas above predate them.
 
 Release 1.1
 -----------
+
+This section describes release 1.1 as it was built. Release 2.0 carries the
+EVM limit test in the RTL proper, and the ECO's files named below stay at
+commit ``a22463a``, from which ``make release-1.1`` rebuilds release 1.1.
 
 Release 1.1 adds the EVM limit test of :doc:`interface` (EVM limit test) as an
 ECO on release 1.0's routed database, ``build/flow/12_eco.odb``. The RTL,

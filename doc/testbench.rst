@@ -347,9 +347,10 @@ reasons:
 EVM limit checks
 ----------------
 
-Release 1.1 adds the EVM limit test of :doc:`interface`. Its bench change is
-``eco/evm_limit/bench.patch``, which ``make evm-limit-source`` applies to the
-released bench. The sign-off accepts at most twelve runs and release 1.0 uses
+Release 1.1 adds the EVM limit test of :doc:`interface`. Its bench change was
+the patch ``eco/evm_limit/bench.patch`` of commit ``a22463a``, and from release
+2.0 on ``tb/qam_analyzer_tb.sv`` is release 1.0's bench with that patch
+applied. The sign-off accepts at most twelve runs and release 1.0 uses
 all twelve, so the new checks run at the end of two existing runs. The ``axi``
 run ends with the compare, the interrupt, the refusals and the requests that
 meet, and the ``resets`` run ends with each reset around the end of a
