@@ -280,7 +280,13 @@ and unit. It stops when fewer than 98% of the register outputs are annotated.
 Verilator 5.046 fails with an internal error when it traces a net that a clock
 gate drives, so those 155 nets are left out of the trace and each takes its
 activity from the gate's enable (one pulse for each cycle with the enable
-high).
+high). A gate below another gate, as in release 2.0, passes a pulse only when
+every enable along its cascade is high, so the estimate adds one probe flop
+for each such gate that toggles on those edges and takes the gate's pulses
+from it. On release 2.0's netlist the probes counted 506,501 pulses over its
+114 cascaded gates, the same as the gate outputs' edges in a simulation that
+counted them directly. Multiplying the enables' duties instead would have
+counted 35.8% fewer.
 
 On release 1.0's databases, against release 1.1's sign-off (the ECO's 348
 cells add 0.05 mW there), the estimate reads as follows.
