@@ -516,6 +516,9 @@ def main():
     tree, sinks, gated_by, clock_data = trace_clocks(design)
     registers = [name for name, (cell, _) in instances.items() if design.kind_of_cell(cell) == "register"]
     srams = [name for name, (cell, _) in instances.items() if design.kind_of_cell(cell) == "sram"]
+    # spare flops have their clock tied low and are counted as logic
+    spares = {name for name in registers if name.startswith("spare_") and name not in sinks}
+    registers = [name for name in registers if name not in spares]
     untraced = [name for name in registers + srams if name not in sinks]
     if untraced:
         raise Failure(f"{len(untraced)} clock sinks reach no root, first {untraced[:3]}")
@@ -526,6 +529,8 @@ def main():
         if name in tree:
             return "clock gates" if tree[name][1] == "gate" else "clock buffers and balancing cells"
         role = design.kind_of_cell(cell)
+        if name in spares:
+            return "logic"
         if role == "register":
             return "gated registers" if any(gate for _, gate, _ in sinks[name]) else "ungated registers"
         if role == "sram":
