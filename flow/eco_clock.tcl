@@ -67,7 +67,14 @@ foreach name [dict keys $delay_cells] {
 }
 utl::info FLW 71 "[dict size $delay_cells] delay cells of late clk_core branches swapped for sg13g2_buf_2: [dict keys $delay_cells]"
 
+# timing on the earlier branches
+# The swapped cells keep their extracted wires, so repair reads routed parasitics on them.
+remove_fillers
+global_route -start_incremental
+
 # clock pins with a slow edge
+# The buffers go in after the incremental global route has started, so that their new nets get
+# guides. Inserted before it, four of eleven such nets in trial_2 were never routed.
 # Sign-off holds every clock pin to 150 ps at the typical corner, and route_5 left one register on
 # a tree net 600 um from its driver at 189 ps. A clock pin over 0.22 ns at the slow corner, about
 # 140 ps at typical, gets a buffer beside it that drives that pin alone.
@@ -86,10 +93,6 @@ foreach pin [all_registers -clock_pins] {
 }
 utl::info FLW 72 "[llength $slow_pins] clock pins over $slew_limit ns at the slow corner buffered: $slow_pins"
 
-# timing on the earlier branches
-# The swapped cells keep their extracted wires, so repair reads routed parasitics on them.
-remove_fillers
-global_route -start_incremental
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 set changed [legalize_changed $block $cells]
@@ -126,6 +129,13 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
 }
 set antennas [check_antennas]
+
+# every net with two pins or more has wires
+set open_nets [unrouted_nets $block]
+if {[llength $open_nets] > 0} {
+  utl::error FLW 66 "[llength $open_nets] nets left without wires: [lrange $open_nets 0 9]"
+}
+
 set markers 0
 if {[file exists $drc_report] && [file size $drc_report] > 0} {
   set report [open $drc_report]
