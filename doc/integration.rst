@@ -104,7 +104,7 @@ the pins' antenna areas.
      - TBD
    * - spare cells
      - none
-     - TBD
+     - 600
 
 The sections after Release 1.1 describe release 2.0, and a table that gives
 figures of release 1.1 says so.
@@ -507,15 +507,15 @@ chain (Spare cells).
    * - 0 to 5
      - ``clk_core``
      - ``scan_in[0:5]``, ``scan_out[0:5]``
-     - TBD
+     - 1,200 for chains 1, 3 and 5, 1,199 for the others
    * - 6
      - ``clk_axi``
      - ``scan_in[6]``, ``scan_out[6]``
-     - TBD
+     - 446
    * - 7
      - ``clk_sample``
      - ``scan_in[7]``, ``scan_out[7]``
-     - TBD
+     - 93
 
 While shifting, ``scan_mode`` and ``scan_en`` are held at 1 and every clock
 runs at 40 ns (25 MHz), so a chain loads in as many cycles as it holds
@@ -591,13 +591,15 @@ spread as those cells are. Each group takes the kinds in a fixed order, so
 that a small group is still a mix. Detailed placement then legalizes them with
 the other cells.
 
-On release 1.0's netlist, with 60,002 synthesized cells, the stage placed the
-spares below. Legalization moved them by 2.5 um on average and by 21.9 um at
-most, and the spares with their ties add 13,945 um2 of cell area. Release
-2.0's count is in the table Release 2.0 against release 1.1, and its split in
-``build/flow/reports/spare_cells.txt``.
+On release 2.0's netlist, with 60,016 synthesized cells, the stage placed the
+600 spares below (run ``release_2_0``, ``build/flow/reports/spare_cells.txt``).
+On release 1.0's netlist legalization moved them by 2.5 um on average and by
+21.9 um at most, and the spares with their ties added 13,945 um2 of cell area.
+The group ``carrier_clock_gate`` is the one spare that the unit gate of the
+carrier loop, whose instance name starts with ``u_``, drew as a unit of its
+own.
 
-.. list-table:: Spare cells by kind, release 1.0's netlist (``flow/spare_cells.tcl``)
+.. list-table:: Spare cells by kind, ``release_2_0``
    :header-rows: 1
 
    * - Kind in the name
@@ -605,28 +607,28 @@ most, and the spares with their ties add 13,945 um2 of cell area. Release
      - Count
    * - ``inv``
      - ``sg13g2_inv_2``
-     - 113
+     - 115
    * - ``nand2``
      - ``sg13g2_nand2_1``
-     - 79
+     - 76
    * - ``nor2``
      - ``sg13g2_nor2_1``
-     - 78
+     - 75
    * - ``buf``
      - ``sg13g2_buf_2``
      - 75
    * - ``flop``
      - ``sg13g2_sdfrbpq_1``
-     - 70
+     - 72
    * - ``aoi``
      - ``sg13g2_a21oi_1``
-     - 38
+     - 39
    * - ``oai``
      - ``sg13g2_o21ai_1``
-     - 37
+     - 38
    * - ``mux``
      - ``sg13g2_mux2_1``
-     - 37
+     - 38
    * - ``nand3``
      - ``sg13g2_nand3_1``
      - 36
@@ -635,33 +637,33 @@ most, and the spares with their ties add 13,945 um2 of cell area. Release
      - 36
    * - all kinds
      -
-     - 599
+     - 600
 
-.. list-table:: Spare cells by group, release 1.0's netlist (``flow/spare_cells.tcl``)
+.. list-table:: Spare cells by group, ``release_2_0``
    :header-rows: 1
 
    * - Group
      - Spares
    * - ``lms_equalizer``
      - 129
+   * - ``matched_filter``
+     - 80
    * - ``lsq_fitter``
      - 78
-   * - ``matched_filter``
-     - 77
    * - ``farrow_interpolator``
-     - 53
+     - 50
    * - ``timing_recovery``
-     - 51
+     - 49
    * - ``carrier_loop``
-     - 46
-   * - ``capture_read``
-     - 18
-   * - ``axil_registers``
-     - 16
-   * - ``capture_write``, ``symbol_store``
-     - 4 each
+     - 47
+   * - ``axil_registers``, ``capture_read``
+     - 16 each
    * - ``pass_sequencer``
-     - 3
+     - 8
+   * - ``symbol_store``
+     - 5
+   * - ``capture_write``, ``carrier_clock_gate``
+     - 1 each
    * - ``grid``
      - 120
 
@@ -913,7 +915,7 @@ Runs and estimates
      - ``build/flow/chains.txt``, ``release_2_0``
      - no
    * - spare cells by kind and group
-     - ``flow/spare_cells.tcl`` on release 1.0's netlist
+     - ``flow/spare_cells.tcl``, ``release_2_0``
      - no
    * - frozen configuration of a metal-only ECO
      - a trial rewiring of spare cells
