@@ -12,7 +12,8 @@ from the bench written for it. Rows G1 to G21 come from the review of release
 2.0's clock gating (:doc:`specification`, Power), which was given the
 requirements, the specification with the power budget and the RTL changes,
 and tried to break the gating with directed simulations of its own that ran
-the gated RTL in lockstep beside the ungated one. Each finding below has its
+the gated RTL in lockstep beside the ungated one. Rows D2 to D5 and R1 are the
+findings of release 1.1's review that release 2.0 closes. Each finding below has its
 failing case, its severity, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in :doc:`testbench`, model
 checks as in :doc:`spec_model`. Path figures come from
@@ -190,8 +191,8 @@ checks as in :doc:`spec_model`. Path figures come from
    * - G1
      - Two gate levels in series (a unit gate, then a gate that synthesis infers inside the unit) put 3,562 of the 7,197 core registers one gate and one subtree deeper than in release 1.1, whose insertion was 2.678 ns against 2.7 ns. The estimate puts the latest registers near 3.0 to 3.3 ns.
      - high
-     - The tree stage taps the unit gates early on the trunk and balances cascaded branches (``flow/cts.tcl``).
-     - tree stage's estimate and ``make check-clock-tree`` on the routed run ``release_2_0``
+     - The tree stage places every gate at the middle of its loads before it builds the trees above it, taps the large gates early on the trunk and balances cascaded branches (``flow/cts.tcl``).
+     - ``make check-clock-tree`` on ``release_2_0``: 2.619 ns at the slow corner, 81 ps inside the limit, against the tree stage's estimate of 2.606 ns
    * - G2
      - The specification said the 255-cycle tails let a stopped unit's pipelines settle to a free-running clock's values. The interpolator's Horner lanes and the equalizer's tap ring phase do not, and differed at every START in the lockstep runs while the ports matched.
      - medium
@@ -292,3 +293,28 @@ checks as in :doc:`spec_model`. Path figures come from
      - medium
      - The comparison also runs the own gating bench, whose tests read every result and status register after each measurement.
      - ``make check-port-trace``
+   * - D2
+     - The tree stage's estimate of the gated branches came out 0.4 ns short of the routed tree (``route_5``), and ``clk_core``'s insertion met its limit only through the clock ECO's swaps.
+     - medium
+     - The tree builder moved the clock gates after it had built the trees that feed them, and minimum-spaced clock wires on Metal5 extract at twice the table's capacitance. The stage now places the gates first and gives long tree nets the trunks' rule.
+     - ``release_2_0``: estimate 2.606 ns, routed 2.619 ns, no swap by the clock ECO
+   * - D3
+     - The timing models gave setup and hold as scalars at an ideal edge, raised the late clock-to-output slope by an empirical factor and left ``shift`` uncompared.
+     - medium
+     - Tables over the input transition and the load from the block's own timing in both modes; the comparison covers three transitions, five loads, three corners and both modes.
+     - ``make compare-models`` on release 1.1's database and on ``release_2_0``
+   * - D4
+     - Release 1.x had no spare cells, so no fix after tape-out could be metal-only.
+     - medium
+     - 600 spare cells over the standard-cell area (:doc:`integration`, Spare cells).
+     - ``release_2_0``; a trial rewiring against the frozen configuration
+   * - D5
+     - The README's figures for the kit's Liberty revision were timed by hand.
+     - low
+     - ``make review-timing`` times the block with both revisions.
+     - ``make review-timing`` on release 1.1's database and in ``release_2_0``
+   * - R1
+     - Release 1.1's frozen keep list of the ECO left the supply layers out.
+     - low
+     - The frozen configuration for a metal-only ECO on release 2.0 keeps ``layers`` TopMetal1 and TopVia1 (:doc:`integration`, Spare cells).
+     - a trial rewiring of spare cells against that configuration

@@ -83,25 +83,25 @@ the pins' antenna areas.
      - Release 2.0
    * - worst setup slack, slow corner, ``func``
      - +0.213 ns
-     - TBD
+     - +0.147 ns
    * - worst hold slack, fast corner
      - +0.063 ns
-     - TBD
+     - +0.056 ns
    * - ``clk_core`` insertion delay, slow corner
      - 2.678 ns
-     - TBD
+     - 2.619 ns
    * - skew ``clk_core``, ``clk_axi``, ``clk_sample``, slow corner
      - 0.539, 0.375, 0.247 ns
-     - TBD
+     - 0.452, 0.242, 0.423 ns
    * - power at the workload, typical corner
      - 57.70 mW
-     - TBD
+     - 34.88 mW
    * - static IR drop, VDD and VSS
      - 0.474%, 0.073%
      - TBD
    * - cells in synthesis (``synth_cells``)
      - 64,286
-     - TBD
+     - 64,528
    * - spare cells
      - none
      - 600
@@ -315,16 +315,16 @@ under Power. The SRAM row of release 2.0 counts every access, which release
      - Release 2.0
    * - clock network
      - 16.42
-     - TBD
+     - 7.40
    * - registers
      - 24.29
-     - TBD
+     - 14.00
    * - logic
      - 16.66
-     - TBD
+     - 9.72
    * - SRAMs
      - 0.32
-     - TBD
+     - 3.76
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. Power at the slow and fast corners was not measured.
@@ -361,10 +361,10 @@ window. ``clk_sample`` is asynchronous to both.
      - Worst hold slack
    * - ``clk_core`` to ``clk_axi``
      - a later ``clk_axi``
-     - TBD
+     - +0.075 ns
    * - ``clk_axi`` to ``clk_core``
      - an earlier ``clk_axi``
-     - TBD
+     - +0.194 ns
 
 Six unit clock gates stop the clocks of the datapath units. Each is an
 ``sg13g2_slgcp_1`` of the ``clock_gate`` wrapper at the top level, at the root
@@ -857,19 +857,19 @@ Liberty of another revision than the one named fails it.
    * - setup, slow corner
      - +0.213
      - +0.162
-     - TBD
+     - +0.119
    * - hold, slow corner
      - +0.147
      - +0.108
-     - TBD
+     - +0.182
    * - setup, fast corner
      - +3.500
      - +3.467
-     - TBD
+     - +3.436
    * - hold, fast corner
      - +0.063
      - +0.037
-     - TBD
+     - +0.052
 
 On release 1.1's database the review with revision 0.1.3 gives the sign-off's
 own worst setup and hold. With 0.1.4 the worst setup at the slow corner moves

@@ -261,6 +261,36 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 64,286 [2]_
      - 1.00
      - :doc:`release_1_1`
+   * - power_1_1
+     - measurement of release_1_1's sign-off power, no flow
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`power_1_1`
+   * - trial_1
+     - release 2.0's RTL to the tree stage, stopped in global routing
+     - -1.961
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64,535
+     - 1.00
+     - :doc:`trial_1`
+   * - release_2_0
+     - release 2.0 under the release bars (built as trial_2)
+     - TBD_WNS
+     - 0
+     - TBD_HOLD
+     - 0
+     - TBD_DRC
+     - 64,537
+     - 1.00
+     - :doc:`release_2_0`
 
 .. [1] before the scan swap
 .. [2] the patched RTL's synthesis, the ECO's equivalence reference; the layout keeps release 1.0's cells
