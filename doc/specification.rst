@@ -474,8 +474,10 @@ netlist (:doc:`../runs/power_1_1`). It gave release 1.0 45.96 mW at placement
 and 58.12 mW after the tree, against the sign-off's 57.70 mW for release 1.1.
 Release 2.0 gives 33.19 mW at placement and 35.22 mW after the tree of run
 ``trial_2``, with the SRAMs' accesses counted in full in both, since the new
-wrappers let the timer weigh them right. The sign-off's figure for release 2.0
-is in :doc:`../runs/release_2_0`.
+wrappers let the timer weigh them right. The sign-off gives release 2.0
+34.88 mW in run ``release_2_0`` (:doc:`../runs/release_2_0`), 5.5 mW below the
+budget's 40.4 mW, mostly because the clock tree of the stopped units drew less
+than the budget's scaling assumed.
 
 Floorplan
 ---------

@@ -1,18 +1,18 @@
 name,figure,value
 qam_analyzer,bench_pass_cycles,16428
-qam_analyzer,cell_area_um2,1.18585e+06
+qam_analyzer,cell_area_um2,1.17519e+06
 qam_analyzer,core_area_um2,4.1753e+06
 qam_analyzer,die_area_um2,4.26946e+06
-qam_analyzer,excepted_endpoints,9740
+qam_analyzer,excepted_endpoints,9850
 qam_analyzer,exceptions,10
-qam_analyzer,hold_slack_ns,0.010895
+qam_analyzer,hold_slack_ns,0.056453
 qam_analyzer,max_delays_ns,8.51
 qam_analyzer,period_ns,8.51
-qam_analyzer,power_mw,57.5956
-qam_analyzer,setup_slack_ns,0.21326
-qam_analyzer,synth_cells,64537
-qam_analyzer,timed_endpoints,40650
-qam_analyzer,wire_length_um,3.79933e+06
+qam_analyzer,power_mw,34.8766
+qam_analyzer,setup_slack_ns,0.146501
+qam_analyzer,synth_cells,64528
+qam_analyzer,timed_endpoints,40814
+qam_analyzer,wire_length_um,3.83788e+06
 qam_analyzer_evm_limit,bench_pass_cycles,16428
 qam_analyzer_evm_limit,cell_area_um2,1.19006e+06
 qam_analyzer_evm_limit,core_area_um2,4.1753e+06
