@@ -98,7 +98,7 @@ the pins' antenna areas.
      - 34.88 mW
    * - static IR drop, VDD and VSS
      - 0.474%, 0.073%
-     - TBD
+     - 0.192% on the sign-off's check (2.30 mV)
    * - cells in synthesis (``synth_cells``)
      - 64,286
      - 64,528
@@ -818,13 +818,13 @@ figures at the slow corner in ``func``. Their data setup times read up to
      - Release 2.0 (``release_2_0``), with optimistic figures
    * - slow
      - 0.008
-     - TBD
+     - 0.008, none
    * - typical
      - 0.007
-     - TBD
+     - 0.007, none
    * - fast
      - 0.006
-     - TBD
+     - 0.006, none
 
 The block's source constraints, ``qam_analyzer.sdc``, place the port budgets
 with procedures of the sign-off command's SDC library (``/opt/signoff/sdc.tcl``),

@@ -6,7 +6,7 @@ project's own checks and the sign-off command under its release bars. The
 database was built as run ``trial_2`` in a clean clone of commit ``4888121``
 whose tree stage script was replaced by the one committed next as
 ``a62219e``. Before the views the clone was brought forward to the release
-commit TBD_COMMIT. Between the two, only the clock ECO's script changed
+commit ``701be73``. Between the two, only the clock ECO's script changed
 (commit ``701be73``, below), and the content stamps of every other stage
 matched, so every stage of the database ran once with the release commit's
 scripts. The run used 8 threads on CPUs 0 to 7, with the locked limits beside
@@ -72,15 +72,71 @@ Only the clock ECO ran again, and all eleven clock-pin nets have wires.
 Sign-off
 --------
 
-TBD_SIGNOFF
+Before the sign-off the figure checks ran once with ``--record`` and wrote
+release 2.0's figures into ``runs/signoff.csv``. The own checks
+(``make backend-checks``) all passed: every chain flushed over 2,464 cycles,
+no control output unknown from reset, starting utilization 52.0%, no
+TopMetal2 shape, no withdrawn macro in any view, the abstract equal to
+release 1.1's, and the port comparison 20 of 20 equal. The clock check gave::
+
+   func slow: pass: clk_core skew 0.452 ns, limit 0.600
+   func slow: pass: clk_core insertion 2.619 ns, limit 2.700
+   func slow: pass: clk_axi skew 0.242 ns, limit 0.600
+   func slow: pass: clk_sample skew 0.423 ns, limit 0.600
+
+The sign-off command then ran under its release bars, with the locked limits
+beside the clone::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  ir           2 of 2 items passed, 1270 s
+   PASS  lvs          11 of 11 items passed, 1416 s
+   PASS  mutants      2 of 2 items passed, 1606 s
+   PASS  drc          3 of 3 items passed, 1664 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 328 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS qam_analyzer: 31 passed; not applicable: frozen, rebuilt, levels
+
+.. list-table:: Release 2.0 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - ``release_1_1``
+     - ``release_2_0``
+   * - worst setup slack, slow corner
+     - +0.213 ns
+     - +0.147 ns
+   * - worst hold slack, fast corner
+     - +0.063 ns
+     - +0.056 ns
+   * - ``clk_core`` insertion, slow corner
+     - 2.678 ns, after the clock ECO's swaps
+     - 2.619 ns, from the tree alone
+   * - power at the workload
+     - 57.70 mW
+     - 34.88 mW
+   * - static IR drop
+     - 0.474%
+     - 0.192%
+   * - coverage, lines and branches
+     - 99.3%, 98.5%
+     - 99.3%, 98.5%
+   * - mutants caught, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 18 of 20
+
+The new surviving mutants are the symbol buffer's read enable held high,
+which the port comparison's assertion catches, and the fitter's ``fit_done``
+set at a clear, which the pass sequencer ignores outside the fit.
 
 Power
 -----
 
 The sign-off's power check gives 34.88 mW at the workload, against 57.70 mW
 for release 1.1 and the 45.0 mW goal. ``scripts/power_breakdown.py`` splits
-it as below (the first database's power table, which the clock ECO's eleven
-buffers change by a few microwatts).
+it as below, from the power table of the first clock ECO's database. The
+final database, whose clock ECO routed the same eleven buffers again, gives
+the same 34.88 mW.
 
 .. list-table:: Power by kind, mW
    :header-rows: 1
@@ -127,7 +183,10 @@ Not run
 -------
 
 DRC ran without the kit's extra rule sets and density rules, as every release
-did. ``make compare-models`` is not part of the release target and TBD_MODELS.
+did. ``make compare-models`` is not part of the release target. Run after it on
+the same views, it compared 2,942 figures in ``func`` and 2,939 in ``shift``
+at 192 ports at each corner, with none optimistic and at most 8 ps of
+pessimism.
 The layout picture is below.
 
 .. image:: release_2_0.png

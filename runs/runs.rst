@@ -283,11 +283,11 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - :doc:`trial_1`
    * - release_2_0
      - release 2.0 under the release bars (built as trial_2)
-     - TBD_WNS
+     - +0.147
      - 0
-     - TBD_HOLD
+     - +0.056
      - 0
-     - TBD_DRC
+     - 0 router, 0 antenna, DRC passes without the extra rule sets
      - 64,537
      - 1.00
      - :doc:`release_2_0`
