@@ -24,13 +24,13 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 8.51,
-      "target_ns": 8.51
+      "period_ns": 7.407,
+      "target_ns": 7.407
     },
     {
       "port": "clk_axi",
-      "period_ns": 17.02,
-      "target_ns": 17.02
+      "period_ns": 14.814,
+      "target_ns": 14.814
     },
     {
       "port": "clk_sample",

@@ -12,17 +12,18 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
 # functional clocks, setup uncertainty 3% of each period
+# release 3.0 speed grade: clk_core 135 MHz, clk_axi divided from it by two
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 8.51
-uncertainty_ns = [0.05, 0.256]
+period_ns = 7.407
+uncertainty_ns = [0.05, 0.223]
 
 [[timing.clock]]
 name = "clk_axi"
 modes = ["func"]
-period_ns = 17.02
-uncertainty_ns = [0.05, 0.511]
+period_ns = 14.814
+uncertainty_ns = [0.05, 0.445]
 
 [[timing.clock]]
 name = "clk_sample"
