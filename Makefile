@@ -13,17 +13,12 @@ OPENROAD ?= openroad -no_init -exit
 YOSYS ?= yosys -q
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
-CLOCK_PERIOD_PS ?= 8510
+CLOCK_PERIOD_PS ?= 7407
+ABC_DELAY_PS ?=
 CLOCK_GATE_MODULE ?= clock_gate
 CLOCK_GATE_PORTS ?= enable:clock:gated_clock:test_enable
 SDC ?= constraints/qam_analyzer.sdc
 SDC_FILES := constraints/qam_analyzer.sdc
-
-# release 2.1 is a metal-only ECO on release 2.0's routed database, which make base rebuilds from its commit
-BASE_TREE ?= build/base
-BASE_FLOW = $(BASE_TREE)/build/flow
-FINAL = $(FLOW_DIR)/13_eco
-CHAINS = $(BASE_FLOW)/chains.txt
 
 # stage scripts after placement
 SCAN_SCRIPT ?= flow/scan_stitch.tcl
@@ -32,7 +27,7 @@ GRT_SCRIPT ?= flow/global_route.tcl
 ROUTE_SCRIPT ?= flow/detail_route.tcl
 FINAL_SCRIPT ?= flow/finish.tcl
 
-export TOP NUM_THREADS TECH_DIR SDC CLOCK_PERIOD_PS CLOCK_GATE_MODULE CLOCK_GATE_PORTS
+export TOP NUM_THREADS TECH_DIR SDC CLOCK_PERIOD_PS ABC_DELAY_PS CLOCK_GATE_MODULE CLOCK_GATE_PORTS
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all tech synth floorplan power place scan cts grt route final ci-flow check-floorplan clean-flow FORCE
@@ -62,7 +57,7 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 endef
 
 $(eval $(call stamp,tech,flow/technology.tcl,$(PDK_ROOT)))
-$(eval $(call stamp,synth,flow/synth.tcl $(RTL_FILES) $(TECH_DIR)/kit.tcl,$(TOP) $(CLOCK_PERIOD_PS) $(CLOCK_GATE_MODULE) $(CLOCK_GATE_PORTS)))
+$(eval $(call stamp,synth,flow/synth.tcl $(RTL_FILES) $(TECH_DIR)/kit.tcl,$(TOP) $(CLOCK_PERIOD_PS) $(ABC_DELAY_PS) $(CLOCK_GATE_MODULE) $(CLOCK_GATE_PORTS)))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/load.tcl $(FLOW_DIR)/1_synth.v $(TECH_DIR)/kit.tcl $(TECH_DIR)/tracks.tcl,$(TOP)))
 $(eval $(call stamp,power,flow/power.tcl flow/load.tcl $(FLOW_DIR)/2_floorplan.odb,))
 $(eval $(call stamp,place,flow/place.tcl flow/spare_cells.tcl flow/load.tcl $(FLOW_DIR)/3_power.odb $(SDC_FILES) $(TECH_DIR)/rc.tcl,$(SDC)))
@@ -133,21 +128,8 @@ FORCE:
 # GDS, hand-off views and the checks on the finished block
 -include flow/backend.mk
 
-# releases 1.0, 1.1 and 2.0, rebuilt from their commits
+# releases 1.0, 1.1, 2.0 and 2.1, rebuilt from their commits
 include flow/releases.mk
-
-# release 2.1: the patch on spare cells, routed alone
-# A new net whose pins span more than UPPER_LAYER_UM is routed on Metal4 and Metal5, which keeps the
-# patch's nets within the antenna rule without a diode (runs/eco_2_1.rst).
-ECO_PATCH = eco/release_2_1/gates.tcl
-UPPER_LAYER_UM = 100
-
-$(FINAL).odb $(FINAL).def $(FINAL).v &: $(BASE_FLOW)/12_eco.odb eco/release_2_1/eco.tcl $(ECO_PATCH) \
-	flow/wires.tcl flow/load.tcl $(TECH_DIR)/kit.tcl
-	@mkdir -p $(LOGS) $(REPORTS)
-	INPUT=$< OUTPUT=$(FINAL).odb PATCH=$(ECO_PATCH) REPORTS=$(REPORTS) UPPER_LAYER_UM=$(UPPER_LAYER_UM) \
-	  $(OPENROAD_RUN) eco/release_2_1/eco.tcl \
-	  > $(LOGS)/13_eco.log 2>&1 || { tail -5 $(LOGS)/13_eco.log; exit 1; }
 
 # workload power of a placed database, activity from the bench on the synthesized netlist
 # 1_synth.v is no prerequisite, so that its content stamp doesn't start a synthesis; the driver checks it.
@@ -161,12 +143,15 @@ power-estimate: $(TECH_DIR)/kit.tcl
 
 .PHONY: power-estimate
 
-# every bench test on this RTL and on release 2.0's, output ports compared cycle by cycle except for
-# release 2.1's ID and its limit test of a measurement that stores no symbol
-PORT_TRACE_REFERENCE ?= d051faf
+# every bench test on this RTL and on release 2.1's, output ports compared cycle by cycle
+# Release 3.0 keeps release 2.1's function at every port in every cycle, so no difference is accepted.
+PORT_TRACE_REFERENCE ?= e133666
 
 check-port-trace:
-	bash scripts/port_trace.sh build/port_trace $(PORT_TRACE_REFERENCE)
+	@mkdir -p build/port_trace
+	bash scripts/port_trace.sh build/port_trace $(PORT_TRACE_REFERENCE) | tee build/port_trace/summary.txt
+	@grep -qE 'accepted differences: [^1-9]*$$' build/port_trace/summary.txt || \
+	  { echo "port trace: release 3.0 accepts no difference from release 2.1"; exit 1; }
 
 .PHONY: check-port-trace
 
@@ -210,10 +195,8 @@ signoff: $(FLOW_DIR)/1_synth.v $(FINAL).gds review-timing picture
 
 # release: the full sign-off under the command's release bars, from an empty build folder
 # The release bars compare the figures with runs/signoff.csv, which a run of its own records
-# (make signoff SIGNOFF_FLAGS="-j 8 -D flow=build/flow --record"). Release 2.0's figures on the rebuilt base
-# are checked beside the patch's own stage, and the sign-off target checks them again.
+# (make signoff SIGNOFF_FLAGS="-j 8 -D flow=build/flow --record").
 release:
-	@$(MAKE) --no-print-directory -k -j 2 $(FINAL).gds $(BASE_RECORD) || true
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="-j 8 -D flow=$(FLOW_DIR) --release"
 
 .PHONY: release

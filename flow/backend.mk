@@ -17,8 +17,7 @@ KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 VIEW_CORNERS = slow typ fast
 CHECK_MODES = func shift
 
-# the full flow's database is the clock ECO's, after two repair passes on the routed and filled block
-# Release 2.1 names its own final database and scan chains, which the views and checks then take.
+# the signed-off database is the clock ECO's, after two repair passes on the routed and filled block
 FIRST_ECO = $(FLOW_DIR)/10_eco
 SECOND_ECO = $(FLOW_DIR)/11_eco
 CLOCK_ECO = $(FLOW_DIR)/12_eco
@@ -131,17 +130,8 @@ $(VIEWS)/$(TOP).gds: $(FINAL).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-# layout picture of the signed-off database, and close-ups of the regions that release 2.1's patch rewired
-# The close-ups need the GUI's display controls, which a session without -gui ignores.
-CLOSEUP_AREAS = id {950 0 1450 420} limit {1150 180 2400 850}
-
-picture: $(REPORTS)/final.png $(REPORTS)/closeup_id.png
-
-$(REPORTS)/closeup_id.png: $(FINAL).odb flow/closeup.tcl
-	@mkdir -p $(REPORTS)
-	INPUT=$< IMAGE=$(REPORTS)/closeup.png AREAS="$(CLOSEUP_AREAS)" QT_QPA_PLATFORM=offscreen \
-	  taskset -c $(CPUS) openroad -gui -no_init -exit flow/closeup.tcl > $(LOGS)/closeup.log 2>&1 || \
-	  { tail -5 $(LOGS)/closeup.log; exit 1; }
+# layout picture of the signed-off database
+picture: $(REPORTS)/final.png
 
 $(REPORTS)/final.png: $(FINAL).odb flow/picture.tcl
 	@mkdir -p $(REPORTS)
@@ -201,7 +191,7 @@ $(foreach mode,$(CHECK_MODES),$(eval $(call compare_models,$(mode))))
 # the project's own checks on the finished block
 # The models are compared with the block here too, so that no release ships models that nothing compared.
 backend-checks: check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x \
-  check-abstract check-port-trace compare-models check-masks check-base
+  check-abstract check-port-trace compare-models
 
 check-clock-tree: $(FINAL).odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 	@mkdir -p $(REPORTS)
@@ -220,18 +210,12 @@ check-withdrawn: $(FINAL).v $(VIEW_FILES)
 check-topmetal2: $(FINAL).gds
 	klayout -b -r scripts/topmetal2.py -rd gds=$<
 
-# outline, pins and supply straps of the abstract against release 2.0's, so that the block stays a drop-in
+# outline, pins and supply straps of the abstract against release 2.1's, which equals release 2.0's, so that the
+# block stays a drop-in
 # Obstructions follow the routing inside the block, so they are summarised and not compared.
 check-abstract: $(VIEWS)/$(TOP).lef scripts/abstract_summary.py runs/abstract_2_0.txt
 	@mkdir -p $(REPORTS)
 	python3 scripts/abstract_summary.py --output $(REPORTS)/abstract.txt --compare runs/abstract_2_0.txt $<
-
-# every mask of release 2.1 against release 2.0's GDS: only metal and via masks may change, TopMetal1 and
-# TopVia1 not at all
-check-masks: $(FINAL).gds $(BASE_FLOW)/12_eco.gds scripts/compare_masks.py
-	@mkdir -p $(REPORTS)
-	python3 scripts/compare_masks.py --before $(BASE_FLOW)/12_eco.gds --after $(FINAL).gds \
-	  --report $(REPORTS)/masks.txt
 
 check-utilization: $(FINAL).odb
 	CHECK_DB=$< UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \

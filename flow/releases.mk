@@ -10,7 +10,7 @@ RELEASE_2_0_COMMIT = d051faf55acaa65fe748d03c9b222fb23817d758
 RELEASE_2_1_COMMIT = e133666e3a8a92854eee81d66a37f4d8e193784e
 
 # this make's flags and the settings that this Makefile exports, which a release's Makefile would take over
-RELEASE_UNSET = MAKEFLAGS MFLAGS TOP TECH_DIR SDC REPORTS CLOCK_PERIOD_PS CLOCK_GATE_MODULE CLOCK_GATE_PORTS
+RELEASE_UNSET = MAKEFLAGS MFLAGS TOP TECH_DIR SDC REPORTS CLOCK_PERIOD_PS ABC_DELAY_PS CLOCK_GATE_MODULE CLOCK_GATE_PORTS
 
 # release tree and build
 # Each release is cloned into a folder of its own at its commit and runs its own release target there, with its own
@@ -38,48 +38,3 @@ $(eval $(call release_rebuild,1.0,$(RELEASE_1_0_COMMIT),release))
 $(eval $(call release_rebuild,1.1,$(RELEASE_1_1_COMMIT),release-evm-limit))
 $(eval $(call release_rebuild,2.0,$(RELEASE_2_0_COMMIT),release))
 $(eval $(call release_rebuild,2.1,$(RELEASE_2_1_COMMIT),release))
-
-# release 2.0's routed database, the base of release 2.1's metal-only ECO
-# The tree is extracted once for its commit, and its own make then builds the database and GDS with
-# its own content stamps, at this make's NUM_THREADS and CPUS.
-BASE_FILES = $(BASE_FLOW)/12_eco.odb $(BASE_FLOW)/12_eco.def $(BASE_FLOW)/12_eco.v $(BASE_FLOW)/12_eco.gds \
-	$(BASE_FLOW)/1_synth.v $(BASE_FLOW)/chains.txt
-
-.PHONY: base
-
-base: $(BASE_FILES)
-
-$(BASE_TREE)/commit: FORCE
-	@git cat-file -e $(RELEASE_2_0_COMMIT)^{commit} 2>/dev/null || \
-	  { echo "base: commit $(RELEASE_2_0_COMMIT) is not in this clone, which needs the full history"; exit 1; }
-	@if [ "$$(cat $@ 2>/dev/null)" != "$(RELEASE_2_0_COMMIT)" ]; then \
-	  rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE) && \
-	  git archive $(RELEASE_2_0_COMMIT) | tar -x -C $(BASE_TREE) && \
-	  echo $(RELEASE_2_0_COMMIT) > $@; \
-	fi
-
-$(BASE_FILES) &: $(BASE_TREE)/commit
-	cd $(BASE_TREE) && env $(addprefix -u ,$(RELEASE_UNSET)) \
-	  make --no-print-directory gds NUM_THREADS=$(NUM_THREADS) CPUS=$(CPUS)
-	touch $(BASE_FILES)
-
-# release 2.0's figures on the rebuilt base, against release 2.0's record under its own configuration
-# Only the checks that give the recorded figures run, so a pass reads SIGNOFF PARTIAL. The lock check does
-# not apply in the extracted tree.
-BASE_CHECKS = size,placement,routing,power,slack,exceptions,bench,record
-BASE_RECORD = $(BASE_TREE)/build/signoff/base_record/report.json
-
-$(BASE_RECORD): $(BASE_FILES)
-	mkdir -p $(BASE_TREE)/build/signoff
-	cd $(BASE_TREE) && env $(addprefix -u ,$(RELEASE_UNSET)) signoff run signoff/qam_analyzer.toml \
-	  --only $(BASE_CHECKS) -j 8 --out build/signoff/base_record > build/signoff/base_record.log 2>&1 || \
-	  { tail -20 $(BASE_TREE)/build/signoff/base_record.log; exit 1; }
-
-.PHONY: check-base
-
-# The database and GDS are also compared with the hashes that release 2.0's sign-off recorded for them
-# (runs/base_2_0.sha256), which says whether the rebuild is byte for byte release 2.0's. The figures decide.
-check-base: $(BASE_RECORD)
-	@grep -E '^(PASS|FAIL) +record|^SIGNOFF' $(BASE_TREE)/build/signoff/base_record.log
-	@sed 's#build/base#$(BASE_TREE)#' runs/base_2_0.sha256 | sha256sum --check - || \
-	  echo "base: not byte for byte release 2.0's signed-off files; the figures above decide"

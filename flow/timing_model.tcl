@@ -136,7 +136,7 @@ proc worse {check first second} {
 
 # arcs of a port and check, for each mode or for both
 # One arc serves both modes where their figures lie within the margin. Otherwise each mode gets its own,
-# conditioned on scan_mode, which is constant in both. This holds for the reset ports, whose 8.51 ns bound
+# conditioned on scan_mode, which is constant in both. This holds for the reset ports, whose 7.407 ns bound
 # the setup arc carries against a clock of another period in each mode, and which scan_mode connects to
 # every reset pin of their domain in shift.
 set margin 0.002
@@ -369,7 +369,7 @@ foreach side {late early} {
     output tables are over the load. Each value is the block's own derated figure at that point in the worse\
     of the two modes, moved out by twice any bulge of the figure between the table points and by 2 ps, with\
     the clock ports at the transition that the SDC's driving cell gives them. The reset ports' setup arcs hold\
-    their 8.51 ns bound against their own clock, one arc for each value of scan_mode. Neither model counts the\
+    their 7.407 ns bound against their own clock, one arc for each value of scan_mode. Neither model counts the\
     port driver, the source latency of clk_axi or the clock uncertainty. The clock tree paths carry no\
     derating and count the SDC's driving cell at the clock port. The block's register paths, clock crossings\
     and reset bounds are signed off inside it."

@@ -63,7 +63,7 @@ run() {
     gate_*) bench=$work/obj_gating_$name/bench ;;
   esac
   cd "$root"
-  timeout 900 "$bench" +verilator+seed+1 +test=$test +period_ns=8.51 +trace="$work/$name.$test.trace" \
+  timeout 900 "$bench" +verilator+seed+1 +test=$test +period_ns=7.407 +trace="$work/$name.$test.trace" \
     > "$work/$name.$test.log" 2>&1 || status=$?
   echo $status > "$work/$name.$test.exit"
 }

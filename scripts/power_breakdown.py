@@ -489,7 +489,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--activity", required=True)
     parser.add_argument("--liberty", required=True, nargs="+")
-    parser.add_argument("--period-ns", type=float, default=8.51, help="clk_core period")
+    parser.add_argument("--period-ns", type=float, default=7.407, help="clk_core period")
     parser.add_argument("--gates", type=int, default=15, help="gates listed by power")
     parser.add_argument("--output")
     arguments = parser.parse_args()

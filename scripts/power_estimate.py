@@ -273,7 +273,7 @@ def simulate(netlist, work, kit, threads):
                    probes, *BENCH], os.path.join(folder, "build.log"))
     print(f"simulation: built in {seconds:.0f} s")
     seconds = run([os.path.join(folder, "obj", "Vpower_estimate_top"), "+verilator+seed+1", "+test=workload",
-                   "+period_ns=8.51", f"+saif={saif}"], log)
+                   "+period_ns=7.407", f"+saif={saif}"], log)
     text = open(log).read()
     if not re.search(r"^BENCH PASS", text, re.M):
         raise Failure(f"the workload test did not pass on {netlist}, {log}")

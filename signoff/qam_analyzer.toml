@@ -5,46 +5,14 @@ patience = 4
 # clk_axi is clk_core divided by two in the chip's clock generator
 related_clocks = [["clk_core", "clk_axi"]]
 
-# release 2.1's folder, as make's FLOW_DIR, and release 2.0's, as make's BASE_FLOW
+# the flow's folder, as make's FLOW_DIR
 [vars]
 flow = "build/flow"
-base = "build/base/build/flow"
 
-# the equivalence reference is release 2.1's RTL synthesized by the released script
 [files]
 synth = "$flow/1_synth.v"
-odb = "$flow/13_eco.odb"
-gds = "$flow/13_eco.gds"
-
-# release 2.1 changes only metal and via masks of release 2.0, on spare cells placed in release 2.0
-[frozen]
-start = "$base/12_eco.odb"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["TopMetal1", "TopVia1"]
-reason = "a metal-only revision reuses every base-layer mask and the supply grid's top metal of release 2.0"
-
-# no cell added, removed, resized or moved
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# the patch's 42 nets, release 2.0's 123 clock nets with a non-default rule, which every ECO stage routes
-# again, and as many nets again as the patch's for neighbours that the detailed router moves aside
-[[goal]]
-figure = "nets_rerouted"
-max = 207
+odb = "$flow/12_eco.odb"
+gds = "$flow/12_eco.gds"
 
 # a release of over 10,000 cells leaves DRC's extra rule sets out, and working runs do the same
 # because two of the sets (front end, latch-up) had not ended after 150 minutes on this die
@@ -118,8 +86,8 @@ output_ns = [0.0, 10.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 2.1275]
-output_ns = [0.0, 2.1275]
+input_ns = [0.0, 1.85175]
+output_ns = [0.0, 1.85175]
 
 # the SRAM wrapper names the withdrawn macro, which synthesis refuses
 [[fault]]
@@ -131,16 +99,16 @@ says = "names the withdrawn macro RM_IHPSG13_2P_1024x32_c2_bm_bist"
 [[fault]]
 name = "broken_scan_chain"
 build = "python3 tests/faults/break_scan_chain.py"
-command = "scripts/scan_shift.sh build/flow/13_eco.v build/base/build/flow/chains.txt build/fault_scan_shift"
+command = "scripts/scan_shift.sh build/flow/12_eco.v build/flow/chains.txt build/fault_scan_shift"
 says = "FAIL: chain 3"
-needs = ["build/flow/13_eco.v", "build/base/build/flow/chains.txt"]
+needs = ["build/flow/12_eco.v", "build/flow/chains.txt"]
 
 # the limit test fails an EVM equal to the limit, which the bench's limit checks find
 [[fault]]
 patch = "tests/faults/limit_equal_fails.patch"
 fails = "bench"
 
-# the datapath units' clock gate misses the launch, which the port comparison with release 2.0 finds
+# the datapath units' clock gate misses the launch, which the port comparison with release 2.1 finds
 [[fault]]
 patch = "tests/faults/gate_misses_launch.patch"
 command = "make check-port-trace"
@@ -158,11 +126,3 @@ says = "traces differ"
 patch = "tests/faults/zero_count_passes.patch"
 command = "scripts/gating_run.sh build/fault_gate_zero gate_zero"
 says = "show OVER_LIMIT 1 with DONE: FAIL"
-
-# a logic cell of release 2.1's GDS moved by one site, which the mask comparison with release 2.0 finds
-[[fault]]
-name = "moved_base_cell"
-build = "python3 tests/faults/move_base_cell.py build/flow/13_eco.gds"
-command = "python3 scripts/compare_masks.py --before build/base/build/flow/12_eco.gds --after build/flow/13_eco.gds"
-says = "FAIL: base layer"
-needs = ["build/flow/13_eco.gds", "build/base/build/flow/12_eco.gds"]

@@ -5,8 +5,8 @@ Run from the project root: python3 tests/faults/break_scan_chain.py [NETLIST CHA
 import re
 import sys
 
-netlist = sys.argv[1] if len(sys.argv) > 1 else 'build/flow/13_eco.v'
-chains = sys.argv[2] if len(sys.argv) > 2 else 'build/base/build/flow/chains.txt'
+netlist = sys.argv[1] if len(sys.argv) > 1 else 'build/flow/12_eco.v'
+chains = sys.argv[2] if len(sys.argv) > 2 else 'build/flow/chains.txt'
 
 # registers of chain 3 in shift order
 registers = []

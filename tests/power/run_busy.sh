@@ -16,7 +16,7 @@ taskset -c 8-11 verilator --binary --timing -j 4 -O1 --top-module qam_analyzer_t
   "$srams/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   $rtl tb/qam_analyzer_tb.sv tests/power/busy_monitor.sv tests/power/busy_bind.sv > "$work/build.log" 2>&1 ||
   { tail -20 "$work/build.log"; echo "FAIL: the bench did not build"; exit 1; }
-taskset -c 8 "$work/obj/Vqam_analyzer_tb" +verilator+seed+1 +test=workload +period_ns=8.51 > "$work/run.log" 2>&1 ||
+taskset -c 8 "$work/obj/Vqam_analyzer_tb" +verilator+seed+1 +test=workload +period_ns=7.407 > "$work/run.log" 2>&1 ||
   { tail -20 "$work/run.log"; echo "FAIL: the workload test did not pass"; exit 1; }
 grep -q '^BENCH PASS' "$work/run.log" || { tail -20 "$work/run.log"; echo "FAIL: no BENCH PASS"; exit 1; }
 python3 "$root/tests/power/busy_fraction.py" "$work/run.log"
