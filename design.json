@@ -4,6 +4,8 @@
     "rtl/sync_bits.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/prefix_adder.sv",
+    "rtl/signed_multiplier.sv",
     "rtl/sram_2p_512x32.sv",
     "rtl/sram_1p_512x32.sv",
     "rtl/capture_write.sv",

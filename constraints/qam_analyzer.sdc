@@ -10,9 +10,11 @@ if {$mode ni {func shift}} {
 }
 
 # clock periods
+# The core period bounds the resets and the crossings in both modes.
+set core_function_period 7.407
 if {$mode eq "func"} {
-  set core_period 8.51
-  set axi_period 17.02
+  set core_period 7.407
+  set axi_period 14.814
   set sample_period 16.27
 } else {
   set core_period 40.0
@@ -124,17 +126,25 @@ foreach chain {0 1 2 3 4 5 6 7} {
   set_output_delay {*}$outside -min 0.0 [get_ports scan_out[$chain]]
 }
 
+# capture banks: two-cycle read
+# Each bank register loads on the second core edge after its bank's access, and no bank is read on the edge
+# between (capture_read's assertions), so the read has two periods. Hold stays on the access edge.
+set bank_macros [get_cells {u_bank*.u_sram}]
+set bank_registers [get_cells {u_capture_read.bank_value*_reg}]
+set_multicycle_path -setup 2 -from $bank_macros -to $bank_registers
+set_multicycle_path -hold 1 -from $bank_macros -to $bank_registers
+
 # resets
 # Each reset is asserted asynchronously and released through a synchronizer of its own clock, so the ports carry no
 # clock. The bound keeps the assertion within one core period, and hold does not apply.
 set reset_ports [get_ports {rst_core_n rst_axi_n rst_sample_n}]
-set_max_delay -ignore_clock_latency 8.51 -from $reset_ports
+set_max_delay -ignore_clock_latency $core_function_period -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # crossings between clk_sample and clk_core
 # clk_sample is asynchronous to the core clocks. Its crossings go through two-flop synchronizers, Gray-coded
 # pointers and qualified data, so each path is bounded by one core period and has no hold check.
-set_max_delay -ignore_clock_latency 8.51 -from [get_clocks clk_sample] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_function_period -from [get_clocks clk_sample] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 8.51 -from [get_clocks clk_core] -to [get_clocks clk_sample]
+set_max_delay -ignore_clock_latency $core_function_period -from [get_clocks clk_core] -to [get_clocks clk_sample]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sample]

@@ -3,7 +3,7 @@ Specification of the QAM/PSK modulation analyzer
 
 The modulation analyzer, ``qam_analyzer``, is the block of the vector signal
 analyzer's baseband ASIC that measures the quality of a captured QAM or PSK
-signal. It is one flat block on IHP SG13G2, closed at a 117.5 MHz core clock
+signal. It is one flat block on IHP SG13G2, closed at a 135 MHz core clock
 at the slow corner (1.08 V, 125 C), with about 33,000 standard cells and nine
 SRAM macros. A capture port writes a record of 4,096 complex samples into the
 capture buffer on the sample clock. The analyzer then works through the record
@@ -31,11 +31,11 @@ Clocks and modes
      - Domain
    * - ``clk_core``
      - port at the south-west
-     - 8.51 ns
+     - 7.407 ns
      - processing, capture read ports, symbol buffer, stream
    * - ``clk_axi``
      - port beside ``clk_core``
-     - 17.02 ns
+     - 14.814 ns
      - AXI4-Lite slave, registers and ``irq``
    * - ``clk_sample``
      - port at the south-west
@@ -139,7 +139,7 @@ sequences.
      - 0
      - 600
    * - ``capture_read``
-     - read address, eight banks, bank registers, read gather
+     - read address, eight banks, bank registers, read select
      - 0
      - 1,500
    * - ``farrow_interpolator``
@@ -227,7 +227,7 @@ error share one. Two more complex multipliers update the taps one pair a cycle,
 in the order in which the next symbol's FIR reads them, with the products and
 the add into the tap in two stages, so each tap is written one cycle before it
 is read. A product and an add in one stage would take about 9.8 ns at the slow
-corner against the 8.51 ns period. An assertion in ``lms_equalizer`` checks the
+corner against the 7.407 ns period. An assertion in ``lms_equalizer`` checks the
 order.
 
 Memories
@@ -259,18 +259,34 @@ synthesis stops if any source names it.
 
 The read latency from the address register to the sample at the interpolator
 input is four cycles. The address register launches at edge 0 and the banks
-sample it at edge 1. At edge 2 the data is captured in a 32-bit bank register
-beside each macro's data pins. At edge 3 a gather register for each pin
-channel selects among that channel's banks, and at edge 4 the selection
-between the two channels lands in the interpolator's input register. The bank
-select travels with the data. An assertion in ``capture_read`` checks the
-latency.
+sample it at edge 1. The data is captured at edge 3 in a 24-bit bank register
+beside each macro's data pins, and at edge 4 the selected bank register lands
+in the interpolator's input register. The bank select travels with the data.
+An assertion in ``capture_read`` checks the latency.
 
-The slow-corner read access of the two-port macro is 6.56 to 6.72 ns. With
-the 5% derate (0.34 ns), 0.256 ns of setup uncertainty and a flop's setup
-time, about 1.1 ns of the 8.51 ns period remains for the wire from the data
-pin to the bank register and for clock skew against it. Each bank register
-must therefore sit within a few tens of micrometres of its macro's pins.
+The slow-corner read access of the two-port macro is 6.56 to 6.72 ns, and
+7.06 ns with the 5% derate, against the 7.184 ns that the 7.407 ns period
+leaves after its setup uncertainty. A flop's setup time and any wire or clock
+skew do not fit in the 0.12 ns that remain, so the bank register takes its data
+two cycles after the access, on edge 3 rather than edge 2. The path from a
+bank's clock to its bank register is a two-cycle path in the constraints, with
+hold checked on the access edge. Reads visit the banks in turn, one bank a
+cycle, so a bank is read at most every eighth cycle while a pass runs and its
+data pins hold the word through both edges. A restart after READ_STOP, a pass
+seam and a reset of ``clk_core`` start again at sample 0, and none can issue a
+read on the edge after one of the same bank. Two assertions in
+``capture_read`` check that no bank is read on two edges in a row and that a
+bank register loads only when its bank was not read on the edge before. The
+settle cycle replaces release 2.1's gather stage, so the latency stays four
+cycles.
+
+The macro's datasheet counts an access as one cycle of its own clock: it
+samples address and enable on one edge and drives the word before the next
+edge at its own rate. The macro still sees one access per enabled edge and
+its data pins are only read later, so the two-cycle capture stays within that
+access and asks nothing of the macro. Each bank register still sits beside its
+macro's pins, since the wire is the only part of the path that placement
+controls.
 
 Crossings
 ---------
@@ -285,7 +301,7 @@ neither AXI writes nor ``rst_axi_n`` can change during a capture. The sample
 index that addresses the banks is cleared at every capture start. A separate
 Gray-coded write pointer runs modulo 8,192, is never cleared at a re-arm, and
 crosses into ``clk_core`` only to report the fill level. Every crossing path is
-bounded by ``set_max_delay -ignore_clock_latency`` of 8.51 ns with
+bounded by ``set_max_delay -ignore_clock_latency`` of 7.407 ns with
 ``set_false_path -hold``.
 
 Between ``clk_core`` and ``clk_axi`` events travel as toggles that the other
@@ -503,7 +519,7 @@ gives 883,952 um2 of standard cells and a starting utilization of 51.9%
 
 The capture banks fill the northern half in three columns. Banks 0 to 2 (R0)
 and banks 3 to 5 (MX) face one shared pin channel, which holds their bank
-registers and the first gather stage. Banks 6 and 7 and the symbol buffer face
+registers. Banks 6 and 7 and the symbol buffer face
 south onto the logic band. The logic band runs west to east along the data
 flow, from the sample write logic near the west pins to the fitter and the
 stream near the east pins. Every macro has a 20 um halo and lies on the

@@ -52,17 +52,16 @@ module capture_read (
   logic [2:0]  macro_bank;
   logic        macro_first;
   logic        macro_last;
+  logic        settle_valid;
+  logic [2:0]  settle_bank;
+  logic        settle_first;
+  logic        settle_last;
   logic [7:0][23:0] bank_value;
   logic        bank_valid;
   logic [2:0]  bank_select;
   logic        bank_first;
   logic        bank_last;
-  logic [23:0] gather_upper;
-  logic [23:0] gather_lower;
-  logic        gather_valid;
-  logic        gather_from_lower;
-  logic        gather_first;
-  logic        gather_last;
+  logic [7:0]  bank_read_previous;
 
   // handshake levels from the sample domain
   sync_bits #(
@@ -196,10 +195,30 @@ module capture_read (
     end
   end
 
+  // settle cycle
+  // A bank's data pins take most of a period from its clock at the slow corner, so each bank register
+  // loads on the second edge after the access, a two-cycle path in the constraints. Reads go to the
+  // banks in turn, so no bank is read again on the edge between.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_valid <= 1'b0;
+    end else begin
+      settle_valid <= macro_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (macro_valid) begin
+      settle_bank <= macro_bank;
+      settle_first <= macro_first;
+      settle_last <= macro_last;
+    end
+  end
+
   // bank registers, placed beside each macro's data pins
   for (genvar bank = 0; bank < 8; bank++) begin : gen_bank_register
     always_ff @(posedge clk) begin
-      if (macro_valid && macro_bank == bank) begin
+      if (settle_valid && settle_bank == bank) begin
         bank_value[bank] <= bank_data[bank][23:0];
       end
     end
@@ -209,55 +228,54 @@ module capture_read (
     if (!rst_n) begin
       bank_valid <= 1'b0;
     end else begin
-      bank_valid <= macro_valid;
+      bank_valid <= settle_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (macro_valid) begin
-      bank_select <= macro_bank;
-      bank_first <= macro_first;
-      bank_last <= macro_last;
+    if (settle_valid) begin
+      bank_select <= settle_bank;
+      bank_first <= settle_first;
+      bank_last <= settle_last;
     end
   end
 
-  // gather registers, one per pin channel
-  // banks 0 to 5 face the upper channel and banks 6 and 7 the lower one
-  always_ff @(posedge clk) begin
-    if (bank_valid) begin
-      gather_from_lower <= bank_select[2] && bank_select[1];
-      gather_first <= bank_first;
-      gather_last <= bank_last;
-      gather_upper <= bank_value[bank_select];
-      gather_lower <= bank_select[0] ? bank_value[7] : bank_value[6];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gather_valid <= 1'b0;
-    end else begin
-      gather_valid <= bank_valid;
-    end
-  end
-
-  // interpolator input register
+  // interpolator input register, straight from the bank registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
       sample_first <= 1'b0;
       sample_last <= 1'b0;
     end else begin
-      sample_valid <= gather_valid;
-      sample_first <= gather_valid && gather_first;
-      sample_last <= gather_valid && gather_last;
+      sample_valid <= bank_valid;
+      sample_first <= bank_valid && bank_first;
+      sample_last <= bank_valid && bank_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (gather_valid) begin
-      sample_i <= gather_from_lower ? gather_lower[11:0] : gather_upper[11:0];
-      sample_q <= gather_from_lower ? gather_lower[23:12] : gather_upper[23:12];
+    if (bank_valid) begin
+      sample_i <= bank_value[bank_select][11:0];
+      sample_q <= bank_value[bank_select][23:12];
+    end
+  end
+
+  // two-cycle read window
+  // A bank read on two edges in a row would change its data pins before its register loads.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_read_previous <= 8'd0;
+    end else begin
+      bank_read_previous <= bank_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((bank_read & bank_read_previous) == 8'd0);
+    end
+    if (rst_n && settle_valid) begin
+      assert (!bank_read_previous[settle_bank]);
     end
   end
 

@@ -290,6 +290,36 @@ module carrier_loop (
   logic signed [26:0] product_common;
   logic signed [26:0] product_q;
   logic signed [26:0] product_i;
+  logic signed [26:0] product_common_next;
+  logic signed [26:0] product_q_next;
+  logic signed [26:0] product_i_next;
+
+  signed_multiplier #(
+    .A_WIDTH (11),
+    .B_WIDTH (16)
+  ) u_product_common (
+    .a       (operand_cosine),
+    .b       (operand_sum),
+    .product (product_common_next)
+  );
+
+  signed_multiplier #(
+    .A_WIDTH (12),
+    .B_WIDTH (15)
+  ) u_product_q (
+    .a       (operand_difference),
+    .b       (operand_q),
+    .product (product_q_next)
+  );
+
+  signed_multiplier #(
+    .A_WIDTH (12),
+    .B_WIDTH (15)
+  ) u_product_i (
+    .a       (operand_total),
+    .b       (operand_i),
+    .product (product_i_next)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -297,9 +327,9 @@ module carrier_loop (
       product_q <= '0;
       product_i <= '0;
     end else begin
-      product_common <= operand_cosine * operand_sum;
-      product_q <= operand_difference * operand_q;
-      product_i <= operand_total * operand_i;
+      product_common <= product_common_next;
+      product_q <= product_q_next;
+      product_i <= product_i_next;
     end
   end
 

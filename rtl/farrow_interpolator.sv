@@ -258,13 +258,8 @@ module farrow_interpolator #(
 
   function automatic logic signed [15:0] branch2(input logic signed [11:0] xm, input logic signed [11:0] x0,
                                                  input logic signed [11:0] x1, input logic signed [11:0] x2);
-    logic signed [15:0] a;
-    logic signed [15:0] b;
-    logic signed [15:0] d;
-    a = 16'(x1) - 16'(xm);
-    b = 16'(x2) - 16'(x0);
-    d = 16'(x0) - 16'(x1);
-    return -((a <<< 1) + b) - ((d <<< 2) + (d <<< 1));
+    // -(2 (x1 - xm) + (x2 - x0)) - 6 (x0 - x1), as one sum of five terms
+    return (16'(xm) <<< 1) + (16'(x1) <<< 2) - (16'(x0) <<< 2) - 16'(x0) - 16'(x2);
   endfunction
 
   // The first coefficient of I is taken from the window and the arriving sample at the strobe. One
@@ -331,6 +326,26 @@ module farrow_interpolator #(
     logic signed [13:0] result_i;
     logic signed [30:0] total;
     logic signed [18:0] sum;
+    logic signed [23:0] product_high_next;
+    logic signed [23:0] product_low_next;
+
+    signed_multiplier #(
+      .A_WIDTH (17),
+      .B_WIDTH (7)
+    ) u_product_high (
+      .a       (operand),
+      .b       ($signed({1'b0, mu[11:6]})),
+      .product (product_high_next)
+    );
+
+    signed_multiplier #(
+      .A_WIDTH (17),
+      .B_WIDTH (7)
+    ) u_product_low (
+      .a       (operand),
+      .b       ($signed({1'b0, mu[5:0]})),
+      .product (product_low_next)
+    );
 
     // floor((product_high * 64 + product_low) / 4096) + addend
     assign total = (31'(product_high) <<< 6) + 31'(product_low) + (31'(addend_wide[0]) <<< 12);
@@ -360,8 +375,8 @@ module farrow_interpolator #(
 
     // pipeline data below carries no reset, the lane count does
     always_ff @(posedge clk) begin
-      product_high <= operand * $signed({1'b0, mu[11:6]});
-      product_low <= operand * $signed({1'b0, mu[5:0]});
+      product_high <= product_high_next;
+      product_low <= product_low_next;
       addend_wide[0] <= addend_wide[1];
       addend_wide[1] <= 16'(addend_narrow[0]);
       addend_narrow[0] <= addend_narrow[1];

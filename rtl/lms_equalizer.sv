@@ -191,6 +191,49 @@ module lms_equalizer (
     end
   end
 
+  logic signed [FIR_INPUT_BITS+FIR_TAP_BITS-1:0] fir_next_ii [2];
+  logic signed [FIR_INPUT_BITS+FIR_TAP_BITS-1:0] fir_next_negated_qq [2];
+  logic signed [FIR_INPUT_BITS+FIR_TAP_BITS-1:0] fir_next_negated_iq [2];
+  logic signed [FIR_INPUT_BITS+FIR_TAP_BITS-1:0] fir_next_qi [2];
+
+  for (genvar k = 0; k < 2; k++) begin : gen_fir_multiplier
+    signed_multiplier #(
+      .A_WIDTH (FIR_TAP_BITS),
+      .B_WIDTH (FIR_INPUT_BITS)
+    ) u_ii (
+      .a       (fir_w_i[k]),
+      .b       (fir_x_i[k]),
+      .product (fir_next_ii[k])
+    );
+
+    signed_multiplier #(
+      .A_WIDTH (FIR_TAP_BITS),
+      .B_WIDTH (FIR_INPUT_BITS)
+    ) u_negated_qq (
+      .a       (fir_w_q[k]),
+      .b       (negated_x_q[k]),
+      .product (fir_next_negated_qq[k])
+    );
+
+    signed_multiplier #(
+      .A_WIDTH (FIR_TAP_BITS),
+      .B_WIDTH (FIR_INPUT_BITS)
+    ) u_negated_iq (
+      .a       (fir_w_q[k]),
+      .b       (negated_x_i[k]),
+      .product (fir_next_negated_iq[k])
+    );
+
+    signed_multiplier #(
+      .A_WIDTH (FIR_TAP_BITS),
+      .B_WIDTH (FIR_INPUT_BITS)
+    ) u_qi (
+      .a       (fir_w_i[k]),
+      .b       (fir_x_q[k]),
+      .product (fir_next_qi[k])
+    );
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 2; k++) begin
@@ -201,10 +244,10 @@ module lms_equalizer (
       end
     end else begin
       for (int k = 0; k < 2; k++) begin
-        fir_product_ii[k] <= fir_w_i[k] * fir_x_i[k];
-        fir_product_negated_qq[k] <= fir_w_q[k] * negated_x_q[k];
-        fir_product_negated_iq[k] <= fir_w_q[k] * negated_x_i[k];
-        fir_product_qi[k] <= fir_w_i[k] * fir_x_q[k];
+        fir_product_ii[k] <= fir_next_ii[k];
+        fir_product_negated_qq[k] <= fir_next_negated_qq[k];
+        fir_product_negated_iq[k] <= fir_next_negated_iq[k];
+        fir_product_qi[k] <= fir_next_qi[k];
       end
     end
   end
@@ -284,8 +327,23 @@ module lms_equalizer (
   logic                                    output_store;
   logic                                    output_window;
 
-  assign total_i = compressed_i[SUM_BITS-1:0] + compressed_i[2*SUM_BITS-1:SUM_BITS];
-  assign total_q = compressed_q[SUM_BITS-1:0] + compressed_q[2*SUM_BITS-1:SUM_BITS];
+  prefix_adder #(
+    .WIDTH (SUM_BITS)
+  ) u_total_i (
+    .a        (compressed_i[SUM_BITS-1:0]),
+    .b        (compressed_i[2*SUM_BITS-1:SUM_BITS]),
+    .carry_in (1'b0),
+    .sum      (total_i)
+  );
+
+  prefix_adder #(
+    .WIDTH (SUM_BITS)
+  ) u_total_q (
+    .a        (compressed_q[SUM_BITS-1:0]),
+    .b        (compressed_q[2*SUM_BITS-1:SUM_BITS]),
+    .carry_in (1'b0),
+    .sum      (total_q)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -646,12 +646,21 @@ module lsq_fitter (
         default: lane0_base = lane0_sum_base;
       endcase
     end
-    if (lane0_subtract) begin
-      lane0_sum = lane0_base - ACCUMULATOR'(product0);
-    end else begin
-      lane0_sum = lane0_base + ACCUMULATOR'(product0);
-    end
   end
+
+  // subtraction adds the inverted product and a carry
+  logic [ACCUMULATOR-1:0] lane0_addend;
+
+  assign lane0_addend = lane0_subtract ? ~ACCUMULATOR'(product0) : ACCUMULATOR'(product0);
+
+  prefix_adder #(
+    .WIDTH (ACCUMULATOR)
+  ) u_lane0_adder (
+    .a        (lane0_base),
+    .b        (lane0_addend),
+    .carry_in (lane0_subtract),
+    .sum      (lane0_sum)
+  );
 
   // sums of squares of the residual pass: the low half, then the high half a
   // cycle later, because a 44-bit ripple sum does not fit one period and each

@@ -99,8 +99,29 @@ module timing_recovery #(
   logic               push_valid;
   logic [1:0]         push_pass;
 
+  logic signed [26:0] product_next;
+  logic [27:0]        sum_low_next;
+
   assign difference_i = 17'(previous_i) - 17'(symbol_i);
   assign error_scaled = 20'(sum_low >>> 14);
+
+  signed_multiplier #(
+    .A_WIDTH (16),
+    .B_WIDTH (11)
+  ) u_multiplier (
+    .a       (operand_a),
+    .b       (operand_b),
+    .product (product_next)
+  );
+
+  prefix_adder #(
+    .WIDTH (28)
+  ) u_sum_low (
+    .a        (28'(sum_low)),
+    .b        (28'(product)),
+    .carry_in (1'b0),
+    .sum      (sum_low_next)
+  );
 
   always_comb begin
     if (error_scaled > 20'sd32767) begin
@@ -117,7 +138,7 @@ module timing_recovery #(
 
   // pipeline data below carries no reset, the stage bits do
   always_ff @(posedge clk) begin
-    product <= operand_a * operand_b;
+    product <= product_next;
     if (symbol_valid) begin
       operand_a <= centre_i;
       operand_b <= 11'($signed(difference_i[16:10]));
@@ -144,7 +165,7 @@ module timing_recovery #(
       sum_high <= sum_high + 23'(product);
     end
     if (gardner_stage[5]) begin
-      sum_low <= 34'(28'(sum_low) + 28'(product));
+      sum_low <= 34'($signed(sum_low_next));
     end
     if (gardner_stage[6]) begin
       sum_low <= {24'(sum_high) + sum_low[33:10], sum_low[9:0]};
