@@ -14,7 +14,6 @@ YOSYS ?= yosys -q
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 CLOCK_PERIOD_PS ?= 7407
-ABC_DELAY_PS ?=
 CLOCK_GATE_MODULE ?= clock_gate
 CLOCK_GATE_PORTS ?= enable:clock:gated_clock:test_enable
 SDC ?= constraints/qam_analyzer.sdc
@@ -27,7 +26,7 @@ GRT_SCRIPT ?= flow/global_route.tcl
 ROUTE_SCRIPT ?= flow/detail_route.tcl
 FINAL_SCRIPT ?= flow/finish.tcl
 
-export TOP NUM_THREADS TECH_DIR SDC CLOCK_PERIOD_PS ABC_DELAY_PS CLOCK_GATE_MODULE CLOCK_GATE_PORTS
+export TOP NUM_THREADS TECH_DIR SDC CLOCK_PERIOD_PS CLOCK_GATE_MODULE CLOCK_GATE_PORTS
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all tech synth floorplan power place scan cts grt route final ci-flow check-floorplan clean-flow FORCE
@@ -57,7 +56,7 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 endef
 
 $(eval $(call stamp,tech,flow/technology.tcl,$(PDK_ROOT)))
-$(eval $(call stamp,synth,flow/synth.tcl $(RTL_FILES) $(TECH_DIR)/kit.tcl,$(TOP) $(CLOCK_PERIOD_PS) $(ABC_DELAY_PS) $(CLOCK_GATE_MODULE) $(CLOCK_GATE_PORTS)))
+$(eval $(call stamp,synth,flow/synth.tcl $(RTL_FILES) $(TECH_DIR)/kit.tcl,$(TOP) $(CLOCK_PERIOD_PS) $(CLOCK_GATE_MODULE) $(CLOCK_GATE_PORTS)))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/load.tcl $(FLOW_DIR)/1_synth.v $(TECH_DIR)/kit.tcl $(TECH_DIR)/tracks.tcl,$(TOP)))
 $(eval $(call stamp,power,flow/power.tcl flow/load.tcl $(FLOW_DIR)/2_floorplan.odb,))
 $(eval $(call stamp,place,flow/place.tcl flow/spare_cells.tcl flow/load.tcl $(FLOW_DIR)/3_power.odb $(SDC_FILES) $(TECH_DIR)/rc.tcl,$(SDC)))

@@ -10,7 +10,7 @@ RELEASE_2_0_COMMIT = d051faf55acaa65fe748d03c9b222fb23817d758
 RELEASE_2_1_COMMIT = e133666e3a8a92854eee81d66a37f4d8e193784e
 
 # this make's flags and the settings that this Makefile exports, which a release's Makefile would take over
-RELEASE_UNSET = MAKEFLAGS MFLAGS TOP TECH_DIR SDC REPORTS CLOCK_PERIOD_PS ABC_DELAY_PS CLOCK_GATE_MODULE CLOCK_GATE_PORTS
+RELEASE_UNSET = MAKEFLAGS MFLAGS TOP TECH_DIR SDC REPORTS CLOCK_PERIOD_PS CLOCK_GATE_MODULE CLOCK_GATE_PORTS
 
 # release tree and build
 # Each release is cloned into a folder of its own at its commit and runs its own release target there, with its own

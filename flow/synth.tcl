@@ -67,21 +67,14 @@ dfflibmap -liberty $cell_lib(slow) {*}$dont_use_args
 opt
 setundef -zero
 
-# delay-oriented mapping below the core period
-# ABC counts no wire and no clock skew. Mapped at the period itself, it recovered area on paths that it
-# judged to meet it, and the adders of the equalizer's output came out as carry chains 1 ns too slow
-# after placement (run measure_3_0).
-set abc_delay $::env(CLOCK_PERIOD_PS)
-if {[info exists ::env(ABC_DELAY_PS)] && $::env(ABC_DELAY_PS) ne ""} {
-  set abc_delay $::env(ABC_DELAY_PS)
-}
+# delay-oriented mapping at the core period
 set constraints [file join $reports abc.constr]
 set stream [open $constraints w]
 puts $stream "set_driving_cell sg13g2_buf_4"
 puts $stream "set_load 6.0"
 close $stream
 set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
-abc -script $abc_script -liberty $cell_lib(slow) {*}$dont_use_args -constr $constraints -D $abc_delay
+abc -script $abc_script -liberty $cell_lib(slow) {*}$dont_use_args -constr $constraints -D $::env(CLOCK_PERIOD_PS)
 
 # flop names from the registers they drive
 splitnets
