@@ -61,8 +61,8 @@ $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/load.tcl $(FLOW_DIR)/1_syn
 $(eval $(call stamp,power,flow/power.tcl flow/load.tcl $(FLOW_DIR)/2_floorplan.odb,))
 $(eval $(call stamp,place,flow/place.tcl flow/spare_cells.tcl flow/load.tcl $(FLOW_DIR)/3_power.odb $(SDC_FILES) $(TECH_DIR)/rc.tcl,$(SDC)))
 $(eval $(call stamp,scan,$(SCAN_SCRIPT) flow/load.tcl $(FLOW_DIR)/4_place.odb $(SDC_FILES),$(SDC)))
-$(eval $(call stamp,cts,$(CTS_SCRIPT) flow/load.tcl $(FLOW_DIR)/5_scan.odb $(SDC_FILES),$(SDC)))
-$(eval $(call stamp,grt,$(GRT_SCRIPT) flow/load.tcl $(FLOW_DIR)/6_cts.odb $(SDC_FILES),$(SDC)))
+$(eval $(call stamp,cts,$(CTS_SCRIPT) flow/repair.tcl flow/load.tcl $(FLOW_DIR)/5_scan.odb $(SDC_FILES),$(SDC)))
+$(eval $(call stamp,grt,$(GRT_SCRIPT) flow/repair.tcl flow/load.tcl $(FLOW_DIR)/6_cts.odb $(SDC_FILES),$(SDC)))
 $(eval $(call stamp,route,$(ROUTE_SCRIPT) flow/wires.tcl flow/load.tcl $(FLOW_DIR)/7_grt.odb $(SDC_FILES),$(SDC)))
 $(eval $(call stamp,final,$(FINAL_SCRIPT) flow/load.tcl $(FLOW_DIR)/8_route.odb $(SDC_FILES),$(SDC)))
 

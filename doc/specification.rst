@@ -811,3 +811,135 @@ with the offending layer closed, since no diode can be added.
    * - ``nets_rerouted``
      - 207
      - the patch's 42 nets (18 new and 24 released nets whose pins change), the 123 clock nets with a non-default rule, and as many nets again as the patch's for neighbours that the router moves aside
+
+Release 3.0
+-----------
+
+Release 3.0 is a 135 MHz speed grade of release 2.1. It keeps release 2.1's
+function at every port in every cycle, and its outline, pins, supply straps
+and register map, so that the chip takes it in place of release 2.1. ``clk_core``
+runs at 7.407 ns with 0.223 ns of setup uncertainty and ``clk_axi``, divided
+from it by two, at 14.814 ns with 0.445 ns. ``clk_sample`` and the shift clock
+are unchanged. A measurement of 16,428 cycles takes 121.7 us.
+
+Release 2.1's RTL at the new clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's RTL, synthesized and placed by release 2.1's flow at 7.407 ns
+(run ``measure_3_0``, :doc:`../runs/measure_3_0`), gives the failing
+endpoints below at the slow corner in ``func``. Setup repair runs only
+after the tree, so the placement figures have no repair and the tree's
+figures have one round of it. ``scripts/timing_classes.tcl`` sorts each failing
+endpoint into the first class whose rule its path meets.
+
+.. list-table:: Worst setup slack by class, release 2.1's RTL at 7.407 ns
+   :header-rows: 1
+
+   * - Class
+     - Unit
+     - After placement
+     - After the tree and repair
+   * - SRAM read
+     - ``capture_read``
+     - -0.317 ns, 192 endpoints
+     - not timed, see below
+   * - SRAM read
+     - ``symbol_store``
+     - -0.041 ns, 26 endpoints
+     - met
+   * - arithmetic
+     - ``lms_equalizer`` (final FIR sum)
+     - -1.019 ns, 54 endpoints
+     - -1.071 ns, 33 endpoints
+   * - carrier loop
+     - ``carrier_loop`` (rotator products)
+     - -0.806 ns, 18 endpoints
+     - -0.400 ns, 24 endpoints
+   * - arithmetic
+     - ``farrow_interpolator``
+     - -0.166 ns, 7 endpoints
+     - -0.351 ns, 11 endpoints
+   * - arithmetic
+     - ``lsq_fitter``
+     - -0.224 ns, 24 endpoints
+     - -0.216 ns, 7 endpoints
+   * - timing loop
+     - ``timing_recovery``
+     - -0.238 ns, 12 endpoints
+     - -0.177 ns, 12 endpoints
+   * - arithmetic
+     - ``matched_filter``
+     - -0.212 ns, 8 endpoints
+     - -0.047 ns, 2 endpoints
+   * - LMS update, clock gate enables, AXI, ports
+     - all
+     - met
+     - met
+
+The tree's column comes from the tree stage's database after its repair,
+with the chains of buffers that the repair's rebuffering left taken out and
+the repair run again without rebuffering. The tree stage read the two-cycle
+capture read below, so its ``capture_read`` figure is not release 2.1's.
+
+Timing budget
+~~~~~~~~~~~~~
+
+Each class recovers what it misses by a change that keeps its latency.
+
+.. list-table:: Timing budget at the slow corner
+   :header-rows: 1
+
+   * - Class
+     - To recover
+     - How
+   * - SRAM read, capture banks
+     - 0.32 ns and the wire from pin to register
+     - a two-cycle read (Memories), which gives the path 14.6 ns
+   * - SRAM read, symbol buffer
+     - 0.04 ns
+     - the data register stays beside the macro's pins and repair sizes its
+       input. The single-port buffer is read on consecutive cycles by the
+       stream, so it keeps a one-cycle read
+   * - arithmetic, equalizer
+     - 1.1 ns
+     - the final carry-propagate sum of each rail in a prefix adder of its own
+       (``prefix_adder``), and the eight FIR products in multipliers of their
+       own (``signed_multiplier``)
+   * - carrier loop
+     - 0.4 ns
+     - the three rotator products in multipliers of their own. The loop
+       stays at eight cycles
+   * - timing loop
+     - 0.2 ns
+     - its multiplier in a module of its own and the stage-5 sum in a prefix
+       adder. The loop's latency does not change
+   * - arithmetic, interpolator
+     - 0.35 ns
+     - the c2 coefficient as one sum of five terms and the Horner products in
+       multipliers of their own
+   * - arithmetic, fitter
+     - 0.22 ns
+     - lane 0's add and subtract in one prefix adder, the product inverted
+       with a carry in for a subtraction
+   * - arithmetic, matched filter
+     - 0.05 ns
+     - repair
+   * - LMS update, clock gate enables, AXI, ports
+     - none
+     - timed on the built tree in every stage
+
+Synthesis maps each module apart and keeps the hierarchy until after mapping.
+Inside a large unit, the mapper made every path only as fast as the unit's
+longest one and recovered area on the rest, and those paths then exceeded the
+period once placed. A multiplier or a sum in a module of its own is mapped
+for its own delay. Alone, the equalizer's final sum took 4.1 ns in place of 5.8
+ns without wires, and a rotator product 4.1 ns in place of 6.0 ns. These
+modules add 5.9% to the synthesized cells (68,536 against 64,693).
+
+The symbol stream's outputs have 7.184 - 3.8 = 3.38 ns from the mean clock
+arrival for the register's clock-to-output, its output buffer and the wire to
+the east edge, where release 2.1 had 4.45 ns. The stream registers are
+placed near the east pins and their leaves of the tree are within 0.3 ns of
+the mean arrival (the sign-off's port-skew rule), which leaves about 2 ns of
+margin. The tree's insertion limit of 2.7 ns and skew limit of 0.6 ns are
+unchanged.

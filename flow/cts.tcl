@@ -687,7 +687,8 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
-repair_timing -setup -repair_tns 100
+source flow/repair.tcl
+repair_setup [ord::get_db_block] {estimate_parasitics -placement}
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

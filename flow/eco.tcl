@@ -107,7 +107,8 @@ foreach name $violators {
 }
 utl::info FLW 68 "[llength $violators] pins over a slew or load limit, [dict size $split_nets] nets split"
 
-repair_timing -setup -repair_tns 100
+# no rebuffering on the routed block, whose chains (flow/repair.tcl) could not be taken out here
+repair_timing -setup -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.05
 set changed [legalize_changed $block $cells]
 utl::info FLW 60 "$changed cells added or resized"

@@ -93,7 +93,8 @@ foreach pin [all_registers -clock_pins] {
 }
 utl::info FLW 72 "[llength $slow_pins] clock pins over $slew_limit ns at the slow corner buffered: $slow_pins"
 
-repair_timing -setup -repair_tns 100
+# no rebuffering on the routed block, whose chains (flow/repair.tcl) could not be taken out here
+repair_timing -setup -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.05
 set changed [legalize_changed $block $cells]
 utl::info FLW 60 "$changed cells added or resized"

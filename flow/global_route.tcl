@@ -32,7 +32,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+source flow/repair.tcl
+repair_setup [ord::get_db_block] {estimate_parasitics -global_routing}
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement

@@ -337,8 +337,41 @@ module carrier_loop (
   logic signed [27:0] sum_i;
   logic signed [27:0] sum_q;
 
-  assign sum_i = 28'(product_common) + 28'(product_q) + 28'sd256;
-  assign sum_q = 28'(product_common) - 28'(product_i) + 28'sd256;
+  // three terms to two, then one carry-propagate sum each
+  // The subtraction of product_i adds its inverse and a carry in.
+  logic [27:0] common_wide;
+  logic [27:0] addend_i;
+  logic [27:0] addend_q;
+  logic [27:0] compressed_sum_i;
+  logic [27:0] compressed_carry_i;
+  logic [27:0] compressed_sum_q;
+  logic [27:0] compressed_carry_q;
+
+  assign common_wide = 28'(product_common);
+  assign addend_i = 28'(product_q);
+  assign addend_q = ~28'(product_i);
+  assign compressed_sum_i = common_wide ^ addend_i ^ 28'd256;
+  assign compressed_carry_i = ((common_wide & addend_i) | ((common_wide | addend_i) & 28'd256)) << 1;
+  assign compressed_sum_q = common_wide ^ addend_q ^ 28'd256;
+  assign compressed_carry_q = ((common_wide & addend_q) | ((common_wide | addend_q) & 28'd256)) << 1;
+
+  prefix_adder #(
+    .WIDTH (28)
+  ) u_sum_i (
+    .a        (compressed_sum_i),
+    .b        (compressed_carry_i),
+    .carry_in (1'b0),
+    .sum      (sum_i)
+  );
+
+  prefix_adder #(
+    .WIDTH (28)
+  ) u_sum_q (
+    .a        (compressed_sum_q),
+    .b        (compressed_carry_q),
+    .carry_in (1'b1),
+    .sum      (sum_q)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

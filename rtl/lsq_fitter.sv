@@ -723,8 +723,16 @@ module lsq_fitter (
     end else begin
       lane1_base = 30'sd4;
     end
-    lane1_sum = lane1_base + SUM'(product1);
   end
+
+  prefix_adder #(
+    .WIDTH (SUM)
+  ) u_lane1_adder (
+    .a        (lane1_base),
+    .b        (SUM'(product1)),
+    .carry_in (1'b0),
+    .sum      (lane1_sum)
+  );
 
   // read-back accumulation
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,4 +1,4 @@
-# failing setup endpoints by unit and class, one corner and mode a session
+# failing setup and hold endpoints by unit and class, one corner and mode a session
 # INPUT is a database, SPEF its parasitics (or none for placement estimates), CORNER slow or fast, MODE func
 # or shift, TREE 1 once the clock tree is built, OUTPUT the table. A path belongs to the first class whose rule it meets.
 set corners [list $::env(CORNER)]
@@ -61,30 +61,34 @@ proc class_of {start end start_unit end_unit} {
   return arithmetic
 }
 
-set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
-set rows {}
-foreach path $paths {
-  set start [get_property $path startpoint]
-  set end [get_property $path endpoint]
-  set start_unit [unit_of $start]
-  set end_unit [unit_of $end]
-  set class [class_of $start $end $start_unit $end_unit]
-  set slack [get_property $path slack]
-  set key [list $class $end_unit]
-  if {![info exists worst($key)]} {
-    set worst($key) $slack
-    set count($key) 0
-    set example($key) "[get_full_name $start] -> [get_full_name $end]"
-  }
-  incr count($key)
-}
-
 set stream [open $::env(OUTPUT) w]
-puts $stream "corner $corner, mode $::env(MODE), [llength $paths] failing endpoints"
-puts $stream [format "%-18s %-26s %9s %6s  %s" class unit worst count "worst path"]
-foreach key [lsort -command {apply {{a b} {expr {$::worst($a) < $::worst($b) ? -1 : 1}}}} [array names worst]] {
-  lassign $key class unit
-  puts $stream [format "%-18s %-26s %9.3f %6d  %s" $class $unit $worst($key) $count($key) $example($key)]
+foreach check {setup hold} delay {max min} {
+  array unset worst
+  array unset count
+  array unset example
+  set paths [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+  foreach path $paths {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set start_unit [unit_of $start]
+    set end_unit [unit_of $end]
+    set class [class_of $start $end $start_unit $end_unit]
+    set slack [get_property $path slack]
+    set key [list $class $end_unit]
+    if {![info exists worst($key)]} {
+      set worst($key) $slack
+      set count($key) 0
+      set example($key) "[get_full_name $start] -> [get_full_name $end]"
+    }
+    incr count($key)
+  }
+  puts $stream "$check, corner $corner, mode $::env(MODE), [llength $paths] failing endpoints"
+  puts $stream [format "%-18s %-26s %9s %6s  %s" class unit worst count "worst path"]
+  foreach key [lsort -command {apply {{a b} {expr {$::worst($a) < $::worst($b) ? -1 : 1}}}} [array names worst]] {
+    lassign $key class unit
+    puts $stream [format "%-18s %-26s %9.3f %6d  %s" $class $unit $worst($key) $count($key) $example($key)]
+  }
+  puts $stream ""
 }
 close $stream
 puts [exec cat $::env(OUTPUT)]
