@@ -594,7 +594,10 @@ proc insert_delay {net master_name} {
 
 # balance the trees: delay each early root to the latest tree of its domain, as built;
 # the macros lead their registers slightly to help the read path, and clk_axi follows clk_core
+# The symbol buffer leads by more. Its one-cycle read into the data register had 0.05 ns too little at
+# 7.407 ns in run try_2 with the common lead, and 0.3 ns stays well inside the 0.6 ns skew limit.
 set macro_lead 0.1
+set buffer_lead 0.3
 set tolerance 0.1
 estimate_parasitics -placement
 
@@ -623,7 +626,13 @@ for {set round 1} {$round <= 20} {incr round} {
     lassign $group clock net
     set shortfall [expr {[dict get $targets $clock] - [mean_arrival $clock $net]}]
     if {[string match *_tap_macro_* [$net getName]]} {
-      set shortfall [expr {$shortfall - $macro_lead}]
+      set lead $macro_lead
+      foreach name [group_sinks $net] {
+        if {[string match RM_IHPSG13_1P_* [get_property [get_cells [file dirname $name]] ref_name]]} {
+          set lead $buffer_lead
+        }
+      }
+      set shortfall [expr {$shortfall - $lead}]
     }
     if {$shortfall > $tolerance} {
       set master [delay_cell $shortfall]

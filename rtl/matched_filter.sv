@@ -265,9 +265,22 @@ module matched_filter #(
     end
   end
 
+  logic [32:0] level1_next [PAIRS];
+
+  for (genvar n = 0; n < PAIRS; n++) begin : gen_level1
+    prefix_adder #(
+      .WIDTH (33)
+    ) u_adder (
+      .a        (33'(leaf[2*n])),
+      .b        (33'(leaf[2*n + 1])),
+      .carry_in (1'b0),
+      .sum      (level1_next[n])
+    );
+  end
+
   always_ff @(posedge clk) begin
     for (int n = 0; n < PAIRS; n++) begin
-      level1[n] <= 33'(leaf[2*n]) + 33'(leaf[2*n + 1]);
+      level1[n] <= $signed(level1_next[n]);
     end
   end
 
@@ -280,10 +293,29 @@ module matched_filter #(
     end
   end else begin : long_tree
     logic signed [33:0] level2 [2];
+    logic [33:0]        level2_next [2];
+
+    prefix_adder #(
+      .WIDTH (34)
+    ) u_level2_first (
+      .a        (34'(level1[0])),
+      .b        (34'(level1[1])),
+      .carry_in (1'b0),
+      .sum      (level2_next[0])
+    );
+
+    prefix_adder #(
+      .WIDTH (34)
+    ) u_level2_second (
+      .a        (34'(level1[2])),
+      .b        (PAIRS > 3 ? 34'(level1[PAIRS - 1]) : 34'sd0),
+      .carry_in (1'b0),
+      .sum      (level2_next[1])
+    );
 
     always_ff @(posedge clk) begin
-      level2[0] <= 34'(level1[0]) + 34'(level1[1]);
-      level2[1] <= 34'(level1[2]) + (PAIRS > 3 ? 34'(level1[PAIRS - 1]) : 34'sd0);
+      level2[0] <= $signed(level2_next[0]);
+      level2[1] <= $signed(level2_next[1]);
       result <= saturate(22'((35'(level2[0]) + 35'(level2[1]) + 35'sd4096) >>> 13));
     end
   end
