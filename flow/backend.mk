@@ -29,7 +29,7 @@ CLOCK_ECO_VIEWS = $(FLOW_DIR)/clock_eco_views
 
 .PHONY: gds eco views picture backend-checks review-timing compare-models \
 	check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x \
-	check-abstract
+	check-abstract check-adders
 
 gds: $(FINAL).gds
 eco: $(FINAL).odb
@@ -191,7 +191,7 @@ $(foreach mode,$(CHECK_MODES),$(eval $(call compare_models,$(mode))))
 # the project's own checks on the finished block
 # The models are compared with the block here too, so that no release ships models that nothing compared.
 backend-checks: check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x \
-  check-abstract check-port-trace compare-models
+  check-abstract check-port-trace compare-models check-adders
 
 check-clock-tree: $(FINAL).odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 	@mkdir -p $(REPORTS)
@@ -226,3 +226,7 @@ check-scan-shift: $(FINAL).v $(CHAINS)
 
 check-reset-x:
 	scripts/reset_x.sh design.json $(FLOW_DIR)/reset_x
+
+# the prefix adder against a plain sum, by proof at each width that the RTL uses
+check-adders:
+	scripts/adder_proof.sh rtl/prefix_adder.sv $(FLOW_DIR)/adder_proof

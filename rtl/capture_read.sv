@@ -253,10 +253,14 @@ module capture_read (
     end
   end
 
+  logic [23:0] selected_value;
+
+  assign selected_value = bank_value[bank_select];
+
   always_ff @(posedge clk) begin
     if (bank_valid) begin
-      sample_i <= bank_value[bank_select][11:0];
-      sample_q <= bank_value[bank_select][23:12];
+      sample_i <= selected_value[11:0];
+      sample_q <= selected_value[23:12];
     end
   end
 

@@ -1,7 +1,3 @@
-// A module of its own, so that synthesis maps its carry tree apart from the
-// logic around it and keeps the tree's logarithmic depth. Inside a larger
-// module the mapper traded the tree for a carry chain wherever the module's
-// own longest path left room, which the wires then exceeded.
 module prefix_adder #(
   parameter int WIDTH = 32
 ) (
@@ -15,38 +11,34 @@ module prefix_adder #(
 
   logic [WIDTH-1:0] propagate;
   logic [WIDTH-1:0] generate_bits;
-  logic [LEVELS:0][WIDTH-1:0] group_generate;
-  logic [LEVELS:0][WIDTH-1:0] group_propagate;
-  logic [WIDTH:0] carry;
 
   // bit generate and propagate, with the carry in folded into bit 0
-  always_comb begin
-    propagate = a ^ b;
-    generate_bits = a & b;
-    generate_bits[0] = (a[0] & b[0]) | (propagate[0] & carry_in);
-  end
+  // The adder is a module of its own so that synthesis maps it apart from the unit around it, which
+  // otherwise made a unit's sums no faster than its longest path.
+  assign propagate = a ^ b;
+  assign generate_bits = {a[WIDTH-1:1] & b[WIDTH-1:1], (a[0] & b[0]) | (propagate[0] & carry_in)};
 
-  // kogge-stone carry tree
-  always_comb begin
-    group_generate[0] = generate_bits;
-    group_propagate[0] = propagate;
-    for (int level = 0; level < LEVELS; level++) begin
-      for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
-        if (bit_index >= (1 << level)) begin
-          group_generate[level + 1][bit_index] = group_generate[level][bit_index]
-              | (group_propagate[level][bit_index] & group_generate[level][bit_index - (1 << level)]);
-          group_propagate[level + 1][bit_index] = group_propagate[level][bit_index]
-              & group_propagate[level][bit_index - (1 << level)];
-        end else begin
-          group_generate[level + 1][bit_index] = group_generate[level][bit_index];
-          group_propagate[level + 1][bit_index] = group_propagate[level][bit_index];
-        end
-      end
+  // kogge-stone carry tree, one generate block a level
+  for (genvar level = 0; level <= LEVELS; level++) begin : gen_level
+    logic [WIDTH-1:0] group_generate;
+    logic [WIDTH-1:0] group_propagate;
+
+    if (level == 0) begin : gen_bits
+      assign group_generate = generate_bits;
+      assign group_propagate = propagate;
+    end else begin : gen_combine
+      localparam int SPAN = 1 << (level - 1);
+
+      assign group_generate[SPAN-1:0] = gen_level[level - 1].group_generate[SPAN-1:0];
+      assign group_propagate[SPAN-1:0] = gen_level[level - 1].group_propagate[SPAN-1:0];
+      assign group_generate[WIDTH-1:SPAN] = gen_level[level - 1].group_generate[WIDTH-1:SPAN]
+          | (gen_level[level - 1].group_propagate[WIDTH-1:SPAN] & gen_level[level - 1].group_generate[WIDTH-1-SPAN:0]);
+      assign group_propagate[WIDTH-1:SPAN] = gen_level[level - 1].group_propagate[WIDTH-1:SPAN]
+          & gen_level[level - 1].group_propagate[WIDTH-1-SPAN:0];
     end
   end
 
   // sum
-  assign carry = {group_generate[LEVELS], carry_in};
-  assign sum = propagate ^ carry[WIDTH-1:0];
+  assign sum = propagate ^ {gen_level[LEVELS].group_generate[WIDTH-2:0], carry_in};
 
 endmodule

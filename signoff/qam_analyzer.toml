@@ -126,3 +126,9 @@ says = "traces differ"
 patch = "tests/faults/zero_count_passes.patch"
 command = "scripts/gating_run.sh build/fault_gate_zero gate_zero"
 says = "show OVER_LIMIT 1 with DONE: FAIL"
+
+# the prefix adder drops its carry in, which the adder proof finds at every width
+[[fault]]
+patch = "tests/faults/adder_drops_carry.patch"
+command = "scripts/adder_proof.sh rtl/prefix_adder.sv build/fault_adder"
+says = "FAIL: width"

@@ -29,6 +29,6 @@ bind qam_analyzer busy_monitor #(
       | (u_farrow_interpolator.queue_count != 3'd0) | u_farrow_interpolator.pair_valid,
     u_capture_read.sample_valid,
     u_capture_read.reading | u_capture_read.address_valid | u_capture_read.macro_valid | u_capture_read.bank_valid
-      | u_capture_read.gather_valid | u_capture_read.sample_valid
+      | u_capture_read.settle_valid | u_capture_read.sample_valid
   })
 );
