@@ -17,7 +17,13 @@ findings of release 1.1's review that release 2.0 closes. Rows M1 to M10 come
 from the review of release 2.1's metal-only ECO, which was given the
 requirements, the specification of the change, the gate list and the spare
 map of a trial run, and worked the patch against release 2.1's synthesized
-netlist, the trial's routed database and release 2.0's extracted views. Each finding below has its
+netlist, the trial's routed database and release 2.0's extracted views. Rows T1
+to T13 come from the review of release 3.0's retiming, which was given the
+requirements, the specification with the timing budget (:doc:`specification`,
+Release 3.0) and the RTL changes, and tried to break the two-cycle read and the
+retimed units with a formal proof, a slow memory model of its own in
+simulation and placed netlists of its own. Rows V1 and V2 are the two items
+that release 2.1 left open. Each finding below has its
 failing case, its severity, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in :doc:`testbench`, model
 checks as in :doc:`spec_model`. Path figures come from
@@ -372,3 +378,69 @@ checks as in :doc:`spec_model`. Path figures come from
      - low
      - None. The netlist's limit test rests on the equivalence proof against release 2.1's synthesized RTL.
      - sign-off ``equiv``
+   * - T1
+     - The prefix adder alone maps to a carry chain of 35 cells (3.01 ns without wires at 36 bits), as fast as a plain sum in the mapper's model, since the mapper recovers area on every path up to the module's longest. In a placed netlist of RTL ``dadb9cd`` the fitter's lane 0 sum was the worst path at -0.662 ns.
+     - medium
+     - None in the mapping. Mapped apart from its unit, a sum is no longer relaxed to the unit's longest path, which is what gained the equalizer 1.7 ns (:doc:`../runs/measure_3_0`). The fitter's remaining paths are left to repair and the ECO stages.
+     - classes after placement and the tree of trial ``try_2``; sign-off ``slack``
+   * - T2
+     - The four-state reset check did not build in Icarus (92 errors), from a variable index into a packed array with a part select in ``capture_read`` and the array of levels in ``prefix_adder``.
+     - high
+     - The bank word is selected into a net of its own, and the adder has one generate block a level (``8e9c98a``).
+     - ``make check-reset-x``
+   * - T3
+     - The power bench's busy flag named the removed gather stage, so ``tests/power/run_busy.sh`` could not build.
+     - medium
+     - It names the settle stage.
+     - ``tests/power/run_busy.sh``
+   * - T4
+     - The two-cycle read's data changing in its window: a read of the same bank on the next edge, a bank switch, a pass seam, START, READ_STOP, a reset of ``clk_core`` or ``clk_sample`` alone, a stall, a write to the bank being read.
+     - none found
+     - None needed. A proof (SBY, abc pdr) of ``pass_sequencer`` with ``capture_read``, every command and input free, shows that no ``read_start`` comes while a pass reads, and under that rule both bank assertions and the latency assertion hold for any stall, stop or core reset. A read-port model whose data is wrong until 9.0 ns after each read gave no error in 14 million samples and failed release 2.1 at every sample, and it passes up to 14.3 ns and fails at 15.0 ns, two periods. The write port writes nothing while a measurement runs, and the kit's model keeps the read data through writes on the other port.
+     - ``capture_read`` assertions in every bench run; the reviewer's proof and slow-memory runs (not in the repository)
+   * - T5
+     - A loop whose latency moved, and the loops' arithmetic at 7.407 ns: the carrier's rotator sums failed by 0.21 ns and the equalizer's slicer and error stage by 0.33 ns after placement of RTL ``dadb9cd``.
+     - medium
+     - No latency moved: the port comparison with release 2.1 is equal and the loop assertions hold. The rotator sums became prefix adders (``3a0d49d``).
+     - ``make check-port-trace``; ``carrier_loop`` and ``lms_equalizer`` assertions; sign-off ``slack``
+   * - T6
+     - Hold on the two-cycle path at the access edge.
+     - none found
+     - None needed. The constraint matches the 192 bank registers and 8 macros, and hold has 2.21 ns at the fast corner on the netlist and 2.29 ns after placement.
+     - sign-off ``slack``
+   * - T7
+     - The unit clock gates' enables at 7.407 ns: on release 2.1's tree the gates sit at 0.54 ns of insertion against launching registers at 2.34 ns, with 0.07 ns (filter) to 0.33 ns (interpolator) of slack.
+     - medium
+     - None beyond timing them on the built tree in every stage. The synthesized gates have 0.68 ns or more.
+     - sign-off ``slack`` (gating checks)
+   * - T8
+     - The symbol buffer's one-cycle read has 0.00 ns after the tree of release 2.1's RTL.
+     - medium
+     - The tree clocks the buffer 0.3 ns ahead of the registers' mean (``ad3cd0c``), and setup into the macro keeps 2.6 ns.
+     - sign-off ``slack`` and ``clocks``
+   * - T9
+     - The stream's 3.8 ns output budget at 7.407 ns.
+     - none found
+     - None needed. 2.16 ns of slack on release 2.1's tree and 2.39 ns after placement of release 3.0, and 0.25 ns of hold at the fast corner.
+     - sign-off ``slack``
+   * - T10
+     - Scan through the new registers.
+     - none found
+     - None needed. ``bank_read_previous`` serves only assertions and synthesis removes it, and the settle registers are ordinary flops that the stitching takes by cell type. An at-speed test of the banks would need the two-cycle constraint too.
+     - ``make check-scan-shift``
+   * - T11
+     - Power at 135 MHz.
+     - none found
+     - None needed. 38.13 mW at placement with ideal clocks, about 40.4 mW expected after the tree.
+     - ``make power-estimate``; sign-off ``power``
+   * - T12
+     - The rewritten arithmetic: the interpolator's c2 sum, the fitter's subtraction as an inverted operand and a carry, the rotator's three-to-two form, the adder at each width, and the unsigned Horner operands passed through ``signed_multiplier``.
+     - none found
+     - None needed. Each was proved equal to release 2.1's form with ABC, and a wrong variant failed each proof. Verilator reports no width warning.
+     - ``make check-adders``; sign-off ``equiv`` and ``rtl``
+   * - T13
+     - The interface and bench documents still gave 8.51 ns, and the specification a workload of 693.7 us.
+     - low
+     - Corrected.
+     - none
+

@@ -17,7 +17,7 @@ Ports
    ================  =========  =====  ============================================================
    Port              Direction  Width  Function
    ================  =========  =====  ============================================================
-   ``clk_core``      in         1      core clock, 8.51 ns
+   ``clk_core``      in         1      core clock, 7.407 ns
    ``clk_axi``       in         1      AXI4-Lite clock, ``clk_core`` divided by 2, in phase with it
    ``clk_sample``    in         1      sample clock, 16.27 ns, asynchronous to both others
    ``rst_core_n``    in         1      reset of the core domain, low active, asynchronous

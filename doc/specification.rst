@@ -353,7 +353,7 @@ Power
 -----
 
 The power target is 45.0 mW at the workload (the bench's ``workload`` test:
-three captures and measurements of 16,428 cycles in 693.7 us, ``func`` mode,
+three captures and measurements of 16,428 cycles each, ``func`` mode,
 typical corner, over the whole run). Release 1.1 drew 57.70 mW there. The
 measurement ``runs/power_1_1.rst`` splits that figure by unit and by kind. The
 3,197 registers without a clock gate drew 20.6 mW and the clock buffers that

@@ -16,7 +16,7 @@ every check of the run has passed. Otherwise it is ``BENCH FAIL``.
    Plusarg          Default    Use
    ===============  =========  ==================================================================
    ``+test=NAME``   workload   the run, from the table of runs below
-   ``+period_ns=``  8.51       ``clk_core`` period in ns; ``clk_axi`` follows it
+   ``+period_ns=``  8.51       ``clk_core`` period in ns; ``clk_axi`` follows it; every run passes 7.407
    ``+seed=``       1          seed of the bench's own random choices
    ===============  =========  ==================================================================
 
@@ -34,8 +34,9 @@ Clocks and drive
    ==============  ===========================  ==================================================
 
 The 0.19 ns lag of ``clk_axi`` lies inside the arrival window that the
-specification gives for the divided clock. The two periods of 8.51 ns and
-16.27 ns share no short common multiple, so the phase between the sample clock
+specification gives for the divided clock. The bench's default of 8.51 ns is
+release 2.1's period, and the sign-off and the project's scripts pass release
+3.0's 7.407 ns. The two periods of 7.407 ns and 16.27 ns share no short common multiple, so the phase between the sample clock
 and the core drifts through every value during a capture.
 
 Every input is driven 1 ns after the rising edge of its clock, and every

@@ -32,8 +32,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-source flow/repair.tcl
-repair_setup [ord::get_db_block] {estimate_parasitics -global_routing}
+# no rebuffering here: taking out the chains that it strings crashed the global router (run try_3,
+# Signal 11 in GlobalRouter::removeNet under remove_buffers), so this stage only sizes, swaps and clones
+repair_timing -setup -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement

@@ -38,7 +38,7 @@ build() {
     -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
     -Mdir "$work/obj_$name" -o bench \
     "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$root/scripts/sg13g2_slgcp_1.sv" \
-    $(files "$tree") "$root/tests/trace/port_trace.sv" "$root/tests/trace/sram_enable_check.sv" "$root/tests/trace/port_trace_bind.sv" "$bench" \
+    $(files "$tree") "$root/tests/trace/port_trace.sv" "$root/tests/trace/sram_enable_check.sv" "$root/tests/trace/read_restart_check.sv" "$root/tests/trace/port_trace_bind.sv" "$bench" \
     > "$work/$name.log" 2>&1 || { tail -20 "$work/$name.log"; echo "FAIL: $name did not build"; exit 1; }
 }
 
