@@ -536,8 +536,10 @@ The runs read inside the design only signals that release 1.1 has under the
 same name.
 
 ``make check-port-trace`` (``scripts/port_trace.sh``) builds the locked bench
-and the gating bench on this RTL and on release 2.0's (commit ``d051faf``),
-runs every run on both, and compares the output ports in every cycle. The
+and the gating bench on this RTL and on release 2.1's (commit ``e133666``),
+runs every run on both at 7.407 ns, and compares the output ports in every
+cycle. Release 3.0 accepts no difference from release 2.1, and the target
+fails when the comparison reports one. The
 module ``tests/trace/port_trace.sv``, bound into ``qam_analyzer`` in both
 builds, writes each change of the ports on the clock edge that sees it and a
 last line when the simulation ends. ``tests/trace/compare_traces.py`` compares
@@ -545,6 +547,16 @@ the two traces. The builds run with assertions on, each simulation stops at
 its first failed assertion, and a run that hangs ends after 15 minutes. An
 optional third argument of the script names a tree with ``design.json`` and
 ``rtl`` that replaces this RTL, which is how an edited copy is compared.
+
+Both builds also bind ``tests/trace/read_restart_check.sv`` into
+``capture_read``. It asserts that no pass starts while one reads, the rule that
+the two-cycle bank read rests on (:doc:`specification`, Memories). A copy of
+release 3.0's RTL whose capture read never ends its pass stopped the
+``workload`` run at the first seam with ``read_restart_check.sv:13: Assertion
+failed``.
+
+The table below is kept from release 2.1's comparison with release 2.0, whose
+differences the script still knows. Against release 2.1 none of them occurs.
 
 Release 2.1 changes ID and fails the limit test of a measurement that stores
 no symbol while EVM_LIMIT is not 0. Such a measurement is called an empty

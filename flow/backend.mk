@@ -230,3 +230,32 @@ check-reset-x:
 # the prefix adder against a plain sum, by proof at each width that the RTL uses
 check-adders:
 	scripts/adder_proof.sh rtl/prefix_adder.sv $(FLOW_DIR)/adder_proof
+
+# metal-only ECO trial on the signed-off database
+# eco/trial/patch.tcl rewires three spare cells, which changes no function. The stage routes only the nets
+# that the patch touches, holds every clock net's wires through the detailed route, and fails when any clock
+# net's wires change. The masks that changed are then held to the layers of the patch's own nets, and the
+# sign-off's frozen check compares the result with the signed-off database.
+TRIAL = $(FLOW_DIR)/trial/13_trial
+TRIAL_REPORTS = $(FLOW_DIR)/trial
+TRIAL_SIGNOFF = build/signoff/trial_eco
+
+.PHONY: trial-eco
+
+$(TRIAL).odb $(TRIAL).def &: $(FINAL).odb eco/trial/eco.tcl eco/trial/patch.tcl flow/wires.tcl flow/rule_wires.tcl
+	@mkdir -p $(TRIAL_REPORTS) $(LOGS)
+	INPUT=$< OUTPUT=$(TRIAL).odb PATCH=eco/trial/patch.tcl REPORTS=$(TRIAL_REPORTS) $(OPENROAD_RUN) eco/trial/eco.tcl \
+	  > $(LOGS)/13_trial.log 2>&1 || { tail -20 $(LOGS)/13_trial.log; exit 1; }
+
+$(TRIAL).gds: $(TRIAL).def flow/stream_gds.py
+	lefs=$$(echo 'source $(TECH_DIR)/kit.tcl; puts [concat $$tech_lef $$cell_lef $$macro_lef]' | tclsh) && \
+	layouts=$$(echo 'source $(TECH_DIR)/kit.tcl; puts [concat $$cell_gds $$macro_gds]' | tclsh) && \
+	klayout -zz -r flow/stream_gds.py -rd design=$(TOP) -rd def_file=$< -rd lef_files="$$lefs" \
+	  -rd gds_files="$$layouts" -rd layer_map=$(KIT_LAYER_MAP) -rd output=$@ > $(LOGS)/trial_gds.log 2>&1 || \
+	  { tail -5 $(LOGS)/trial_gds.log; exit 1; }
+
+trial-eco: $(TRIAL).gds $(FINAL).gds scripts/compare_masks.py scripts/trial_layers.py signoff/trial_eco.toml
+	@grep -E '^(PASS|FAIL)|FLW-0(127|130|134|136)' $(LOGS)/13_trial.log
+	python3 scripts/compare_masks.py --before $(FINAL).gds --after $(TRIAL).gds --report $(TRIAL_REPORTS)/masks.txt
+	python3 scripts/trial_layers.py --masks $(TRIAL_REPORTS)/masks.txt --nets $(TRIAL_REPORTS)/trial_nets.txt
+	signoff run signoff/trial_eco.toml --only frozen -v -D flow=$(FLOW_DIR) --out $(TRIAL_SIGNOFF)
