@@ -822,64 +822,63 @@ runs at 7.407 ns with 0.223 ns of setup uncertainty and ``clk_axi``, divided
 from it by two, at 14.814 ns with 0.445 ns. ``clk_sample`` and the shift clock
 are unchanged. A measurement of 16,428 cycles takes 121.7 us.
 
-Release 2.1's RTL at the new clocks
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 2.1 at the new clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1's RTL, synthesized and placed by release 2.1's flow at 7.407 ns
-(run ``measure_3_0``, :doc:`../runs/measure_3_0`), gives the failing
-endpoints below at the slow corner in ``func``. Setup repair runs only
-after the tree, so the placement figures have no repair and the tree's
-figures have one round of it. ``scripts/timing_classes.tcl`` sorts each failing
+Release 2.1's routed database, rebuilt by ``make release-2.1`` and timed by
+``make measure-2.1`` with its own constraints at the new periods and its own
+extracted parasitics, fails setup at 769 endpoints in ``func`` at the slow
+corner and nowhere else: hold passes at both corners, and ``shift`` passes
+setup and hold at both. ``scripts/timing_classes.tcl`` sorts each failing
 endpoint into the first class whose rule its path meets.
 
-.. list-table:: Worst setup slack by class, release 2.1's RTL at 7.407 ns
+.. list-table:: Release 2.1's routed database at 7.407 ns, slow corner, ``func``
    :header-rows: 1
 
    * - Class
      - Unit
-     - After placement
-     - After the tree and repair
+     - Worst setup slack
+     - Failing endpoints
    * - SRAM read
      - ``capture_read``
-     - -0.317 ns, 192 endpoints
-     - not timed, see below
-   * - SRAM read
-     - ``symbol_store``
-     - -0.041 ns, 26 endpoints
-     - met
-   * - arithmetic
-     - ``lms_equalizer`` (final FIR sum)
-     - -1.019 ns, 54 endpoints
-     - -1.071 ns, 33 endpoints
-   * - carrier loop
-     - ``carrier_loop`` (rotator products)
-     - -0.806 ns, 18 endpoints
-     - -0.400 ns, 24 endpoints
-   * - arithmetic
-     - ``farrow_interpolator``
-     - -0.166 ns, 7 endpoints
-     - -0.351 ns, 11 endpoints
+     - -0.951 ns
+     - 192
    * - arithmetic
      - ``lsq_fitter``
-     - -0.224 ns, 24 endpoints
-     - -0.216 ns, 7 endpoints
+     - -0.762 ns
+     - 193
+   * - arithmetic
+     - ``lms_equalizer``
+     - -0.737 ns
+     - 108
    * - timing loop
      - ``timing_recovery``
-     - -0.238 ns, 12 endpoints
-     - -0.177 ns, 12 endpoints
+     - -0.622 ns
+     - 51
+   * - arithmetic
+     - ``farrow_interpolator``
+     - -0.605 ns
+     - 61
+   * - carrier loop
+     - ``carrier_loop``
+     - -0.551 ns
+     - 93
    * - arithmetic
      - ``matched_filter``
-     - -0.212 ns, 8 endpoints
-     - -0.047 ns, 2 endpoints
+     - -0.513 ns
+     - 43
+   * - SRAM read
+     - ``symbol_store``
+     - -0.188 ns
+     - 28
    * - LMS update, clock gate enables, AXI, ports
      - all
      - met
-     - met
+     - 0
 
-The tree's column comes from the tree stage's database after its repair,
-with the chains of buffers that the repair's rebuffering left taken out and
-the repair run again without rebuffering. The tree stage read the two-cycle
-capture read below, so its ``capture_read`` figure is not release 2.1's.
+Release 2.1's RTL placed by its own flow at 7.407 ns (run ``measure_3_0``,
+:doc:`../runs/measure_3_0`) failed in the same classes before any repair, with
+the equalizer's final sum at -1.019 ns and the capture read at -0.317 ns.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -893,37 +892,38 @@ Each class recovers what it misses by a change that keeps its latency.
      - To recover
      - How
    * - SRAM read, capture banks
-     - 0.32 ns and the wire from pin to register
+     - 0.95 ns
      - a two-cycle read (Memories), which gives the path 14.6 ns
    * - SRAM read, symbol buffer
-     - 0.04 ns
-     - the data register stays beside the macro's pins and repair sizes its
-       input. The single-port buffer is read on consecutive cycles by the
-       stream, so it keeps a one-cycle read
+     - 0.19 ns
+     - the macro is clocked 0.3 ns ahead of the registers' mean arrival,
+       where the other macros lead by 0.1 ns, and its data register stays
+       beside its pins. The stream reads the single-port buffer on
+       consecutive cycles, so it keeps a one-cycle read
    * - arithmetic, equalizer
-     - 1.1 ns
+     - 0.74 ns, 1.1 ns before repair
      - the final carry-propagate sum of each rail in a prefix adder of its own
        (``prefix_adder``), and the eight FIR products in multipliers of their
        own (``signed_multiplier``)
    * - carrier loop
-     - 0.4 ns
+     - 0.55 ns
      - the three rotator products in multipliers of their own. The loop
        stays at eight cycles
    * - timing loop
-     - 0.2 ns
+     - 0.62 ns
      - its multiplier in a module of its own and the stage-5 sum in a prefix
        adder. The loop's latency does not change
    * - arithmetic, interpolator
-     - 0.35 ns
+     - 0.61 ns
      - the c2 coefficient as one sum of five terms and the Horner products in
        multipliers of their own
    * - arithmetic, fitter
-     - 0.22 ns
+     - 0.76 ns
      - lane 0's add and subtract in one prefix adder, the product inverted
-       with a carry in for a subtraction
+       with a carry in for a subtraction, and lane 1's sum in another
    * - arithmetic, matched filter
-     - 0.05 ns
-     - repair
+     - 0.51 ns
+     - the pair sums and the second level of the adder tree in prefix adders
    * - LMS update, clock gate enables, AXI, ports
      - none
      - timed on the built tree in every stage
@@ -936,10 +936,16 @@ for its own delay. Alone, the equalizer's final sum took 4.1 ns in place of 5.8
 ns without wires, and a rotator product 4.1 ns in place of 6.0 ns. These
 modules add 5.9% to the synthesized cells (68,536 against 64,693).
 
+Setup repair strings buffers in series on nets that turn critical later, up to
+50 of them and 6.5 ns on one path (:doc:`../runs/measure_3_0`). The tree stage
+takes out every rebuffer that drives or is driven by another and repairs again
+without rebuffering, and the stages after it repair without rebuffering
+(``flow/repair.tcl``).
+
 The symbol stream's outputs have 7.184 - 3.8 = 3.38 ns from the mean clock
 arrival for the register's clock-to-output, its output buffer and the wire to
 the east edge, where release 2.1 had 4.45 ns. The stream registers are
 placed near the east pins and their leaves of the tree are within 0.3 ns of
-the mean arrival (the sign-off's port-skew rule), which leaves about 2 ns of
-margin. The tree's insertion limit of 2.7 ns and skew limit of 0.6 ns are
+the mean arrival (the sign-off's port-skew rule). The review found 2.39 ns
+of slack there after placement (:doc:`design_review`, row T9). The tree's insertion limit of 2.7 ns and skew limit of 0.6 ns are
 unchanged.
