@@ -740,6 +740,10 @@ clock trunk nets.
 Release 2.1
 -----------
 
+This section describes release 2.1 as it was built. Its ECO stage and gate list
+named below stay at commit ``e133666``, from which ``make release-2.1``
+rebuilds release 2.1.
+
 Release 2.1 changes two things of function in release 2.0's RTL and behaves as
 release 2.0 in every other cycle, with the same register map, DONE timing,
 stream and interrupts.

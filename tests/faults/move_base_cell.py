@@ -1,7 +1,7 @@
 """deliberate test bug: the ECO's GDS has one logic cell moved by a site, as a legalizer would move a neighbour
 
 Run from the project root: python3 tests/faults/move_base_cell.py [GDS [OUTPUT]]
-The GDS (build/flow/13_eco.gds unless given) is rewritten in place unless an output is given.
+The GDS (build/flow/trial/13_trial.gds unless given) is rewritten in place unless an output is given.
 """
 import os
 import re
@@ -11,7 +11,7 @@ import klayout.db as db
 
 SITE_WIDTH_UM = 0.48
 
-gds = sys.argv[1] if len(sys.argv) > 1 else "build/flow/13_eco.gds"
+gds = sys.argv[1] if len(sys.argv) > 1 else "build/flow/trial/13_trial.gds"
 output = sys.argv[2] if len(sys.argv) > 2 else gds
 layout = db.Layout()
 layout.read(gds)
