@@ -10,13 +10,90 @@ supply, clock, constrain and test the block. Ports, registers and the
 behaviour at the ports are specified in :doc:`interface`, and the design in
 :doc:`specification`.
 
-This document covers release 2.1, a metal-only revision of release 2.0 that
-the chip takes with every base-layer mask of release 2.0. The figures of
-release 2.1 come from run ``release_2_1``, which builds the block with ``make
-release`` in a clean checkout, those of release 2.0 from run ``release_2_0``
+This document covers release 3.0, a 135 MHz speed grade of release 2.1 that
+the chip takes in place of release 2.1. The figures of release 3.0 come from
+run ``release_3_0``, which builds the block with ``make release`` in a clean
+checkout, those of release 2.1 from run ``release_2_1``
+(:doc:`../runs/release_2_1`), those of release 2.0 from run ``release_2_0``
 (:doc:`../runs/release_2_0`), and those of release 1.1 from run
 ``release_1_1`` (:doc:`../runs/release_1_1`). Each table names the run or the
 command that made its figures.
+
+Release 3.0
+-----------
+
+Release 3.0 runs ``clk_core`` at 135 MHz (7.407 ns) and ``clk_axi``, still
+``clk_core`` divided by two, at 67.5 MHz (14.814 ns). ``clk_sample`` stays at
+61.44 MHz and scan shift at 25 MHz. The block is built anew from its RTL, so
+its cells, netlist, parasitics, clock tree and base layers are new, and what
+the chip sees of release 2.1 stays as it was. The chip takes it with the same
+floorplan, straps and software.
+
+.. list-table:: What the chip sees of release 3.0
+   :header-rows: 1
+
+   * - Item
+     - Against release 2.1
+   * - outline, pins, pin places and pin order
+     - unchanged, held by ``make check-abstract``
+   * - supply straps on TopMetal1
+     - unchanged, held by ``make check-abstract``
+   * - register map and ID (0x514D_0002)
+     - unchanged, so software cannot tell release 3.0 from release 2.1 and needs no change
+   * - behaviour at every port
+     - unchanged in every cycle, held by ``make check-port-trace``
+   * - core and AXI clocks
+     - 135 MHz and 67.5 MHz, in place of 117.5 MHz and 58.75 MHz
+   * - a measurement of four passes
+     - 16,428 cycles as before, 121.7 us in place of 139.8 us
+   * - port budgets
+     - the requirements' figures in ns, unchanged, against the shorter periods
+   * - base layers, cells and clock tree
+     - new
+   * - views and timing models
+     - new, at the new clocks (Hand-off views, Timing models)
+   * - power at the workload
+     - POWER_3_0 mW at 135 MHz (Power)
+   * - spare cells
+     - SPARES_3_0, placed anew (Spare cells)
+
+The inner changes are the specification's (:doc:`specification`, Release 3.0).
+The capture banks' read takes two core cycles into the bank registers, which
+the constraints give as a multicycle path inside the block. Nothing of it
+crosses the block's edge, and the chip needs no exception for it. An at-speed
+scan test of the banks, which the chip does not run today, would need the same
+two-cycle path.
+
+.. list-table:: Release 3.0 against release 2.1 (``release_3_0`` and ``release_2_1``, ``signoff run`` and ``make backend-checks``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1, 8.51 ns
+     - Release 3.0, 7.407 ns
+   * - worst setup slack, slow corner, ``func``
+     - +0.147 ns
+     - SETUP_3_0
+   * - worst hold slack, fast corner
+     - +0.056 ns
+     - HOLD_3_0
+   * - ``clk_core`` insertion delay, slow corner
+     - 2.621 ns
+     - INSERTION_3_0
+   * - skew ``clk_core``, ``clk_axi``, ``clk_sample``, slow corner
+     - 0.454, 0.244, 0.422 ns
+     - SKEW_3_0
+   * - power at the workload, typical corner
+     - 34.88 mW
+     - POWER_3_0 mW
+   * - static IR drop
+     - 0.192%
+     - IR_3_0
+   * - cells in synthesis (``synth_cells``)
+     - 64,684
+     - CELLS_3_0
+   * - spare cells
+     - 600
+     - SPARES_3_0
 
 Release 2.1
 -----------
@@ -332,9 +409,10 @@ the pins' antenna areas.
      - none
      - 600
 
-The sections after Release 1.1 describe release 2.1, which shares release
-2.0's floorplan, clock tree, supply grid and views but for the changes above,
-and a table that gives figures of an earlier release says so.
+The sections after Release 1.1 describe the block as release 3.0 hands it
+over. Its floorplan, pins, supply grid, resets, scan and keep-out are release
+2.0's, and a table that gives figures of an earlier release names its run.
+Release 3.0's own figures are in the table Release 3.0 against release 2.1.
 
 Release 1.1
 -----------
@@ -649,7 +727,7 @@ minimum lengths, are given in :doc:`interface` under Resets.
 
 The chip may drive the three ports from one reset or from separate ones, in any
 order. Inside the block each port reaches every reset pin of its domain within
-one core period (8.51 ns, ignoring clock latency), and the block's sign-off
+one core period (7.407 ns, ignoring clock latency), and the block's sign-off
 checks that bound. In ``scan_mode`` the synchronizers are bypassed and the
 ports drive the flops' resets directly, so the ports must stay high while the
 chains shift.
@@ -987,7 +1065,7 @@ the block's figure between the points and by a margin of 2 ps.
    * - earliest clock-to-output delay, with the 5% early derate, and fastest output transition
      - early
      - the same loads
-   * - setup of the reset ports, the 8.51 ns bound from each port to every reset pin of its domain, against the port's own clock
+   * - setup of the reset ports, the 7.407 ns bound from each port to every reset pin of its domain, against the port's own clock
      - both
      - transition at the pin
    * - minimum and maximum clock tree path, from ``write_timing_model``
