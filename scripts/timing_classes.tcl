@@ -1,6 +1,7 @@
 # failing setup and hold endpoints by unit and class, one corner and mode a session
 # INPUT is a database, SPEF its parasitics (or none for placement estimates), CORNER slow or fast, MODE func
 # or shift, TREE 1 once the clock tree is built, OUTPUT the table. A path belongs to the first class whose rule it meets.
+# SLACK_MAX, 0 unless given, lists endpoints below that slack, so that a met design still shows each class's worst.
 set corners [list $::env(CORNER)]
 source flow/load.tcl
 read_db $::env(INPUT)
@@ -61,12 +62,13 @@ proc class_of {start end start_unit end_unit} {
   return arithmetic
 }
 
+set slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0.0}]
 set stream [open $::env(OUTPUT) w]
 foreach check {setup hold} delay {max min} {
   array unset worst
   array unset count
   array unset example
-  set paths [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+  set paths [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max -sort_by_slack]
   foreach path $paths {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
@@ -82,7 +84,7 @@ foreach check {setup hold} delay {max min} {
     }
     incr count($key)
   }
-  puts $stream "$check, corner $corner, mode $::env(MODE), [llength $paths] failing endpoints"
+  puts $stream "$check, corner $corner, mode $::env(MODE), [llength $paths] endpoints below $slack_max ns"
   puts $stream [format "%-18s %-26s %9s %6s  %s" class unit worst count "worst path"]
   foreach key [lsort -command {apply {{a b} {expr {$::worst($a) < $::worst($b) ? -1 : 1}}}} [array names worst]] {
     lassign $key class unit
