@@ -832,11 +832,12 @@ Release 2.1 at the new clocks
 Release 2.1's routed database, rebuilt by ``make release-2.1`` and timed by
 ``make measure-2.1`` with its own constraints at the new periods and its own
 extracted parasitics, fails setup at 769 endpoints in ``func`` at the slow
-corner and nowhere else: hold passes at both corners, and ``shift`` passes
+corner with the kit's standard-cell Liberty (revision 0.1.4), and at 378 with
+the sign-off's (revision 0.1.3), and nowhere else: hold passes at both corners, and ``shift`` passes
 setup and hold at both. ``scripts/timing_classes.tcl`` sorts each failing
 endpoint into the first class whose rule its path meets.
 
-.. list-table:: Release 2.1's routed database at 7.407 ns, slow corner, ``func``
+.. list-table:: Release 2.1's routed database at 7.407 ns, slow corner, ``func``, Liberty revision 0.1.4
    :header-rows: 1
 
    * - Class

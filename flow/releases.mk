@@ -39,7 +39,8 @@ $(eval $(call release_rebuild,1.1,$(RELEASE_1_1_COMMIT),release-evm-limit))
 $(eval $(call release_rebuild,2.0,$(RELEASE_2_0_COMMIT),release))
 $(eval $(call release_rebuild,2.1,$(RELEASE_2_1_COMMIT),release))
 
-# release 2.1's routed database timed at release 3.0's clocks, every corner and mode
+# release 2.1's routed database timed at release 3.0's clocks, every corner and mode, with the sign-off's and
+# the kit's standard-cell Liberty
 # Release 2.1's own constraints with the new periods, where its SDC names 8.51 and 17.02 ns. The database and
 # parasitics are those of make release-2.1.
 MEASURE_DIR ?= build/measure_2_1
@@ -55,9 +56,11 @@ measure-2.1:
 	  sed -e 's/core_period 8\.51$$/core_period 7.407/' -e 's/axi_period 17\.02$$/axi_period 14.814/' \
 	    -e 's/-ignore_clock_latency 8\.51 /-ignore_clock_latency 7.407 /' > $(MEASURE_DIR)/constraints.sdc
 	@test $$(grep -c '8\.51\|17\.02' $(MEASURE_DIR)/constraints.sdc) -eq 0 || { echo "measure-2.1: a period was left"; exit 1; }
-	for mode in $(CHECK_MODES); do for corner in $(MEASURE_CORNERS); do \
+	for library in signoff kit; do for mode in $(CHECK_MODES); do for corner in $(MEASURE_CORNERS); do \
+	  name=$(MEASURE_DIR)/classes_$${library}_$${mode}_$$corner; \
+	  directory=$$([ $$library = signoff ] && echo $(SIGNOFF_CELL_LIB_DIR) || echo $(KIT_CELL_LIB_DIR)); \
 	  INPUT=$(MEASURE_TREE)/build/flow/13_eco.odb SPEF=$(MEASURE_TREE)/build/flow/views/$(TOP)_$$corner.spef TREE=1 \
-	    CORNER=$$corner MODE=$$mode SDC=$(MEASURE_DIR)/constraints.sdc OUTPUT=$(MEASURE_DIR)/classes_$${mode}_$$corner.txt \
-	    $(OPENROAD_RUN) scripts/timing_classes.tcl > $(MEASURE_DIR)/classes_$${mode}_$$corner.log 2>&1 || exit 1; \
-	  head -40 $(MEASURE_DIR)/classes_$${mode}_$$corner.txt; \
-	done; done
+	    CORNER=$$corner MODE=$$mode SDC=$(MEASURE_DIR)/constraints.sdc OUTPUT=$$name.txt CELL_LIB_DIR=$$directory \
+	    $(OPENROAD_RUN) scripts/timing_classes.tcl > $$name.log 2>&1 || exit 1; \
+	  echo "$$library library:"; head -40 $$name.txt; \
+	done; done; done

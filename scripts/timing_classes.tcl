@@ -2,10 +2,19 @@
 # INPUT is a database, SPEF its parasitics (or none for placement estimates), CORNER slow or fast, MODE func
 # or shift, TREE 1 once the clock tree is built, OUTPUT the table. A path belongs to the first class whose rule it meets.
 # SLACK_MAX, 0 unless given, lists endpoints below that slack, so that a met design still shows each class's worst.
-set corners [list $::env(CORNER)]
-source flow/load.tcl
-read_db $::env(INPUT)
+# CELL_LIB_DIR, where given, takes the standard-cell Liberty of another revision, as make review-timing does
 set corner $::env(CORNER)
+source $::env(TECH_DIR)/kit.tcl
+set cell_liberty $cell_lib($corner)
+if {[info exists ::env(CELL_LIB_DIR)] && $::env(CELL_LIB_DIR) ne ""} {
+  set cell_liberty [file join $::env(CELL_LIB_DIR) [file tail $cell_lib($corner)]]
+}
+read_liberty $cell_liberty
+foreach lib $macro_lib($corner) {
+  read_liberty $lib
+}
+set_thread_count $::env(NUM_THREADS)
+read_db $::env(INPUT)
 set ::SIGNOFF_MODE $::env(MODE)
 set ::clock_tree_built [expr {[info exists ::env(TREE)] && $::env(TREE)}]
 source $::env(TECH_DIR)/rc.tcl
