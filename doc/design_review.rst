@@ -443,4 +443,14 @@ checks as in :doc:`spec_model`. Path figures come from
      - low
      - Corrected.
      - none
+   * - V1
+     - ``make release-2.0`` had been corrected to clone its commit but not run to the end since, and release 2.1 had no rebuild target.
+     - medium
+     - ``make release-2.1`` clones commit ``e133666`` and runs its own ``make release``, which rebuilds release 2.0's base inside. ``make release-2.0`` ran again beside release 3.0's work (README, Known misses).
+     - ``make release-2.1``: ``SIGNOFF PASS qam_analyzer: 31 passed``, lock not applicable in the clone, record 16 of 16 equal to ``release_2_1``'s, own checks exit 0
+   * - V2
+     - Every ECO stage routed the clock trunk rule's nets again, since the detailed router cut their kept wires (row M1), so a metal-only ECO changed every routing mask and moved the clock's wires.
+     - high
+     - The router reads a kept trunk wire at the layer's default width and marks a one-track jog as a spacing violation of the net with itself, then loses kept segments around the mark. The metal-only ECO stage encodes the rule nets' wires as FIXED through its route and back after it, and fails when a clock net's wires change (:doc:`../runs/clock_wires`). The full flow's ECO stages still route the rule nets again.
+     - ``make trial-eco`` on ``release_3_0``: 4 nets routed, 0 of 115 rule nets changed, masks Metal2 to Metal5 and Via1 to Via4 only, ``frozen`` 9 of 9
 
