@@ -148,7 +148,7 @@ PORT_TRACE_REFERENCE ?= e133666
 
 check-port-trace:
 	@mkdir -p build/port_trace
-	bash scripts/port_trace.sh build/port_trace $(PORT_TRACE_REFERENCE) | tee build/port_trace/summary.txt
+	set -o pipefail; bash scripts/port_trace.sh build/port_trace $(PORT_TRACE_REFERENCE) | tee build/port_trace/summary.txt
 	@grep -qE 'accepted differences: [^1-9]*$$' build/port_trace/summary.txt || \
 	  { echo "port trace: release 3.0 accepts no difference from release 2.1"; exit 1; }
 
