@@ -53,9 +53,9 @@ floorplan, straps and software.
    * - views and timing models
      - new, at the new clocks (Hand-off views, Timing models)
    * - power at the workload
-     - POWER_3_0 mW at 135 MHz (Power)
+     - 39.96 mW at 135 MHz (Power)
    * - spare cells
-     - SPARES_3_0, placed anew (Spare cells)
+     - 651, placed anew (Spare cells)
 
 The inner changes are the specification's (:doc:`specification`, Release 3.0).
 The capture banks' read takes two core cycles into the bank registers, which
@@ -72,28 +72,28 @@ two-cycle path.
      - Release 3.0, 7.407 ns
    * - worst setup slack, slow corner, ``func``
      - +0.147 ns
-     - SETUP_3_0
+     - +0.012 ns
    * - worst hold slack, fast corner
      - +0.056 ns
-     - HOLD_3_0
+     - +0.068 ns
    * - ``clk_core`` insertion delay, slow corner
      - 2.621 ns
-     - INSERTION_3_0
+     - 2.593 ns
    * - skew ``clk_core``, ``clk_axi``, ``clk_sample``, slow corner
      - 0.454, 0.244, 0.422 ns
-     - SKEW_3_0
+     - 0.475, 0.279, 0.359 ns
    * - power at the workload, typical corner
      - 34.88 mW
-     - POWER_3_0 mW
+     - 39.96 mW
    * - static IR drop
      - 0.192%
-     - IR_3_0
+     - 0.147% (1.77 mV)
    * - cells in synthesis (``synth_cells``)
      - 64,684
-     - CELLS_3_0
+     - 69,136
    * - spare cells
      - 600
-     - SPARES_3_0
+     - 651
 
 Release 2.1
 -----------
@@ -899,6 +899,8 @@ spread as those cells are. Each group takes the kinds in a fixed order, so
 that a small group is still a mix. Detailed placement then legalizes them with
 the other cells.
 
+On release 3.0's netlist, with 65,000 synthesized cells, the stage placed 651
+spares, 130 of them on the grid and the rest in unit groups (run ``release_3_0``).
 On release 2.0's netlist, with 60,016 synthesized cells, the stage placed the
 600 spares below (run ``release_2_0``, ``build/flow/reports/spare_cells.txt``).
 On release 1.0's netlist legalization moved them by 2.5 um on average and by

@@ -939,7 +939,8 @@ longest one and recovered area on the rest, and those paths then exceeded the
 period once placed. A multiplier or a sum in a module of its own is mapped
 for its own delay. Alone, the equalizer's final sum took 4.1 ns in place of 5.8
 ns without wires, and a rotator product 4.1 ns in place of 6.0 ns. These
-modules add 5.9% to the synthesized cells (68,536 against 64,693).
+modules and the other changes add 6.9% to the synthesized cells (69,136 in run
+``release_3_0`` against release 2.1's 64,684).
 
 Setup repair strings buffers in series on nets that turn critical later, up to
 50 of them and 6.5 ns on one path (:doc:`../runs/measure_3_0`). The tree stage

@@ -93,3 +93,54 @@ It is the loop filter's 32-bit integrator sum, ``frequency + integral_step``,
 mapped as a carry chain inside ``carrier_loop``, one of the sums that release
 3.0 did not move into a prefix adder. Its capture clock also arrives 0.43 ns
 before its launch clock.
+
+.. image:: release_3_0.png
+   :width: 480
+
+Sign-off
+--------
+
+The build ended at 11:16 with its views, the review timing and the picture.
+A sign-off run with ``--record`` on it, from 11:05 to 11:47, wrote release
+3.0's figures into ``runs/signoff.csv`` and passed every check but one::
+
+   PASS  slack        39 of 39 items passed, 426 s
+   PASS  power        5 of 5 items passed, 746 s
+   PASS  lvs          11 of 11 items passed, 1553 s
+   PASS  drc          3 of 3 items passed, 1656 s
+   PASS  rtl          7 of 7 items passed, 2123 s
+   FAIL  faults       4 of 7 items passed, 363 s
+           error adder_drops_carry: tests/faults/adder_drops_carry.patch must say in its first lines that it is a deliberate test bug
+           fail gate_misses_launch: the command exited with 0 and printed 'traces differ'
+           fail fitter_stops_after_abort: the command exited with 0 and printed 'traces differ'
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL qam_analyzer (not signed off): 29 passed; failed: faults; not applicable: frozen, rebuilt, levels, record
+
+Two faults passed their port comparison because ``make check-port-trace``
+piped the script's report through ``tee``, which dropped the script's exit
+status. The comparison found the differences, but the target's only other
+test, that no accepted difference was counted, passed. The target now runs
+with ``pipefail``, and the adder fault's patch names itself a deliberate test
+bug (commit ``0fc1a50``, with the recorded figures). Neither file is an input
+of any stage.
+
+RELEASE_SECTION
+
+Release 2.1 rebuilt
+-------------------
+
+``make release-2.1`` ran once to the end, in a clone of commit ``e133666``
+under ``build/releases/2.1``, from 06:35 to 09:36 at eight threads on seven
+cores beside the work above. It rebuilt release 2.0's base inside, the
+metal-only ECO on it and the views, and its own release target ended::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS qam_analyzer: 31 passed; not applicable: lock, rebuilt, levels
+   own checks exit 0, signoff exit 0
+
+Its check of release 2.0's base passed that release's record, 14 of 14. The
+lock check does not apply in the clone, which has no locked limits beside it.
+Every recorded figure equals run ``release_2_1``'s to the precision of
+``runs/signoff.csv``: setup +0.146599 ns, hold +0.056453 ns, 34.8792 mW,
+64,684 cells and 16,428 cycles. ``make measure-2.1`` then timed its routed
+database at release 3.0's clocks (:doc:`../doc/specification`, Release 3.0).

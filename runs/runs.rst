@@ -312,6 +312,77 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 1.00
      - :doc:`release_2_1`
 
+   * - release_2_1 rebuilt
+     - ``make release-2.1`` from a clone of ``e133666``, to its sign-off
+     - +0.147
+     - 0
+     - +0.056
+     - 0
+     - 0 router, 0 antenna, 0 DRC
+     - 64,684 [3]_
+     - 1.00
+     - :doc:`release_3_0`
+   * - measure_3_0
+     - release 2.1's RTL at 7.407 ns, through the tree
+     - -1.10 (tree), -1.07 without rebuffers
+     - -27.1, -17.7
+     - n/a
+     - n/a
+     - n/a
+     - 64,693
+     - n/a
+     - :doc:`measure_3_0`
+   * - try_1
+     - release 3.0's first RTL, through the tree
+     - -1.69, -0.73 without rebuffers
+     - -48.8, -13.3
+     - n/a
+     - n/a
+     - n/a
+     - 68,536
+     - n/a
+     - :doc:`measure_3_0`
+   * - try_2
+     - prefix adders in the fitter and carrier, through the tree
+     - -0.22
+     - -1.90
+     - +0.04
+     - n/a
+     - n/a
+     - 69,342
+     - n/a
+     - :doc:`measure_3_0`
+   * - try_3
+     - release 3.0 with the matched filter's adders; stopped in global route
+     - -0.371 (global route)
+     - -18.1
+     - n/a
+     - 0
+     - n/a
+     - 69,168
+     - 1.03
+     - :doc:`release_3_0`
+   * - clock_wires
+     - trial ECOs on release 2.0's and release 3.0's databases
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router, 0 antenna
+     - n/a
+     - n/a
+     - :doc:`clock_wires`
+   * - release_3_0
+     - release 3.0 under the release bars, from a clean clone
+     - +0.012
+     - 0
+     - +0.068
+     - 0
+     - 0 router, 0 antenna, 0 DRC
+     - 69,136
+     - 1.03
+     - :doc:`release_3_0`
+
 .. [1] before the scan swap
 .. [2] the patched RTL's synthesis, the ECO's equivalence reference; the layout keeps release 1.0's cells
 .. [3] release 2.1's synthesis, the ECO's equivalence reference; the layout keeps release 2.0's cells
