@@ -124,7 +124,51 @@ with ``pipefail``, and the adder fault's patch names itself a deliberate test
 bug (commit ``0fc1a50``, with the recorded figures). Neither file is an input
 of any stage.
 
-RELEASE_SECTION
+The release run then ran ``make release`` in the same clone, after it took
+commit ``0fc1a50``, from 11:51 to 12:28. No stage ran again, since no input
+of any stage had changed, so it equals a clean run of that commit. It ended::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  slack        39 of 39 items passed
+   PASS  faults       7 of 7 items passed, 307 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS qam_analyzer: 31 passed; not applicable: frozen, rebuilt, levels
+   own checks exit 0, signoff exit 0
+
+The own checks gave ``clk_core`` an insertion delay of 2.593 ns and a skew of
+0.475 ns (``clk_axi`` 0.279 ns, ``clk_sample`` 0.359 ns) at the slow corner,
+flushed every chain over 2,450 cycles, found the abstract equal to release
+2.1's, the timing models optimistic nowhere (the largest pessimism 0.009 ns),
+and the port comparison with release 2.1 equal in 20 of 20 runs.
+
+.. list-table:: Release 3.0 against release 2.1
+   :header-rows: 1
+
+   * - Figure
+     - ``release_2_1`` at 8.51 ns
+     - ``release_3_0`` at 7.407 ns
+   * - worst setup, slow corner
+     - +0.147 ns
+     - +0.012 ns
+   * - worst hold, fast corner
+     - +0.056 ns
+     - +0.068 ns
+   * - power at the workload
+     - 34.88 mW
+     - 39.96 mW
+   * - static IR drop
+     - 0.192%
+     - 0.147%
+   * - synthesized cells
+     - 64,684
+     - 69,136
+   * - wire length
+     - 3.85 m
+     - 4.05 m
+
+Not checked: the kit's Liberty revision 0.1.4 gives -0.238 ns of setup (README,
+Known misses), and DRC ran without the deck's extra rule sets and density
+rules.
 
 Release 2.1 rebuilt
 -------------------
@@ -144,3 +188,19 @@ Every recorded figure equals run ``release_2_1``'s to the precision of
 ``runs/signoff.csv``: setup +0.146599 ns, hold +0.056453 ns, 34.8792 mW,
 64,684 cells and 16,428 cycles. ``make measure-2.1`` then timed its routed
 database at release 3.0's clocks (:doc:`../doc/specification`, Release 3.0).
+
+Release 2.0 rebuilt
+-------------------
+
+``make release-2.0`` ran once to the end, in a clone of commit ``d051faf``,
+from 09:04 to 12:16 at eight threads on seven cores beside the work above, and
+at the lowest priority from 11:53, while release 3.0's release run used the
+machine. Its release target ended::
+
+   PASS  faults       5 of 5 items passed, 365 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS qam_analyzer: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   own checks exit 0, signoff exit 0
+
+The two faults that had failed in the extracted tree of the earlier rebuild,
+which read release 1.1's RTL from the history, pass in the clone.
