@@ -11,6 +11,23 @@ ir_drop_pct = 3
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
+# every corner times the standard cells with the installed kit's own Liberty (revision 0.1.4);
+# the SRAM macros take the kit's views by their names
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # functional clocks, setup uncertainty 3% of each period
 # release 3.0 speed grade: clk_core 135 MHz, clk_axi divided from it by two
 [[timing.clock]]
