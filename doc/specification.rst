@@ -955,3 +955,134 @@ placed near the east pins and their leaves of the tree are within 0.3 ns of
 the mean arrival (the sign-off's port-skew rule). The review found 2.39 ns
 of slack there after placement (:doc:`design_review`, row T9). The tree's insertion limit of 2.7 ns and skew limit of 0.6 ns are
 unchanged.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 closed on the installed kit's standard-cell
+Liberty, revision 0.1.4, at every corner. Release 3.0 was signed off on the
+sign-off command's copy, revision 0.1.3. Function, register map, ID, clocks,
+outline, pins, pin order and supply straps are release 3.0's, so that the chip
+takes 3.1 in place of 3.0 or 2.1. The SRAM macros keep the kit's views.
+
+Release 3.0 on revision 0.1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's timing group, run under the new limits on release 3.0's routed
+database and its own extraction, fails one item. Setup in ``func`` at the slow
+corner misses by 0.238 ns at 13 of 15,999 endpoints, 1.102 ns in all. Hold
+passes at every corner with +0.050 ns at the fast one (release 3.0 on revision
+0.1.3 had +0.068 ns), and ``shift`` passes. The project's review timing
+(``make review-timing``) gives the same worst slack, total and endpoints.
+
+.. list-table:: Release 3.0's routed database, slow corner, ``func``, worst setup slack by class
+   :header-rows: 1
+
+   * - Class
+     - Unit
+     - Revision 0.1.3
+     - Revision 0.1.4
+     - Failing on 0.1.4
+   * - carrier loop
+     - ``carrier_loop``
+     - +0.071 ns
+     - -0.238 ns
+     - 6
+   * - arithmetic
+     - ``lms_equalizer``
+     - +0.012 ns
+     - -0.165 ns
+     - 5
+   * - timing loop
+     - ``timing_recovery``
+     - +0.229 ns
+     - -0.071 ns
+     - 2
+   * - arithmetic
+     - ``lsq_fitter``
+     - +0.264 ns
+     - +0.001 ns
+     - 0
+   * - SRAM read
+     - ``symbol_store``
+     - +0.052 ns
+     - +0.026 ns
+     - 0
+   * - arithmetic
+     - ``farrow_interpolator``
+     - +0.391 ns
+     - +0.066 ns
+     - 0
+   * - arithmetic
+     - ``matched_filter``
+     - +0.423 ns
+     - +0.100 ns
+     - 0
+   * - capture read, clock gate enables, AXI, ports
+     - all
+     - met by over 0.5 ns
+     - met by over 0.5 ns
+     - 0
+
+The revisions' delay tables agree within 0.5%, so the loss comes from the pin
+capacitance. Revision 0.1.4 gives each input pin a range, and the late path is
+timed with the top of the range, up to about 10% above 0.1.3's single value.
+Every gate of a data path is then 3% to 6% slower. On the carrier's worst path
+the data took 6.498 ns against 6.222 ns, and the capture clock, timed early
+with the bottom of the range, arrived 0.032 ns sooner. The flop's setup time
+was 0.325 ns against 0.323 ns. The loss grows with a path's length, from
+0.03 ns on the symbol buffer's SRAM read to 0.31 ns on the longest sums.
+
+Flow and sign-off
+~~~~~~~~~~~~~~~~~
+
+The flow times with revision 0.1.4 throughout, yet release 3.0's last ECO
+stage ended at -0.009 ns on its own view. The flow's timing session
+(``flow/load.tcl`` with both corners) on the finished database and its
+extraction reads the sign-off's -0.238 ns on the same endpoint, so the
+library, the derates and the extraction agree. The gap lies in the ECO stages'
+repair. Each began on the extraction of the stage before at about -0.24 ns
+(-0.738, -0.243 and -0.237 ns) and ended near -0.01 ns with 27 to 36 pin swaps
+and a few resized cells, and the next extraction gave the loss back. A swap
+on an extracted net keeps the parasitics of the old pin order, so the session
+times the swapped net on a wire load model (OpenROAD's EST-0027 warning).
+
+The ECO stages therefore repair without pin swaps, and write their own view
+of the 200 worst endpoints of each check and corner
+(``build/flow/reports/*_eco_endpoints.tsv``). ``make correlate`` sets the last
+stage's view beside the sign-off's endpoint by endpoint for the 50 worst setup
+and hold endpoints at the slow and fast corners, and lists every gap over
+20 ps. A gap that stays is covered by the ECO's setup guard band of 0.02 ns.
+
+Timing budget on revision 0.1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each class must gain its loss on revision 0.1.4 and the ECO's guard band of
+0.02 ns, by a change that keeps its latency. The carrier loop stays at eight
+cycles and the port comparison with release 3.0 stays equal in every cycle.
+
+.. list-table:: Timing budget at the slow corner, revision 0.1.4
+   :header-rows: 1
+
+   * - Class
+     - To recover
+     - How
+   * - carrier loop
+     - 0.26 ns
+     - the phase accumulator's three-term sum into ``octant``, a 25-gate
+       carry chain, is compressed to two terms and summed in a prefix adder.
+       The frequency integrator and the rewound frequency word go into prefix
+       adders too
+   * - arithmetic, equalizer
+     - 0.19 ns
+     - repair by sizing in the ECO stages on their true view, and the branches
+       of the final sum's registers balanced in the tree (Clock tree)
+   * - timing loop
+     - 0.09 ns
+     - as the equalizer
+   * - arithmetic, fitter, interpolator and matched filter, symbol buffer
+     - up to 0.02 ns
+     - the guard band alone
+   * - capture read, clock gate enables, AXI, ports
+     - none
+     - met by over 0.5 ns on revision 0.1.4
