@@ -494,14 +494,29 @@ module carrier_loop (
   end
 
   // frequency word less the rewind, and whether this symbol's error counts
-  logic use_error;
+  // The difference adds the inverted rewind with a carry in, and a symbol other than the last adds
+  // nothing, so one adder serves both.
+  logic        use_error;
+  logic [31:0] rewind_subtrahend;
+  logic [31:0] rewound_frequency;
+
+  assign rewind_subtrahend = last ? ~rewind : '1;
+
+  prefix_adder #(
+    .WIDTH (32)
+  ) u_rewound_frequency (
+    .a        (frequency),
+    .b        (rewind_subtrahend),
+    .carry_in (1'b1),
+    .sum      (rewound_frequency)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base <= '0;
       use_error <= 1'b0;
     end else if (stage_valid[4]) begin
-      base <= last ? frequency - rewind : frequency;
+      base <= rewound_frequency;
       use_error <= update;
     end
   end
@@ -523,6 +538,34 @@ module carrier_loop (
     end
   end
 
+  // oscillator sum, three terms to two
+  logic [31:0] phase_sum;
+  logic [31:0] phase_carry;
+  logic [31:0] next_phase;
+  logic [31:0] next_frequency;
+
+  assign phase_sum = phase ^ base ^ proportional_step;
+  assign phase_carry = ((phase & base) | (phase & proportional_step) | (base & proportional_step)) << 1;
+
+  prefix_adder #(
+    .WIDTH (32)
+  ) u_next_phase (
+    .a        (phase_sum),
+    .b        (phase_carry),
+    .carry_in (1'b0),
+    .sum      (next_phase)
+  );
+
+  // frequency integrator
+  prefix_adder #(
+    .WIDTH (32)
+  ) u_next_frequency (
+    .a        (frequency),
+    .b        (integral_step),
+    .carry_in (1'b0),
+    .sum      (next_frequency)
+  );
+
   // oscillator and integral path
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -532,8 +575,8 @@ module carrier_loop (
       phase <= '0;
       frequency <= config_carrier_freq;
     end else if (stage_valid[6]) begin
-      phase <= phase + base + proportional_step;
-      frequency <= frequency + integral_step;
+      phase <= next_phase;
+      frequency <= next_frequency;
     end
   end
 
