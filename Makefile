@@ -127,30 +127,31 @@ FORCE:
 # GDS, hand-off views and the checks on the finished block
 -include flow/backend.mk
 
-# releases 1.0, 1.1, 2.0 and 2.1, rebuilt from their commits
+# releases 1.0, 1.1, 2.0, 2.1 and 3.0, rebuilt from their commits
 include flow/releases.mk
 
-# workload power of a placed database, activity from the bench on the synthesized netlist
+# workload power of a placed database, activity from the bench on the synthesized netlist, with the kit's
+# typical Liberty, which the sign-off's power check reads too
 # 1_synth.v is no prerequisite, so that its content stamp doesn't start a synthesis; the driver checks it.
 DATABASE ?= $(FLOW_DIR)/4_place.odb
-SIGNOFF_CELL_LIB_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
+KIT_CELL_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
 power-estimate: $(TECH_DIR)/kit.tcl
 	@mkdir -p $(REPORTS)
-	CELL_LIB_DIR=$(SIGNOFF_CELL_LIB_DIR) python3 scripts/power_estimate.py --netlist $(FLOW_DIR)/1_synth.v \
+	CELL_LIB_DIR=$(KIT_CELL_LIB_DIR) python3 scripts/power_estimate.py --netlist $(FLOW_DIR)/1_synth.v \
 	  --database $(DATABASE) --work $(FLOW_DIR)/power_estimate --report $(REPORTS)/power_estimate.txt
 
 .PHONY: power-estimate
 
-# every bench test on this RTL and on release 2.1's, output ports compared cycle by cycle
-# Release 3.0 keeps release 2.1's function at every port in every cycle, so no difference is accepted.
-PORT_TRACE_REFERENCE ?= e133666
+# every bench test on this RTL and on release 3.0's, output ports compared cycle by cycle
+# Release 3.1 keeps release 3.0's function at every port in every cycle, so no difference is accepted.
+PORT_TRACE_REFERENCE ?= 0fc1a50
 
 check-port-trace:
 	@mkdir -p build/port_trace
 	set -o pipefail; bash scripts/port_trace.sh build/port_trace $(PORT_TRACE_REFERENCE) | tee build/port_trace/summary.txt
 	@grep -qE 'accepted differences: [^1-9]*$$' build/port_trace/summary.txt || \
-	  { echo "port trace: release 3.0 accepts no difference from release 2.1"; exit 1; }
+	  { echo "port trace: release 3.1 accepts no difference from release 3.0"; exit 1; }
 
 .PHONY: check-port-trace
 
@@ -185,12 +186,23 @@ signoff: $(FLOW_DIR)/1_synth.v $(FINAL).gds review-timing picture
 	@mkdir -p $(REPORTS)
 	@$(MAKE) --no-print-directory -k -j 3 backend-checks > $(REPORTS)/backend_checks.log 2>&1 & checks_job=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); verdict=$$?; \
+	$(MAKE) --no-print-directory correlate; correlated=$$?; \
 	wait $$checks_job; checks=$$?; \
 	cat $(REPORTS)/backend_checks.log; \
-	echo "own checks exit $$checks, signoff exit $$verdict"; \
-	[ $$checks -eq 0 ] && [ $$verdict -eq 0 ]
+	echo "own checks exit $$checks, correlation exit $$correlated, signoff exit $$verdict"; \
+	[ $$checks -eq 0 ] && [ $$correlated -eq 0 ] && [ $$verdict -eq 0 ]
 
 .PHONY: signoff
+
+# the last ECO stage's own view beside the sign-off's, endpoint by endpoint
+# It reads the tables that a sign-off run leaves, so it runs after one.
+CORRELATE_SIGNOFF ?= build/signoff/$(TOP)/timing/func
+
+correlate:
+	python3 scripts/correlate_endpoints.py --flow $(REPORTS)/12_eco_endpoints.tsv \
+	  --signoff $(CORRELATE_SIGNOFF) --report $(REPORTS)/correlation.txt
+
+.PHONY: correlate
 
 # release: the full sign-off under the command's release bars, from an empty build folder
 # The release bars compare the figures with runs/signoff.csv, which a run of its own records
