@@ -43,7 +43,7 @@ $(foreach corner,$(VIEW_CORNERS),$(ROUTED_VIEWS)/$(TOP)_$(corner).spef) &: $(FLO
 	  { tail -5 $(LOGS)/extract_routed.log; exit 1; }
 
 # ECO: repair on the extracted layout, then the block routed again from its guides
-$(FIRST_ECO).odb $(FIRST_ECO).def $(FIRST_ECO).v &: $(FLOW_DIR)/9_final.odb flow/eco.tcl flow/wires.tcl \
+$(FIRST_ECO).odb $(FIRST_ECO).def $(FIRST_ECO).v &: $(FLOW_DIR)/9_final.odb flow/eco.tcl flow/wires.tcl flow/endpoints.tcl \
 	$(foreach corner,$(VIEW_CORNERS),$(ROUTED_VIEWS)/$(TOP)_$(corner).spef)
 	INPUT=$< OUTPUT=$(FIRST_ECO).odb VIEWS=$(ROUTED_VIEWS) $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/10_eco.log 2>&1 || \
 	  { tail -5 $(LOGS)/10_eco.log; exit 1; }
@@ -57,7 +57,7 @@ $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(corner).spef) &: $(FIRST_
 	INPUT=$< VIEWS=$(ECO_VIEWS) $(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/extract_eco.log 2>&1 || \
 	  { tail -5 $(LOGS)/extract_eco.log; exit 1; }
 
-$(SECOND_ECO).odb $(SECOND_ECO).def $(SECOND_ECO).v &: $(FIRST_ECO).odb flow/eco.tcl flow/wires.tcl \
+$(SECOND_ECO).odb $(SECOND_ECO).def $(SECOND_ECO).v &: $(FIRST_ECO).odb flow/eco.tcl flow/wires.tcl flow/endpoints.tcl \
 	$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(corner).spef)
 	INPUT=$< OUTPUT=$(SECOND_ECO).odb VIEWS=$(ECO_VIEWS) $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/11_eco.log 2>&1 || \
 	  { tail -5 $(LOGS)/11_eco.log; exit 1; }
@@ -68,7 +68,7 @@ $(foreach corner,$(VIEW_CORNERS),$(CLOCK_ECO_VIEWS)/$(TOP)_$(corner).spef) &: $(
 	INPUT=$< VIEWS=$(CLOCK_ECO_VIEWS) $(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/extract_clock_eco.log 2>&1 || \
 	  { tail -5 $(LOGS)/extract_clock_eco.log; exit 1; }
 
-$(CLOCK_ECO).odb $(CLOCK_ECO).def $(CLOCK_ECO).v &: $(SECOND_ECO).odb flow/eco_clock.tcl flow/wires.tcl \
+$(CLOCK_ECO).odb $(CLOCK_ECO).def $(CLOCK_ECO).v &: $(SECOND_ECO).odb flow/eco_clock.tcl flow/wires.tcl flow/endpoints.tcl \
 	$(foreach corner,$(VIEW_CORNERS),$(CLOCK_ECO_VIEWS)/$(TOP)_$(corner).spef)
 	INPUT=$< OUTPUT=$(CLOCK_ECO).odb VIEWS=$(CLOCK_ECO_VIEWS) $(OPENROAD_RUN) flow/eco_clock.tcl > $(LOGS)/12_eco.log 2>&1 || \
 	  { tail -5 $(LOGS)/12_eco.log; exit 1; }
