@@ -130,6 +130,9 @@ FORCE:
 # releases 1.0, 1.1, 2.0, 2.1 and 3.0, rebuilt from their commits
 include flow/releases.mk
 
+# the capture banks' two-cycle read, proved and simulated with a slow read port
+include tests/proof/capture_read.mk
+
 # workload power of a placed database, activity from the bench on the synthesized netlist, with the kit's
 # typical Liberty, which the sign-off's power check reads too
 # 1_synth.v is no prerequisite, so that its content stamp doesn't start a synthesis; the driver checks it.

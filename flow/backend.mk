@@ -29,7 +29,7 @@ CLOCK_ECO_VIEWS = $(FLOW_DIR)/clock_eco_views
 
 .PHONY: gds eco views picture backend-checks review-timing compare-models \
 	check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x \
-	check-abstract check-adders
+	check-abstract check-adders adder-depth
 
 gds: $(FINAL).gds
 eco: $(FINAL).odb
@@ -191,7 +191,7 @@ $(foreach mode,$(CHECK_MODES),$(eval $(call compare_models,$(mode))))
 # the project's own checks on the finished block
 # The models are compared with the block here too, so that no release ships models that nothing compared.
 backend-checks: check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x \
-  check-abstract check-port-trace compare-models check-adders
+  check-abstract check-port-trace compare-models check-adders check-capture-read adder-depth trial-eco
 
 check-clock-tree: $(FINAL).odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 	@mkdir -p $(REPORTS)
@@ -230,6 +230,11 @@ check-reset-x:
 # the prefix adder against a plain sum, by proof at each width that the RTL uses
 check-adders:
 	scripts/adder_proof.sh rtl/prefix_adder.sv $(FLOW_DIR)/adder_proof
+
+# mapped depth, cells and delay of each prefix adder, from the netlist that synthesis writes of them
+adder-depth: $(FLOW_DIR)/1_synth.v scripts/adder_depth.tcl
+	ADDERS=$(REPORTS)/synth_adders.v REPORT=$(REPORTS)/adder_depth.txt $(YOSYS) -c scripts/adder_depth.tcl
+	@cat $(REPORTS)/adder_depth.txt
 
 # metal-only ECO trial on the signed-off database
 # eco/trial/patch.tcl rewires three spare cells, which changes no function. The stage routes only the nets

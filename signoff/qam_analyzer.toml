@@ -132,3 +132,10 @@ says = "show OVER_LIMIT 1 with DONE: FAIL"
 patch = "tests/faults/adder_drops_carry.patch"
 command = "scripts/adder_proof.sh rtl/prefix_adder.sv build/fault_adder"
 says = "FAIL: width"
+
+# a stalled read keeps its bank's enable, so the bank's data changes inside the two-cycle window, which the
+# capture read proof finds
+[[fault]]
+patch = "tests/faults/read_changes_in_window.patch"
+command = "make check-capture-read CAPTURE_READ_DIR=build/fault_capture_read"
+says = "FAIL: proof joint"

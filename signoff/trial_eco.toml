@@ -3,7 +3,7 @@ name = "qam_analyzer"
 design = "design.json"
 patience = 4
 
-# the trial of a metal-only ECO on release 3.0's signed-off database (make trial-eco), judged by frozen alone
+# the trial of a metal-only ECO on the signed-off database (make trial-eco), judged by frozen alone
 related_clocks = [["clk_core", "clk_axi"]]
 
 [vars]
@@ -19,7 +19,7 @@ gds = "$flow/trial/13_trial.gds"
 start = "$flow/12_eco.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-reason = "a metal-only revision reuses every base-layer mask and the supply grid's top metal of release 3.0"
+reason = "a metal-only revision reuses every base-layer mask and the supply grid's top metal of the release"
 
 [[mode]]
 name = "func"
