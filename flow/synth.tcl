@@ -42,7 +42,13 @@ foreach name $withdrawn_macros {
 # State machines keep the RTL's encoding: recoded ones left their registers and everything they steer
 # without a partner in the RTL comparison of sign-off.
 synth -top $top -booth -nofsm -extra-map +/choices/han-carlson.v -run :fine
-synth -top $top -booth -nofsm -extra-map +/choices/han-carlson.v -run fine:check
+synth -top $top -booth -nofsm -extra-map +/choices/han-carlson.v -noabc -run fine:check
+
+# generic gate optimization, prefix adders left out
+# Its area rewriting (dc2) folds a prefix adder's carry tree into a chain of some 40 cells, which the
+# mapping below cannot undo.
+abc * prefix_adder* %d
+opt -fast
 
 # clock gates on the RTL's wrapper
 # The test enable is tied low here and joined to scan_en once the design is flat.
@@ -90,6 +96,11 @@ foreach lib $macro_lib(slow) {
   lappend liberty_args -liberty $lib
 }
 tee -q -o $reports/synth_stat_hierarchical.txt stat {*}$liberty_args -top $top
+
+# mapped adders for scripts/adder_depth.tcl
+select prefix_adder*
+write_verilog -noattr -selected $reports/synth_adders.v
+select -clear
 
 flatten
 delete t:\$scopeinfo
