@@ -94,13 +94,13 @@ foreach pin [all_registers -clock_pins] {
 utl::info FLW 72 "[llength $slow_pins] clock pins over $slew_limit ns at the slow corner buffered: $slow_pins"
 
 # no rebuffering on the routed block, whose chains (flow/repair.tcl) could not be taken out here
-# No pin swaps either. A swap on an extracted net keeps the net's parasitics for the old pin order, so
-# this session timed the swapped paths on a wire load model, and in release 3.0 each stage's 27 to 36
-# swaps read 0.23 ns that the next extraction took back. The setup guard band is the gap left between
-# this view and the sign-off's once swaps were out (doc/specification.rst, Release 3.1).
-set setup_guard 0.02
+# No pin swaps either. In release 3.0 each stage's 27 to 36 swaps read about 0.2 ns in this session that
+# the next extraction took back. Without them, this view of release 3.0's last stage lay within 0.021 ns
+# of the sign-off's at its 50 worst endpoints (runs/correlation_3_1.rst), which the setup guard band
+# covers. Hold repair keeps the same band, since its delay cells may spend setup slack.
+set setup_guard 0.025
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_pin_swap -setup_margin $setup_guard
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 -setup_margin $setup_guard
 
 # the stage's own view, endpoint by endpoint
 source flow/endpoints.tcl

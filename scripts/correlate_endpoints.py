@@ -55,13 +55,16 @@ def main():
     parser.add_argument("--flow", required=True, help="the last ECO stage's endpoint table")
     parser.add_argument("--signoff", required=True, help="the sign-off run's timing/func folder")
     parser.add_argument("--count", type=int, default=50)
-    parser.add_argument("--gap", type=float, default=0.020)
+    parser.add_argument("--gap", type=float, default=0.020, help="gaps listed above this size")
+    parser.add_argument("--setup-limit", type=float, default=0.025, help="the ECO stages' setup guard band")
+    parser.add_argument("--hold-limit", type=float, default=0.050, help="the ECO stages' hold margin")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
     flow = read_flow(arguments.flow)
     lines = []
     worst_gap = {}
+    limits = {"setup": arguments.setup_limit, "hold": arguments.hold_limit}
     for corner in ("slow", "fast"):
         table = Path(arguments.signoff) / CORNERS[corner] / "sta.tsv"
         if not table.is_file():
@@ -93,12 +96,21 @@ def main():
                          f"{len(over)} over {arguments.gap:.3f} ns")
             lines.append(f"  worst sign-off slack {min(signoff_side.values()):+.3f} ns, "
                          f"worst flow slack {min(flow_side.values()):+.3f} ns")
-            for gap, key in over[:20]:
+            for gap, key in over:
                 lines.append(f"  {gap:+.3f} ns  flow {flow_side[key]:+.3f}  sign-off {signoff_side[key]:+.3f}  {key[2]}")
 
+    # the flow may not see more slack than the sign-off by more than its guard band
+    failed = [(corner, check) for (corner, check), gap in worst_gap.items() if gap > limits[check]]
+    for corner, check in failed:
+        lines.append(f"FAIL: {corner} {check}: the flow saw {worst_gap[(corner, check)]:+.3f} ns more than the "
+                     f"sign-off, beyond its {limits[check]:.3f} ns band")
+    if not failed:
+        lines.append("pass: every gap within the setup guard band and the hold margin")
     text = "\n".join(lines) + "\n"
     Path(arguments.report).write_text(text)
     print(text, end="")
+    if failed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
