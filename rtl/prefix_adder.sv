@@ -18,8 +18,10 @@ module prefix_adder #(
   assign propagate = a ^ b;
   assign generate_bits = {a[WIDTH-1:1] & b[WIDTH-1:1], (a[0] & b[0]) | (propagate[0] & carry_in)};
 
-  // kogge-stone carry tree, one generate block a level
-  for (genvar level = 0; level <= LEVELS; level++) begin : gen_level
+  // brent-kung carry tree, the up sweep
+  // Each level joins a bit to the group ending one span below it, at every second span. The top bit of
+  // each power-of-two group then holds its whole prefix.
+  for (genvar level = 0; level <= LEVELS; level++) begin : gen_up
     logic [WIDTH-1:0] group_generate;
     logic [WIDTH-1:0] group_propagate;
 
@@ -29,16 +31,46 @@ module prefix_adder #(
     end else begin : gen_combine
       localparam int SPAN = 1 << (level - 1);
 
-      assign group_generate[SPAN-1:0] = gen_level[level - 1].group_generate[SPAN-1:0];
-      assign group_propagate[SPAN-1:0] = gen_level[level - 1].group_propagate[SPAN-1:0];
-      assign group_generate[WIDTH-1:SPAN] = gen_level[level - 1].group_generate[WIDTH-1:SPAN]
-          | (gen_level[level - 1].group_propagate[WIDTH-1:SPAN] & gen_level[level - 1].group_generate[WIDTH-1-SPAN:0]);
-      assign group_propagate[WIDTH-1:SPAN] = gen_level[level - 1].group_propagate[WIDTH-1:SPAN]
-          & gen_level[level - 1].group_propagate[WIDTH-1-SPAN:0];
+      for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : gen_bit
+        if ((bit_index + 1) % (2 * SPAN) == 0) begin : gen_join
+          assign group_generate[bit_index] = gen_up[level - 1].group_generate[bit_index]
+              | (gen_up[level - 1].group_propagate[bit_index] & gen_up[level - 1].group_generate[bit_index - SPAN]);
+          assign group_propagate[bit_index] = gen_up[level - 1].group_propagate[bit_index]
+              & gen_up[level - 1].group_propagate[bit_index - SPAN];
+        end else begin : gen_pass
+          assign group_generate[bit_index] = gen_up[level - 1].group_generate[bit_index];
+          assign group_propagate[bit_index] = gen_up[level - 1].group_propagate[bit_index];
+        end
+      end
+    end
+  end
+
+  // the down sweep, from the largest span to one
+  // A bit one span above a finished group joins that group's prefix, which the larger spans have
+  // already finished.
+  for (genvar step = 0; step < LEVELS; step++) begin : gen_down
+    localparam int SPAN = 1 << (LEVELS - 1 - step);
+
+    logic [WIDTH-1:0] group_generate;
+    logic [WIDTH-1:0] group_propagate;
+
+    for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : gen_bit
+      if (step == 0) begin : gen_first
+        assign group_generate[bit_index] = gen_up[LEVELS].group_generate[bit_index];
+        assign group_propagate[bit_index] = gen_up[LEVELS].group_propagate[bit_index];
+      end else if ((bit_index + 1) % (2 * SPAN) == SPAN && bit_index >= 2 * SPAN) begin : gen_join
+        assign group_generate[bit_index] = gen_down[step - 1].group_generate[bit_index]
+            | (gen_down[step - 1].group_propagate[bit_index] & gen_down[step - 1].group_generate[bit_index - SPAN]);
+        assign group_propagate[bit_index] = gen_down[step - 1].group_propagate[bit_index]
+            & gen_down[step - 1].group_propagate[bit_index - SPAN];
+      end else begin : gen_pass
+        assign group_generate[bit_index] = gen_down[step - 1].group_generate[bit_index];
+        assign group_propagate[bit_index] = gen_down[step - 1].group_propagate[bit_index];
+      end
     end
   end
 
   // sum
-  assign sum = propagate ^ {gen_level[LEVELS].group_generate[WIDTH-2:0], carry_in};
+  assign sum = propagate ^ {gen_down[LEVELS - 1].group_generate[WIDTH-2:0], carry_in};
 
 endmodule
