@@ -394,13 +394,53 @@ module timing_recovery #(
   logic signed [43:0] phase_plus;
   logic signed [43:0] phase_minus;
 
+  // low halves, the difference as the inverted word with a carry in
+  logic [22:0] next_plus_low;
+  logic [22:0] next_minus_low;
+
+  prefix_adder #(
+    .WIDTH (23)
+  ) u_plus_low (
+    .a        ({1'b0, phase_low}),
+    .b        ({1'b0, frequency[21:0]}),
+    .carry_in (1'b0),
+    .sum      (next_plus_low)
+  );
+
+  prefix_adder #(
+    .WIDTH (23)
+  ) u_minus_low (
+    .a        ({1'b0, phase_low}),
+    .b        (~{1'b0, frequency[21:0]}),
+    .carry_in (1'b1),
+    .sum      (next_minus_low)
+  );
+
   always_ff @(posedge clk) begin
-    plus_low <= {1'b0, phase_low} + {1'b0, frequency[21:0]};
-    minus_low <= {1'b0, phase_low} - {1'b0, frequency[21:0]};
+    plus_low <= next_plus_low;
+    minus_low <= next_minus_low;
   end
 
-  assign plus_high = phase_high + 22'(frequency[31:22]) + 22'(plus_low[22]);
-  assign minus_high = phase_high - 22'(frequency[31:22]) - 22'(minus_low[22]);
+  // high halves, the low half's carry or borrow as the carry in
+  // Bit 22 of the difference is its borrow, so subtracting it adds its inverse to the inverted word.
+  prefix_adder #(
+    .WIDTH (22)
+  ) u_plus_high (
+    .a        (phase_high),
+    .b        (22'(frequency[31:22])),
+    .carry_in (plus_low[22]),
+    .sum      (plus_high)
+  );
+
+  prefix_adder #(
+    .WIDTH (22)
+  ) u_minus_high (
+    .a        (phase_high),
+    .b        (~22'(frequency[31:22])),
+    .carry_in (~minus_low[22]),
+    .sum      (minus_high)
+  );
+
   assign phase_plus = {plus_high, plus_low[21:0]};
   assign phase_minus = {minus_high, minus_low[21:0]};
 

@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$work"
 
 # widths of the instances in the RTL
-widths="28 30 32 33 34 36"
+widths="22 23 28 30 32 33 34 36"
 
 failed=0
 for width in $widths; do
