@@ -139,3 +139,9 @@ says = "FAIL: width"
 patch = "tests/faults/read_changes_in_window.patch"
 command = "make check-capture-read CAPTURE_READ_DIR=build/fault_capture_read"
 says = "FAIL: proof joint"
+
+# the rewound frequency word drops its carry in, which the unit equivalence with release 3.0 finds
+[[fault]]
+patch = "tests/faults/rewind_drops_carry.patch"
+command = "scripts/unit_equivalence.sh 0fc1a50 build/fault_unit_equivalence carrier_loop"
+says = "FAIL: carrier_loop differs"
