@@ -29,7 +29,7 @@ CLOCK_ECO_VIEWS = $(FLOW_DIR)/clock_eco_views
 
 .PHONY: gds eco views picture backend-checks review-timing compare-models \
 	check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x \
-	check-abstract check-adders adder-depth check-unit-equivalence
+	check-abstract check-adders adder-depth check-unit-equivalence skew-paths
 
 gds: $(FINAL).gds
 eco: $(FINAL).odb
@@ -191,7 +191,7 @@ $(foreach mode,$(CHECK_MODES),$(eval $(call compare_models,$(mode))))
 # the project's own checks on the finished block
 # The models are compared with the block here too, so that no release ships models that nothing compared.
 backend-checks: check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x \
-  check-abstract check-port-trace compare-models check-adders check-unit-equivalence check-capture-read adder-depth trial-eco
+  check-abstract check-port-trace compare-models check-adders check-unit-equivalence check-capture-read adder-depth skew-paths trial-eco
 
 check-clock-tree: $(FINAL).odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 	@mkdir -p $(REPORTS)
@@ -230,6 +230,13 @@ check-reset-x:
 # the prefix adder against a plain sum, by proof at each width that the RTL uses
 check-adders:
 	scripts/adder_proof.sh rtl/prefix_adder.sv $(FLOW_DIR)/adder_proof
+
+# the worst setup paths with their clock arrivals and loss to skew, slow corner, extracted
+skew-paths: $(FINAL).odb $(VIEWS)/$(TOP)_slow.spef scripts/skew_paths.tcl $(SDC)
+	@mkdir -p $(REPORTS)
+	INPUT=$< SPEF=$(VIEWS)/$(TOP)_slow.spef CORNER=slow COUNT=50 OUTPUT=$(REPORTS)/skew_paths_slow.txt \
+	  $(OPENROAD_RUN) scripts/skew_paths.tcl > $(LOGS)/skew_paths.log 2>&1 || { tail -5 $(LOGS)/skew_paths.log; exit 1; }
+	@head -21 $(REPORTS)/skew_paths_slow.txt
 
 # the units whose sums moved into prefix adders, register for register against release 3.0's RTL
 UNIT_REFERENCE ?= 0fc1a50
