@@ -23,7 +23,13 @@ requirements, the specification with the timing budget (:doc:`specification`,
 Release 3.0) and the RTL changes, and tried to break the two-cycle read and the
 retimed units with a formal proof, a slow memory model of its own in
 simulation and placed netlists of its own. Rows V1 and V2 are the two items
-that release 2.1 left open. Each finding below has its
+that release 2.1 left open. Rows L1 to L11 come from the review of release 3.1,
+which was given the requirements, the specification with the correlation and
+the budget (:doc:`specification`, Release 3.1) and the RTL and flow changes,
+and tried to break them with an equivalence proof of the new carrier loop,
+timing sessions of its own on release 3.0's routed database and on release
+3.1's first placement and tree, and a power estimate. Rows W1 to W4 are the
+items that release 3.0 left open. Each finding below has its
 failing case, its severity, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in :doc:`testbench`, model
 checks as in :doc:`spec_model`. Path figures come from
@@ -453,4 +459,78 @@ checks as in :doc:`spec_model`. Path figures come from
      - high
      - The router reads a kept trunk wire at the layer's default width and marks a one-track jog as a spacing violation of the net with itself, then loses kept segments around the mark. The metal-only ECO stage encodes the rule nets' wires as FIXED through its route and back after it, and fails when a clock net's wires change (:doc:`../runs/clock_wires`). The full flow's ECO stages still route the rule nets again.
      - ``make trial-eco`` on ``release_3_0``: 4 nets routed, 0 of 115 rule nets changed, masks Metal2 to Metal5 and Via1 to Via4 only, ``frozen`` 9 of 9
-
+   * - L1
+     - The budget's fix for the equalizer, the timing loop and the fitter had nothing committed behind it, and the tree stage of the first 3.1 build (the carrier change alone) read -0.275 ns against release 3.0's -0.076 ns at the same stage, the equalizer and the fitter worst.
+     - high
+     - Synthesis now keeps every prefix adder's carry tree (``f99edc3``), as a Brent-Kung tree (``725afcc``), which takes the equalizer's final sums, the fitter's lanes, the matched filter's pair sums and the timing loop's stage-5 sum from 2.8 to 3.1 ns down to 1.6 to 1.85 ns at the slow corner. The timing loop's next-pass phase sums, which failed on revision 0.1.4 in release 3.0, became prefix adders too (``11ec074``).
+     - ``make adder-depth``; the class tables of each stage of the trial (:doc:`../runs/trial_3_1`); sign-off ``slack``
+   * - L2
+     - ``make correlate`` printed gaps but never failed, so nothing held the flow's view to the sign-off's.
+     - medium
+     - It fails when the last ECO stage saw more setup slack than the sign-off by more than the guard band, or more hold slack by more than the hold margin, and it failed on a table raised by 0.05 ns.
+     - ``make correlate`` in ``make signoff``
+   * - L3
+     - Hold repair in the ECO stages ran without the setup guard band, so its delay cells could spend setup slack down to zero.
+     - medium
+     - Hold repair keeps the setup guard band.
+     - ``make correlate``; sign-off ``slack``
+   * - L4
+     - The specification's account of the gap did not reproduce: the wire load warning follows every repair, and a fresh session on release 3.0's swapped database with the stage's own parasitics read -0.213 ns against the stage's -0.009 ns.
+     - medium
+     - Measured: the same stage without pin swaps ended at -0.217 ns on its own view and the sign-off read -0.213 ns on its result, with the largest gap at one endpoint +0.021 ns (:doc:`../runs/measure_3_1`). The gap lived in the repairing session's timing of its swaps. The specification gives the measurement.
+     - run ``correlate_3_1``
+   * - L5
+     - The tree and global-route stages estimate wires with one capacitance for both corners, where the extraction scales the slow corner's by 1.12, and with the fitted table's via resistance rather than the technology file's.
+     - low
+     - None made. Those stages are not correlated with the sign-off, and release 3.0's global-route estimate already read 0.28 ns pessimistic against its first extraction. Only the ECO stages, which read extracted parasitics, are held to the sign-off.
+     - none; listed in the README's known misses
+   * - L6
+     - The new adders' carry in, widths and signs.
+     - none found
+     - None needed. The new carrier loop and timing loop were each proved equal, register for register, to release 3.0's RTL, with a rewind that drops its carry failing the proof.
+     - ``make check-unit-equivalence``; ``make check-adders``
+   * - L7
+     - A loop whose latency moved.
+     - none found
+     - None needed. The equivalence keeps every register in every cycle, the carrier loop's assertion holds, and the port comparison with release 3.0 is equal in all 20 runs.
+     - ``make check-port-trace``; ``make check-unit-equivalence``
+   * - L8
+     - Skew on release 3.0's worst paths at the slow corner on revision 0.1.4: 21 of the 30 worst setup paths lose over 0.1 ns to their clocks with the derate, and four lose 0.10 to 0.13 ns without it (the equalizer's final sum, the timing loop's two phase sums and the carrier's frequency integrator).
+     - information
+     - The paths through the new prefix adders gain more than 1 ns, so their loss to skew no longer binds. The remaining worst paths and their clocks are listed for release 3.1 (Clock tree in :doc:`specification`).
+     - ``make skew-paths``
+   * - L9
+     - Hold at the fast corner on revision 0.1.4: release 3.0 reads +0.050 ns, and its 30 worst hold endpoints all lie within 6 ps of the repair's 0.05 ns margin.
+     - low
+     - The ECO stages repair hold on their own extracted view, which agreed with the sign-off to 1 ps at the fast corner (:doc:`../runs/measure_3_1`).
+     - sign-off ``slack``; ``make correlate``
+   * - L10
+     - The stream's output budget, scan through new registers, and power at the typical corner.
+     - none found
+     - None needed. The stream's outputs keep +2.317 ns at the slow corner, the change adds no register, and release 3.1's first placement estimated 39.08 mW against the 45.0 mW limit.
+     - sign-off ``slack`` and ``power``; ``make check-scan-shift``; ``make power-estimate``
+   * - L11
+     - The specification said the first ECO stage began at about -0.24 ns (it began at -0.738 ns), that every gap over 20 ps was listed (at most 20 were), and that the ports and clock gate enables were met by over 0.5 ns (``sym_tready`` into a clock gate enable had +0.502 ns).
+     - low
+     - Corrected.
+     - none
+   * - W1
+     - Release 3.0's release run took two later commits during the run, one before global route and one before its final ``make release``.
+     - medium
+     - Release 3.1's release run is one ``make release`` of the commit that the README names, from an empty build folder, with no commit taken during it.
+     - the release run (README)
+   * - W2
+     - The proof of the two-cycle capture read and its slow read-port model ran outside the repository, so the multicycle path rested in the repository on assertions alone.
+     - medium
+     - ``make check-capture-read`` proves with SBY (abc pdr) that a bank register loads only the data of its own access, two edges after it, with the restart rule on the sequencer and the read side together, and runs two bench tests with a read port whose data is wrong until 9.0 ns after the edge (they pass) and 15.0 ns (they fail). A stalled read that reads its bank again fails the proof. Bank registers that load one edge early pass the kit-model bench and both RTL assertions, and only this proof and the 9.0 ns run catch them.
+     - ``make check-capture-read`` among the own checks; sign-off ``faults``
+   * - W3
+     - ``make release-1.0`` and ``make release-1.1`` had run only through synthesis, and release 3.0 had no rebuild target.
+     - medium
+     - ``make release-3.0`` clones commit ``0fc1a50`` and runs its own ``make release``. Release 1.0 and 1.1 ran to the end beside release 3.1's work (README, Releases).
+     - ``make release-1.0``, ``make release-1.1``, ``make release-3.0``
+   * - W4
+     - The full flow's own ECO stages route the clock trunk rule's nets again.
+     - low
+     - Allowed on new base layers. The trial metal-only ECO on release 3.1's routed database keeps them.
+     - ``make trial-eco`` among the own checks

@@ -1020,8 +1020,8 @@ passes at every corner with +0.050 ns at the fast one (release 3.0 on revision
      - 0
    * - capture read, clock gate enables, AXI, ports
      - all
-     - met by over 0.5 ns
-     - met by over 0.5 ns
+     - met by 0.5 ns or more
+     - met by 0.5 ns or more
      - 0
 
 The revisions' delay tables agree within 0.5%, so the loss comes from the pin
@@ -1041,24 +1041,30 @@ stage ended at -0.009 ns on its own view. The flow's timing session
 (``flow/load.tcl`` with both corners) on the finished database and its
 extraction reads the sign-off's -0.238 ns on the same endpoint, so the
 library, the derates and the extraction agree. The gap lies in the ECO stages'
-repair. Each began on the extraction of the stage before at about -0.24 ns
-(-0.738, -0.243 and -0.237 ns) and ended near -0.01 ns with 27 to 36 pin swaps
-and a few resized cells, and the next extraction gave the loss back. A swap
-on an extracted net keeps the parasitics of the old pin order, so the session
-times the swapped net on a wire load model (OpenROAD's EST-0027 warning).
+repair. The first stage began at -0.738 ns and the second and third at
+-0.243 and -0.237 ns on the extraction of the stage before, and each ended near
+-0.01 ns with 27 to 36 pin swaps and a few resized cells. The next extraction
+gave about 0.23 ns back each time. Run ``correlate_3_1``
+(:doc:`../runs/measure_3_1`) put release 3.0's last stage through again without
+pin swaps. It ended at -0.217 ns on its own view, and the sign-off read
+-0.213 ns on the result, with the largest gap at one of the 50 worst endpoints
++0.021 ns. The swaps' gain lived only in the repairing session's timing of
+them.
 
-The ECO stages therefore repair without pin swaps, and write their own view
-of the 200 worst endpoints of each check and corner
-(``build/flow/reports/*_eco_endpoints.tsv``). ``make correlate`` sets the last
-stage's view beside the sign-off's endpoint by endpoint for the 50 worst setup
-and hold endpoints at the slow and fast corners, and lists every gap over
-20 ps. A gap that stays is covered by the ECO's setup guard band of 0.02 ns.
+The ECO stages therefore repair without pin swaps, keep a setup guard band of
+0.025 ns in setup and hold repair, and write their own view of the 200 worst
+endpoints of each check and corner (``build/flow/reports/*_eco_endpoints.tsv``).
+``make correlate`` sets the last stage's view beside the sign-off's endpoint by
+endpoint for the 50 worst setup and hold endpoints at the slow and fast
+corners, lists every gap over 20 ps, and fails when the flow saw more setup
+slack than the sign-off by more than the band, or more hold slack by more than
+the hold margin of 0.05 ns.
 
 Timing budget on revision 0.1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each class must gain its loss on revision 0.1.4 and the ECO's guard band of
-0.02 ns, by a change that keeps its latency. The carrier loop stays at eight
+0.025 ns, by a change that keeps its latency. The carrier loop stays at eight
 cycles and the port comparison with release 3.0 stays equal in every cycle.
 
 .. list-table:: Timing budget at the slow corner, revision 0.1.4
@@ -1075,14 +1081,49 @@ cycles and the port comparison with release 3.0 stays equal in every cycle.
        adders too
    * - arithmetic, equalizer
      - 0.19 ns
-     - repair by sizing in the ECO stages on their true view, and the branches
-       of the final sum's registers balanced in the tree (Clock tree)
+     - the final sums' prefix adders keep their carry trees through mapping
    * - timing loop
-     - 0.09 ns
-     - as the equalizer
+     - 0.10 ns
+     - the next pass's phase sums, low and high halves, in prefix adders
    * - arithmetic, fitter, interpolator and matched filter, symbol buffer
-     - up to 0.02 ns
-     - the guard band alone
+     - up to 0.03 ns
+     - the fitter's lanes and the matched filter's pair sums keep their carry
+       trees, and the rest holds to the guard band
    * - capture read, clock gate enables, AXI, ports
      - none
-     - met by over 0.5 ns on revision 0.1.4
+     - met by 0.5 ns or more on revision 0.1.4
+
+Synthesis mapped every prefix adder as a carry chain of 30 to 38 cells. The
+generic optimization pass ahead of the Liberty mapping rewrote each carry tree
+for area, and the mapping cannot rebuild a tree that it never sees, so the
+delay target was never the cause. That pass now leaves the ``prefix_adder``
+modules out. With their trees kept as Kogge-Stone trees, the twelve adders took
+46,915 um2 and the starting utilization rose to 53.3%. As Brent-Kung trees they
+take 25,852 um2 at 18 to 20 cells of depth, against 11 to 15 for Kogge-Stone
+and 30 to 38 as chains. ``make adder-depth`` gives each adder's depth and
+delay.
+
+.. list-table:: Prefix adders at the slow corner without wires (``make adder-depth``)
+   :header-rows: 1
+
+   * - Tree
+     - Depth in cells
+     - Delay to the top sum bit
+     - Area of the twelve adders
+   * - carry chain, as mapped before
+     - 30 to 38
+     - 2.8 to 3.1 ns
+     - 21,150 um2 for nine, before the new adders
+   * - Kogge-Stone
+     - 11 to 15
+     - 1.2 to 1.4 ns
+     - 46,915 um2
+   * - Brent-Kung, release 3.1
+     - 18 to 20
+     - 1.6 to 1.85 ns
+     - 25,852 um2
+
+The units' other sums, which yosys infers from ``+`` and ``-``, still map as
+chains. Leaving the optimization pass out for the whole design added 20% to the
+cells. On a 28-bit test sum it kept the tree, at 17 cells of depth against 34,
+and it was not measured on the units' own sums.
