@@ -240,7 +240,7 @@ skew-paths: $(FINAL).odb $(VIEWS)/$(TOP)_slow.spef scripts/skew_paths.tcl $(SDC)
 
 # the units whose sums moved into prefix adders, register for register against release 3.0's RTL
 UNIT_REFERENCE ?= 0fc1a50
-EQUIVALENT_UNITS ?= carrier_loop timing_recovery
+EQUIVALENT_UNITS ?= carrier_loop timing_recovery matched_filter
 
 check-unit-equivalence:
 	scripts/unit_equivalence.sh $(UNIT_REFERENCE) $(FLOW_DIR)/unit_equivalence $(EQUIVALENT_UNITS)

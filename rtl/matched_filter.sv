@@ -183,6 +183,12 @@ module matched_filter #(
     logic [7:0]         coefficient_low;
     logic signed [22:0] product_high;
     logic signed [23:0] product_low;
+    logic [31:0]        accumulated;
+    logic [31:0]        shifted_high;
+    logic [31:0]        extended_low;
+    logic [31:0]        partial_sum;
+    logic [31:0]        partial_carry;
+    logic [31:0]        next_partial;
 
     // Each multiplier counts the slot steps itself, so that no one register drives the operand
     // selection of all of them.
@@ -220,8 +226,24 @@ module matched_filter #(
       end
     end
 
+    // accumulator, three terms to two
     // The 15 x 16 bit product is formed as two partial products on the coefficient's signed upper and
-    // unsigned lower byte, and the accumulator adds both.
+    // unsigned lower byte, and the accumulator adds both. The first product of a pair starts from zero.
+    assign accumulated = lane_parity[1] ? partial[u] : '0;
+    assign shifted_high = 32'(product_high) <<< 8;
+    assign extended_low = 32'(product_low);
+    assign partial_sum = accumulated ^ shifted_high ^ extended_low;
+    assign partial_carry = ((accumulated & shifted_high) | (accumulated & extended_low) | (shifted_high & extended_low)) << 1;
+
+    prefix_adder #(
+      .WIDTH (32)
+    ) u_accumulator (
+      .a        (partial_sum),
+      .b        (partial_carry),
+      .carry_in (1'b0),
+      .sum      (next_partial)
+    );
+
     always_ff @(posedge clk) begin
       lane_parity <= {lane_parity[0], lane_step[0]};
       pre_sum <= 15'(near) + (far_used ? 15'(far) : 15'sd0);
@@ -229,11 +251,7 @@ module matched_filter #(
       coefficient_low <= coefficient[7:0];
       product_high <= pre_sum * coefficient_high;
       product_low <= pre_sum * $signed({1'b0, coefficient_low});
-      if (!lane_parity[1]) begin
-        partial[u] <= (32'(product_high) <<< 8) + 32'(product_low);
-      end else begin
-        partial[u] <= partial[u] + (32'(product_high) <<< 8) + 32'(product_low);
-      end
+      partial[u] <= $signed(next_partial);
     end
   end
 
