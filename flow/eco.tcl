@@ -107,12 +107,73 @@ foreach name $violators {
 }
 utl::info FLW 68 "[llength $violators] pins over a slew or load limit, [dict size $split_nets] nets split"
 
+# long wires on paths below the guard band
+# Sizing alone cannot mend a small gate driving a long wire. In run candidate_3_1 the equalizer's final sum
+# missed by 0.147 ns after routing, and 0.94 ns of it was one nor2 driving a 0.173 pF net. Each output on
+# such a path whose net holds over 0.08 pF of wire at the slow corner gets a buffer halfway between its
+# driver and its loads, as above. The paths are read whole before the first buffer, since each insertion
+# frees the paths that the search found.
+set setup_guard 0.025
+set wire_limit 0.08e-12
+set scene [sta::find_scene slow]
+if {$scene eq "NULL" || $scene eq ""} {
+  utl::error FLW 81 "no slow scene to read wire capacitance in"
+}
+set long_pins {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_guard -group_path_count 100 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+      dict set long_pins [get_full_name $pin] $pin
+    }
+  }
+}
+set long_nets {}
+foreach name [dict keys $long_pins] {
+  set net [get_nets -of_objects [dict get $long_pins $name]]
+  if {[$net wire_capacitance $scene max] <= $wire_limit} {
+    continue
+  }
+  set iterm [find_iterm $block $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 83 "no pin $name to buffer"
+  }
+  set db_net [$iterm getNet]
+  if {[$db_net getSigType] ne "SIGNAL" || [dict exists $split_nets [$db_net getName]]} {
+    continue
+  }
+  set driver_x {}
+  set load_x 0
+  set load_y 0
+  set loads 0
+  foreach pin [$db_net getITerms] {
+    lassign [$pin getAvgXY] found x y
+    if {[$pin getIoType] eq "OUTPUT"} {
+      set driver_x $x
+      set driver_y $y
+    } elseif {[$pin getIoType] eq "INPUT"} {
+      set load_x [expr {$load_x + $x}]
+      set load_y [expr {$load_y + $y}]
+      incr loads
+    }
+  }
+  if {$driver_x eq "" || $loads == 0} {
+    continue
+  }
+  set x [expr {($driver_x + $load_x / double($loads)) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $load_y / double($loads)) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$db_net getName] -location [list $x $y] \
+    -buffer_name long_wire_buffer -net_name long_wire
+  dict set split_nets [$db_net getName] $name
+  lappend long_nets [$db_net getName]
+}
+utl::info FLW 82 "[llength $long_nets] long nets on paths below $setup_guard ns split: $long_nets"
+
 # no rebuffering on the routed block, whose chains (flow/repair.tcl) could not be taken out here
 # No pin swaps either. In release 3.0 each stage's 27 to 36 swaps read about 0.2 ns in this session that
 # the next extraction took back. Without them, this view of release 3.0's last stage lay within 0.021 ns
-# of the sign-off's at its 50 worst endpoints (runs/correlation_3_1.rst), which the setup guard band
+# of the sign-off's at its 50 worst endpoints (runs/measure_3_1.rst), which the setup guard band
 # covers. Hold repair keeps the same band, since its delay cells may spend setup slack.
-set setup_guard 0.025
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_pin_swap -setup_margin $setup_guard
 repair_timing -hold -hold_margin 0.05 -setup_margin $setup_guard
 

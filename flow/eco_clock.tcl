@@ -96,7 +96,7 @@ utl::info FLW 72 "[llength $slow_pins] clock pins over $slew_limit ns at the slo
 # no rebuffering on the routed block, whose chains (flow/repair.tcl) could not be taken out here
 # No pin swaps either. In release 3.0 each stage's 27 to 36 swaps read about 0.2 ns in this session that
 # the next extraction took back. Without them, this view of release 3.0's last stage lay within 0.021 ns
-# of the sign-off's at its 50 worst endpoints (runs/correlation_3_1.rst), which the setup guard band
+# of the sign-off's at its 50 worst endpoints (runs/measure_3_1.rst), which the setup guard band
 # covers. Hold repair keeps the same band, since its delay cells may spend setup slack.
 set setup_guard 0.025
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_pin_swap -setup_margin $setup_guard
