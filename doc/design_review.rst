@@ -462,8 +462,8 @@ checks as in :doc:`spec_model`. Path figures come from
    * - L1
      - The budget's fix for the equalizer, the timing loop and the fitter had nothing committed behind it, and the tree stage of the first 3.1 build (the carrier change alone) read -0.275 ns against release 3.0's -0.076 ns at the same stage, the equalizer and the fitter worst.
      - high
-     - Synthesis now keeps every prefix adder's carry tree (``f99edc3``), as a Brent-Kung tree (``725afcc``), which takes the equalizer's final sums, the fitter's lanes, the matched filter's pair sums and the timing loop's stage-5 sum from 2.8 to 3.1 ns down to 1.6 to 1.85 ns at the slow corner. The timing loop's next-pass phase sums, which failed on revision 0.1.4 in release 3.0, became prefix adders too (``11ec074``).
-     - ``make adder-depth``; the class tables of each stage of the trial (:doc:`../runs/trial_3_1`); sign-off ``slack``
+     - Synthesis now keeps every prefix adder's carry tree (``f99edc3``), as a Brent-Kung tree (``725afcc``), which takes the equalizer's final sums, the fitter's lanes, the matched filter's pair sums and the timing loop's stage-5 sum from 2.8 to 3.1 ns down to 1.6 to 1.85 ns at the slow corner. The timing loop's next-pass phase sums, which failed on revision 0.1.4 in release 3.0, became prefix adders too (``11ec074``). The first release run then missed after routing on the equalizer's final sum, through a long wire, and on the matched filter's lane accumulator, so the ECO stages buffer long wires on failing paths (``27e0f68``) and the lane accumulators became prefix adders (``0a75b6c``).
+     - ``make adder-depth``; the trials and the first release run (:doc:`../runs/trial_3_1`, :doc:`../runs/candidate_3_1`); sign-off ``slack``
    * - L2
      - ``make correlate`` printed gaps but never failed, so nothing held the flow's view to the sign-off's.
      - medium
