@@ -382,6 +382,66 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 69,136
      - 1.03
      - :doc:`release_3_0`
+   * - measure_3_1
+     - release 3.0's routed database timed on the kit's Liberty revision 0.1.4
+     - -0.238
+     - -1.102
+     - +0.050
+     - 0
+     - n/a
+     - 69,136
+     - 1.03
+     - :doc:`measure_3_1`
+   * - correlate_3_1
+     - release 3.0's last ECO stage again without pin swaps, and the sign-off's timing of its result
+     - -0.213
+     - -0.869
+     - +0.050
+     - 0
+     - n/a
+     - 69,136
+     - 1.03
+     - :doc:`measure_3_1`
+   * - adders_1
+     - the carrier loop's prefix adders, through global route
+     - -0.275 after the tree, -0.854 at global route
+     - -0.71, -40.7
+     - n/a
+     - 0
+     - n/a
+     - 69,236
+     - n/a
+     - :doc:`trial_3_1`
+   * - adders_2
+     - Kogge-Stone carry trees kept through mapping, stopped in the scan stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 71,246
+     - n/a
+     - :doc:`trial_3_1`
+   * - adders_3
+     - Brent-Kung carry trees, stopped in placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 69,043
+     - n/a
+     - :doc:`trial_3_1`
+   * - candidate_3_1
+     - the first release run of release 3.1, stopped in the first ECO stage
+     - -0.147 routed, -0.050 after the first repair
+     - -0.20
+     - -0.01 routed
+     - 0
+     - 0 router
+     - 69,043
+     - n/a
+     - :doc:`candidate_3_1`
 
 .. [1] before the scan swap
 .. [2] the patched RTL's synthesis, the ECO's equivalence reference; the layout keeps release 1.0's cells

@@ -6,8 +6,8 @@ machine, and was judged at placement, the tree or global route. None was
 routed. The databases were not kept. Slack is at the slow corner in ``func``
 with the kit's Liberty, revision 0.1.4, on estimated wires.
 
-Run try_1: the carrier loop's prefix adders
--------------------------------------------
+Run adders_1: the carrier loop's prefix adders
+----------------------------------------------
 
 Commit ``e44d439`` moved the carrier loop's phase sum, frequency integrator
 and rewound frequency word into prefix adders, with synthesis as in release
@@ -37,8 +37,8 @@ in synthesis: every prefix adder came out as a chain of 30 to 38 cells,
 because the generic optimization pass ahead of the Liberty mapping rewrote
 each carry tree for area.
 
-Run try_2: carry trees kept as Kogge-Stone trees
-------------------------------------------------
+Run adders_2: carry trees kept as Kogge-Stone trees
+---------------------------------------------------
 
 Commit ``f99edc3`` left the prefix adders out of that pass. The twelve adders
 kept their Kogge-Stone trees at 11 to 15 cells of depth and 1.2 to 1.4 ns at
@@ -51,13 +51,13 @@ design synthesized to 71,246 cells and the floorplan read::
 That lies outside 51% to 53% on release 3.0's fixed outline, so the run was
 stopped in the scan stage.
 
-Run try_3: Brent-Kung trees
----------------------------
+Run adders_3: Brent-Kung trees
+------------------------------
 
 Commit ``725afcc`` made the prefix adder a Brent-Kung tree, proved equal to a
 plain sum at every width that the RTL uses. The twelve adders took 25,852 um2
 at 18 to 20 cells of depth and 1.6 to 1.85 ns, and the design 68,828 cells.
-Commit ``11ec074`` added the timing loop's four prefix adders, and try_3 ran
+Commit ``11ec074`` added the timing loop's four prefix adders, and adders_3 ran
 the flow of commit ``93d0a82``, which holds both. It synthesized to 69,043
 cells and read::
 
@@ -76,19 +76,19 @@ and flow, since both would have given the same result.
      - Starting utilization
      - Reached
      - Worst slack
-   * - try_1
+   * - adders_1
      - ``e44d439``
      - 69,236
      - 52.8%
      - global route
      - -0.275 ns after the tree, -0.854 ns at global route
-   * - try_2
+   * - adders_2
      - ``f99edc3``
      - 71,246
      - 53.3%
      - scan, stopped
      - n/a
-   * - try_3
+   * - adders_3
      - ``93d0a82``
      - 69,043
      - 52.9%
