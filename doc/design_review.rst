@@ -517,8 +517,8 @@ checks as in :doc:`spec_model`. Path figures come from
    * - W1
      - Release 3.0's release run took two later commits during the run, one before global route and one before its final ``make release``.
      - medium
-     - Release 3.1's release run is one ``make release`` of the commit that the README names, from an empty build folder, with no commit taken during it.
-     - the release run (README)
+     - Release 3.1's release run is one ``make release`` of the commit that the README names, from an empty build folder, with no commit taken during it. Run ``release_3_1`` was such a run of ``27e0f68`` and stopped in the clock ECO stage on a tool error, so release 3.1 is not signed off yet.
+     - run ``release_3_1`` (:doc:`../runs/release_3_1`); open
    * - W2
      - The proof of the two-cycle capture read and its slow read-port model ran outside the repository, so the multicycle path rested in the repository on assertions alone.
      - medium

@@ -11,13 +11,54 @@ behaviour at the ports are specified in :doc:`interface`, and the design in
 :doc:`specification`.
 
 This document covers release 3.0, a 135 MHz speed grade of release 2.1 that
-the chip takes in place of release 2.1. The figures of release 3.0 come from
-run ``release_3_0``, which builds the block with ``make release`` in a clean
-checkout, those of release 2.1 from run ``release_2_1``
-(:doc:`../runs/release_2_1`), those of release 2.0 from run ``release_2_0``
+the chip takes in place of release 2.1, and the state of release 3.1, which is
+not yet signed off. The figures of release 3.0 come from run ``release_3_0``,
+which builds the block with ``make release`` in a clean checkout, those of
+release 2.1 from run ``release_2_1`` (:doc:`../runs/release_2_1`), those of release 2.0 from run ``release_2_0``
 (:doc:`../runs/release_2_0`), and those of release 1.1 from run
 ``release_1_1`` (:doc:`../runs/release_1_1`). Each table names the run or the
 command that made its figures.
+
+Release 3.1
+-----------
+
+Release 3.1 is to be release 3.0 signed off at every corner with the kit's own
+standard-cell Liberty, revision 0.1.4, the one in
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``, where release 3.0 and
+every earlier release were signed off on the sign-off command's copy,
+revision 0.1.3. It is not signed off yet: its release run ``release_3_1``
+stopped in the clock ECO stage on a tool error, with the equalizer's final sum
+0.425 ns short at the slow corner on revision 0.1.4 and ``clk_core``'s skew at
+0.646 ns (:doc:`../runs/release_3_1`). Until it is, the chip takes release 3.0
+(commit ``0fc1a50``) with the views and models of run ``release_3_0``, timed
+with revision 0.1.3.
+
+When it is signed off, release 3.1 keeps what the chip sees of release 3.0,
+which is release 2.1's, and the chip takes it with no change to its floorplan
+or software.
+
+.. list-table:: What the chip will see of release 3.1
+   :header-rows: 1
+
+   * - Item
+     - Against release 3.0
+   * - outline, pins, pin places and pin order, supply straps
+     - unchanged, held by ``make check-abstract`` against release 3.0's abstract, which equals release 2.0's (``runs/abstract_2_0.txt``)
+   * - register map, ID 0x514D_0002 and behaviour at every port
+     - unchanged in every cycle, held by ``make check-port-trace`` against release 3.0
+   * - clocks and port budgets
+     - unchanged, ``clk_core`` 135 MHz and ``clk_axi`` 67.5 MHz
+   * - standard-cell Liberty of the sign-off and of the timing models
+     - revision 0.1.4 at the slow, typical and fast corners, in place of 0.1.3
+   * - base layers, cells and clock tree
+     - new
+   * - power at the workload
+     - 39.00 mW estimated at placement with ideal clocks on revision 0.1.4; release 3.0 reads 40.75 mW on that revision
+   * - spare cells
+     - 651 in the release run's placement, placed anew
+
+The inner changes are the specification's (:doc:`specification`, Release 3.1).
+None of them changes a latency or a port.
 
 Release 3.0
 -----------

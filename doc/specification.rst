@@ -1093,6 +1093,26 @@ cycles and the port comparison with release 3.0 stays equal in every cycle.
      - none
      - met by 0.5 ns or more on revision 0.1.4
 
+The budget held for every class but the equalizer's final sum. On release
+3.1's routed database after two ECO stages (run ``release_3_1``) the carrier
+loop kept +0.274 ns, the timing loop +0.368 ns, the fitter +0.160 ns, the
+interpolator +0.053 ns, the matched filter +0.032 ns and the symbol buffer's
+read +0.047 ns on revision 0.1.4, and the equalizer's final sum missed by
+0.425 ns. Its product registers lay in the pin channel between the first and
+second rows of banks and its compression in the strip between the second and
+third rows, so its wires crossed a row of banks (:doc:`../runs/release_3_1`).
+That class needs its cells kept in the logic band at placement, which release
+3.1 does not yet do.
+
+The tree is built by release 3.0's script, and no branch is moved or delayed
+on purpose. Release 3.0's worst paths lost up to 0.29 ns to their clocks with
+the derate, most of it on branches that a path's two ends do not share, and
+the paths that lost over 0.1 ns without the derate now pass through prefix
+adders with margin. On release 3.1's database after two ECO stages,
+``clk_core``'s insertion delay was 2.656 ns, 44 ps under its limit, and its
+skew 0.646 ns, over the 0.6 ns limit, between the symbol buffer's early macro
+clock (2.010 ns) and the fitter's latest registers.
+
 Synthesis mapped every prefix adder as a carry chain of 30 to 38 cells. The
 generic optimization pass ahead of the Liberty mapping rewrote each carry tree
 for area, and the mapping cannot rebuild a tree that it never sees, so the

@@ -442,6 +442,26 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 69,043
      - n/a
      - :doc:`candidate_3_1`
+   * - release_3_1
+     - release 3.1's release run, stopped in the clock ECO stage on a tool error
+     - -0.425 after two ECO stages
+     - -3.4
+     - +0.039 (fast, a scan port)
+     - 0
+     - 0 router
+     - 69,221
+     - n/a
+     - :doc:`release_3_1`
+   * - channels_1
+     - the SRAM channels blocked, failed in detailed placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 69,221
+     - n/a
+     - :doc:`trial_3_1`
 
 .. [1] before the scan swap
 .. [2] the patched RTL's synthesis, the ECO's equivalence reference; the layout keeps release 1.0's cells

@@ -95,6 +95,28 @@ and flow, since both would have given the same result.
      - placement, stopped
      - n/a
 
+Run channels_1: the SRAM channels blocked
+-----------------------------------------
+
+The release run showed the equalizer's final sum strung through the channels
+between the SRAM rows (:doc:`release_3_1`). Run channels_1 placed commit
+``2f2ceee`` with the soft blockage over the strip between the second and
+third rows made hard, and a partial blockage of 40% density over the pin
+channel between the first and second rows. Detailed placement then failed::
+
+   [INFO DPL-0034] Detailed placement failed on the following 1275 instances:
+   [INFO DPL-0035]  u_lms_equalizer.ring_q\[15\]_reg
+   [INFO DPL-0035]  u_capture_read.bank_value\[142\]_reg
+
+The log lists the first 1,001 of them: 529 are the SRAM wrappers' pin
+buffers of banks 0 to 5, 128 the capture read's bank registers and 19 the
+equalizer's tap ring. These belong beside the bank pins, so a 40% density in
+the pin channel is too little for them, and the detailed placer could not
+move them the 500 sites to room. The next trial keeps the pin channel open to
+the capture path and keeps the equalizer out with a placement region below
+the macros, or a blockage that spares the pins' own cells. The floorplan
+change was not committed.
+
 Not run
 -------
 
