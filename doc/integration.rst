@@ -1224,6 +1224,12 @@ Liberty of another revision than the one named fails it.
      - +0.037
      - +0.052
 
+Release 3.1's sign-off names the kit's files at every corner, so its
+sign-off and its models use revision 0.1.4. On release 3.0's signed-off
+database, revision 0.1.4 gives -0.238 ns of setup at the slow corner and
++0.050 ns of hold at the fast corner, against +0.012 ns and +0.068 ns on
+revision 0.1.3 (run ``measure_3_1``).
+
 On release 1.1's database the review with revision 0.1.3 gives the sign-off's
 own worst setup and hold. With 0.1.4 the worst setup at the slow corner moves
 from a capture bank's read (``u_bank6``'s ``B_DOUT[14]`` into

@@ -959,8 +959,8 @@ unchanged.
 Release 3.1
 -----------
 
-Release 3.1 is release 3.0 closed on the installed kit's standard-cell
-Liberty, revision 0.1.4, at every corner. Release 3.0 was signed off on the
+Release 3.1 is release 3.0 to be closed on the installed kit's standard-cell
+Liberty, revision 0.1.4, at every corner, and is not signed off yet. Release 3.0 was signed off on the
 sign-off command's copy, revision 0.1.3. Function, register map, ID, clocks,
 outline, pins, pin order and supply straps are release 3.0's, so that the chip
 takes 3.1 in place of 3.0 or 2.1. The SRAM macros keep the kit's views.

@@ -462,6 +462,16 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 69,221
      - n/a
      - :doc:`trial_3_1`
+   * - channels_2
+     - the equalizer's registers in a region over the logic band, stopped in global placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 69,221
+     - n/a
+     - :doc:`trial_3_1`
 
 .. [1] before the scan swap
 .. [2] the patched RTL's synthesis, the ECO's equivalence reference; the layout keeps release 1.0's cells

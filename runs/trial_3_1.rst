@@ -117,6 +117,23 @@ the capture path and keeps the equalizer out with a placement region below
 the macros, or a blockage that spares the pins' own cells. The floorplan
 change was not committed.
 
+Run channels_2: a region for the equalizer
+------------------------------------------
+
+Run channels_2 put the equalizer's cells into a group over the whole logic
+band below the macros, a region of type ``INCLUSIVE``. Only 1,503 cells joined
+it, since the flat netlist keeps the unit's name on its registers alone. The
+global placer then took the region's area out of the top level's as if it
+were a fence::
+
+   [INFO GPL-0017] Fixed instances area:       3647161.728 um^2
+   [INFO GPL-0019] Utilization:                   248.326 %
+   [ERROR GPL-0301] Utilization 248.326 % exceeds 100%.
+
+and the run was stopped. A region for the equalizer must be a fence sized for
+the equalizer's cells, with its combinational cells found through its
+registers' cones, which no run has tried.
+
 Not run
 -------
 
