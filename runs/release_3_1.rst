@@ -140,5 +140,9 @@ Not run
 The clock ECO stage did not end, so no view, timing model, GDS, DRC, LVS,
 power, IR drop, own check or sign-off figure of release 3.1 exists, and the
 flow-to-sign-off correlation of release 3.1 (``make correlate``) has not run.
-The cause of the tool error was not found: the net ``net14190`` belongs to a
-buffer of the placement stage, not to a net that either ECO stage split.
+The cause of the tool error was not found. The net ``net14190`` is a
+three-pin net of 9 um, a placement-stage buffer driving two gates within two
+routing cells of the pin channel, and neither ECO stage split it. The clock
+ECO stage, run again by hand on the same database and extraction, stopped on
+the same line at the same repair iteration, and so it did with gate cloning
+turned off (``-skip_gate_cloning``).
