@@ -472,6 +472,16 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 69,221
      - n/a
      - :doc:`trial_3_1`
+   * - buffer_1
+     - the symbol buffer moved into the logic band, through placement
+     - -0.442 (placement)
+     - -5.54
+     - n/a
+     - n/a
+     - n/a
+     - 69,221
+     - n/a
+     - :doc:`trial_3_1`
 
 .. [1] before the scan swap
 .. [2] the patched RTL's synthesis, the ECO's equivalence reference; the layout keeps release 1.0's cells

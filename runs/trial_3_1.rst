@@ -134,6 +134,22 @@ and the run was stopped. A region for the equalizer must be a fence sized for
 the equalizer's cells, with its combinational cells found through its
 registers' cones, which no run has tried.
 
+Run buffer_1: the symbol buffer into the logic band
+---------------------------------------------------
+
+The equalizer writes its symbols into the symbol buffer, whose macro stands at
+the east end of the third row beside the strip, so run buffer_1 placed commit
+``2c9b17e`` with that macro moved down the east edge to the middle of the
+logic band (y = 317.5 um). Placement then held more of the equalizer's 1,504
+registers above y = 1,040 um, among the SRAM rows and their channels, 360
+against 269 in run ``release_3_1``, and read worse::
+
+   release_3_1   151 endpoints below +0.3 ns, worst -0.337 ns (equalizer)
+   buffer_1      186 endpoints below +0.3 ns, worst -0.442 ns (fitter), equalizer -0.382 ns
+
+So the symbol buffer is not what draws the equalizer into the channels, and
+the floorplan change was not committed.
+
 Not run
 -------
 
