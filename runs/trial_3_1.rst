@@ -139,7 +139,7 @@ Run buffer_1: the symbol buffer into the logic band
 
 The equalizer writes its symbols into the symbol buffer, whose macro stands at
 the east end of the third row beside the strip, so run buffer_1 placed commit
-``2c9b17e`` with that macro moved down the east edge to the middle of the
+``2f2ceee`` with that macro moved down the east edge to the middle of the
 logic band (y = 317.5 um). Placement then held more of the equalizer's 1,504
 registers above y = 1,040 um, among the SRAM rows and their channels, 360
 against 269 in run ``release_3_1``, and read worse::
