@@ -527,7 +527,7 @@ checks as in :doc:`spec_model`. Path figures come from
    * - W3
      - ``make release-1.0`` and ``make release-1.1`` had run only through synthesis, and release 3.0 had no rebuild target.
      - medium
-     - ``make release-3.0`` clones commit ``0fc1a50`` and runs its own ``make release``. Release 1.0 and 1.1 ran to the end beside release 3.1's work (README, Releases).
+     - ``make release-3.0`` clones commit ``0fc1a50`` and runs its own ``make release``. ``make release-3.0``, ``make release-1.0`` and ``make release-1.1`` each ran to the end beside release 3.1's work and ended ``SIGNOFF PASS`` with their own checks exiting 0 and their records passing (README, Releases).
      - ``make release-1.0``, ``make release-1.1``, ``make release-3.0``
    * - W4
      - The full flow's own ECO stages route the clock trunk rule's nets again.

@@ -1286,5 +1286,6 @@ dynamic IR drop, power at the slow and fast corners, timing of a capture mode
 and of ``scan_en``, the model comparison beyond 0.5 ns and 0.2 pF, on the
 output transitions and at other clock transitions, the abstract in a chip
 floorplan, or a metal-only ECO on release 2.0's database. ``make
-release-1.0`` and ``make release-1.1`` have run to synthesis only, not through
-their sign-off.
+release-1.0``, ``make release-1.1`` and ``make release-3.0`` each ran once to
+the end beside release 3.1's work and ended ``SIGNOFF PASS`` with the figures
+of their original release runs.
