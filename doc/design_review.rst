@@ -403,7 +403,7 @@ checks as in :doc:`spec_model`. Path figures come from
      - The two-cycle read's data changing in its window: a read of the same bank on the next edge, a bank switch, a pass seam, START, READ_STOP, a reset of ``clk_core`` or ``clk_sample`` alone, a stall, a write to the bank being read.
      - none found
      - None needed. A proof (SBY, abc pdr) of ``pass_sequencer`` with ``capture_read``, every command and input free, shows that no ``read_start`` comes while a pass reads, and under that rule both bank assertions and the latency assertion hold for any stall, stop or core reset. A read-port model whose data is wrong until 9.0 ns after each read gave no error in 14 million samples and failed release 2.1 at every sample, and it passes up to 14.3 ns and fails at 15.0 ns, two periods. The write port writes nothing while a measurement runs, and the kit's model keeps the read data through writes on the other port.
-     - ``capture_read`` assertions in every bench run; the reviewer's proof and slow-memory runs (not in the repository)
+     - ``capture_read`` assertions in every bench run; ``make check-capture-read``, the proof and slow-port runs in the repository since release 3.1 (row W2)
    * - T5
      - A loop whose latency moved, and the loops' arithmetic at 7.407 ns: the carrier's rotator sums failed by 0.21 ns and the equalizer's slicer and error stage by 0.33 ns after placement of RTL ``dadb9cd``.
      - medium
