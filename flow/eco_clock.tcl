@@ -32,7 +32,24 @@ set connections [connection_snapshot $block]
 # branches of four capture-read clock gates came out at 2.73 to 2.77 ns against the 2.7 ns
 # insertion limit. Each branch with a register later than 2.68 ns at the slow corner has the delay
 # cell of its balancing chain swapped for a buffer, which takes about 0.14 ns off that branch.
-set late_limit 2.68
+# The same limit keeps the skew. In run release_3_1 the symbol buffer's clock, which leads by design,
+# came at 2.010 ns and the fitter's latest registers at 2.656 ns, 0.646 ns against the 0.6 ns limit, so
+# the limit comes down to 0.55 ns after the earliest clock pin of the domain where that is sooner.
+set insertion_limit 2.68
+set skew_budget 0.55
+set earliest {}
+foreach pin [all_registers -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk_core"} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$earliest eq "" || $arrival < $earliest} {
+    set earliest $arrival
+  }
+}
+set late_limit [expr {min($insertion_limit, $earliest + $skew_budget)}]
+utl::info FLW 73 [format "earliest clk_core clock pin at %.3f ns, branches later than %.3f ns made earlier" $earliest $late_limit]
 set delay_cells {}
 foreach pin [all_registers -clock_pins] {
   set clocks [get_property $pin clocks]
@@ -99,7 +116,9 @@ utl::info FLW 72 "[llength $slow_pins] clock pins over $slew_limit ns at the slo
 # of the sign-off's at its 50 worst endpoints (runs/measure_3_1.rst), which the setup guard band
 # covers. Hold repair keeps the same band, since its delay cells may spend setup slack.
 set setup_guard 0.025
-repair_timing -setup -repair_tns 100 -skip_buffering -skip_pin_swap -setup_margin $setup_guard
+# Buffer removal is left out too. In run release_3_1 its trial on a 9 um net in the pin channel stopped
+# the stage with RSZ-0074, a global route that reached one of the net's two pins.
+repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_pin_swap -setup_margin $setup_guard
 repair_timing -hold -hold_margin 0.05 -setup_margin $setup_guard
 
 # the stage's own view, endpoint by endpoint

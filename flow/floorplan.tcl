@@ -157,9 +157,8 @@ foreach row [$block getRows] {
   }
 }
 
-# soft blockages in the narrow channels
-# The column channels beside the macros and the strip between the second and third rows carry the vertical
-# buses and the supply straps. Only repair buffers may go there.
+# soft blockages in narrow column channels
+# Column channels under 200 um carry the vertical buses and the supply straps. Only repair buffers may go there.
 set narrow 200.0
 set bank_top_y [expr {[lindex $row_y 0] + $bank_height}]
 set second_top_y [expr {[lindex $row_y 1] + $bank_height}]
@@ -172,7 +171,20 @@ if {$channel < $narrow} {
     create_blockage -soft -region [list $left [expr {[lindex $row_y 2]}] $right [expr {$second_top_y + $halo}]]
   }
 }
-create_blockage -soft -region [list $core_x0 $third_top_y $core_x1 [lindex $row_y 1]]
+
+# no logic between the east macros
+# In run release_3_1 the placer filled the open space around the symbol buffer, the east column channel
+# and the strip above them with a fifth of the equalizer's registers and 6,200 other cells, and its final
+# sum crossed a bank row twice (-0.425 ns after two ECO stages). The strip, the east column channel
+# below the pin channel and the pocket west of the symbol buffer take no cells. The pin channel and
+# the west column channel stay open to the capture read and the interpolator's front end.
+set east_left [expr {[lindex $column_x 1] + $bank_width}]
+set buffer_left [expr {[[[lindex $symbol_buffer 0] getBBox] xMin] / double($dbu)}]
+create_blockage -region [list $core_x0 $third_top_y $core_x1 [lindex $row_y 1]]
+create_blockage -region [list $east_left [lindex $row_y 2] [lindex $column_x 2] $second_top_y]
+create_blockage -region [list [lindex $column_x 2] [lindex $row_y 2] $buffer_left $third_top_y]
+puts $report [format "placement blockages: strip %.1f to %.1f um, east channel and pocket from x %.1f to %.1f um" \
+  $third_top_y [lindex $row_y 1] $east_left $buffer_left]
 
 # pins by interface
 proc ports_named {block patterns} {
