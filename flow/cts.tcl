@@ -201,7 +201,12 @@ create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *
 # it take about as long as that stage, so the gated registers then meet the others without
 # delay being added to every tree. Gates over 50 registers, whose trees are deeper, are tapped
 # two stages early.
-set trunk_step [expr {700 * $dbu}]
+# The step sets the count of trunk stages, and with it which stage each tap hangs on. At 700 um the count
+# fell from four to three buffers when run c50's registers moved 70 um nearer the clock pin (1,395 um),
+# the gates and large gates then shared the first stage, and the trees balanced to 2.74 ns against the
+# 2.38 ns of release_3_1's four buffers, over the 2.7 ns insertion limit. At 600 um every centroid
+# between 1,200 and 1,800 um gets four.
+set trunk_step [expr {600 * $dbu}]
 set large_gate 50
 set trunk_buffer sg13g2_buf_16
 set tree_nets {}
