@@ -172,19 +172,24 @@ if {$channel < $narrow} {
   }
 }
 
+# soft blockage in the strip between the second and third rows
+# The strip carries the supply straps. Only repair buffers may go there, and the west column channel's
+# cells may cross it.
+create_blockage -soft -region [list $core_x0 $third_top_y $core_x1 [lindex $row_y 1]]
+
 # no logic between the east macros
 # In run release_3_1 the placer filled the open space around the symbol buffer, the east column channel
 # and the strip above them with a fifth of the equalizer's registers and 6,200 other cells, and its final
-# sum crossed a bank row twice (-0.425 ns after two ECO stages). The strip, the east column channel
-# below the pin channel and the pocket west of the symbol buffer take no cells. The pin channel and
-# the west column channel stay open to the capture read and the interpolator's front end.
+# sum crossed a bank row twice (-0.425 ns after two ECO stages). East of bank 7 nothing is placed from
+# the third row's foot to the second row's, which takes in the pocket west of the symbol buffer, the
+# 30 um above it and the east strip, nor in the east column channel beside the second row. The pin
+# channel and the west column channel stay open to the capture read and the interpolator's front end.
+# A hard strip across the west channel too (run ta) split the interpolator above and below it, and its
+# sums crossed the strip four times (-1.105 ns at placement).
 set east_left [expr {[lindex $column_x 1] + $bank_width}]
-set buffer_left [expr {[[[lindex $symbol_buffer 0] getBBox] xMin] / double($dbu)}]
-create_blockage -region [list $core_x0 $third_top_y $core_x1 [lindex $row_y 1]]
-create_blockage -region [list $east_left [lindex $row_y 2] [lindex $column_x 2] $second_top_y]
-create_blockage -region [list [lindex $column_x 2] [lindex $row_y 2] $buffer_left $third_top_y]
-puts $report [format "placement blockages: strip %.1f to %.1f um, east channel and pocket from x %.1f to %.1f um" \
-  $third_top_y [lindex $row_y 1] $east_left $buffer_left]
+create_blockage -region [list $east_left [lindex $row_y 2] $core_x1 [lindex $row_y 1]]
+create_blockage -region [list $east_left [lindex $row_y 1] [lindex $column_x 2] $second_top_y]
+puts $report [format "placement blockage east of x %.1f um from y %.1f to %.1f um" $east_left [lindex $row_y 2] $second_top_y]
 
 # pins by interface
 proc ports_named {block patterns} {

@@ -9,7 +9,7 @@ qam_analyzer,hold_slack_ns,0.067999
 qam_analyzer,max_delays_ns,7.407
 qam_analyzer,multicycles,3
 qam_analyzer,period_ns,7.407
-qam_analyzer,power_mw,39.963
+qam_analyzer,power_mw,40.6568
 qam_analyzer,setup_slack_ns,0.011767
 qam_analyzer,synth_cells,69136
 qam_analyzer,timed_endpoints,40637
