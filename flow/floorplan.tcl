@@ -157,8 +157,9 @@ foreach row [$block getRows] {
   }
 }
 
-# soft blockages in narrow column channels
-# Column channels under 200 um carry the vertical buses and the supply straps. Only repair buffers may go there.
+# soft blockages in the narrow channels
+# The column channels beside the macros and the strip between the second and third rows carry the vertical
+# buses and the supply straps. Only repair buffers may go there.
 set narrow 200.0
 set bank_top_y [expr {[lindex $row_y 0] + $bank_height}]
 set second_top_y [expr {[lindex $row_y 1] + $bank_height}]
@@ -171,25 +172,7 @@ if {$channel < $narrow} {
     create_blockage -soft -region [list $left [expr {[lindex $row_y 2]}] $right [expr {$second_top_y + $halo}]]
   }
 }
-
-# soft blockage in the strip between the second and third rows
-# The strip carries the supply straps. Only repair buffers may go there, and the west column channel's
-# cells may cross it.
 create_blockage -soft -region [list $core_x0 $third_top_y $core_x1 [lindex $row_y 1]]
-
-# no logic between the east macros
-# In run release_3_1 the placer filled the open space around the symbol buffer, the east column channel
-# and the strip above them with a fifth of the equalizer's registers and 6,200 other cells, and its final
-# sum crossed a bank row twice (-0.425 ns after two ECO stages). East of bank 7 nothing is placed from
-# the third row's foot to the second row's, which takes in the pocket west of the symbol buffer, the
-# 30 um above it and the east strip, nor in the east column channel beside the second row. The pin
-# channel and the west column channel stay open to the capture read and the interpolator's front end.
-# A hard strip across the west channel too (run ta) split the interpolator above and below it, and its
-# sums crossed the strip four times (-1.105 ns at placement).
-set east_left [expr {[lindex $column_x 1] + $bank_width}]
-create_blockage -region [list $east_left [lindex $row_y 2] $core_x1 [lindex $row_y 1]]
-create_blockage -region [list $east_left [lindex $row_y 1] [lindex $column_x 2] $second_top_y]
-puts $report [format "placement blockage east of x %.1f um from y %.1f to %.1f um" $east_left [lindex $row_y 2] $second_top_y]
 
 # pins by interface
 proc ports_named {block patterns} {

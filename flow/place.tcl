@@ -11,13 +11,12 @@ set dbu [$block getDbUnitsPerMicron]
 
 # global placement
 # Timing-driven placement needs the resizer's estimates, and falls back to wire length alone where they fail.
-# The target density is 65%. The band below the macros holds about 1.04 million um2 of cells, 1.29 million
-# with one site of padding each side, and a 60% target gives its 2.06 million um2 room for 1.24 million, so the rest went
-# into the pin channel and the west column channel. At 60% with the east blockages (run td) global route
-# overflowed. At 65% (run te) it did not, and 8,234 unnamed cells lay above the band against 11,468.
-if {[catch {global_placement -timing_driven -density 0.65 -pad_left 1 -pad_right 1} message]} {
+# The target stays at 60% with no blockage between the east macros. At 65% with one (run release_3_1b) the
+# equalizer's final sum stayed in the band but its multipliers went up into the pin channel, -0.400 ns at
+# sign-off, and long clock leaves of the interpolator took the insertion delay to 2.945 ns.
+if {[catch {global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1} message]} {
   puts "timing-driven placement failed ($message), placing by wire length"
-  global_placement -density 0.65 -pad_left 1 -pad_right 1
+  global_placement -density 0.6 -pad_left 1 -pad_right 1
 }
 estimate_parasitics -placement
 

@@ -146,3 +146,24 @@ routing cells of the pin channel, and neither ECO stage split it. The clock
 ECO stage, run again by hand on the same database and extraction, stopped on
 the same line at the same repair iteration, and so it did with gate cloning
 turned off (``-skip_gate_cloning``).
+
+After the run
+-------------
+
+The move sequence that the clock ECO stage's setup repair printed was
+``UnbufferMove SizeUpMove CloneMove``, so buffer removal was tried although
+the stage leaves buffering out. Run again by hand with buffer removal left out
+too (``-skip_buffer_removal``) on the same database and extraction, the stage
+printed ``SizeUpMove CloneMove``, resized six cells, routed 133 nets again
+and ended with no routing marker or antenna violation. Its setup repair had
+not moved the equalizer's final sum (-0.425 ns at its own view). Commit
+``50fd87a`` leaves buffer removal out of the flow's clock ECO stage.
+
+The sign-off's ``power`` and ``clocks`` checks ran on that database
+(``signoff run --only power,clocks``): power passed at 40.657 mW at the
+workload, against release 3.0's 39.963 mW on revision 0.1.3, and clocks
+passed 22 of 22 items, with the largest clock pin transition 148.02 ps at the
+typical corner against 150 ps. Its power figure is the record that release
+3.1's release run compares with, since release 3.0's was timed on the older
+revision (commit ``60107f8``). The database is not release 3.1's, since it
+came from a script that no commit held.

@@ -482,6 +482,66 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 69,221
      - n/a
      - :doc:`trial_3_1`
+   * - c50
+     - east channels and the strip blocked, stopped in global route
+     - -0.309 (placement)
+     - -1.98
+     - n/a
+     - not cleared
+     - n/a
+     - 69,221
+     - n/a
+     - :doc:`trial_3_1`
+   * - ta
+     - as c50 at 65% density, stopped at placement
+     - -1.105 (placement)
+     - -23.69
+     - n/a
+     - n/a
+     - n/a
+     - 69,221
+     - n/a
+     - :doc:`trial_3_1`
+   * - tb
+     - no blockage at 65% density, stopped in the tree stage
+     - -0.190 (placement)
+     - -1.19
+     - n/a
+     - n/a
+     - n/a
+     - 69,221
+     - n/a
+     - :doc:`trial_3_1`
+   * - tc
+     - as c50 at 70% density, stopped at placement
+     - -2.614 (placement)
+     - -24.43
+     - n/a
+     - n/a
+     - n/a
+     - 69,221
+     - n/a
+     - :doc:`trial_3_1`
+   * - td
+     - east blockage at 60% density, stopped in global route
+     - -0.594 (placement)
+     - -6.64
+     - n/a
+     - not cleared
+     - n/a
+     - 69,221
+     - n/a
+     - :doc:`trial_3_1`
+   * - te
+     - east blockage at 65% density, through global route
+     - -0.679 (global route)
+     - -54.0
+     - n/a
+     - 0
+     - n/a
+     - 69,221
+     - n/a
+     - :doc:`trial_3_1`
 
 .. [1] before the scan swap
 .. [2] the patched RTL's synthesis, the ECO's equivalence reference; the layout keeps release 1.0's cells

@@ -1,9 +1,9 @@
 Release 3.1, trials
 ===================
 
-Each trial ran the flow at eight threads in a folder of its own on a loaded
-machine, and was judged at placement, the tree or global route. None was
-routed. The databases were not kept. Slack is at the slow corner in ``func``
+Each trial ran the flow in a folder of its own, at eight threads unless its
+section gives another count, and was judged at placement, the tree or global
+route. None was routed. The databases were not kept. Slack is at the slow corner in ``func``
 with the kit's Liberty, revision 0.1.4, on estimated wires.
 
 Run adders_1: the carrier loop's prefix adders
@@ -150,8 +150,129 @@ against 269 in run ``release_3_1``, and read worse::
 So the symbol buffer is not what draws the equalizer into the channels, and
 the floorplan change was not committed.
 
+Run c50: the east channels blocked
+----------------------------------
+
+Run ``release_3_1`` held 498 of the equalizer's 1,504 registers above the
+logic band, 321 of them with about 6,200 other cells in the open space west of
+the symbol buffer, in the east column channel and in the strip above them.
+The symbol buffer is 28 um lower than the banks, so the halo leaves a row
+strip above it too. The equalizer's final sum ran from the product registers
+in the pin channel, through that strip, to ``output_q`` in the band, 1,923 um
+along its path at placement.
+
+Commit ``50fd87a`` made the strip a hard blockage across the die and blocked
+the east column channel and the pocket. At twelve threads the final sum's
+path shortened to 1,393 um and met with +1.331 ns at placement, and the
+endpoints below +0.3 ns fell from 208 to 149 (equalizer -0.309 ns on its
+products, against -0.385 ns). Two other things went wrong. The registers'
+centroid moved to 1,395 um from the clock pin, below the 1,400 um at which
+the trunk takes four buffers, and with three the trees balanced to 2.74 ns,
+over the insertion limit. Commit ``4d79bde`` steps the trunk every 600 um,
+which gives four buffers again, but the trees then balanced to 2.54 ns
+against release_3_1's 2.38 ns, set by the interpolator's cascaded gates, whose
+unit had spread over the west channel and the pin channel. Global route then
+ran through two rounds of 50 extra iterations without clearing its overflow. The displaced cells had not
+stayed in the band, which at 60% density had no room for them, but moved into
+the pin channel (6,948 unnamed cells against 4,970) and the west channel. The
+run was stopped in global route.
+
+Runs ta, tb and tc: placement density
+-------------------------------------
+
+The band holds about 1.04 million um2 of cells, and with one site of padding
+each side about 1.29 million um2 of placement area, against the 1.24 million
+um2 that a 60% target gives its 2.06 million um2. Three runs at four threads
+each tried a higher target.
+
+.. list-table:: Placement density, at placement
+   :header-rows: 1
+
+   * - Run
+     - Blockages
+     - Target
+     - Worst setup
+     - Below +0.3 ns
+     - Equalizer's final sum
+   * - ta
+     - as c50
+     - 65%
+     - -1.105 ns, interpolator
+     - 203
+     - +1.520 ns, 1,362 um
+   * - tb
+     - none, as release_3_1
+     - 65%
+     - -0.190 ns, fitter
+     - 131
+     - -0.020 ns, 2,119 um
+   * - tc
+     - as c50
+     - 70%
+     - -2.614 ns
+     - not sorted
+     - not sorted
+
+Without blockages (tb) the equalizer's sum still ran through the strip above
+the symbol buffer, so its slack at placement says little of its slack after
+routing, as in release_3_1. With the strip blocked across the die (ta), the
+interpolator's cells in the west column channel lay above and below it, and
+its sum into ``queue`` crossed the strip four times, 2,448 um along its path.
+Runs ta and tc were stopped at placement and tb in the tree stage.
+
+Runs td and te: the east blockage alone
+---------------------------------------
+
+The blockage of run c50 was then kept east of bank 7 only, from the third
+row's foot to the second row's, which takes in the pocket, the strip above
+the symbol buffer and the east strip, with the east column channel beside the
+second row. The strip west of bank 7 is soft again. Both runs ran at six
+threads with the trunk of commit ``4d79bde``.
+
+.. list-table:: East blockage, at placement, the tree and global route
+   :header-rows: 1
+
+   * - Run
+     - Target
+     - Worst setup at placement
+     - Equalizer's final sum
+     - Equalizer's registers above the band
+     - Trees balanced to
+     - Global route
+   * - release_3_1
+     - 60%, no blockage
+     - -0.385 ns
+     - -0.280 ns, 1,923 um
+     - 498
+     - 2.375 ns
+     - no overflow, -0.582 ns
+   * - td
+     - 60%
+     - -0.594 ns, equalizer products
+     - +1.459 ns, 1,831 um
+     - 219
+     - 2.358 ns
+     - overflow after 50 extra iterations, stopped
+   * - te
+     - 65%
+     - -0.445 ns, interpolator products
+     - +1.672 ns, 1,253 um
+     - 81
+     - 2.349 ns
+     - no overflow, -0.679 ns, 101 endpoints
+
+At 60% the equalizer's tap ring and products still lay in the pin channel
+above bank 4, and one product path ran 3,232 um. At 65% the unnamed cells
+above the band fell from 11,468 to 8,234 and global route needed 14 extra
+iterations, as release_3_1's 15. Run te's worst path after global route, the
+interpolator's product into ``product_high``, lies in the west column channel
+across the soft strip and reads +0.237 ns on placement estimates. Commit
+``60107f8`` takes run te's floorplan and density into the flow.
+
 Not run
 -------
 
-No trial reached detailed routing. The adders' delays come from the mapped
-netlists without wires (``make adder-depth``), not from a placed design.
+No trial reached detailed routing. Runs ta to te ran at four or six threads
+and the release run at twelve, so their placements differ in detail. The
+adders' delays come from the mapped netlists without wires (``make
+adder-depth``), not from a placed design.
