@@ -542,6 +542,76 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 69,221
      - n/a
      - :doc:`trial_3_1`
+   * - release_3_1b
+     - the third attempt at 135 MHz on revision 0.1.4, east blockage and 65% density, through the sign-off
+     - -0.400 (sign-off)
+     - -3.38
+     - -0.030 (fast)
+     - 0
+     - 0
+     - 69,212
+     - 1.228
+     - :doc:`release_3_1b`
+   * - tf
+     - east pin channel's middle blocked, at placement
+     - -0.720 (placement)
+     - -15.24
+     - n/a
+     - n/a
+     - n/a
+     - 69,221
+     - n/a
+     - :doc:`trial_3_1`
+   * - tg
+     - 70% density, at placement
+     - -0.683 (placement)
+     - -5.35
+     - n/a
+     - n/a
+     - n/a
+     - 69,221
+     - n/a
+     - :doc:`trial_3_1`
+   * - th
+     - stranded cells moved to their nets' centre, at placement
+     - -0.445 (placement)
+     - -8.41
+     - n/a
+     - n/a
+     - n/a
+     - 69,221
+     - n/a
+     - :doc:`trial_3_1`
+   * - ti
+     - the equalizer's cells in a placement region, at placement
+     - -0.235 (placement)
+     - -1.26
+     - n/a
+     - n/a
+     - n/a
+     - 69,221
+     - n/a
+     - :doc:`trial_3_1`
+   * - tj
+     - the equalizer's cells in a power-domain group, stopped in global placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 69,221
+     - n/a
+     - :doc:`trial_3_1`
+   * - tk
+     - the equalizer's cells moved down and placed again, at placement
+     - -3.006 (placement)
+     - -110.93
+     - n/a
+     - n/a
+     - n/a
+     - 69,221
+     - n/a
+     - :doc:`trial_3_1`
 
 .. [1] before the scan swap
 .. [2] the patched RTL's synthesis, the ECO's equivalence reference; the layout keeps release 1.0's cells

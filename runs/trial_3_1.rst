@@ -269,6 +269,74 @@ interpolator's product into ``product_high``, lies in the west column channel
 across the soft strip and reads +0.237 ns on placement estimates. Commit
 ``60107f8`` takes run te's floorplan and density into the flow.
 
+Runs tf to tk: the equalizer's multipliers
+------------------------------------------
+
+Run ``release_3_1b`` (:doc:`release_3_1b`) missed by 0.400 ns on the
+equalizer's multiplier products, whose cells lay in the east part of the pin
+channel. Six runs placed its synthesis and floorplan again at three threads,
+each judged at placement.
+
+.. list-table:: The equalizer's multipliers, at placement
+   :header-rows: 1
+
+   * - Run
+     - Change from release_3_1b
+     - Worst setup
+     - Below +0.3 ns
+     - Unnamed cells above the band
+   * - release_3_1b
+     - none
+     - -0.445 ns, interpolator; equalizer -0.432 ns
+     - 191
+     - 8,234
+   * - tf
+     - hard blockage over the east pin channel's middle, 20 um of rows kept along each row of bank pins
+     - -0.720 ns, equalizer
+     - 210
+     - 7,680
+   * - tg
+     - 70% density
+     - -0.683 ns, equalizer
+     - 150
+     - 4,913
+   * - th
+     - each cell above the band moved to the centre of its nets' pins where that lies in the band
+     - -0.445 ns, as release_3_1b
+     - 191
+     - 8,184, 65 cells moved
+   * - ti
+     - the equalizer's cells, found through its registers' fanin, added to a placement region in the band
+     - -0.235 ns, equalizer
+     - 123
+     - 8,873
+   * - tj
+     - as ti, with the region's cells in a group of the power-domain type
+     - not sorted
+     - not sorted
+     - not sorted
+   * - tk
+     - the equalizer's cells above the band moved down to their nets' pins in the band, then placed again without the initial placement
+     - -3.006 ns, equalizer
+     - 381
+     - 10,451
+
+In tf the multipliers left the channel's middle, but a few of their cells
+stayed in the kept rows by bank 2's pins, and the path still went up to them
+and back. In tg, at 70%, clusters of the multipliers stayed in the channel.
+In th only 65 of 7,598 cells had their nets' centre in the band, since the
+clusters' cells connect mostly to each other. The cone search of ti found the
+equalizer at 21,416 cells, 1,503 of them registers and 282,292 um2, but global
+placement took the region only as an area to keep other cells out of and
+left 277 of the unit's registers in the pin channel. With the group of tj it
+made a region of its own and stopped::
+
+   [INFO GPL-0015] Region area:                513257.616 um^2
+   [ERROR GPL-0301] Utilization 376.478 % exceeds 100%.
+
+Run tk spread the moved cells far worse than the first placement had. None
+of the six was taken into the flow.
+
 Not run
 -------
 
