@@ -517,8 +517,8 @@ checks as in :doc:`spec_model`. Path figures come from
    * - W1
      - Release 3.0's release run took two later commits during the run, one before global route and one before its final ``make release``.
      - medium
-     - Release 3.1's release run is one ``make release`` of the commit that the README names, from an empty build folder, with no commit taken during it. Run ``release_3_1`` was such a run of ``27e0f68`` and stopped in the clock ECO stage on a tool error, so release 3.1 is not signed off yet.
-     - run ``release_3_1`` (:doc:`../runs/release_3_1`); open
+     - Release 3.1's release run is one ``make release`` of the commit that the README names, from an empty build folder, with no commit taken during it. Run ``release_3_1c`` was such a run of ``6024aa5``, start to end. It ended ``SIGNOFF FAIL`` on the pending 135 MHz setup item and on the record's count of excepted endpoints, so release 3.1 is not signed off.
+     - run ``release_3_1c`` (:doc:`../runs/release_3_1c`); open
    * - W2
      - The proof of the two-cycle capture read and its slow read-port model ran outside the repository, so the multicycle path rested in the repository on assertions alone.
      - medium
@@ -532,5 +532,5 @@ checks as in :doc:`spec_model`. Path figures come from
    * - W4
      - The full flow's own ECO stages route the clock trunk rule's nets again.
      - low
-     - Allowed on new base layers. The trial metal-only ECO on release 3.1's routed database keeps them.
+     - Allowed on new base layers. The trial metal-only ECO on run ``release_3_1c``'s routed database routed only the patch's nets and kept every clock net's wires (``frozen`` 9 of 9). On run ``release_3_1b``'s it failed, two clock leaf nets gaining two wire elements each.
      - ``make trial-eco`` among the own checks

@@ -26,12 +26,15 @@ Release 3.1 is to be release 3.0 signed off at every corner with the kit's own
 standard-cell Liberty, revision 0.1.4, the one in
 ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``, where release 3.0 and
 every earlier release were signed off on the sign-off command's copy,
-revision 0.1.3. It is not signed off yet: its release run ``release_3_1``
-stopped in the clock ECO stage on a tool error, with the equalizer's final sum
-0.425 ns short at the slow corner on revision 0.1.4 and ``clk_core``'s skew at
-0.646 ns (:doc:`../runs/release_3_1`). Until it is, the chip takes release 3.0
+revision 0.1.3. It is not signed off. Its release run ``release_3_1c`` (one
+``make release`` of commit ``6024aa5``) misses 7.407 ns at the slow corner on
+revision 0.1.4 by 0.291 ns on the equalizer's final sum, after three attempts,
+and passes every other sign-off check but the record's count of excepted
+endpoints (:doc:`../runs/release_3_1c`). The chip therefore takes release 3.0
 (commit ``0fc1a50``) with the views and models of run ``release_3_0``, timed
-with revision 0.1.3.
+with revision 0.1.3. On revision 0.1.4 that database misses 7.407 ns by
+0.238 ns at the slow corner (:doc:`../runs/measure_3_1`), which the chip team
+should weigh against its own library choice.
 
 When it is signed off, release 3.1 keeps what the chip sees of release 3.0,
 which is release 2.1's, and the chip takes it with no change to its floorplan

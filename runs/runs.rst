@@ -612,6 +612,16 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 69,221
      - n/a
      - :doc:`trial_3_1`
+   * - release_3_1c
+     - release 3.1's release run, through the sign-off, 135 MHz setup pending
+     - -0.291 (sign-off)
+     - -1.88
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 69,212
+     - 1.225
+     - :doc:`release_3_1c`
 
 .. [1] before the scan swap
 .. [2] the patched RTL's synthesis, the ECO's equivalence reference; the layout keeps release 1.0's cells
