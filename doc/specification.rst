@@ -1102,7 +1102,9 @@ read +0.047 ns on revision 0.1.4, and the equalizer's final sum missed by
 second rows of banks and its compression in the strip between the second and
 third rows, so its wires crossed a row of banks (:doc:`../runs/release_3_1`).
 That class needs its cells kept in the logic band at placement, which release
-3.1 does not yet do.
+3.1 does not do. In its release run (``release_3_1c``) the final sum missed by
+0.291 ns and the interpolator's products by 0.246 ns, and every other class
+held its budget (:doc:`../runs/release_3_1c`).
 
 The tree is built by release 3.0's script, and no branch is moved or delayed
 on purpose. Release 3.0's worst paths lost up to 0.29 ns to their clocks with
@@ -1111,7 +1113,10 @@ the paths that lost over 0.1 ns without the derate now pass through prefix
 adders with margin. On release 3.1's database after two ECO stages,
 ``clk_core``'s insertion delay was 2.656 ns, 44 ps under its limit, and its
 skew 0.646 ns, over the 0.6 ns limit, between the symbol buffer's early macro
-clock (2.010 ns) and the fitter's latest registers.
+clock (2.010 ns) and the fitter's latest registers. The clock ECO stage now
+brings its late limit down to 0.55 ns after the domain's earliest clock pin,
+and in run ``release_3_1c`` it made four of the fitter's branches earlier,
+which left ``clk_core`` at 2.024 to 2.573 ns, a skew of 0.549 ns.
 
 Synthesis mapped every prefix adder as a carry chain of 30 to 38 cells. The
 generic optimization pass ahead of the Liberty mapping rewrote each carry tree
