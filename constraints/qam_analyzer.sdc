@@ -137,8 +137,12 @@ set_multicycle_path -hold 1 -from $bank_macros -to $bank_registers
 # resets
 # Each reset is asserted asynchronously and released through a synchronizer of its own clock, so the ports carry no
 # clock. The bound keeps the assertion within one core period, and hold does not apply.
+# The bound ends at the registers and the clock gates' enables. Without an end it also took in every pin that drives
+# nothing on a reset net, such as the antenna diodes that each layout places differently, and a gate input held
+# constant by scan_mode.
 set reset_ports [get_ports {rst_core_n rst_axi_n rst_sample_n}]
-set_max_delay -ignore_clock_latency $core_function_period -from $reset_ports
+set reset_endpoints [concat [all_registers] [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]]
+set_max_delay -ignore_clock_latency $core_function_period -from $reset_ports -to $reset_endpoints
 set_false_path -hold -from $reset_ports
 
 # crossings between clk_sample and clk_core

@@ -1,14 +1,19 @@
 set corner $::env(CORNER)
 
 # table points
-# Each figure is timed at every point of its table and midway between them, where a curved figure leaves
-# the table's straight line most.
+# Each figure is timed at every point of its table and at a quarter, a half and three quarters of the way
+# to the next. In run release_3_1c the midpoint alone missed a bend in the clock to output of sym_tdata[7]
+# at the fast corner, where its output buffer's own table turns between 0.20 and 0.21 pF, and the early
+# model read 2 ps optimistic at 0.2 pF.
 set transitions {0.01 0.03 0.1 0.3 0.6 1.0}
 set loads {0.002 0.01 0.04 0.12 0.3}
+set fractions {0.25 0.5 0.75}
 foreach points {transitions loads} {
-  set midpoints($points) {}
+  set between($points) {}
   foreach low [lrange [set $points] 0 end-1] high [lrange [set $points] 1 end] {
-    lappend midpoints($points) [expr {($low + $high) / 2.0}]
+    foreach fraction $fractions {
+      lappend between($points) [format %.6g [expr {$low + $fraction * ($high - $low)}]]
+    }
   }
 }
 
@@ -22,11 +27,11 @@ if {$::env(MODE) eq "func"} {
   file mkdir $work
   set ::env(SPEF) $::env(VIEWS)/$::env(TOP)_$corner.spef
   set ::env(WORK) $work
-  set all_loads [concat $loads $midpoints(loads)]
+  set all_loads [concat $loads $between(loads)]
   foreach mode {func shift} {
     foreach part {0 1} {
       set ::env(MODE) $mode
-      set ::env(TRANSITIONS) [expr {$part ? {} : [concat $transitions $midpoints(transitions)]}]
+      set ::env(TRANSITIONS) [expr {$part ? {} : [concat $transitions $between(transitions)]}]
       set ::env(LOADS) {}
       for {set i $part} {$i < [llength $all_loads]} {incr i 2} {
         lappend ::env(LOADS) [lindex $all_loads $i]
@@ -166,23 +171,30 @@ proc arcs {port check points} {
 }
 
 # a table's values, made safe between its points
-# Where a figure bulges out of the straight line between two points to the pessimistic side, the line misses
-# the curve by at most twice the bulge at the midpoint, as long as the curve bends one way there. Both points
-# move out by that much, and then by the margin.
+# Where a figure bulges out of the straight line between two points to the pessimistic side, both points
+# move out by twice the largest bulge at the three points between them, and then by the margin. Twice
+# covers a curve that bends once between two of the samples.
 proc table {mode port check edge values points} {
-  set halfway none
+  set inner none
   foreach source [expr {$mode eq "both" ? {func shift} : $mode}] {
-    set halfway [worse $check $halfway [row $source $port $check $edge $::midpoints($points)]]
+    set inner [worse $check $inner [row $source $port $check $edge $::between($points)]]
   }
-  if {$halfway eq "none"} {
+  if {$inner eq "none"} {
     error "$port $check $edge is timed at the table points but not between them"
   }
   set sign [expr {$check eq "early" ? -1.0 : 1.0}]
   set moves [lrepeat [llength $values] 0.0]
-  for {set i 0} {$i < [llength $halfway]} {incr i} {
+  set count [llength $::fractions]
+  for {set i 0} {$i < [llength $values] - 1} {incr i} {
     set next [expr {$i + 1}]
-    set line [expr {([lindex $values $i] + [lindex $values $next]) / 2.0}]
-    set bulge [expr {max(0.0, $sign * ([lindex $halfway $i] - $line))}]
+    set low [lindex $values $i]
+    set high [lindex $values $next]
+    set bulge 0.0
+    for {set k 0} {$k < $count} {incr k} {
+      set line [expr {$low + [lindex $::fractions $k] * ($high - $low)}]
+      set sample [lindex $inner [expr {$i * $count + $k}]]
+      set bulge [expr {max($bulge, $sign * ($sample - $line))}]
+    }
     foreach j [list $i $next] {
       lset moves $j [expr {max([lindex $moves $j], 2.0 * $bulge)}]
     }

@@ -67,8 +67,8 @@ set seconds [expr {[clock seconds] - $start}]
 
 # figures that no side can time
 # The reset ports have no hold check (false path in the SDC), and s_axil_bresp[0] and s_axil_rresp[0] are
-# tied, since the block answers OKAY or SLVERR only. In shift rst_sample_n reaches reset pins only, whose
-# recovery check times its rising edge alone.
+# tied, since the block answers OKAY or SLVERR only. rst_sample_n reaches reset pins only, its synchronizer's
+# in func and its domain's in shift, whose recovery check times its rising edge alone.
 set untimed {}
 foreach port {rst_axi_n rst_core_n rst_sample_n} {
   foreach edge {rise fall} {
@@ -82,9 +82,7 @@ foreach port {s_axil_bresp[0] s_axil_rresp[0]} {
     }
   }
 }
-if {$mode eq "shift"} {
-  lappend untimed {rst_sample_n setup fall}
-}
+lappend untimed {rst_sample_n setup fall}
 
 # each figure against the model that the chip reads for it
 # Setup and hold are in both models, and the less pessimistic of the two counts. Pessimism is the model less
