@@ -89,6 +89,131 @@ utl::info FLW 71 "[dict size $delay_cells] delay cells of late clk_core branches
 remove_fillers
 global_route -start_incremental
 
+# useful skew on the failing paths
+# In run release_3_1c the clock of the equalizer's output_q registers came 0.38 ns before the clock of
+# the products that they sum (0.26 ns after reconvergence credit), and the interpolator's second Horner
+# operand lost 0.25 ns the same way, while the paths that those registers launch kept 0.09 and 0.28 ns.
+# The skew of the tree is used on purpose there, up to 0.58 ns after the domain's earliest clock pin,
+# 20 ps inside the 0.6 ns limit. A search frees the paths of the one before, so the failing paths
+# are listed first. The guard band is the repair's, below.
+set setup_guard 0.025
+set skew_limit 0.58
+set failing {}
+foreach path [find_timing_paths -path_delay max -slack_max $setup_guard -group_path_count 200 -endpoint_path_count 1] {
+  lappend failing [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+
+# later captures
+# A clk_core register whose launched paths keep more slack, less the delay, than its own gets a delay
+# cell ahead of its clock pin, one for each leaf net, or a buffer where the delay cell would clock it too
+# late.
+set skew_cells {sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.12}
+set skew_loads {}
+foreach {name capture} $failing {
+  set pin [get_pins $name]
+  if {[get_property $pin lib_pin_name] ne "D"} {
+    continue
+  }
+  set register [get_cells -of_objects $pin]
+  set clock_pin [get_pins -quiet -of_objects $register -filter "lib_pin_name == CLK"]
+  if {$clock_pin eq ""} {
+    continue
+  }
+  set clocks [get_property $clock_pin clocks]
+  if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk_core"} {
+    continue
+  }
+  set launches [find_timing_paths -path_delay max -from [get_pins -of_objects $register -filter "lib_pin_name == Q"]]
+  if {[llength $launches] == 0} {
+    continue
+  }
+  set launch [get_property [lindex $launches 0] slack]
+  set arrival [get_property $clock_pin arrival_max_rise]
+  foreach {cell delay} $skew_cells {
+    if {$launch - $delay > $capture && $arrival + $delay <= $earliest + $skew_limit} {
+      dict set skew_loads [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin] $cell
+      break
+    }
+  }
+}
+set skew_names {}
+set units [$block getDbUnitsPerMicron]
+dict for {net loads} $skew_loads {
+  set cell sg13g2_dlygate4sd1_1
+  if {"sg13g2_buf_2" in [dict values $loads]} {
+    set cell sg13g2_buf_2
+  }
+  set pins [get_pins [dict keys $loads]]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / double($units)}]
+    set y [expr {$y + $pin_y / double($units)}]
+  }
+  set count [llength $pins]
+  set location [list [expr {$x / $count}] [expr {$y / $count}]]
+  if {$count == 1} {
+    insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name useful_skew \
+      -net_name useful_skew_clock
+  } else {
+    insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location $location -buffer_name useful_skew \
+      -net_name useful_skew_clock
+  }
+  lappend skew_names "$cell ahead of [join [dict keys $loads] { }]"
+}
+utl::info FLW 74 "[dict size $skew_loads] cells of useful skew: [join $skew_names {, }]"
+
+# The cell's delay above is an estimate. A delay cell whose registers clock too late becomes a buffer.
+set swapped {}
+dict for {net loads} $skew_loads {
+  foreach name [dict keys $loads] {
+    set clock_pin [get_pins $name]
+    if {[get_property $clock_pin arrival_max_rise] <= $earliest + $skew_limit} {
+      continue
+    }
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] 0]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_2"} {
+      $inst swapMaster $buffer_master
+      lappend swapped [$inst getName]
+    }
+  }
+}
+utl::info FLW 75 "[llength $swapped] skew cells made buffers: $swapped"
+
+# slow edges on the failing paths
+# With the useful skew alone, this stage left the equalizer's final sum 0.05 ns short on release_3_1c's
+# database, and 2.5 ns of the path's 6.3 ns lay in three gates, an xnor2_1 and a nand2_2 among them,
+# whose outputs rose in 0.8 to 1.1 ns through 0.08 to 0.16 pF. Each gate output on a path below the
+# guard band with a slew over 0.5 ns at the slow corner gets a buffer beside it that drives its loads.
+set edge_limit 0.5
+set slow_outputs {}
+foreach path [find_timing_paths -path_delay max -slack_max $setup_guard -group_path_count 200 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $edge_limit} {
+      dict set slow_outputs [get_full_name $pin] 1
+    }
+  }
+}
+set split {}
+foreach name [dict keys $slow_outputs] {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $split} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list [expr {$x / double($units)}] \
+    [expr {$y / double($units)}]] -buffer_name slow_edge_buffer -net_name slow_edge
+  lappend split [$net getName]
+}
+utl::info FLW 77 "[llength $split] nets with a slow edge on paths below $setup_guard ns split: $split"
+
 # clock pins with a slow edge
 # The buffers go in after the incremental global route has started, so that their new nets get
 # guides. Inserted before it, four of eleven such nets in trial_2 were never routed.
@@ -115,15 +240,11 @@ utl::info FLW 72 "[llength $slow_pins] clock pins over $slew_limit ns at the slo
 # the next extraction took back. Without them, this view of release 3.0's last stage lay within 0.021 ns
 # of the sign-off's at its 50 worst endpoints (runs/measure_3_1.rst), which the setup guard band
 # covers. Hold repair keeps the same band, since its delay cells may spend setup slack.
-set setup_guard 0.025
 # Buffer removal is left out too. In run release_3_1 its trial on a 9 um net in the pin channel stopped
 # the stage with RSZ-0074, a global route that reached one of the net's two pins.
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_pin_swap -setup_margin $setup_guard
 repair_timing -hold -hold_margin 0.05 -setup_margin $setup_guard
 
-# the stage's own view, endpoint by endpoint
-source flow/endpoints.tcl
-write_endpoint_slacks $::env(REPORTS)/[file rootname [file tail $::env(OUTPUT)]]_endpoints.tsv $corners 200
 set changed [legalize_changed $block $cells]
 utl::info FLW 60 "$changed cells added or resized"
 drop_changed_wires $block $cells $connections
@@ -180,9 +301,30 @@ utl::info FLW 65 "[llength $rerouted] nets routed again in all"
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
+
 write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def
 write_verilog -remove_cells $fill_cells [file rootname $::env(OUTPUT)].v
+
+# the stage's own view, endpoint by endpoint, on the routed block
+# The cells that this stage adds drive nets without parasitics until they are routed. Timed before routing,
+# the trial on release_3_1c's database read -0.193 ns at a register that sign-off timed at +0.592 ns, so the
+# routed block is extracted here as flow/extract.tcl does it, after the database is written. The port budgets keep the registers that the
+# constraints picked on the stage's input parasitics.
+set extraction [file rootname $::env(OUTPUT)]_extraction
+file mkdir $extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_root/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $extraction/slow.spef
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+write_spef $extraction/fast.spef
+foreach corner $corners {
+  read_spef -corner $corner $extraction/$corner.spef
+}
+file delete -force $extraction
+source flow/endpoints.tcl
+write_endpoint_slacks $::env(REPORTS)/[file rootname [file tail $::env(OUTPUT)]]_endpoints.tsv $corners 200
 if {$antennas > 0 || $markers > 0} {
   utl::error FLW 62 "the ECO left $markers routing markers and $antennas antenna violations"
 }
