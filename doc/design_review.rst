@@ -29,7 +29,8 @@ the budget (:doc:`specification`, Release 3.1) and the RTL and flow changes,
 and tried to break them with an equivalence proof of the new carrier loop,
 timing sessions of its own on release 3.0's routed database and on release
 3.1's first placement and tree, and a power estimate. Rows W1 to W4 are the
-items that release 3.0 left open. Each finding below has its
+items that release 3.0 left open. Rows X1 to X4 are the project's own findings
+on the database of run ``release_3_1c``. Each finding below has its
 failing case, its severity, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in :doc:`testbench`, model
 checks as in :doc:`spec_model`. Path figures come from
@@ -517,8 +518,8 @@ checks as in :doc:`spec_model`. Path figures come from
    * - W1
      - Release 3.0's release run took two later commits during the run, one before global route and one before its final ``make release``.
      - medium
-     - Release 3.1's release run is one ``make release`` of the commit that the README names, from an empty build folder, with no commit taken during it. Run ``release_3_1c`` was such a run of ``6024aa5``, start to end. It ended ``SIGNOFF FAIL`` on the pending 135 MHz setup item and on the record's count of excepted endpoints, so release 3.1 is not signed off.
-     - run ``release_3_1c`` (:doc:`../runs/release_3_1c`); open
+     - Release 3.1's release run is one ``make release`` of the commit that the README names, from an empty build folder, with no commit taken during it. Run ``release_3_1c`` was such a run of ``6024aa5`` and ended ``SIGNOFF FAIL`` on the 135 MHz setup item and the record's count of excepted endpoints. Run ``release_3_1d`` was such a run of ``cf38ad3``, start to end, and ended ``SIGNOFF PASS`` with every own check passing.
+     - run ``release_3_1d`` (:doc:`../runs/release_3_1d`)
    * - W2
      - The proof of the two-cycle capture read and its slow read-port model ran outside the repository, so the multicycle path rested in the repository on assertions alone.
      - medium
@@ -532,5 +533,25 @@ checks as in :doc:`spec_model`. Path figures come from
    * - W4
      - The full flow's own ECO stages route the clock trunk rule's nets again.
      - low
-     - Allowed on new base layers. The trial metal-only ECO on run ``release_3_1c``'s routed database routed only the patch's nets and kept every clock net's wires (``frozen`` 9 of 9). On run ``release_3_1b``'s it failed, two clock leaf nets gaining two wire elements each.
+     - Allowed on new base layers. The trial metal-only ECO on the routed databases of runs ``release_3_1c`` and ``release_3_1d`` routed only the patch's nets and kept every clock net's wires (``frozen`` 9 of 9). On run ``release_3_1b``'s it failed, two clock leaf nets gaining two wire elements each.
      - ``make trial-eco`` among the own checks
+   * - X1
+     - The equalizer's final sum and the interpolator's second Horner operand lost 0.263 and 0.245 ns to their clocks after the reconvergence credit, against the aim of about 0.1 ns, while the paths that their capture registers launch kept 0.090 and 0.284 ns.
+     - high
+     - The clock ECO stage uses the skew on purpose. A failing capture register gets a delay cell or a buffer ahead of its clock pin where the paths that it launches keep more slack, less the delay, than its own, within 0.58 ns of the domain's earliest clock pin, and a gate output over 0.5 ns of slew on a failing path gets a buffer beside it (:doc:`specification`, Clock tree). On release_3_1c's database the stage took the sign-off's worst setup from -0.291 to +0.043 ns with hold at +0.050 ns and ``clk_core`` skew 0.578 ns (:doc:`../runs/trial_3_1`, runs skew_1 to skew_4).
+     - ``make skew-paths``; ``make check-clock-tree``; sign-off ``slack``
+   * - X2
+     - The reset ports' bound had no end, so it took in every pin on a reset net that drives nothing: the antenna diodes that each layout places differently, and gate inputs that ``scan_mode`` holds constant. The count of excepted endpoints then moved with the layout (10,620 against 10,616), and the shift model carried a setup arc of ``rst_sample_n`` that ended on a diode.
+     - medium
+     - The bound ends at the registers and the clock gates. The sign-off's ``constrained`` and ``exceptions`` checks pass with it, and the count is 10,598 on this netlist.
+     - sign-off ``record``, ``constrained`` and ``exceptions``; ``make compare-models``
+   * - X3
+     - The early model of ``sym_tdata[7]`` at the fast corner was 2 ps optimistic at 0.2 pF, where the output buffer's own table turns between two samples and the figure bends both ways between the model's table points.
+     - medium
+     - The model writer samples each figure at three points between each pair of table points and moves the points out by twice the largest bulge.
+     - ``make compare-models``
+   * - X4
+     - The last ECO stage wrote its own view before its new cells' nets were routed, so it read -0.193 ns at a register that the sign-off timed at +0.592 ns, and the stage could not be seen to meet its target on its own view.
+     - low
+     - The stage writes its view after routing, on its own extraction of the routed block, with the port budgets of its input parasitics. It then agreed with the sign-off within 0.003 ns at the 50 worst endpoints of each corner and check.
+     - ``make correlate``

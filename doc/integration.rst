@@ -10,37 +10,30 @@ supply, clock, constrain and test the block. Ports, registers and the
 behaviour at the ports are specified in :doc:`interface`, and the design in
 :doc:`specification`.
 
-This document covers release 3.0, a 135 MHz speed grade of release 2.1 that
-the chip takes in place of release 2.1, and the state of release 3.1, which is
-not yet signed off. The figures of release 3.0 come from run ``release_3_0``,
-which builds the block with ``make release`` in a clean checkout, those of
-release 2.1 from run ``release_2_1`` (:doc:`../runs/release_2_1`), those of release 2.0 from run ``release_2_0``
-(:doc:`../runs/release_2_0`), and those of release 1.1 from run
-``release_1_1`` (:doc:`../runs/release_1_1`). Each table names the run or the
-command that made its figures.
+This document covers release 3.1, the 135 MHz speed grade signed off on the
+kit's own standard-cell Liberty, which the chip takes in place of release 3.0
+or 2.1. The figures of release 3.1 come from run ``release_3_1d``
+(:doc:`../runs/release_3_1d`), which builds the block with ``make release`` in
+a clean checkout, those of release 3.0 from run ``release_3_0``, those of
+release 2.1 from run ``release_2_1`` (:doc:`../runs/release_2_1`), those of
+release 2.0 from run ``release_2_0`` (:doc:`../runs/release_2_0`), and those of
+release 1.1 from run ``release_1_1`` (:doc:`../runs/release_1_1`). Each table
+names the run or the command that made its figures.
 
 Release 3.1
 -----------
 
-Release 3.1 is to be release 3.0 signed off at every corner with the kit's own
+Release 3.1 is release 3.0 signed off at every corner with the kit's own
 standard-cell Liberty, revision 0.1.4, the one in
 ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``, where release 3.0 and
 every earlier release were signed off on the sign-off command's copy,
-revision 0.1.3. It is not signed off. Its release run ``release_3_1c`` (one
-``make release`` of commit ``6024aa5``) misses 7.407 ns at the slow corner on
-revision 0.1.4 by 0.291 ns on the equalizer's final sum, after three attempts,
-and passes every other sign-off check but the record's count of excepted
-endpoints (:doc:`../runs/release_3_1c`). The chip therefore takes release 3.0
-(commit ``0fc1a50``) with the views and models of run ``release_3_0``, timed
-with revision 0.1.3. On revision 0.1.4 that database misses 7.407 ns by
-0.238 ns at the slow corner (:doc:`../runs/measure_3_1`), which the chip team
-should weigh against its own library choice.
+revision 0.1.3. Its release run ``release_3_1d``, one ``make release`` of
+commit ``cf38ad3``, ended ``SIGNOFF PASS`` under the release bars with every
+own check passing. The block runs the clocks of release 3.0 and keeps what
+the chip sees of it, which is release 2.1's, so the chip takes release 3.1 in
+place of 3.0 or 2.1 with no change to its floorplan, straps or software.
 
-When it is signed off, release 3.1 keeps what the chip sees of release 3.0,
-which is release 2.1's, and the chip takes it with no change to its floorplan
-or software.
-
-.. list-table:: What the chip will see of release 3.1
+.. list-table:: What the chip sees of release 3.1
    :header-rows: 1
 
    * - Item
@@ -48,20 +41,62 @@ or software.
    * - outline, pins, pin places and pin order, supply straps
      - unchanged, held by ``make check-abstract`` against release 3.0's abstract, which equals release 2.0's (``runs/abstract_2_0.txt``)
    * - register map, ID 0x514D_0002 and behaviour at every port
-     - unchanged in every cycle, held by ``make check-port-trace`` against release 3.0
+     - unchanged in every cycle, held by ``make check-port-trace`` against release 3.0, so software cannot tell release 3.1 from 3.0 or 2.1
    * - clocks and port budgets
      - unchanged, ``clk_core`` 135 MHz and ``clk_axi`` 67.5 MHz
    * - standard-cell Liberty of the sign-off and of the timing models
      - revision 0.1.4 at the slow, typical and fast corners, in place of 0.1.3
    * - base layers, cells and clock tree
      - new
+   * - views and timing models
+     - new, from run ``release_3_1d``'s database (``build/flow/12_eco.odb``), with the same file names (Hand-off views, Timing models)
    * - power at the workload
-     - 39.00 mW estimated at placement with ideal clocks on revision 0.1.4; release 3.0 reads 40.75 mW on that revision
+     - 40.66 mW at 135 MHz on the typical corner (Power)
    * - spare cells
-     - 651 in the release run's placement, placed anew
+     - 651, placed anew (Spare cells)
 
 The inner changes are the specification's (:doc:`specification`, Release 3.1).
-None of them changes a latency or a port.
+None of them changes a latency or a port. The last ECO stage clocks a few
+registers of the equalizer, the interpolator and the matched filter later on
+purpose, which stays inside the block and within its skew limit. The reset
+ports' bound inside the block now ends at the registers and clock gates, and
+the timing models are sampled more finely between their table points.
+
+.. list-table:: Release 3.1 against release 3.0 (``release_3_1d`` and ``release_3_0``, ``signoff run`` and ``make backend-checks``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0, revision 0.1.3
+     - Release 3.1, revision 0.1.4
+   * - worst setup slack, slow corner, ``func``
+     - +0.012 ns
+     - +0.043 ns
+   * - worst hold slack, fast corner
+     - +0.068 ns
+     - +0.050 ns
+   * - ``clk_core`` insertion delay, slow corner
+     - 2.593 ns
+     - 2.602 ns
+   * - skew ``clk_core``, ``clk_axi``, ``clk_sample``, slow corner
+     - 0.475, 0.279, 0.359 ns
+     - 0.578, 0.223, 0.273 ns
+   * - power at the workload, typical corner
+     - 39.96 mW
+     - 40.66 mW
+   * - static IR drop
+     - 0.147%
+     - 0.090%
+   * - cells in synthesis (``synth_cells``)
+     - 69,136
+     - 69,212
+   * - spare cells
+     - 651
+     - 651
+
+On revision 0.1.3 release 3.1's database reads +0.070 ns of setup at the slow
+corner and +0.066 ns of hold at the fast one (``make review-timing``), so a
+chip that still times its own cells with 0.1.3 sees more margin than the
+block's sign-off.
 
 Release 3.0
 -----------
@@ -487,8 +522,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/flow/views`` from the final
-database, that of release 2.1's ECO (``build/flow/13_eco.odb``). The files have
-the same names as release 2.0's, and the chip replaces all of them.
+database, in release 3.1 the clock ECO stage's (``build/flow/12_eco.odb``). The
+files have the same names as in every release since 2.0, and the chip replaces
+all of them.
 
 .. list-table:: Views
    :header-rows: 1
@@ -772,7 +808,8 @@ minimum lengths, are given in :doc:`interface` under Resets.
 The chip may drive the three ports from one reset or from separate ones, in any
 order. Inside the block each port reaches every reset pin of its domain within
 one core period (7.407 ns, ignoring clock latency), and the block's sign-off
-checks that bound. In ``scan_mode`` the synchronizers are bypassed and the
+checks that bound. The bound ends at the registers and clock gates, so the
+antenna diodes on a reset tree are no endpoints of it. In ``scan_mode`` the synchronizers are bypassed and the
 ports drive the flops' resets directly, so the ports must stay high while the
 chains shift.
 
@@ -943,8 +980,9 @@ spread as those cells are. Each group takes the kinds in a fixed order, so
 that a small group is still a mix. Detailed placement then legalizes them with
 the other cells.
 
-On release 3.0's netlist, with 65,000 synthesized cells, the stage placed 651
-spares, 130 of them on the grid and the rest in unit groups (run ``release_3_0``).
+On release 3.1's netlist, with 65,224 synthesized cells, the stage placed 651
+spares (run ``release_3_1d``), as it did on release 3.0's, 130 of them on the
+grid and the rest in unit groups (run ``release_3_0``).
 On release 2.0's netlist, with 60,016 synthesized cells, the stage placed the
 600 spares below (run ``release_2_0``, ``build/flow/reports/spare_cells.txt``).
 On release 1.0's netlist legalization moved them by 2.5 um on average and by
@@ -1092,9 +1130,12 @@ propagated clocks, zero port delays against the port's clock, no source
 latency and no clock uncertainty. Each clock port keeps the transition that
 the SDC's driving cell gives it, and each data input is driven with the
 transition of the table point. Every figure is timed at each table point and
-midway between the points. At each point the model takes the worse figure of
-the two modes and moves it out, on the pessimistic side, by twice any bulge of
-the block's figure between the points and by a margin of 2 ps.
+at a quarter, a half and three quarters of the way to the next. At each point
+the model takes the worse figure of the two modes and moves it out, on the
+pessimistic side, by twice the largest bulge of the block's figure between the
+points and by a margin of 2 ps. Sampled at the midpoint alone, the early
+model of ``sym_tdata[7]`` at the fast corner read 2 ps optimistic at 0.2 pF,
+where its output buffer's own table turns.
 
 .. list-table:: Tables in the models
    :header-rows: 1
@@ -1231,7 +1272,9 @@ Release 3.1's sign-off names the kit's files at every corner, so its
 sign-off and its models use revision 0.1.4. On release 3.0's signed-off
 database, revision 0.1.4 gives -0.238 ns of setup at the slow corner and
 +0.050 ns of hold at the fast corner, against +0.012 ns and +0.068 ns on
-revision 0.1.3 (run ``measure_3_1``).
+revision 0.1.3 (run ``measure_3_1``). Release 3.1's database gives +0.043 ns
+and +0.050 ns on revision 0.1.4, and +0.070 ns and +0.066 ns on revision 0.1.3
+(run ``release_3_1d``).
 
 On release 1.1's database the review with revision 0.1.3 gives the sign-off's
 own worst setup and hold. With 0.1.4 the worst setup at the slow corner moves

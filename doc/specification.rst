@@ -563,6 +563,15 @@ The core clock's insertion delay is at most 2.7 ns and the skew within each
 domain at most 0.6 ns, over every register and macro clock pin at every
 corner.
 
+The last ECO stage uses the skew on purpose where a path gains. A ``clk_core``
+register whose setup slack is under the ECO stages' guard band of 0.025 ns
+gets a delay cell (``sg13g2_dlygate4sd1_1``, about 0.25 ns at the slow corner)
+or a buffer ahead of its clock pin, one for each leaf net, when the paths that
+it launches keep more slack, less the delay, than its own, and when it still
+clocks within 0.58 ns of the domain's earliest clock pin. That leaves 20 ps of
+the skew limit. The stage names each such cell and its registers in its log
+(``FLW-0074``), and the release run's are listed under Release 3.1.
+
 Power grid
 ----------
 
@@ -959,9 +968,10 @@ unchanged.
 Release 3.1
 -----------
 
-Release 3.1 is release 3.0 to be closed on the installed kit's standard-cell
-Liberty, revision 0.1.4, at every corner, and is not signed off yet. Release 3.0 was signed off on the
-sign-off command's copy, revision 0.1.3. Function, register map, ID, clocks,
+Release 3.1 is release 3.0 closed on the installed kit's standard-cell
+Liberty, revision 0.1.4, at every corner, and signed off in run
+``release_3_1d``. Release 3.0 was signed off on the sign-off command's copy,
+revision 0.1.3. Function, register map, ID, clocks,
 outline, pins, pin order and supply straps are release 3.0's, so that the chip
 takes 3.1 in place of 3.0 or 2.1. The SRAM macros keep the kit's views.
 
@@ -1101,13 +1111,16 @@ read +0.047 ns on revision 0.1.4, and the equalizer's final sum missed by
 0.425 ns. Its product registers lay in the pin channel between the first and
 second rows of banks and its compression in the strip between the second and
 third rows, so its wires crossed a row of banks (:doc:`../runs/release_3_1`).
-That class needs its cells kept in the logic band at placement, which release
-3.1 does not do. In its release run (``release_3_1c``) the final sum missed by
-0.291 ns and the interpolator's products by 0.246 ns, and every other class
-held its budget (:doc:`../runs/release_3_1c`).
+No placement trial kept its cells in the logic band. In run ``release_3_1c``
+the final sum missed by 0.291 ns and the interpolator's second Horner operand
+by 0.246 ns, and every other class held its budget
+(:doc:`../runs/release_3_1c`). Both paths lost about 0.25 ns to their clocks,
+and the clock ECO stage gives it back on purpose (Clock tree). In the release
+run ``release_3_1d`` the equalizer's worst path is its multipliers at
++0.085 ns, the interpolator's +0.075 ns, and the block's worst the symbol
+buffer's read at +0.043 ns (:doc:`../runs/release_3_1d`).
 
-The tree is built by release 3.0's script, and no branch is moved or delayed
-on purpose. Release 3.0's worst paths lost up to 0.29 ns to their clocks with
+The tree is built by release 3.0's script. Release 3.0's worst paths lost up to 0.29 ns to their clocks with
 the derate, most of it on branches that a path's two ends do not share, and
 the paths that lost over 0.1 ns without the derate now pass through prefix
 adders with margin. On release 3.1's database after two ECO stages,
@@ -1117,6 +1130,30 @@ clock (2.010 ns) and the fitter's latest registers. The clock ECO stage now
 brings its late limit down to 0.55 ns after the domain's earliest clock pin,
 and in run ``release_3_1c`` it made four of the fitter's branches earlier,
 which left ``clk_core`` at 2.024 to 2.573 ns, a skew of 0.549 ns.
+
+.. list-table:: Useful skew in run ``release_3_1d``, from the clock ECO stage's log
+   :header-rows: 1
+
+   * - Registers
+     - Cell ahead of their clock pins
+     - Capture slack before, release_3_1c
+   * - ``u_lms_equalizer.output_q`` bits 12 to 14 and 16 to 21
+     - ``sg13g2_dlygate4sd1_1``, one for each of five leaf nets
+     - -0.291 ns
+   * - ``u_farrow_interpolator.horner[1].operand[13]``
+     - ``sg13g2_dlygate4sd1_1``
+     - -0.246 ns
+   * - ``u_lms_equalizer.update_error_i[1]``
+     - ``sg13g2_dlygate4sd1_1``
+     - -0.036 ns
+   * - ``u_matched_filter.lanes[1].product_high[22]``
+     - ``sg13g2_buf_2``
+     - +0.014 ns
+
+Six gate outputs on the failing paths with over 0.5 ns of slew got a buffer
+beside them in the same stage. ``clk_core`` then spans 2.024 to 2.602 ns, a
+skew of 0.578 ns and an insertion of 2.602 ns, 22 ps and 98 ps inside their
+limits.
 
 Synthesis mapped every prefix adder as a carry chain of 30 to 38 cells. The
 generic optimization pass ahead of the Liberty mapping rewrote each carry tree

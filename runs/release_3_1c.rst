@@ -95,8 +95,24 @@ withdrawn macro, TopMetal2 and utilization checks passed.
 The early model's minimum clock to output at the fast corner lies 2 ps above
 the block's for one output at the largest load, and in ``shift`` the check's
 list of untimed arcs names ``rst_sample_n``'s setup, which this database
-times. The cause of neither was found, and neither was seen in run
-``release_3_1b``.
+times. The cause of neither was found during the run, and neither was seen in
+run ``release_3_1b``.
+
+After the run
+-------------
+
+Both causes were found on this database. The figure of ``sym_tdata[7]``
+bends both ways between the table points 0.12 and 0.3 pF, since its output
+buffer's own table turns between 0.20 and 0.21 pF, and the midpoint sample
+(0.21 pF) lies above the straight line while 0.2 pF lies 3.6 ps below it. The
+setup of ``rst_sample_n`` in ``shift`` ended on ``ANTENNA_184/A``, a diode that
+antenna repair put on the sample domain's reset tree. The reset bound had no
+end, so the diode's input counted as an endpoint of it, as did the gate inputs
+that ``scan_mode`` holds constant. Their number follows the layout: the
+sign-off counted 10,620 excepted endpoints here against release 3.0's 10,616,
+and 10,598 on this database once the bound ends at the registers and gates. Both fixes, and the
+clock ECO stage that closed the setup on this database, are in runs skew_1 to
+skew_4 (:doc:`trial_3_1`).
 
 Not run
 -------

@@ -622,6 +622,46 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 69,212
      - 1.225
      - :doc:`release_3_1c`
+   * - skew_1
+     - the clock ECO stage alone on release_3_1c's database, useful skew within 0.55 ns of the earliest pin, extracted
+     - -0.140 (project's timing)
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 69,212
+     - n/a
+     - :doc:`trial_3_1`
+   * - skew_2
+     - as skew_1, within 0.58 ns, through the sign-off's timing group
+     - -0.052 (sign-off)
+     - -0.16
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 69,212
+     - n/a
+     - :doc:`trial_3_1`
+   * - skew_3, skew_4
+     - as skew_2 with buffers on slow edges, through the sign-off's timing group
+     - +0.043 (sign-off)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 69,212
+     - 1.225
+     - :doc:`trial_3_1`
+   * - release_3_1d
+     - release 3.1's release run, SIGNOFF PASS
+     - +0.043 (sign-off)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 69,212
+     - 1.225
+     - :doc:`release_3_1d`
 
 .. [1] before the scan swap
 .. [2] the patched RTL's synthesis, the ECO's equivalence reference; the layout keeps release 1.0's cells

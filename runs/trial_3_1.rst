@@ -3,7 +3,8 @@ Release 3.1, trials
 
 Each trial ran the flow in a folder of its own, at eight threads unless its
 section gives another count, and was judged at placement, the tree or global
-route. None was routed. The databases were not kept. Slack is at the slow corner in ``func``
+route. None was routed but runs skew_1 to skew_4, which took a routed database
+through the last ECO stage. The databases were not kept. Slack is at the slow corner in ``func``
 with the kit's Liberty, revision 0.1.4, on estimated wires.
 
 Run adders_1: the carrier loop's prefix adders
@@ -337,10 +338,101 @@ made a region of its own and stopped::
 Run tk spread the moved cells far worse than the first placement had. None
 of the six was taken into the flow.
 
+Runs skew_1 to skew_4: useful skew in the clock ECO stage
+---------------------------------------------------------
+
+The fourth attempt left the placement alone and worked on the clock. On run
+``release_3_1c``'s database the final sum's worst path launched at 2.404 ns
+from ``fir_product_qi[18]`` and was captured at 2.025 ns (early derate) by
+``output_q[21]``, which sits on its own clock gate's branch, so the path lost
+0.263 ns to its clocks after the reconvergence credit of 0.116 ns (``make
+skew-paths``). The interpolator's second Horner operand lost 0.245 ns the same
+way. The paths that the capture registers launch kept 0.090 ns
+(``output_q`` into ``update_error_q``) and 0.284 ns (the operand into its
+products).
+
+Each run took ``release_3_1c``'s ``11_eco.odb`` and its extracted parasitics
+through the clock ECO stage alone, at twelve threads, then extracted the
+result as ``flow/extract.tcl`` does and timed it. Runs skew_2 and skew_3 were
+also timed by ``signoff run --only timing``.
+
+- skew_1 gave each clk_core register whose setup slack was below the 0.025 ns
+  guard band a delay cell ahead of its clock pin, one for each leaf net, where
+  the paths that it launches kept more slack, less the delay, than its own,
+  and the registers still clocked before the stage's late limit of 2.574 ns.
+  Eight cells went in, four of them buffers where a delay cell would have been
+  too late. The extracted block read -0.140 ns on the operand and -0.126 ns on
+  ``output_q[13]``, two of the registers that only a buffer could serve.
+- skew_2 let the skewed registers clock up to 0.58 ns after the domain's
+  earliest pin, 20 ps inside the 0.6 ns limit, and tried to clock the
+  operand's launch register earlier by moving it ahead of its leaf buffer. No
+  register moved, since the net ahead of the leaf buffer already drove eight
+  pins, the kit's fanout limit, and the move was dropped from the stage. The
+  sign-off read -0.052 ns at four endpoints of 15,996 (-0.164 ns in all),
+  with every other timing check passing.
+- skew_3 added a ``sg13g2_buf_4`` beside each gate output on a failing path
+  whose slew at the slow corner was over 0.5 ns. In skew_2, 2.5 ns of the
+  final sum's 6.3 ns lay in three gates (two ``xnor2_1`` and a ``nand2_2``)
+  whose outputs rose in 0.8 to 1.1 ns through 0.08 to 0.16 pF. Six nets were
+  split. The sign-off read +0.043 ns of setup, on the symbol buffer's read,
+  and +0.050 ns of hold at the fast corner. The stage's own view, taken before
+  its new nets were routed, read -0.193 ns at the operand, which the
+  sign-off timed at +0.592 ns.
+- skew_4 is skew_3 with the stage's endpoint view taken after routing, on the
+  stage's own extraction. Its netlist equals skew_3's, and ``make
+  correlate``'s script found no gap over 0.003 ns at either corner.
+
+.. list-table:: The clock ECO stage on release_3_1c's database
+   :header-rows: 1
+
+   * - Run
+     - Cells added by the skew
+     - Worst setup, slow corner
+     - Hold, fast corner
+     - clk_core skew
+   * - ``release_3_1c``
+     - none
+     - -0.291 ns (sign-off)
+     - +0.050 ns
+     - 0.549 ns
+   * - skew_1
+     - 4 delay cells, 4 buffers
+     - -0.140 ns (the project's timing)
+     - not timed
+     - not timed
+   * - skew_2
+     - 7 delay cells, 1 buffer
+     - -0.052 ns (sign-off)
+     - +0.050 ns
+     - not timed
+   * - skew_3 and skew_4
+     - as skew_2, and 6 buffers on slow edges
+     - +0.043 ns (sign-off)
+     - +0.050 ns
+     - 0.578 ns, the latest pin ``output_q[13]`` at 2.602 ns
+
+Before skew_1, a check in OpenSTA alone on the routed database, with a delay
+cell ahead of every ``output_q``, ``update_error_q`` and second-operand
+register, read -0.086 ns at the worst endpoint but 0.631 ns of skew, which is
+why the stage holds the skewed registers to a limit.
+
+The runs also checked the two other fixes of the release on the same
+database. With the reset ports' bound ending at the registers and clock
+gates, the sign-off counted 10,598 excepted endpoints where release_3_1c had
+counted 10,620 and release 3.0 10,616, since the antenna diodes on the reset
+trees are no longer endpoints. With the timing models sampled at three points
+between each pair of table points, ``make compare-models`` passed at all six
+corner and mode pairs, with 0 optimistic figures, 61 untimed as listed and
+the largest pessimism 0.010 ns.
+
+Skew_4 was taken into the flow, and its figures into ``runs/signoff.csv``
+(setup, hold, counts of endpoints and exceptions, cells, areas and wire
+length), while power stayed release_3_1's.
+
 Not run
 -------
 
-No trial reached detailed routing. Runs ta to te ran at four or six threads
+No placement trial reached detailed routing. Runs ta to te ran at four or six threads
 and the release run at twelve, so their placements differ in detail. The
 adders' delays come from the mapped netlists without wires (``make
 adder-depth``), not from a placed design.
