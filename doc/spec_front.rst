@@ -222,8 +222,10 @@ c3(I) is formed at the strobe from the window and the arriving sample. One
 cycle later the four-sample window holds exactly the strobe's samples, and
 c3(Q), c2, c1 and x0 of both rails are taken from it. The addends then shift
 through the lane in their order of use, so the add stage has no operand
-select. Strobes are at least three samples apart, so a lane's next strobe is
-at least six cycles after its last one and starts while the lane finishes.
+select. A lane's strobes are one step apart, that is at least five samples.
+Steps below six samples occur only at a low rate, where reads stop one cycle in
+six (`Output queue and read hold`_), so a lane's next strobe is at least six
+cycles after its last one and starts while the lane finishes.
 An interpolated sample is in the queue eight cycles after its strobe.
 
 Timing NCO
@@ -241,9 +243,10 @@ with mu equal to the top 12 fraction bits of P. It fires when sample
 floor(P) + 2 of the NCO's pass arrives. An interpolated sample is whole when
 its four input samples all belong to the current pass.
 
-Pair m belongs to the pass only if floor(P(m)) is at most 4,087. The mid-symbol
-strobe then lies at most 6 samples later, and its window ends within the
-record. After the last pair of a pass, the NCO moves to the next pass and
+Pair m belongs to the pass only if floor(P(m)) is at most 4,087. A pair whose
+on-time strobe lies on sample 4,087 takes a step of at most 12.0 (``step_final``
+with its request), so every mid-symbol strobe lies at most 6 samples after
+sample 4,087 and its window ends within the record. After the last pair of a pass, the NCO moves to the next pass and
 starts it at the rewound phase described in `Pass seams`_. After the last pair
 of pass 4 it stops, and the interpolator appends ``LAG`` zero pairs, marked as
 filler, so that the filter can emit the last symbols of the measurement.
@@ -253,8 +256,8 @@ of pair m - 1 fires, and the position moves to P(m) in the same cycle. The step
 arrives one cycle later and stays on its port until the next request. The
 mid-symbol position and the next on-time position are then added in two
 cycles, fraction first and integer part second, so they are ready four cycles
-after the firing. The next mid-symbol strobe fires at least six cycles after
-it, because mid-symbol strobes are at least six samples apart.
+after the firing. The next mid-symbol strobe fires at least five cycles after
+it, because mid-symbol strobes are at least five samples apart.
 
 Output queue and read hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,6 +274,12 @@ in the interpolator pipeline and a strobe firing in the current cycle number
 five or more. The reads already issued when the hold takes effect cover at
 most five samples, which carry at most two strobes, so the queue can never
 overflow.
+
+Once the timing recovery reports a low rate (``low_rate``, below), the hold
+also rises in one cycle of every six until the next clear. The reads follow the
+hold one for one, five cycles later, so at most five samples arrive in any six
+cycles and strobes five samples apart are six cycles apart. At such rates the
+filter's slot, not the reads, sets the pace, so the pass takes no longer.
 
 The architecture plan gives the queue four entries. Six are kept because the
 hold counts every strobe in flight as an occupied entry. At the nominal rate a
@@ -403,25 +412,37 @@ most are waiting, whatever the filter length. The unit tests reach six.
 
 At the landing pair, with shifts p and i of the pair's pass,
 
-* F = clamp(F + e 2^i)
-* T = clamp(F + e 2^(p + 8))
-* phase = phase + e 2^(p + 8) - (m + D) e 2^i
+* F = F + e 2^i, if that lies within 5.5 to 12.5 samples, and F otherwise
+* T = limit(F + e 2^(p + 8))
+* phase = phase + (T - F) - (m + D) e 2^i, the last term only where F took its step
 
-where clamp limits a value to 6.0 to 12.0 samples and the phase is a signed
-44-bit value. Pairs without a correction use T = clamp(F). F starts from
-TIMING_STEP at the clear and carries over between passes. TIMING_STEP_EST is F.
+where the phase is a signed 44-bit value and F is the new frequency word in the
+last two lines. limit holds a step within 6.0 to 13.0 samples. The lower
+bound is 5.0 from the request after the one at which the low-rate flag was set,
+and the upper bound is 12.0 for a pair whose on-time strobe lies on sample
+4,087. The low-rate flag is set at the first request at which F is below 6.5
+and stays set until the clear. Pairs without a correction use T = limit(F).
+F starts from TIMING_STEP, held within 5.5 to 12.5, at the clear and carries
+over between passes. TIMING_STEP_EST is F.
+
+The frequency word has half a sample of room past the valid TIMING_STEP range
+and the step one sample, so that a record at 6.0 or 12.0 samples per symbol
+still has both terms of the loop. Because the phase takes each step as it was
+limited and each integral step only where it was taken, it stays exact
+whatever the limits do.
 
 The new F and T of the queue head are prepared before its landing pair is
-requested. The head is copied into a register, shifted for its pass, and one
-register then holds e 2^i, the sum with F and its clamp in turn, before
-F + e 2^(p + 8) is added. The head and F change only at a pop or at a push
-into an empty queue, the result is ready five cycles after such a change, and
-requests are at least six cycles apart. An assertion checks this at every
-landing. The request then only clamps and selects the step, which is on
-``step_value`` one cycle later. The phase is updated in two 22-bit halves, the
-lower one at the landing and the upper one in the next cycle. The folded phase
-below is formed from registered half sums and is valid from the second cycle
-after the landing, at least four cycles before the seam takes it.
+requested. The head is copied into a register and shifted for its pass, e 2^i
+is formed in the next cycle, and the new F the cycle after, where the room of F
+to each end of its range is kept in registers so that the range test needs no
+sum. F + e 2^(p + 8) is added in the fourth cycle. The head and F change only
+at a pop or at a push into an empty queue, the result is ready four cycles
+after such a change, and requests are at least five cycles apart. An assertion
+checks this at every landing. The request then only limits and selects the
+step, which is on ``step_value`` one cycle later, and registers T - F and the
+integral term. The phase is updated in two 22-bit halves in the two cycles
+after the request. The folded phase below is registered and is valid from the
+fourth cycle after the request, at least one cycle before the seam takes it.
 
 Pass seams
 ----------
@@ -430,15 +451,17 @@ A pass restarts the record at sample 0 while the previous pass drains. The
 phase register holds P(m) - m F for the current pair, that is the position of
 pair 0 implied by the current frequency word. At the end of a pass of N pairs
 it equals P(N) - N F, the phase at the end of the pass less the pass's pair
-count times the frequency word. The rewind is exact while neither clamp
-engages. The next pass starts at this phase folded once into one step:
+count times the frequency word, whatever the limits did. The next pass starts
+at this phase folded once into one step:
 
 * if the phase is negative, F is added
 * otherwise, if it is F or more, F is subtracted
-* a result that is still negative becomes 0
+* a result that is still negative, or still F or more, becomes 0
 
-The first strobe of a pass therefore lies at sample 0 or later and fires on
-sample 2 of the pass or later, after every strobe of the previous pass.
+The first strobe of a pass therefore lies within one step of sample 0 and
+fires on sample 2 of the pass or later, after every strobe of the previous
+pass. With steps of at most 13.0, every pass reaches a pair on sample 4,081 or
+later and ends, whatever state the loop is in.
 
 The filter window of the last symbols of a pass reaches into the first pairs
 of the next pass, and the first symbols of a pass have windows that start in
@@ -456,9 +479,9 @@ Interface between the units
    * - signal
      - from, to
      - meaning
-   * - ``step_request``, ``step_pass``, ``step_seam``
+   * - ``step_request``, ``step_pass``, ``step_seam``, ``step_final``
      - interpolator, timing recovery
-     - pulse for every pair, its pass, and the first pair of a pass
+     - pulse for every pair, its pass, the first pair of a pass, and a pair on sample 4,087
    * - ``step_valid``, ``step_value[31:0]``
      - timing recovery, interpolator
      - step of the requested pair, one cycle after the request, held until the next request
@@ -468,6 +491,9 @@ Interface between the units
    * - ``step_ended``
      - interpolator, timing recovery
      - the last pair of pass 4 has been produced
+   * - ``low_rate``
+     - timing recovery, interpolator
+     - F has been below 6.5 since the clear, so reads stop one cycle in six
    * - ``pair_valid``, ``pair_on_*``, ``pair_mid_*``, ``pair_real``, ``pair_last``, ``pair_pass``, ``pair_index``
      - interpolator, filter
      - a pair at the slot boundary, its whole flags and its pair flags

@@ -23,6 +23,8 @@ SYMBOL_COUNT = 0x114
 TIMING_STEP_EST = 0x11C
 CARRIER_FREQ_EST = 0x120
 
+SYMBOL_BUFFER = 512
+
 RESULT_ADDRESSES = (EVM, OFFSET_I, OFFSET_Q, GAIN_IMBALANCE, QUADRATURE_ERROR,
                     SYMBOL_COUNT, TIMING_STEP_EST, CARRIER_FREQ_EST)
 
@@ -109,7 +111,8 @@ def measure(values_i, values_q, words, taps=17):
     symbols = front_model.run(list(values_i), list(values_q))
     outputs = back_model.run(symbols)
 
-    stored = [(output[0], output[1]) for output in outputs if output[2]]
+    # the symbol buffer keeps the first 512 stored symbols of a faster record
+    stored = [(output[0], output[1]) for output in outputs if output[2]][:SYMBOL_BUFFER]
     order = words[MODE] & 3
     levels = fitter.reference_levels(order, words[SLICER_SCALE], stored, level_slicer)
     solution = fitter.fit_levels(stored, levels)

@@ -16,8 +16,17 @@ POSITION_BITS = 41
 PHASE_BITS = 44
 MU_BITS = 12
 LAST_PAIR_BASE = RECORD - 9
+# The frequency word has half a sample of room past the TIMING_STEP range, and a symbol's step one
+# sample, so that both terms of the loop keep working at the ends of that range. Steps below 6.0 need
+# the interpolator's reads slowed, which starts once the frequency word has been below 6.5, and such
+# steps are allowed from the request after that.
+FREQUENCY_MIN = 11 << (FRACTION - 1)
+FREQUENCY_MAX = 25 << (FRACTION - 1)
 STEP_MIN = 6 << FRACTION
-STEP_MAX = 12 << FRACTION
+LOW_STEP_MIN = 5 << FRACTION
+STEP_MAX = 13 << FRACTION
+FINAL_STEP_MAX = 12 << FRACTION
+LOW_RATE = 13 << (FRACTION - 1)
 ERROR_SHIFT = 14
 PROPORTIONAL_OFFSET = 8
 INTEGRAL_OFFSET = 0
@@ -84,8 +93,8 @@ def gain_fields(register, pass_number):
     return proportional_shift, integral_shift, proportional_enable, integral_enable
 
 
-def clamp_step(value):
-    return max(STEP_MIN, min(STEP_MAX, value))
+def clamp_frequency(value):
+    return max(FREQUENCY_MIN, min(FREQUENCY_MAX, value))
 
 
 class Front:
@@ -103,8 +112,10 @@ class Front:
 
     def clear(self):
         # loop filter
-        self.frequency = self.initial_step
+        self.frequency = clamp_frequency(self.initial_step)
         self.phase = 0
+        self.low_rate = False
+        self.low_rate_settled = False
         self.fifo = []
         self.pair_count = 0
         # nco
@@ -129,22 +140,36 @@ class Front:
         return self.frequency & 0xFFFFFFFF
 
     def start_pair(self):
-        proportional = 0
         fields = gain_fields(self.gain_register, self.nco_pass)
         proportional_shift, integral_shift, proportional_enable, integral_enable = fields
+
+        # the pair that starts on the last base keeps its mid-symbol strobe inside the record
+        final = (self.on_position >> FRACTION) == LAST_PAIR_BASE
+        step_max = FINAL_STEP_MAX if final else STEP_MAX
+        step_min = LOW_STEP_MIN if self.low_rate_settled else STEP_MIN
+        step = max(step_min, min(step_max, self.frequency))
         if self.pair_count >= self.delay:
             valid, symbol_pass, error, product = self.fifo.pop(0)
             if valid and symbol_pass == self.nco_pass:
+                proportional = 0
                 if proportional_enable:
                     proportional = error << (proportional_shift + PROPORTIONAL_OFFSET)
+
+                # an integral step that would leave the range is not taken, so the phase stays exact
                 if integral_enable:
                     shift = integral_shift + INTEGRAL_OFFSET
-                    self.frequency = clamp_step(self.frequency + (error << shift))
-                    self.phase -= product << shift
-                self.phase += proportional
-                self.phase = wrap_signed(self.phase, PHASE_BITS)
-        step = clamp_step(self.frequency + proportional)
+                    frequency = self.frequency + (error << shift)
+                    if FREQUENCY_MIN <= frequency <= FREQUENCY_MAX:
+                        self.frequency = frequency
+                        self.phase -= product << shift
+
+                step = max(step_min, min(step_max, self.frequency + proportional))
+
+        # the phase takes the step as limited, not the proportional term as computed
+        self.phase = wrap_signed(self.phase + step - self.frequency, PHASE_BITS)
         self.step = step
+        self.low_rate_settled = self.low_rate
+        self.low_rate = self.low_rate or self.frequency < LOW_RATE
         mask = (1 << POSITION_BITS) - 1
         self.mid_position = (self.on_position + (step >> 1)) & mask
         self.next_position = (self.on_position + step) & mask
@@ -152,12 +177,13 @@ class Front:
         self.pair_count += 1
 
     def normalized_phase(self):
+        # one step of folding; a phase still outside the first step starts the pass at sample 0
         phase = self.phase
         if phase < 0:
             phase += self.frequency
         elif phase >= self.frequency:
             phase -= self.frequency
-        if phase < 0:
+        if phase < 0 or phase >= self.frequency:
             phase = 0
         return phase
 

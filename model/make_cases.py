@@ -28,12 +28,17 @@ QAM256 = 3
 
 
 class Case:
-    def __init__(self, name, order, seed, settings=None, **impairments):
+    def __init__(self, name, order, seed, settings=None, square=False, **impairments):
         self.name = name
         self.order = order
         self.seed = seed
         self.settings = settings or {}
+        self.square = square
         self.impairments = signals.Impairments(**impairments)
+
+
+def step_word(samples_per_symbol):
+    return int(round(samples_per_symbol * (1 << 28)))
 
 
 CASES = [
@@ -59,6 +64,14 @@ CASES = [
     Case('hot_signal', QAM64, 12, snr=34.0, channel=[(0.0, 1.3)]),
     # an I offset larger than the signal, so the fitter's gains saturate
     Case('large_offset', QPSK, 20, snr=30.0, offset=1.0 + 0.0j),
+    # both ends of the TIMING_STEP range, where the loop's steps leave 6.0 to 12.0
+    Case('rate_6p05', QAM64, 21, settings={analyzer.TIMING_STEP: step_word(6.05)}, snr=48.0,
+         samples_per_symbol=6.05, timing_offset=0.35),
+    Case('rate_11p9', QAM256, 22, settings={analyzer.TIMING_STEP: step_word(11.9)}, snr=48.0,
+         samples_per_symbol=11.9, timing_offset=-0.2),
+    # every sample at full scale with the largest timing shifts, where the loop's phase leaves the record
+    Case('large_shifts', QAM64, 23, square=True,
+         settings={analyzer.TIMING_GAIN: 0x0003DF66, analyzer.TIMING_STEP: 0x89810625}),
 ]
 
 
@@ -69,6 +82,12 @@ def case_registers(case, taps=TAPS):
 
 
 def case_record(case):
+    if case.square:
+        rng = np.random.default_rng(case.seed)
+        total = BEFORE + RECORD + AFTER
+        values_i = np.where(rng.integers(0, 2, total) == 1, signals.FULL_SCALE, -signals.FULL_SCALE - 1)
+        values_q = np.where(rng.integers(0, 2, total) == 1, signals.FULL_SCALE, -signals.FULL_SCALE - 1)
+        return values_i, values_q
     values_i, values_q = signals.record(case.order, case.impairments, AMPLITUDE, case.seed,
                                         before=BEFORE, after=AFTER)
     return values_i, values_q

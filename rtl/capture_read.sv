@@ -75,21 +75,30 @@ module capture_read (
   assign handshake_idle = !arm && !acknowledge_synchronized && !done_synchronized;
 
   // arm and record
-  // arm stays high after DISARM until the sample domain acknowledges, so
-  // the holding registers never change while it may still copy them
+  // arm stays high after DISARM until the sample domain has acknowledged, so the holding registers never
+  // change while it may still copy them. Once an acknowledge of this arm has been seen, arm falls with
+  // armed even where a reset of the sample domain has since cleared the acknowledge, because that domain
+  // would otherwise acknowledge the arm again and write over the record.
+  logic acknowledged;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arm <= 1'b0;
       armed <= 1'b0;
       record <= 1'b0;
       captured <= 1'b0;
+      acknowledged <= 1'b0;
     end else begin
       captured <= 1'b0;
       if (arm_accept) begin
         arm <= 1'b1;
         armed <= 1'b1;
         record <= 1'b0;
+        acknowledged <= 1'b0;
       end else begin
+        if (acknowledge_synchronized) begin
+          acknowledged <= 1'b1;
+        end
         if (disarm_accept) begin
           armed <= 1'b0;
         end else if (armed && done_synchronized) begin
@@ -97,7 +106,7 @@ module capture_read (
           record <= 1'b1;
           captured <= 1'b1;
         end
-        if (!armed && acknowledge_synchronized) begin
+        if (!armed && (acknowledged || acknowledge_synchronized)) begin
           arm <= 1'b0;
         end
       end

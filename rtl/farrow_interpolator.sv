@@ -19,9 +19,11 @@ module farrow_interpolator #(
   output logic               step_ended,
   output logic [1:0]         step_pass,
   output logic               step_seam,
+  output logic               step_final,
   input  logic               step_valid,
   input  logic [31:0]        step_value,
   input  logic [40:0]        pass_phase,
+  input  logic               low_rate,
 
   output logic               pair_valid,
   output logic signed [13:0] pair_on_i,
@@ -144,8 +146,8 @@ module farrow_interpolator #(
 
   // The step stays on its port until the next request. The mid-symbol strobe P + T/2 and the next
   // on-time strobe P + T are formed in two steps, fraction then integer part. They are ready four
-  // cycles after the mid-symbol strobe that raised the request, and the next one fires two or more
-  // cycles later.
+  // cycles after the mid-symbol strobe that raised the request, and with steps of 5.0 or more the next
+  // one fires at least one cycle later.
   logic [28:0] mid_fraction_sum;
   logic [28:0] next_fraction_sum;
 
@@ -166,6 +168,7 @@ module farrow_interpolator #(
       step_request <= 1'b0;
       step_pass <= '0;
       step_seam <= 1'b0;
+      step_final <= 1'b0;
     end else if (clear) begin
       nco_waiting_mid <= 1'b0;
       nco_ended <= 1'b0;
@@ -179,10 +182,12 @@ module farrow_interpolator #(
       step_request <= 1'b0;
       step_pass <= '0;
       step_seam <= 1'b0;
+      step_final <= 1'b0;
     end else begin
       first_request <= 1'b0;
       step_request <= first_request;
       step_seam <= 1'b0;
+      step_final <= 1'b0;
       advance <= 1'b0;
       step_stage <= {step_stage[0], step_valid};
 
@@ -211,6 +216,7 @@ module farrow_interpolator #(
           advance <= 1'b1;
           step_request <= 1'b1;
           step_pass <= nco_pass;
+          step_final <= next_base == LAST_PAIR_BASE;
         end
       end
 
@@ -241,6 +247,9 @@ module farrow_interpolator #(
     end
     if (rst_n && !clear && step_valid) begin
       assert (!nco_step_ready);
+    end
+    if (rst_n && !clear && advance && advance_seam) begin
+      assert (pass_phase[40:28] < 13'd13);
     end
   end
 
@@ -504,13 +513,20 @@ module farrow_interpolator #(
   assign pending = queue_count + in_flight + 3'(fire);
   assign step_ended = nco_ended;
 
+  // At a low rate, reads also stop one cycle in six, so that strobes of one lane, at least five samples
+  // apart, are at least six cycles apart.
+  logic [2:0] throttle_count;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_hold <= 1'b0;
+      throttle_count <= '0;
     end else if (clear) begin
       sample_hold <= 1'b0;
+      throttle_count <= '0;
     end else begin
-      sample_hold <= pending >= 3'(QUEUE - 1);
+      throttle_count <= throttle_count == 3'd5 ? 3'd0 : throttle_count + 3'd1;
+      sample_hold <= pending >= 3'(QUEUE - 1) || (low_rate && throttle_count == 3'd0);
     end
   end
 

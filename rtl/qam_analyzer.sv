@@ -118,6 +118,8 @@ module qam_analyzer #(
   logic        step_request;
   logic [1:0]  step_pass;
   logic        step_seam;
+  logic        step_final;
+  logic        low_rate;
   logic        step_ended;
   logic        step_valid;
   logic [31:0] step_value;
@@ -616,10 +618,12 @@ module qam_analyzer #(
     .step_request   (step_request),
     .step_pass      (step_pass),
     .step_seam      (step_seam),
+    .step_final     (step_final),
     .step_ended     (step_ended),
     .step_valid     (step_valid),
     .step_value     (step_value),
     .pass_phase     (pass_phase),
+    .low_rate       (low_rate),
     .pair_valid     (pair_valid),
     .pair_on_i      (pair_on_i),
     .pair_on_q      (pair_on_q),
@@ -682,10 +686,12 @@ module qam_analyzer #(
     .step_request         (step_request),
     .step_pass            (step_pass),
     .step_seam            (step_seam),
+    .step_final           (step_final),
     .step_ended           (step_ended),
     .step_valid           (step_valid),
     .step_value           (step_value),
     .pass_phase           (pass_phase),
+    .low_rate             (low_rate),
     .timing_step_estimate (timing_step_estimate)
   );
 

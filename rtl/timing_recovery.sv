@@ -21,9 +21,11 @@ module timing_recovery #(
   input  logic               step_ended,
   input  logic [1:0]         step_pass,
   input  logic               step_seam,
+  input  logic               step_final,
   output logic               step_valid,
   output logic [31:0]        step_value,
   output logic [40:0]        pass_phase,
+  output logic               low_rate,
 
   output logic [31:0]        timing_step_estimate
 );
@@ -35,8 +37,17 @@ module timing_recovery #(
   localparam int DELAY = LAG + 7;
   localparam int DEPTH = 6;
   localparam int ENTRY = 45;
+  // The frequency word has half a sample of room past the TIMING_STEP range, and a symbol's step one
+  // sample, so that both terms of the loop keep working at the ends of that range. Steps below 6.0 need
+  // the interpolator's reads slowed, which starts once the frequency word has been below 6.5, and such
+  // steps are allowed from the request after that.
+  localparam logic [31:0] FREQUENCY_MIN = 32'd11 << 27;
+  localparam logic [31:0] FREQUENCY_MAX = 32'd25 << 27;
   localparam logic [31:0] STEP_MIN = 32'd6 << 28;
-  localparam logic [31:0] STEP_MAX = 32'd12 << 28;
+  localparam logic [31:0] LOW_STEP_MIN = 32'd5 << 28;
+  localparam logic [31:0] STEP_MAX = 32'd13 << 28;
+  localparam logic [31:0] FINAL_STEP_MAX = 32'd12 << 28;
+  localparam logic [31:0] LOW_RATE = 32'd13 << 27;
 
   // gardner detector
   logic [9:1]         gardner_stage;
@@ -229,9 +240,10 @@ module timing_recovery #(
   end
 
   // The loop filter result for the head entry is prepared in the cycles after the head or the
-  // frequency word changes, which happens only at a pop or at a push into an empty queue. One register
-  // holds the frequency step, then the new frequency word before and after its clamp. Requests are
-  // at least six cycles apart, and the result is ready five cycles after the change.
+  // frequency word changes, which happens only at a pop or at a push into an empty queue. The frequency
+  // step is formed one cycle after the head, the new frequency word the next and the limited steps the
+  // one after. Requests are at least five cycles apart, and the result is ready four cycles after the
+  // change.
   logic [3:0]         head_shift_proportional;
   logic [3:0]         head_shift_integral;
   logic               proportional_enable;
@@ -251,15 +263,21 @@ module timing_recovery #(
   logic [1:0]         landing_pass;
   logic signed [39:0] landing_proportional;
   logic signed [43:0] landing_phase;
-  logic signed [33:0] frequency_work;
+  logic signed [33:0] frequency_step;
+  logic signed [33:0] frequency_low_room;
+  logic signed [33:0] frequency_high_room;
   logic [31:0]        frequency_candidate;
+  logic               integral_taken;
   logic [32:0]        step_low;
-  logic [31:0]        step_candidate;
   logic signed [8:0]  step_high;
+  logic [31:0]        step_min;
+  logic [31:0]        step_max;
+  logic [31:0]        step_candidate;
+  logic [31:0]        frequency_limited;
   logic [31:0]        frequency;
-  logic [31:0]        frequency_clamped;
+  logic [31:0]        clear_frequency;
+  logic               low_rate_settled;
 
-  assign frequency_candidate = frequency_work[31:0];
   assign step_high = 9'($signed(landing_proportional[39:32])) + 9'(step_low[32]);
 
   always_ff @(posedge clk) begin
@@ -269,42 +287,57 @@ module timing_recovery #(
                             ? 40'(head_error) <<< (5'(head_shift_proportional) + 5'd8) : '0;
     landing_phase <= integral_enable ? 44'(head_product) <<< head_shift_integral : '0;
 
+    // room of the frequency word to each end of its range
+    frequency_low_room <= $signed({2'b0, FREQUENCY_MIN}) - $signed({2'b0, frequency});
+    frequency_high_room <= $signed({2'b0, FREQUENCY_MAX}) - $signed({2'b0, frequency});
+
     if (settled == 3'd1) begin
-      frequency_work <= integral_enable ? 34'(head_error) <<< head_shift_integral : '0;
+      frequency_step <= integral_enable ? 34'(head_error) <<< head_shift_integral : '0;
     end
+
+    // An integral step that would leave the range is not taken, and neither is its part of the phase,
+    // so the phase stays exact.
     if (settled == 3'd2) begin
-      frequency_work <= $signed({2'b0, frequency}) + frequency_work;
-    end
-    if (settled == 3'd3) begin
-      if (!integral_enable) begin
-        frequency_work <= {2'b0, frequency};
-      end else if (frequency_work < $signed({2'b0, STEP_MIN})) begin
-        frequency_work <= {2'b0, STEP_MIN};
-      end else if (frequency_work > $signed({2'b0, STEP_MAX})) begin
-        frequency_work <= {2'b0, STEP_MAX};
+      integral_taken <= frequency_step >= frequency_low_room && frequency_step <= frequency_high_room;
+      if (frequency_step >= frequency_low_room && frequency_step <= frequency_high_room) begin
+        frequency_candidate <= frequency + frequency_step[31:0];
+      end else begin
+        frequency_candidate <= frequency;
       end
     end
 
     step_low <= {1'b0, frequency_candidate} + {1'b0, landing_proportional[31:0]};
   end
 
+  // limits of the requested step; the pair that starts on the last base stays within 12.0, so that its
+  // mid-symbol strobe lies inside the record
+  assign step_min = low_rate_settled ? LOW_STEP_MIN : STEP_MIN;
+  assign step_max = step_final ? FINAL_STEP_MAX : STEP_MAX;
+
   always_comb begin
-    if (step_high < 0 || (step_high == 0 && step_low[31:0] < STEP_MIN)) begin
-      step_candidate = STEP_MIN;
-    end else if (step_high > 0 || step_low[31:0] > STEP_MAX) begin
-      step_candidate = STEP_MAX;
+    if (step_high < 0 || (step_high == 0 && step_low[31:0] < step_min)) begin
+      step_candidate = step_min;
+    end else if (step_high > 0 || step_low[31:0] > step_max) begin
+      step_candidate = step_max;
     end else begin
       step_candidate = step_low[31:0];
+    end
+    frequency_limited = frequency;
+    if (frequency < step_min) begin
+      frequency_limited = step_min;
+    end
+    if (frequency > step_max) begin
+      frequency_limited = step_max;
     end
   end
 
   always_comb begin
-    frequency_clamped = frequency;
-    if (frequency < STEP_MIN) begin
-      frequency_clamped = STEP_MIN;
+    clear_frequency = config_timing_step;
+    if (config_timing_step < FREQUENCY_MIN) begin
+      clear_frequency = FREQUENCY_MIN;
     end
-    if (frequency > STEP_MAX) begin
-      frequency_clamped = STEP_MAX;
+    if (config_timing_step > FREQUENCY_MAX) begin
+      clear_frequency = FREQUENCY_MAX;
     end
   end
 
@@ -328,23 +361,50 @@ module timing_recovery #(
       assert (fifo_count != 4'd0);
     end
     if (rst_n && !clear && apply) begin
-      assert (settled >= 3'd5);
+      assert (settled >= 3'd4);
     end
     if (rst_n && !clear && gardner_stage[9] && !fifo_push) begin
       assert (step_ended);
     end
   end
 
-  // step, frequency word and phase at the landing pair; the phase is added in two 22-bit halves
+  // step at each request, with the phase's share of it
+  // The phase takes the step as limited, not the proportional term as computed.
+  logic [31:0]        step_chosen;
+  logic [31:0]        frequency_chosen;
+  logic signed [32:0] phase_step;
+  logic signed [43:0] phase_landing;
+
+  always_comb begin
+    if (apply) begin
+      step_chosen = step_candidate;
+      frequency_chosen = frequency_candidate;
+    end else begin
+      step_chosen = frequency_limited;
+      frequency_chosen = frequency;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_request) begin
+      step_value <= step_chosen;
+      phase_step <= $signed({1'b0, step_chosen}) - $signed({1'b0, frequency_chosen});
+      phase_landing <= apply && integral_taken ? landing_phase : '0;
+    end
+  end
+
+  // frequency word and phase; the phase is added in two 22-bit halves in the two cycles after a request
   logic [21:0]        phase_low;
   logic signed [21:0] phase_high;
   logic signed [23:0] phase_low_sum;
   logic signed [1:0]  phase_carry;
-  logic               phase_pending;
+  logic               phase_low_pending;
+  logic               phase_high_pending;
+  logic signed [43:0] folded;
   logic signed [43:0] normalized;
 
-  assign phase_low_sum = $signed({2'b0, phase_low}) + $signed({2'b0, landing_proportional[21:0]})
-                         - $signed({2'b0, landing_phase[21:0]});
+  assign phase_low_sum = $signed({2'b0, phase_low}) + $signed({2'b0, phase_step[21:0]})
+                         - $signed({2'b0, phase_landing[21:0]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -352,37 +412,43 @@ module timing_recovery #(
       phase_low <= '0;
       phase_high <= '0;
       phase_carry <= '0;
-      phase_pending <= 1'b0;
+      phase_low_pending <= 1'b0;
+      phase_high_pending <= 1'b0;
       step_valid <= 1'b0;
+      low_rate <= 1'b0;
+      low_rate_settled <= 1'b0;
     end else if (clear) begin
-      frequency <= config_timing_step;
+      frequency <= clear_frequency;
       phase_low <= '0;
       phase_high <= '0;
       phase_carry <= '0;
-      phase_pending <= 1'b0;
+      phase_low_pending <= 1'b0;
+      phase_high_pending <= 1'b0;
       step_valid <= 1'b0;
+      low_rate <= 1'b0;
+      low_rate_settled <= 1'b0;
     end else begin
       step_valid <= step_request;
-      phase_pending <= apply;
+      if (step_request) begin
+        low_rate_settled <= low_rate;
+        low_rate <= low_rate || frequency_chosen < LOW_RATE;
+      end
+      phase_low_pending <= step_request && !step_seam;
+      phase_high_pending <= phase_low_pending;
       if (apply) begin
         frequency <= frequency_candidate;
+      end
+      if (phase_low_pending) begin
         phase_low <= phase_low_sum[21:0];
         phase_carry <= phase_low_sum[23:22];
       end
-      if (phase_pending) begin
-        phase_high <= phase_high + 22'($signed(landing_proportional[39:22])) - landing_phase[43:22]
-                      + 22'(phase_carry);
+      if (phase_high_pending) begin
+        phase_high <= phase_high + 22'($signed(phase_step[32:22])) - phase_landing[43:22] + 22'(phase_carry);
       end
       if (step_request && step_seam) begin
         phase_low <= normalized[21:0];
         phase_high <= normalized[43:22];
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (step_request) begin
-      step_value <= apply ? step_candidate : frequency_clamped;
     end
   end
 
@@ -444,16 +510,24 @@ module timing_recovery #(
   assign phase_plus = {plus_high, plus_low[21:0]};
   assign phase_minus = {minus_high, minus_low[21:0]};
 
+  // A phase still outside the first step after one fold starts the pass at sample 0, so that every
+  // pass covers the record whatever state the loop is in.
   always_comb begin
-    normalized = {phase_high, phase_low};
+    folded = {phase_high, phase_low};
     if (phase_high < 0) begin
-      normalized = phase_plus;
+      folded = phase_plus;
     end else if (minus_high >= 0) begin
-      normalized = phase_minus;
+      folded = phase_minus;
     end
-    if (normalized < 0) begin
-      normalized = '0;
+    if (folded < 0 || folded >= $signed({12'b0, frequency})) begin
+      folded = '0;
     end
+  end
+
+  // The phase has settled two cycles after its last request, and the seam comes at least five cycles
+  // after that request.
+  always_ff @(posedge clk) begin
+    normalized <= folded;
   end
 
   assign pass_phase = normalized[40:0];

@@ -29,6 +29,8 @@ module front_unit #(
   logic               step_ended;
   logic [1:0]         step_pass;
   logic               step_seam;
+  logic               step_final;
+  logic               low_rate;
   logic               step_valid;
   logic [31:0]        step_value;
   logic [40:0]        pass_phase;

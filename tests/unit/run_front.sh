@@ -13,6 +13,7 @@ for case in $cases; do
   if [ ! -x "$binary" ]; then
     verilator --binary --timing --assert -j 4 --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
       -GTAPS="$taps" --top-module front_bench -Mdir "$build/taps_$taps" \
+      "$root/rtl/prefix_adder.sv" "$root/rtl/signed_multiplier.sv" \
       "$root/rtl/farrow_interpolator.sv" "$root/rtl/matched_filter.sv" "$root/rtl/timing_recovery.sv" \
       "$root/tests/unit/front_unit.sv" "$root/tests/unit/front_bench.sv" > "$build/taps_$taps.log" 2>&1 \
       || { cat "$build/taps_$taps.log"; exit 1; }
