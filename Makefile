@@ -147,14 +147,16 @@ power-estimate: $(TECH_DIR)/kit.tcl
 .PHONY: power-estimate
 
 # every bench test on this RTL and on release 3.0's, output ports compared cycle by cycle
-# Release 3.1 keeps release 3.0's function at every port in every cycle, so no difference is accepted.
+# Release 3.2 keeps release 3.0's function at every port in every cycle until one of its repairs acts, which
+# the design's monitor reports; only differences from that cycle on are accepted.
 PORT_TRACE_REFERENCE ?= 0fc1a50
 
 check-port-trace:
 	@mkdir -p build/port_trace
 	set -o pipefail; bash scripts/port_trace.sh build/port_trace $(PORT_TRACE_REFERENCE) | tee build/port_trace/summary.txt
-	@grep -qE 'accepted differences: [^1-9]*$$' build/port_trace/summary.txt || \
-	  { echo "port trace: release 3.1 accepts no difference from release 3.0"; exit 1; }
+	@grep -qE 'accepted differences: ID 0, STATUS.OVER_LIMIT 0, IRQ_STATUS.OVER_LIMIT 0, irq 0, repairs [0-9]+$$' \
+	  build/port_trace/summary.txt || \
+	  { echo "port trace: release 3.2 accepts no difference from release 3.0 before a repair acts"; exit 1; }
 
 .PHONY: check-port-trace
 

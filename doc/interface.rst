@@ -125,9 +125,11 @@ STREAM_ENABLE at 1, the stored symbols are sent in the order in which they were
 stored, SYMBOL_COUNT words in all, with ``sym_tlast`` on the last. A word is
 transferred on a rising edge of ``clk_core`` with ``sym_tvalid`` and
 ``sym_tready`` both high. While ``sym_tvalid`` is high and ``sym_tready`` low,
-``sym_tdata`` and ``sym_tlast`` hold. The stream sends at most one word every
-two ``clk_core`` cycles, and fewer while the fitter reads the symbol buffer,
-because the fitter has priority. ``sym_tready`` may stay low for any time.
+``sym_tdata`` and ``sym_tlast`` hold. The stream fetches on average at most one
+word every two ``clk_core`` cycles, and fewer while the fitter reads the symbol
+buffer, because the fitter has priority. It holds up to two fetched words, so
+words m and m + k are transferred at least 2k - 1 cycles apart, and two words
+can follow in consecutive cycles. ``sym_tready`` may stay low for any time.
 The measurement's results, interrupt and DONE never wait for the stream. The
 word format is the equalized symbol of :doc:`spec_back`.
 
@@ -153,7 +155,8 @@ for one cycle, and ``s_axil_rvalid`` rises on the first edge after the read
 handshake. Only the
 handshakes count, so a request held high for several cycles is taken exactly
 once. A new request is taken only after the previous response on its channel
-has been accepted.
+has been accepted, and its ready signals rise on the first edge after the
+response's handshake that sees the request's valid signals high.
 
 Addresses are byte addresses of 32-bit registers. An address that is not a
 multiple of 4, or that maps to no register, reads 0 with SLVERR and is not
@@ -172,25 +175,28 @@ Registers
    Address                  Name              Access  Reset        Fields
    =======================  ================  ======  ===========  =======================================================================
    0x000                    ID                RO      0x514D_0002  0x514D_0002
-   0x004                    COMMAND           WO      0            bit 0 ARM, bit 1 START, bit 2 DISARM, reads 0
+   0x004                    COMMAND           WO      0            bit 0 ARM, bit 1 START, bit 2 DISARM, bits 31:3 ignored, reads 0
    0x008                    STATUS            RO      0            see below
    0x00C                    IRQ_STATUS        RW1C    0            bit 0 DONE, bit 1 CAPTURED, bit 2 REFUSED, bit 3 ABORTED, bit 4 OVER_LIMIT
    0x010                    IRQ_ENABLE        RW      0            bits 4:0, one enable per IRQ_STATUS bit
    0x014                    MODE              RW      0            bits 1:0 ORDER, bit 4 STREAM_ENABLE
    0x018                    TRIGGER           RW      0            bits 7:0 TAG_VALUE, bits 15:8 TAG_MASK
-   0x01C                    SLICER_SCALE      RW      0            bits 31:0, fields in :doc:`spec_back`
+   0x01C                    SLICER_SCALE      RW      0            bits 31:0, all stored and read back, fields in :doc:`spec_back`
    0x020                    TIMING_STEP       RW      0x8000_0000  bits 31:0, fields in :doc:`spec_front`
    0x024                    TIMING_GAIN       RW      0x0003_5857  bits 17:0, fields in :doc:`spec_front`
    0x028                    CARRIER_FREQ      RW      0            bits 31:0, fields in :doc:`spec_back`
-   0x02C                    CARRIER_GAIN      RW      0            bits 31:0, fields in :doc:`spec_back`
-   0x030                    EQ_STEP           RW      0            bits 31:0, fields in :doc:`spec_back`
+   0x02C                    CARRIER_GAIN      RW      0            bits 31:0, all stored and read back, fields in :doc:`spec_back`
+   0x030                    EQ_STEP           RW      0            bits 31:0, all stored and read back, fields in :doc:`spec_back`
    0x040 + 4k, k = 0 to 12  MF_COEF[k]        RW      see below    bits 15:0, coefficient of taps k and TAPS - 1 - k
    0x100                    EVM               RO      0            format in :doc:`spec_fitter`
    0x104                    OFFSET_I          RO      0            format in :doc:`spec_fitter`
    0x108                    OFFSET_Q          RO      0            format in :doc:`spec_fitter`
    0x10C                    GAIN_IMBALANCE    RO      0            format in :doc:`spec_fitter`
    0x110                    QUADRATURE_ERROR  RO      0            format in :doc:`spec_fitter`
-   0x114                    SYMBOL_COUNT      RO      0            bits 9:0, symbols stored in pass 4
+   0x114                    SYMBOL_COUNT      RO      0            bits 9:0, symbols stored in pass 4. A record at fewer than 8 samples
+                                                                   per symbol can have more than 512 whole pass-4 symbols, up to about
+                                                                   670 at 6.0. The first 512 are stored, SYMBOL_COUNT then reads 512,
+                                                                   and PASS_CYCLES ends on the 512th store.
    0x118                    PASS_CYCLES       RO      0            bits 23:0, see below
    0x11C                    TIMING_STEP_EST   RO      0            timing NCO step at the end of pass 4, format in :doc:`spec_front`
    0x120                    CARRIER_FREQ_EST  RO      0            carrier frequency word at the end of pass 4, format in :doc:`spec_back`
@@ -200,8 +206,9 @@ Registers
 Bits outside the listed fields read 0 and are not stored. ORDER selects QPSK
 (0), 16-QAM (1), 64-QAM (2) or 256-QAM (3). Bit 5 of MODE is reserved and
 reads 0, since the carrier loop tracks in passes 3 and 4 without a setting.
-MF_COEF[k] exists for k below (TAPS + 1) / 2
-(7 at the block's 13 taps). The others read 0, and a write to them is ignored with OKAY.
+MF_COEF[k] exists for k below (TAPS + 1) / 2 (7 at the block's 13 taps). The
+others read 0, and a write to them is refused while BUSY and otherwise ignored
+with OKAY.
 The addresses 0x034 to 0x03C and 0x074 to 0x0FC are unmapped, and so is every
 address above 0x124.
 
@@ -245,7 +252,8 @@ is 2, and the word is 0x0003_3635.
    4       STREAMING       the stream has words of the last measurement left to send
    5       CORE_IN_RESET   the core domain is in reset
    6       OVER_LIMIT      the last measurement failed a non-zero EVM_LIMIT, valid while DONE is 1
-   28:16   FILL            samples written since the last accepted ARM, 0 to 4,096
+   28:16   FILL            samples written since the last accepted ARM, 0 to 4,096, reaching
+                           4,096 within two ``clk_core`` cycles of RECORD
    ======  ==============  ===================================================================
 
 ``irq`` is high while any bit of IRQ_STATUS and the same bit of IRQ_ENABLE are
@@ -397,7 +405,11 @@ delays the assertion by two edges, so their change falls on a clock edge. The
 port handshake flops (``sym_tvalid``, the AXI ready and valid outputs and
 ``irq``) are cleared at once.
 
-.. table:: Minimum reset lengths, with the clocks running
+Each reset is applied with its clock running, for at least the length below.
+Until ``rst_sample_n`` has been applied, ARM can be accepted or refused,
+depending on the power-up state of the sample domain.
+
+.. table:: Minimum reset lengths
 
    ================  ========================  =============================================================
    Reset             Minimum length            Reason
@@ -441,8 +453,8 @@ port handshake flops (``sym_tvalid``, the AXI ready and valid outputs and
    ``rst_sample_n``  Samples are ignored at once. If a capture was armed and its record was not yet
                      complete, the capture starts again from sample 0 after release and waits for a
                      new trigger with the same settings. A record that the core has already reported
-                     stays complete. FILL is not meaningful after this reset until the next accepted ARM,
-                     because the write pointer restarts at 0.
+                     stays complete. FILL can read any value until the next accepted ARM, also after a
+                     later ``rst_core_n``, because the write pointer restarts at 0.
    ================  =====================================================================================
 
 A reset can meet the end of a measurement. Call E the ``clk_core`` edge that

@@ -293,9 +293,13 @@ word for the rest of pass 2. Pass 1's timing loop does not see the carrier
 phase, so acquiring in pass 1 costs nothing.
 
 ``tests/unit/back_acquisition.py`` sweeps the starting phase over a quarter
-turn with the nominal registers, on records of 512 symbols with 5 partial
-symbols at each end and white noise, and checks the EVM of the stored symbols
-against the transmitted ones, allowing any quarter-turn rotation:
+turn with the nominal registers, on records of 512 symbols on the slicer grid
+with 5 partial symbols at each end and white noise, and checks the EVM of the
+stored symbols against the transmitted ones, allowing any quarter-turn
+rotation. The records go straight to the carrier loop, without the front end,
+so the limits below hold for the back end alone. Records through the whole
+block are held to the bounds of the section Checks of :doc:`spec_model`
+instead.
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +348,8 @@ taps take up the phase that the loop leaves, as a constant rotation of the
 centre tap.
 
 ``python3 tests/unit/back_acquisition.py`` measures the loop and the
-equalizer together, with the method of "Acquisition":
+equalizer together, with the records and method of "Acquisition", and like
+those its limits hold for the back end alone:
 
 .. list-table::
    :header-rows: 1
@@ -357,8 +362,8 @@ equalizer together, with the method of "Acquisition":
      - 0 to 89 degrees in steps of 1
      - 1.08%, 1.16%
      - 1.5%
-   * - 16-QAM, echoes of 0.25 at one symbol and 0.1 at two, offsets of
-       +-1e-4, 2.5% noise
+   * - 16-QAM, echoes of 0.25 at one symbol and 0.1 at two with phases of
+       0.6 and -1.2 radians, offsets of +-1e-4, 2.5% noise
      - 0 to 87 degrees in steps of 3
      - 4.49%, 18.0%
      - 20%

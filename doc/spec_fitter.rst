@@ -89,9 +89,10 @@ saturates at plus or minus 65,535.
      - sin(phi)
      - asin(Q / 2^16) in degrees
 
-The registers read 0 from the accepted START (the ``clear`` pulse) until
-``fit_done``. With a stored count of 0 the fitter returns ``fit_done`` at
-once and the results stay 0.
+The accepted START (the ``clear`` pulse) sets the registers to 0. The solve
+writes each of them once, with its final value, in the step that computes it,
+and all five are valid while DONE is 1. With a stored count of 0 the fitter
+returns ``fit_done`` at once and the results stay 0.
 
 Arithmetic
 ----------
@@ -245,10 +246,13 @@ the rest of the measurement.
 Accuracy
 --------
 
-The fitter's own arithmetic adds less than 2 x 10^-4 to any result. The
-spread of the results comes from the noise on the N stored symbols. With s =
-EVM / sqrt(N), the reported values stay within these bounds of the true
-impairments when every symbol slices to its transmitted point:
+At the nominal SLICER_SCALE the fitter's own arithmetic adds less than
+2 x 10^-4 to EVM and the offsets and less than 3 x 10^-4 to GAIN_IMBALANCE and
+QUADRATURE_ERROR. Each figure doubles for each step of SLICER_SCALE below the
+nominal value, because the gains are held with f = 4. The spread of the
+results comes from the noise on the N stored symbols. With s = EVM / sqrt(N),
+the reported values stay within these bounds of the true impairments when
+every symbol slices to its transmitted point:
 
 .. list-table::
    :header-rows: 1
@@ -266,13 +270,13 @@ impairments when every symbol slices to its transmitted point:
      - 0.0044
      - 0.0015
    * - GAIN_IMBALANCE
-     - 5 s + 2 x 10^-4
-     - 0.0073 (0.063 dB)
-     - 0.0024 (0.021 dB)
+     - 5 s + 3 x 10^-4
+     - 0.0074 (0.064 dB)
+     - 0.0025 (0.022 dB)
    * - QUADRATURE_ERROR
-     - 5 s + 2 x 10^-4
-     - 0.0073 (0.42 degrees)
-     - 0.0024 (0.14 degrees)
+     - 5 s + 3 x 10^-4
+     - 0.0074 (0.42 degrees)
+     - 0.0025 (0.15 degrees)
 
 The bounds were found by applying the model to sets of 500 symbols, built
 directly at the slicer's input with known gain imbalance (up to 5 %),

@@ -182,6 +182,18 @@ per line in hexadecimal.
      - QPSK
      - I offset equal to the signal rms, 30 dB
      - outside the fitter's characterization, expected outside the bounds
+   * - ``rate_6p05``
+     - 64-QAM
+     - 6.05 samples per symbol with TIMING_STEP at that rate, 48 dB
+     - steps below 6.0, reads slowed at a low rate, 512 of 663 symbols stored
+   * - ``rate_11p9``
+     - 256-QAM
+     - 11.9 samples per symbol with TIMING_STEP at that rate, 48 dB
+     - steps above 12.0 and the last pair of a pass held to 12.0
+   * - ``large_shifts``
+     - 64-QAM settings
+     - every sample +2,047 or -2,048 at random, TIMING_GAIN 0x0003_DF66, TIMING_STEP 0x8981_0625
+     - a loop far outside its range, every pass started within its first step and ended
 
 ``python3 model/make_cases.py`` rewrites all cases, and with case names as
 arguments only those. It must be run again whenever a model file changes, and
@@ -192,7 +204,7 @@ Checks
 
 ``python3 model/check_model.py`` runs the model on its own records and prints
 one line per check, then the counts of passed and failed checks, and exits
-with 1 if any failed. It takes about 25 s.
+with 1 if any failed. It takes about 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +215,8 @@ with 1 if any failed. It takes about 25 s.
      - ten sets of 500 symbols per order at 30 dB and 40 dB, built at the
        slicer's input as in :doc:`spec_fitter`, within the fitter's own bounds
    * - ``bounds_<case>``
-     - every case within the bounds below, and no clipped sample
+     - every case within the bounds below, and no clipped sample, except ``large_shifts``, which
+       carries no constellation
    * - ``count_taps_13``, ``count_taps_17``, ``count_taps_25``
      - the workload record stores 497, 495 and 491 symbols at 13, 17 and 25
        taps, and its results stay within the bounds at each length
@@ -214,6 +227,18 @@ with 1 if any failed. It takes about 25 s.
      - the ``qam256_offsets`` case within the bounds, CARRIER_FREQ_EST within
        5 % of the carrier offset and TIMING_STEP_EST within 2 x 10^-4 of the
        symbol period
+   * - ``rate_<rate>_order_<n>``
+     - eight records at 48 dB with random timing, carrier phase from 0 to 90
+       degrees and carrier offset within 10^-4 cycles per symbol, TIMING_STEP at
+       the record's rate, within the bounds, at 6.0, 6.05, 6.1, 6.3, 11.9 and
+       12.0 samples per symbol
+   * - ``large_shifts_<gain>``
+     - full-scale random records with four TIMING_GAIN words of large shifts:
+       passes 2 to 4 start within one step of sample 0 and pass 4 ends
+   * - ``seams_qam256``, ``seams_qam256_rate_11``
+     - 48 records of 256-QAM at 40 dB and 8.0 samples per symbol, and 24 at
+       48 dB and 11.0, with random timing, carrier phase and offset as above,
+       within the bounds
 
 The stored count is 512 symbol intervals less the filter's span of
 (TAPS - 1) / 2 symbols, the equalizer's 7 symbols and 2 symbols for the

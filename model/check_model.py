@@ -6,9 +6,11 @@ import numpy as np
 
 import back
 import fitter
+import front
 import make_cases
 import signals
-from make_cases import QAM256, Case
+from front import RECORD
+from make_cases import QAM64, QAM256, Case
 
 # whole-window symbols of the workload record (8 samples per symbol, no timing offset)
 EXPECTED_COUNT = {13: 497, 17: 495, 25: 491}
@@ -146,14 +148,80 @@ def check_offsets():
     return [('offsets_r1', failures)]
 
 
+def random_record(order, samples_per_symbol, snr, seed, taps=13):
+    # a record with random timing, carrier phase from 0 to 90 degrees and carrier offset within 1e-4
+    rng = np.random.default_rng(seed)
+    impairments = signals.Impairments(samples_per_symbol=samples_per_symbol, snr=snr,
+                                      timing_offset=rng.uniform(0, 1), carrier_phase=rng.uniform(0, 90),
+                                      carrier_offset=rng.uniform(-1e-4, 1e-4))
+    values_i, values_q = signals.record(order, impairments, make_cases.AMPLITUDE, seed, before=0, after=0)
+    words = make_cases.analyzer.registers(order, amplitude=make_cases.AMPLITUDE, taps=taps,
+                                          timing_step=make_cases.step_word(samples_per_symbol))
+    measurement = make_cases.analyzer.measure(values_i[:RECORD], values_q[:RECORD], words, taps)
+    return bounds(impairments.truth(), measurement.values, len(measurement.symbols)), measurement
+
+
+def check_records(name, order, samples_per_symbol, snr, count, first_seed):
+    failures = []
+    for seed in range(first_seed, first_seed + count):
+        found, measurement = random_record(order, samples_per_symbol, snr, seed)
+        if found:
+            failures.append('seed %d: %s' % (seed, found[0]))
+    return [(name, failures)]
+
+
+def check_timing_range():
+    # clean records at both ends of the TIMING_STEP range
+    results = []
+    for order, rate in ((QAM64, 6.0), (QAM64, 6.05), (QAM256, 6.1), (QAM256, 6.3), (QAM256, 11.9), (QAM64, 12.0)):
+        name = 'rate_%s_order_%d' % (('%.2f' % rate).rstrip('0').rstrip('.').replace('.', 'p'), order)
+        results += check_records(name, order, rate, 48.0, 8, 300)
+    return results
+
+
+def check_large_shifts():
+    # every pass starts within one step of sample 0 and ends, whatever the loop does
+    results = []
+    for gain, step, taps in ((0x0003DF66, 0x89810625, 17), (0x0003EE57, 0x68000000, 17),
+                             (0x0003FF77, 0xB8000000, 17), (0x000163C6, 0x89810625, 25)):
+        rng = np.random.default_rng(gain)
+        values_i = np.where(rng.integers(0, 2, RECORD) == 1, signals.FULL_SCALE, -signals.FULL_SCALE - 1)
+        values_q = np.where(rng.integers(0, 2, RECORD) == 1, signals.FULL_SCALE, -signals.FULL_SCALE - 1)
+        config = {'timing_step': step, 'timing_gain': gain, 'coefficients': front.default_coefficients(taps)}
+        model = front.Front(config, taps)
+        failures = []
+        for pass_number in range(front.PASSES):
+            if pass_number > 0 and not 0 <= model.on_position < model.frequency:
+                failures.append('pass %d starts at %.1f samples' % (pass_number + 1, model.on_position / 2 ** 28))
+            model.run_pass(values_i, values_q, pass_number)
+        if not model.ended:
+            failures.append('pass 4 has not ended')
+        results.append(('large_shifts_%05x' % gain, failures))
+    return results
+
+
+def check_seams():
+    # random starting phases and offsets through the whole block, at the nominal rate and above it
+    results = []
+    results += check_records('seams_qam256', QAM256, 8.0, 40.0, 48, 1000)
+    results += check_records('seams_qam256_rate_11', QAM256, 11.0, 48.0, 24, 1100)
+    return results
+
+
 def main():
     results = check_fitter()
     for case in make_cases.CASES:
+        # a record of full-scale random samples carries no constellation to hold to the bounds
+        if case.square:
+            continue
         failures, _ = check_case(case)
         results.append(('bounds_' + case.name, failures))
     results += check_counts()
     results += check_phases()
     results += check_offsets()
+    results += check_timing_range()
+    results += check_large_shifts()
+    results += check_seams()
 
     passed = 0
     for name, failures in results:

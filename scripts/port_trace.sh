@@ -32,24 +32,26 @@ build() {
   local tree=$2
   local top=$3
   local bench=$4
+  local monitor=${5:-}
   verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -O1 -DFUNCTIONAL -DUNIT_DELAY= \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTITOP \
     --x-initial unique --x-assign unique --top-module "$top" +incdir+"$root/tests/gating" \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
     -Mdir "$work/obj_$name" -o bench \
     "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$root/scripts/sg13g2_slgcp_1.sv" \
-    $(files "$tree") "$root/tests/trace/port_trace.sv" "$root/tests/trace/sram_enable_check.sv" "$root/tests/trace/read_restart_check.sv" "$root/tests/trace/port_trace_bind.sv" "$bench" \
+    $(files "$tree") "$root/tests/trace/port_trace.sv" "$root/tests/trace/sram_enable_check.sv" "$root/tests/trace/read_restart_check.sv" "$root/tests/trace/port_trace_bind.sv" $monitor "$bench" \
     > "$work/$name.log" 2>&1 || { tail -20 "$work/$name.log"; echo "FAIL: $name did not build"; exit 1; }
 }
 
-# locked bench, then gating bench, each on both
+# bench, then gating bench, each on both; the design alone carries the monitor of its repairs
+monitor="$root/tests/trace/repair_monitor.sv $root/tests/trace/repair_bind.sv"
 build reference "$work/reference" qam_analyzer_tb "$root/tb/qam_analyzer_tb.sv" &
 reference_build=$!
-build design "$design" qam_analyzer_tb "$root/tb/qam_analyzer_tb.sv"
+build design "$design" qam_analyzer_tb "$root/tb/qam_analyzer_tb.sv" "$monitor"
 wait $reference_build
 build gating_reference "$work/reference" gating_tb "$root/tests/gating/gating_tb.sv" &
 reference_build=$!
-build gating_design "$design" gating_tb "$root/tests/gating/gating_tb.sv"
+build gating_design "$design" gating_tb "$root/tests/gating/gating_tb.sv" "$monitor"
 wait $reference_build
 
 # every test on both, four at a time, the long gating runs first
@@ -64,12 +66,13 @@ run() {
   esac
   cd "$root"
   timeout 900 "$bench" +verilator+seed+1 +test=$test +period_ns=7.407 +trace="$work/$name.$test.trace" \
+    +repairs="$work/$name.$test.repairs" \
     > "$work/$name.$test.log" 2>&1 || status=$?
   echo $status > "$work/$name.$test.exit"
 }
 export -f run
 export work root
-rm -f "$work"/*.trace "$work"/*.exit "$work"/*.accepted
+rm -f "$work"/*.trace "$work"/*.exit "$work"/*.accepted "$work"/*.repairs
 printf '%s\n' $gating_tests $tests | sed 's/^/reference /; p; s/^reference /design /' | xargs -P 4 -L 1 bash -c 'run "$0" "$1"' || true
 
 # a difference first, then a run that did not end as it should
@@ -86,7 +89,7 @@ for test in $tests $gating_tests; do
     fi
   done
   if ! result=$(python3 "$root/tests/trace/compare_traces.py" "$work/reference.$test.trace" "$work/design.$test.trace" \
-      "$work/$test.accepted"); then
+      "$work/$test.accepted" "$work/design.$test.repairs"); then
     echo "FAIL $test: traces differ: $result"
     for name in reference design; do
       if [ "$(cat "$work/$name.$test.exit" 2>/dev/null || echo missing)" != 0 ]; then

@@ -149,21 +149,49 @@ def compare(reference, design):
     return differences, episodes
 
 
+def read_repairs(path):
+    # the design's monitor writes the first cycle in which its repairs act, or nothing
+    with open(path) as lines:
+        rows = [line.split() for line in lines if line.strip()]
+    if not rows:
+        return None
+    if len(rows) != 1 or len(rows[0]) != 2 or rows[0][1] not in ("timing", "capture"):
+        raise ValueError(f"repairs file {path} unreadable: {rows}")
+    return int(rows[0][0]), rows[0][1]
+
+
 def main():
     reference = Trace(sys.argv[1])
     design = Trace(sys.argv[2])
     counts = sys.argv[3]
+    try:
+        repair = read_repairs(sys.argv[4])
+    except (OSError, ValueError, IndexError) as error:
+        print(f"design repairs file: {error}")
+        return 1
     for name, trace in (("reference", reference), ("design", design)):
         if trace.bad:
             print(f"{name} trace {trace.bad}")
             return 1
     differences, episodes = compare(reference, design)
+    episodes["repairs"] = []
+
+    # From the first cycle in which a repair acts, the two releases may differ anywhere.
+    if differences and repair is not None and min(differences)[0] >= repair[0]:
+        episodes["repairs"].append(repair[0])
+        print(f"first difference at {min(differences)[0]} ps, after the {repair[1]} repair acted at {repair[0]} ps")
+        with open(counts, "w") as output:
+            for kind, _ in KINDS:
+                output.write(f"{kind} {len(episodes[kind])}\n")
+            output.write("repairs 1\n")
+        return 0
     if differences:
         print(min(differences)[1])
         return 1
     with open(counts, "w") as output:
         for kind, _ in KINDS:
             output.write(f"{kind} {len(episodes[kind])}\n")
+        output.write("repairs 0\n")
 
     # port changes, and where the accepted differences are
     changes = len(design.core) + len(design.axi)
@@ -175,7 +203,7 @@ def main():
         where = ", ".join(f"{time / 1e6:.1f}" for time in found[:3])
         more = f" and {len(found) - 3} more" if len(found) > 3 else ""
         parts.append(f"{kind} {len(found)} at {where}{more} us")
-    total = sum(len(found) for found in episodes.values())
+    total = sum(len(found) for kind, found in episodes.items() if kind != "repairs")
     if total:
         print(f"{changes} port changes equal but for {total} accepted ({'; '.join(parts)})")
     else:

@@ -1,0 +1,1 @@
+bind qam_analyzer repair_monitor u_repair_monitor (.*);
