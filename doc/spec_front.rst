@@ -438,11 +438,14 @@ to each end of its range is kept in registers so that the range test needs no
 sum. F + e 2^(p + 8) is added in the fourth cycle. The head and F change only
 at a pop or at a push into an empty queue, the result is ready four cycles
 after such a change, and requests are at least five cycles apart. An assertion
-checks this at every landing. The request then only limits and selects the
-step, which is on ``step_value`` one cycle later, and registers T - F and the
-integral term. The phase is updated in two 22-bit halves in the two cycles
-after the request. The folded phase below is registered and is valid from the
-fourth cycle after the request, at least one cycle before the seam takes it.
+checks this at every landing. Each limit less F is also kept in a register,
+so the request only selects the step, which is on ``step_value`` one cycle
+later, and T - F with the integral term. The phase is updated in two 22-bit
+halves in the two cycles after the request. The folded phase below is formed
+from registered half sums, takes its choice from the signs of the phase plus
+F, less F and less 2F, and is registered. It is valid from the fourth cycle
+after the request, at least one cycle before the seam takes it, which an
+assertion checks.
 
 Pass seams
 ----------

@@ -311,13 +311,23 @@ module timing_recovery #(
 
   // limits of the requested step; the pair that starts on the last base stays within 12.0, so that its
   // mid-symbol strobe lies inside the record
+  logic               step_below;
+  logic               step_above;
+  logic signed [32:0] room_low;
+  logic signed [32:0] room_high;
+  logic signed [32:0] room_final;
+  logic signed [32:0] rest_low;
+  logic signed [32:0] rest_final;
+
   assign step_min = low_rate_settled ? LOW_STEP_MIN : STEP_MIN;
   assign step_max = step_final ? FINAL_STEP_MAX : STEP_MAX;
+  assign step_below = step_high < 0 || (step_high == 0 && step_low[31:0] < step_min);
+  assign step_above = step_high > 0 || step_low[31:0] > step_max;
 
   always_comb begin
-    if (step_high < 0 || (step_high == 0 && step_low[31:0] < step_min)) begin
+    if (step_below) begin
       step_candidate = step_min;
-    end else if (step_high > 0 || step_low[31:0] > step_max) begin
+    end else if (step_above) begin
       step_candidate = step_max;
     end else begin
       step_candidate = step_low[31:0];
@@ -329,6 +339,16 @@ module timing_recovery #(
     if (frequency > step_max) begin
       frequency_limited = step_max;
     end
+  end
+
+  // The phase takes the step as limited, so it needs the limit less the frequency word wherever a limit
+  // acts. These differences are kept in registers, so that the request only selects.
+  always_ff @(posedge clk) begin
+    room_low <= $signed({1'b0, step_min}) - $signed({1'b0, frequency_candidate});
+    room_high <= $signed({1'b0, STEP_MAX}) - $signed({1'b0, frequency_candidate});
+    room_final <= $signed({1'b0, FINAL_STEP_MAX}) - $signed({1'b0, frequency_candidate});
+    rest_low <= $signed({1'b0, step_min}) - $signed({1'b0, frequency});
+    rest_final <= $signed({1'b0, FINAL_STEP_MAX}) - $signed({1'b0, frequency});
   end
 
   always_comb begin
@@ -369,26 +389,30 @@ module timing_recovery #(
   end
 
   // step at each request, with the phase's share of it
-  // The phase takes the step as limited, not the proportional term as computed.
-  logic [31:0]        step_chosen;
-  logic [31:0]        frequency_chosen;
   logic signed [32:0] phase_step;
   logic signed [43:0] phase_landing;
 
-  always_comb begin
-    if (apply) begin
-      step_chosen = step_candidate;
-      frequency_chosen = frequency_candidate;
-    end else begin
-      step_chosen = frequency_limited;
-      frequency_chosen = frequency;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (step_request) begin
-      step_value <= step_chosen;
-      phase_step <= $signed({1'b0, step_chosen}) - $signed({1'b0, frequency_chosen});
+      if (apply) begin
+        step_value <= step_candidate;
+        if (step_below) begin
+          phase_step <= room_low;
+        end else if (step_above) begin
+          phase_step <= step_final ? room_final : room_high;
+        end else begin
+          phase_step <= landing_proportional[32:0];
+        end
+      end else begin
+        step_value <= frequency_limited;
+        if (frequency < step_min) begin
+          phase_step <= rest_low;
+        end else if (frequency > step_max) begin
+          phase_step <= rest_final;
+        end else begin
+          phase_step <= '0;
+        end
+      end
       phase_landing <= apply && integral_taken ? landing_phase : '0;
     end
   end
@@ -400,7 +424,9 @@ module timing_recovery #(
   logic signed [1:0]  phase_carry;
   logic               phase_low_pending;
   logic               phase_high_pending;
+  logic [2:0]         request_gap;
   logic signed [43:0] folded;
+  logic               folded_outside;
   logic signed [43:0] normalized;
 
   assign phase_low_sum = $signed({2'b0, phase_low}) + $signed({2'b0, phase_step[21:0]})
@@ -414,6 +440,7 @@ module timing_recovery #(
       phase_carry <= '0;
       phase_low_pending <= 1'b0;
       phase_high_pending <= 1'b0;
+      request_gap <= '0;
       step_valid <= 1'b0;
       low_rate <= 1'b0;
       low_rate_settled <= 1'b0;
@@ -424,17 +451,21 @@ module timing_recovery #(
       phase_carry <= '0;
       phase_low_pending <= 1'b0;
       phase_high_pending <= 1'b0;
+      request_gap <= '0;
       step_valid <= 1'b0;
       low_rate <= 1'b0;
       low_rate_settled <= 1'b0;
     end else begin
       step_valid <= step_request;
-      if (step_request) begin
-        low_rate_settled <= low_rate;
-        low_rate <= low_rate || frequency_chosen < LOW_RATE;
-      end
       phase_low_pending <= step_request && !step_seam;
       phase_high_pending <= phase_low_pending;
+      if (step_request) begin
+        request_gap <= '0;
+        low_rate_settled <= low_rate;
+        low_rate <= low_rate || (apply ? frequency_candidate : frequency) < LOW_RATE;
+      end else if (request_gap != 3'd7) begin
+        request_gap <= request_gap + 3'd1;
+      end
       if (apply) begin
         frequency <= frequency_candidate;
       end
@@ -452,17 +483,28 @@ module timing_recovery #(
     end
   end
 
+  // The phase is complete two cycles after a request and its fold two cycles later, and the seam comes at
+  // least five cycles after the last request.
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear && step_request && step_seam) begin
+      assert (request_gap >= 3'd4);
+    end
+  end
+
   // phase for sample 0 of the next pass, folded into one step of the frequency word
   logic [22:0]        plus_low;
   logic [22:0]        minus_low;
+  logic [22:0]        twice_low;
   logic signed [21:0] plus_high;
   logic signed [21:0] minus_high;
+  logic signed [21:0] twice_high;
   logic signed [43:0] phase_plus;
   logic signed [43:0] phase_minus;
 
-  // low halves, the difference as the inverted word with a carry in
+  // low halves, each difference as the inverted word with a carry in
   logic [22:0] next_plus_low;
   logic [22:0] next_minus_low;
+  logic [22:0] next_twice_low;
 
   prefix_adder #(
     .WIDTH (23)
@@ -482,13 +524,23 @@ module timing_recovery #(
     .sum      (next_minus_low)
   );
 
+  prefix_adder #(
+    .WIDTH (23)
+  ) u_twice_low (
+    .a        ({1'b0, phase_low}),
+    .b        (~{1'b0, frequency[20:0], 1'b0}),
+    .carry_in (1'b1),
+    .sum      (next_twice_low)
+  );
+
   always_ff @(posedge clk) begin
     plus_low <= next_plus_low;
     minus_low <= next_minus_low;
+    twice_low <= next_twice_low;
   end
 
   // high halves, the low half's carry or borrow as the carry in
-  // Bit 22 of the difference is its borrow, so subtracting it adds its inverse to the inverted word.
+  // Bit 22 of a difference is its borrow, so subtracting it adds its inverse to the inverted word.
   prefix_adder #(
     .WIDTH (22)
   ) u_plus_high (
@@ -507,27 +559,34 @@ module timing_recovery #(
     .sum      (minus_high)
   );
 
+  prefix_adder #(
+    .WIDTH (22)
+  ) u_twice_high (
+    .a        (phase_high),
+    .b        (~22'(frequency[31:21])),
+    .carry_in (~twice_low[22]),
+    .sum      (twice_high)
+  );
+
   assign phase_plus = {plus_high, plus_low[21:0]};
   assign phase_minus = {minus_high, minus_low[21:0]};
 
-  // A phase still outside the first step after one fold starts the pass at sample 0, so that every
-  // pass covers the record whatever state the loop is in.
+  // A phase still outside the first step after one fold starts the pass at sample 0, so that every pass
+  // covers the record whatever state the loop is in. The signs of the three sums decide without a compare.
   always_comb begin
     folded = {phase_high, phase_low};
+    folded_outside = 1'b0;
     if (phase_high < 0) begin
       folded = phase_plus;
+      folded_outside = plus_high < 0;
     end else if (minus_high >= 0) begin
       folded = phase_minus;
-    end
-    if (folded < 0 || folded >= $signed({12'b0, frequency})) begin
-      folded = '0;
+      folded_outside = twice_high >= 0;
     end
   end
 
-  // The phase has settled two cycles after its last request, and the seam comes at least five cycles
-  // after that request.
   always_ff @(posedge clk) begin
-    normalized <= folded;
+    normalized <= folded_outside ? '0 : folded;
   end
 
   assign pass_phase = normalized[40:0];

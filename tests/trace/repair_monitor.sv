@@ -38,9 +38,16 @@ module repair_monitor (
   // timing loop requests
   // The interpolator requests a step once after reset, before any clear has loaded the frequency word, and
   // both releases then ignore the step, so requests count only from the first clear.
-  logic cleared = 1'b0;
-  logic limited;
-  logic timing_differs;
+  logic        cleared = 1'b0;
+  logic        limited;
+  logic        timing_differs;
+  logic [31:0] frequency_chosen;
+  logic [31:0] step_chosen;
+
+  assign frequency_chosen = u_timing_recovery.apply ? u_timing_recovery.frequency_candidate
+                                                    : u_timing_recovery.frequency;
+  assign step_chosen = u_timing_recovery.apply ? u_timing_recovery.step_candidate
+                                               : u_timing_recovery.frequency_limited;
 
   always @(posedge clk_core) begin
     if (!u_timing_recovery.rst_n) begin
@@ -55,10 +62,10 @@ module repair_monitor (
   assign timing_differs = u_timing_recovery.rst_n && !u_timing_recovery.clear && cleared
                           && u_timing_recovery.step_request
                           && (u_timing_recovery.low_rate
-                              || u_timing_recovery.frequency_chosen < OLD_MIN
-                              || u_timing_recovery.frequency_chosen > OLD_MAX
-                              || u_timing_recovery.step_chosen < OLD_MIN
-                              || u_timing_recovery.step_chosen > OLD_MAX
+                              || frequency_chosen < OLD_MIN
+                              || frequency_chosen > OLD_MAX
+                              || step_chosen < OLD_MIN
+                              || step_chosen > OLD_MAX
                               || (u_timing_recovery.apply && (limited || !u_timing_recovery.integral_taken))
                               || (u_timing_recovery.step_seam && u_timing_recovery.normalized != old_fold));
 
