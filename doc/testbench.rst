@@ -180,7 +180,11 @@ Runs
                      with bit 5 set, expects the bit to read 0 and the other bits to be kept, and measures
                      ``multipath`` again, which must match the model as before.
    ``slow_rate``     Measures ``slow_rate`` with invalid samples between a fifth of the valid ones. The invalid
-                     samples carry a matching tag and random data, so a capture that took them would fail.
+                     samples carry a matching tag and random data, so a capture that took them would fail. It
+                     then measures the ends of the timing loop's range: ``rate_6p05`` (64-QAM at 6.05 samples
+                     per symbol), ``rate_11p9`` (256-QAM at 11.9) and ``large_shifts`` (full-scale samples,
+                     TIMING_GAIN 0x0003_DF66, TIMING_STEP 0x8981_0625), whose interrupt must come within
+                     34,400 ``clk_core`` cycles of the START response (below).
    ``phase_start``   Reads TIMING_GAIN after reset and expects 0x0003_5857. It then measures ``phase_45``
                      (256-QAM started at 45 degrees) with every register word of the case except TIMING_GAIN,
                      which keeps its reset value, and measures the same record again with all of them. Both
@@ -211,8 +215,9 @@ Runs
                      false trigger), ``rst_core_n`` during a capture followed by a new one that must be stored from
                      sample 0, TRIGGER written at once after ARM, ``rst_axi_n`` at once after ARM, a trigger on the
                      fourth sample after ARM with FILL read during the capture, DISARM swept over the end of a
-                     capture, a trigger with a four-bit tag mask, captures with tag decoys (below), and DISARM
-                     of an armed capture.
+                     capture, a trigger with a four-bit tag mask, captures with tag decoys (below), DISARM
+                     of an armed capture, and ``rst_sample_n`` over the capture's completion and around DISARM
+                     (below).
    ``axi``           Covers the register interface: ID, unmapped and unaligned addresses, partial strobes,
                      read-only registers, field widths (MODE bit 5 reads 0), coefficient slots beyond the filter, a write and a read
                      of one register on one edge, address and data three cycles apart, back-to-back writes, reads
@@ -249,6 +254,77 @@ would not match the model.
 
 The tests sweep reset points and command timings in steps of one cycle, and
 they draw random points from the seed. The verdict must not depend on the seed.
+
+Capture completion
+------------------
+
+The end of the ``capture`` run checks the rule of :doc:`interface` for a reset
+of the sample domain alone. A capture whose record was not yet complete starts
+again from sample 0 with the same settings, and a record that the core has
+already reported stays complete. With TAG_MASK 0 and a valid sample on every
+``clk_sample`` edge, the sample domain writes sample 4,095 on the ``clk_sample``
+edge after k, the edge that takes it, and the core takes in the completion on
+the first ``clk_core`` edge after that write. Each record of the sweep starts on
+a ``clk_sample`` edge at one phase of ``clk_core``, so that this ``clk_core``
+edge follows the write by 0.2 to 0.5 ns in every capture. ``rst_sample_n`` is
+asserted at its minimum length from 0 to 30 ns after k while full-scale random
+samples follow the record. A reset from 0 to 16 ns after k restarts the capture
+and one from 17 ns on keeps the record. Each capture must keep its record, with
+CAPTURED and without ARMED, or start again, with ARMED, START refused and a
+completion on the random samples. The records kept at 17, 23 and 30 ns are
+measured, and at 20 ns START follows CAPTURED at once, inside the reset. A
+second sweep arms a capture, lets it write 100 full-scale samples, and writes
+DISARM while ``rst_sample_n`` falls 0 to 20 ``clk_core`` cycles after a
+``clk_axi`` edge, from three ``clk_axi`` edges before the DISARM's handshake to
+seven after it. STATUS must then show neither ARMED nor RECORD, and IRQ_STATUS
+no event. The ``capture`` run takes 14 of the 31 reset points (0, 8, 15 to 25
+and 30 ns) and every fourth DISARM point.
+
+A write over a kept record changes nothing that the ports show: on release
+3.1's RTL the three samples written over the record's start lie in windows
+that are never whole, and the records measured at 17, 20 and 23 ns still match
+the model. The gating bench's ``gate_capture_completion`` run therefore takes
+every point of both sweeps with ``tests/gating/capture_bank_check.sv`` bound
+into ``qam_analyzer``. The checker counts the ``clk_sample`` cycles in which a
+capture bank is written and, among them, those in which the core's record flag
+behind STATUS.RECORD is set. The run fails a capture in which a bank is written
+while RECORD is 1, one in which the count grows by fewer than 4,096 writes, so
+that a checker whose signals are not connected fails, and a DISARM point after
+which a bank is written once the arm level has crossed.
+
+The bound of the ``large_shifts`` measurement follows from :doc:`spec_front`
+and :doc:`spec_fitter`. A pass has at most 819 pairs, the 4,095 samples at the
+low-rate step of 5.0, and each pair takes one eight-cycle slot, so four passes
+take at most 26,208 cycles. The 16,500-cycle figure of :doc:`specification`
+leaves 116 cycles for the read latency, the pipeline fill and the drain, and the
+fitter takes 14N + 875 cycles, 8,043 at N = 512. The sum is 34,367 cycles, and
+the bench allows 34,400 for the crossings of START and the interrupt. A
+measurement that overruns the bound is aborted by ``rst_core_n``, so that the
+run reaches its verdict. The ``large_shifts`` measurement takes 26,853 cycles.
+
+.. table:: The repairs' runs at 7.407 ns, Verilator at -O1
+   :widths: auto
+
+   ===========================  =====================================================  ===========================
+   Run                          Release 3.1's RTL                                      This RTL
+   ===========================  =====================================================  ===========================
+   ``gate_capture_completion``  ``BENCH FAIL``: a bank written while RECORD is 1 at   ``BENCH PASS``
+                                17 to 24 ns, one ``clk_core`` cycle, and after DISARM
+                                at 0 to 7 ``clk_core`` cycles
+   ``capture``                  ``BENCH PASS``, as the overwrite does not reach the    ``BENCH PASS``
+                                ports
+   ``slow_rate``                ``BENCH FAIL``: the results and the stream of all      ``BENCH PASS``
+                                three range cases, with 421 symbols of
+                                ``large_shifts`` against the model's 433 and its
+                                interrupt 23,861 cycles after START
+   ===========================  =====================================================  ===========================
+
+The sign-off's faults check holds these runs to the repairs. Each of
+``tests/faults/arm_waits_for_acknowledge.patch``,
+``pass_starts_past_step.patch`` and ``no_low_rate_steps.patch`` puts back one
+piece of release 3.1's behaviour, and was seen to fail its run: the first
+``gate_capture_completion`` at 17 ns, the second ``slow_rate`` on
+``large_shifts``, the third ``slow_rate`` on ``rate_6p05``.
 
 Reset bypass in scan mode
 -------------------------
@@ -297,28 +373,28 @@ by stretching one ``clk_axi`` cycle.
 Run times
 ---------
 
-.. table:: Wall time of each run on RTL, Verilator 5.046, one thread
+.. table:: Wall time of each run on RTL, Verilator 5.046 at -O1, one thread, 7.407 ns
 
    ================  =============  ==============
    Run               Simulated      Wall time
    ================  =============  ==============
-   ``workload``      0.69 ms        0.9 s
-   ``modulation``    1.7 ms         1.6 s
-   ``offsets``       0.28 ms        0.4 s
-   ``channel``       0.76 ms        0.9 s
-   ``slow_rate``     0.29 ms        0.4 s
-   ``phase_start``   0.76 ms        0.9 s
-   ``backpressure``  1.2 ms         1.7 s
-   ``phases``        2.4 ms         3.3 s
-   ``resets``        1.4 ms         1.5 s
-   ``reset_sweep``   1.2 ms         1.5 s
-   ``capture``       3.2 ms         4.1 s
-   ``axi``           0.83 ms        0.9 s
+   ``workload``      0.61 ms        0.9 s
+   ``modulation``    1.5 ms         2.1 s
+   ``offsets``       0.25 ms        0.2 s
+   ``channel``       0.68 ms        0.9 s
+   ``slow_rate``     1.1 ms         0.8 s
+   ``phase_start``   0.68 ms        0.9 s
+   ``backpressure``  1.0 ms         1.4 s
+   ``phases``        2.2 ms         2.6 s
+   ``resets``        4.0 ms         5.1 s
+   ``reset_sweep``   1.0 ms         1.2 s
+   ``capture``       5.2 ms         4.6 s
+   ``axi``           2.4 ms         3.0 s
    ================  =============  ==============
 
-The twelve runs take about 18 s together, measured one after another with the
-binary of ``signoff run signoff/qam_analyzer.toml --only design,bench`` on a
-shared machine. Each run prints its simulated time before the verdict. Each
+The twelve runs take about 24 s together, measured four at a time with the
+build of ``scripts/port_trace.sh`` on a machine that was also running a layout.
+Each run prints its simulated time before the verdict. Each
 run has a watchdog of about twice its simulated time, and every wait for a
 response, an interrupt or a stream has its own time-out, so a hang ends the
 run with ``BENCH FAIL``.
@@ -520,10 +596,11 @@ Clock gating bench
 ------------------
 
 The unit clock gates of release 2.0 are compared with release 1.1 on sequences
-that the locked bench does not drive. ``gating_tb`` (``tests/gating/gating_tb.sv``)
+that the bench does not drive. ``gating_tb`` (``tests/gating/gating_tb.sv``)
 is a copy of ``qam_analyzer_tb`` that keeps its tasks, case files and checks,
-leaves out the processes of the twelve locked runs, and adds the eight runs of
-``tests/gating/gating_tests.svh``, chosen by ``+test=gate_NAME``. They abort
+leaves out the processes of the twelve runs, and adds the nine runs of
+``tests/gating/gating_tests.svh``, chosen by ``+test=gate_NAME``, the last of
+them ``gate_capture_completion`` (Capture completion). They abort
 measurements through ``rst_axi_n`` at points of every pass and of the fit, with
 and without a START at once, reset the core in every pass and inside the
 fitter's tail, accept START from 8 to 2,000 cycles after DONE, write the
@@ -535,11 +612,19 @@ registers, so that results the run does not check still reach the ports.
 The runs read inside the design only signals that release 1.1 has under the
 same name.
 
-``make check-port-trace`` (``scripts/port_trace.sh``) builds the locked bench
-and the gating bench on this RTL and on release 2.1's (commit ``e133666``),
-runs every run on both at 7.407 ns, and compares the output ports in every
-cycle. Release 3.0 accepts no difference from release 2.1, and the target
-fails when the comparison reports one. The
+``make check-port-trace`` (``scripts/port_trace.sh``) builds the bench and the
+gating bench on this RTL and on release 3.0's (commit ``0fc1a50``), runs every
+run on both at 7.407 ns, and compares the output ports in every cycle. This RTL
+must equal release 3.0 until one of release 3.2's repairs acts. The design's
+build alone binds ``tests/trace/repair_monitor.sv`` into ``qam_analyzer``,
+which writes the first ``clk_core`` edge at which a repair acts: a limit of the
+timing loop or an integral step not taken where release 3.0 would have taken
+or clamped it, a pass start that release 3.0 folds otherwise, the low-rate
+reads, or ``arm`` falling on an acknowledge that a reset has cleared. A
+difference from that edge on is accepted and counted as ``repairs``, and any
+earlier difference fails the target. The comparison fails when the monitor's
+file is missing, and with an empty file or a time after the difference it
+reported ``gate_random`` as differing. The
 module ``tests/trace/port_trace.sv``, bound into ``qam_analyzer`` in both
 builds, writes each change of the ports on the clock edge that sees it and a
 last line when the simulation ends. ``tests/trace/compare_traces.py`` compares

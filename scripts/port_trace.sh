@@ -24,7 +24,7 @@ files() {
 }
 
 # the gating bench's tests, which the locked bench does not have
-gating_tests="gate_abort gate_start_after_done gate_core_reset gate_config gate_zero gate_stream_wait gate_fit_abort gate_random"
+gating_tests="gate_abort gate_start_after_done gate_core_reset gate_config gate_zero gate_stream_wait gate_fit_abort gate_random gate_capture_completion"
 
 # The benches' C++ compiles at low optimization, which takes half the time of the default and runs as fast.
 build() {

@@ -145,3 +145,20 @@ says = "FAIL: proof joint"
 patch = "tests/faults/rewind_drops_carry.patch"
 command = "scripts/unit_equivalence.sh 0fc1a50 build/fault_unit_equivalence carrier_loop"
 says = "FAIL: carrier_loop differs"
+
+# arm falls only on a synchronized acknowledge, so a reset of the sample domain at the capture's completion
+# writes over the record, which the gating bench's capture completion run finds
+[[fault]]
+patch = "tests/faults/arm_waits_for_acknowledge.patch"
+command = "scripts/gating_run.sh build/fault_capture_completion gate_capture_completion"
+says = "no capture bank written"
+
+# a pass start still a step or more after the fold is kept, which the bench's large_shifts case finds
+[[fault]]
+patch = "tests/faults/pass_starts_past_step.patch"
+fails = "bench"
+
+# steps stay at 6.0 or more at a low rate, which the bench's rate_6p05 case finds
+[[fault]]
+patch = "tests/faults/no_low_rate_steps.patch"
+fails = "bench"

@@ -191,9 +191,14 @@ module qam_analyzer_tb;
 
   longint core_cycles = 0;
   longint axi_cycles = 0;
+  realtime core_rise_time = 0.0;
+  realtime core_rise_period = 0.0;
 
+  // The half period is rounded to the 1 ps precision, so the period as simulated is measured.
   always @(posedge clk_core) begin
     core_cycles <= core_cycles + 1;
+    core_rise_period = $realtime - core_rise_time;
+    core_rise_time = $realtime;
   end
 
   always @(posedge clk_axi) begin
@@ -815,6 +820,21 @@ module qam_analyzer_tb;
     #(drive_delay_ns);
   endtask
 
+  // an interrupt that may not come; the caller judges it
+  task automatic wait_irq_within(input int timeout_axi_cycles, output bit seen);
+    int waited;
+    waited = 0;
+    while (irq !== 1'b1 && waited < timeout_axi_cycles) begin
+      @(negedge clk_axi);
+      waited++;
+    end
+    seen = irq === 1'b1;
+    if (seen) begin
+      @(posedge clk_axi);
+      #(drive_delay_ns);
+    end
+  endtask
+
   // responses only to transfers in flight
   always @(negedge clk_axi) begin
     if (monitors_on && rst_axi_n && !axi_quiet) begin
@@ -842,8 +862,12 @@ module qam_analyzer_tb;
   bit sample_override_on = 1'b0;
   logic [33:0] sample_override_word = '0;
 
+  // an empty queue drives full-scale random samples while full_scale_fill is set, otherwise nothing
+  bit full_scale_fill = 1'b0;
+
   always @(posedge clk_sample) begin
     logic [33:0] word;
+    logic [31:0] data;
     #(drive_delay_ns);
     if (sample_override_on) begin
       smp_valid = sample_override_word[32];
@@ -857,6 +881,12 @@ module qam_analyzer_tb;
       if (word[33]) begin
         record_samples_driven++;
       end
+    end else if (full_scale_fill) begin
+      data = random_word();
+      smp_valid = 1'b1;
+      smp_tag = data[7:0];
+      smp_q = data[8] ? 12'h7FF : 12'h800;
+      smp_i = data[9] ? 12'h7FF : 12'h800;
     end else begin
       smp_valid = 1'b0;
     end
@@ -1159,8 +1189,13 @@ module qam_analyzer_tb;
     check(wrong_last == 0, $sformatf("%s sym_tlast on the last symbol only", label));
   endtask
 
-  task automatic case_run(input string name, input int gap_percent, input ready_mode_type mode);
+  // A run with a bound on the cycles from START to DONE aborts a measurement that overruns it by a core
+  // reset, so that a design that never ends still reaches the verdict.
+  task automatic case_run(input string name, input int gap_percent, input ready_mode_type mode,
+                          input int done_bound_cycles = 0);
     int pass_cycles;
+    longint start_cycle;
+    bit done_seen;
     load_case(name);
     if (!case_ready) begin
       return;
@@ -1168,7 +1203,25 @@ module qam_analyzer_tb;
     configure(1'b1);
     capture(name, gap_percent);
     ready_mode = mode;
-    measure(name, pass_cycles);
+    if (done_bound_cycles == 0) begin
+      measure(name, pass_cycles);
+    end else begin
+      start_measurement(name, start_cycle);
+      wait_irq_within(done_bound_cycles / 2 + 1, done_seen);
+      check(done_seen && irq_rise_core_cycle - start_cycle <= done_bound_cycles,
+            $sformatf("%s interrupt within %0d clk_core cycles of the START response (%s)", name, done_bound_cycles,
+                      done_seen ? $sformatf("%0d", irq_rise_core_cycle - start_cycle) : "none"));
+      if (!done_seen) begin
+        reset_core(CORE_RESET_MINIMUM);
+        release_quiet_core();
+        axi_step(20);
+        clear_all_events();
+        beat_queue.delete();
+        ready_mode = READY_ALWAYS;
+        return;
+      end
+      finish_measurement(name, start_cycle, pass_cycles);
+    end
     collect_stream(name, 20000);
     ready_mode = READY_ALWAYS;
     $display("%s pass_cycles %0d", name, pass_cycles);
@@ -1229,8 +1282,10 @@ module qam_analyzer_tb;
   endtask
 
   // samples with smp_valid low in between must leave the record unchanged
+  // the timing loop's range follows, at both of its ends and with the largest shifts
   task automatic test_slow_rate();
     case_run("slow_rate", 20, READY_ALWAYS);
+    test_timing_range();
   endtask
 
   // the 45 degree record first with TIMING_GAIN as it comes out of reset, then with the case's own words
@@ -2172,6 +2227,9 @@ module qam_analyzer_tb;
     read_register(ADDRESS_IRQ_STATUS, value);
     check(!status[STATUS_ARMED] && !status[STATUS_RECORD] && value[3:0] == 4'h0,
           $sformatf("no capture after DISARM (STATUS 0x%08h, IRQ 0x%0h)", status, value));
+
+    // rst_sample_n at the capture's completion and around DISARM
+    test_capture_completion(1'b0);
   endtask
 
   // the unit registers from SLICER_SCALE on keep 32 bits, except TIMING_GAIN with its 18 bits of fields
@@ -3071,6 +3129,294 @@ module qam_analyzer_tb;
     end
   endtask
 
+  // capture completion and rst_sample_n
+  // The sample domain writes sample 4,095 one clk_sample edge after edge k takes it, and the core takes in
+  // the completion on the next clk_core edge. Each record starts on a clk_sample edge at one phase of
+  // clk_core, so that this clk_core edge follows the write by COMPLETION_LEAD_NS in every capture and each
+  // offset of the sweep meets the completion at the same point.
+  localparam int COMPLETION_LAST_OFFSET_NS = 30;
+  localparam int COMPLETION_START_AT_ONCE_NS = 20;
+  localparam real COMPLETION_LEAD_NS = 0.5;
+  localparam real COMPLETION_PHASE_BAND_NS = 0.3;
+
+  longint completion_restarts = 0;
+
+  // Writes of the capture banks, which this bench, looking only at the ports, does not count. The gating
+  // bench, a copy of this one, binds a checker into the design and returns its counts here.
+  function automatic longint capture_bank_writes();
+    return -1;
+  endfunction
+
+  function automatic longint capture_record_writes();
+    return -1;
+  endfunction
+
+  // offsets whose kept record is measured
+  function automatic bit completion_measured(input int offset_ns);
+    return offset_ns == 17 || offset_ns == 23 || offset_ns == COMPLETION_LAST_OFFSET_NS;
+  endfunction
+
+  task automatic wait_sample_phase(input real phase_ns, input string label);
+    real phase;
+    int waited;
+    bit found;
+    waited = 0;
+    found = 1'b0;
+    while (!found && waited < 400) begin
+      @(posedge clk_sample);
+      phase = $realtime - core_rise_time;
+      found = phase >= phase_ns && phase < phase_ns + COMPLETION_PHASE_BAND_NS;
+      waited++;
+    end
+    quiet_check(found, $sformatf("%s: a clk_sample edge %0.2f ns after a clk_core edge", label, phase_ns));
+  endtask
+
+  // clk_core phase of the edge before the record
+  // The write of sample 4,095 comes 4,098 clk_sample periods after that edge.
+  function automatic real completion_phase();
+    real phase;
+    phase = core_rise_period - COMPLETION_LEAD_NS - (4098.0 * sample_period_ns
+            - core_rise_period * $floor(4098.0 * sample_period_ns / core_rise_period));
+    while (phase < 0.0) begin
+      phase += core_rise_period;
+    end
+    return phase;
+  endfunction
+
+  task automatic completion_point(input int offset_ns);
+    string label;
+    real lead;
+    longint writes_before;
+    longint record_writes_before;
+    longint start_cycle;
+    logic [31:0] status;
+    logic [31:0] value;
+    int pass_cycles;
+    bit seen;
+    bit kept;
+    label = $sformatf("rst_sample_n %0d ns after edge k", offset_ns);
+
+    // arm, then the record from the trigger sample on, full-scale samples after it
+    full_scale_fill = 1'b0;
+    arm(label);
+    sample_step(8);
+    wait_sample_phase(completion_phase(), label);
+    #(3 * drive_delay_ns);
+    writes_before = capture_bank_writes();
+    record_writes_before = capture_record_writes();
+    record_samples_driven = 0;
+    for (int index = 0; index < RECORD_LENGTH; index++) begin
+      sample_queue.push_back({2'b11, stream_words[trigger_index + index][31:0]});
+    end
+    full_scale_fill = 1'b1;
+
+    // edge k takes sample 4,095
+    while (record_samples_driven < RECORD_LENGTH) begin
+      @(posedge clk_sample);
+      #(2 * drive_delay_ns);
+    end
+    @(posedge clk_sample);
+    lead = core_rise_period - ($realtime + sample_period_ns - core_rise_time
+           - core_rise_period * $floor(($realtime + sample_period_ns - core_rise_time) / core_rise_period));
+
+    // reset at the offset for its minimum length, and START at once after CAPTURED at one offset
+    fork
+      begin
+        #(real'(offset_ns));
+        rst_sample_n = 1'b0;
+        #(SAMPLE_RESET_MINIMUM * sample_period_ns);
+        rst_sample_n = 1'b1;
+      end
+      begin
+        if (offset_ns == COMPLETION_START_AT_ONCE_NS) begin
+          wait_irq_within(20, seen);
+          if (seen) begin
+            start_measurement(label, start_cycle);
+          end
+          check(seen, $sformatf("%s: CAPTURED in the reset, START written at once", label));
+        end
+      end
+    join
+    sample_step(4);
+
+    // either the record is kept or the capture starts again
+    read_status(status);
+    read_register(ADDRESS_IRQ_STATUS, value);
+    kept = status[STATUS_RECORD];
+    if (kept) begin
+      quiet_check(!status[STATUS_ARMED] && value[3:0] == IRQ_CAPTURED[3:0],
+                  $sformatf("%s: record kept, not ARMED, CAPTURED (STATUS 0x%08h, IRQ_STATUS 0x%0h)", label, status,
+                            value));
+    end else begin
+      completion_restarts++;
+      quiet_check(status[STATUS_ARMED] && value[3:0] == 4'h0,
+                  $sformatf("%s: capture restarted, ARMED, no event (STATUS 0x%08h, IRQ_STATUS 0x%0h)", label, status,
+                            value));
+    end
+    if (value[4:0] != 5'h0) begin
+      clear_irq_status({27'h0, value[4:0]});
+    end
+    if (kept) begin
+      $display("%s: lead %0.2f ns, record kept", label, lead);
+    end else begin
+      $display("%s: lead %0.2f ns, capture restarted", label, lead);
+    end
+
+    // a restarted capture takes 4,096 of the full-scale samples and completes
+    if (!kept) begin
+      write_register(ADDRESS_COMMAND, COMMAND_START, SLVERR, "");
+      expect_irq_status(IRQ_REFUSED, {label, ": START on the restarted capture refused"});
+      wait_irq_within(RECORD_LENGTH * 2, seen);
+      read_status(status);
+      read_register(ADDRESS_IRQ_STATUS, value);
+      quiet_check(seen && status[STATUS_RECORD] && !status[STATUS_ARMED] && value[3:0] == IRQ_CAPTURED[3:0],
+                  $sformatf("%s: restarted capture completes (STATUS 0x%08h, IRQ_STATUS 0x%0h)", label, status, value));
+      clear_all_events();
+    end
+
+    // a kept record is never written again
+    sample_step(200);
+    if (writes_before >= 0) begin
+      quiet_check(capture_record_writes() == record_writes_before,
+                  $sformatf("%s: no capture bank written while RECORD is 1 (%0d writes)", label,
+                            capture_record_writes() - record_writes_before));
+      quiet_check(capture_bank_writes() >= writes_before + RECORD_LENGTH,
+                  $sformatf("%s: bank check sees the record's writes (%0d)", label,
+                            capture_bank_writes() - writes_before));
+    end
+    full_scale_fill = 1'b0;
+
+    // measurement of a kept record
+    if (offset_ns == COMPLETION_START_AT_ONCE_NS && kept && seen) begin
+      finish_measurement(label, start_cycle, pass_cycles);
+      collect_stream(label, 20000);
+    end else if (completion_measured(offset_ns) || offset_ns == COMPLETION_START_AT_ONCE_NS) begin
+      check(kept, $sformatf("%s: record kept for the measurement", label));
+      if (kept) begin
+        measure_and_stream(label);
+      end
+    end
+  endtask
+
+  // DISARM with rst_sample_n around its acceptance
+  // The reset falls offset_cycles clk_core cycles after a clk_axi edge. The DISARM write is queued half a
+  // clk_axi cycle later and has its handshake six or seven cycles on, so the sweep puts the fall from three
+  // clk_axi edges before the handshake to seven after it. The arm level crosses in two clk_sample edges after
+  // the later of the DISARM response and the release, so from the third edge on no bank may be written.
+  task automatic disarm_reset_point(input int offset_cycles);
+    string label;
+    longint writes_before;
+    longint fall_edge;
+    longint rise_edge;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [1:0] response;
+    label = $sformatf("rst_sample_n %0d clk_core cycles into DISARM", offset_cycles);
+
+    // a capture in progress
+    full_scale_fill = 1'b0;
+    arm(label);
+    sample_step(8);
+    full_scale_fill = 1'b1;
+    sample_step(100);
+
+    // DISARM and the reset
+    axi_step(1);
+    fork
+      axi_write(ADDRESS_COMMAND, COMMAND_DISARM, 4'hF, response);
+      begin
+        core_step(offset_cycles);
+        rst_sample_n = 1'b0;
+        fall_edge = axi_cycles;
+        #(SAMPLE_RESET_MINIMUM * sample_period_ns);
+        rst_sample_n = 1'b1;
+        rise_edge = axi_cycles;
+      end
+    join
+    $display("%s: reset from clk_axi edge %0d to %0d after the DISARM handshake", label,
+             fall_edge - write_handshake_axi_cycle, rise_edge - write_handshake_axi_cycle);
+    repeat (2) @(posedge clk_sample);
+    #(drive_delay_ns);
+
+    // no write from then on, no record and no event
+    writes_before = capture_bank_writes();
+    sample_step(200);
+    read_status(status);
+    read_register(ADDRESS_IRQ_STATUS, value);
+    quiet_check(response == OKAY, $sformatf("%s: DISARM %s", label, response_name(response)));
+    if (writes_before >= 0) begin
+      quiet_check(capture_bank_writes() == writes_before,
+                  $sformatf("%s: no capture bank written after the DISARM and the release (%0d writes)", label,
+                            capture_bank_writes() - writes_before));
+    end
+    quiet_check(!status[STATUS_ARMED] && !status[STATUS_RECORD] && value[3:0] == 4'h0,
+                $sformatf("%s: not ARMED, no record, no event (STATUS 0x%08h, IRQ_STATUS 0x%0h)", label, status,
+                          value));
+    clear_all_events();
+    full_scale_fill = 1'b0;
+    axi_step(10);
+  endtask
+
+  // The full sweep takes every offset. The capture run takes the offsets around the completion and a few
+  // more, so that the bench's runs stay short.
+  function automatic bit completion_offset(input bit full, input int offset_ns);
+    return full || offset_ns == 0 || offset_ns == 8 || (offset_ns >= 15 && offset_ns <= 25)
+           || offset_ns == COMPLETION_LAST_OFFSET_NS;
+  endfunction
+
+  task automatic test_capture_completion(input bit full);
+    int errors_before;
+    int points;
+    load_case("workload");
+    if (!case_ready) begin
+      return;
+    end
+    configure(1'b1);
+
+    // TAG_MASK 0, so the first valid sample after the capture starts is sample 0
+    write_register(ADDRESS_TRIGGER, 32'h0, OKAY, "TRIGGER with TAG_MASK 0");
+
+    // rst_sample_n over the capture completion
+    errors_before = error_count;
+    points = 0;
+    for (int offset_ns = 0; offset_ns <= COMPLETION_LAST_OFFSET_NS; offset_ns++) begin
+      if (completion_offset(full, offset_ns)) begin
+        completion_point(offset_ns);
+        points++;
+      end
+    end
+    check(error_count == errors_before && completion_restarts > 0 && completion_restarts < points,
+          $sformatf("rst_sample_n over the capture completion: record kept or capture restarted, %0d restarts of %0d",
+                    completion_restarts, points));
+
+    // rst_sample_n around DISARM
+    errors_before = error_count;
+    for (int offset_cycles = 0; offset_cycles <= 20; offset_cycles++) begin
+      if (full || offset_cycles % 4 == 0) begin
+        disarm_reset_point(offset_cycles);
+      end
+    end
+    check(error_count == errors_before, "rst_sample_n around DISARM: no capture bank written after DISARM");
+
+    // the workload record with its own trigger
+    write_register(ADDRESS_TRIGGER, trigger_setting, OKAY, "");
+    capture("after the DISARM resets", 0);
+    measure_and_stream("after the DISARM resets");
+  endtask
+
+  // The longest measurement has four passes of at most 819 pairs, 4,095 samples at the low-rate step of
+  // 5.0, in eight-cycle slots (26,208 cycles), the 116 cycles of read latency, fill and drain that the
+  // 16,500-cycle figure leaves, and the fitter's 14N + 875 cycles at N = 512 (8,043 cycles), 34,367 cycles
+  // in all. The bound adds 33 cycles for the START and interrupt crossings.
+  localparam int DONE_BOUND_CYCLES = 34400;
+
+  // records at both ends of the timing loop's range, compared with the model
+  task automatic test_timing_range();
+    case_run("rate_6p05", 0, READY_ALWAYS);
+    case_run("rate_11p9", 0, READY_ALWAYS);
+    case_run("large_shifts", 0, READY_ALWAYS, DONE_BOUND_CYCLES);
+  endtask
+
   // main; each test has its own process
   bit tests_may_start = 1'b0;
 
@@ -3206,13 +3552,13 @@ module qam_analyzer_tb;
       "modulation": watchdog_us = 2500.0;
       "offsets": watchdog_us = 800.0;
       "channel": watchdog_us = 1500.0;
-      "slow_rate": watchdog_us = 800.0;
+      "slow_rate": watchdog_us = 2500.0;
       "phase_start": watchdog_us = 1500.0;
       "backpressure": watchdog_us = 2500.0;
       "phases": watchdog_us = 4500.0;
       "resets": watchdog_us = 6000.0;
       "reset_sweep": watchdog_us = 2500.0;
-      "capture": watchdog_us = 6000.0;
+      "capture": watchdog_us = 9000.0;
       "axi": watchdog_us = 5500.0;
       default: watchdog_us = 100.0;
     endcase

@@ -14,7 +14,7 @@
   function automatic bit gate_test_known(input string name);
     return name == "gate_abort" || name == "gate_start_after_done" || name == "gate_core_reset"
            || name == "gate_config" || name == "gate_zero" || name == "gate_stream_wait" || name == "gate_fit_abort"
-           || name == "gate_random";
+           || name == "gate_random" || name == "gate_capture_completion";
   endfunction
 
   // about twice each run's simulated time
@@ -28,6 +28,7 @@
       "gate_stream_wait": return 3000.0;
       "gate_fit_abort": return 12000.0;
       "gate_random": return 8000.0;
+      "gate_capture_completion": return 10000.0;
       default: return 100.0;
     endcase
   endfunction
@@ -657,6 +658,16 @@
     wait (tests_may_start);
     if (test_name == "gate_random") begin
       gate_test_random();
+      finish_run();
+    end
+  end
+
+  // rst_sample_n at every offset over the capture's completion and around DISARM, with every bank write
+  // counted
+  initial begin
+    wait (tests_may_start);
+    if (test_name == "gate_capture_completion") begin
+      test_capture_completion(1'b1);
       finish_run();
     end
   end
