@@ -30,7 +30,8 @@ and tried to break them with an equivalence proof of the new carrier loop,
 timing sessions of its own on release 3.0's routed database and on release
 3.1's first placement and tree, and a power estimate. Rows W1 to W4 are the
 items that release 3.0 left open. Rows X1 to X4 are the project's own findings
-on the database of run ``release_3_1c``. Each finding below has its
+on the database of run ``release_3_1c``. Rows Y1 to Y6 are faults of release
+3.1's function at its ports and what their repair needed in the checks. Each finding below has its
 failing case, its severity, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in :doc:`testbench`, model
 checks as in :doc:`spec_model`. Path figures come from
@@ -555,3 +556,33 @@ checks as in :doc:`spec_model`. Path figures come from
      - low
      - The stage writes its view after routing, on its own extraction of the routed block, with the port budgets of its input parasitics. It then agreed with the sign-off within 0.003 ns at the 50 worst endpoints of each corner and check.
      - ``make correlate``
+   * - Y1
+     - ``rst_sample_n`` falling in the ``clk_core`` cycle after the done synchronizer rose left ``arm`` high, because ``arm`` fell only on a synchronized acknowledge that the reset had cleared. The sample domain acknowledged the arm again and wrote the next samples into banks 0 to 2 while RECORD was 1. DISARM with a reset of the sample domain did the same.
+     - high
+     - ``arm`` falls with ``armed`` once an acknowledge of this arm has been seen, and still waits for the acknowledge when none has been (:doc:`specification`, Release 3.2).
+     - bench test ``capture_completion``
+   * - Y2
+     - With large TIMING_GAIN shifts the phase register, which took the proportional term unlimited, drifted by thousands of samples, and a pass could start past the last pair of the record, where the interpolator waits for a sample that never comes. BUSY stayed 1.
+     - high
+     - The phase takes each step as limited and each integral step only where taken, and a pass start that is still outside the first step after one fold becomes sample 0 (:doc:`spec_front`, Pass seams).
+     - bench test ``timing_range`` (case ``large_shifts``); unit case ``large_shifts``; model checks ``large_shifts_<gain>``
+   * - Y3
+     - Records at 6.0 to 6.3 and near 12.0 samples per symbol read 4% to 15% EVM, since the step had no room for the proportional term at the ends of its range.
+     - high
+     - The frequency word has 5.5 to 12.5 samples and the step 6.0 to 13.0, or 5.0 at a low rate with the interpolator's reads slowed one cycle in six. Records at 6.0 to 6.3 now lie within the bound. At 11.9 and 12.0, half the records still read above it, from the seam of row Y4.
+     - bench test ``timing_range``; unit cases ``rate_6p05`` and ``rate_11p9``; model checks ``rate_<rate>_order_<n>`` (the 11.9 and 12.0 checks fail)
+   * - Y4
+     - Each seam starts the next pass at the loops' phase extrapolated back by the pass's count times a frequency word that is itself off, so pass 4 starts off the symbol instants and the carrier. Up to 1.5% of 256-QAM records at 8 samples per symbol, and a third of those at 11.5, read above the chain's bound.
+     - high
+     - Not repaired. Seven other seams were tried on the model and none did better on all three record sets (:doc:`../runs/seam_study`).
+     - model checks ``seams_qam256`` and ``seams_qam256_rate_11`` (both fail)
+   * - Y5
+     - The port comparison with release 3.0 accepted no difference, so any repair that acts in a bench run failed it, as ``gate_random`` did after its random TIMING_GAIN.
+     - medium
+     - A monitor built into the design's bench alone writes the first cycle in which a repair acts, and differences are accepted only from that cycle. Without the monitor's file, with an empty one, or with a time after the first difference, the comparison fails.
+     - ``make check-port-trace`` among the own checks
+   * - Y6
+     - ``tests/unit/run_front.sh`` no longer built, as it left out the adder and multiplier modules that the units instantiate since release 3.1.
+     - low
+     - The script lists them. All eight front-end unit cases pass, and the three new ones fail on release 3.1's RTL.
+     - ``sh tests/unit/run_front.sh``

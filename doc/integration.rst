@@ -20,6 +20,35 @@ release 2.0 from run ``release_2_0`` (:doc:`../runs/release_2_0`), and those of
 release 1.1 from run ``release_1_1`` (:doc:`../runs/release_1_1`). Each table
 names the run or the command that made its figures.
 
+Release 3.2
+-----------
+
+Release 3.2 repairs four faults of release 3.1's function (:doc:`specification`,
+Release 3.2), but its layout is not yet signed off (:doc:`../runs/layout_3_2`).
+Until it is, the chip takes release 3.1, and everything below holds for
+release 3.1. Release 3.2 will keep the register map, the ID 0x514D_0002, the
+clocks, outline, pins, pin order and supply straps, so software cannot tell
+it from release 3.1 by ID. What software sees of the repairs:
+
+.. list-table:: Release 3.2 against release 3.1 at the registers
+   :header-rows: 1
+
+   * - Case
+     - Release 3.1
+     - Release 3.2
+   * - ``rst_sample_n`` just after the capture's completion, or around DISARM
+     - the sample domain can write up to three samples over the record or after the DISARM
+     - the record is kept as captured, or the capture restarts
+   * - TIMING_GAIN with large shifts
+     - a measurement can hold BUSY until ``rst_core_n``
+     - every measurement ends, within 34,400 ``clk_core`` cycles of START
+   * - records at 6.0 to 6.3 samples per symbol
+     - 4% to 15% EVM
+     - within the chain's bound
+   * - TIMING_STEP outside 5.5 to 12.5
+     - TIMING_STEP_EST reads TIMING_STEP where the loop makes no integral step
+     - the loop starts from TIMING_STEP held within 5.5 to 12.5, and TIMING_STEP_EST reads that value
+
 Release 3.1
 -----------
 
@@ -806,7 +835,9 @@ minimum lengths, are given in :doc:`interface` under Resets.
      - 65.08 ns
 
 The chip may drive the three ports from one reset or from separate ones, in any
-order. Inside the block each port reaches every reset pin of its domain within
+order. The chip applies ``rst_sample_n`` with ``clk_sample`` running after
+power-up, before software's first ARM, since until then ARM can be accepted or
+refused by the sample domain's power-up state. Inside the block each port reaches every reset pin of its domain within
 one core period (7.407 ns, ignoring clock latency), and the block's sign-off
 checks that bound. The bound ends at the registers and clock gates, so the
 antenna diodes on a reset tree are no endpoints of it. In ``scan_mode`` the synchronizers are bypassed and the

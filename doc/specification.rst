@@ -770,10 +770,11 @@ an EVM above the limit, and the comparison still adds no cycle. With
 EVM_LIMIT at 0 nothing is tested, as before.
 
 No register setting makes a measurement store no symbol. The timing loop
-keeps the step between 6.0 and 12.0 samples per symbol whatever TIMING_STEP
-holds (:doc:`spec_front`), so pass 4 of a record of 4,096 samples has at
-least 341 symbol intervals, and whether a window is whole depends only on its
-place in the record. The case is reached only by forcing the store flag in
+keeps every step between 5.0 and 13.0 samples per symbol and starts every pass
+within its first step whatever TIMING_STEP and TIMING_GAIN hold
+(:doc:`spec_front`), so pass 4 of a record of 4,096 samples has at least 314
+symbol intervals, and whether a window is whole depends only on its place in
+the record. The case is reached only by forcing the store flag in
 simulation (:doc:`testbench`).
 
 The change is made in metal only, on release 2.0's routed database, so that
@@ -1189,3 +1190,59 @@ The units' other sums, which yosys infers from ``+`` and ``-``, still map as
 chains. Leaving the optimization pass out for the whole design added 20% to the
 cells. On a 28-bit test sum it kept the tree, at 17 cells of depth against 34,
 and it was not measured on the units' own sums.
+
+Release 3.2
+-----------
+
+Release 3.2 repairs four faults of release 3.1's function that show at its
+ports. Its layout is not yet signed off (:doc:`../runs/layout_3_2`). Everything else is release 3.1's: register map, ID, clocks, outline,
+pins, pin order, supply straps and the SRAM macros. At the settings that the
+bench's earlier tests use, every port equals release 3.0's in every cycle
+(``make check-port-trace``), and a difference is accepted only from the first
+cycle in which a repair acts.
+
+.. list-table:: Repairs
+   :header-rows: 1
+
+   * - Fault of release 3.1
+     - Cause
+     - Repair
+   * - ``rst_sample_n`` in the ``clk_core`` cycle after the done synchronizer
+       rises overwrites the reported record with the next samples
+     - ``arm`` fell only on a synchronized acknowledge, which the reset had
+       cleared, so the sample domain acknowledged the arm again
+     - ``arm`` falls with ``armed`` once an acknowledge of this arm has been
+       seen, at the capture's completion and after DISARM alike
+   * - a measurement with large TIMING_GAIN shifts never ends
+     - the phase register took the proportional term unlimited while the step
+       was limited, and drifted by thousands of samples, so a pass could start
+       past the record's last pair
+     - the phase takes each step as limited and each integral step only where
+       taken, and a pass start still outside the first step after one fold
+       becomes sample 0
+   * - records near 6.0 and 12.0 samples per symbol read 4% to 15% EVM
+     - the step had no room for the proportional term at the ends of the range,
+       and the phase drifted from the strobes there
+     - the frequency word has 5.5 to 12.5 samples and the step 6.0 to 13.0,
+       or 5.0 once the word has been below 6.5, with the interpolator's reads
+       slowed one cycle in six so that one lane's strobes stay six cycles
+       apart
+   * - pass 4 starts off the loops' phase
+     - each seam extrapolates the loops' phase back by the pass's count times
+       a frequency word that is itself off
+     - not repaired (below)
+
+The pair whose on-time strobe lies on sample 4,087 takes a step of at most
+12.0, so its mid-symbol strobe lies at most six samples later and the last
+pair rule of release 3.1 holds with steps up to 13.0. With steps of at least
+5.0 a pass has at most 819 pairs, within the 10-bit pair index.
+
+The pass seams were studied on the model with seven other ways of starting a
+pass (:doc:`../runs/seam_study`). Starting both loops at the true phase at
+every seam brings every record within the bound, so the seams do cause the
+excess. None of the estimates that the loops' own trajectories allow did
+better than the rewind on all three record sets: straight-line fits of the last
+256 pairs, the mean frequency word of the last 128 pairs, the rewind from pair
+192, and corner-aided acquisition at the start of pass 3 each gain on one set
+and lose on another. The rewind stays, and the records that it leaves outside
+the bound are listed in the README's known misses.

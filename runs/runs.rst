@@ -662,6 +662,26 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 69,212
      - 1.225
      - :doc:`release_3_1d`
+   * - layout_3_2a
+     - release 3.2's first run from synthesis, stopped in global route
+     - -0.49 (tree stage)
+     - n/a
+     - +0.04 (tree stage)
+     - n/a
+     - n/a
+     - 69,941
+     - n/a
+     - :doc:`layout_3_2`
+   * - layout_3_2b
+     - release 3.2's second run from synthesis, global route failed
+     - -0.02 (tree stage)
+     - n/a
+     - +0.03 (tree stage)
+     - 244 after four rounds
+     - n/a
+     - 70,215
+     - n/a
+     - :doc:`layout_3_2`
 
 .. [1] before the scan swap
 .. [2] the patched RTL's synthesis, the ECO's equivalence reference; the layout keeps release 1.0's cells
