@@ -14,9 +14,14 @@ set dbu [$block getDbUnitsPerMicron]
 # The target stays at 60% with no blockage between the east macros. At 65% with one (run release_3_1b) the
 # equalizer's final sum stayed in the band but its multipliers went up into the pin channel, -0.400 ns at
 # sign-off, and long clock leaves of the interpolator took the insertion delay to 2.945 ns.
-if {[catch {global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1} message]} {
+# PLACE_DENSITY overrides the target for a trial.
+set density 0.6
+if {[info exists ::env(PLACE_DENSITY)]} {
+  set density $::env(PLACE_DENSITY)
+}
+if {[catch {global_placement -timing_driven -density $density -pad_left 1 -pad_right 1} message]} {
   puts "timing-driven placement failed ($message), placing by wire length"
-  global_placement -density 0.6 -pad_left 1 -pad_right 1
+  global_placement -density $density -pad_left 1 -pad_right 1
 }
 estimate_parasitics -placement
 
