@@ -24,9 +24,10 @@ Release 3.2
 -----------
 
 Release 3.2 repairs four faults of release 3.1's function (:doc:`specification`,
-Release 3.2), but its layout is not yet signed off (:doc:`../runs/layout_3_2`).
-Until it is, the chip takes release 3.1, and everything below holds for
-release 3.1. Release 3.2 will keep the register map, the ID 0x514D_0002, the
+Release 3.2). Its layout passed the sign-off in a record run, but it has no
+release run and its starting utilization misses the project's check
+(:doc:`../runs/layout_3_2`). Until a release run passes, the chip takes
+release 3.1, and everything below holds for release 3.1. Release 3.2 will keep the register map, the ID 0x514D_0002, the
 clocks, outline, pins, pin order and supply straps, so software cannot tell
 it from release 3.1 by ID. What software sees of the repairs:
 

@@ -11,11 +11,12 @@ set dbu [$block getDbUnitsPerMicron]
 
 # global placement
 # Timing-driven placement needs the resizer's estimates, and falls back to wire length alone where they fail.
-# The target stays at 60% with no blockage between the east macros. At 65% with one (run release_3_1b) the
-# equalizer's final sum stayed in the band but its multipliers went up into the pin channel, -0.400 ns at
-# sign-off, and long clock leaves of the interpolator took the insertion delay to 2.945 ns.
+# The target is 65% with no blockage between the east macros. At 60% release 3.2's netlist left 244 edges of
+# global-route overflow where the strip between the second and third macro rows meets the west column channel
+# (runs layout_3_2b at 60% and layout_3_2d at 62%), and at 65% it routed with none (run layout_3_2c). At 65%
+# with a blockage (run release_3_1b) the equalizer's multipliers went up into the pin channel.
 # PLACE_DENSITY overrides the target for a trial.
-set density 0.6
+set density 0.65
 if {[info exists ::env(PLACE_DENSITY)]} {
   set density $::env(PLACE_DENSITY)
 }

@@ -1,10 +1,11 @@
 Layouts of release 3.2
 ======================
 
-Two runs of ``make signoff`` built the repaired RTL from synthesis, each in a
-clean clone with an empty build folder at twelve threads on cores 0 to 11.
-Neither reached detailed routing, so release 3.2 has no routed block and no
-sign-off yet.
+Four runs of ``make signoff`` built the repaired RTL from synthesis, each in a
+clean clone with an empty build folder. The first two, at twelve threads on
+cores 0 to 11, stopped before detailed routing. The last two ran side by side
+at six threads each with the placement's density target raised, and the one
+at 65% routed and signed off.
 
 .. image:: layout_3_2.png
    :width: 480
@@ -115,9 +116,108 @@ overflow, and each was stopped after 36 to 226 extra iterations:
 The layer reductions cannot help where the report lists no capacity, and the
 clocks' layers were not the cause either. The overflow comes from the
 placement, the long bank-data wires and their repair buffers in the corner of
-the strip. What was not tried: moving ``capture_read`` toward the west banks,
-a hard blockage for the repair buffers at that corner, and the placement
-density of 65% that cleared the overflow of trial te of release 3.1
-(:doc:`trial_3_1`) at a cost in the equalizer's timing and the tree's
-insertion delay. Each needs a run from placement, which this work did not
-have time for.
+the strip. On release 3.1's netlist a density target of 65% had cleared the
+same kind of overflow in trial te (:doc:`trial_3_1`), since the band then
+keeps more of the cells that otherwise spread into the channels.
+
+Runs layout_3_2c and layout_3_2d
+--------------------------------
+
+Commit ``ee943fa`` takes the placement's density target from
+``PLACE_DENSITY``. Both runs built it from synthesis at six threads, run
+``layout_3_2c`` at 65% on cores 6 to 11 and run ``layout_3_2d`` at 62% on
+cores 0 to 5. Run ``layout_3_2d`` stopped in global route with overflow. Run
+``layout_3_2c`` routed with no overflow after 13 extra iterations (release
+3.1's placements needed 14 to 15) and went through every stage:
+
+.. list-table:: Worst setup slack at the slow corner, each stage's own view
+   :header-rows: 1
+
+   * - Stage
+     - layout_3_2c
+     - release_3_1c
+   * - placement, ideal clocks
+     - -0.168 ns
+     - n/a
+   * - tree stage
+     - -0.17 ns
+     - -0.09 ns
+   * - global route
+     - -0.49 ns
+     - -0.58 ns
+   * - first ECO, routed and extracted
+     - -1.306 ns, on ``u_lms_equalizer.output_q[5]``
+     - -0.57 ns
+   * - second ECO, after repair
+     - -0.33 ns
+     - -0.726 ns
+   * - clock ECO, its own view after routing
+     - +0.028 ns, on the symbol buffer's read
+     - -0.291 ns
+
+The clock ECO stage placed seven delay cells of useful skew, among them ahead
+of ``u_lms_equalizer.fir_w_i[23]`` and ``output_q``, split six nets with a
+slow edge and buffered seven clock pins over 0.22 ns, 30 cells added or
+resized in all. Its view's worst hold at the fast corner is +0.050 ns. The
+tree balanced ``clk_core`` to 2.053 to 2.641 ns at the tree stage.
+
+.. image:: layout_3_2c.png
+   :width: 480
+
+The sign-off ran with ``--record``, so it renewed ``runs/signoff.csv`` and
+its record check did not apply. It ended::
+
+   PASS  slack        39 of 39 items passed
+   PASS  faults       12 of 12 items passed
+   SIGNOFF PASS qam_analyzer: 30 passed; not applicable: frozen, rebuilt, levels, record
+   own checks exit 2, correlation exit 0, signoff exit 0
+
+.. list-table:: Run layout_3_2c against release 3.1's release run
+   :header-rows: 1
+
+   * - Figure
+     - release_3_1d
+     - layout_3_2c
+   * - setup, slow corner, ``func``
+     - +0.043 ns
+     - +0.028 ns, the symbol buffer's read
+   * - hold, fast corner
+     - +0.050 ns
+     - +0.050 ns
+   * - ``clk_core`` skew and insertion (project's check)
+     - 0.578 ns, 2.602 ns
+     - 0.597 ns, 2.627 ns, limits 0.600 and 2.700 ns
+   * - power at the workload
+     - 40.661 mW
+     - 40.849 mW
+   * - IR drop
+     - 0.090%
+     - 0.092%
+   * - synthesized cells
+     - 69,212
+     - 70,206
+   * - utilization, starting and final
+     - 52.9%, 60.1%
+     - 53.4%, 60.6%
+   * - excepted endpoints
+     - 10,598
+     - 10,614
+   * - PASS_CYCLES at the workload
+     - 16,428
+     - 16,428
+
+One own check failed. ``make check-utilization`` holds the starting
+utilization, the synthesized cells and macros over the fixed core, to 52%
+within one point, and the repairs' 994 cells took it to 53.4%. Every other own
+check passed, among them the port comparison (21 runs, 4 accepted after a
+repair acted), the front-end unit cases, the unit equivalence of the carrier
+loop and the matched filter, the capture read proof, the timing models and
+the trial metal-only ECO, and the last ECO stage's view lay within the guard
+band of the sign-off's at its 50 worst endpoints.
+
+The run is a record run at six threads with ``PLACE_DENSITY`` set, not a
+release run: no ``make release`` of one commit from an empty build folder has
+run on release 3.2. Commit ``ee943fa`` with the 65% target set in the
+environment equals the following commit, which makes 65% the default, in
+every input of the flow, so ``make release NUM_THREADS=6`` of that commit
+should build the same database. The clock skew is 3 ps under its limit.

@@ -682,6 +682,26 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 70,215
      - n/a
      - :doc:`layout_3_2`
+   * - layout_3_2c
+     - release 3.2 at 65% placement density, six threads, SIGNOFF PASS as a record run
+     - +0.028 (sign-off)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 70,206
+     - 1.247
+     - :doc:`layout_3_2`
+   * - layout_3_2d
+     - release 3.2 at 62% placement density, six threads, stopped in global route
+     - n/a
+     - n/a
+     - n/a
+     - overflow
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`layout_3_2`
 
 .. [1] before the scan swap
 .. [2] the patched RTL's synthesis, the ECO's equivalence reference; the layout keeps release 1.0's cells
