@@ -560,17 +560,17 @@ checks as in :doc:`spec_model`. Path figures come from
      - ``rst_sample_n`` falling in the ``clk_core`` cycle after the done synchronizer rose left ``arm`` high, because ``arm`` fell only on a synchronized acknowledge that the reset had cleared. The sample domain acknowledged the arm again and wrote the next samples into banks 0 to 2 while RECORD was 1. DISARM with a reset of the sample domain did the same.
      - high
      - ``arm`` falls with ``armed`` once an acknowledge of this arm has been seen, and still waits for the acknowledge when none has been (:doc:`specification`, Release 3.2).
-     - bench test ``capture_completion``
+     - gating run ``gate_capture_completion``, with a checker of the capture banks' writes; the bench's ``capture`` run checks the same sweep at the ports
    * - Y2
      - With large TIMING_GAIN shifts the phase register, which took the proportional term unlimited, drifted by thousands of samples, and a pass could start past the last pair of the record, where the interpolator waits for a sample that never comes. BUSY stayed 1.
      - high
      - The phase takes each step as limited and each integral step only where taken, and a pass start that is still outside the first step after one fold becomes sample 0 (:doc:`spec_front`, Pass seams).
-     - bench test ``timing_range`` (case ``large_shifts``); unit case ``large_shifts``; model checks ``large_shifts_<gain>``
+     - bench run ``slow_rate`` (case ``large_shifts``); unit case ``large_shifts``; model checks ``large_shifts_<gain>``
    * - Y3
      - Records at 6.0 to 6.3 and near 12.0 samples per symbol read 4% to 15% EVM, since the step had no room for the proportional term at the ends of its range.
      - high
      - The frequency word has 5.5 to 12.5 samples and the step 6.0 to 13.0, or 5.0 at a low rate with the interpolator's reads slowed one cycle in six. Records at 6.0 to 6.3 now lie within the bound. At 11.9 and 12.0, half the records still read above it, from the seam of row Y4.
-     - bench test ``timing_range``; unit cases ``rate_6p05`` and ``rate_11p9``; model checks ``rate_<rate>_order_<n>`` (the 11.9 and 12.0 checks fail)
+     - bench run ``slow_rate`` (cases ``rate_6p05`` and ``rate_11p9``); unit cases ``rate_6p05`` and ``rate_11p9``; model checks ``rate_<rate>_order_<n>`` (the 11.9 and 12.0 checks fail)
    * - Y4
      - Each seam starts the next pass at the loops' phase extrapolated back by the pass's count times a frequency word that is itself off, so pass 4 starts off the symbol instants and the carrier. Up to 1.5% of 256-QAM records at 8 samples per symbol, and a third of those at 11.5, read above the chain's bound.
      - high

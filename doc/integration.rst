@@ -10,9 +10,10 @@ supply, clock, constrain and test the block. Ports, registers and the
 behaviour at the ports are specified in :doc:`interface`, and the design in
 :doc:`specification`.
 
-This document covers release 3.1, the 135 MHz speed grade signed off on the
-kit's own standard-cell Liberty, which the chip takes in place of release 3.0
-or 2.1. The figures of release 3.1 come from run ``release_3_1d``
+This document covers release 3.2, which the chip takes, and release 3.1, the
+135 MHz speed grade signed off on the kit's own standard-cell Liberty, which
+release 3.2 repairs. The figures of release 3.2 come from run ``release_3_2``
+(:doc:`../runs/release_3_2`), those of release 3.1 from run ``release_3_1d``
 (:doc:`../runs/release_3_1d`), which builds the block with ``make release`` in
 a clean checkout, those of release 3.0 from run ``release_3_0``, those of
 release 2.1 from run ``release_2_1`` (:doc:`../runs/release_2_1`), those of
@@ -23,12 +24,14 @@ names the run or the command that made its figures.
 Release 3.2
 -----------
 
-Release 3.2 repairs four faults of release 3.1's function (:doc:`specification`,
-Release 3.2). Its layout passed the sign-off in a record run, but it has no
-release run and its starting utilization misses the project's check
-(:doc:`../runs/layout_3_2`). Until a release run passes, the chip takes
-release 3.1, and everything below holds for release 3.1. Release 3.2 will keep the register map, the ID 0x514D_0002, the
-clocks, outline, pins, pin order and supply straps, so software cannot tell
+Release 3.2 repairs faults of release 3.1's function (:doc:`specification`,
+Release 3.2), and the chip takes it in place of release 3.1. Its release run
+``release_3_2`` (:doc:`../runs/release_3_2`) passed the sign-off under the
+release bars. The project's starting utilization check failed there at 53.4%
+against 52% within one point, since the repairs added cells on the fixed
+outline, and nothing that the chip sees depends on that figure. Release 3.2
+keeps the register map, the ID 0x514D_0002, the clocks, outline, pins, pin
+order and supply straps of release 3.1, so software cannot tell
 it from release 3.1 by ID. What software sees of the repairs:
 
 .. list-table:: Release 3.2 against release 3.1 at the registers
@@ -49,6 +52,35 @@ it from release 3.1 by ID. What software sees of the repairs:
    * - TIMING_STEP outside 5.5 to 12.5
      - TIMING_STEP_EST reads TIMING_STEP where the loop makes no integral step
      - the loop starts from TIMING_STEP held within 5.5 to 12.5, and TIMING_STEP_EST reads that value
+
+The hand-off views have the same names and come from run ``release_3_2``'s
+database. Where the sections below give release 3.1's figures, release 3.2's
+differ as this table shows.
+
+.. list-table:: Release 3.2 against release 3.1 at the block's edge (``release_3_2`` and ``release_3_1d``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.1
+     - Release 3.2
+   * - setup and hold inside the block, slow and fast corner
+     - +0.043 ns, +0.050 ns
+     - +0.028 ns, +0.050 ns
+   * - ``clk_core`` insertion and skew, slow corner
+     - 2.602 ns, 0.578 ns
+     - 2.627 ns, 0.597 ns
+   * - power at the workload, typical corner
+     - 40.661 mW
+     - 40.849 mW
+   * - IR drop on VDD
+     - 0.090%
+     - 0.092%
+   * - timing models against the block
+     - none optimistic
+     - none optimistic, the largest pessimism 0.009 ns
+   * - spare cells
+     - 651
+     - 662
 
 Release 3.1
 -----------

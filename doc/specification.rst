@@ -1194,10 +1194,10 @@ and it was not measured on the units' own sums.
 Release 3.2
 -----------
 
-Release 3.2 repairs four faults of release 3.1's function that show at its
-ports. Its layout passed the sign-off in a record run, run ``layout_3_2c``,
-with the placement's density target raised to 65%, and has no release run
-yet (:doc:`../runs/layout_3_2`). Everything else is release 3.1's: register map, ID, clocks, outline,
+Release 3.2 repairs faults of release 3.1's function that show at its
+ports. Its release run, run ``release_3_2``, passed the sign-off with the
+placement's density target raised to 65% (:doc:`../runs/release_3_2`).
+Everything else is release 3.1's: register map, ID, clocks, outline,
 pins, pin order, supply straps and the SRAM macros. At the settings that the
 bench's earlier tests use, every port equals release 3.0's in every cycle
 (``make check-port-trace``), and a difference is accepted only from the first

@@ -702,6 +702,16 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - n/a
      - n/a
      - :doc:`layout_3_2`
+   * - release_3_2
+     - release 3.2's release run, ``make release`` of ``bc8d4bf`` at six threads, SIGNOFF PASS, own utilization check failed
+     - +0.028 (sign-off)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 70,206
+     - 1.247
+     - :doc:`release_3_2`
 
 .. [1] before the scan swap
 .. [2] the patched RTL's synthesis, the ECO's equivalence reference; the layout keeps release 1.0's cells
