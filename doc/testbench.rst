@@ -216,8 +216,8 @@ Runs
                      sample 0, TRIGGER written at once after ARM, ``rst_axi_n`` at once after ARM, a trigger on the
                      fourth sample after ARM with FILL read during the capture, DISARM swept over the end of a
                      capture, a trigger with a four-bit tag mask, captures with tag decoys (below), DISARM
-                     of an armed capture, and ``rst_sample_n`` over the capture's completion and around DISARM
-                     (below).
+                     of an armed capture, a re-arm on new TRIGGER settings after an immediate DISARM (below),
+                     and ``rst_sample_n`` over the capture's completion and around DISARM (below).
    ``axi``           Covers the register interface: ID, unmapped and unaligned addresses, partial strobes,
                      read-only registers, field widths (MODE bit 5 reads 0), coefficient slots beyond the filter, a write and a read
                      of one register on one edge, address and data three cycles apart, back-to-back writes, reads
@@ -235,6 +235,19 @@ so that the trigger sample differs from TAG_VALUE in every unmasked bit. A
 tag bit or mask bit that does not decide the compare therefore starts the
 record early, which the CAPTURED check sees, or never, which ends the run at
 the capture's time-out.
+
+The re-arm sweep writes TRIGGER with the case's TAG_VALUE and all eight mask
+bits, then ARM, DISARM at once and TRIGGER with TAG_MASK 0. It retries ARM
+until it is accepted, drives the eight decoys of that value, and expects ARMED
+with a FILL of 1 to 8, which a capture on the old settings would leave at 0.
+The sample domain's acknowledge reaches the core within 64 ns of ARM (3
+``clk_sample`` and 2 ``clk_core`` cycles), before the soonest DISARM at 74 ns
+(10 ``clk_core`` cycles). Twelve points with ``clk_sample`` running therefore
+vary the DISARM and retry delays, and 21 points stop ``clk_sample`` 0 to 20
+``clk_core`` cycles after the ARM is queued and expect one ARM refused before
+it starts again. ``tests/faults/arm_falls_before_acknowledge.patch`` lets the
+arm level fall before any acknowledge, and the run fails it where that ARM is
+accepted, at stops of 0 to 14 cycles.
 
 A record of zeros gives the timing and carrier loops a zero error in every
 symbol, so their frequency words keep the start values that :doc:`spec_front`

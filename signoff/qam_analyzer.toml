@@ -153,6 +153,11 @@ patch = "tests/faults/arm_waits_for_acknowledge.patch"
 command = "scripts/gating_run.sh build/fault_capture_completion gate_capture_completion"
 says = "no capture bank written"
 
+# arm falls before any acknowledge, so ARM is accepted while clk_sample is stopped, which the bench's capture run finds
+[[fault]]
+patch = "tests/faults/arm_falls_before_acknowledge.patch"
+fails = "bench"
+
 # a pass start still a step or more after the fold is kept, which the bench's large_shifts case finds
 [[fault]]
 patch = "tests/faults/pass_starts_past_step.patch"

@@ -60,6 +60,10 @@ module qam_analyzer_tb;
   localparam int MEASUREMENT_TIMEOUT_CORE = 40000;
   localparam int TRANSFER_TIMEOUT_AXI = 400;
 
+  // ARM tries after an immediate DISARM: one while clk_sample is stopped, then the handshake closes within
+  // about 170 ns, and each try takes about 90 ns
+  localparam int REARM_TRIES = 4;
+
   // ports
   logic clk_core = 1'b0;
   logic clk_axi = 1'b0;
@@ -181,11 +185,16 @@ module qam_analyzer_tb;
     end
   end
 
+  // clk_sample stops low while sample_clock_stopped is set, which the capture run's re-arm sweep uses
+  bit sample_clock_stopped = 1'b0;
+
   initial begin
     #(sample_phase_ns);
     forever begin
       #(sample_period_ns / 2.0);
-      clk_sample = ~clk_sample;
+      if (clk_sample || !sample_clock_stopped) begin
+        clk_sample = ~clk_sample;
+      end
     end
   end
 
@@ -1984,6 +1993,94 @@ module qam_analyzer_tb;
     measure_and_stream("recovery");
   endtask
 
+  // ARM, an immediate DISARM and a re-arm on new TRIGGER settings
+  // Settings A are the case's tag value with all eight mask bits, and each decoy differs from it in one bit, so
+  // a capture on A never writes. Settings B have mask 0 and take the first decoy. disarm_delay holds the DISARM
+  // back by clk_axi cycles, retry_delay the first re-arm. With stop_cycles at 0 or more, clk_sample stops that
+  // many clk_core cycles after the ARM is queued and starts again after one ARM, which must be refused.
+  task automatic rearm_point(input int disarm_delay, input int retry_delay, input int stop_cycles);
+    string label;
+    logic [7:0] tag;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [1:0] response;
+    logic [1:0] disarm_response;
+    bit refused;
+    bit accepted;
+    int tries;
+    tag = trigger_setting[7:0];
+    refused = 1'b0;
+    accepted = 1'b0;
+    tries = 0;
+    label = $sformatf("re-arm with DISARM %0d, retry %0d clk_axi cycles late", disarm_delay, retry_delay);
+    if (stop_cycles >= 0) begin
+      label = $sformatf("%s, clk_sample stopped %0d clk_core cycles into ARM", label, stop_cycles);
+    end
+
+    // settings A
+    write_register(ADDRESS_TRIGGER, {16'h0, 8'hFF, tag}, OKAY, "");
+
+    // ARM and DISARM
+    axi_step(1);
+    fork
+      begin
+        axi_write(ADDRESS_COMMAND, COMMAND_ARM, 4'hF, response);
+        axi_write_skewed(ADDRESS_COMMAND, COMMAND_DISARM, 4'hF, disarm_delay, disarm_delay, disarm_response);
+      end
+      begin
+        if (stop_cycles >= 0) begin
+          core_step(stop_cycles);
+          sample_clock_stopped = 1'b1;
+        end
+      end
+    join
+    quiet_check(response == OKAY && disarm_response == OKAY,
+                $sformatf("%s: ARM %s, DISARM %s", label, response_name(response), response_name(disarm_response)));
+
+    // settings B
+    write_register(ADDRESS_TRIGGER, {16'h0, 8'h00, tag}, OKAY, "");
+
+    // the handshake stays open while clk_sample is stopped
+    if (stop_cycles >= 0) begin
+      axi_write(ADDRESS_COMMAND, COMMAND_ARM, 4'hF, response);
+      quiet_check(response == SLVERR, $sformatf("%s: ARM refused while clk_sample is stopped (%s)", label,
+                                                response_name(response)));
+      refused = response == SLVERR;
+      accepted = response == OKAY;
+      tries++;
+      sample_clock_stopped = 1'b0;
+    end
+
+    // retry ARM until accepted
+    axi_step(retry_delay);
+    while (!accepted && tries < REARM_TRIES) begin
+      axi_write(ADDRESS_COMMAND, COMMAND_ARM, 4'hF, response);
+      refused = refused || response == SLVERR;
+      accepted = response == OKAY;
+      tries++;
+    end
+    quiet_check(accepted, $sformatf("%s: ARM accepted within %0d tries", label, REARM_TRIES));
+
+    // samples that only settings B take
+    push_tag_decoys(tag, 8'hFF);
+    wait_samples_drained();
+    sample_step(2);
+    read_status(status);
+    $display("%s: ARM accepted on try %0d, FILL %0d", label, tries, status[28:16]);
+    quiet_check(status[STATUS_ARMED] && !status[STATUS_RECORD] && status[28:16] > 13'd0
+                && status[28:16] <= 13'd8,
+                $sformatf("%s: capture on the new TRIGGER, FILL %0d after 8 samples (STATUS 0x%08h)", label,
+                          status[28:16], status));
+
+    // DISARM and wait until idle
+    write_register(ADDRESS_COMMAND, COMMAND_DISARM, OKAY, "");
+    read_register(ADDRESS_IRQ_STATUS, value);
+    quiet_check(value[3:0] == (refused ? IRQ_REFUSED[3:0] : 4'h0),
+                $sformatf("%s: IRQ_STATUS 0x%0h after %0d tries", label, value[3:0], tries));
+    clear_all_events();
+    axi_step(12);
+  endtask
+
   // capture handshake, trigger settings and record position
   task automatic test_capture();
     int disarm_won;
@@ -2227,6 +2324,20 @@ module qam_analyzer_tb;
     read_register(ADDRESS_IRQ_STATUS, value);
     check(!status[STATUS_ARMED] && !status[STATUS_RECORD] && value[3:0] == 4'h0,
           $sformatf("no capture after DISARM (STATUS 0x%08h, IRQ 0x%0h)", status, value));
+
+    // re-arm right after DISARM, with clk_sample running and then stopped at each cycle of the ARM crossing
+    errors_before = error_count;
+    for (int disarm_delay = 0; disarm_delay <= 3; disarm_delay++) begin
+      for (int retry_delay = 0; retry_delay <= 2; retry_delay++) begin
+        rearm_point(disarm_delay, retry_delay, -1);
+      end
+    end
+    for (int stop_cycles = 0; stop_cycles <= 20; stop_cycles++) begin
+      rearm_point(stop_cycles % 2, stop_cycles % 3, stop_cycles);
+    end
+    write_register(ADDRESS_TRIGGER, trigger_setting, OKAY, "");
+    check(error_count == errors_before,
+          "re-arm after an immediate DISARM: refused while clk_sample is stopped, each capture on the new TRIGGER");
 
     // rst_sample_n at the capture's completion and around DISARM
     test_capture_completion(1'b0);

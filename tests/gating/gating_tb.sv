@@ -1,5 +1,5 @@
-// copy of tb/qam_analyzer_tb.sv with the unit clock gating tests of gating_tests.svh added, and a checker of
-// the capture banks' writes bound into the design
+// copy of tb/qam_analyzer_tb.sv without the capture run's re-arm sweep, with the unit clock gating tests of
+// gating_tests.svh added, and a checker of the capture banks' writes bound into the design
 `include "capture_bank_check.sv"
 
 module gating_tb;
