@@ -594,16 +594,31 @@ bench (Release 2.1 checks, below).
    ``resets``  1.4 ms, 1.5 s              4.5 ms, 4.3 s
    ==========  =========================  =========================
 
-The sign-off's ``rtl_simulation_s`` for all twelve runs is 21.4 s with four
-runs at a time, and the workload's ``bench_pass_cycles`` stays at 16,428.
-Every run passes, so the sign-off judges coverage and mutants. Line coverage
-is 99.3% and branch coverage 98.5%. The bench catches 28 of the 30 mutants of
-the full draw that change the logic (93.3%) and 19 of the 20 control mutants
-(95.0%). Three survive. Mutant 0 inverts bit 2 of the product of the first
-Horner stage in ``farrow_interpolator.sv`` line 364, mutant 30 inverts bit 15
-of ``sum_cross_qi`` in ``lsq_fitter.sv`` line 720, and control mutant 103
-inverts ``write_ready`` as the condition that loads ``write_word`` in
-``axil_registers.sv`` line 193.
+The sign-off's ``rtl_simulation_s`` for all twelve runs is 21.7 s with eight
+checks at a time (run ``bench_3_2``, :doc:`../runs/release_3_2`), and the
+workload's ``bench_pass_cycles`` stays at 16,428. Every run passes, so the
+sign-off judges coverage and mutants. Line coverage is 99.6% and branch
+coverage 98.7%. The bench catches 29 of the 30 mutants of the full draw
+(96.7%) and 17 of the 20 control mutants (85.0%), and four survive.
+
+.. list-table:: Surviving mutants, run ``bench_3_2``
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the bench passes
+   * - 16
+     - ``!write_enable`` stuck at 1 in ``sram_1p_512x32.sv`` line 22
+     - the symbol buffer reads during a write, which no port shows, and the port comparison's bound assertion catches in every run
+   * - 102
+     - ``write_ready`` inverted as the condition that loads ``write_word`` in ``axil_registers.sv`` line 185
+     - only a master that breaks the AXI protocol would see it
+   * - 103
+     - a constant bit inverted in the clear branch of ``fit_done`` in ``lsq_fitter.sv`` line 1590
+     - the pass sequencer takes ``fit_done`` only in the fit
+   * - 110
+     - ``settled == 3'd2`` stuck at 1 in ``timing_recovery.sv`` line 300
+     - the candidate frequency word is then formed in every cycle, but its inputs hold from the frequency step to the next landing, and a landing applies only once ``settled`` is 4, which the RTL asserts, so the mutant equals the design at every port
 
 Clock gating bench
 ------------------

@@ -115,18 +115,38 @@ they come to about 12,000 um2, so even without them the starting utilization
 would stay above 53.0%. The outline is fixed, so the check stays failed and
 listed.
 
-Survivors
----------
+Survivors and run bench_3_2
+---------------------------
 
 The mutation check passed at 28 of 30 and 17 of 20 in control. Two of its
-five survivors are new in release 3.2. ``u_capture_read.acknowledged`` stuck
-at 1 lets ``arm`` fall at a DISARM before the sample domain has acknowledged,
-which the bench of this commit does not provoke. ``settled == 3'd2`` stuck at 1
-in ``timing_recovery`` forms the frequency word's candidate in every cycle
+five survivors were new in release 3.2, and run ``layout_3_2c`` had the same.
+``u_capture_read.acknowledged`` stuck at 1 lets ``arm`` fall at a DISARM
+before the sample domain has acknowledged. With the clocks running the
+acknowledge reaches the core within 64 ns of ARM, before the soonest DISARM
+over AXI at 74 ns, so only a stopped ``clk_sample`` shows the mutant, as an
+ARM accepted where the handshake must stay busy. Commit ``706cf41`` adds a
+re-arm sweep to the bench's ``capture`` run, 12 points with ``clk_sample``
+running and 21 with it stopped for a moment, and the fault
+``arm_falls_before_acknowledge`` plants the mutant.
+
+Run ``bench_3_2`` is ``signoff run --only bench,coverage,mutants,faults,gatesim``
+of that commit on this run's database, in a clean clone::
+
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  faults       13 of 13 items passed
+
+The bench caught 29 of 30 mutants and 17 of 20 in control, the new fault
+failed the ``capture`` run as it must, and the twelve runs took 21.7 s
+(``rtl_simulation_s``). The other new survivor, ``settled == 3'd2`` stuck at
+1 in ``timing_recovery``, forms the frequency word's candidate in every cycle
 after the frequency step instead of once. Its inputs do not change from then
 until the next landing, and a landing applies only once ``settled`` has
 reached 4, which the RTL asserts, so no port can tell the mutant from the
-design. Run ``layout_3_2c`` had the same survivors.
+design and no test can kill it. The full sign-off has not run on commit
+``706cf41``, whose layout inputs equal ``bc8d4bf``'s.
 
 Not run
 -------

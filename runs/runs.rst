@@ -712,6 +712,16 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 70,206
      - 1.247
      - :doc:`release_3_2`
+   * - bench_3_2
+     - function checks of ``706cf41`` on release_3_2's database, bench, coverage, mutants 29 of 30, faults 13 of 13, gate-level simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 70,206
+     - 1.247
+     - :doc:`release_3_2`
 
 .. [1] before the scan swap
 .. [2] the patched RTL's synthesis, the ECO's equivalence reference; the layout keeps release 1.0's cells
