@@ -569,12 +569,12 @@ checks as in :doc:`spec_model`. Path figures come from
    * - Y3
      - Records at 6.0 to 6.3 and near 12.0 samples per symbol read 4% to 15% EVM, since the step had no room for the proportional term at the ends of its range.
      - high
-     - The frequency word has 5.5 to 12.5 samples and the step 6.0 to 13.0, or 5.0 at a low rate with the interpolator's reads slowed one cycle in six. Records at 6.0 to 6.3 now lie within the bound. At 11.9 and 12.0, half the records still read above it, from the seam of row Y4.
+     - The frequency word has 5.5 to 12.5 samples and the step 6.0 to 13.0, or 5.0 at a low rate with the interpolator's reads slowed one cycle in six. Records at 6.0 to 6.3 now lie within the bound. At 11.9 and 12.0, half the records still read above it, from the seam of row Y4, since with the true phase at each seam all of them read within it.
      - bench run ``slow_rate`` (cases ``rate_6p05`` and ``rate_11p9``); unit cases ``rate_6p05`` and ``rate_11p9``; model checks ``rate_<rate>_order_<n>`` (the 11.9 and 12.0 checks fail)
    * - Y4
      - Each seam starts the next pass at the loops' phase extrapolated back by the pass's count times a frequency word that is itself off, so pass 4 starts off the symbol instants and the carrier. Up to 1.5% of 256-QAM records at 8 samples per symbol, and a third of those at 11.5, read above the chain's bound.
      - high
-     - Not repaired. Seven other seams were tried on the model and none did better on all three record sets (:doc:`../runs/seam_study`).
+     - Not repaired. Eleven seams and gain schedules that use only what the block knows were tried on the model, and none did better on all three record sets (:doc:`../runs/seam_study`).
      - model checks ``seams_qam256`` and ``seams_qam256_rate_11`` (both fail)
    * - Y5
      - The port comparison with release 3.0 accepted no difference, so any repair that acts in a bench run failed it, as ``gate_random`` did after its random TIMING_GAIN.

@@ -1239,12 +1239,14 @@ The pair whose on-time strobe lies on sample 4,087 takes a step of at most
 pair rule of release 3.1 holds with steps up to 13.0. With steps of at least
 5.0 a pass has at most 819 pairs, within the 10-bit pair index.
 
-The pass seams were studied on the model with seven other ways of starting a
-pass (:doc:`../runs/seam_study`). Starting both loops at the true phase at
+The pass seams were studied on the model with other ways of starting a pass
+and other schedules of the loops' gains (:doc:`../runs/seam_study`). Starting both loops at the true phase at
 every seam brings every record within the bound, so the seams do cause the
 excess. None of the estimates that the loops' own trajectories allow did
 better than the rewind on all three record sets: straight-line fits of the last
 256 pairs, the mean frequency word of the last 128 pairs, the rewind from pair
-192, and corner-aided acquisition at the start of pass 3 each gain on one set
-and lose on another. The rewind stays, and the records that it leaves outside
+192, corner-aided acquisition at the start of pass 3, tracking shifts one
+step higher or lower, and a running mean of each word each gain on one set
+and lose on another. The records at 11.9 and 12.0 samples per symbol that
+still read above the bound do so from the seams as well. The rewind stays, and the records that it leaves outside
 the bound are listed in the README's known misses.

@@ -11,9 +11,10 @@ off the symbol instants and the carrier, and pass 4 measures its first 100 to
 samples per symbol, and a third of those at 11.5, then read above the chain's
 bound of 1.08 sqrt(EVM^2 + 0.025^2).
 
-The study replaced the seam of the model, without changing the RTL, and
-measured three record sets with each replacement. ``python3
-model/seam_study.py`` runs it, in about ten minutes on three processes. Every record
+The study replaced the seam of the model, or the loops' gains around it,
+without changing the RTL, and measured three record sets with each
+replacement. ``python3 model/seam_study.py`` runs it, in two minutes on
+fifteen processes, and prints the table below. Every record
 has a random timing offset, a carrier phase from 0 to 90 degrees and a
 carrier offset within 10^-4 cycles per symbol, with the reference model's
 registers and TIMING_STEP at the record's rate, 13 taps, seeds 1000 on.
@@ -61,6 +62,30 @@ registers and TIMING_STEP at the record's rate, 13 taps, seeds 1000 on.
      - 1, 1.54%, 3.15%
      - 18, 2.58%, 6.83%
      - 3, 1.58%, 4.75%
+   * - tracking shifts one lower in passes 2 to 4, both loops
+     - 33, 2.07%, 7.57%
+     - 23, 3.06%, 7.26%
+     - 14, 2.31%, 13.55%
+   * - tracking shifts one higher in passes 2 to 4, both loops
+     - 1, 1.92%, 3.12%
+     - 12, 2.36%, 6.90%
+     - 2, 1.92%, 3.45%
+   * - tracking shifts one lower in passes 2 and 3 only
+     - 25, 1.99%, 7.43%
+     - 21, 2.89%, 7.35%
+     - 12, 2.16%, 9.15%
+   * - tracking shifts one higher in pass 4 only
+     - 4, 1.92%, 4.68%
+     - 13, 2.45%, 6.85%
+     - 2, 1.89%, 4.27%
+   * - tracking shifts from pair and symbol 256 of pass 1
+     - 10, 1.62%, 7.59%
+     - 29, 3.72%, 7.47%
+     - 4, 1.77%, 14.23%
+   * - rewind by, and next pass on, a running mean of each word
+     - 6, 1.54%, 6.16%
+     - 28, 3.57%, 7.68%
+     - 1, 1.51%, 7.04%
 
 Starting both loops at the true phase brings every record within the bound,
 and at 11.5 samples per symbol it takes the mean EVM from 2.45% to 0.84%, so
@@ -80,9 +105,75 @@ carrier loop had settled in passes 2 and 3 at a wrong frequency, and loses at
 11.5. None of them does better than the rewind on all three sets, and each
 would change every measurement's results, so the block keeps the rewind.
 
-Not tried: a least-squares fit over a whole pass with the detector's output
-added back to the trajectory (the Gardner detector's self-noise on 256-QAM
-was 7.7 samples per symbol against a gain of 222 per sample, so the points are
-far noisier than the loop's own state), a second pass run backwards, and
-loop gains scaled with the rate. The study wraps the model's own methods and
-changes only the seam, so its rewind row is the block's model.
+The last six rows keep the rewind's form. Five change the loops' gains around
+it, and the last rewinds by a running mean of each word. Lower tracking shifts pull a start error in sooner but leave a
+noisier word at each seam, and every set gets worse. Higher shifts remove the
+worst records at 8.0 samples per symbol but raise the mean EVM by a third of a
+point and still leave 12 records above the bound at 11.5. Handing pass 1 to
+the tracking shifts from pair 256 leaves its acquisition unfinished at 11.5, and a
+running mean of the word lags the pull-in, so both lose.
+
+Why neither kind of change helps shows in the timing loop of one record at
+11.5 samples per symbol (seed 1000, ``python3 model/seam_study.py --trace
+11.5 48 1000``). The error column is the strobe less the nearest symbol
+instant, in samples::
+
+   pass   pair   strobe   error   word
+      1    352  4041.86  -0.634  11.4964
+      2      0     7.58  +1.584  11.4930
+      2    192  2213.37  -0.630  11.4911
+      2    352  4052.77  -1.221  11.4937
+      3      0     7.04  +1.041  11.4933
+      3    352  4052.95  -1.051  11.4950
+      4      0     6.73  +0.739  11.4947
+
+Each of passes 2 to 4 runs from a positive error to a negative one of about
+the same size, with a word 0.005 to 0.009 samples short. Over such a pass the
+detector's output averages to zero, so neither the proportional nor the
+integral term corrects it, and the rewind by the same short word starts the
+next pass where this one started. The seam therefore makes an error that is
+centred on the pass a state that the loop hardly sees, and in this record it
+shrinks by only about a third a pass. The loop's own trajectory and word carry
+no trace of it, which is why no estimate from them helps. Only the detector's
+output sees it. By the self-noise figure above, 7.7 samples per symbol, a line
+fitted through the detector's output over one pass of 512 symbols would place
+the pass start within about 0.7 samples rms, more than the errors it would
+remove. That is reasoned from the figure and was not run.
+
+Top of the TIMING_STEP range
+----------------------------
+
+The model checks ``rate_11p9_order_3`` and ``rate_12_order_2`` still fail
+after the clamp repair of release 3.2. ``python3 model/seam_study.py
+--range`` measures their records (seeds 300 to 307, 48 dB) with the rewind
+and with the true phase at each seam.
+
+.. list-table:: Records above the bound of eight, mean and largest EVM
+   :header-rows: 1
+
+   * - Seam
+     - 256-QAM, 11.9
+     - 64-QAM, 12.0
+   * - rewind, as the block
+     - 6, 3.35%, 6.25%
+     - 5, 4.29%, 10.74%
+   * - both loops at the true phase
+     - 0, 0.90%, 1.03%
+     - 0, 0.92%, 1.13%
+   * - timing loop alone at the true phase
+     - 2, 2.33%, 6.24%
+     - 2, 2.43%, 7.87%
+   * - carrier loop alone at the true phase
+     - 5, 2.55%, 3.96%
+     - 3, 2.33%, 4.77%
+
+With the true phase at every seam both sets read within the bound, so what is
+left of the range fault at 11.9 and 12.0 is the seam fault.
+
+Not tried: a decision-directed timing detector for passes 2 to 4, whose
+self-noise at a high signal-to-noise ratio is far below the Gardner
+detector's, and passes that alternate in direction, so that each starts where
+the last one ended and no seam is extrapolated. Each is a new part of the
+block rather than a repair of the seam. The study wraps the
+model's own methods and changes only the seam or the gains, so its rewind row
+is the block's model.
