@@ -334,20 +334,24 @@ def trace(order, samples_per_symbol, snr, seed):
 
 
 def range_ends():
-    # the model checks' records at the top of the TIMING_STEP range, seeds 300 to 307
+    # the model checks' records that still fail: the top of the TIMING_STEP range and the seams at 11.0
     names = ('rewind', 'oracle', 'oracle_timing', 'oracle_carrier')
-    records = ((3, 11.9), (2, 12.0))
-    jobs = [(name, order, rate, 48.0, seed) for name in names for order, rate in records for seed in range(300, 308)]
+    records = ((3, 11.9, 300, 8), (2, 12.0, 300, 8), (3, 11.0, 1100, 24))
+    jobs = [(name, order, rate, 48.0, first + index)
+            for name in names for order, rate, first, count in records for index in range(count)]
     with Pool() as pool:
         results = pool.map(measure, jobs)
-    print('%-16s %s' % ('seam', '  '.join('%-28s' % ('order %d at %.1f' % record) for record in records)))
-    for position, name in enumerate(names):
+    labels = ['order %d at %.1f' % (order, rate) for order, rate, _, _ in records]
+    print('%-16s %s' % ('seam', '  '.join('%-28s' % label for label in labels)))
+    position = 0
+    for name in names:
         cells = []
-        for index in range(len(records)):
-            chunk = results[(position * len(records) + index) * 8:][:8]
+        for _, _, _, count in records:
+            chunk = results[position:position + count]
+            position += count
             over = sum(evm > bound for evm, bound in chunk)
-            cells.append('%d/8 mean %.2f%% max %.2f%%' % (over, 100 * np.mean([e for e, _ in chunk]),
-                                                         100 * max(e for e, _ in chunk)))
+            cells.append('%d/%d mean %.2f%% max %.2f%%' % (over, count, 100 * np.mean([e for e, _ in chunk]),
+                                                          100 * max(e for e, _ in chunk)))
         print('%-16s %s' % (name, '  '.join('%-28s' % cell for cell in cells)))
     return 0
 

@@ -140,35 +140,44 @@ fitted through the detector's output over one pass of 512 symbols would place
 the pass start within about 0.7 samples rms, more than the errors it would
 remove. That is reasoned from the figure and was not run.
 
-Top of the TIMING_STEP range
-----------------------------
+Failing model checks
+--------------------
 
 The model checks ``rate_11p9_order_3`` and ``rate_12_order_2`` still fail
-after the clamp repair of release 3.2. ``python3 model/seam_study.py
---range`` measures their records (seeds 300 to 307, 48 dB) with the rewind
-and with the true phase at each seam.
+after the clamp repair of release 3.2, and ``seams_qam256_rate_11`` fails
+from the seams. ``python3 model/seam_study.py --range`` measures their
+records (seeds 300 to 307 at 11.9 and 12.0, seeds 1100 to 1123 at 11.0, all
+at 48 dB) with the rewind and with the true phase at each seam.
 
-.. list-table:: Records above the bound of eight, mean and largest EVM
+.. list-table:: Records above the bound, mean and largest EVM
    :header-rows: 1
 
    * - Seam
-     - 256-QAM, 11.9
-     - 64-QAM, 12.0
+     - 256-QAM, 11.9, 8 records
+     - 64-QAM, 12.0, 8 records
+     - 256-QAM, 11.0, 24 records
    * - rewind, as the block
      - 6, 3.35%, 6.25%
      - 5, 4.29%, 10.74%
+     - 5, 2.17%, 6.55%
    * - both loops at the true phase
      - 0, 0.90%, 1.03%
      - 0, 0.92%, 1.13%
+     - 0, 0.84%, 0.92%
    * - timing loop alone at the true phase
      - 2, 2.33%, 6.24%
      - 2, 2.43%, 7.87%
+     - 3, 1.47%, 6.51%
    * - carrier loop alone at the true phase
      - 5, 2.55%, 3.96%
      - 3, 2.33%, 4.77%
+     - 3, 1.74%, 3.98%
 
-With the true phase at every seam both sets read within the bound, so what is
-left of the range fault at 11.9 and 12.0 is the seam fault.
+With the true phase at every seam all three sets read within the bound, so
+what is left of the range fault at 11.9 and 12.0 is the seam fault. The one
+failing record of ``seams_qam256`` (seed 1047) is in the first table's
+256-QAM set at 8.0, where the true phase brings every record within the
+bound.
 
 Not tried: a decision-directed timing detector for passes 2 to 4, whose
 self-noise at a high signal-to-noise ratio is far below the Gardner
