@@ -14,7 +14,7 @@ bound of 1.08 sqrt(EVM^2 + 0.025^2).
 The study replaced the seam of the model, or the loops' gains around it,
 without changing the RTL, and measured three record sets with each
 replacement. ``python3 model/seam_study.py`` runs it, in two minutes on
-fifteen processes, and prints the table below. Every record
+fifteen processes, and printed the table below at commit ``894232f``. Every record
 has a random timing offset, a carrier phase from 0 to 90 degrees and a
 carrier offset within 10^-4 cycles per symbol, with the reference model's
 registers and TIMING_STEP at the record's rate, 13 taps, seeds 1000 on.
@@ -147,7 +147,8 @@ The model checks ``rate_11p9_order_3`` and ``rate_12_order_2`` still fail
 after the clamp repair of release 3.2, and ``seams_qam256_rate_11`` fails
 from the seams. ``python3 model/seam_study.py --range`` measures their
 records (seeds 300 to 307 at 11.9 and 12.0, seeds 1100 to 1123 at 11.0, all
-at 48 dB) with the rewind and with the true phase at each seam.
+at 48 dB) with the rewind and with the true phase at each seam. The table is
+its output at commit ``0edb555``.
 
 .. list-table:: Records above the bound, mean and largest EVM
    :header-rows: 1
