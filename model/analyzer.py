@@ -109,6 +109,7 @@ def measure(values_i, values_q, words, taps=17):
     back_model = back.Back(words[MODE], words[SLICER_SCALE], words[CARRIER_FREQ],
                            words[CARRIER_GAIN], words[EQ_STEP])
     symbols = front_model.run(list(values_i), list(values_q))
+    back_model.folds = front_model.folds or [0]
     outputs = back_model.run(symbols)
 
     # the symbol buffer keeps the first 512 stored symbols of a faster record

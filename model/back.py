@@ -10,7 +10,6 @@ TABLE_AMPLITUDE = (1 << TABLE_FRACTION) - 1
 # the rotator takes the symbol halved, so its products shift by one less than the table fraction
 ROTATOR_INPUT_SHIFT = 1
 ROTATOR_SHIFT = TABLE_FRACTION - ROTATOR_INPUT_SHIFT
-ACQUISITION_SYMBOLS = 256
 PHASE_ONLY_SYMBOLS = 128
 # acquisition threshold on max + min / 2 of the magnitudes, in quarters of the level spacing unit
 ACQUISITION_THRESHOLD = (0, 14, 34, 82)
@@ -125,7 +124,8 @@ class Back:
     """Carrier loop and equalizer from one clear, for the register words of one measurement.
 
     step() takes one symbol of the symbol bus, (i, q, first, last, whole, pass), and returns
-    the equalized word that leaves for it, (i, q, store, last, pass).
+    the equalized word that leaves for it, (i, q, store, last, pass). folds holds the front's fold
+    count for each seam, which the carrier loop reads at the last symbol of each pass.
     """
 
     def __init__(self, mode, slicer_scale, carrier_freq, carrier_gain, eq_step):
@@ -137,11 +137,13 @@ class Back:
         self.acquisition_proportional_shift = (carrier_gain >> 16) & 0xF
         self.acquisition_integral_shift = (carrier_gain >> 24) & 0xF
         self.step_shift = eq_step & 7
+        self.folds = [0]
         self.clear()
 
     def clear(self):
+        # pass 1 runs from the record's end, so the loop starts on the negated word
         self.phase = 0
-        self.frequency = self.start_frequency
+        self.frequency = -self.start_frequency & MASK32
         self.count = 0
         self.carrier_whole = [0] * TAPS
         self.line = [(0, 0)] * TAPS
@@ -168,11 +170,11 @@ class Back:
         self.carrier_whole = [whole] + history
 
         # decisions: pass 1 acquires on the ring symbols' quadrant corners alone, pass 2 adds
-        # those corners to the full decisions for its first symbols, and the rest track on full
-        # decisions ahead of the equalizer, so that the loop stays within one symbol slot
+        # those corners to the full decisions, and the rest track on full decisions ahead of the
+        # equalizer, so that the loop stays within one symbol slot
         _, _, level_i, level_q = slice(self.order, self.scale, rotated_i, rotated_q)
         ring_only = pass_number == 0
-        acquiring = ring_only or (pass_number == 1 and self.count <= ACQUISITION_SYMBOLS)
+        acquiring = pass_number <= 1
         phase_only = ring_only and self.count <= PHASE_ONLY_SYMBOLS
         magnitude_i = magnitude(rotated_i)
         magnitude_q = magnitude(rotated_q)
@@ -194,10 +196,14 @@ class Back:
         if update:
             error = (rotated_q >> DETECTOR_SHIFT) * level_i - (rotated_i >> DETECTOR_SHIFT) * level_q
 
-        # loop filter and oscillator; the last symbol rewinds the phase by the pass's advance
+        # loop filter and oscillator; the next pass runs the other way from the symbol that the
+        # front's fold gives, so the last symbol of passes 1 to 3 advances the phase by the folded
+        # symbols alone and turns the frequency word round
+        turn = last and pass_number < 3
         increment = self.frequency
-        if last:
-            increment -= self.count * self.frequency
+        if turn:
+            folds = self.folds[min(pass_number, len(self.folds) - 1)]
+            increment = folds * self.frequency
         proportional_shift = self.proportional_shift
         integral_shift = self.integral_shift
         if acquiring:
@@ -209,6 +215,8 @@ class Back:
             frequency_step = 0
         increment += error << proportional_shift
         self.frequency = (self.frequency + frequency_step) & MASK32
+        if turn:
+            self.frequency = -self.frequency & MASK32
         self.phase = (self.phase + increment) & MASK32
         return rotated_i, rotated_q
 
@@ -250,6 +258,11 @@ class Back:
                 w_q += (error_q * x_i - error_i * x_q + rounding) >> UPDATE_SHIFT
                 taps.append((wrap(w_i, TAP_BITS), wrap(w_q, TAP_BITS)))
             self.taps = taps
+
+        # pass 4 runs the other way from pass 3, so the filter turns round; the filter of passes 1 and 2
+        # is the unit tap, which nothing reads
+        if last and pass_number == 2:
+            self.taps = self.taps[::-1]
 
         store = int(pass_number == 3 and window_whole)
         return output_i, output_q, store, int(last), pass_number

@@ -3,17 +3,18 @@
 # Front(config, taps) holds the state of one measurement from the clear.
 #   config: dict with 'timing_step' (TIMING_STEP register), 'timing_gain' (TIMING_GAIN register)
 #           and 'coefficients' (MF_COEF[0..12], signed 16-bit integers; entries past (taps-1)/2 are ignored)
-#   run_pass(samples_i, samples_q, pass_number) takes the 4,096 signed 12-bit samples of one pass
-#           (passes 0..3 in order) and returns the symbols that the RTL emits while it consumes them,
-#           as tuples (symbol_i, symbol_q, first, last, whole, pass). The last symbols of a pass come
-#           out with the next pass, and those of pass 3 with the fill that follows it.
+#   run_pass(samples_i, samples_q, pass_number) takes the 4,096 signed 12-bit samples of the record
+#           (passes 0..3 in order; passes 0 and 2 read them from the end) and returns the symbols that
+#           the RTL emits while it consumes them, as tuples (symbol_i, symbol_q, first, last, whole, pass).
+#           The last symbols of a pass come out with the next pass, and those of pass 3 with the fill
+#           that follows it.
+#   folds lists, for each seam, the steps by which the mirrored strobe was folded towards sample 0.
 #   timing_step_estimate is the TIMING_STEP_EST register (the loop frequency word, UQ4.28).
 #   run(samples_i, samples_q) runs the four passes and returns all symbols.
 
 RECORD = 4096
 FRACTION = 28
 POSITION_BITS = 41
-PHASE_BITS = 44
 MU_BITS = 12
 LAST_PAIR_BASE = RECORD - 9
 # The frequency word has half a sample of room past the TIMING_STEP range, and a symbol's step one
@@ -33,6 +34,8 @@ INTEGRAL_OFFSET = 0
 LANDING_MARGIN = 7
 SYMBOL_SHIFT = 13
 PASSES = 4
+# pass 2 keeps the acquisition shifts for corrections that land before this pair
+ACQUISITION_PAIRS = 256
 
 
 def saturate(value, bits):
@@ -83,11 +86,18 @@ def farrow(window, mu):
     return check_range(y, 14)
 
 
-def gain_fields(register, pass_number):
-    # pass 0 acquires with its own shifts, later passes track with the second set
-    position = 0 if pass_number == 0 else 4
-    proportional_shift = (register >> position) & 0xF
-    integral_shift = (register >> (8 + position)) & 0xF
+def gain_fields(register, pass_number, landing):
+    # pass 1 and the start of pass 2 acquire, the rest of pass 2 and pass 3 settle on the mean of the
+    # two sets of shifts, and pass 4 tracks
+    acquisition = (register & 0xF, (register >> 8) & 0xF)
+    tracking = ((register >> 4) & 0xF, (register >> 12) & 0xF)
+    if pass_number == 0 or (pass_number == 1 and landing < ACQUISITION_PAIRS):
+        proportional_shift, integral_shift = acquisition
+    elif pass_number == 3:
+        proportional_shift, integral_shift = tracking
+    else:
+        proportional_shift = (acquisition[0] + tracking[0]) >> 1
+        integral_shift = (acquisition[1] + tracking[1]) >> 1
     proportional_enable = (register >> 16) & 1
     integral_enable = (register >> 17) & 1
     return proportional_shift, integral_shift, proportional_enable, integral_enable
@@ -113,7 +123,7 @@ class Front:
     def clear(self):
         # loop filter
         self.frequency = clamp_frequency(self.initial_step)
-        self.phase = 0
+        self.folds = []
         self.low_rate = False
         self.low_rate_settled = False
         self.fifo = []
@@ -140,33 +150,28 @@ class Front:
         return self.frequency & 0xFFFFFFFF
 
     def start_pair(self):
-        fields = gain_fields(self.gain_register, self.nco_pass)
-        proportional_shift, integral_shift, proportional_enable, integral_enable = fields
-
         # the pair that starts on the last base keeps its mid-symbol strobe inside the record
         final = (self.on_position >> FRACTION) == LAST_PAIR_BASE
         step_max = FINAL_STEP_MAX if final else STEP_MAX
         step_min = LOW_STEP_MIN if self.low_rate_settled else STEP_MIN
         step = max(step_min, min(step_max, self.frequency))
         if self.pair_count >= self.delay:
-            valid, symbol_pass, error, product = self.fifo.pop(0)
+            valid, symbol_pass, error, landing = self.fifo.pop(0)
             if valid and symbol_pass == self.nco_pass:
+                fields = gain_fields(self.gain_register, symbol_pass, landing)
+                proportional_shift, integral_shift, proportional_enable, integral_enable = fields
                 proportional = 0
                 if proportional_enable:
                     proportional = error << (proportional_shift + PROPORTIONAL_OFFSET)
 
-                # an integral step that would leave the range is not taken, so the phase stays exact
+                # an integral step that would leave the range is not taken
                 if integral_enable:
-                    shift = integral_shift + INTEGRAL_OFFSET
-                    frequency = self.frequency + (error << shift)
+                    frequency = self.frequency + (error << (integral_shift + INTEGRAL_OFFSET))
                     if FREQUENCY_MIN <= frequency <= FREQUENCY_MAX:
                         self.frequency = frequency
-                        self.phase -= product << shift
 
                 step = max(step_min, min(step_max, self.frequency + proportional))
 
-        # the phase takes the step as limited, not the proportional term as computed
-        self.phase = wrap_signed(self.phase + step - self.frequency, PHASE_BITS)
         self.step = step
         self.low_rate_settled = self.low_rate
         self.low_rate = self.low_rate or self.frequency < LOW_RATE
@@ -176,15 +181,18 @@ class Front:
         self.last = (self.next_position >> FRACTION) > LAST_PAIR_BASE
         self.pair_count += 1
 
-    def normalized_phase(self):
-        # one step of folding; a phase still outside the first step starts the pass at sample 0
-        phase = self.phase
-        if phase < 0:
-            phase += self.frequency
-        elif phase >= self.frequency:
+    def mirrored_phase(self):
+        # The next pass reads the record from the other end, so it continues this pass's grid mirrored
+        # about the record's ends, from the last on-time strobe. The mirror is folded towards sample 0
+        # by up to two steps, and one still outside the first step starts the pass at sample 0.
+        phase = ((RECORD - 1) << FRACTION) - self.on_position
+        folds = 0
+        while folds < 2 and phase >= self.frequency:
             phase -= self.frequency
-        if phase < 0 or phase >= self.frequency:
+            folds += 1
+        if phase >= self.frequency:
             phase = 0
+        self.folds.append(folds)
         return phase
 
     def advance(self):
@@ -194,8 +202,7 @@ class Front:
                 return
             self.nco_pass += 1
             self.pair_index = 0
-            self.phase = self.normalized_phase()
-            self.on_position = self.phase & ((1 << POSITION_BITS) - 1)
+            self.on_position = self.mirrored_phase()
         else:
             self.pair_index += 1
             self.on_position = self.next_position
@@ -270,8 +277,7 @@ class Front:
         valid = whole and self.previous_valid
         landing = symbol_pair['index'] + self.delay
         assert landing < 1024
-        product = landing * error
-        self.fifo.append((valid, symbol_pair['passed'], error, product))
+        self.fifo.append((valid, symbol_pair['passed'], error, landing))
         self.previous_on = on_value
         self.previous_mid = mid_value
         self.previous_valid = whole
@@ -284,8 +290,10 @@ class Front:
 
     def run_pass(self, samples_i, samples_q, pass_number):
         output = []
-        for index in range(RECORD):
-            self.push_sample(int(samples_i[index]), int(samples_q[index]), pass_number, index, output)
+        # passes 1 and 3 read the record from its end, so that pass 4 reads it forward
+        addresses = range(RECORD) if pass_number % 2 else range(RECORD - 1, -1, -1)
+        for index, address in enumerate(addresses):
+            self.push_sample(int(samples_i[address]), int(samples_q[address]), pass_number, index, output)
         if pass_number == PASSES - 1:
             self.fill(output)
         return output

@@ -19,6 +19,7 @@ module capture_read (
   output logic [12:0]     fill,
   // record read
   input  logic            read_start,
+  input  logic            read_reverse,
   input  logic            read_stop,
   output logic            read_done,
   input  logic            sample_hold,
@@ -43,6 +44,10 @@ module capture_read (
   logic [11:0] read_index;
   logic [11:0] issue_index;
   logic        issue;
+  logic        reverse;
+  logic        issue_reverse;
+  logic        repeat_bank;
+  logic [11:0] issue_address;
 
   logic        address_valid;
   logic [2:0]  address_bank;
@@ -143,19 +148,26 @@ module capture_read (
   // read address
   // the last issue is reported in its own cycle, so the sequencer's next
   // read_start lands in the following cycle and the passes read without a gap
+  // Passes 1 and 3 read the record from its end, so that pass 4 reads it forward. A pass that turns
+  // round starts on the bank that the last pass ended on, so its first read waits a cycle.
   assign issue_index = read_start ? 12'd0 : read_index;
-  assign issue = (read_start || reading) && !read_stop && !sample_hold;
+  assign issue_reverse = read_start ? read_reverse : reverse;
+  assign issue_address = issue_reverse ? ~issue_index : issue_index;
+  assign repeat_bank = address_valid && address_bank == issue_address[2:0];
+  assign issue = (read_start || reading) && !read_stop && !sample_hold && !repeat_bank;
   assign read_done = issue && issue_index == 12'd4095;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading <= 1'b0;
       read_index <= 12'd0;
+      reverse <= 1'b0;
     end else if (read_stop) begin
       reading <= 1'b0;
     end else begin
       if (read_start) begin
         reading <= 1'b1;
+        reverse <= read_reverse;
       end
       if (issue && issue_index == 12'd4095) begin
         reading <= 1'b0;
@@ -174,14 +186,14 @@ module capture_read (
     end else begin
       address_valid <= issue;
       bank_read <= 8'd0;
-      bank_read[issue_index[2:0]] <= issue;
+      bank_read[issue_address[2:0]] <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      bank_address <= issue_index[11:3];
-      address_bank <= issue_index[2:0];
+      bank_address <= issue_address[11:3];
+      address_bank <= issue_address[2:0];
       address_first <= issue_index == 12'd0;
       address_last <= issue_index == 12'd4095;
     end

@@ -13,6 +13,7 @@ module carrier_loop (
   input  logic               symbol_last,
   input  logic               symbol_whole,
   input  logic [1:0]         symbol_pass,
+  input  logic [1:0]         seam_folds,
   output logic               rotated_valid,
   output logic signed [15:0] rotated_i,
   output logic signed [15:0] rotated_q,
@@ -28,7 +29,6 @@ module carrier_loop (
   localparam int TABLE_FRACTION = 10;
   localparam int ROTATOR_SHIFT = TABLE_FRACTION - 1;
   localparam int COUNT_BITS = 11;
-  localparam int ACQUISITION_SYMBOLS = 256;
   localparam int PHASE_ONLY_SYMBOLS = 128;
   localparam int DETECTOR_SHIFT = 4;
 
@@ -132,7 +132,6 @@ module carrier_loop (
   // oscillator state
   logic [31:0] phase;
   logic [31:0] frequency;
-  logic [31:0] rewind;
   logic [31:0] base;
 
   // table stage
@@ -226,9 +225,9 @@ module carrier_loop (
   logic       update;
   logic [3:0] step_proportional_shift;
   logic [3:0] step_integral_shift;
-  logic       acquiring_count;
+  logic       acquiring_pass;
 
-  assign acquiring_count = (pass == 2'd0) || ((pass == 2'd1) && (count <= COUNT_BITS'(ACQUISITION_SYMBOLS)));
+  assign acquiring_pass = pass == 2'd0 || pass == 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -240,10 +239,10 @@ module carrier_loop (
       step_integral_shift <= '0;
     end else if (stage_valid[1]) begin
       ring_only <= pass == 2'd0;
-      acquiring <= acquiring_count;
+      acquiring <= acquiring_pass;
       phase_only <= (pass == 2'd0) && (count <= COUNT_BITS'(PHASE_ONLY_SYMBOLS));
       update <= &whole_history;
-      if (acquiring_count) begin
+      if (acquiring_pass) begin
         step_proportional_shift <= acquisition_proportional_shift;
         step_integral_shift <= acquisition_integral_shift;
       end else begin
@@ -253,7 +252,7 @@ module carrier_loop (
     end
   end
 
-  // rotator input, reloaded in stage 1 of a pass's last symbol with the rewind operands
+  // rotator input
   // Three products c (h_i + h_q), h_q (s - c) and h_i (c + s) of the halved symbol h give the
   // rotation, so that no operand register drives two multipliers.
   logic signed [15:0] operand_sum;
@@ -278,11 +277,6 @@ module carrier_loop (
       operand_difference <= 12'(next_sine) - 12'(next_cosine);
       operand_i <= 15'(symbol_i >>> 1);
       operand_total <= 12'(next_cosine) + 12'(next_sine);
-    end else if (stage_valid[1] && last) begin
-      operand_q <= {1'b0, frequency[13:0]};
-      operand_difference <= 12'(count);
-      operand_i <= {1'b0, frequency[27:14]};
-      operand_total <= 12'(count);
     end
   end
 
@@ -395,19 +389,6 @@ module carrier_loop (
     end
   end
 
-  // rewind, count times frequency modulo 2^32 from the reloaded products
-  logic [3:0] rewind_top;
-
-  assign rewind_top = 4'(count[3:0] * frequency[31:28]);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rewind <= '0;
-    end else if (stage_valid[3] && last) begin
-      rewind <= 32'(product_q) + (32'(product_i) << 14) + {rewind_top, 28'b0};
-    end
-  end
-
   // slicer and ring detection
   logic signed [4:0] level_i;
   logic signed [4:0] level_q;
@@ -437,8 +418,8 @@ module carrier_loop (
   assign ring_sum_q = 18'(magnitude_q) + 18'(magnitude_i >> 1) + threshold_complement;
   assign ring = ring_sum_i[17] || ring_sum_q[17];
 
-  // detector reference; pass 1 takes the ring symbols' quadrant corners alone, and the
-  // start of pass 2 adds them to the full decisions
+  // detector reference; pass 1 takes the ring symbols' quadrant corners alone, and pass 2
+  // adds them to the full decisions
   logic signed [5:0] corner_i;
   logic signed [5:0] corner_q;
   logic signed [5:0] reference_i;
@@ -493,30 +474,25 @@ module carrier_loop (
     end
   end
 
-  // frequency word less the rewind, and whether this symbol's error counts
-  // The difference adds the inverted rewind with a carry in, and a symbol other than the last adds
-  // nothing, so one adder serves both.
-  logic        use_error;
-  logic [31:0] rewind_subtrahend;
-  logic [31:0] rewound_frequency;
-
-  assign rewind_subtrahend = last ? ~rewind : '1;
-
-  prefix_adder #(
-    .WIDTH (32)
-  ) u_rewound_frequency (
-    .a        (frequency),
-    .b        (rewind_subtrahend),
-    .carry_in (1'b1),
-    .sum      (rewound_frequency)
-  );
+  // advance of the phase, and whether this symbol's error counts
+  // The next pass runs the other way from the symbol that the timing loop's fold gives, so the last
+  // symbol of a pass advances the phase by the folded symbols alone.
+  logic use_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base <= '0;
       use_error <= 1'b0;
     end else if (stage_valid[4]) begin
-      base <= rewound_frequency;
+      if (!last) begin
+        base <= frequency;
+      end else if (seam_folds == 2'd0) begin
+        base <= '0;
+      end else if (seam_folds == 2'd1) begin
+        base <= frequency;
+      end else begin
+        base <= {frequency[30:0], 1'b0};
+      end
       use_error <= update;
     end
   end
@@ -557,14 +533,32 @@ module carrier_loop (
   );
 
   // frequency integrator
+  // The last symbol of passes 1 to 3 turns the word round for the next pass. The negated sum is the inverse of
+  // the sum less one, so the last symbol adds all ones as a third term and inverts the result.
+  logic [31:0] turn;
+  logic [31:0] frequency_sum;
+  logic [31:0] frequency_carry;
+  logic [31:0] integrated;
+
+  assign turn = {32{last && pass != 2'd3}};
+  assign frequency_sum = frequency ^ integral_step ^ turn;
+  assign frequency_carry = ((frequency & integral_step) | (frequency & turn) | (integral_step & turn)) << 1;
+
   prefix_adder #(
     .WIDTH (32)
   ) u_next_frequency (
-    .a        (frequency),
-    .b        (integral_step),
+    .a        (frequency_sum),
+    .b        (frequency_carry),
     .carry_in (1'b0),
-    .sum      (next_frequency)
+    .sum      (integrated)
   );
+
+  assign next_frequency = integrated ^ turn;
+
+  // pass 1 runs from the record's end, so the loop starts on the negated word
+  logic [31:0] start_frequency;
+
+  assign start_frequency = -config_carrier_freq;
 
   // oscillator and integral path
   always_ff @(posedge clk or negedge rst_n) begin
@@ -573,7 +567,7 @@ module carrier_loop (
       frequency <= '0;
     end else if (clear) begin
       phase <= '0;
-      frequency <= config_carrier_freq;
+      frequency <= start_frequency;
     end else if (stage_valid[6]) begin
       phase <= next_phase;
       frequency <= next_frequency;

@@ -23,6 +23,7 @@ module farrow_interpolator #(
   input  logic               step_valid,
   input  logic [31:0]        step_value,
   input  logic [40:0]        pass_phase,
+  output logic [40:0]        pair_position,
   input  logic               low_rate,
 
   output logic               pair_valid,
@@ -221,7 +222,7 @@ module farrow_interpolator #(
       end
 
       // The position moves one cycle after the mid strobe, together with the request. At a seam it
-      // takes the rewound phase, which has settled by then.
+      // takes the mirrored start of the next pass, which has settled by then.
       if (advance) begin
         position <= advance_seam ? pass_phase : {next_base, next_fraction};
       end
@@ -240,6 +241,8 @@ module farrow_interpolator #(
       next_base <= position[40:28] + 13'(step_value[31:28]) + 13'(next_carry);
     end
   end
+
+  assign pair_position = position;
 
   always_ff @(posedge clk) begin
     if (rst_n && !clear && fire_mid) begin

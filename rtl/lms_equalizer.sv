@@ -130,6 +130,36 @@ module lms_equalizer (
   logic [1:0]                 ring_pair;
   logic [1:0]                 update_pair;
 
+  // direction of the filter
+  // Pass 4 runs the other way from pass 3, so at their seam the filter turns round. Its taps stay where
+  // they are and tap t reads line position 7 - t instead, which is the same filter with the taps in
+  // reverse order. The filter's reads of the next symbol follow step 3 of the last symbol of pass 3, and
+  // its update reads keep the direction that the symbol was filtered in. The clock stops in passes 1 and
+  // 2, so no turn is taken there.
+  logic turned;
+  logic update_turned;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turned <= 1'b0;
+      update_turned <= 1'b0;
+    end else if (clear) begin
+      turned <= 1'b0;
+      update_turned <= 1'b0;
+    end else begin
+      if (step[0]) begin
+        update_turned <= turned;
+      end
+      if (step[3] && rotated_last && rotated_pass == 2'd2) begin
+        turned <= 1'b1;
+      end
+    end
+  end
+
+  function automatic logic [2:0] line_position(input logic [1:0] pair, input int k, input logic reverse);
+    return {pair ^ {2{reverse}}, 1'(k) ^ reverse};
+  endfunction
+
   // filter operands, the pair that reaches position 0 next, used in steps 0 to 3
   // Each multiplier has its own operand register, so that no Booth select line drives two
   // multipliers, and the second copy holds the negated input. The operands are fetched from the
@@ -159,14 +189,14 @@ module lms_equalizer (
     end else begin
       for (int k = 0; k < 2; k++) begin
         if (!next_before_shift) begin
-          fetch_i[k] <= line_i[2 * fetch_pair + k];
-          fetch_q[k] <= line_q[2 * fetch_pair + k];
-        end else if (fetch_pair == 2'd0 && k == 0) begin
+          fetch_i[k] <= line_i[line_position(fetch_pair, k, turned)];
+          fetch_q[k] <= line_q[line_position(fetch_pair, k, turned)];
+        end else if (line_position(fetch_pair, k, turned) == 3'd0) begin
           fetch_i[k] <= input_i;
           fetch_q[k] <= input_q;
         end else begin
-          fetch_i[k] <= line_i[2 * fetch_pair + k - 1];
-          fetch_q[k] <= line_q[2 * fetch_pair + k - 1];
+          fetch_i[k] <= line_i[line_position(fetch_pair, k, turned) - 3'd1];
+          fetch_q[k] <= line_q[line_position(fetch_pair, k, turned) - 3'd1];
         end
         fir_x_i[k] <= fetch_i[k];
         fir_x_q[k] <= fetch_q[k];
@@ -515,10 +545,10 @@ module lms_equalizer (
       end
     end else begin
       for (int k = 0; k < 2; k++) begin
-        update_x_i[k] <= update_input(line_i[2 * update_pair + k]);
-        update_x_q[k] <= update_input(line_q[2 * update_pair + k]);
-        negated_update_x_i[k] <= -update_input(line_i[2 * update_pair + k]);
-        negated_update_x_q[k] <= -update_input(line_q[2 * update_pair + k]);
+        update_x_i[k] <= update_input(line_i[line_position(update_pair, k, update_turned)]);
+        update_x_q[k] <= update_input(line_q[line_position(update_pair, k, update_turned)]);
+        negated_update_x_i[k] <= -update_input(line_i[line_position(update_pair, k, update_turned)]);
+        negated_update_x_q[k] <= -update_input(line_q[line_position(update_pair, k, update_turned)]);
       end
     end
   end

@@ -124,6 +124,8 @@ module qam_analyzer #(
   logic        step_valid;
   logic [31:0] step_value;
   logic [40:0] pass_phase;
+  logic [40:0] pair_position;
+  logic [1:0]  seam_folds;
   logic        pair_valid;
   logic [13:0] pair_on_i;
   logic [13:0] pair_on_q;
@@ -587,6 +589,7 @@ module qam_analyzer #(
     .captured            (captured),
     .fill                (fill),
     .read_start          (read_start),
+    .read_reverse        (!pass_number[0]),
     .read_stop           (read_stop),
     .read_done           (read_done),
     .sample_hold         (sample_hold),
@@ -623,6 +626,7 @@ module qam_analyzer #(
     .step_valid     (step_valid),
     .step_value     (step_value),
     .pass_phase     (pass_phase),
+    .pair_position  (pair_position),
     .low_rate       (low_rate),
     .pair_valid     (pair_valid),
     .pair_on_i      (pair_on_i),
@@ -690,7 +694,9 @@ module qam_analyzer #(
     .step_ended           (step_ended),
     .step_valid           (step_valid),
     .step_value           (step_value),
+    .pair_position        (pair_position),
     .pass_phase           (pass_phase),
+    .seam_folds           (seam_folds),
     .low_rate             (low_rate),
     .timing_step_estimate (timing_step_estimate)
   );
@@ -711,6 +717,7 @@ module qam_analyzer #(
     .symbol_last                (symbol_last),
     .symbol_whole               (symbol_whole),
     .symbol_pass                (symbol_pass),
+    .seam_folds                 (seam_folds),
     .rotated_valid              (rotated_valid),
     .rotated_i                  (rotated_i),
     .rotated_q                  (rotated_q),

@@ -24,7 +24,9 @@ module timing_recovery #(
   input  logic               step_final,
   output logic               step_valid,
   output logic [31:0]        step_value,
+  input  logic [40:0]        pair_position,
   output logic [40:0]        pass_phase,
+  output logic [1:0]         seam_folds,
   output logic               low_rate,
 
   output logic [31:0]        timing_step_estimate
@@ -36,7 +38,8 @@ module timing_recovery #(
   localparam int LAG = (ON_CENTRE - 1) / 2;
   localparam int DELAY = LAG + 7;
   localparam int DEPTH = 6;
-  localparam int ENTRY = 45;
+  localparam int ENTRY = 29;
+  localparam int ACQUISITION_PAIRS = 256;
   // The frequency word has half a sample of room past the TIMING_STEP range, and a symbol's step one
   // sample, so that both terms of the loop keep working at the ends of that range. Steps below 6.0 need
   // the interpolator's reads slowed, which starts once the frequency word has been below 6.5, and such
@@ -91,8 +94,7 @@ module timing_recovery #(
   end
 
   // One 16 x 11 bit multiplier serves the detector. Each 17-bit difference is split into a signed
-  // upper 7 bits and an unsigned lower 10 bits, so the two Gardner products take four steps and the
-  // landing product a fifth.
+  // upper 7 bits and an unsigned lower 10 bits, so the two Gardner products take four steps.
   logic signed [15:0] operand_a;
   logic signed [10:0] operand_b;
   logic signed [26:0] product;
@@ -109,6 +111,7 @@ module timing_recovery #(
   logic signed [15:0] error;
   logic               push_valid;
   logic [1:0]         push_pass;
+  logic [9:0]         push_landing;
 
   logic signed [26:0] product_next;
   logic [27:0]        sum_low_next;
@@ -185,8 +188,7 @@ module timing_recovery #(
       error <= error_next;
       push_valid <= error_valid;
       push_pass <= error_pass;
-      operand_a <= error_next;
-      operand_b <= $signed({1'b0, landing});
+      push_landing <= landing;
     end
   end
 
@@ -233,7 +235,7 @@ module timing_recovery #(
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
-      fifo[fifo_write] <= {push_valid, push_pass, error, product[25:0]};
+      fifo[fifo_write] <= {push_valid, push_pass, error, push_landing};
     end
     head <= fifo[fifo_read];
     head_present <= fifo_count != 4'd0;
@@ -249,25 +251,45 @@ module timing_recovery #(
   logic               proportional_enable;
   logic               integral_enable;
   logic signed [15:0] head_error;
-  logic signed [25:0] head_product;
+  logic [1:0]         head_pass;
+  logic [9:0]         head_landing;
+  logic               head_acquiring;
+  logic [4:0]         mean_proportional;
+  logic [4:0]         mean_integral;
   logic [2:0]         settled;
 
-  assign head_error = head[41:26];
-  assign head_product = head[25:0];
-  assign head_shift_proportional = head[43:42] == 2'd0 ? config_timing_gain[3:0] : config_timing_gain[7:4];
-  assign head_shift_integral = head[43:42] == 2'd0 ? config_timing_gain[11:8] : config_timing_gain[15:12];
+  assign head_pass = head[27:26];
+  assign head_error = head[25:10];
+  assign head_landing = head[9:0];
   assign proportional_enable = config_timing_gain[16];
   assign integral_enable = config_timing_gain[17];
+
+  // shifts by pass: pass 1 and the corrections of pass 2 that land before pair 256 acquire, the rest of
+  // pass 2 and pass 3 settle on the mean of the two sets, and pass 4 tracks
+  assign head_acquiring = head_pass == 2'd0 || (head_pass == 2'd1 && head_landing < 10'(ACQUISITION_PAIRS));
+  assign mean_proportional = 5'(config_timing_gain[3:0]) + 5'(config_timing_gain[7:4]);
+  assign mean_integral = 5'(config_timing_gain[11:8]) + 5'(config_timing_gain[15:12]);
+
+  always_comb begin
+    if (head_acquiring) begin
+      head_shift_proportional = config_timing_gain[3:0];
+      head_shift_integral = config_timing_gain[11:8];
+    end else if (head_pass == 2'd3) begin
+      head_shift_proportional = config_timing_gain[7:4];
+      head_shift_integral = config_timing_gain[15:12];
+    end else begin
+      head_shift_proportional = mean_proportional[4:1];
+      head_shift_integral = mean_integral[4:1];
+    end
+  end
 
   logic               landing_valid;
   logic [1:0]         landing_pass;
   logic signed [39:0] landing_proportional;
-  logic signed [43:0] landing_phase;
   logic signed [33:0] frequency_step;
   logic signed [33:0] frequency_low_room;
   logic signed [33:0] frequency_high_room;
   logic [31:0]        frequency_candidate;
-  logic               integral_taken;
   logic [32:0]        step_low;
   logic signed [8:0]  step_high;
   logic [31:0]        step_min;
@@ -281,11 +303,10 @@ module timing_recovery #(
   assign step_high = 9'($signed(landing_proportional[39:32])) + 9'(step_low[32]);
 
   always_ff @(posedge clk) begin
-    landing_valid <= head[44] && head_present;
-    landing_pass <= head[43:42];
+    landing_valid <= head[28] && head_present;
+    landing_pass <= head_pass;
     landing_proportional <= proportional_enable
                             ? 40'(head_error) <<< (5'(head_shift_proportional) + 5'd8) : '0;
-    landing_phase <= integral_enable ? 44'(head_product) <<< head_shift_integral : '0;
 
     // room of the frequency word to each end of its range
     frequency_low_room <= $signed({2'b0, FREQUENCY_MIN}) - $signed({2'b0, frequency});
@@ -295,10 +316,8 @@ module timing_recovery #(
       frequency_step <= integral_enable ? 34'(head_error) <<< head_shift_integral : '0;
     end
 
-    // An integral step that would leave the range is not taken, and neither is its part of the phase,
-    // so the phase stays exact.
+    // an integral step that would leave the range is not taken
     if (settled == 3'd2) begin
-      integral_taken <= frequency_step >= frequency_low_room && frequency_step <= frequency_high_room;
       if (frequency_step >= frequency_low_room && frequency_step <= frequency_high_room) begin
         frequency_candidate <= frequency + frequency_step[31:0];
       end else begin
@@ -313,11 +332,6 @@ module timing_recovery #(
   // mid-symbol strobe lies inside the record
   logic               step_below;
   logic               step_above;
-  logic signed [32:0] room_low;
-  logic signed [32:0] room_high;
-  logic signed [32:0] room_final;
-  logic signed [32:0] rest_low;
-  logic signed [32:0] rest_final;
 
   assign step_min = low_rate_settled ? LOW_STEP_MIN : STEP_MIN;
   assign step_max = step_final ? FINAL_STEP_MAX : STEP_MAX;
@@ -339,16 +353,6 @@ module timing_recovery #(
     if (frequency > step_max) begin
       frequency_limited = step_max;
     end
-  end
-
-  // The phase takes the step as limited, so it needs the limit less the frequency word wherever a limit
-  // acts. These differences are kept in registers, so that the request only selects.
-  always_ff @(posedge clk) begin
-    room_low <= $signed({1'b0, step_min}) - $signed({1'b0, frequency_candidate});
-    room_high <= $signed({1'b0, STEP_MAX}) - $signed({1'b0, frequency_candidate});
-    room_final <= $signed({1'b0, FINAL_STEP_MAX}) - $signed({1'b0, frequency_candidate});
-    rest_low <= $signed({1'b0, step_min}) - $signed({1'b0, frequency});
-    rest_final <= $signed({1'b0, FINAL_STEP_MAX}) - $signed({1'b0, frequency});
   end
 
   always_comb begin
@@ -388,77 +392,31 @@ module timing_recovery #(
     end
   end
 
-  // step at each request, with the phase's share of it
-  logic signed [32:0] phase_step;
-  logic signed [43:0] phase_landing;
-
+  // step at each request
   always_ff @(posedge clk) begin
     if (step_request) begin
-      if (apply) begin
-        step_value <= step_candidate;
-        if (step_below) begin
-          phase_step <= room_low;
-        end else if (step_above) begin
-          phase_step <= step_final ? room_final : room_high;
-        end else begin
-          phase_step <= landing_proportional[32:0];
-        end
-      end else begin
-        step_value <= frequency_limited;
-        if (frequency < step_min) begin
-          phase_step <= rest_low;
-        end else if (frequency > step_max) begin
-          phase_step <= rest_final;
-        end else begin
-          phase_step <= '0;
-        end
-      end
-      phase_landing <= apply && integral_taken ? landing_phase : '0;
+      step_value <= apply ? step_candidate : frequency_limited;
     end
   end
 
-  // frequency word and phase; the phase is added in two 22-bit halves in the two cycles after a request
-  logic [21:0]        phase_low;
-  logic signed [21:0] phase_high;
-  logic signed [23:0] phase_low_sum;
-  logic signed [1:0]  phase_carry;
-  logic               phase_low_pending;
-  logic               phase_high_pending;
-  logic [2:0]         request_gap;
-  logic signed [43:0] folded;
-  logic               folded_outside;
-  logic signed [43:0] normalized;
-
-  assign phase_low_sum = $signed({2'b0, phase_low}) + $signed({2'b0, phase_step[21:0]})
-                         - $signed({2'b0, phase_landing[21:0]});
+  // frequency word
+  logic [2:0] request_gap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frequency <= '0;
-      phase_low <= '0;
-      phase_high <= '0;
-      phase_carry <= '0;
-      phase_low_pending <= 1'b0;
-      phase_high_pending <= 1'b0;
       request_gap <= '0;
       step_valid <= 1'b0;
       low_rate <= 1'b0;
       low_rate_settled <= 1'b0;
     end else if (clear) begin
       frequency <= clear_frequency;
-      phase_low <= '0;
-      phase_high <= '0;
-      phase_carry <= '0;
-      phase_low_pending <= 1'b0;
-      phase_high_pending <= 1'b0;
       request_gap <= '0;
       step_valid <= 1'b0;
       low_rate <= 1'b0;
       low_rate_settled <= 1'b0;
     end else begin
       step_valid <= step_request;
-      phase_low_pending <= step_request && !step_seam;
-      phase_high_pending <= phase_low_pending;
       if (step_request) begin
         request_gap <= '0;
         low_rate_settled <= low_rate;
@@ -469,127 +427,116 @@ module timing_recovery #(
       if (apply) begin
         frequency <= frequency_candidate;
       end
-      if (phase_low_pending) begin
-        phase_low <= phase_low_sum[21:0];
-        phase_carry <= phase_low_sum[23:22];
-      end
-      if (phase_high_pending) begin
-        phase_high <= phase_high + 22'($signed(phase_step[32:22])) - phase_landing[43:22] + 22'(phase_carry);
-      end
-      if (step_request && step_seam) begin
-        phase_low <= normalized[21:0];
-        phase_high <= normalized[43:22];
-      end
     end
   end
 
-  // The phase is complete two cycles after a request and its fold two cycles later, and the seam comes at
-  // least five cycles after the last request.
+  // The position and the frequency word are final one cycle after a request, the mirror a cycle later,
+  // its folds the next and the start of the next pass the one after, and the seam comes at least five
+  // cycles after the last request.
   always_ff @(posedge clk) begin
     if (rst_n && !clear && step_request && step_seam) begin
       assert (request_gap >= 3'd4);
     end
   end
 
-  // phase for sample 0 of the next pass, folded into one step of the frequency word
-  logic [22:0]        plus_low;
-  logic [22:0]        minus_low;
-  logic [22:0]        twice_low;
-  logic signed [21:0] plus_high;
-  logic signed [21:0] minus_high;
-  logic signed [21:0] twice_high;
-  logic signed [43:0] phase_plus;
-  logic signed [43:0] phase_minus;
+  // The next pass reads the record from the other end, so it continues this pass's grid mirrored about
+  // the record's ends, from the last pair's on-time strobe. The last pair starts within 13 samples of base
+  // 4087, so the mirror lies within 21 samples of sample 0, and 33 bits taken modulo 2^33 hold it.
+  localparam logic [40:0] RECORD_END = 41'd4095 << 28;
 
-  // low halves, each difference as the inverted word with a carry in
-  logic [22:0] next_plus_low;
-  logic [22:0] next_minus_low;
-  logic [22:0] next_twice_low;
+  logic [32:0] mirror;
+  logic [32:0] mirror_next;
+  logic [33:0] frequency_triple;
 
   prefix_adder #(
-    .WIDTH (23)
-  ) u_plus_low (
-    .a        ({1'b0, phase_low}),
-    .b        ({1'b0, frequency[21:0]}),
-    .carry_in (1'b0),
-    .sum      (next_plus_low)
-  );
-
-  prefix_adder #(
-    .WIDTH (23)
-  ) u_minus_low (
-    .a        ({1'b0, phase_low}),
-    .b        (~{1'b0, frequency[21:0]}),
+    .WIDTH (33)
+  ) u_mirror (
+    .a        (RECORD_END[32:0]),
+    .b        (~pair_position[32:0]),
     .carry_in (1'b1),
-    .sum      (next_minus_low)
-  );
-
-  prefix_adder #(
-    .WIDTH (23)
-  ) u_twice_low (
-    .a        ({1'b0, phase_low}),
-    .b        (~{1'b0, frequency[20:0], 1'b0}),
-    .carry_in (1'b1),
-    .sum      (next_twice_low)
+    .sum      (mirror_next)
   );
 
   always_ff @(posedge clk) begin
-    plus_low <= next_plus_low;
-    minus_low <= next_minus_low;
-    twice_low <= next_twice_low;
+    mirror <= mirror_next;
+    frequency_triple <= {2'b0, frequency} + {1'b0, frequency, 1'b0};
   end
 
-  // high halves, the low half's carry or borrow as the carry in
-  // Bit 22 of a difference is its borrow, so subtracting it adds its inverse to the inverted word.
+  // the mirror less one, two and three steps, each as the inverted word with a carry in
+  logic [33:0] less_one_next;
+  logic [33:0] less_two_next;
+  logic [33:0] less_three_next;
+  logic [33:0] less_one;
+  logic [33:0] less_two;
+  logic [33:0] less_three;
+
   prefix_adder #(
-    .WIDTH (22)
-  ) u_plus_high (
-    .a        (phase_high),
-    .b        (22'(frequency[31:22])),
-    .carry_in (plus_low[22]),
-    .sum      (plus_high)
+    .WIDTH (34)
+  ) u_less_one (
+    .a        ({1'b0, mirror}),
+    .b        (~{2'b0, frequency}),
+    .carry_in (1'b1),
+    .sum      (less_one_next)
   );
 
   prefix_adder #(
-    .WIDTH (22)
-  ) u_minus_high (
-    .a        (phase_high),
-    .b        (~22'(frequency[31:22])),
-    .carry_in (~minus_low[22]),
-    .sum      (minus_high)
+    .WIDTH (34)
+  ) u_less_two (
+    .a        ({1'b0, mirror}),
+    .b        (~{1'b0, frequency, 1'b0}),
+    .carry_in (1'b1),
+    .sum      (less_two_next)
   );
 
   prefix_adder #(
-    .WIDTH (22)
-  ) u_twice_high (
-    .a        (phase_high),
-    .b        (~22'(frequency[31:21])),
-    .carry_in (~twice_low[22]),
-    .sum      (twice_high)
+    .WIDTH (34)
+  ) u_less_three (
+    .a        ({1'b0, mirror}),
+    .b        (~frequency_triple),
+    .carry_in (1'b1),
+    .sum      (less_three_next)
   );
 
-  assign phase_plus = {plus_high, plus_low[21:0]};
-  assign phase_minus = {minus_high, minus_low[21:0]};
+  always_ff @(posedge clk) begin
+    less_one <= less_one_next;
+    less_two <= less_two_next;
+    less_three <= less_three_next;
+  end
 
-  // A phase still outside the first step after one fold starts the pass at sample 0, so that every pass
-  // covers the record whatever state the loop is in. The signs of the three sums decide without a compare.
-  always_comb begin
-    folded = {phase_high, phase_low};
-    folded_outside = 1'b0;
-    if (phase_high < 0) begin
-      folded = phase_plus;
-      folded_outside = plus_high < 0;
-    end else if (minus_high >= 0) begin
-      folded = phase_minus;
-      folded_outside = twice_high >= 0;
+  // Up to two folds bring the start within one step of sample 0. A start still outside after two folds
+  // begins the pass at sample 0, so that every pass covers the record whatever state the loop is in.
+  // The signs of the differences decide without a compare.
+  logic [32:0] start;
+  logic [1:0]  start_folds;
+
+  always_ff @(posedge clk) begin
+    if (less_one[33]) begin
+      start <= mirror;
+      start_folds <= 2'd0;
+    end else if (less_two[33]) begin
+      start <= less_one[32:0];
+      start_folds <= 2'd1;
+    end else if (less_three[33]) begin
+      start <= less_two[32:0];
+      start_folds <= 2'd2;
+    end else begin
+      start <= '0;
+      start_folds <= 2'd2;
     end
   end
 
-  always_ff @(posedge clk) begin
-    normalized <= folded_outside ? '0 : folded;
+  // folds of the latest seam, which the carrier loop reads at the last symbol of the pass
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seam_folds <= '0;
+    end else if (clear) begin
+      seam_folds <= '0;
+    end else if (step_request && step_seam) begin
+      seam_folds <= start_folds;
+    end
   end
 
-  assign pass_phase = normalized[40:0];
+  assign pass_phase = {8'd0, start};
   assign timing_step_estimate = frequency;
 
 endmodule

@@ -17,6 +17,7 @@ module back_bench;
   logic               symbol_last = 1'b0;
   logic               symbol_whole = 1'b0;
   logic [1:0]         symbol_pass = '0;
+  logic [1:0]         seam_folds = '0;
   logic               rotated_valid;
   logic signed [15:0] rotated_i;
   logic signed [15:0] rotated_q;
@@ -39,7 +40,7 @@ module back_bench;
   always #4 clk = !clk;
 
   // vectors
-  logic [31:0] settings [7];
+  logic [31:0] settings [11];
   logic [36:0] symbols [4096];
   logic [35:0] expected [4096];
   logic [31:0] expected_estimate [1];
@@ -78,6 +79,7 @@ module back_bench;
         if (sent < settings[6] && !(settings[5] != 0 && (lfsr & gap_mask) == 16'd0)) begin
           symbol_valid <= 1'b1;
           {symbol_pass, symbol_whole, symbol_last, symbol_first, symbol_q, symbol_i} <= symbols[sent];
+          seam_folds <= settings[7 + symbols[sent][36:35]][1:0];
           sent <= sent + 1;
         end
       end

@@ -24,6 +24,7 @@ module front_bench;
   logic               symbol_last;
   logic               symbol_whole;
   logic [1:0]         symbol_pass;
+  logic [1:0]         seam_folds;
   logic [31:0]        timing_step_estimate;
 
   front_unit #(.TAPS(TAPS)) dut (.*);
@@ -35,7 +36,7 @@ module front_bench;
   logic [31:0] settings [17];
   logic [39:0] expected [4096];
   logic [31:0] expected_count [1];
-  logic [31:0] expected_estimate [1];
+  logic [31:0] expected_estimate [2];
 
   initial begin
     if (!$value$plusargs("case=%s", CASE)) begin
@@ -89,7 +90,8 @@ module front_bench;
     pipe_valid <= {pipe_valid[3:0], issue};
     pipe_first <= {pipe_first[3:0], issue && read_index == 0};
     pipe_last <= {pipe_last[3:0], issue && read_index == 4095};
-    pipe_index[0] <= read_index[11:0];
+    // passes 1 and 3 read the record from its end
+    pipe_index[0] <= read_pass[0] ? read_index[11:0] : ~read_index[11:0];
     for (int n = 1; n < 5; n++) begin
       pipe_index[n] <= pipe_index[n-1];
     end
@@ -171,6 +173,10 @@ module front_bench;
     reading <= 1'b1;
     wait (received == expected_count[0] || cycles > 40000);
     repeat (50) @(posedge clk);
+    if (seam_folds !== expected_estimate[1][1:0]) begin
+      $display("last seam folds %0d expected %0d", seam_folds, expected_estimate[1]);
+      errors = errors + 1;
+    end
     if (timing_step_estimate !== expected_estimate[0]) begin
       $display("timing step estimate %08h expected %08h", timing_step_estimate, expected_estimate[0]);
       errors = errors + 1;

@@ -22,6 +22,7 @@ module front_unit #(
   output logic               symbol_last,
   output logic               symbol_whole,
   output logic [1:0]         symbol_pass,
+  output logic [1:0]         seam_folds,
   output logic [31:0]        timing_step_estimate
 );
 
@@ -34,6 +35,7 @@ module front_unit #(
   logic               step_valid;
   logic [31:0]        step_value;
   logic [40:0]        pass_phase;
+  logic [40:0]        pair_position;
   logic               pair_valid;
   logic signed [13:0] pair_on_i;
   logic signed [13:0] pair_on_q;

@@ -14,12 +14,13 @@ OUTPUT = os.path.join(ROOT, 'tests', 'cases', 'unit_back')
 
 # name, order, start phase in degrees, carrier offset in cycles per symbol, channel taps,
 # noise rms relative to the constellation rms, symbols per pass, partial symbols at each end,
-# slot gap (a slot is skipped when the bench's lfsr has its low n bits at 0)
+# slot gap (a slot is skipped when the bench's lfsr has its low n bits at 0), and the timing loop's
+# fold count at each of the three seams
 CASES = [
-    ('qam256_offset', 3, 30.0, 1e-4, (1.0, 0.04 + 0.02j, -0.015), 0.01, 512, 6, 0),
-    ('qam64_gaps', 2, -61.0, -7e-5, (1.0, -0.05j, 0.04), 0.015, 509, 5, 3),
-    ('qam16_held', 1, 12.0, 4e-5, (1.0, 0.1), 0.02, 511, 7, 2),
-    ('qpsk_gaps', 0, 80.0, -1e-4, (0.9, 0.2 - 0.1j), 0.03, 514, 4, 2),
+    ('qam256_offset', 3, 30.0, 1e-4, (1.0, 0.04 + 0.02j, -0.015), 0.01, 512, 6, 0, (1, 1, 1)),
+    ('qam64_gaps', 2, -61.0, -7e-5, (1.0, -0.05j, 0.04), 0.015, 509, 5, 3, (0, 1, 2)),
+    ('qam16_held', 1, 12.0, 4e-5, (1.0, 0.1), 0.02, 511, 7, 2, (2, 0, 1)),
+    ('qpsk_gaps', 0, 80.0, -1e-4, (0.9, 0.2 - 0.1j), 0.03, 514, 4, 2, (1, 2, 0)),
 ]
 
 
@@ -46,25 +47,28 @@ def write(path, words, digits):
 
 
 def main():
-    for seed, (name, order, phase, offset, channel, noise, count, partial, gap) in enumerate(CASES):
+    for seed, (name, order, phase, offset, channel, noise, count, partial, gap, folds) in enumerate(CASES):
         settings = back.defaults(order)
         mode = order
         values_i, values_q = record(order, settings['slicer_scale'], count, phase, offset, channel, noise, seed + 11)
         symbols = []
+        # passes 1 and 3 run from the record's end, each pass continuing from the symbol that the seam's fold gives
         for pass_number in range(4):
-            for index in range(count):
+            indices = range(count) if pass_number % 2 else range(count - 1, -1, -1)
+            for position, index in enumerate(indices):
                 whole = int(partial <= index < count - partial)
-                symbols.append((int(values_i[index]), int(values_q[index]), int(index == 0),
-                                int(index == count - 1), whole, pass_number))
+                symbols.append((int(values_i[index]), int(values_q[index]), int(position == 0),
+                                int(position == count - 1), whole, pass_number))
         model = back.Back(mode, settings['slicer_scale'], settings['carrier_freq'],
                           settings['carrier_gain'], settings['eq_step'])
+        model.folds = list(folds)
         outputs = model.run(symbols)
 
         folder = os.path.join(OUTPUT, name)
         os.makedirs(folder, exist_ok=True)
         write(os.path.join(folder, 'config.hex'),
               [mode, settings['slicer_scale'], settings['carrier_freq'], settings['carrier_gain'],
-               settings['eq_step'], gap, len(symbols)], 8)
+               settings['eq_step'], gap, len(symbols)] + list(folds) + [folds[-1]], 8)
         write(os.path.join(folder, 'symbols.hex'),
               [(s[5] << 35) | (s[4] << 34) | (s[3] << 33) | (s[2] << 32)
                | ((s[1] & 0xFFFF) << 16) | (s[0] & 0xFFFF) for s in symbols], 10)

@@ -82,10 +82,10 @@ def main():
             words.append('%010x' % ((flags << 32) | ((symbol_q & 0xFFFF) << 16) | (symbol_i & 0xFFFF)))
         write(os.path.join(folder, 'symbols.hex'), words)
         write(os.path.join(folder, 'count.hex'), ['%08x' % len(symbols)])
-        write(os.path.join(folder, 'estimate.hex'), ['%08x' % model.timing_step_estimate])
+        write(os.path.join(folder, 'estimate.hex'), ['%08x' % model.timing_step_estimate, '%08x' % model.folds[-1]])
         whole = sum(s[4] for s in symbols if s[5] == 3)
-        print('%s: %d symbols, %d whole in pass 4, step estimate %.5f'
-              % (name, len(symbols), whole, model.timing_step_estimate / 2 ** 28))
+        print('%s: %d symbols, %d whole in pass 4, step estimate %.5f, folds %s'
+              % (name, len(symbols), whole, model.timing_step_estimate / 2 ** 28, model.folds))
 
 
 if __name__ == '__main__':
