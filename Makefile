@@ -168,15 +168,18 @@ ci:
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory ci-flow NUM_THREADS=8 > $(CI_OUT)/flow.log 2>&1 & flow=$$!; \
 	$(MAKE) --no-print-directory check-port-trace > $(CI_OUT)/port_trace.log 2>&1 & trace=$$!; \
+	$(MAKE) --no-print-directory check-seams > $(CI_OUT)/seams.log 2>&1 & seams=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/function; function=$$?; \
 	wait $$trace; traced=$$?; \
 	tail -3 $(CI_OUT)/port_trace.log; \
+	wait $$seams; seamed=$$?; \
+	tail -1 $(CI_OUT)/seams.log; \
 	wait $$flow; placed=$$?; \
 	tail -3 $(CI_OUT)/flow.log; \
 	early=1; \
 	if [ $$placed -eq 0 ]; then signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.odb --out $(CI_OUT)/early; early=$$?; fi; \
 	passed=0; failed=0; \
-	for status in $$function $$traced $$placed $$early; do if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; done; \
+	for status in $$function $$traced $$seamed $$placed $$early; do if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

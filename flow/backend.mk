@@ -29,7 +29,7 @@ CLOCK_ECO_VIEWS = $(FLOW_DIR)/clock_eco_views
 
 .PHONY: gds eco views picture backend-checks review-timing compare-models \
 	check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x \
-	check-abstract check-adders adder-depth check-unit-equivalence check-front-units skew-paths
+	check-abstract check-adders adder-depth check-unit-equivalence check-front-units check-back-units check-seams skew-paths
 
 gds: $(FINAL).gds
 eco: $(FINAL).odb
@@ -191,7 +191,8 @@ $(foreach mode,$(CHECK_MODES),$(eval $(call compare_models,$(mode))))
 # the project's own checks on the finished block
 # The models are compared with the block here too, so that no release ships models that nothing compared.
 backend-checks: check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x \
-  check-abstract check-port-trace compare-models check-adders check-unit-equivalence check-front-units check-capture-read adder-depth \
+  check-abstract check-port-trace compare-models check-adders check-unit-equivalence check-front-units check-back-units \
+  check-seams check-capture-read adder-depth \
   skew-paths trial-eco
 
 check-clock-tree: $(FINAL).odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
@@ -240,10 +241,10 @@ skew-paths: $(FINAL).odb $(VIEWS)/$(TOP)_slow.spef scripts/skew_paths.tcl $(SDC)
 	@head -21 $(REPORTS)/skew_paths_slow.txt
 
 # the units whose sums moved into prefix adders, register for register against release 3.0's RTL
-# The timing recovery left the list with release 3.2's repairs, which change its function; the front-end unit
-# cases hold it to the model instead.
+# The timing recovery left the list with release 3.2's repairs and the carrier loop with release 3.3's, which
+# change their function; the front-end and back-end unit cases hold them to the model instead.
 UNIT_REFERENCE ?= 0fc1a50
-EQUIVALENT_UNITS ?= carrier_loop matched_filter
+EQUIVALENT_UNITS ?= matched_filter
 
 check-unit-equivalence:
 	scripts/unit_equivalence.sh $(UNIT_REFERENCE) $(FLOW_DIR)/unit_equivalence $(EQUIVALENT_UNITS)
@@ -251,6 +252,19 @@ check-unit-equivalence:
 # the front-end units against the model, case by case, symbol by symbol
 check-front-units:
 	BUILD=$(FLOW_DIR)/front_units sh tests/unit/run_front.sh
+
+# the carrier loop and equalizer against the model, case by case, symbol by symbol
+BACK_UNITS_DIR ?= $(FLOW_DIR)/back_units
+
+check-back-units:
+	BUILD=$(BACK_UNITS_DIR) sh tests/unit/run_back.sh
+
+# the seam cases at 25 taps, on the top level built with that filter length; the sign-off's offsets run has
+# them at 13
+SEAMS_DIR ?= build/seams
+
+check-seams:
+	scripts/seam_run.sh $(SEAMS_DIR) 25
 
 # mapped depth, cells and delay of each prefix adder, from the netlist that synthesis writes of them
 adder-depth: $(FLOW_DIR)/1_synth.v scripts/adder_depth.tcl

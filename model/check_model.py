@@ -208,6 +208,49 @@ def check_seams():
     return results
 
 
+def seam_record(order, snr, seed, taps, rate_low, rate_high):
+    # a record with random rate, timing, carrier phase from 0 to 90 degrees and carrier offset within 2e-4
+    rng = np.random.default_rng(seed)
+    samples_per_symbol = rng.uniform(rate_low, rate_high)
+    impairments = signals.Impairments(samples_per_symbol=samples_per_symbol, snr=snr,
+                                      timing_offset=rng.uniform(0, 1), carrier_phase=rng.uniform(0, 90),
+                                      carrier_offset=rng.uniform(-2e-4, 2e-4))
+    values_i, values_q = signals.record(order, impairments, make_cases.AMPLITUDE, seed, before=0, after=0)
+    words = make_cases.analyzer.registers(order, amplitude=make_cases.AMPLITUDE, taps=taps,
+                                          timing_step=make_cases.step_word(samples_per_symbol))
+    measurement = make_cases.analyzer.measure(values_i[:RECORD], values_q[:RECORD], words, taps)
+    return bounds(impairments.truth(), measurement.values, len(measurement.symbols))
+
+
+def check_seam_records(name, order, snr, first_seed, count, taps, rate_low, rate_high):
+    failures = []
+    for seed in range(first_seed, first_seed + count):
+        found = seam_record(order, snr, seed, taps, rate_low, rate_high)
+        if found:
+            failures.append('seed %d: %s' % (seed, found[0]))
+    return [(name, failures)]
+
+
+def check_seam_offsets():
+    # random records over the accepted carrier offsets and up the rate range, at both tap counts
+    results = []
+    for taps in (13, 25):
+        results += check_seam_records('seams_offsets_taps_%d' % taps, QAM256, 40.0, 2000, 48, taps, 8.0, 8.0)
+        for order, first_seed in ((QAM256, 2200), (QAM64, 2300)):
+            name = 'seams_rate_order_%d_taps_%d' % (order, taps)
+            results += check_seam_records(name, order, 48.0, first_seed, 24, taps, 10.0, 12.0)
+    return results
+
+
+def check_seam_cases():
+    # the bench's seam cases, each at its own tap count
+    results = []
+    for case in make_cases.SEAM_CASES:
+        failures, _ = check_case(case, case.taps)
+        results.append(('case_' + case.name, failures))
+    return results
+
+
 def main():
     results = check_fitter()
     for case in make_cases.CASES:
@@ -222,6 +265,8 @@ def main():
     results += check_timing_range()
     results += check_large_shifts()
     results += check_seams()
+    results += check_seam_offsets()
+    results += check_seam_cases()
 
     passed = 0
     for name, failures in results:

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import math
 import os
 import sys
 
@@ -28,12 +29,14 @@ QAM256 = 3
 
 
 class Case:
-    def __init__(self, name, order, seed, settings=None, square=False, **impairments):
+    def __init__(self, name, order, seed, settings=None, square=False, taps=TAPS, bound=False, **impairments):
         self.name = name
         self.order = order
         self.seed = seed
         self.settings = settings or {}
         self.square = square
+        self.taps = taps
+        self.bound = bound
         self.impairments = signals.Impairments(**impairments)
 
 
@@ -73,6 +76,68 @@ CASES = [
     Case('large_shifts', QAM64, 23, square=True,
          settings={analyzer.TIMING_GAIN: 0x0003DF66, analyzer.TIMING_STEP: 0x89810625}),
 ]
+
+
+def seam_case(name, order, samples_per_symbol, snr, seed, taps, carrier_phase=None, carrier_offset=None):
+    # the seed gives the timing offset, and the phase and offset where the case leaves them open
+    rng = np.random.default_rng(seed)
+    timing_offset = rng.uniform(0, 1)
+    drawn_phase = rng.uniform(0, 90)
+    drawn_offset = rng.uniform(-1e-4, 1e-4)
+    if carrier_phase is None:
+        carrier_phase = drawn_phase
+    if carrier_offset is None:
+        carrier_offset = drawn_offset
+    return Case('%s_taps_%d' % (name, taps), order, seed, taps=taps, bound=True,
+                settings={analyzer.TIMING_STEP: step_word(samples_per_symbol)}, snr=snr,
+                samples_per_symbol=samples_per_symbol, timing_offset=timing_offset,
+                carrier_phase=carrier_phase, carrier_offset=carrier_offset)
+
+
+# Records of the seam faults of release 3.2, each at 13 and 25 taps. Each seed is the first from 5000 up
+# whose record release 3.2's model reads outside the bounds of check_model.py and this model within them.
+SEAM_SEEDS = {
+    ('false_lock_11p4', 13): 5066,
+    ('false_lock_11p4', 25): 5018,
+    ('false_lock_9', 13): 5066,
+    ('false_lock_9', 25): 5018,
+    ('false_lock_43', 13): 5002,
+    ('false_lock_43', 25): 5002,
+    ('above_bound_78', 13): 5066,
+    ('above_bound_78', 25): 5018,
+    ('above_bound_16', 13): 5002,
+    ('above_bound_16', 25): 5018,
+    ('range_top_qam256', 13): 5002,
+    ('range_top_qam256', 25): 5002,
+    ('range_top_qam64', 13): 5002,
+    ('range_top_qam64', 25): 5003,
+}
+
+
+def seam_cases(seeds):
+    cases = []
+    for taps in (13, 25):
+        # false carrier lock at the nominal rate
+        cases.append(seam_case('false_lock_11p4', QAM256, 8.0, 40.0, seeds[('false_lock_11p4', taps)], taps,
+                               carrier_phase=11.4, carrier_offset=8.5e-5))
+        cases.append(seam_case('false_lock_9', QAM256, 8.0, 40.0, seeds[('false_lock_9', taps)], taps,
+                               carrier_phase=9.0, carrier_offset=-2e-4))
+        cases.append(seam_case('false_lock_43', QAM256, 8.0, 40.0, seeds[('false_lock_43', taps)], taps,
+                               carrier_phase=43.0, carrier_offset=-2e-4))
+
+        # records that read above the bound
+        cases.append(seam_case('above_bound_78', QAM256, 8.0, 40.0, seeds[('above_bound_78', taps)], taps,
+                               carrier_phase=78.0, carrier_offset=0.0))
+        cases.append(seam_case('above_bound_16', QAM256, 8.0, 40.0, seeds[('above_bound_16', taps)], taps,
+                               carrier_phase=16.0, carrier_offset=1e-4))
+
+        # top of the TIMING_STEP range
+        cases.append(seam_case('range_top_qam256', QAM256, 11.9, 48.0, seeds[('range_top_qam256', taps)], taps))
+        cases.append(seam_case('range_top_qam64', QAM64, 10.5, 48.0, seeds[('range_top_qam64', taps)], taps))
+    return cases
+
+
+SEAM_CASES = seam_cases(SEAM_SEEDS)
 
 
 def case_registers(case, taps=TAPS):
@@ -134,14 +199,24 @@ def register_order(words):
     return order + coefficients
 
 
+def evm_bound(case):
+    # The EVM window of check_model.bounds(), in the EVM register's 16 fraction bits. check_model
+    # imports this file, so it is imported here rather than at the top.
+    import check_model
+    evm = case.impairments.truth()['evm']
+    low = evm * (1 - check_model.EVM_RELATIVE)
+    high = math.hypot(evm, check_model.CHAIN_EVM) * (1 + check_model.EVM_RELATIVE)
+    return int(math.ceil(low * 65536)), int(math.floor(high * 65536))
+
+
 def main(names):
-    for case in CASES:
+    for case in CASES + SEAM_CASES:
         if names and case.name not in names:
             continue
-        measurement = run(case)
+        taps = case.taps
+        measurement = run(case, taps)
         folder = os.path.join(OUTPUT, case.name)
         os.makedirs(folder, exist_ok=True)
-        taps = TAPS
         writes = []
         for address in register_order(measurement.words):
             if address >= analyzer.MF_COEF + 4 * ((taps + 1) // 2):
@@ -156,8 +231,10 @@ def main(names):
             results.append('%08x' % address)
             results.append('%08x' % measurement.registers[address])
         write(os.path.join(folder, 'results.hex'), results)
+        if case.bound:
+            write(os.path.join(folder, 'bound.hex'), ['%08x' % word for word in evm_bound(case)])
         values = measurement.values
-        print('%-15s %3d symbols  evm %.4f  offset %+.4f %+.4f  gain %+.4f  quadrature %+.4f'
+        print('%-28s %3d symbols  evm %.4f  offset %+.4f %+.4f  gain %+.4f  quadrature %+.4f'
               % (case.name, len(measurement.symbols), values['evm'], values['offset_i'],
                  values['offset_q'], values['gain_imbalance'], values['quadrature_error']))
 

@@ -140,11 +140,11 @@ patch = "tests/faults/read_changes_in_window.patch"
 command = "make check-capture-read CAPTURE_READ_DIR=build/fault_capture_read"
 says = "FAIL: proof joint"
 
-# the rewound frequency word drops its carry in, which the unit equivalence with release 3.0 finds
+# the turned carrier word drops its all-ones term and ends one short, which the back-end unit cases find
 [[fault]]
-patch = "tests/faults/rewind_drops_carry.patch"
-command = "scripts/unit_equivalence.sh 0fc1a50 build/fault_unit_equivalence carrier_loop"
-says = "FAIL: carrier_loop differs"
+patch = "tests/faults/turn_drops_ones.patch"
+command = "make check-back-units BACK_UNITS_DIR=build/fault_back_units"
+says = "FAIL"
 
 # arm falls only on a synchronized acknowledge, so a reset of the sample domain at the capture's completion
 # writes over the record, which the gating bench's capture completion run finds
@@ -158,9 +158,9 @@ says = "no capture bank written"
 patch = "tests/faults/arm_falls_before_acknowledge.patch"
 fails = "bench"
 
-# a pass start still a step or more after the fold is kept, which the bench's large_shifts case finds
+# the carrier loop ignores the timing loop's folds at the seams, which the bench's cases find
 [[fault]]
-patch = "tests/faults/pass_starts_past_step.patch"
+patch = "tests/faults/seam_folds_ignored.patch"
 fails = "bench"
 
 # steps stay at 6.0 or more at a low rate, which the bench's rate_6p05 case finds

@@ -64,6 +64,14 @@ module qam_analyzer_tb;
   // about 170 ns, and each try takes about 90 ns
   localparam int REARM_TRIES = 4;
 
+  // The sign-off builds the design with its own TAPS of 13. A build that defines BENCH_TAPS sets the filter
+  // length instead, for the seam cases of that length.
+`ifdef BENCH_TAPS
+  localparam int TAPS = `BENCH_TAPS;
+`else
+  localparam int TAPS = 13;
+`endif
+
   // ports
   logic clk_core = 1'b0;
   logic clk_axi = 1'b0;
@@ -102,7 +110,11 @@ module qam_analyzer_tb;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
+`ifdef BENCH_TAPS
+  qam_analyzer #(.TAPS(TAPS)) dut (
+`else
   qam_analyzer dut (
+`endif
     .clk_core(clk_core),
     .clk_axi(clk_axi),
     .clk_sample(clk_sample),
@@ -303,6 +315,7 @@ module qam_analyzer_tb;
   logic [32:0] stream_words [0:16383];
   logic [32:0] symbol_words [0:1023];
   logic [32:0] result_words [0:63];
+  logic [32:0] bound_words [0:1];
 
   int register_write_count = 0;
   int stream_word_count = 0;
@@ -313,6 +326,7 @@ module qam_analyzer_tb;
   int design_symbol_count = 0;
   logic [31:0] trigger_setting = '0;
   bit case_ready = 1'b0;
+  bit bound_ready = 1'b0;
 
   function automatic bit file_present(input string path);
     int descriptor;
@@ -354,6 +368,13 @@ module qam_analyzer_tb;
     $readmemh({folder, "stream.hex"}, stream_words);
     $readmemh({folder, "symbols.hex"}, symbol_words);
     $readmemh({folder, "results.hex"}, result_words);
+
+    // the true EVM window, for the cases that have one
+    foreach (bound_words[index]) bound_words[index] = EMPTY_WORD;
+    if (file_present({folder, "bound.hex"})) begin
+      $readmemh({folder, "bound.hex"}, bound_words);
+    end
+    bound_ready = bound_words[0] != EMPTY_WORD && bound_words[1] != EMPTY_WORD;
 
     // counts
     register_write_count = 0;
@@ -1269,6 +1290,32 @@ module qam_analyzer_tb;
 
   task automatic test_offsets();
     case_run("qam256_offsets", 0, READY_ALWAYS);
+    test_seams();
+  endtask
+
+  // A seam case is also held to the EVM window of its true impairments, which does not depend on the
+  // model's symbols, so a seam fault fails on the window as well as on the comparison.
+  task automatic seam_run(input string name);
+    logic [31:0] evm;
+    case_run(name, 0, READY_ALWAYS);
+    if (!case_ready || !bound_ready) begin
+      check(1'b0, $sformatf("%s measured with its EVM window (bound.hex read: %0d)", name, bound_ready));
+      return;
+    end
+    read_register(ADDRESS_EVM, evm);
+    check(evm >= bound_words[0][31:0] && evm <= bound_words[1][31:0],
+          $sformatf("%s EVM 0x%04h within the true window 0x%04h to 0x%04h", name, evm, bound_words[0][31:0],
+                    bound_words[1][31:0]));
+  endtask
+
+  // records of release 3.2's seam faults at the built filter length
+  task automatic test_seams();
+    string cases[$];
+    cases = '{"false_lock_11p4", "false_lock_9", "false_lock_43", "above_bound_78", "above_bound_16",
+              "range_top_qam256", "range_top_qam64"};
+    foreach (cases[index]) begin
+      seam_run($sformatf("%s_taps_%0d", cases[index], TAPS));
+    end
   endtask
 
   // the multipath record again with the reserved MODE bit written, which once selected tracking through the equalizer
@@ -3566,6 +3613,14 @@ module qam_analyzer_tb;
 
   initial begin
     wait (tests_may_start);
+    if (test_name == "seams") begin
+      test_seams();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_may_start);
     if (test_name == "channel") begin
       test_channel();
       finish_run();
@@ -3641,6 +3696,7 @@ module qam_analyzer_tb;
     if (test_name != "workload"
         && test_name != "modulation"
         && test_name != "offsets"
+        && test_name != "seams"
         && test_name != "channel"
         && test_name != "slow_rate"
         && test_name != "phase_start"
@@ -3661,7 +3717,8 @@ module qam_analyzer_tb;
     case (test_name)
       "workload": watchdog_us = 1500.0;
       "modulation": watchdog_us = 2500.0;
-      "offsets": watchdog_us = 800.0;
+      "offsets": watchdog_us = 4500.0;
+      "seams": watchdog_us = 4000.0;
       "channel": watchdog_us = 1500.0;
       "slow_rate": watchdog_us = 2500.0;
       "phase_start": watchdog_us = 1500.0;

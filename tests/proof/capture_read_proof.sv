@@ -30,6 +30,7 @@ module capture_read_proof #(
   input  logic             sample_hold,
   input  logic [7:0][31:0] unsettled_data,
   input  logic             free_read_start,
+  input  logic             free_read_reverse,
   input  logic             free_read_stop
 );
 
@@ -40,6 +41,8 @@ module capture_read_proof #(
   logic             arm_accept;
   logic             disarm_accept;
   logic             read_start;
+  logic             read_reverse;
+  logic [1:0]       pass_number;
   logic             read_stop;
   logic             read_done;
   logic             sample_valid;
@@ -91,7 +94,7 @@ module capture_read_proof #(
       .read_done                  (read_done),
       .clear                      (),
       .pass_start                 (),
-      .pass_number                (),
+      .pass_number                (pass_number),
       .equalized_valid            (equalized_valid),
       .equalized_last             (equalized_last),
       .equalized_pass             (equalized_pass),
@@ -119,8 +122,10 @@ module capture_read_proof #(
       .stored_count               (stored_count),
       .over_limit                 ()
     );
+    assign read_reverse = !pass_number[0];
   end else begin : gen_free_commands
     assign read_start = free_read_start;
+    assign read_reverse = free_read_reverse;
     assign read_stop = free_read_stop;
     assign arm_accept = 1'b0;
     assign disarm_accept = 1'b0;
@@ -146,6 +151,7 @@ module capture_read_proof #(
     .captured            (captured),
     .fill                (),
     .read_start          (read_start),
+    .read_reverse        (read_reverse),
     .read_stop           (read_stop),
     .read_done           (read_done),
     .sample_hold         (sample_hold),
@@ -217,6 +223,15 @@ module capture_read_proof #(
     expected_index <= {expected_index[2:0], {bank_address, access_bank}};
   end
 
+  // first and last flags of each access, which the read sets in issue order whichever way it runs
+  logic [3:0] expected_first = '0;
+  logic [3:0] expected_last = '0;
+
+  always_ff @(posedge clk) begin
+    expected_first <= {expected_first[2:0], access_valid && u_capture_read.address_first};
+    expected_last <= {expected_last[2:0], access_valid && u_capture_read.address_last};
+  end
+
   // two-cycle window of the bank registers
   // A bank register that loads on an edge takes its macro's pins from the access two edges before, and
   // its macro sees no access on the edge between, so its latched address and data pins hold over that
@@ -260,8 +275,8 @@ module capture_read_proof #(
       if (sample_valid) begin
         assert (sample_i == expected_index[3]);
         assert (sample_q == ~expected_index[3]);
-        assert (sample_first == (expected_index[3] == 12'd0));
-        assert (sample_last == (expected_index[3] == 12'd4095));
+        assert (sample_first == expected_first[3]);
+        assert (sample_last == expected_last[3]);
       end
     end
   end
@@ -283,7 +298,8 @@ module capture_read_proof #(
 
   // reachable cases
   // Each cover shows the checks above see the case: a sample at all, a sample of a stalled read, a stop
-  // and a core reset with reads in flight, and the bank address stepping to its next word.
+  // and a core reset with reads in flight, and the bank address stepping to its next word in pass 1,
+  // which reads from the record's end.
   logic stalled;
   logic stopped;
 
@@ -307,7 +323,7 @@ module capture_read_proof #(
       cover (sample_valid && stalled);
       cover (sample_valid && stopped);
       cover (!rst_n && expected_valid != 4'd0 && access_valid);
-      cover (sample_valid && expected_index[3] == 12'd8);
+      cover (sample_valid && expected_index[3] == 12'd4087);
     end
   end
 

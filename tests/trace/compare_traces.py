@@ -155,7 +155,7 @@ def read_repairs(path):
         rows = [line.split() for line in lines if line.strip()]
     if not rows:
         return None
-    if len(rows) != 1 or len(rows[0]) != 2 or rows[0][1] not in ("timing", "capture"):
+    if len(rows) != 1 or len(rows[0]) != 2 or rows[0][1] not in ("direction", "capture"):
         raise ValueError(f"repairs file {path} unreadable: {rows}")
     return int(rows[0][0]), rows[0][1]
 
