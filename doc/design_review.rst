@@ -31,7 +31,9 @@ timing sessions of its own on release 3.0's routed database and on release
 3.1's first placement and tree, and a power estimate. Rows W1 to W4 are the
 items that release 3.0 left open. Rows X1 to X4 are the project's own findings
 on the database of run ``release_3_1c``. Rows Y1 to Y6 are faults of release
-3.1's function at its ports and what their repair needed in the checks. Each finding below has its
+3.1's function at its ports and what their repair needed in the checks.
+Release 3.3 completes the repair of rows Y3 and Y4, and row Y7 is what a
+wider probe of its model still finds. Each finding below has its
 failing case, its severity, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in :doc:`testbench`, model
 checks as in :doc:`spec_model`. Path figures come from
@@ -49,8 +51,8 @@ checks as in :doc:`spec_model`. Path figures come from
    * - R1
      - A carrier offset of 1e-4 cycles per symbol leaves each pass 18 degrees off, so 256-QAM corner points are sliced wrongly.
      - high
-     - Both NCO phases are rewound at every seam by the pass's count times the frequency word.
-     - model check of the offsets; bench run ``test=offsets``
+     - Each seam hands both loops on to the next pass. Up to release 3.2 both NCO phases were rewound by the pass's count times the frequency word. From release 3.3 passes alternate in direction, the timing loop continues its grid mirrored about the record's end, and the carrier loop keeps its phase and turns its word (:doc:`spec_front` and :doc:`spec_back`, Pass seams).
+     - model check ``offsets_r1``; bench run ``test=offsets``
    * - R2
      - Symbols built across the seam enter the fit, so an EVM of 1% reads near 17%.
      - high
@@ -155,7 +157,7 @@ checks as in :doc:`spec_model`. Path figures come from
      - Loop of 16 cycles with ``CARRIER_TRACK`` set: the generated cases set the bit, so passes 3 and 4 of every measurement track through the equalizer, beyond the requirements' eight cycles.
      - high
      - The loop tracks on its own full decisions in passes 3 and 4, and the equalizer adapts in pass 4 too and takes up the residual phase. Bit 5 of MODE is reserved and reads 0. Multipath accuracy falls, as :doc:`spec_back` lists.
-     - the 8-cycle assertion in ``carrier_loop``, active in every pass of every bench run; model sweep ``tests/unit/back_acquisition.py``, whose echo case fails above 20% EVM against the design's worst 18.0%; bench case ``phase_45``
+     - the 8-cycle assertion in ``carrier_loop``, active in every pass of every bench run; model sweep ``tests/unit/back_acquisition.py``, whose echo case fails above 6% EVM against the design's worst 5.70% (release 3.2's back end read 18.0%); bench case ``phase_45``
    * - A6
      - TIMING_GAIN resets to 0x0003_6968, set for symbols of 4,000 rms, while the symbols at the reference model's slicer scale are 5,800 to 6,700 rms. A measurement with the register untouched runs the timing loop at 2.6 times its gain, and ``phase_45.0`` read 3.1% EVM against 2.9%.
      - medium
@@ -489,8 +491,8 @@ checks as in :doc:`spec_model`. Path figures come from
    * - L6
      - The new adders' carry in, widths and signs.
      - none found
-     - None needed. The new carrier loop and timing loop were each proved equal, register for register, to release 3.0's RTL, with a rewind that drops its carry failing the proof.
-     - ``make check-unit-equivalence``; ``make check-adders``
+     - None needed. The new carrier loop and timing loop were each proved equal, register for register, to release 3.0's RTL, with a rewind that drops its carry failing the proof. Release 3.2 took the timing loop and release 3.3 the carrier loop out of that proof, since their repairs change the function, and the unit cases hold both to the model instead.
+     - ``make check-unit-equivalence`` (the matched filter); ``make check-front-units``; ``make check-back-units``; ``make check-adders``
    * - L7
      - A loop whose latency moved.
      - none found
@@ -524,7 +526,7 @@ checks as in :doc:`spec_model`. Path figures come from
    * - W2
      - The proof of the two-cycle capture read and its slow read-port model ran outside the repository, so the multicycle path rested in the repository on assertions alone.
      - medium
-     - ``make check-capture-read`` proves with SBY (abc pdr) that a bank register loads only the data of its own access, two edges after it, with the restart rule on the sequencer and the read side together, and runs two bench tests with a read port whose data is wrong until 9.0 ns after the edge (they pass) and 15.0 ns (they fail). A stalled read that reads its bank again fails the proof. Bank registers that load one edge early pass the kit-model bench and both RTL assertions, and only this proof and the 9.0 ns run catch them.
+     - ``make check-capture-read`` proves with SBY (abc pdr) that a bank register loads only the data of its own access, two edges after it, with the restart rule on the sequencer and the read side together, and runs two bench tests with a read port whose data is wrong until 9.0 ns after the edge (they pass) and 15.0 ns (they fail). A stalled read that reads its bank again fails the proof. Bank registers that load one edge early pass the kit-model bench and both RTL assertions, and only this proof and the 9.0 ns run catch them. From release 3.3 the proof leaves the read direction free and checks the first and last flags in issue order.
      - ``make check-capture-read`` among the own checks; sign-off ``faults``
    * - W3
      - ``make release-1.0`` and ``make release-1.1`` had run only through synthesis, and release 3.0 had no rebuild target.
@@ -564,25 +566,30 @@ checks as in :doc:`spec_model`. Path figures come from
    * - Y2
      - With large TIMING_GAIN shifts the phase register, which took the proportional term unlimited, drifted by thousands of samples, and a pass could start past the last pair of the record, where the interpolator waits for a sample that never comes. BUSY stayed 1.
      - high
-     - The phase takes each step as limited and each integral step only where taken, and a pass start that is still outside the first step after one fold becomes sample 0 (:doc:`spec_front`, Pass seams).
+     - The phase takes each step as limited and each integral step only where taken, and a pass start that is still outside the first step after one fold becomes sample 0. Release 3.3 removes the phase register, and a start still outside the first step after two folds becomes the pass's first sample (:doc:`spec_front`, Pass seams).
      - bench run ``slow_rate`` (case ``large_shifts``); unit case ``large_shifts``; model checks ``large_shifts_<gain>``
    * - Y3
      - Records at 6.0 to 6.3 and near 12.0 samples per symbol read 4% to 15% EVM, since the step had no room for the proportional term at the ends of its range.
      - high
-     - The frequency word has 5.5 to 12.5 samples and the step 6.0 to 13.0, or 5.0 at a low rate with the interpolator's reads slowed one cycle in six. Records at 6.0 to 6.3 now lie within the bound. At 11.9 and 12.0, half the records still read above it, from the seam of row Y4, since with the true phase at each seam all of them read within it.
-     - bench run ``slow_rate`` (cases ``rate_6p05`` and ``rate_11p9``); unit cases ``rate_6p05`` and ``rate_11p9``; model checks ``rate_<rate>_order_<n>`` (the 11.9 and 12.0 checks fail)
+     - Release 3.2: the frequency word has 5.5 to 12.5 samples and the step 6.0 to 13.0, or 5.0 at a low rate with the interpolator's reads slowed one cycle in six, which brings records at 6.0 to 6.3 within the bound. Release 3.3: the seams of row Y4, which left half the records at 11.9 and 12.0 above it.
+     - bench run ``slow_rate`` (cases ``rate_6p05`` and ``rate_11p9``); unit cases ``rate_6p05`` and ``rate_11p9``; model checks ``rate_<rate>_order_<n>``, ``seams_rate_order_2_taps_13`` and ``_25`` and ``seams_rate_order_3_taps_13`` and ``_25``; cases ``range_top_qam256`` and ``range_top_qam64``, at 13 taps in bench run ``offsets`` and at 25 taps in ``make check-seams``
    * - Y4
      - Each seam starts the next pass at the loops' phase extrapolated back by the pass's count times a frequency word that is itself off, so pass 4 starts off the symbol instants and the carrier. Up to 1.5% of 256-QAM records at 8 samples per symbol, and a third of those at 11.5, read above the chain's bound.
      - high
-     - Not repaired. Eleven seams and gain schedules that use only what the block knows were tried on the model, and none did better on all three record sets (:doc:`../runs/seam_study`).
-     - model checks ``seams_qam256`` and ``seams_qam256_rate_11`` (both fail)
+     - Release 3.3. Passes 1 and 3 read the record from its end, so each seam continues both loops where they are. The next pass starts on the last pass's strobe grid mirrored about the record's end and folded by up to two steps, the carrier loop keeps its phase at that instant, moves it on by the folded symbols and turns its word, and the equalizer turns its taps round for pass 4. The timing loop's shifts follow a schedule over the passes, and the carrier acquires through pass 2 (:doc:`spec_front` and :doc:`spec_back`, Pass seams). The study of the old seams is :doc:`../runs/seam_study`.
+     - model checks ``seams_qam256``, ``seams_qam256_rate_11``, ``seams_offsets_taps_13`` and ``_25``, ``seams_rate_order_2_taps_13`` and ``_25``, ``seams_rate_order_3_taps_13`` and ``_25``, and ``case_<name>``; the seam cases at 13 taps in bench run ``offsets`` and at 25 taps in ``make check-seams``, each also held to its true EVM window; ``make check-front-units`` and ``make check-back-units``; faults ``turn_drops_ones`` and ``seam_folds_ignored``
    * - Y5
      - The port comparison with release 3.0 accepted no difference, so any repair that acts in a bench run failed it, as ``gate_random`` did after its random TIMING_GAIN.
      - medium
-     - A monitor built into the design's bench alone writes the first cycle in which a repair acts, and differences are accepted only from that cycle. Without the monitor's file, with an empty one, or with a time after the first difference, the comparison fails.
+     - A monitor built into the design's bench alone writes the first cycle in which a repair acts, and differences are accepted only from that cycle. Without the monitor's file, with an empty one, or with a time after the first difference, the comparison fails. From release 3.3 the monitor reports a measurement's first reversed read, so the comparison holds a run to release 3.0 only up to the first read of its first measurement.
      - ``make check-port-trace`` among the own checks
    * - Y6
      - ``tests/unit/run_front.sh`` no longer built, as it left out the adder and multiplier modules that the units instantiate since release 3.1.
      - low
      - The script lists them. All eight front-end unit cases pass, and the three new ones fail on release 3.1's RTL.
      - ``sh tests/unit/run_front.sh``
+   * - Y7
+     - A wider probe of release 3.3's model (commit ``14f1ce1``), 2,112 records at 13 and 25 taps (256-QAM at 8.0 samples per symbol with carrier offsets up to 2 x 10^-4 cycles per symbol, 256- and 64-QAM at 10 to 12, 64-QAM at 8.0, 256-QAM at 6 to 7), read 0 to 3 records of each set of seeds above the chain's bound, all at 10 to 12 samples per symbol. Some read 1.0 to 1.1 times the bound after the Gardner detector hangs up in pass 1. A few 64-QAM records lock 14 degrees off, at 13.5% EVM, when pass 1 starts near the ring detector's 45 degree point with a carrier offset near 2 x 10^-4.
+     - medium
+     - None made. Listed in the README's known misses. The probe is not a committed check, and the committed seam checks and cases pass.
+     - none

@@ -10,9 +10,10 @@ supply, clock, constrain and test the block. Ports, registers and the
 behaviour at the ports are specified in :doc:`interface`, and the design in
 :doc:`specification`.
 
-This document covers release 3.2, which the chip takes, and release 3.1, the
-135 MHz speed grade signed off on the kit's own standard-cell Liberty, which
-release 3.2 repairs. The figures of release 3.2 come from run ``release_3_2``
+This document covers releases 3.3, 3.2 and 3.1. Release 3.3 repairs the pass
+seams of release 3.2. Release 3.2 is the block that the chip takes in place of
+release 3.1, the 135 MHz speed grade signed off on the kit's own standard-cell
+Liberty. The figures of release 3.2 come from run ``release_3_2``
 (:doc:`../runs/release_3_2`), those of release 3.1 from run ``release_3_1d``
 (:doc:`../runs/release_3_1d`), which builds the block with ``make release`` in
 a clean checkout, those of release 3.0 from run ``release_3_0``, those of
@@ -20,6 +21,46 @@ release 2.1 from run ``release_2_1`` (:doc:`../runs/release_2_1`), those of
 release 2.0 from run ``release_2_0`` (:doc:`../runs/release_2_0`), and those of
 release 1.1 from run ``release_1_1`` (:doc:`../runs/release_1_1`). Each table
 names the run or the command that made its figures.
+
+Release 3.3
+-----------
+
+Release 3.3 repairs the pass seams of release 3.2 (:doc:`specification`,
+Release 3.3). Passes 1 and 3 now read the record from its end, and each seam
+hands the timing and carrier loops on to the next pass where they are. The
+register map, the ID 0x514D_0002, the ports, clocks, outline, pins, pin order
+and supply straps are release 3.2's, so software cannot tell release 3.3 from
+release 3.2 by ID and needs no change. What software sees of the change:
+
+.. list-table:: Release 3.3 against release 3.2 at the registers
+   :header-rows: 1
+
+   * - Case
+     - Release 3.2
+     - Release 3.3
+   * - records whose seams started a pass off the loops' phase, among them
+       256-QAM at 8.0 samples per symbol with carrier offsets up to 2 x 10^-4
+       cycles per symbol, and records at 11.9 and 12.0
+     - some read above the chain's EVM bound
+     - within it in the model's seam checks and the bench's seam cases, with
+       the exceptions of review row Y7 of :doc:`design_review`
+   * - order of the stored symbols and of the stream
+     - time order
+     - time order, since pass 4 still reads the record forward
+   * - CARRIER_FREQ_EST
+     - the carrier word at the end of pass 4, in the sense of CARRIER_FREQ
+     - the same. Passes 1 and 3 run with the negated word, and the last symbol
+       of pass 4 does not turn it
+   * - TIMING_STEP_EST
+     - the timing loop's word at the end of pass 4
+     - the same
+   * - PASS_CYCLES of the workload record
+     - 16,428 in the bench (run ``bench_3_2``)
+     - 16,428 in the bench on the RTL of commit ``14f1ce1``, against the limit
+       of 16,500. Each of the three turns adds one cycle's wait to the reads
+
+The change reopens the layout from synthesis, so the base layers, cells,
+clock tree and hand-off views of release 3.3 are new.
 
 Release 3.2
 -----------

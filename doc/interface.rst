@@ -122,16 +122,17 @@ Symbol stream
 
 The stream follows the AXI4-Stream rules. After pass 4 of a measurement with
 STREAM_ENABLE at 1, the stored symbols are sent in the order in which they were
-stored, SYMBOL_COUNT words in all, with ``sym_tlast`` on the last. A word is
+stored, SYMBOL_COUNT words in all, with ``sym_tlast`` on the last. Pass 4 reads
+the record forward, so this is the symbols' time order in the record. A word is
 transferred on a rising edge of ``clk_core`` with ``sym_tvalid`` and
 ``sym_tready`` both high. While ``sym_tvalid`` is high and ``sym_tready`` low,
 ``sym_tdata`` and ``sym_tlast`` hold. The stream fetches on average at most one
 word every two ``clk_core`` cycles, and fewer while the fitter reads the symbol
 buffer, because the fitter has priority. It holds up to two fetched words, so
 words m and m + k are transferred at least 2k - 1 cycles apart, and two words
-can follow in consecutive cycles. ``sym_tready`` may stay low for any time.
-The measurement's results, interrupt and DONE never wait for the stream. The
-word format is the equalized symbol of :doc:`spec_back`.
+can follow in consecutive cycles. ``sym_tready`` may stay low for any time. The
+measurement's results, interrupt and DONE never wait for the stream. The word
+format is the equalized symbol of :doc:`spec_back`.
 
 STATUS.STREAMING is 1 from the end of pass 4 until the word with
 ``sym_tlast`` is transferred. A measurement with no stored symbol sends
@@ -199,7 +200,8 @@ Registers
                                                                    and PASS_CYCLES ends on the 512th store.
    0x118                    PASS_CYCLES       RO      0            bits 23:0, see below
    0x11C                    TIMING_STEP_EST   RO      0            timing NCO step at the end of pass 4, format in :doc:`spec_front`
-   0x120                    CARRIER_FREQ_EST  RO      0            carrier frequency word at the end of pass 4, format in :doc:`spec_back`
+   0x120                    CARRIER_FREQ_EST  RO      0            carrier frequency word at the end of pass 4, in the sense of
+                                                                   CARRIER_FREQ, format in :doc:`spec_back`
    0x124                    EVM_LIMIT         RW      0            bits 15:0, limit of the EVM test on the EVM register's scale
    =======================  ================  ======  ===========  =======================================================================
 

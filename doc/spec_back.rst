@@ -93,7 +93,7 @@ START.
    * - CARRIER_FREQ
      - 31:0
      - FREQUENCY
-     - starting frequency word, signed, 2^-32 cycles per symbol
+     - expected frequency word, signed, 2^-32 cycles per symbol of the record read forward
    * - CARRIER_GAIN
      - 3:0
      - PROPORTIONAL_TRACK
@@ -117,7 +117,7 @@ START.
    * - CARRIER_FREQ_EST
      - 31:0
      - FREQUENCY
-     - frequency word after the last symbol of pass 4, same format as CARRIER_FREQ
+     - frequency word after the last symbol of pass 4, same format and sense as CARRIER_FREQ
 
 A shift n multiplies the phase detector error by 2^n before it is added to
 the phase (proportional) or to the frequency word (integral). The detector
@@ -228,14 +228,9 @@ first symbol (n = 1 for ``symbol_first``):
      - acquire
      - held for n <= 128
    * - 2
-     - n <= 256
+     - all
      - full decision plus the quadrant corner of ring symbols
      - acquire
-     - on
-   * - 2
-     - n > 256
-     - full decision
-     - track
      - on
    * - 3 and 4
      - all
@@ -256,21 +251,34 @@ path from the rotator back to the rotator is the same in every pass.
 Pass seams
 ~~~~~~~~~~
 
-The last symbol of a pass (``symbol_last``) rewinds the phase. Its NCO step is
+Passes 1 and 3 read the record from its end (:doc:`spec_front`, Pass seams),
+so their symbols run backwards in time and the carrier turns the other way.
+``clear`` therefore sets the frequency word to minus CARRIER_FREQ, and the
+phase, the symbol count and the whole history to 0.
 
-* frequency - N x frequency + e x 2^PROPORTIONAL
+The last symbol of passes 1 to 3 (``symbol_last``) hands the loop on to the
+next pass, which runs the other way. The next pass's first symbol lies at the
+instant of this last symbol moved on by f symbols in this pass's direction,
+where f is the timing loop's fold count of the seam (``seam_folds``), which is
+0, 1 or 2. The last symbol's NCO step is therefore
 
-where N is the pass's symbol count and the frequency word is the one in force
-before that symbol's update. The next pass's first symbol therefore gets the
-phase that the final frequency implies for the first symbol of the record.
-The product N x frequency modulo 2^32 is formed in the rotator's second and
-third multipliers in the cycle after the last symbol's rotation. Their operand
-registers take bits 13:0 and 27:14 of the frequency word and N, and the rewind
-is the first product plus the second shifted left by 14, plus the low four
-bits of N x (bits 31:28) shifted left by 28.
+* f x frequency + e x 2^PROPORTIONAL
 
-``clear`` sets the phase to 0, the frequency word to CARRIER_FREQ and the
-symbol count and whole history to 0.
+in place of one frequency word, so that the next pass's first symbol gets the
+phase of its own instant. The frequency word is the one in force before the
+symbol's update, as for every symbol, and f x frequency is 0, the word or the
+word shifted left by one, so no multiplier is needed. The integral update of
+the same symbol turns the word round for the next pass:
+
+* frequency = -(frequency + e x 2^INTEGRAL)
+
+The integrator forms this in its own adder. The negation of a sum is the
+inverse of the sum less one, so the last symbol adds all ones as a third term
+and the result is inverted. The last symbol of pass 4 turns nothing, so pass 4
+ends on a word in the sense of CARRIER_FREQ, which CARRIER_FREQ_EST reports.
+The timing loop sets ``seam_folds`` at its seam, before the last symbols of
+the pass are published, and holds it through the next pass, so the last
+symbol always reads the count of its own seam.
 
 Acquisition
 ~~~~~~~~~~~
@@ -285,12 +293,12 @@ full decisions, which lose lock beyond about 5 degrees.
 
 Pass 1 therefore acquires on the ring symbols alone. The integral path stays
 off for the first 128 symbols, so that a large starting error does not drive
-the frequency word away. At the seam the phase is rewound as above. Pass 2
-starts with full decisions plus the ring corners for 256 symbols. The sum
-keeps a restoring sign over the whole quarter turn and has the jitter of full
-decisions. Full decisions with the tracking shifts then refine the frequency
-word for the rest of pass 2. Pass 1's timing loop does not see the carrier
-phase, so acquiring in pass 1 costs nothing.
+the frequency word away. At the seam the loop turns round as above. Pass 2
+acquires on full decisions plus the ring corners, with the acquisition shifts,
+from its first symbol to its last. The sum keeps a restoring sign over the
+whole quarter turn and has the jitter of full decisions. Passes 3 and 4 track
+on full decisions with the tracking shifts. Pass 1's timing loop does not see
+the carrier phase, so acquiring in pass 1 costs nothing.
 
 ``tests/unit/back_acquisition.py`` sweeps the starting phase over a quarter
 turn with the nominal registers, on records of 512 symbols on the slicer grid
@@ -299,7 +307,10 @@ stored symbols against the transmitted ones, allowing any quarter-turn
 rotation. The records go straight to the carrier loop, without the front end,
 so the limits below hold for the back end alone. Records through the whole
 block are held to the bounds of the section Checks of :doc:`spec_model`
-instead.
+instead. Passes 1 and 3 take the record from its end, as the front end feeds
+them, and each pass starts on the symbol that the last one ended on. The
+figures below and in the next section are those of commit ``986f5c8``'s model
+with the script of the commit after it.
 
 .. list-table::
    :header-rows: 1
@@ -314,25 +325,25 @@ instead.
      - 0 to 89 degrees in steps of 1
      - -2e-4, -1e-4, 0, 1e-4, 2e-4
      - 1%
-     - 1.08%, 1.16%
+     - 1.07%, 1.15%
      - 1.5%
    * - 64-QAM
      - 0 to 87 degrees in steps of 3
      - -2e-4, 0, 2e-4
      - 2%
-     - 2.12%, 2.25%
+     - 2.11%, 2.22%
      - 3%
    * - 16-QAM
      - 0 to 87 degrees in steps of 3
      - -2e-4, 0, 2e-4
      - 3%
-     - 3.15%, 3.31%
+     - 3.13%, 3.29%
      - 4.5%
    * - QPSK
      - 0 to 87 degrees in steps of 3
      - -2e-4, 0, 2e-4
      - 5%
-     - 5.17%, 5.53%
+     - 5.16%, 5.52%
      - 7.5%
 
 Every start locks. The accepted carrier offset, after CARRIER_FREQ is
@@ -342,10 +353,9 @@ Tracking in passes 3 and 4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In passes 3 and 4 the loop tracks on its own full decisions with the tracking
-shifts, exactly as in the second part of pass 2, so it stays inside the
-eight-cycle loop. The equalizer adapts in pass 4 as well as in pass 3, and its
-taps take up the phase that the loop leaves, as a constant rotation of the
-centre tap.
+shifts, so it stays inside the eight-cycle loop. The equalizer adapts in pass 4
+as well as in pass 3, and its taps take up the phase that the loop leaves, as a
+constant rotation of the centre tap.
 
 ``python3 tests/unit/back_acquisition.py`` measures the loop and the
 equalizer together, with the records and method of "Acquisition", and like
@@ -360,22 +370,23 @@ those its limits hold for the back end alone:
      - limit
    * - 256-QAM, offsets of -2e-4 to 2e-4, 1% noise
      - 0 to 89 degrees in steps of 1
-     - 1.08%, 1.16%
+     - 1.07%, 1.15%
      - 1.5%
    * - 16-QAM, echoes of 0.25 at one symbol and 0.1 at two with phases of
        0.6 and -1.2 radians, offsets of +-1e-4, 2.5% noise
      - 0 to 87 degrees in steps of 3
-     - 4.49%, 18.0%
-     - 20%
+     - 4.90%, 5.70%
+     - 6%
 
 The loop's decisions are taken ahead of the equalizer, where intersymbol
 interference moves the symbols towards their decision boundaries. With echoes
 of 0.25 and 0.1 at 16-QAM many decisions are wrong, the detector's error is
-noisy and biased by the data, and the phase wanders by several degrees in
-passes 3 and 4. The adapting taps follow the slow part of it. The design
-cannot reach the earlier figures of a loop that tracked the equalized symbols
-(3.1% median and 3.4% worst on the echo case), because that path runs through
-the equalizer and takes 16 cycles or more. The echo case's limit therefore
+noisy and biased by the data, and the phase wanders in passes 3 and 4. The
+adapting taps follow the slow part of it. Since release 3.3 the loop reaches
+pass 3 without a seam's jump, and the worst start reads 5.70% against 18.0%
+with release 3.2's rewind. It still does not reach the figures of a loop that
+tracked the equalized symbols (3.1% median and 3.4% worst), because that path
+runs through the equalizer and takes 16 cycles or more. The echo case's limit
 lies just above its worst start, so that the sweep fails on any further loss.
 At 256-QAM without echoes the loop tracks as well as before. Multipath records
 at 256-QAM lock at every start only for echoes up to about 5%, as before.
@@ -395,20 +406,20 @@ decisions are wrong. The same sweep gives, for 64-QAM with offsets of -2e-4,
      - starts over 3%
      - limit
    * - 10% above the grid
-     - 1.94%, 2.07%
+     - 1.93%, 2.06%
      - 0 of 90
      - 3%
    * - 20% above the grid
-     - 2.87%, 26.5%
-     - 36 of 90
+     - 2.48%, 4.36%
+     - 9 of 90
      - none, outside the accepted range
 
-The loop's own decisions therefore fall apart between 10% and 20% above the
+The loop's own decisions therefore start to fail between 10% and 20% above the
 grid, and the 10% of "Number formats" is the edge of the accepted range. The
 generated case ``level_edge`` puts a 64-QAM record at 34 dB exactly there, and
-``python3 model/check_model.py`` reads 2.28% EVM on it within the bounds of
-1.84% to 3.45%. The case ``hot_signal`` at 30% above the grid reads 4.87%,
-outside the same bounds.
+the model of commit ``986f5c8`` at 17 taps reads 2.26% EVM on it within the
+bounds of 1.84% to 3.45%. The case ``hot_signal`` at 30% above the grid reads
+2.97%, also within them, although it lies outside the accepted range.
 
 Pipeline
 ~~~~~~~~
@@ -427,22 +438,22 @@ work of the cycle and the register written at its end.
      - rotator operands, flags, count, whole history
    * - 1
      - three rotator products, loop mode from the pass and count
-     - products, loop mode and shifts; on a last symbol the rotator operands
-       take the rewind operands
+     - products, loop mode and shifts
    * - 2
      - rotator sums, rounding, saturation
-     - rotated symbol to the equalizer; products of the rewind operands
+     - rotated symbol to the equalizer
    * - 3
      - slicer, ring test, detector reference
-     - detector operands; rewind on a last symbol
+     - detector operands
    * - 4
-     - two detector products
-     - detector products; frequency word less the rewind on a last symbol
+     - two detector products, phase advance
+     - detector products; the frequency word as the advance, or on a last
+       symbol 0, 1 or 2 words by ``seam_folds``
    * - 5
      - error, proportional and integral shifts
      - phase step, frequency step
    * - 6
-     - NCO sum, integral sum
+     - NCO sum, integral sum, turned on the last symbol of passes 1 to 3
      - phase, frequency word
    * - 7
      - table lookup
@@ -453,15 +464,16 @@ work of the cycle and the register written at its end.
 
 The loop closes in eight cycles, from the rotator operand registers written at
 the end of cycle 0 to the next ones at the end of cycle 8, with one register
-per stage. The ring test compares both a_i + a_q / 2 and
-a_q + a_i / 2 with the threshold, which equals the test on
-max(a_i, a_q) + min(a_i, a_q) / 2. The threshold, shifted by SCALE, is registered from the
-configuration, so the slicer stage holds no barrel shift or compare-select.
-The error stage subtracts the detector products and shifts the error twice,
-and the NCO stage adds the phase, the rewound frequency word and the phase
-step. An assertion checks that no symbol of the loop is in flight when the
-next symbol arrives and that the table register holds the current phase. The
-same pipeline serves all four passes.
+per stage. The ring test compares both a_i + a_q / 2 and a_q + a_i / 2 with the
+threshold, which equals the test on max(a_i, a_q) + min(a_i, a_q) / 2. The
+threshold, shifted by SCALE, is registered from the configuration, so the
+slicer stage holds no barrel shift or compare-select. The error stage subtracts
+the detector products and shifts the error twice. The NCO stage adds the phase,
+the advance and the phase step, and the integrator adds the frequency word, the
+integral step and on a turning symbol all ones, each as three terms reduced to
+two ahead of a prefix adder. An assertion checks that no symbol of the loop is
+in flight when the next symbol arrives and that the table register holds the
+current phase. The same pipeline serves all four passes.
 
 Equalizer
 ---------
@@ -488,6 +500,22 @@ window is whole, every tap is updated with
 where u_k is x_k / 16, floored on each rail and limited to +-511. The step
 size is about 2^(-4.6 - EQ_STEP) for a constellation rms near 13,000, and taps
 wrap at 22 bits. The taps are held in passes 1 and 2.
+
+Turn for pass 4
+~~~~~~~~~~~~~~~
+
+Pass 4 reads the record the other way from pass 3, so the filter that pass 3
+adapted must run with its taps in reverse order. At that seam the taps stay
+where they are, and tap t reads delay-line position 7 - t instead of t, for
+the filter and for the update alike (``turned`` and ``update_turned``). The
+filter's reads turn after step 3 of the last symbol of pass 3, and each update
+reads the line in the direction in which its symbol was filtered. ``clear``
+turns the filter back. The equalizer's clock stops in passes 1 and 2, so it
+takes no turn at the first two seams, where its taps still hold the unit tap.
+In pass 4 the centre tap 3 reads position 4, so the output for the window
+ending at symbol n is centred on symbol n - 4, one symbol later than in pass 3.
+The whole window and the store flag are those of the delay line and do not
+change.
 
 The filter input and the taps in the filter were narrowed to keep each product
 within 14 x 12 bits. Dropping two input bits adds about 1.2 LSB rms to an
@@ -596,17 +624,18 @@ Pass behaviour
      - carrier loop
      - equalizer
    * - 1
-     - acquires on ring symbols, integral path after 128 symbols
+     - starts at minus CARRIER_FREQ, acquires on ring symbols, integral path
+       after 128 symbols
      - holds (output = input delayed by three symbols)
    * - 2
-     - ring corners plus full decisions for 256 symbols, then full decisions
+     - ring corners plus full decisions, acquisition shifts
      - holds
    * - 3
      - full decisions
      - adapts
    * - 4
-     - full decisions
-     - adapts; whole windows are stored
+     - full decisions, and the word is not turned after the last symbol
+     - adapts with its taps turned, and whole windows are stored
 
 The units follow the pass of each symbol (``symbol_pass``), not
 ``pass_number``, because symbols of the previous pass are still in flight
@@ -631,6 +660,9 @@ Ports between the units
    * - ``rotated_first``, ``rotated_last``, ``rotated_whole``, ``rotated_pass`` [1:0]
      - carrier loop to equalizer
      - the symbol's flags, held with it
+   * - ``seam_folds`` [1:0]
+     - timing recovery to carrier loop
+     - fold count of the latest seam, read at the last symbol of a pass
 
 Nothing passes from the equalizer back to the carrier loop.
 
@@ -676,7 +708,9 @@ products (10 x 10 bits) by 6.5 ns. The worst equalizer paths are the delay
 line's shift enable, which loads 232 flops, and the pair selects of the operand
 fetch. This mapping inserts no buffers, so their delay is that of one
 unbuffered net. With the flow's mapping, which buffers and sizes, the worst
-slack is +1.89 ns in the carrier loop and +2.33 ns in the equalizer.
+slack is +1.89 ns in the carrier loop and +2.33 ns in the equalizer. These
+figures were not measured again for release 3.3, which takes the rewind out of
+the carrier loop and adds the turn to it and to the equalizer.
 
 The back end needs about 23,000 cells against the plan's 16,600, mostly in
 multipliers, and the planned block size must be corrected to match.
@@ -684,16 +718,20 @@ multipliers, and the planned block size must be corrected to match.
 Verification
 ------------
 
-``tests/unit/run_back.sh`` builds the carrier loop and the equalizer with
-Verilator and runs every case in ``tests/cases/unit_back/``, which
-``tests/unit/make_unit_back.py`` writes from the model. The cases cover each
-order over the four passes, carrier offsets up to 1e-4 cycles per symbol,
-echoes up to 25% of the main path, and skipped slots. The
-bench compares all 2,036 to 2,056 equalized words with their flags, and the
-final frequency word. A corrupted expected word makes the bench fail, and a
-symbol spacing of seven cycles or a tap write one step late trips the latency
-assertions. The slicer was compared with its earlier two-shift form for every
-16-bit value at every order and every scale up to 14 - ORDER, with no
+``tests/unit/run_back.sh`` (``make check-back-units``) builds the carrier loop
+and the equalizer with Verilator and runs every case in
+``tests/cases/unit_back/``, which ``tests/unit/make_unit_back.py`` writes from
+the model. The cases cover each order over the four passes, with passes 1 and 3
+in reverse order, carrier offsets up to 1e-4 cycles per symbol, echoes up to
+25% of the main path, and skipped slots. Each case gives the carrier loop a
+fold count at each of its three seams, and the four cases together take 0, 1
+and 2 at every seam. The bench compares all 2,036 to 2,056 equalized words with
+their flags, and the final frequency word. All four cases passed on commit
+``986f5c8``, and the sign-off's fault ``turn_drops_ones.patch``, a turned word
+one short, is found by them. A corrupted expected word makes the bench fail,
+and a symbol spacing of seven cycles or a tap write one step late trips the
+latency assertions. The slicer was compared with its earlier two-shift form for
+every 16-bit value at every order and every scale up to 14 - ORDER, with no
 difference.
 
 RTL changes for tracking ahead of the equalizer

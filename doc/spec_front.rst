@@ -4,13 +4,15 @@ Front end: interpolator, matched filter and timing recovery
 The front end turns the record, read at one sample per core cycle, into one
 matched-filter output per symbol. The ``farrow_interpolator`` resamples the
 record to two samples per symbol (on-time and mid-symbol) at instants set by
-its timing NCO, and queues them. The ``matched_filter`` takes one on-time and
-mid-symbol pair from the queue in each eight-cycle slot and filters both rails
-at both instants. The ``timing_recovery`` unit computes the Gardner timing
-error of every symbol, passes it through a proportional-integral loop filter
-and returns a step to the NCO for every pair. The three units use eight real
-multipliers at 17 taps: two in the interpolator, ``ceil((TAPS + 1) / 4)`` in the
-filter and one in the timing recovery.
+its timing NCO, and queues them. The record is read four times, passes 1 and 3
+from its end and passes 2 and 4 from its start (`Pass seams`_). The
+``matched_filter`` takes one on-time and mid-symbol pair from the queue in each
+eight-cycle slot and filters both rails at both instants. The
+``timing_recovery`` unit computes the Gardner timing error of every symbol,
+passes it through a proportional-integral loop filter and returns a step to the
+NCO for every pair. The three units use eight real multipliers at 17 taps: two
+in the interpolator, ``ceil((TAPS + 1) / 4)`` in the filter and one in the
+timing recovery.
 
 Every result of the front end is a function of the record and the
 configuration only. Corrections reach the NCO at a fixed pair count, a slot
@@ -40,7 +42,7 @@ Number formats
    * - symbol and mid-symbol output
      - signed 16 bits
      - an eighth of an input step (filter sum / 2^13, rounded, saturated)
-   * - strobe position, step, frequency word and phase
+   * - strobe position, step and frequency word
      - fixed point, 28 fraction bits
      - 2^-28 samples
    * - fractional interval ``mu``
@@ -75,22 +77,22 @@ register map and access rules are in :doc:`interface`.
    * - TIMING_GAIN
      - 3:0
      - PROPORTIONAL_ACQUIRE
-     - proportional shift in pass 1
+     - proportional shift while acquiring
      - 7
    * -
      - 7:4
      - PROPORTIONAL_TRACK
-     - proportional shift in passes 2 to 4
+     - proportional shift while tracking
      - 5
    * -
      - 11:8
      - INTEGRAL_ACQUIRE
-     - integral shift in pass 1
+     - integral shift while acquiring
      - 8
    * -
      - 15:12
      - INTEGRAL_TRACK
-     - integral shift in passes 2 to 4
+     - integral shift while tracking
      - 5
    * -
      - 16
@@ -116,9 +118,10 @@ register map and access rules are in :doc:`interface`.
 The reset value of TIMING_GAIN is 0x0003_5857. The shifts are gains of
 2^(n + 8) for the proportional path and 2^n for the integral path, both in
 units of 2^-28 samples per unit of timing error. Each step of a shift doubles
-the gain. The Gardner gain grows with the square of the signal level, so the
-reset shifts suit one symbol level, and :doc:`interface` gives that level and
-the rule by which software sets the shifts for another.
+the gain. The passes use the two sets of shifts and their mean as the gain
+schedule under `Timing recovery`_ gives. The Gardner gain grows with the square of the signal
+level, so the reset shifts suit one symbol level, and :doc:`interface` gives
+that level and the rule by which software sets the shifts for another.
 
 The default coefficients are a root-raised-cosine pulse with a roll-off of
 0.25, of unit energy, sampled at half-symbol spacing and multiplied by the
@@ -232,8 +235,8 @@ Timing NCO
 ~~~~~~~~~~
 
 The NCO works in pairs. Pair m of a pass has its on-time strobe at position
-P(m), in samples from sample 0 of the pass, and uses the step T(m) from the
-timing recovery:
+P(m), in samples from the first sample that the pass reads, and uses the step
+T(m) from the timing recovery:
 
 * mid-symbol strobe at P(m) + floor(T(m) / 2)
 * next on-time strobe at P(m + 1) = P(m) + T(m)
@@ -246,10 +249,11 @@ its four input samples all belong to the current pass.
 Pair m belongs to the pass only if floor(P(m)) is at most 4,087. A pair whose
 on-time strobe lies on sample 4,087 takes a step of at most 12.0 (``step_final``
 with its request), so every mid-symbol strobe lies at most 6 samples after
-sample 4,087 and its window ends within the record. After the last pair of a pass, the NCO moves to the next pass and
-starts it at the rewound phase described in `Pass seams`_. After the last pair
-of pass 4 it stops, and the interpolator appends ``LAG`` zero pairs, marked as
-filler, so that the filter can emit the last symbols of the measurement.
+sample 4,087 and its window ends within the record. After the last pair of a
+pass, the NCO moves to the next pass and starts it at the mirrored position
+described in `Pass seams`_. After the last pair of pass 4 it stops, and the
+interpolator appends ``LAG`` zero pairs, marked as filler, so that the filter
+can emit the last symbols of the measurement.
 
 The step request for pair m is raised in the cycle after the mid-symbol strobe
 of pair m - 1 fires, and the position moves to P(m) in the same cycle. The step
@@ -287,8 +291,9 @@ strobe fires every four cycles, so two strobes are always in the eight-cycle
 pipeline while two or three entries wait for the slot boundary. With four or
 five entries the hold then rises in most slots, and four passes at exactly
 eight samples per symbol take 24,587 cycles in the unit test, against the
-limit of 16,500. In the unit tests the six-entry queue holds at most five
-entries (case ``rate_7p98``).
+limit of 16,500. In the unit tests of commit ``986f5c8`` the six-entry queue
+holds at most four entries (cases ``rate_7p98``, ``rate_6p05`` and
+``large_shifts``).
 
 Matched filter
 --------------
@@ -396,13 +401,12 @@ unsigned lower 10 bits, so the two Gardner products take four multiplier
 cycles, and the upper and lower partial sums are joined in a further stage.
 The error updates the loop only when symbols k - 1 and k are both whole.
 
-Each error is queued with its pass and the product (m(k) + D) e(k), formed on
-the same multiplier in a fifth cycle, where m(k) is the index of symbol k in
-its pass. The correction lands on the NCO at pair k + D, counted from the
-clear, with D = LAG + 7 (11 at 17 taps). A correction whose landing pair lies
-in another pass than symbol k is dropped, so the last corrections of a pass
-never reach the next. Entries produced after the last pair of pass 4 are
-dropped.
+Each error is queued with its pass and its landing pair m(k) + D, where m(k) is
+the index of symbol k in its pass. The correction lands on the NCO at pair
+k + D, counted from the clear, with D = LAG + 7 (11 at 17 taps). A correction whose
+landing pair lies in another pass than symbol k is dropped, so the last
+corrections of a pass never reach the next. Entries produced after the last
+pair of pass 4 are dropped.
 
 The correction queue has six entries. Symbol k is filtered only after pair
 k + LAG has left the interpolator, and pair k + LAG + 1 is requested as soon as
@@ -410,68 +414,112 @@ that pair's mid-symbol strobe fires. When symbol k is queued, at least
 k + LAG + 2 pairs have therefore been requested and D - LAG - 1 = 6 entries at
 most are waiting, whatever the filter length. The unit tests reach six.
 
-At the landing pair, with shifts p and i of the pair's pass,
+At the landing pair, with the shifts p and i that the gain schedule below
+gives for the correction's pass and landing pair,
 
 * F = F + e 2^i, if that lies within 5.5 to 12.5 samples, and F otherwise
 * T = limit(F + e 2^(p + 8))
-* phase = phase + (T - F) - (m + D) e 2^i, the last term only where F took its step
 
-where the phase is a signed 44-bit value and F is the new frequency word in the
-last two lines. limit holds a step within 6.0 to 13.0 samples. The lower
-bound is 5.0 from the request after the one at which the low-rate flag was set,
-and the upper bound is 12.0 for a pair whose on-time strobe lies on sample
-4,087. The low-rate flag is set at the first request at which F is below 6.5
-and stays set until the clear. Pairs without a correction use T = limit(F).
-F starts from TIMING_STEP, held within 5.5 to 12.5, at the clear and carries
-over between passes. TIMING_STEP_EST is F.
+where F in the second line is the new frequency word. limit holds a step within
+6.0 to 13.0 samples. The lower bound is 5.0 from the request after the one at
+which the low-rate flag was set, and the upper bound is 12.0 for a pair whose
+on-time strobe lies on sample 4,087. The low-rate flag is set at the first
+request at which F is below 6.5 and stays set until the clear. Pairs without a
+correction use T = limit(F). F starts from TIMING_STEP, held within 5.5 to
+12.5, at the clear and carries over between passes. TIMING_STEP_EST is F.
 
 The frequency word has half a sample of room past the valid TIMING_STEP range
 and the step one sample, so that a record at 6.0 or 12.0 samples per symbol
-still has both terms of the loop. Because the phase takes each step as it was
-limited and each integral step only where it was taken, it stays exact
-whatever the limits do.
+still has both terms of the loop.
+
+.. list-table:: Gain schedule
+   :header-rows: 1
+
+   * - corrections
+     - proportional shift p
+     - integral shift i
+     - at the reset value
+   * - pass 1, and pass 2 landing before pair 256
+     - PROPORTIONAL_ACQUIRE
+     - INTEGRAL_ACQUIRE
+     - 7, 8
+   * - pass 2 landing on pair 256 or later, and pass 3
+     - (PROPORTIONAL_ACQUIRE + PROPORTIONAL_TRACK) / 2, floored
+     - (INTEGRAL_ACQUIRE + INTEGRAL_TRACK) / 2, floored
+     - 6, 6
+   * - pass 4
+     - PROPORTIONAL_TRACK
+     - INTEGRAL_TRACK
+     - 5, 5
+
+The loop thus acquires through pass 1 and about the first half of pass 2,
+settles on the mean shifts to the end of pass 3, and tracks in pass 4, the
+pass that is measured. The shifts follow the landing pair that the queue entry
+carries, so they change at a fixed pair count.
 
 The new F and T of the queue head are prepared before its landing pair is
-requested. The head is copied into a register and shifted for its pass, e 2^i
-is formed in the next cycle, and the new F the cycle after, where the room of F
-to each end of its range is kept in registers so that the range test needs no
-sum. F + e 2^(p + 8) is added in the fourth cycle. The head and F change only
-at a pop or at a push into an empty queue, the result is ready four cycles
-after such a change, and requests are at least five cycles apart. An assertion
-checks this at every landing. Each limit less F is also kept in a register,
-so the request only selects the step, which is on ``step_value`` one cycle
-later, and T - F with the integral term. The phase is updated in two 22-bit
-halves in the two cycles after the request. The folded phase below is formed
-from registered half sums, takes its choice from the signs of the phase plus
-F, less F and less 2F, and is registered. It is valid from the fourth cycle
-after the request, at least one cycle before the seam takes it, which an
-assertion checks.
+requested. The head is copied into a register and its shifts are chosen from
+its pass and landing pair, e 2^i is formed in the next cycle, and the new F the
+cycle after, where the room of F to each end of its range is kept in registers
+so that the range test needs no sum. F + e 2^(p + 8) is added in the fourth
+cycle. The head and F change only at a pop or at a push into an empty queue,
+the result is ready four cycles after such a change, and requests are at least
+five cycles apart. An assertion checks this at every landing. The request only
+selects the step, which is on ``step_value`` one cycle later.
 
 Pass seams
 ----------
 
-A pass restarts the record at sample 0 while the previous pass drains. The
-phase register holds P(m) - m F for the current pair, that is the position of
-pair 0 implied by the current frequency word. At the end of a pass of N pairs
-it equals P(N) - N F, the phase at the end of the pass less the pass's pair
-count times the frequency word, whatever the limits did. The next pass starts
-at this phase folded once into one step:
+Passes alternate in direction. Passes 1 and 3 read the record from sample
+4,095 down to sample 0, and passes 2 and 4 from sample 0 up, so pass 4 reads
+the record forward and the symbols that it stores keep their time order. The
+interpolator counts positions from the first sample that its pass reads, so
+the read order is the only difference between the passes. Each pass starts
+reading while the previous one drains.
 
-* if the phase is negative, F is added
-* otherwise, if it is F or more, F is subtracted
-* a result that is still negative, or still F or more, becomes 0
+At a seam the next pass continues this pass's grid of strobes from the other
+end of the record. Position x of a pass is position 4,095 - x of the next, so
+the last pair's on-time strobe at P lies at the mirror M = 4,095 - P in the
+next pass. The next pass starts at M, folded towards its first sample by whole
+steps of the frequency word F:
 
-The first strobe of a pass therefore lies within one step of sample 0 and
-fires on sample 2 of the pass or later, after every strobe of the previous
-pass. With steps of at most 13.0, every pass reaches a pair on sample 4,081 or
-later and ends, whatever state the loop is in.
+* at M, if M is less than F
+* otherwise at M - F, if that is less than F
+* otherwise at M - 2F, if that is less than F
+* otherwise at sample 0
+
+The number of steps taken is the seam's fold count, 0, 1 or 2, and 2 for a
+start at sample 0. The first pair of the next pass then lies at the instant of
+this pass's last pair moved on by that many steps in this pass's direction, and
+the count goes to the carrier loop as ``seam_folds`` (:doc:`spec_back`, Pass
+seams). The first strobe of a pass lies within one step of its first sample
+and fires on its sample 2 or later, after every strobe of the previous pass.
+With steps of at most 13.0 every pass then reaches its last pair and ends,
+whatever state the loop is in.
+
+The last pair of a pass starts within 13 samples of sample 4,087, so M lies
+between 7 and 21 samples. Three steps of 7.0 or more reach past 21 samples,
+so only a frequency word below 7.0 can start a pass at sample 0. M is formed as
+4,095 x 2^28 less the position, modulo 2^33, which holds 32 samples.
+
+The mirror, its three differences and the fold choice take one cycle each.
+The position of the last pair and F are final one cycle after its request, and
+M is registered in the next cycle, together with 3F. The differences M - F,
+M - 2F and M - 3F, each formed as the inverted word with a carry in, are
+registered the cycle after, and their signs choose the start and the fold
+count without a compare. The start is ready four cycles after the request,
+and the seam's request comes at least five cycles after the last request,
+which an assertion checks. The interpolator takes the start from
+``pass_phase`` with the seam's request, and the timing recovery registers the
+fold count as ``seam_folds`` at the same request and holds it until the next
+seam or clear.
 
 The filter window of the last symbols of a pass reaches into the first pairs
 of the next pass, and the first symbols of a pass have windows that start in
 the previous pass. These symbols are not whole, produce no loop update, and
 the last symbols of each pass are published only once the next pass's first
 pairs have been interpolated. At 17 taps about 503 symbols of a pass are whole.
-The pass 1 NCO starts at position 0.
+The NCO of pass 1 starts at position 0, on the record's last sample.
 
 Interface between the units
 ---------------------------
@@ -488,9 +536,15 @@ Interface between the units
    * - ``step_valid``, ``step_value[31:0]``
      - timing recovery, interpolator
      - step of the requested pair, one cycle after the request, held until the next request
+   * - ``pair_position[40:0]``
+     - interpolator, timing recovery
+     - on-time position of the latest requested pair
    * - ``pass_phase[40:0]``
      - timing recovery, interpolator
-     - folded phase, taken in the cycle after the mid-symbol strobe of the last pair of a pass
+     - start of the next pass, taken with the seam's request in the cycle after the mid-symbol strobe of the last pair of a pass
+   * - ``seam_folds[1:0]``
+     - timing recovery, carrier loop
+     - fold count of the latest seam, held until the next seam or clear
    * - ``step_ended``
      - interpolator, timing recovery
      - the last pair of pass 4 has been produced
@@ -563,24 +617,30 @@ wires, buffering or uncertainty, gives these arrival times at 8.51 ns:
      - 6.7 ns (partial products into the accumulator)
    * - ``timing_recovery``
      - 8.1 ns
-     - 6.5 ns (phase carry into the upper half)
+     - 6.5 ns (phase carry into the upper half, which release 3.3 removes)
 
 A registered 16 x 12 bit multiplier alone arrives at 7.9 ns in the same setup,
 mostly through unbuffered fanout of its operand registers and a ripple carry
 adder. Mapped as in the flow, with buffering and sizing, the slowest path of
-each unit arrives at 5.5 ns, 5.9 ns and 6.5 ns. The enables that
-``pair_valid`` and ``step_request`` drive across unit boundaries reach several
-hundred flops and are left to clock gating and buffering in the flow.
+each unit arrives at 5.5 ns, 5.9 ns and 6.5 ns. The enables that ``pair_valid``
+and ``step_request`` drive across unit boundaries reach several hundred flops
+and are left to clock gating and buffering in the flow. These figures are those
+of the units as first written. They were not measured again for release 3.3,
+whose timing recovery loses the phase register and its products and gains the
+mirror and its three differences.
 
 Verification
 ------------
 
-``tests/unit/run_front.sh`` builds the three units, with their assertions, and
-a behavioural capture read of four-cycle latency that obeys ``sample_hold``,
-and runs every case in
-``tests/cases/unit_front``. ``tests/unit/make_unit_front.py`` writes the cases
-from the model. Each case runs four passes back to back and compares every
-published symbol, its flags and TIMING_STEP_EST.
+``tests/unit/run_front.sh`` (``make check-front-units``) builds the three
+units, with their assertions, and a behavioural capture read of four-cycle
+latency that obeys ``sample_hold`` and reads passes 1 and 3 from the record's
+end, and runs every case in ``tests/cases/unit_front``.
+``tests/unit/make_unit_front.py`` writes the cases from the model. Each case
+runs four passes back to back and compares every published symbol, its flags,
+TIMING_STEP_EST and the last seam's fold count. The behavioural read has no
+banks and takes no wait at a turn. All eight cases passed on commit
+``986f5c8``.
 
 .. list-table::
    :header-rows: 1
@@ -603,3 +663,12 @@ published symbol, its flags and TIMING_STEP_EST.
    * - ``taps_15``
      - 16-QAM, 8.01, 15 taps, 5 cycles between passes
      - on-time window A
+   * - ``rate_6p05``
+     - 64-QAM, 6.05, TIMING_STEP at that rate
+     - steps below 6.0 and reads slowed at a low rate
+   * - ``rate_11p9``
+     - 64-QAM, 11.9, TIMING_STEP at that rate
+     - steps above 12.0 and the last pair held to 12.0
+   * - ``large_shifts``
+     - full-scale random samples, TIMING_STEP 0x8981_0625, TIMING_GAIN 0x0003_DF66
+     - a loop far outside its range, every pass started within its first step and ended

@@ -35,9 +35,12 @@ Organization
 
 ``analyzer.measure`` runs one measurement. It builds a ``Front`` and a
 ``Back`` from the register words, passes the 4,096 samples of the record
-through the front end four times (``Front.run`` handles the seams between the
-passes and the fill after pass 4), and passes every symbol of the front end
-through ``Back.step`` in order. The words that ``Back`` marks for storage are
+through the front end four times, passes 1 and 3 from the record's end
+(``Front.run`` handles the seams between the passes and the fill after pass
+4), and passes every symbol of the front end through ``Back.step`` in order.
+``Front.folds`` lists the fold count of each seam, and ``Back.folds`` takes
+that list, so that the carrier loop reads at the last symbol of each pass the
+count of its seam. The words that ``Back`` marks for storage are
 the symbols of pass 4 whose whole window lies inside the record. They go to
 ``fitter.fit_levels`` with the levels from ``back.slice``. The result holds the
 stored words {q[15:0], i[15:0]}, the register values EVM, OFFSET_I, OFFSET_Q,
@@ -56,10 +59,11 @@ constellation rms, which gives the reset value 0x0003_5857 for every order.
 The earlier reset value, 0x0003_6968, had every shift one step higher and was
 set for symbols of 4,000 rms, so at about 6,500 the timing loop ran at 2.6
 times its intended gain. Its frequency word then ended pass 3 up to 1.4e-3
-samples per symbol off, the seam's rewind by 511 times that word started pass
-4 0.7 samples early, and the first 100 stored symbols carried the resulting
-intersymbol interference. The check ``phase_45.0`` read 3.1% EVM against its
-bound of 2.9% with the earlier value, and reads 1.9% with the present one.
+samples per symbol off, the seam of that time, which rewound the phase by
+511 times that word, started pass 4 0.7 samples early, and the first 100
+stored symbols carried the resulting intersymbol interference. The check
+``phase_45.0`` read 3.1% EVM against its bound of 2.9% with the earlier
+value, and reads 1.39% with the present one at commit ``986f5c8``.
 TIMING_STEP is always the nominal eight samples per symbol, so
 that the timing loop has to find any rate offset itself.
 
@@ -116,6 +120,10 @@ per line in hexadecimal.
    * - ``results.hex``
      - the expected result registers 0x100 to 0x114, 0x11C and 0x120, as
        pairs of lines (address, data)
+   * - ``bound.hex``
+     - for a seam case, the lowest and the highest EVM word that the bounds of
+       ``check_model.py`` accept for the record's true EVM, with the EVM
+       register's 16 fraction bits, rounded inwards
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +155,7 @@ per line in hexadecimal.
    * - ``qam256_offsets``
      - 256-QAM
      - carrier offset 1e-4 cycles per symbol, 8.004 samples per symbol, 40 dB
-     - NCO rewind at the pass seams
+     - both loops handed on at the pass seams
    * - ``impairments``
      - 64-QAM
      - offset 0.03 - 0.02j, gain imbalance 0.04, quadrature error 2.5 degrees,
@@ -177,7 +185,7 @@ per line in hexadecimal.
    * - ``hot_signal``
      - 64-QAM
      - symbols 30% above the slicer grid, 34 dB
-     - outside the accepted level range, expected outside the bounds
+     - outside the accepted level range
    * - ``large_offset``
      - QPSK
      - I offset equal to the signal rms, 30 dB
@@ -194,17 +202,27 @@ per line in hexadecimal.
      - 64-QAM settings
      - every sample +2,047 or -2,048 at random, TIMING_GAIN 0x0003_DF66, TIMING_STEP 0x8981_0625
      - a loop far outside its range, every pass started within its first step and ended
+   * - ``NAME_taps_13``, ``NAME_taps_25``
+     - 256-QAM and 64-QAM
+     - the seam cases of :doc:`testbench`, at 13 and at 25 taps, each with
+       ``bound.hex``
+     - records that read outside the bounds on release 3.2's model and
+       within them on this one
 
 ``python3 model/make_cases.py`` rewrites all cases, and with case names as
-arguments only those. It must be run again whenever a model file changes, and
-the cases are committed with the model that wrote them.
+arguments only those. A seam case is written at its own filter length, and
+every other case at the block's 13 taps. It must be run again whenever a model
+file changes, and the cases are committed with the model that wrote them.
 
 Checks
 ------
 
 ``python3 model/check_model.py`` runs the model on its own records and prints
 one line per check, then the counts of passed and failed checks, and exits
-with 1 if any failed. It takes about 40 s.
+with 1 if any failed. At commit ``986f5c8`` it ran in 101 s on one core and
+passed 71 of its 73 checks. ``bounds_large_offset`` fails as its case
+expects, and ``count_taps_25`` stores 492 symbols against the listed 491.
+Both fail on release 3.2's model too.
 
 .. list-table::
    :header-rows: 1
@@ -234,11 +252,25 @@ with 1 if any failed. It takes about 40 s.
        12.0 samples per symbol
    * - ``large_shifts_<gain>``
      - full-scale random records with four TIMING_GAIN words of large shifts:
-       passes 2 to 4 start within one step of sample 0 and pass 4 ends
+       passes 2 to 4 start within one step of their first sample and pass 4
+       ends
    * - ``seams_qam256``, ``seams_qam256_rate_11``
      - 48 records of 256-QAM at 40 dB and 8.0 samples per symbol, and 24 at
        48 dB and 11.0, with random timing, carrier phase and offset as above,
        within the bounds
+   * - ``seams_offsets_taps_13``, ``seams_offsets_taps_25``
+     - 48 records of 256-QAM at 40 dB and 8.0 samples per symbol, seeds 2000
+       to 2047, with random timing, carrier phase from 0 to 90 degrees and
+       carrier offset within 2 x 10^-4 cycles per symbol, within the bounds at
+       13 and at 25 taps
+   * - ``seams_rate_order_3_taps_13``, ``seams_rate_order_3_taps_25``
+     - 24 records of 256-QAM at 48 dB and 10.0 to 12.0 samples per symbol,
+       seeds 2200 to 2223, otherwise as above
+   * - ``seams_rate_order_2_taps_13``, ``seams_rate_order_2_taps_25``
+     - 24 records of 64-QAM at 48 dB and 10.0 to 12.0 samples per symbol,
+       seeds 2300 to 2323, otherwise as above
+   * - ``case_<name>``
+     - each seam case within the bounds at its own filter length
 
 The stored count is 512 symbol intervals less the filter's span of
 (TAPS - 1) / 2 symbols, the equalizer's 7 symbols and 2 symbols for the

@@ -64,56 +64,81 @@ indices 0 to 4,095. At eight samples per symbol the record holds 512 symbol
 intervals.
 
 Software then starts the measurement. The pass sequencer reads the record four
-times, once per pass, at one sample per core cycle:
+times, once per pass, at one sample per core cycle. Passes 1 and 3 read it
+from sample 4,095 down to sample 0, and passes 2 and 4 from sample 0 up:
 
 .. list-table:: Passes
    :header-rows: 1
 
    * - Pass
-     - Work
+     - Read
+     - Timing loop
+     - Carrier loop
+     - Equalizer
    * - 1
-     - timing recovery adapts; the carrier loop acquires on corner symbols; the equalizer holds
+     - from the end
+     - acquires
+     - acquires on corner symbols
+     - holds
    * - 2
-     - the carrier loop tracks, first with corner and full decisions, then with full decisions
+     - from the start
+     - acquires to pair 256, then settles
+     - acquires on corner and full decisions
+     - holds
    * - 3
-     - the equalizer adapts; the carrier loop tracks with full decisions
+     - from the end
+     - settles
+     - tracks on full decisions
+     - adapts
    * - 4
-     - the equalizer keeps adapting; whole-window symbols are stored in the symbol buffer
+     - from the start
+     - tracks
+     - tracks on full decisions
+     - turns its taps round and keeps adapting, and its whole-window symbols are stored in the symbol buffer
 
 The least-squares fitter then reads the stored symbols back, rebuilds the
-ideal reference by slicing them, and solves for the results. The stream sends
-the stored symbols in order after pass 4, at lower priority than the fitter.
+ideal reference by slicing them, and solves for the results. Pass 4 reads the
+record forward, so the stored symbols are in time order, and the stream sends
+them in that order after pass 4, at lower priority than the fitter.
 
-Each pass restarts the record at sample 0 while the previous pass drains, so
-the four passes read 4 x 4,096 = 16,384 samples without a gap. At each seam
-the timing and carrier NCO phases are rewound by the pass's count times the
-frequency word, so that the next pass starts at the phase that the loop's final
-frequency implies for sample 0. Without the rewind, a carrier offset of 1e-4
-cycles per symbol leaves the next pass 0.051 cycles (18 degrees) off, while a
-256-QAM corner point lies 2 degrees from its decision boundary. Loop updates
-are gated off after each seam until the interpolator, the filter and the
-equalizer's delay line hold samples of the new pass only.
+Each pass starts reading while the previous pass drains. A pass that turns
+round starts on the bank that the previous pass read last, so its first read
+waits one cycle (Memories), and the four passes read 4 x 4,096 = 16,384
+samples in 16,387 cycles when no read stalls.
+
+A carrier offset of 1e-4 cycles per symbol turns the carrier by 0.051 cycles
+(18 degrees) over a pass, while a 256-QAM corner point lies 2 degrees from its
+decision boundary, so each seam must hand both loops on where they are. Because
+the next pass reads the other way, it starts from the instants and the phase at
+the end of the last pass. The timing loop continues its grid of strobes
+mirrored about the record's end, the carrier loop keeps its phase and turns its
+frequency word round, and the equalizer turns its taps round for pass 4
+(:doc:`spec_front` and :doc:`spec_back`, Pass seams). Loop updates are gated
+off after each seam until the interpolator, the filter and the equalizer's
+delay line hold samples of the new pass only.
 
 The processing time from the accepted start to the last pass-4 symbol written
 to the symbol buffer is at most 16,500 core cycles on a record at exactly one
-eighth of the sample rate. The four passes need 16,384 read cycles, which
-leaves 116 cycles for the read latency, the pipeline fill and the drain of the
-last stored symbol through the equalizer. The PASS_CYCLES register reports the
-figure for every measurement.
+eighth of the sample rate. The 16,387 read cycles leave 113 cycles for the
+read latency, the pipeline fill and the drain of the last stored symbol
+through the equalizer. The PASS_CYCLES register reports the figure for every
+measurement.
 
 Units and pipeline
 ------------------
 
-The record is read at one sample per core cycle. The interpolator turns it
-into two samples per symbol, on-time and mid-symbol, three to five input
-samples apart as the timing loop moves the strobe. A six-entry queue after
-the interpolator releases them to the matched filter in symbol pairs, in fixed
-eight-cycle slots. Reads stall only when the queue is full, which happens only
-while the record's symbol rate is above one eighth of the sample rate. When the
-queue holds no complete pair at the start of a slot, the whole slot is skipped
-and no delay line, NCO or loop downstream advances, so each symbol keeps its
-own on-time and mid-symbol pair. From the matched filter on, every unit works
-in fixed eight-cycle slots and shares its multipliers over them.
+The record is read at one sample per core cycle. The interpolator turns it into
+two samples per symbol, on-time and mid-symbol, three to five input samples
+apart as the timing loop moves the strobe. A six-entry queue after the
+interpolator releases them to the matched filter in symbol pairs, in fixed
+eight-cycle slots. Reads stall for one cycle where a pass turns round, one
+cycle in six at a low rate (:doc:`spec_front`), and when the queue is full,
+which happens only while the record's symbol rate is above one eighth of the
+sample rate. When the queue holds no complete pair at the start of a slot, the
+whole slot is skipped and no delay line, NCO or loop downstream advances, so
+each symbol keeps its own on-time and mid-symbol pair. From the matched filter
+on, every unit works in fixed eight-cycle slots and shares its multipliers over
+them.
 
 The plan drew a four-entry queue. The interpolator's pipeline holds up to
 three samples in flight that the queue must take, and with four or five
@@ -213,13 +238,13 @@ latency.
 The carrier loop acquires in pass 1 on near-corner symbols with quadrant
 decisions, because the decision-directed detector has stable false locks at
 256-QAM (near 36.87 degrees, where lattice point (15, 5) lands on (9, 13), and
-near 8.5 degrees). The model sweeps the starting phase over 90 degrees and
-locks at every start. In passes 3 and 4 the loop keeps tracking on its own
-full decisions, so it closes in eight cycles in every pass. The equalizer
-adapts in passes 3 and 4 and takes up the phase that the loop leaves. A loop
-that tracked the equalized symbols would run through the equalizer in 16 cycles
-or more, and :doc:`spec_back` gives the accuracy that multipath channels lose
-without it.
+near 8.5 degrees). Pass 2 adds those corners to the full decisions. The model
+sweeps the starting phase over 90 degrees and locks at every start. In passes 3
+and 4 the loop keeps tracking on its own full decisions, so it closes in eight
+cycles in every pass. The equalizer adapts in passes 3 and 4 and takes up the
+phase that the loop leaves. A loop that tracked the equalized symbols would run
+through the equalizer in 16 cycles or more, and :doc:`spec_back` gives the
+accuracy that multipath channels lose without it.
 
 The equalizer's loop also closes in eight cycles. Two complex multipliers
 compute the FIR over four cycles, the sum takes one, and the slicer and the
@@ -228,7 +253,9 @@ in the order in which the next symbol's FIR reads them, with the products and
 the add into the tap in two stages, so each tap is written one cycle before it
 is read. A product and an add in one stage would take about 9.8 ns at the slow
 corner against the 7.407 ns period. An assertion in ``lms_equalizer`` checks the
-order.
+order. For pass 4 the filter turns round, each tap reading the delay line from
+its other end, so the taps that pass 3 adapted serve the record read the
+other way.
 
 Memories
 --------
@@ -272,9 +299,15 @@ two cycles after the access, on edge 3 rather than edge 2. The path from a
 bank's clock to its bank register is a two-cycle path in the constraints, with
 hold checked on the access edge. Reads visit the banks in turn, one bank a
 cycle, so a bank is read at most every eighth cycle while a pass runs and its
-data pins hold the word through both edges. A restart after READ_STOP, a pass
-seam and a reset of ``clk_core`` start again at sample 0, and none can issue a
-read on the edge after one of the same bank. Two assertions in
+data pins hold the word through both edges. A read whose bank was read on the
+edge before waits a cycle (``repeat_bank``). Within a pass that never
+happens. A pass that turns round starts on the bank that the previous pass
+read last, so its first read waits once. A reverse pass reads the inverted
+issue index as its address, and the first and last flags follow the issue
+order in both directions. A restart after READ_STOP and a reset of
+``clk_core`` start again at the pass's first sample. ``make
+check-capture-read`` proves the window with the read direction left free, and
+with the first and last flags in issue order. Two assertions in
 ``capture_read`` check that no bank is read on two edges in a row and that a
 bank register loads only when its bank was not read on the edge before. The
 settle cycle replaces release 2.1's gather stage, so the latency stays four
@@ -1228,25 +1261,84 @@ cycle in which a repair acts.
      - the frequency word has 5.5 to 12.5 samples and the step 6.0 to 13.0,
        or 5.0 once the word has been below 6.5, with the interpolator's reads
        slowed one cycle in six so that one lane's strobes stay six cycles
-       apart
+       apart. The records at 11.9 and 12.0 that the seams still left above
+       the bound are repaired in release 3.3 (below)
    * - pass 4 starts off the loops' phase
      - each seam extrapolates the loops' phase back by the pass's count times
        a frequency word that is itself off
-     - not repaired (below)
+     - repaired in release 3.3 (below)
 
 The pair whose on-time strobe lies on sample 4,087 takes a step of at most
 12.0, so its mid-symbol strobe lies at most six samples later and the last
 pair rule of release 3.1 holds with steps up to 13.0. With steps of at least
 5.0 a pass has at most 819 pairs, within the 10-bit pair index.
 
-The pass seams were studied on the model with other ways of starting a pass
-and other schedules of the loops' gains (:doc:`../runs/seam_study`). Starting both loops at the true phase at
-every seam brings every record within the bound, so the seams do cause the
-excess. None of the estimates that the loops' own trajectories allow did
-better than the rewind on all three record sets: straight-line fits of the last
-256 pairs, the mean frequency word of the last 128 pairs, the rewind from pair
-192, corner-aided acquisition at the start of pass 3, tracking shifts one
-step higher or lower, and a running mean of each word each gain on one set
-and lose on another. The records at 11.9 and 12.0 samples per symbol that
-still read above the bound do so from the seams as well. The rewind stays, and the records that it leaves outside
-the bound are listed in the README's known misses.
+The model study of release 3.2's seams is recorded in
+:doc:`../runs/seam_study`.
+
+Release 3.3
+-----------
+
+Release 3.3 repairs the pass seams that release 3.2 left open. Each pass
+started from the loops' phase extrapolated back over the pass by frequency
+words that were themselves off, so some records read above the chain's bound,
+at 8.0 samples per symbol and more often near 12.0 (review rows Y3 and Y4 of
+:doc:`design_review`). Passes now alternate in direction, so each seam hands
+both loops on where they are (Measurement). The register map, ID, ports,
+clocks, outline, pins, pin order, supply straps and SRAM macros are release
+3.2's, and so are the chain and its order, the four passes, one symbol per
+eight core cycles, the carrier loop's eight cycles and the capture read's four.
+The RTL change reopens the layout from synthesis.
+
+.. list-table:: Changes
+   :header-rows: 1
+
+   * - Unit
+     - Release 3.2
+     - Release 3.3
+   * - ``capture_read``
+     - every pass reads sample 0 to 4,095
+     - passes 1 and 3 read sample 4,095 to 0 (``read_reverse``), and the first
+       read of a pass that turns round waits one cycle
+   * - ``timing_recovery``, ``farrow_interpolator``
+     - the next pass starts at P(N) - N F, folded once, from a 44-bit phase
+       register that each landing updated with a landing product from the
+       detector's multiplier
+     - the next pass starts at the last on-time strobe mirrored about the
+       record's end, folded by up to two steps, and the fold count goes to the
+       carrier loop. The phase register, its products and the landing
+       product are removed, and the correction queue carries the landing pair
+       instead
+   * - timing gains
+     - acquisition shifts in pass 1, tracking shifts in passes 2 to 4
+     - acquisition shifts to pair 256 of pass 2, their mean with the tracking
+       shifts to the end of pass 3, tracking shifts in pass 4
+   * - ``carrier_loop``
+     - starts at CARRIER_FREQ, and each last symbol rewinds the phase by the
+       pass's count times the word, formed in the rotator's multipliers.
+       Acquires for the first 256 symbols of pass 2
+     - starts at minus CARRIER_FREQ, and the last symbol of passes 1 to 3
+       advances the phase by 0, 1 or 2 words and negates the word. Acquires
+       through pass 2
+   * - ``lms_equalizer``
+     - one direction
+     - turns round for pass 4, whose output is centred one symbol later
+
+The model and the RTL agree bit for bit on the eight front-end unit cases, the
+four back-end unit cases, whose passes 1 and 3 run in reverse with fold counts
+of 0 to 2, and every top-level case. The repair's tests are the model checks
+``seams_offsets_taps_13`` and ``_25``, ``seams_rate_order_2_taps_13`` and
+``_25``, ``seams_rate_order_3_taps_13`` and ``_25`` and ``case_<name>`` of
+:doc:`spec_model`, the fourteen seam cases of :doc:`testbench`, seven at 13
+taps in the bench's ``offsets`` run and seven at 25 taps in ``make
+check-seams``, and the two unit benches. The seam cases read outside their EVM
+windows on release 3.2's RTL and within them on this RTL (:doc:`testbench`,
+Seam cases). At commit ``986f5c8`` ``python3 model/check_model.py`` fails only
+``bounds_large_offset`` and ``count_taps_25``, which release 3.2's model fails
+as well (:doc:`spec_model`, Checks). The four passes of the workload record
+took 16,428 cycles in the sign-off's bench on the RTL of commit ``14f1ce1``
+(``bench_pass_cycles``), against the limit of 16,500.
+
+Release 3.3 does not bring every record within the bound. Review row Y7 of
+:doc:`design_review` gives the records at 10 to 12 samples per symbol that a
+wider probe of the model still reads above it.

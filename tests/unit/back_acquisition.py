@@ -28,7 +28,7 @@ ORDERS = [
     (2, 3.0, (-2e-4, 0.0, 2e-4), 0.02, DIRECT, 0.03),
     (1, 3.0, (-2e-4, 0.0, 2e-4), 0.03, DIRECT, 0.045),
     (0, 3.0, (-2e-4, 0.0, 2e-4), 0.05, DIRECT, 0.075),
-    (1, 3.0, (-1e-4, 1e-4), 0.025, ECHOES, 0.2),
+    (1, 3.0, (-1e-4, 1e-4), 0.025, ECHOES, 0.06),
     (2, 3.0, (-2e-4, 0.0, 2e-4), 0.02, ABOVE_GRID_10, 0.03),
     (2, 3.0, (-2e-4, 0.0, 2e-4), 0.02, ABOVE_GRID_20, None),
 ]
@@ -58,16 +58,22 @@ def measure(arguments):
     values_i, values_q, points = record(order, settings['slicer_scale'], phase, offset, noise, channel, seed)
     model = back.Back(settings['mode'], settings['slicer_scale'], settings['carrier_freq'],
                       settings['carrier_gain'], settings['eq_step'])
+    # passes 1 and 3 run from the record's end, each pass starting on the symbol that the last one ended on
     symbols = []
     for pass_number in range(4):
-        for index in range(RECORD_SYMBOLS):
+        indices = range(RECORD_SYMBOLS) if pass_number % 2 else range(RECORD_SYMBOLS - 1, -1, -1)
+        for position, index in enumerate(indices):
             whole = int(PARTIAL <= index < RECORD_SYMBOLS - PARTIAL)
-            symbols.append((int(values_i[index]), int(values_q[index]), int(index == 0),
-                            int(index == RECORD_SYMBOLS - 1), whole, pass_number))
+            symbols.append((int(values_i[index]), int(values_q[index]), int(position == 0),
+                            int(position == RECORD_SYMBOLS - 1), whole, pass_number))
+    model.folds = [0, 0, 0]
     outputs = model.run(symbols)
     stored = [(index % RECORD_SYMBOLS, output) for index, output in enumerate(outputs) if output[2]]
     received = np.array([output[0] + 1j * output[1] for _, output in stored])
-    reference = points[np.array([index - back.CENTRE_TAP for index, _ in stored])]
+
+    # the filter of pass 4 is turned round, so its centre sits at the mirror of the centre tap
+    delay = back.TAPS - 1 - back.CENTRE_TAP
+    reference = points[np.array([index - delay for index, _ in stored])]
     # the loop may settle on any quarter turn of the constellation
     evm = min(np.sqrt(np.mean(np.abs(received - reference * 1j ** turn) ** 2) / np.mean(np.abs(reference) ** 2))
               for turn in range(4))
