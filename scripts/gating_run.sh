@@ -19,7 +19,7 @@ verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -O1 -DFUNCTIONAL -
 # one run, which passes only on its bench's pass line
 status=0
 "$work/obj/bench" +test="$test" +period_ns=7.407 > "$work/$test.log" 2>&1 || status=$?
-grep -E 'FAIL|BENCH' "$work/$test.log" | tail -20
+grep -E 'FAIL|BENCH|%Error' "$work/$test.log" | tail -20
 if [ $status -ne 0 ] || ! grep -qx 'BENCH PASS' "$work/$test.log"; then
   echo "FAIL: gating run $test"
   exit 1

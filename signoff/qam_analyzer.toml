@@ -114,11 +114,12 @@ patch = "tests/faults/gate_misses_launch.patch"
 command = "make check-port-trace"
 says = "traces differ"
 
-# an aborted fit stops once the tails end, which the gating bench's abort run finds
+# an aborted fit stops with the fitter's clock, and work then reaches the stopped fitter, which the design's
+# assertion on the fitter's clock enable finds in the gating bench's abort run
 [[fault]]
 patch = "tests/faults/fitter_stops_after_abort.patch"
-command = "make check-port-trace"
-says = "traces differ"
+command = "scripts/gating_run.sh build/fault_gate_abort gate_abort"
+says = "qam_analyzer.sv:290: Assertion failed"
 
 # a measurement that stores no symbol passes the limit test again, which the gating bench's gate_zero run finds
 # No register setting stores no symbol, and the sign-off bench may not force one.
