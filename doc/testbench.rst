@@ -748,8 +748,11 @@ runs the same bench, whose ID checks expect release 2.1, so its simulation may
 end with BENCH FAIL, but only in a run with an accepted difference. It must
 still reach the bench's verdict with exit status 0 and without a watchdog
 stop. Any other difference fails the run with the line ``traces differ``,
-which the sign-off's faults ``gate_misses_launch`` and
-``fitter_stops_after_abort`` expect. Each pass line counts the accepted
+which the sign-off's fault ``gate_misses_launch`` expects. Its fault
+``fitter_stops_after_abort`` runs ``gate_abort`` alone through
+``scripts/gating_run.sh`` and expects the design's assertion that no work
+reaches the stopped fitter, since the comparison accepts every difference from
+a measurement's first reversed read on. Each pass line counts the accepted
 differences by kind, a response or a rise of ``irq`` counting once, and gives
 the first times. The last line sums them over all runs.
 
