@@ -3,7 +3,8 @@
 # 8da04cb and whose runs/signoff.csv holds the figures that its release bars compare. Release 2.0 is
 # commit d051faf. Release 2.1 is commit e133666, a metal-only ECO on release 2.0's routed database, which its own
 # release target rebuilds inside its tree. Release 3.0 is commit 0fc1a50, whose later commits changed documents
-# and records only. Release 3.1 is commit cf38ad3.
+# and records only. Release 3.1 is commit cf38ad3. Release 3.2 is commit bc8d4bf, whose later commits changed
+# documents, records and tests only up to 9feb0b0.
 RELEASES_DIR ?= build/releases
 RELEASE_1_0_COMMIT = 9e43e0e6c436f01429f36605f2e906381d779d96
 RELEASE_1_1_COMMIT = a22463a364bd66f7c491466f33f92f3b55cf00a1
@@ -11,6 +12,7 @@ RELEASE_2_0_COMMIT = d051faf55acaa65fe748d03c9b222fb23817d758
 RELEASE_2_1_COMMIT = e133666e3a8a92854eee81d66a37f4d8e193784e
 RELEASE_3_0_COMMIT = 0fc1a508e26a8f88eca81b4989326b78070bf50c
 RELEASE_3_1_COMMIT = cf38ad3e853d4de13372c24a546f5c59e0e28663
+RELEASE_3_2_COMMIT = bc8d4bf034e26bae4f9eb5dd80a20153ff78c651
 
 # this make's flags and the settings that this Makefile exports, which a release's Makefile would take over
 RELEASE_UNSET = MAKEFLAGS MFLAGS TOP TECH_DIR SDC REPORTS CLOCK_PERIOD_PS CLOCK_GATE_MODULE CLOCK_GATE_PORTS
@@ -43,6 +45,7 @@ $(eval $(call release_rebuild,2.0,$(RELEASE_2_0_COMMIT),release))
 $(eval $(call release_rebuild,2.1,$(RELEASE_2_1_COMMIT),release))
 $(eval $(call release_rebuild,3.0,$(RELEASE_3_0_COMMIT),release))
 $(eval $(call release_rebuild,3.1,$(RELEASE_3_1_COMMIT),release))
+$(eval $(call release_rebuild,3.2,$(RELEASE_3_2_COMMIT),release))
 
 # release 2.1's routed database timed at release 3.0's clocks, every corner and mode, with the sign-off's and
 # the kit's standard-cell Liberty
