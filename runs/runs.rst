@@ -722,6 +722,16 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 70,206
      - 1.247
      - :doc:`release_3_2`
+   * - layout_3_3
+     - release 3.3 from synthesis at six threads, record run, SIGNOFF PASS, own checks passed
+     - +0.025 (sign-off)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 69,662
+     - 1.214
+     - :doc:`layout_3_3`
 
 .. [1] before the scan swap
 .. [2] the patched RTL's synthesis, the ECO's equivalence reference; the layout keeps release 1.0's cells
