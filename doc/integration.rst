@@ -60,7 +60,12 @@ release 3.2 by ID and needs no change. What software sees of the change:
        of 16,500. Each of the three turns adds one cycle's wait to the reads
 
 The change reopens the layout from synthesis, so the base layers, cells,
-clock tree and hand-off views of release 3.3 are new.
+clock tree and hand-off views of release 3.3 are new. Run ``layout_3_3``
+(:doc:`../runs/layout_3_3`) built them with ``make signoff`` at six threads and
+passed the sign-off, with setup +0.025 ns at the slow corner, hold +0.0498 ns
+at the fast corner, ``clk_core`` skew 0.550 ns and insertion 2.573 ns, and
+40.075 mW at the workload. Release 3.3 has had no release run, so the chip
+takes release 3.2 until one passes.
 
 Release 3.2
 -----------
