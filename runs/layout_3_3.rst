@@ -92,8 +92,20 @@ passed::
      - 12 of 12
      - 13 of 13
 
+Two runs of ``signoff run --only`` on commit ``f7b4175``, whose record is this
+run's, then compared the figures of the checks that they ran. The record
+check passed 5 of 5 items with ``size`` and ``slack``, and 9 of 9 with
+``placement``, ``exceptions`` and ``constrained``::
+
+   pass cell_area_um2: 1.2135e+06, recorded as 1.2135e+06 (within 2.43e+04)
+   pass excepted_endpoints: 10464, recorded as 10464 (within 0.02)
+   pass timed_endpoints: 40118, recorded as 40118 (within 802)
+
 What was not run
 ----------------
+
+Power and wire length were not compared with the renewed record, since no full
+sign-off without ``--record`` has run on this database.
 
 No ``make release`` of release 3.3 has run, so release 3.3 has no run from
 one commit in a clean clone under the release bars. The layout repeats only
