@@ -104,8 +104,9 @@ check passed 5 of 5 items with ``size`` and ``slack``, and 9 of 9 with
 What was not run
 ----------------
 
-Power and wire length were not compared with the renewed record, since no full
-sign-off without ``--record`` has run on this database.
+Power, wire length and the bench's pass cycles were not compared with the
+renewed record, since no full sign-off without ``--record`` has run on this
+database.
 
 No ``make release`` of release 3.3 has run, so release 3.3 has no run from
 one commit in a clean clone under the release bars. The layout repeats only
