@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import math
+import os
 import sys
+from multiprocessing import Pool
 
 import numpy as np
 
@@ -242,6 +244,50 @@ def check_seam_offsets():
     return results
 
 
+def probe_record(job):
+    # a record with random rate, timing, carrier phase over a quarter turn and carrier offset within 2e-4 of
+    # CARRIER_FREQ, which is drawn within its range; rule_gains sets the carrier shifts one step above the
+    # nominal ones, as the SLICER_SCALE one step below nominal asks
+    order, rate_low, rate_high, snr, seed, taps, frequency_range, rule_gains = job
+    rng = np.random.default_rng(seed)
+    samples_per_symbol = rng.uniform(rate_low, rate_high)
+    carrier_freq = rng.uniform(-frequency_range, frequency_range)
+    impairments = signals.Impairments(samples_per_symbol=samples_per_symbol, snr=snr,
+                                      timing_offset=rng.uniform(0, 1), carrier_phase=rng.uniform(0, 90),
+                                      carrier_offset=carrier_freq + rng.uniform(-2e-4, 2e-4))
+    values_i, values_q = signals.record(order, impairments, make_cases.AMPLITUDE, seed, before=0, after=0)
+    words = make_cases.analyzer.registers(order, amplitude=make_cases.AMPLITUDE, taps=taps,
+                                          timing_step=make_cases.step_word(samples_per_symbol),
+                                          carrier_freq=int(round(carrier_freq * 2 ** 32)))
+    if rule_gains:
+        scale = words[make_cases.analyzer.SLICER_SCALE]
+        words[make_cases.analyzer.CARRIER_GAIN] = back.defaults(order, scale)['carrier_gain']
+    measurement = make_cases.analyzer.measure(values_i[:RECORD], values_q[:RECORD], words, taps)
+    return seed, bounds(impairments.truth(), measurement.values, len(measurement.symbols))
+
+
+def check_probe(name, order, rate_low, rate_high, snr, first_seed, count, frequency_range, rule_gains):
+    # records alternate between 13 and 25 taps
+    jobs = [(order, rate_low, rate_high, snr, seed, 13 + 12 * (seed % 2), frequency_range, rule_gains)
+            for seed in range(first_seed, first_seed + count)]
+    with Pool(os.cpu_count()) as pool:
+        found = pool.map(probe_record, jobs, chunksize=4)
+    failures = ['seed %d: %s' % (seed, failed[0]) for seed, failed in found if failed]
+    return [(name, failures)]
+
+
+def check_probes():
+    # false carrier locks at the nominal rate over a quarter turn of starts, with the carrier shifts that
+    # follow SLICER_SCALE, and the wider probe at 10 to 12 samples per symbol with the cases' register words
+    results = []
+    for order, name in ((QAM256, 'qam256'), (QAM64, 'qam64')):
+        results += check_probe('probe_lock_' + name, order, 8.0, 8.0, 40.0, 20000 + 10000 * order, 400, 0.0, True)
+        results += check_probe('probe_lock_freq_' + name, order, 8.0, 8.0, 40.0, 21000 + 10000 * order, 200,
+                               2.5e-3, True)
+        results += check_probe('probe_rate_' + name, order, 10.0, 12.0, 48.0, 22000 + 10000 * order, 400, 0.0, False)
+    return results
+
+
 def check_seam_cases():
     # the bench's seam cases, each at its own tap count
     results = []
@@ -267,6 +313,7 @@ def main():
     results += check_seams()
     results += check_seam_offsets()
     results += check_seam_cases()
+    results += check_probes()
 
     passed = 0
     for name, failures in results:

@@ -87,19 +87,22 @@ def farrow(window, mu):
 
 
 def gain_fields(register, pass_number, landing):
-    # pass 1 and the start of pass 2 acquire, the rest of pass 2 and pass 3 settle on the mean of the
-    # two sets of shifts, and pass 4 tracks
+    # pass 1 and the start of pass 2 acquire, the rest of pass 2 and pass 3 settle on the mean shifts,
+    # and pass 4 tracks
+    # Pass 1 runs on the proportional path alone. A start near the Gardner detector's null at half a
+    # symbol can hold the loop there for most of the pass, and an integral path would take the escape
+    # into the frequency word, where it outlasts the later passes' gains.
     acquisition = (register & 0xF, (register >> 8) & 0xF)
     tracking = ((register >> 4) & 0xF, (register >> 12) & 0xF)
+    mean = ((acquisition[0] + tracking[0]) >> 1, (acquisition[1] + tracking[1]) >> 1)
     if pass_number == 0 or (pass_number == 1 and landing < ACQUISITION_PAIRS):
-        proportional_shift, integral_shift = acquisition
+        proportional_shift, integral_shift = acquisition[0], mean[1]
     elif pass_number == 3:
         proportional_shift, integral_shift = tracking
     else:
-        proportional_shift = (acquisition[0] + tracking[0]) >> 1
-        integral_shift = (acquisition[1] + tracking[1]) >> 1
+        proportional_shift, integral_shift = mean
     proportional_enable = (register >> 16) & 1
-    integral_enable = (register >> 17) & 1
+    integral_enable = (register >> 17) & 1 if pass_number != 0 else 0
     return proportional_shift, integral_shift, proportional_enable, integral_enable
 
 

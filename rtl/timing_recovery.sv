@@ -266,6 +266,9 @@ module timing_recovery #(
 
   // shifts by pass: pass 1 and the corrections of pass 2 that land before pair 256 acquire, the rest of
   // pass 2 and pass 3 settle on the mean of the two sets, and pass 4 tracks
+  // Pass 1 runs on the proportional path alone, and pass 2 acquires with the mean integral shift. A start
+  // near the Gardner detector's null at half a symbol can hold the loop there for most of pass 1, and an
+  // integral path would take the escape into the frequency word, where it outlasts the later passes' gains.
   assign head_acquiring = head_pass == 2'd0 || (head_pass == 2'd1 && head_landing < 10'(ACQUISITION_PAIRS));
   assign mean_proportional = 5'(config_timing_gain[3:0]) + 5'(config_timing_gain[7:4]);
   assign mean_integral = 5'(config_timing_gain[11:8]) + 5'(config_timing_gain[15:12]);
@@ -273,7 +276,7 @@ module timing_recovery #(
   always_comb begin
     if (head_acquiring) begin
       head_shift_proportional = config_timing_gain[3:0];
-      head_shift_integral = config_timing_gain[11:8];
+      head_shift_integral = mean_integral[4:1];
     end else if (head_pass == 2'd3) begin
       head_shift_proportional = config_timing_gain[7:4];
       head_shift_integral = config_timing_gain[15:12];
@@ -313,7 +316,7 @@ module timing_recovery #(
     frequency_high_room <= $signed({2'b0, FREQUENCY_MAX}) - $signed({2'b0, frequency});
 
     if (settled == 3'd1) begin
-      frequency_step <= integral_enable ? 34'(head_error) <<< head_shift_integral : '0;
+      frequency_step <= integral_enable && head_pass != 2'd0 ? 34'(head_error) <<< head_shift_integral : '0;
     end
 
     // an integral step that would leave the range is not taken

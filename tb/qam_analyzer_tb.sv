@@ -1316,6 +1316,18 @@ module qam_analyzer_tb;
     foreach (cases[index]) begin
       seam_run($sformatf("%s_taps_%0d", cases[index], TAPS));
     end
+    test_hangs();
+  endtask
+
+  // records of release 3.3's timing hang in pass 1, each at its own filter length
+  task automatic test_hangs();
+    if (TAPS == 13) begin
+      seam_run("hang_qam64_11p636_taps_13");
+    end
+    if (TAPS == 25) begin
+      seam_run("hang_qam256_11p758_taps_25");
+      seam_run("hang_qam256_10p369_taps_25");
+    end
   endtask
 
   // the multipath record again with the reserved MODE bit written, which once selected tracking through the equalizer
