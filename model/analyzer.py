@@ -44,9 +44,10 @@ def registers(order, slicer_scale=None, amplitude=500.0, taps=17, trigger=0xFFA5
     The filter coefficients are scaled so that a symbol of the ideal
     constellation lands on the slicer's levels.
     """
-    settings = back.defaults(order)
     if slicer_scale is None:
-        slicer_scale = settings['slicer_scale'] - 1
+        slicer_scale = back.defaults(order)['slicer_scale'] - 1
+    # the carrier shifts follow the slicer scale, one step above nominal for each step below it
+    settings = back.defaults(order, slicer_scale)
     target = constellation_rms(order) * (1 << slicer_scale)
     source = FILTER_GAIN * amplitude / 0.5 ** 0.5
     gain = target / source

@@ -172,6 +172,9 @@ class Back:
         # decisions: pass 1 acquires on the ring symbols' quadrant corners alone, pass 2 adds
         # those corners to the full decisions, and the rest track on full decisions ahead of the
         # equalizer, so that the loop stays within one symbol slot
+        # Pass 2 adds a corner only where the sample lies in the outer quarters of its slicer cell on either
+        # rail. Near lock the ring symbols sit near their decisions, and a corner off the diagonal would turn
+        # their reference by up to 4.6 degrees and kick the loop at the acquisition shifts.
         _, _, level_i, level_q = slice(self.order, self.scale, rotated_i, rotated_q)
         ring_only = pass_number == 0
         acquiring = pass_number <= 1
@@ -183,10 +186,13 @@ class Back:
         corner = levels_of(self.order) - 1 if ring else 0
         corner_i = -corner if rotated_i < 0 else corner
         corner_q = -corner if rotated_q < 0 else corner
+        cell_i = (rotated_i << 1) >> self.scale
+        cell_q = (rotated_q << 1) >> self.scale
+        outer = ((cell_i ^ (cell_i >> 1)) & 1) == 0 or ((cell_q ^ (cell_q >> 1)) & 1) == 0
         if ring_only:
             level_i = corner_i
             level_q = corner_q
-        elif acquiring:
+        elif acquiring and outer:
             level_i += corner_i
             level_q += corner_q
         update = all(self.carrier_whole)

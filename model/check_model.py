@@ -246,9 +246,8 @@ def check_seam_offsets():
 
 def probe_record(job):
     # a record with random rate, timing, carrier phase over a quarter turn and carrier offset within 2e-4 of
-    # CARRIER_FREQ, which is drawn within its range; rule_gains sets the carrier shifts one step above the
-    # nominal ones, as the SLICER_SCALE one step below nominal asks
-    order, rate_low, rate_high, snr, seed, taps, frequency_range, rule_gains = job
+    # CARRIER_FREQ, which is drawn within its range
+    order, rate_low, rate_high, snr, seed, taps, frequency_range = job
     rng = np.random.default_rng(seed)
     samples_per_symbol = rng.uniform(rate_low, rate_high)
     carrier_freq = rng.uniform(-frequency_range, frequency_range)
@@ -259,16 +258,13 @@ def probe_record(job):
     words = make_cases.analyzer.registers(order, amplitude=make_cases.AMPLITUDE, taps=taps,
                                           timing_step=make_cases.step_word(samples_per_symbol),
                                           carrier_freq=int(round(carrier_freq * 2 ** 32)))
-    if rule_gains:
-        scale = words[make_cases.analyzer.SLICER_SCALE]
-        words[make_cases.analyzer.CARRIER_GAIN] = back.defaults(order, scale)['carrier_gain']
     measurement = make_cases.analyzer.measure(values_i[:RECORD], values_q[:RECORD], words, taps)
     return seed, bounds(impairments.truth(), measurement.values, len(measurement.symbols))
 
 
-def check_probe(name, order, rate_low, rate_high, snr, first_seed, count, frequency_range, rule_gains):
+def check_probe(name, order, rate_low, rate_high, snr, first_seed, count, frequency_range):
     # records alternate between 13 and 25 taps
-    jobs = [(order, rate_low, rate_high, snr, seed, 13 + 12 * (seed % 2), frequency_range, rule_gains)
+    jobs = [(order, rate_low, rate_high, snr, seed, 13 + 12 * (seed % 2), frequency_range)
             for seed in range(first_seed, first_seed + count)]
     with Pool(os.cpu_count()) as pool:
         found = pool.map(probe_record, jobs, chunksize=4)
@@ -277,14 +273,13 @@ def check_probe(name, order, rate_low, rate_high, snr, first_seed, count, freque
 
 
 def check_probes():
-    # false carrier locks at the nominal rate over a quarter turn of starts, with the carrier shifts that
-    # follow SLICER_SCALE, and the wider probe at 10 to 12 samples per symbol with the cases' register words
+    # false carrier locks at the nominal rate over a quarter turn of starts, and the wider probe at 10 to 12
+    # samples per symbol
     results = []
     for order, name in ((QAM256, 'qam256'), (QAM64, 'qam64')):
-        results += check_probe('probe_lock_' + name, order, 8.0, 8.0, 40.0, 20000 + 10000 * order, 400, 0.0, True)
-        results += check_probe('probe_lock_freq_' + name, order, 8.0, 8.0, 40.0, 21000 + 10000 * order, 200,
-                               2.5e-3, True)
-        results += check_probe('probe_rate_' + name, order, 10.0, 12.0, 48.0, 22000 + 10000 * order, 400, 0.0, False)
+        results += check_probe('probe_lock_' + name, order, 8.0, 8.0, 40.0, 20000 + 10000 * order, 400, 0.0)
+        results += check_probe('probe_lock_freq_' + name, order, 8.0, 8.0, 40.0, 21000 + 10000 * order, 200, 2.5e-3)
+        results += check_probe('probe_rate_' + name, order, 10.0, 12.0, 48.0, 22000 + 10000 * order, 1000, 0.0)
     return results
 
 

@@ -6,7 +6,6 @@ import sys
 import numpy as np
 
 import analyzer
-import back
 import signals
 from front import RECORD
 
@@ -80,7 +79,7 @@ CASES = [
 
 
 def seam_case(name, order, samples_per_symbol, snr, seed, taps, carrier_phase=None, carrier_offset=None,
-              carrier_freq=0.0, scaled_gains=False):
+              carrier_freq=0.0):
     # the seed gives the timing offset, and the phase and offset where the case leaves them open
     rng = np.random.default_rng(seed)
     timing_offset = rng.uniform(0, 1)
@@ -93,10 +92,6 @@ def seam_case(name, order, samples_per_symbol, snr, seed, taps, carrier_phase=No
     settings = {analyzer.TIMING_STEP: step_word(samples_per_symbol)}
     if carrier_freq:
         settings[analyzer.CARRIER_FREQ] = int(round(carrier_freq * 2 ** 32)) & 0xFFFFFFFF
-    if scaled_gains:
-        # carrier shifts one step above nominal, as SLICER_SCALE one step below nominal asks
-        scale = back.defaults(order)['slicer_scale'] - 1
-        settings[analyzer.CARRIER_GAIN] = back.defaults(order, scale)['carrier_gain']
     return Case('%s_taps_%d' % (name, taps), order, seed, taps=taps, bound=True, settings=settings, snr=snr,
                 samples_per_symbol=samples_per_symbol, timing_offset=timing_offset,
                 carrier_phase=carrier_phase, carrier_offset=carrier_offset)
@@ -145,29 +140,37 @@ def seam_cases(seeds):
     return cases
 
 
-# Records of release 3.3's faults, each at one filter length, with the carrier shifts that follow SLICER_SCALE.
-# Each seed is one from 5000 up whose record release 3.3's model reads outside the bounds of check_model.py.
-HANG_SEEDS = {
+# Records of release 3.3's faults, each at one filter length. Each seed is one from 5000 up whose record
+# release 3.3's model reads outside the bounds of check_model.py.
+FAULT_SEEDS = {
+    'lock_43p9_taps_13': 6058,
+    'lock_38p3_taps_13': 5639,
     'hang_qam64_11p636_taps_13': 5341,
     'hang_qam256_11p758_taps_25': 5158,
     'hang_qam256_10p369_taps_25': 5028,
 }
 
 
-def hang_cases(seeds):
+def fault_cases(seeds):
+    cases = []
+
+    # false carrier locks after ring-symbol kicks late in pass 2
+    cases.append(seam_case('lock_43p9', QAM256, 8.0, 40.0, seeds['lock_43p9_taps_13'], 13,
+                           carrier_phase=43.9, carrier_offset=-2.1e-5))
+    cases.append(seam_case('lock_38p3', QAM256, 8.0, 40.0, seeds['lock_38p3_taps_13'], 13,
+                           carrier_phase=38.3, carrier_offset=4.9e-5))
+
     # the timing loop held at half a symbol through pass 1
-    cases = [
-        seam_case('hang_qam64_11p636', QAM64, 11.636, 48.0, seeds['hang_qam64_11p636_taps_13'], 13,
-                  carrier_phase=59.7, carrier_offset=9.1e-5, scaled_gains=True),
-        seam_case('hang_qam256_11p758', QAM256, 11.758, 48.0, seeds['hang_qam256_11p758_taps_25'], 25,
-                  carrier_phase=23.1, carrier_offset=-1.54e-4, scaled_gains=True),
-        seam_case('hang_qam256_10p369', QAM256, 10.369, 48.0, seeds['hang_qam256_10p369_taps_25'], 25,
-                  carrier_phase=18.5, carrier_offset=1.1e-5, scaled_gains=True),
-    ]
+    cases.append(seam_case('hang_qam64_11p636', QAM64, 11.636, 48.0, seeds['hang_qam64_11p636_taps_13'], 13,
+                           carrier_phase=59.7, carrier_offset=9.1e-5))
+    cases.append(seam_case('hang_qam256_11p758', QAM256, 11.758, 48.0, seeds['hang_qam256_11p758_taps_25'], 25,
+                           carrier_phase=23.1, carrier_offset=-1.54e-4))
+    cases.append(seam_case('hang_qam256_10p369', QAM256, 10.369, 48.0, seeds['hang_qam256_10p369_taps_25'], 25,
+                           carrier_phase=18.5, carrier_offset=1.1e-5))
     return cases
 
 
-SEAM_CASES = seam_cases(SEAM_SEEDS) + hang_cases(HANG_SEEDS)
+SEAM_CASES = seam_cases(SEAM_SEEDS) + fault_cases(FAULT_SEEDS)
 
 
 def case_registers(case, taps=TAPS):

@@ -418,8 +418,20 @@ module carrier_loop (
   assign ring_sum_q = 18'(magnitude_q) + 18'(magnitude_i >> 1) + threshold_complement;
   assign ring = ring_sum_i[17] || ring_sum_q[17];
 
+  // position of each rail in its slicer cell, as the two bits below the cell index
+  logic [16:0] cell_position_i;
+  logic [16:0] cell_position_q;
+  logic        outer;
+
+  assign cell_position_i = {rotated_i, 1'b0} >> scale;
+  assign cell_position_q = {rotated_q, 1'b0} >> scale;
+  assign outer = cell_position_i[1] == cell_position_i[0] || cell_position_q[1] == cell_position_q[0];
+
   // detector reference; pass 1 takes the ring symbols' quadrant corners alone, and pass 2
   // adds them to the full decisions
+  // Pass 2 adds a corner only where the sample lies in the outer quarters of its slicer cell on either
+  // rail. Near lock the ring symbols sit near their decisions, and a corner off the diagonal would turn
+  // their reference by up to 4.6 degrees and kick the loop at the acquisition shifts.
   logic signed [5:0] corner_i;
   logic signed [5:0] corner_q;
   logic signed [5:0] reference_i;
@@ -434,7 +446,7 @@ module carrier_loop (
     if (ring_only) begin
       reference_i = corner_i;
       reference_q = corner_q;
-    end else if (acquiring) begin
+    end else if (acquiring && outer) begin
       reference_i = 6'(level_i) + corner_i;
       reference_q = 6'(level_q) + corner_q;
     end

@@ -1316,12 +1316,14 @@ module qam_analyzer_tb;
     foreach (cases[index]) begin
       seam_run($sformatf("%s_taps_%0d", cases[index], TAPS));
     end
-    test_hangs();
+    test_release_3_3_faults();
   endtask
 
-  // records of release 3.3's timing hang in pass 1, each at its own filter length
-  task automatic test_hangs();
+  // records of release 3.3's false carrier locks and timing hangs, each at its own filter length
+  task automatic test_release_3_3_faults();
     if (TAPS == 13) begin
+      seam_run("lock_43p9_taps_13");
+      seam_run("lock_38p3_taps_13");
       seam_run("hang_qam64_11p636_taps_13");
     end
     if (TAPS == 25) begin
