@@ -36,6 +36,11 @@ SYMBOL_SHIFT = 13
 PASSES = 4
 # pass 2 keeps the acquisition shifts for corrections that land before this pair
 ACQUISITION_PAIRS = 256
+# pass 1 compares on-time and mid-symbol sizes over the symbols that land from pair 16 to 79, and
+# moves the strobe by half a symbol over the steps of pairs 80 and 81 where the mid-symbol values are larger
+HALF_SYMBOL_FIRST = 16
+HALF_SYMBOL_LAST = 79
+SIZE_SHIFT = 6
 
 
 def saturate(value, bits):
@@ -106,6 +111,10 @@ def gain_fields(register, pass_number, landing):
     return proportional_shift, integral_shift, proportional_enable, integral_enable
 
 
+def magnitude(value):
+    return (~value if value < 0 else value) >> SIZE_SHIFT
+
+
 def clamp_frequency(value):
     return max(FREQUENCY_MIN, min(FREQUENCY_MAX, value))
 
@@ -131,6 +140,9 @@ class Front:
         self.low_rate_settled = False
         self.fifo = []
         self.pair_count = 0
+        # half-symbol move
+        self.size_sum = 0
+        self.half_symbol = False
         # nco
         self.nco_pass = 0
         self.pair_index = 0
@@ -174,6 +186,16 @@ class Front:
                         self.frequency = frequency
 
                 step = max(step_min, min(step_max, self.frequency + proportional))
+
+                # The half-symbol move steps by three quarters of the word while it is 8.0 or above
+                # and by five quarters below it, in place of the loop's step, so that the step stays
+                # within its limits.
+                moving = landing in (HALF_SYMBOL_LAST + 1, HALF_SYMBOL_LAST + 2)
+                if self.half_symbol and symbol_pass == 0 and moving:
+                    quarter = self.frequency >> 2
+                    if self.frequency >= 8 << FRACTION:
+                        quarter = ~quarter
+                    step = (self.frequency + quarter) & 0xFFFFFFFF
 
         self.step = step
         self.low_rate_settled = self.low_rate
@@ -280,6 +302,17 @@ class Front:
         valid = whole and self.previous_valid
         landing = symbol_pair['index'] + self.delay
         assert landing < 1024
+
+        # Pass 1 tells a strobe near the detector's null at half a symbol by the sizes of the on-time
+        # and mid-symbol values, since the Gardner detector alone can hold the loop there for most of
+        # the pass. A size is |I| + |Q|, each rail in ones' complement and without its low six bits.
+        if symbol_pair['passed'] == 0:
+            size = (magnitude(on_value[0]) + magnitude(on_value[1])
+                    - magnitude(mid_value[0]) - magnitude(mid_value[1]))
+            if valid and HALF_SYMBOL_FIRST <= landing <= HALF_SYMBOL_LAST:
+                self.size_sum += size
+            if landing == HALF_SYMBOL_LAST:
+                self.half_symbol = self.size_sum < 0
         self.fifo.append((valid, symbol_pair['passed'], error, landing))
         self.previous_on = on_value
         self.previous_mid = mid_value

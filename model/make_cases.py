@@ -79,12 +79,14 @@ CASES = [
 
 
 def seam_case(name, order, samples_per_symbol, snr, seed, taps, carrier_phase=None, carrier_offset=None,
-              carrier_freq=0.0):
+              carrier_freq=0.0, timing_offset=None):
     # the seed gives the timing offset, and the phase and offset where the case leaves them open
     rng = np.random.default_rng(seed)
-    timing_offset = rng.uniform(0, 1)
+    drawn_timing = rng.uniform(0, 1)
     drawn_phase = rng.uniform(0, 90)
     drawn_offset = rng.uniform(-1e-4, 1e-4)
+    if timing_offset is None:
+        timing_offset = drawn_timing
     if carrier_phase is None:
         carrier_phase = drawn_phase
     if carrier_offset is None:

@@ -38,8 +38,10 @@ module timing_recovery #(
   localparam int LAG = (ON_CENTRE - 1) / 2;
   localparam int DELAY = LAG + 7;
   localparam int DEPTH = 6;
-  localparam int ENTRY = 29;
+  localparam int ENTRY = 30;
   localparam int ACQUISITION_PAIRS = 256;
+  localparam logic [9:0] HALF_SYMBOL_FIRST = 10'd16;
+  localparam logic [9:0] HALF_SYMBOL_LAST = 10'd79;
   // The frequency word has half a sample of room past the TIMING_STEP range, and a symbol's step one
   // sample, so that both terms of the loop keep working at the ends of that range. Steps below 6.0 need
   // the interpolator's reads slowed, which starts once the frequency word has been below 6.5, and such
@@ -112,6 +114,8 @@ module timing_recovery #(
   logic               push_valid;
   logic [1:0]         push_pass;
   logic [9:0]         push_landing;
+  logic               push_moving;
+  logic               half_symbol;
 
   logic signed [26:0] product_next;
   logic [27:0]        sum_low_next;
@@ -189,6 +193,44 @@ module timing_recovery #(
       push_valid <= error_valid;
       push_pass <= error_pass;
       push_landing <= landing;
+      push_moving <= half_symbol && error_pass == 2'd0
+                     && (landing == HALF_SYMBOL_LAST + 10'd1 || landing == HALF_SYMBOL_LAST + 10'd2);
+    end
+  end
+
+  // Pass 1 tells a strobe near the detector's null at half a symbol by the sizes of the on-time and
+  // mid-symbol values, since the Gardner detector alone can hold the loop there for most of the pass.
+  // Where the mid-symbol values are the larger over the symbols landing on pairs 16 to 79, the steps
+  // of pairs 80 and 81 move the strobe by a quarter symbol each.
+  // sizes of the symbol held in previous_*, each rail in ones' complement without its low six bits
+  logic [8:0]         magnitude_i;
+  logic [8:0]         magnitude_q;
+  logic [8:0]         magnitude_mid_i;
+  logic [8:0]         magnitude_mid_q;
+  logic signed [10:0] size;
+  logic signed [16:0] size_sum;
+
+  assign magnitude_i = previous_i[14:6] ^ {9{previous_i[15]}};
+  assign magnitude_q = previous_q[14:6] ^ {9{previous_q[15]}};
+  assign magnitude_mid_i = previous_mid_i[14:6] ^ {9{previous_mid_i[15]}};
+  assign magnitude_mid_q = previous_mid_q[14:6] ^ {9{previous_mid_q[15]}};
+  assign size = $signed({1'b0, 10'(magnitude_i) + 10'(magnitude_q)}) - $signed({1'b0, 10'(magnitude_mid_i) + 10'(magnitude_mid_q)});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      size_sum <= '0;
+      half_symbol <= 1'b0;
+    end else if (clear) begin
+      size_sum <= '0;
+      half_symbol <= 1'b0;
+    end else begin
+      if (gardner_stage[1] && error_pass == 2'd0 && error_valid
+          && landing >= HALF_SYMBOL_FIRST && landing <= HALF_SYMBOL_LAST) begin
+        size_sum <= size_sum + 17'(size);
+      end
+      if (gardner_stage[2] && error_pass == 2'd0 && landing == HALF_SYMBOL_LAST) begin
+        half_symbol <= size_sum[16];
+      end
     end
   end
 
@@ -235,7 +277,7 @@ module timing_recovery #(
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
-      fifo[fifo_write] <= {push_valid, push_pass, error, push_landing};
+      fifo[fifo_write] <= {push_moving, push_valid, push_pass, error, push_landing};
     end
     head <= fifo[fifo_read];
     head_present <= fifo_count != 4'd0;
@@ -395,10 +437,25 @@ module timing_recovery #(
     end
   end
 
+  // The half-symbol move steps by three quarters of the word while it is 8.0 or above and by five
+  // quarters below it, in place of the loop's step, so that the step stays within its limits.
+  logic        landing_moving;
+  logic [31:0] move_step;
+
+  assign move_step = frequency + (frequency[31] ? ~{2'b0, frequency[31:2]} : {2'b0, frequency[31:2]});
+
+  always_ff @(posedge clk) begin
+    landing_moving <= head[29];
+  end
+
   // step at each request
   always_ff @(posedge clk) begin
     if (step_request) begin
-      step_value <= apply ? step_candidate : frequency_limited;
+      if (apply && landing_moving) begin
+        step_value <= move_step;
+      end else begin
+        step_value <= apply ? step_candidate : frequency_limited;
+      end
     end
   end
 
