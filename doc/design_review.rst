@@ -32,8 +32,10 @@ timing sessions of its own on release 3.0's routed database and on release
 items that release 3.0 left open. Rows X1 to X4 are the project's own findings
 on the database of run ``release_3_1c``. Rows Y1 to Y6 are faults of release
 3.1's function at its ports and what their repair needed in the checks.
-Release 3.3 completes the repair of rows Y3 and Y4, and row Y7 is what a
-wider probe of its model still finds. Each finding below has its
+Release 3.3 completes the repair of rows Y3 and Y4. Rows Y7 and Y8 are faults
+of release 3.3 found by wider probes of its model, which release 3.4 repairs.
+Their repairs keep the chain, its order, the four passes and every latency, so
+they did not change the architecture and had no review of their own. Each finding below has its
 failing case, its severity, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in :doc:`testbench`, model
 checks as in :doc:`spec_model`. Path figures come from
@@ -589,7 +591,12 @@ checks as in :doc:`spec_model`. Path figures come from
      - The script lists them. All eight front-end unit cases pass, and the three new ones fail on release 3.1's RTL.
      - ``sh tests/unit/run_front.sh``
    * - Y7
-     - A wider probe of release 3.3's model (commit ``14f1ce1``), 2,112 records at 13 and 25 taps (256-QAM at 8.0 samples per symbol with carrier offsets up to 2 x 10^-4 cycles per symbol, 256- and 64-QAM at 10 to 12, 64-QAM at 8.0, 256-QAM at 6 to 7), read 0 to 3 records of each set of seeds above the chain's bound, all at 10 to 12 samples per symbol. Some read 1.0 to 1.1 times the bound after the Gardner detector hangs up in pass 1. A few 64-QAM records lock 14 degrees off, at 13.5% EVM, when pass 1 starts near the ring detector's 45 degree point with a carrier offset near 2 x 10^-4.
-     - medium
-     - None made. Listed in the README's known misses. The probe is not a committed check, and the committed seam checks and cases pass.
-     - none
+     - A record whose pass-1 strobe starts near half a symbol holds the Gardner detector at its null for most of pass 1 (64-QAM at 11.697 samples per symbol, 13 taps, start 0.47 symbols off, 350 pairs). The escape, in pass 1 on release 3.3 or in pass 2 once pass 1 held the frequency word, moves the word by up to 0.01 samples, pass 4 inherits 0.002 samples per symbol of it, and the strobe drifts by about 0.05 symbols across pass 4. Such records at 10 to 12 samples per symbol read up to 1.6 times the chain's bound.
+     - high
+     - Release 3.4. Pass 1 holds the frequency word and compares the on-time and mid-symbol output sizes over the symbols landing on pairs 16 to 79. Where the mid-symbol outputs are the larger, pairs 80 and 81 move the strobe by half a symbol (:doc:`spec_front`, Gain schedule).
+     - fault cases ``timing_11p697_taps_13``, ``timing_11p758_taps_25``, ``hang_qam64_11p636_taps_13``, ``hang_qam256_11p758_taps_25`` and ``hang_qam256_10p369_taps_25``; model checks ``probe_rate_qam64`` and ``probe_rate_qam256``; ``make check-front-units``
+   * - Y8
+     - 256-QAM records at 8.0 samples per symbol and 1% noise lock 8 to 8.6 degrees off at 6.4% EVM (starts of 43.9 and 38.3 degrees at 13 taps, 57.8 and 42.3 degrees at 25 taps). Late in pass 2, with the loop near lock at the acquisition shifts, the reference of a ring symbol off the diagonal, its decision plus the quadrant corner, turns by up to 4.6 degrees and kicks the loop into the false lock near 8.5 degrees.
+     - high
+     - Release 3.4. Pass 2 adds the corner only where the rotated sample lies in the outer quarters of its slicer cell on either rail (:doc:`spec_back`, Acquisition).
+     - fault cases ``lock_43p9_taps_13`` and ``lock_38p3_taps_13``; model checks ``probe_lock_qam256``, ``probe_lock_qam64``, ``probe_lock_freq_qam256`` and ``probe_lock_freq_qam64``; ``tests/unit/back_acquisition.py``

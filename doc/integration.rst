@@ -10,8 +10,9 @@ supply, clock, constrain and test the block. Ports, registers and the
 behaviour at the ports are specified in :doc:`interface`, and the design in
 :doc:`specification`.
 
-This document covers releases 3.3, 3.2 and 3.1. Release 3.3 repairs the pass
-seams of release 3.2. Release 3.2 is the block that the chip takes in place of
+This document covers releases 3.4, 3.3, 3.2 and 3.1. Release 3.4 repairs the
+timing and carrier acquisition of release 3.3, and release 3.3 the pass seams
+of release 3.2. Release 3.2 is the block that the chip takes in place of
 release 3.1, the 135 MHz speed grade signed off on the kit's own standard-cell
 Liberty. The figures of release 3.2 come from run ``release_3_2``
 (:doc:`../runs/release_3_2`), those of release 3.1 from run ``release_3_1d``
@@ -21,6 +22,24 @@ release 2.1 from run ``release_2_1`` (:doc:`../runs/release_2_1`), those of
 release 2.0 from run ``release_2_0`` (:doc:`../runs/release_2_0`), and those of
 release 1.1 from run ``release_1_1`` (:doc:`../runs/release_1_1`). Each table
 names the run or the command that made its figures.
+
+Release 3.4
+-----------
+
+Release 3.4 repairs two faults of release 3.3 (:doc:`specification`, Release
+3.4). Pass 1 of the timing loop moves its strobe by half a symbol where it
+starts at the Gardner detector's null, and pass 2 of the carrier loop adds the
+ring corners to its reference only in the outer quarters of the slicer cell.
+The register map, the ID 0x514D_0002, the ports, clocks, outline, pins, pin
+order and supply straps are release 3.3's, so software needs no change. Records
+at 10 to 12 samples per symbol that release 3.3 read above the chain's bound,
+and 256-QAM records that it locked 8 degrees off, read within the bound, with
+the exceptions listed in the README's known misses. PASS_CYCLES of the
+workload record stays 16,428 in the bench, on the RTL of commit ``3a6d26d``.
+
+No layout of release 3.4's RTL has finished, and it has no release run, so
+the chip takes release 3.2. The hand-off figures below are those of earlier
+releases.
 
 Release 3.3
 -----------
@@ -43,7 +62,8 @@ release 3.2 by ID and needs no change. What software sees of the change:
        cycles per symbol, and records at 11.9 and 12.0
      - some read above the chain's EVM bound
      - within it in the model's seam checks and the bench's seam cases, with
-       the exceptions of review row Y7 of :doc:`design_review`
+       the exceptions of review rows Y7 and Y8 of :doc:`design_review`, which
+       release 3.4 repairs
    * - order of the stored symbols and of the stream
      - time order
      - time order, since pass 4 still reads the record forward
@@ -64,8 +84,8 @@ clock tree and hand-off views of release 3.3 are new. Run ``layout_3_3``
 (:doc:`../runs/layout_3_3`) built them with ``make signoff`` at six threads and
 passed the sign-off, with setup +0.025 ns at the slow corner, hold +0.0498 ns
 at the fast corner, ``clk_core`` skew 0.550 ns and insertion 2.573 ns, and
-40.075 mW at the workload. Release 3.3 has had no release run, so the chip
-takes release 3.2 until one passes.
+40.075 mW at the workload. Release 3.3 has had no release run and is
+replaced by release 3.4.
 
 Release 3.2
 -----------

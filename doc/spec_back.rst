@@ -229,7 +229,7 @@ first symbol (n = 1 for ``symbol_first``):
      - held for n <= 128
    * - 2
      - all
-     - full decision plus the quadrant corner of ring symbols
+     - full decision, plus the quadrant corner of a ring symbol in the outer quarters of its cell
      - acquire
      - on
    * - 3 and 4
@@ -242,7 +242,9 @@ With a_i and a_q the ones' complement magnitudes of y_i and y_q, a ring
 symbol has max(a_i, a_q) + min(a_i, a_q) / 2 at or above a threshold of 0,
 3.5, 8.5 and 20.5 times 2^SCALE for QPSK, 16-, 64- and 256-QAM. Its quadrant corner is
 (L - 1) times the signs of y_i and y_q. At 256-QAM the ring holds the
-corner points and their neighbours, about 6% of the symbols.
+corner points and their neighbours, about 6% of the symbols. A rotated sample
+lies in the outer quarters of its slicer cell on a rail where bits SCALE and
+SCALE - 1 of that rail are equal.
 
 A symbol updates the loop only when it and the seven symbols before it in the
 same pass are whole. The loop never takes an error from the equalizer, so its
@@ -294,9 +296,13 @@ full decisions, which lose lock beyond about 5 degrees.
 Pass 1 therefore acquires on the ring symbols alone. The integral path stays
 off for the first 128 symbols, so that a large starting error does not drive
 the frequency word away. At the seam the loop turns round as above. Pass 2
-acquires on full decisions plus the ring corners, with the acquisition shifts,
-from its first symbol to its last. The sum keeps a restoring sign over the
-whole quarter turn and has the jitter of full decisions. Passes 3 and 4 track
+acquires on full decisions with the acquisition shifts, from its first symbol
+to its last, and adds the quadrant corner of a ring symbol only where the
+rotated sample lies in the outer quarters of its cell on either rail. Such a
+sample is far from its decision, so the corner restores a large error, while
+near lock the ring symbols lie near their decisions and a corner off the
+diagonal, which would turn their reference by up to 4.6 degrees, is left out.
+Passes 3 and 4 track
 on full decisions with the tracking shifts. Pass 1's timing loop does not see
 the carrier phase, so acquiring in pass 1 costs nothing.
 
@@ -309,8 +315,7 @@ so the limits below hold for the back end alone. Records through the whole
 block are held to the bounds of the section Checks of :doc:`spec_model`
 instead. Passes 1 and 3 take the record from its end, as the front end feeds
 them, and each pass starts on the symbol that the last one ended on. The
-figures below and in the next section are those of commit ``986f5c8``'s model
-with the script of the commit after it.
+figures below and in the next section are those of commit ``3a6d26d``.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +336,7 @@ with the script of the commit after it.
      - 0 to 87 degrees in steps of 3
      - -2e-4, 0, 2e-4
      - 2%
-     - 2.11%, 2.22%
+     - 2.10%, 2.23%
      - 3%
    * - 16-QAM
      - 0 to 87 degrees in steps of 3
@@ -375,7 +380,7 @@ those its limits hold for the back end alone:
    * - 16-QAM, echoes of 0.25 at one symbol and 0.1 at two with phases of
        0.6 and -1.2 radians, offsets of +-1e-4, 2.5% noise
      - 0 to 87 degrees in steps of 3
-     - 4.90%, 5.70%
+     - 4.93%, 5.70%
      - 6%
 
 The loop's decisions are taken ahead of the equalizer, where intersymbol
@@ -406,20 +411,20 @@ decisions are wrong. The same sweep gives, for 64-QAM with offsets of -2e-4,
      - starts over 3%
      - limit
    * - 10% above the grid
-     - 1.93%, 2.06%
+     - 1.93%, 2.05%
      - 0 of 90
      - 3%
    * - 20% above the grid
-     - 2.48%, 4.36%
-     - 9 of 90
+     - 2.53%, 4.40%
+     - 11 of 90
      - none, outside the accepted range
 
 The loop's own decisions therefore start to fail between 10% and 20% above the
 grid, and the 10% of "Number formats" is the edge of the accepted range. The
 generated case ``level_edge`` puts a 64-QAM record at 34 dB exactly there, and
-the model of commit ``986f5c8`` at 17 taps reads 2.26% EVM on it within the
-bounds of 1.84% to 3.45%. The case ``hot_signal`` at 30% above the grid reads
-2.97%, also within them, although it lies outside the accepted range.
+the model of commit ``3a6d26d`` at 17 taps reads 2.27% EVM on it within the
+bounds of 1.84% to 3.45%. The case ``hot_signal`` at 30% above the grid lies
+outside the accepted range, and that model reads 11.45% on it.
 
 Pipeline
 ~~~~~~~~
@@ -628,7 +633,7 @@ Pass behaviour
        after 128 symbols
      - holds (output = input delayed by three symbols)
    * - 2
-     - ring corners plus full decisions, acquisition shifts
+     - full decisions, with ring corners in the outer quarters, acquisition shifts
      - holds
    * - 3
      - full decisions

@@ -87,7 +87,7 @@ register map and access rules are in :doc:`interface`.
    * -
      - 11:8
      - INTEGRAL_ACQUIRE
-     - integral shift while acquiring
+     - enters the mean integral shift
      - 8
    * -
      - 15:12
@@ -439,10 +439,14 @@ still has both terms of the loop.
      - proportional shift p
      - integral shift i
      - at the reset value
-   * - pass 1, and pass 2 landing before pair 256
+   * - pass 1
      - PROPORTIONAL_ACQUIRE
-     - INTEGRAL_ACQUIRE
-     - 7, 8
+     - none, F is held
+     - 7, none
+   * - pass 2 landing before pair 256
+     - PROPORTIONAL_ACQUIRE
+     - (INTEGRAL_ACQUIRE + INTEGRAL_TRACK) / 2, floored
+     - 7, 6
    * - pass 2 landing on pair 256 or later, and pass 3
      - (PROPORTIONAL_ACQUIRE + PROPORTIONAL_TRACK) / 2, floored
      - (INTEGRAL_ACQUIRE + INTEGRAL_TRACK) / 2, floored
@@ -452,10 +456,28 @@ still has both terms of the loop.
      - INTEGRAL_TRACK
      - 5, 5
 
-The loop thus acquires through pass 1 and about the first half of pass 2,
-settles on the mean shifts to the end of pass 3, and tracks in pass 4, the
-pass that is measured. The shifts follow the landing pair that the queue entry
-carries, so they change at a fixed pair count.
+The loop thus pulls in the phase through pass 1, acquires F through about the
+first half of pass 2, settles on the mean shifts to the end of pass 3, and
+tracks in pass 4, the pass that is measured. The shifts follow the landing pair
+that the queue entry carries, so they change at a fixed pair count. Pass 1 holds
+F so that the phase error of its first pairs, up to half a symbol, never moves
+the frequency word.
+
+A strobe that starts near half a symbol sits at the Gardner detector's null,
+where for the roll-off of 0.25 the detector's pattern noise can hold it for
+most of a pass. Pass 1 therefore compares the sizes of the on-time and
+mid-symbol outputs. For each whole pass-1 symbol whose correction lands on
+pairs 16 to 79, the unit adds
+
+* s(k) = |yI(k)| + |yQ(k)| - |mI(k)| - |mQ(k)|
+
+where each magnitude is the ones' complement magnitude without its low six
+bits. Near the symbol instants the on-time outputs are the larger and the sum is
+positive. If the sum is negative, pairs 80 and 81 of pass 1 each step by
+F - floor(F / 4) - 2^-28 where F is 8.0 or above, and by F + floor(F / 4)
+below it, in place of T, which moves the strobe by half a symbol. The decision rides in the
+correction queue as one bit of the entries landing on those pairs. Three or
+five quarters of F lie within the step limits over the whole range of F.
 
 The new F and T of the queue head are prepared before its landing pair is
 requested. The head is copied into a register and its shifts are chosen from

@@ -204,10 +204,10 @@ per line in hexadecimal.
      - a loop far outside its range, every pass started within its first step and ended
    * - ``NAME_taps_13``, ``NAME_taps_25``
      - 256-QAM and 64-QAM
-     - the seam cases of :doc:`testbench`, at 13 and at 25 taps, each with
-       ``bound.hex``
-     - records that read outside the bounds on release 3.2's model and
-       within them on this one
+     - the seam cases and fault cases of :doc:`testbench`, each at its filter
+       length and with ``bound.hex``
+     - records that read outside the bounds on the model that
+       :doc:`testbench` names for each, and within them on this one
 
 ``python3 model/make_cases.py`` rewrites all cases, and with case names as
 arguments only those. A seam case is written at its own filter length, and
@@ -219,10 +219,13 @@ Checks
 
 ``python3 model/check_model.py`` runs the model on its own records and prints
 one line per check, then the counts of passed and failed checks, and exits
-with 1 if any failed. At commit ``986f5c8`` it ran in 101 s on one core and
-passed 71 of its 73 checks. ``bounds_large_offset`` fails as its case
-expects, and ``count_taps_25`` stores 492 symbols against the listed 491.
-Both fail on release 3.2's model too.
+with 1 if any failed. At commit ``3a6d26d``, with this tree's cases, it ran
+in 221 s on seven cores and passed 83 of its 87 checks. ``bounds_large_offset``
+fails as its case expects, and ``count_taps_25`` stores 492 symbols against
+the listed 491, both as on release 3.2's model. ``bounds_hot_signal`` reads
+11.45% on a case outside the accepted level range, and
+``case_timing_10p369_taps_25`` is an open record of :doc:`testbench` (Fault
+cases).
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +273,20 @@ Both fail on release 3.2's model too.
      - 24 records of 64-QAM at 48 dB and 10.0 to 12.0 samples per symbol,
        seeds 2300 to 2323, otherwise as above
    * - ``case_<name>``
-     - each seam case within the bounds at its own filter length
+     - each seam case and fault case within the bounds at its own filter length
+   * - ``probe_lock_qam256``, ``probe_lock_qam64``
+     - 400 records each at 40 dB and 8.0 samples per symbol, seeds from 50000
+       and 40000, alternately at 13 and 25 taps, with random timing, carrier
+       phase from 0 to 90 degrees and carrier offset within 2 x 10^-4 cycles
+       per symbol, within the bounds
+   * - ``probe_lock_freq_qam256``, ``probe_lock_freq_qam64``
+     - 200 records each as above, seeds from 51000 and 41000, with CARRIER_FREQ
+       drawn within 2.5 x 10^-3 cycles per symbol and the carrier offset within
+       2 x 10^-4 of it
+   * - ``probe_rate_qam256``, ``probe_rate_qam64``
+     - 1,000 records each at 48 dB and 10.0 to 12.0 samples per symbol, seeds
+       from 52000 and 42000, alternately at 13 and 25 taps, otherwise as
+       ``probe_lock``
 
 The stored count is 512 symbol intervals less the filter's span of
 (TAPS - 1) / 2 symbols, the equalizer's 7 symbols and 2 symbols for the

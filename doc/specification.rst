@@ -77,13 +77,13 @@ from sample 4,095 down to sample 0, and passes 2 and 4 from sample 0 up:
      - Equalizer
    * - 1
      - from the end
-     - acquires
+     - pulls in the phase, with a half-symbol move where the strobe sits at the detector's null
      - acquires on corner symbols
      - holds
    * - 2
      - from the start
      - acquires to pair 256, then settles
-     - acquires on corner and full decisions
+     - acquires on full decisions, with the ring corners where the sample lies in the outer quarters of its cell
      - holds
    * - 3
      - from the end
@@ -238,7 +238,9 @@ latency.
 The carrier loop acquires in pass 1 on near-corner symbols with quadrant
 decisions, because the decision-directed detector has stable false locks at
 256-QAM (near 36.87 degrees, where lattice point (15, 5) lands on (9, 13), and
-near 8.5 degrees). Pass 2 adds those corners to the full decisions. The model
+near 8.5 degrees). Pass 2 acquires on full decisions and adds a ring symbol's
+corner only where the rotated sample lies in the outer quarters of its slicer
+cell on either rail (:doc:`spec_back`, Acquisition). The model
 sweeps the starting phase over 90 degrees and locks at every start. In passes 3
 and 4 the loop keeps tracking on its own full decisions, so it closes in eight
 cycles in every pass. The equalizer adapts in passes 3 and 4 and takes up the
@@ -1295,7 +1297,7 @@ The RTL change reopens the layout from synthesis.
 
    * - Unit
      - Release 3.2
-     - Release 3.3
+     - Release 3.3, with release 3.4's changes marked
    * - ``capture_read``
      - every pass reads sample 0 to 4,095
      - passes 1 and 3 read sample 4,095 to 0 (``read_reverse``), and the first
@@ -1311,15 +1313,18 @@ The RTL change reopens the layout from synthesis.
        instead
    * - timing gains
      - acquisition shifts in pass 1, tracking shifts in passes 2 to 4
-     - acquisition shifts to pair 256 of pass 2, their mean with the tracking
-       shifts to the end of pass 3, tracking shifts in pass 4
+     - 3.4: pass 1 on the proportional acquisition shift alone, pass 2 to
+       pair 256 on it with the mean integral shift, the mean shifts to the end
+       of pass 3, tracking shifts in pass 4. 3.4 adds the pass-1 half-symbol
+       move (:doc:`spec_front`, Gain schedule)
    * - ``carrier_loop``
      - starts at CARRIER_FREQ, and each last symbol rewinds the phase by the
        pass's count times the word, formed in the rotator's multipliers.
        Acquires for the first 256 symbols of pass 2
      - starts at minus CARRIER_FREQ, and the last symbol of passes 1 to 3
        advances the phase by 0, 1 or 2 words and negates the word. Acquires
-       through pass 2
+       through pass 2. 3.4: pass 2 adds a ring corner only in the outer
+       quarters of the slicer cell
    * - ``lms_equalizer``
      - one direction
      - turns round for pass 4, whose output is centred one symbol later
@@ -1333,12 +1338,27 @@ of 0 to 2, and every top-level case. The repair's tests are the model checks
 taps in the bench's ``offsets`` run and seven at 25 taps in ``make
 check-seams``, and the two unit benches. The seam cases read outside their EVM
 windows on release 3.2's RTL and within them on this RTL (:doc:`testbench`,
-Seam cases). At commit ``986f5c8`` ``python3 model/check_model.py`` fails only
-``bounds_large_offset`` and ``count_taps_25``, which release 3.2's model fails
-as well (:doc:`spec_model`, Checks). The four passes of the workload record
-took 16,428 cycles in the sign-off's bench on the RTL of commit ``14f1ce1``
-(``bench_pass_cycles``), against the limit of 16,500.
+Seam cases).
 
-Release 3.3 does not bring every record within the bound. Review row Y7 of
-:doc:`design_review` gives the records at 10 to 12 samples per symbol that a
-wider probe of the model still reads above it.
+Release 3.4
+-----------
+
+Release 3.4 repairs two faults of release 3.3 (review rows Y7 and Y8 of
+:doc:`design_review`). A record whose pass-1 strobe started near half a symbol
+held the Gardner detector at its null, and the escape, in pass 1 or pass 2,
+moved the frequency word by up to 0.01 samples, so pass 4 inherited an error
+of about 0.002 samples per symbol and some records at 10 to 12 samples per
+symbol read above the chain's bound. Pass 1 now holds the frequency word and
+moves the strobe by half a symbol where the mid-symbol outputs are the larger
+(:doc:`spec_front`, Gain schedule). At 256-QAM the pass-2 carrier reference of
+ring symbols off the diagonal, the decision plus the quadrant corner, kicked
+some records into false locks 8 degrees off. Pass 2 now adds the corner only
+where the rotated sample lies in the outer quarters of its slicer cell
+(:doc:`spec_back`, Acquisition). The chain, its order, the four passes, the
+latencies, the register map, ports, clocks and outline are release 3.3's.
+
+The tests are the fault cases of :doc:`testbench` (Fault cases), which read
+outside their windows on the RTL that they name and within them on this RTL,
+and the model's probes (:doc:`spec_model`, Checks). One fault case,
+``timing_10p369_taps_25``, still reads outside its window on this RTL, and the
+README lists it among the known misses.

@@ -178,7 +178,7 @@ Runs
                      is over 16,500. It is the run whose activity gives power.
    ``modulation``    Measures ``qpsk``, ``qam16``, ``qam64`` and ``qam256`` in turn.
    ``offsets``       Measures ``qam256_offsets``, whose carrier and symbol-rate offsets the pass seams must hand
-                     on, and then the seven seam cases at 13 taps, each also held to its true EVM window
+                     on, and then the seam and fault cases at 13 taps, each also held to its true EVM window
                      (`Seam cases`_).
    ``channel``       Measures ``impairments`` with a random ``sym_tready``, then ``multipath``. It then writes MODE
                      with bit 5 set, expects the bit to read 0 and the other bits to be kept, and measures
@@ -922,9 +922,9 @@ Runs
 ^^^^
 
 The sign-off allows twelve runs and all twelve are in use, so the ``offsets``
-run measures ``qam256_offsets`` and then the seven 13-tap cases. The run
-``+test=seams`` measures the seven cases of the built filter length alone, and
-the sign-off does not list it. The sign-off's bench keeps the design's
+run measures ``qam256_offsets`` and then the 13-tap seam and fault cases. The
+run ``+test=seams`` measures the seam and fault cases of the built filter
+length alone, and the sign-off does not list it. The sign-off's bench keeps the design's
 parameters, so the 25-tap cases run in a separate build of the bench with
 ``-DBENCH_TAPS=25``, which sets TAPS of ``dut`` to 25. Every other run of that
 build measures 13-tap cases and fails.
@@ -942,28 +942,28 @@ the seed is the first from 5000 up whose record release 3.2's model (commit
 ``9feb0b0``) reads outside the bounds of ``check_model.py`` and this model
 reads within them. Over the records of seeds 5000 to 5199, release 3.2's model
 reads 3 to 12 of the 200 outside the bounds at 8.0 samples per symbol, and 26
-to 79 at the top of the range. This model reads none of the 8.0 records
-outside, and 1 or 2 of 200 at the top of the range.
+to 79 at the top of the range. Release 3.3's model read none of the 8.0
+records outside, and 1 or 2 of 200 at the top of the range.
 
 .. table:: Reported EVM of the chosen records
 
    ============================  ====  ===============  ===============  ===============
    Case                          Seed  Release 3.2      This model       Window
    ============================  ====  ===============  ===============  ===============
-   ``false_lock_11p4_taps_13``   5066  3.14% (0x080D)   1.30% (0x0356)   0x025B..0x0771
-   ``false_lock_9_taps_13``      5066  3.19% (0x082A)   1.30% (0x0352)   0x025B..0x0771
-   ``false_lock_43_taps_13``     5002  4.81% (0x0C4E)   1.32% (0x0361)   0x025B..0x0771
-   ``above_bound_78_taps_13``    5066  3.18% (0x0825)   1.30% (0x0356)   0x025B..0x0771
-   ``above_bound_16_taps_13``    5002  5.98% (0x0F51)   1.33% (0x036A)   0x025B..0x0771
-   ``range_top_qam256_taps_13``  5002  6.72% (0x1134)   1.02% (0x029F)   0x00F1..0x06FF
-   ``range_top_qam64_taps_13``   5002  3.09% (0x07EB)   1.71% (0x0462)   0x00F1..0x06FF
-   ``false_lock_11p4_taps_25``   5018  3.43% (0x08C9)   1.39% (0x038C)   0x025B..0x0771
-   ``false_lock_9_taps_25``      5018  3.49% (0x08F0)   1.38% (0x0387)   0x025B..0x0771
-   ``false_lock_43_taps_25``     5002  6.38% (0x1053)   2.14% (0x057B)   0x025B..0x0771
-   ``above_bound_78_taps_25``    5018  3.34% (0x088A)   1.39% (0x0391)   0x025B..0x0771
-   ``above_bound_16_taps_25``    5018  3.46% (0x08DD)   1.38% (0x038A)   0x025B..0x0771
-   ``range_top_qam256_taps_25``  5002  5.37% (0x0DC1)   1.23% (0x0327)   0x00F1..0x06FF
-   ``range_top_qam64_taps_25``   5003  4.56% (0x0BAE)   1.23% (0x0325)   0x00F1..0x06FF
+   ``false_lock_11p4_taps_13``   5066  3.14% (0x080D)   1.27% (0x0342)   0x025B..0x0771
+   ``false_lock_9_taps_13``      5066  3.19% (0x082A)   1.27% (0x033F)   0x025B..0x0771
+   ``false_lock_43_taps_13``     5002  4.81% (0x0C4E)   1.33% (0x0368)   0x025B..0x0771
+   ``above_bound_78_taps_13``    5066  3.18% (0x0825)   1.28% (0x0347)   0x025B..0x0771
+   ``above_bound_16_taps_13``    5002  5.98% (0x0F51)   1.33% (0x0367)   0x025B..0x0771
+   ``range_top_qam256_taps_13``  5002  6.72% (0x1134)   1.03% (0x02A4)   0x00F1..0x06FF
+   ``range_top_qam64_taps_13``   5002  3.09% (0x07EB)   1.32% (0x0363)   0x00F1..0x06FF
+   ``false_lock_11p4_taps_25``   5018  3.43% (0x08C9)   1.39% (0x0391)   0x025B..0x0771
+   ``false_lock_9_taps_25``      5018  3.49% (0x08F0)   1.39% (0x0390)   0x025B..0x0771
+   ``false_lock_43_taps_25``     5002  6.38% (0x1053)   2.15% (0x0580)   0x025B..0x0771
+   ``above_bound_78_taps_25``    5018  3.34% (0x088A)   1.40% (0x0397)   0x025B..0x0771
+   ``above_bound_16_taps_25``    5018  3.46% (0x08DD)   1.40% (0x0394)   0x025B..0x0771
+   ``range_top_qam256_taps_25``  5002  5.37% (0x0DC1)   0.97% (0x027D)   0x00F1..0x06FF
+   ``range_top_qam64_taps_25``   5003  4.56% (0x0BAE)   1.28% (0x0348)   0x00F1..0x06FF
    ============================  ====  ===============  ===============  ===============
 
 Seed 5002 starts the range cases at 69.0 degrees with an offset of -4.8 x
@@ -996,9 +996,11 @@ rate, at 13 and at 25 taps.
    ``case_NAME``                        each seam case at its own filter length     as above     14 of 14    0
    ===================================  ==========================================  ===========  ==========  ==========
 
-With release 3.2's model files the whole file gives 45 passed and 28 failed.
-With this model it gives 71 passed and 2 failed, ``bounds_large_offset`` and
-``count_taps_25``, which fail as before the seams changed. The earlier seam and
+With release 3.2's model files the whole file gave 45 passed and 28 failed.
+The model of commit ``3a6d26d`` gives 83 passed and 4 failed of its 87 checks,
+``bounds_large_offset`` and ``count_taps_25``, which fail as before the seams
+changed, ``bounds_hot_signal`` and ``case_timing_10p369_taps_25`` (README,
+Known misses). The earlier seam and
 range checks ``seams_qam256``, ``seams_qam256_rate_11``,
 ``rate_11p9_order_3`` and ``rate_12_order_2`` pass.
 
@@ -1026,8 +1028,57 @@ reports this model's EVM word, and the other eleven runs of the sign-off pass
 with the regenerated cases.
 
 The 25-tap build is not part of the sign-off's bench, and ``make
-check-seams`` runs it. The records of this model outside the bounds at the top
-of the range (seed 5039 of ``range_top_qam64`` at both lengths, 5088 at 25
-taps, and 5155 of ``range_top_qam256`` at 13 taps, at up to 13.5% EVM) are
-not among the cases. They belong to the records of review row Y7 of
-:doc:`design_review`.
+check-seams`` runs it. The records that release 3.3's model read outside the
+bounds at the top of the range (seed 5039 of ``range_top_qam64`` at both
+lengths, 5088 at 25 taps, and 5155 of ``range_top_qam256`` at 13 taps, at up
+to 13.5% EVM) read 0.82% to 1.01% on the model of commit ``3a6d26d``.
+
+Fault cases
+^^^^^^^^^^^
+
+Eight further cases hold the faults of release 3.3 (review rows Y7 and Y8 of
+:doc:`design_review`), each at the filter length at which it was reported and
+with ``bound.hex``. The ``lock`` cases are 256-QAM records at 8.0 samples per
+symbol and 40 dB that release 3.3 locks about 8 degrees off. The ``hang`` and
+``timing`` cases are records at 10 to 12 samples per symbol and 48 dB whose
+strobe starts near the Gardner detector's null. The ``timing`` cases take the
+timing offset of the reported record, with symbol n at sample (n - t0) times
+the rate, and the others draw it from the seed. The register words are those
+of ``analyzer.registers()``, with CARRIER_GAIN 0x060E_050C at 256-QAM and
+0x050D_060D at 64-QAM. The ``lock`` and ``hang`` seeds are from 5000 up and
+read outside the bounds on release 3.3's model, and the ``timing`` seeds are
+from 7000 up and read outside them on the model of commit ``74e07b9``, the
+first with release 3.3's model within them.
+
+The EVM words below were read by ``scripts/seam_run.sh`` with these cases and
+this bench on three RTLs: release 3.3's (commit ``18b4bea``), commit
+``74e07b9``'s and commit ``3a6d26d``'s. On the first two the runs also fail
+the comparison with the model.
+
+.. table:: Fault cases
+
+   ==============================  =====  =========  ======  ============  ===========  ======  ===============  ===============  ===============
+   Case                            Order  Rate       t0      Start         Offset       Seed    Release 3.3      ``74e07b9``      ``3a6d26d``
+   ==============================  =====  =========  ======  ============  ===========  ======  ===============  ===============  ===============
+   ``lock_43p9_taps_13``           256    8.0        seed    43.9 degrees  -2.1e-5      6058    6.33% (0x1037)   1.50% (0x03D9)   1.50% (0x03D9)
+   ``lock_38p3_taps_13``           256    8.0        seed    38.3 degrees  4.9e-5       5639    6.20% (0x0FDE)   1.32% (0x0367)   1.32% (0x0364)
+   ``hang_qam64_11p636_taps_13``   64     11.636     seed    59.7 degrees  9.1e-5       5341    3.00% (0x07AE)   1.61% (0x0420)   0.84% (0x0227)
+   ``hang_qam256_11p758_taps_25``  256    11.758     seed    23.1 degrees  -1.54e-4     5158    3.56% (0x091C)   0.94% (0x0267)   0.96% (0x0273)
+   ``hang_qam256_10p369_taps_25``  256    10.369     seed    18.5 degrees  1.1e-5       5028    6.67% (0x1116)   0.95% (0x026E)   0.95% (0x026E)
+   ``timing_11p697_taps_13``       64     11.697075  0.3841  28.6 degrees  1.93e-4      7137    1.14% (0x02E9)   4.24% (0x0AD9)   0.93% (0x0262)
+   ``timing_11p758_taps_25``       256    11.758499  0.2393  23.1 degrees  -1.544e-4    7045    1.49% (0x03D2)   5.23% (0x0D63)   0.95% (0x0271)
+   ``timing_10p369_taps_25``       256    10.369476  0.3139  18.5 degrees  1.08e-5      17949   2.75% (0x070E)   2.76% (0x0710)   2.76% (0x0710)
+   ==============================  =====  =========  ======  ============  ===========  ======  ===============  ===============  ===============
+
+The 13-tap cases run in the ``offsets`` run and the 25-tap ones in ``make
+check-seams``, except ``timing_10p369_taps_25``. Of 18,600 seeds of that record
+only 17949 and 19416 read outside the bounds on the model of commit
+``74e07b9``, at 2.76%, and both read the same on commit ``3a6d26d``'s model,
+since pass 1 locks without the half-symbol move's help and the word that
+passes 2 to 4 carry is 0.001 to 0.002 samples low. The case reads outside
+its window on all three RTLs and is therefore an open record. It runs in
+``+test=open_records`` at 25 taps (``make check-open-records``), which is in
+neither the sign-off's bench nor ``make ci`` and fails on commit ``3a6d26d``.
+No record of the two reported 25-tap false locks (starts of 57.8 and 42.3
+degrees, the second with CARRIER_FREQ 2.122 x 10^-3) was found among 4,600
+seeds that release 3.3's model was run on, so those two rows have no case.

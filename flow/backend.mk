@@ -29,7 +29,7 @@ CLOCK_ECO_VIEWS = $(FLOW_DIR)/clock_eco_views
 
 .PHONY: gds eco views picture backend-checks review-timing compare-models \
 	check-clock-tree check-withdrawn check-topmetal2 check-utilization check-scan-shift check-reset-x \
-	check-abstract check-adders adder-depth check-unit-equivalence check-front-units check-back-units check-seams skew-paths
+	check-abstract check-adders adder-depth check-unit-equivalence check-front-units check-back-units check-seams check-open-records skew-paths
 
 gds: $(FINAL).gds
 eco: $(FINAL).odb
@@ -265,6 +265,10 @@ SEAMS_DIR ?= build/seams
 
 check-seams:
 	scripts/seam_run.sh $(SEAMS_DIR) 25
+
+# records that the RTL still reads outside their windows, a known miss kept out of backend-checks and make ci
+check-open-records:
+	scripts/seam_run.sh $(SEAMS_DIR)_open 25 open_records
 
 # mapped depth, cells and delay of each prefix adder, from the netlist that synthesis writes of them
 adder-depth: $(FLOW_DIR)/1_synth.v scripts/adder_depth.tcl

@@ -152,6 +152,16 @@ FAULT_SEEDS = {
     'hang_qam256_10p369_taps_25': 5028,
 }
 
+# Records of release 3.3's timing faults with the timing offset of each reported record, whose seeds are
+# from 7000 up. Commit 74e07b9's model reads each outside the bounds, and release 3.3's model reads the
+# 13-tap record within them. The record at 10.369 samples per symbol, the first of 18,600 seeds that
+# commit 74e07b9's model reads outside, still reads outside on this model and is an open record.
+TIMING_SEEDS = {
+    'timing_11p697_taps_13': 7137,
+    'timing_11p758_taps_25': 7045,
+    'timing_10p369_taps_25': 17949,
+}
+
 
 def fault_cases(seeds):
     cases = []
@@ -172,7 +182,19 @@ def fault_cases(seeds):
     return cases
 
 
-SEAM_CASES = seam_cases(SEAM_SEEDS) + fault_cases(FAULT_SEEDS)
+def timing_cases(seeds):
+    # symbol n at sample (n - t0) x rate, for the reported t0
+    cases = []
+    cases.append(seam_case('timing_11p697', QAM64, 11.697075, 48.0, seeds['timing_11p697_taps_13'], 13,
+                           carrier_phase=28.6, carrier_offset=1.93e-4, timing_offset=-0.3841))
+    cases.append(seam_case('timing_11p758', QAM256, 11.758499, 48.0, seeds['timing_11p758_taps_25'], 25,
+                           carrier_phase=23.1, carrier_offset=-1.544e-4, timing_offset=-0.2393))
+    cases.append(seam_case('timing_10p369', QAM256, 10.369476, 48.0, seeds['timing_10p369_taps_25'], 25,
+                           carrier_phase=18.5, carrier_offset=1.08e-5, timing_offset=-0.3139))
+    return cases
+
+
+SEAM_CASES = seam_cases(SEAM_SEEDS) + fault_cases(FAULT_SEEDS) + timing_cases(TIMING_SEEDS)
 
 
 def case_registers(case, taps=TAPS):

@@ -1,8 +1,10 @@
 #!/bin/bash
-# scripts/seam_run.sh WORK TAPS: builds the top-level bench with the filter at TAPS and runs its seam cases
+# scripts/seam_run.sh WORK TAPS [TEST]: builds the top-level bench with the filter at TAPS and runs its seam
+# cases, or the bench run TEST
 set -euo pipefail
 work=$1
 taps=$2
+test=${3:-seams}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$work"
 
@@ -18,10 +20,10 @@ verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -O1 -DFUNCTIONAL -
 
 # one run, which passes only on its bench's pass line
 status=0
-"$work/obj/bench" +test=seams +period_ns=7.407 > "$work/seams.log" 2>&1 || status=$?
-grep -E 'FAIL|window|BENCH' "$work/seams.log" | tail -20
-if [ $status -ne 0 ] || ! grep -qx 'BENCH PASS' "$work/seams.log"; then
-  echo "FAIL: seam run at $taps taps"
+"$work/obj/bench" +test="$test" +period_ns=7.407 > "$work/$test.log" 2>&1 || status=$?
+grep -E 'FAIL|window|BENCH' "$work/$test.log" | tail -20
+if [ $status -ne 0 ] || ! grep -qx 'BENCH PASS' "$work/$test.log"; then
+  echo "FAIL: $test run at $taps taps"
   exit 1
 fi
-echo "pass: seam run at $taps taps"
+echo "pass: $test run at $taps taps"

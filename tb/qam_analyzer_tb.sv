@@ -1325,10 +1325,22 @@ module qam_analyzer_tb;
       seam_run("lock_43p9_taps_13");
       seam_run("lock_38p3_taps_13");
       seam_run("hang_qam64_11p636_taps_13");
+      seam_run("timing_11p697_taps_13");
     end
     if (TAPS == 25) begin
       seam_run("hang_qam256_11p758_taps_25");
       seam_run("hang_qam256_10p369_taps_25");
+      seam_run("timing_11p758_taps_25");
+    end
+  endtask
+
+  // Records that the RTL still reads outside their windows. The run is listed among the known misses and
+  // is in neither the sign-off's bench nor make ci.
+  task automatic test_open_records();
+    if (TAPS == 25) begin
+      seam_run("timing_10p369_taps_25");
+    end else begin
+      check(1'b0, $sformatf("open records built at 25 taps, not %0d", TAPS));
     end
   endtask
 
@@ -3635,6 +3647,14 @@ module qam_analyzer_tb;
 
   initial begin
     wait (tests_may_start);
+    if (test_name == "open_records") begin
+      test_open_records();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_may_start);
     if (test_name == "channel") begin
       test_channel();
       finish_run();
@@ -3711,6 +3731,7 @@ module qam_analyzer_tb;
         && test_name != "modulation"
         && test_name != "offsets"
         && test_name != "seams"
+        && test_name != "open_records"
         && test_name != "channel"
         && test_name != "slow_rate"
         && test_name != "phase_start"
@@ -3733,6 +3754,7 @@ module qam_analyzer_tb;
       "modulation": watchdog_us = 2500.0;
       "offsets": watchdog_us = 4500.0;
       "seams": watchdog_us = 4000.0;
+      "open_records": watchdog_us = 1000.0;
       "channel": watchdog_us = 1500.0;
       "slow_rate": watchdog_us = 2500.0;
       "phase_start": watchdog_us = 1500.0;
