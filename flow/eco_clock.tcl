@@ -218,22 +218,29 @@ utl::info FLW 77 "[llength $split] nets with a slow edge on paths below $setup_g
 # The buffers go in after the incremental global route has started, so that their new nets get
 # guides. Inserted before it, four of eleven such nets in trial_2 were never routed.
 # Sign-off holds every clock pin to 150 ps at the typical corner, and route_5 left one register on
-# a tree net 600 um from its driver at 189 ps. A clock pin over 0.22 ns at the slow corner, about
-# 140 ps at typical, gets a buffer beside it that drives that pin alone.
-set slew_limit 0.22
+# a tree net 600 um from its driver at 189 ps. A clock pin over 0.20 ns at the slow corner, about
+# 137 ps at typical, gets a buffer beside it that drives that pin alone.
+# The pins are picked before any buffer goes in. In layout_3_4 a limit of 0.22 ns, judged again after
+# each insertion, buffered two pins of a sample-clock leaf and left four at 0.218 to 0.223 ns, which
+# the leaf's new wires took to 0.237 to 0.268 ns, or 196 ps at typical.
+set slew_limit 0.20
 set slow_pins {}
 foreach pin [all_registers -clock_pins] {
   if {[llength [get_property $pin clocks]] == 0 || [get_property $pin slew_max] <= $slew_limit} {
     continue
   }
+  lappend slow_pins $pin
+}
+set buffered {}
+foreach pin $slow_pins {
   set net [get_nets -of_objects $pin]
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -load_pins [list $pin] \
     -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
     -buffer_name clock_pin_buffer -net_name clock_pin
-  lappend slow_pins [get_full_name $pin]
+  lappend buffered [get_full_name $pin]
 }
-utl::info FLW 72 "[llength $slow_pins] clock pins over $slew_limit ns at the slow corner buffered: $slow_pins"
+utl::info FLW 72 "[llength $buffered] clock pins over $slew_limit ns at the slow corner buffered: $buffered"
 
 # no rebuffering on the routed block, whose chains (flow/repair.tcl) could not be taken out here
 # No pin swaps either. In release 3.0 each stage's 27 to 36 swaps read about 0.2 ns in this session that
