@@ -37,9 +37,12 @@ and 256-QAM records that it locked 8 degrees off, read within the bound, with
 the exceptions listed in the README's known misses. PASS_CYCLES of the
 workload record stays 16,428 in the bench, on the RTL of commit ``3a6d26d``.
 
-No layout of release 3.4's RTL has finished, and it has no release run, so
-the chip takes release 3.2. The hand-off figures below are those of earlier
-releases.
+The change reopens the layout from synthesis. Run ``layout_3_4``
+(:doc:`../runs/layout_3_4`) built it with ``make signoff`` at six threads and
+passed the sign-off, with setup +0.023 ns at the slow corner, hold +0.0501 ns
+at the fast corner, ``clk_core`` skew 0.587 ns and insertion 2.624 ns, and
+40.262 mW at the workload. Release 3.4 has had no release run, so the chip
+takes release 3.2 until one passes.
 
 Release 3.3
 -----------

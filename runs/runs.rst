@@ -732,6 +732,16 @@ with ABC's buffers, and area is the standard-cell area after the scan swap.
      - 69,662
      - 1.214
      - :doc:`layout_3_3`
+   * - layout_3_4
+     - release 3.4 from synthesis at six threads, clock ECO stage run again, record run, SIGNOFF PASS, own utilization check failed
+     - +0.023 (sign-off)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 70,365
+     - 1.225
+     - :doc:`layout_3_4`
 
 .. [1] before the scan swap
 .. [2] the patched RTL's synthesis, the ECO's equivalence reference; the layout keeps release 1.0's cells

@@ -1,19 +1,19 @@
 name,figure,value
 qam_analyzer,bench_pass_cycles,16428
-qam_analyzer,cell_area_um2,1.21354e+06
+qam_analyzer,cell_area_um2,1.22499e+06
 qam_analyzer,core_area_um2,4.1753e+06
 qam_analyzer,die_area_um2,4.26946e+06
-qam_analyzer,excepted_endpoints,10464
+qam_analyzer,excepted_endpoints,10500
 qam_analyzer,exceptions,12
-qam_analyzer,hold_slack_ns,0.049839
+qam_analyzer,hold_slack_ns,0.050075
 qam_analyzer,max_delays_ns,7.407
 qam_analyzer,multicycles,3
 qam_analyzer,period_ns,7.407
-qam_analyzer,power_mw,40.0753
-qam_analyzer,setup_slack_ns,0.024659
-qam_analyzer,synth_cells,69662
-qam_analyzer,timed_endpoints,40118
-qam_analyzer,wire_length_um,3.89445e+06
+qam_analyzer,power_mw,40.2624
+qam_analyzer,setup_slack_ns,0.023124
+qam_analyzer,synth_cells,70365
+qam_analyzer,timed_endpoints,40300
+qam_analyzer,wire_length_um,3.93012e+06
 qam_analyzer_evm_limit,bench_pass_cycles,16428
 qam_analyzer_evm_limit,cell_area_um2,1.19006e+06
 qam_analyzer_evm_limit,core_area_um2,4.1753e+06
