@@ -732,7 +732,7 @@ in reverse order, carrier offsets up to 1e-4 cycles per symbol, echoes up to
 fold count at each of its three seams, and the four cases together take 0, 1
 and 2 at every seam. The bench compares all 2,036 to 2,056 equalized words with
 their flags, and the final frequency word. All four cases passed on commit
-``986f5c8``, and the sign-off's fault ``turn_drops_ones.patch``, a turned word
+``bade683`` (run ``layout_3_4``'s own checks), and the sign-off's fault ``turn_drops_ones.patch``, a turned word
 one short, is found by them. A corrupted expected word makes the bench fail,
 and a symbol spacing of seven cycles or a tap write one step late trips the
 latency assertions. The slicer was compared with its earlier two-shift form for

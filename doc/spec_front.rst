@@ -662,7 +662,7 @@ end, and runs every case in ``tests/cases/unit_front``.
 runs four passes back to back and compares every published symbol, its flags,
 TIMING_STEP_EST and the last seam's fold count. The behavioural read has no
 banks and takes no wait at a turn. All eight cases passed on commit
-``986f5c8``.
+``bade683`` (run ``layout_3_4``'s own checks).
 
 .. list-table::
    :header-rows: 1
